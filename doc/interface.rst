@@ -1,0 +1,450 @@
+Merano-SNP interface
+====================
+
+Merano-SNP answers coherent snoops for one CPU cluster while the cluster is
+power-collapsed. It keeps an inclusive shadow of the cluster's L2 tags
+(1,024 sets of 8 ways, 64-byte lines, 40-bit physical addresses) and queues
+what only the cluster can answer until the cluster is awake. This note gives
+everything that is visible at the ports and registers. The testbench and the
+reference model are written from it.
+
+A line address is PA[39:6]. The set index is PA[15:6] and the tag is
+PA[39:16]. Way states are encoded as follows.
+
+===== ============ =========================================
+code  state        needs the cluster on a hit
+===== ============ =========================================
+0     Invalid      no hit
+1     SharedClean  only online, or with RetToSrc set
+2     SharedDirty  yes
+3     Unique       yes (a silent clean-to-dirty upgrade is possible)
+===== ============ =========================================
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. "Cycle" means a
+``clk_ic`` cycle unless stated otherwise.
+
+================== ===== ====== ========= ===============================================
+port               dir   width  clock     use
+================== ===== ====== ========= ===============================================
+clk_ic             in    1                interconnect clock, 850 MHz
+rst_ic_n           in    1      async     clk_ic domain reset
+snp_in_flitv       in    1      clk_ic    snoop flit valid, from the crossbar
+snp_in_flit        in    96     clk_ic    snoop flit
+snp_in_lcrdv       out   1      clk_ic    one snoop credit granted to the crossbar
+rsp_out_flitv      out   1      clk_ic    response flit valid, to the crossbar
+rsp_out_flit       out   56     clk_ic    response flit
+rsp_out_lcrdv      in    1      clk_ic    one response credit granted by the crossbar
+upd_valid          in    1      clk_ic    tag update valid
+upd_ready          out   1      clk_ic    tag update ready
+upd_data           in    48     clk_ic    tag update
+snp_out_flitv      out   1      clk_ic    snoop flit valid, to the cluster
+snp_out_flit       out   96     clk_ic    snoop flit
+snp_out_lcrdv      in    1      clk_ic    one snoop credit granted by the cluster
+rsp_in_flitv       in    1      clk_ic    response flit valid, from the cluster
+rsp_in_flit        in    56     clk_ic    response flit
+rsp_in_lcrdv       out   1      clk_ic    one response credit granted to the cluster
+hclk               in    1                AHB-Lite clock, 200 MHz
+hresetn            in    1      async     hclk domain reset
+hsel               in    1      hclk      AHB-Lite select
+haddr              in    12     hclk      byte address
+htrans             in    2      hclk      transfer type
+hwrite             in    1      hclk      write
+hsize              in    3      hclk      transfer size
+hwdata             in    32     hclk      write data
+hready             in    1      hclk      bus ready
+hreadyout          out   1      hclk      slave ready
+hrdata             out   32     hclk      read data
+hresp              out   1      hclk      response, always OKAY (0)
+clk_aon            in    1                power-controller reference, 19.2 MHz
+rst_aon_n          in    1      async     clk_aon domain reset
+wake_req           out   1      clk_aon   wake request
+wake_ack           in    1      async     wake acknowledge
+cluster_live       in    1      async     the cluster is powered (any wake)
+wake_drained       out   1      clk_aon   no logged invalidation is outstanding
+scan_en            in    1                scan shift enable, 0 in functional mode
+scan_in            in    10               scan chain inputs
+scan_out           out   10               scan chain outputs
+================== ===== ====== ========= ===============================================
+
+The three clocks are asynchronous to each other. Every reset is asserted
+asynchronously and released through a synchronizer of its own domain.
+``wake_ack`` and ``cluster_live`` are synchronized inside the block.
+
+``cluster_live`` and ``wake_drained`` are not in the requirements' port list.
+``cluster_live`` is needed because a wake that the power controller starts
+for its own reasons must not look like an answer to ``wake_req``.
+``wake_drained`` is needed because request and acknowledge alone cannot hold
+the cores on such a wake. Both are explained under `Wake handshake`_.
+
+Node IDs
+--------
+
+=================== ======= ====================================================
+parameter           default use
+=================== ======= ====================================================
+``CLUSTER_NID``     7'h20   SrcID of every response the block gives, TgtID of SNP out
+``PROXY_NID``       7'h21   SrcID of the block's own replayed invalidations
+``REPLAY_DEPTH``    24      replay queue entries, 16 to 28
+=================== ======= ====================================================
+
+Snoop flit
+----------
+
+SNP in and SNP out use the same 96-bit layout. Reserved bits are ignored on
+input and driven 0 on output.
+
+========= ============== =========================================================
+bits      field          notes
+========= ============== =========================================================
+[3:0]     QoS
+[10:4]    TgtID          ignored on SNP in, ``CLUSTER_NID`` on SNP out
+[17:11]   SrcID          home node that sent the snoop
+[25:18]   TxnID
+[30:26]   Opcode         see below
+[66:31]   Addr           PA[39:4]
+[67]      NS
+[68]      DoNotGoToSD
+[69]      RetToSrc
+[70]      TraceTag       not kept through the replay queue; driven 0 on SNP out
+[95:71]   reserved
+========= ============== =========================================================
+
+Opcodes 5'h01 to 5'h0C (SnpShared to SnpStashShared) are data snoops and can
+be filtered. SnpDVMOp (5'h0D) and every other code are always queued for the
+cluster. The block sends its own invalidations as SnpMakeInvalid (5'h0A) with
+SrcID ``PROXY_NID``, TxnID the low eight bits of a count of such snoops sent
+since reset, and Addr[1:0] (PA[5:4]) zero.
+
+A snoop replayed from the queue to the cluster keeps QoS, SrcID, TxnID,
+Opcode, Addr, NS, DoNotGoToSD and RetToSrc. TgtID becomes ``CLUSTER_NID`` and
+TraceTag 0.
+
+Response flit
+-------------
+
+RSP out and RSP in use the same 56-bit layout.
+
+========= ============== =========================================================
+bits      field          notes
+========= ============== =========================================================
+[3:0]     QoS
+[10:4]    TgtID
+[17:11]   SrcID
+[25:18]   TxnID
+[30:26]   Opcode         SnpResp is 5'h01
+[32:31]   RespErr
+[35:33]   Resp           SnpResp_I is 3'b000
+[38:36]   FwdState
+[46:39]   DBID
+[50:47]   PCrdType
+[51]      TraceTag
+[55:52]   reserved
+========= ============== =========================================================
+
+A response that the block gives itself (an own response) has QoS and TxnID of
+the snoop, TgtID equal to the snoop's SrcID, SrcID ``CLUSTER_NID``, Opcode
+SnpResp, Resp SnpResp_I, and every other field 0.
+
+A response on RSP in whose TgtID is ``PROXY_NID`` answers one of the block's
+own invalidations and is absorbed. Every other response on RSP in is passed to
+RSP out unchanged.
+
+Update
+------
+
+``upd_data`` reports one change of the cluster's L2 tags. The interconnect
+reports every fill, upgrade and eviction of the running cluster, and every
+invalidation or downgrade that a snoop forwarded by the block causes, before it
+completes another request to that line.
+
+========= ============== =========================================================
+bits      field          notes
+========= ============== =========================================================
+[33:0]    line           PA[39:6]; set is [9:0], tag is [33:10]
+[36:34]   way
+[38:37]   state          new state (fill, upgrade, downgrade)
+[40:39]   op             0 fill, 1 upgrade, 2 downgrade, 3 eviction
+[47:41]   reserved
+========= ============== =========================================================
+
+- A fill writes the tag and state into the way, whatever it held.
+- An upgrade or downgrade writes the state into the way if the way holds the
+  tag, and changes nothing otherwise.
+- An eviction writes Invalid into the way if the way holds the tag, and
+  changes nothing otherwise.
+
+Every update is a read-modify-write of one macro row, because the macros have
+no write mask. Ways of the row that the update does not name are written back
+corrected, or verbatim if they hold an uncorrectable error.
+
+An update is accepted in a cycle in which ``upd_valid`` and ``upd_ready`` are
+both high. ``upd_data`` must stay stable while ``upd_valid`` is high and
+``upd_ready`` low. ``upd_ready`` may be low in any cycle, and is low while
+``rst_ic_n`` is asserted and during initialization.
+
+Link credits
+------------
+
+Every flit channel is credited. The receiver grants one credit per cycle in
+which its ``*_lcrdv`` is high. The sender holds the credits and may send a flit
+in a cycle only if it holds a credit, which the flit uses.
+
+============ =========================== ====================================
+channel      receiver's buffer            credit rule
+============ =========================== ====================================
+SNP in       4 flits in the block         up to 4 credits outstanding
+RSP out      crossbar                     the block holds up to 15
+SNP out      cluster                      the block holds up to 15, per session
+RSP in       4 flits in the block         up to 4 credits outstanding, per session
+============ =========================== ====================================
+
+The crossbar links (SNP in, RSP out) are reset with ``rst_ic_n``, on both
+sides. The cluster links (SNP out, RSP in) live for one link session, which is
+one four-phase cycle of the wake handshake (below). At the end of a session
+both ends drop every credit on both cluster links.
+
+The block grants no SNP-in credit and holds ``upd_ready`` low until the store
+has been initialized, 256 cycles after ``rst_ic_n`` is released.
+
+Lookups
+-------
+
+Every snoop looks up its set and compares the tag with all eight ways. A way
+whose check bits show a correctable error is corrected before the compare,
+the error is logged, and the corrected row is written back when a write place
+is free (a scrub). A way with an uncorrectable error counts as a hit that
+needs the cluster.
+
+The filter is on only while ``CTRL.FILTER_EN`` is set and has been written
+from 0 to 1 since the latest reset of the hclk and the clk_ic domains (see
+`Resets`_). The cluster is online while the block sees ``cluster_live`` high
+through its synchronizer.
+
+The outcome of a data snoop, with the filter on, is decided as follows. The
+first row that applies wins.
+
+===================================================== ===================================================
+case                                                  outcome
+===================================================== ===================================================
+line matches a valid queue entry                      queued behind it
+uncorrectable error in any way of the set             queued for the cluster
+more than one way holds the tag                       queued for the cluster
+SharedDirty or Unique hit                             queued for the cluster
+SharedClean hit, RetToSrc set                         queued for the cluster
+SharedClean hit, cluster online                       queued for the cluster
+SharedClean hit, cluster offline                      answered SnpResp_I, invalidation logged, way cleared
+miss                                                  answered SnpResp_I
+===================================================== ===================================================
+
+With the filter off, and for SnpDVMOp and other codes that are not data
+snoops, every snoop is queued for the cluster.
+
+An answered snoop gives one own response. A snoop queued for the cluster is
+answered by the cluster, whose response passes to RSP out. A logged
+invalidation is a queue entry that replays SnpMakeInvalid to the cluster.
+
+When a SharedClean hit is answered offline, the block issues a clear. The
+clear is a read-modify-write that writes Invalid into the way only if the way
+still holds the logged tag. The clear runs after the snoop, and an update that
+was accepted earlier has already been applied.
+
+Latency: a snoop whose flit is on ``snp_in`` in cycle 0, that misses or hits
+SharedClean offline, and that meets no other traffic and an RSP-out credit, is
+answered on ``rsp_out`` in cycle 7. The requirement is 8 cycles at most.
+
+Replay queue
+------------
+
+The queue holds ``REPLAY_DEPTH`` entries of 64 bits.
+
+========= ============== =========================================================
+bits      field          notes
+========= ============== =========================================================
+[33:0]    line           PA[39:6]
+[35:34]   chunk          PA[5:4]
+[42:36]   SrcID
+[50:43]   TxnID
+[55:51]   Opcode
+[56]      NS
+[57]      DoNotGoToSD
+[58]      RetToSrc
+[62:59]   QoS
+[63]      kind           0 snoop for the cluster, 1 logged invalidation
+========= ============== =========================================================
+
+Entries leave in the order in which they were entered. Up to five snoops can
+be in flight between scheduling and the queue, and the scheduler reserves a
+place for each of them. A snoop is therefore issued only when the queue has
+more free places than snoops in flight. The usable depth for new entries is
+``REPLAY_DEPTH`` less five (19 at the planned depth), and the queue is full
+when no free place is left beyond the reservations. A full queue holds new
+snoops at the scheduler and requests wake.
+
+Entries drain to SNP out while the wake is granted (below) and an SNP-out
+credit is held, one per cycle at most. A forwarded snoop needs no answer from
+the block. A logged invalidation stays outstanding until its response returns
+on RSP in with TgtID ``PROXY_NID``.
+
+Wake handshake
+--------------
+
+``wake_req`` and ``wake_ack`` follow a strict four-phase handshake on
+``clk_aon``:
+
+1. ``wake_req`` rises only while the block sees ``wake_ack`` low.
+2. The power controller raises ``wake_ack`` once the cluster's snoop port is
+   live and has started a new link session with zero credits on both cluster
+   links.
+3. ``wake_req`` falls when the block no longer needs the cluster.
+4. The power controller lowers ``wake_ack`` only after the cluster's snoop port
+   has answered every snoop it accepted, and ends the link session.
+
+``wake_ack`` answers ``wake_req`` alone. A wake that the power controller
+starts for another reason shows only on ``cluster_live``, which must be high
+before the cores run and may fall only after they have stopped.
+
+The block's request (in clk_ic) is high while a snoop is queued for the
+cluster, while the queue is full, or while the cluster is online and any entry
+is queued. After ``rst_ic_n`` the request stays low until the block has seen
+``wake_ack`` low, so that the session of the earlier credits ends first.
+
+The wake is granted while ``wake_req`` and the synchronized ``wake_ack`` are
+both high. The grant reaches clk_ic through a synchronizer and is also gated
+by the block's own request there, so sending stops in the cycle in which the
+request falls. SNP-out credits are dropped at that point. RSP-in credits are
+counted as returned when the session ends (``wake_ack`` seen low), and flits
+on RSP in are accepted until then.
+
+``wake_drained`` is high while the block sees the cluster online, no logged
+invalidation is queued or outstanding, and ``STATUS.SHADOW_LOST`` is clear.
+After any wake from a collapsed state, the power controller releases the
+cores only once ``wake_drained`` is high. A cold start, in which the cluster's
+L2 starts empty, does not wait for it.
+
+Registers
+---------
+
+The registers are on AHB-Lite in the hclk domain, 32 bits wide at
+word-aligned addresses. Reads return the whole word. A write narrower than 32
+bits is ignored. Unmapped addresses read 0 and ignore writes. Every transfer
+gets an OKAY response.
+
+====== ============ ====== =========================================================
+offset name         access fields
+====== ============ ====== =========================================================
+0x000  CTRL         rw     [0] FILTER_EN
+0x004  STATUS       ro/w1c [0] FILTER_ON, [1] SHADOW_LOST (w1c), [2] INIT_DONE,
+                           [3] WAKE_REQ, [4] WAKE_ACK, [5] CLUSTER_LIVE,
+                           [6] INJ_PENDING
+0x008  ECC_INJ      rw     [31:0] mask
+0x010  ECC_LOG      ro/wc  [0] valid, [1] uncorrectable, [2] overflow, [5:3] way,
+                           [15:6] set, [21:16] syndrome; any write clears it
+0x014  ECC_CE_CNT   ro     corrected errors
+0x018  ECC_UE_CNT   ro     uncorrectable errors
+0x01C  FILT_CNT     ro     snoops answered by the block
+0x020  WAKE_CNT     ro     rising edges of the block's wake request
+0x024  SCRUB_DROP   ro     scrubs dropped for want of a write place
+====== ============ ====== =========================================================
+
+Counters are 32 bits and wrap. STATUS bits other than SHADOW_LOST are read
+through synchronizers and may lag by a few cycles.
+
+The registers from 0x010 to 0x024 live in the clk_ic domain. A read of one of
+them holds ``hreadyout`` low while a request crosses to clk_ic, all of them are
+copied into a held snapshot, and the copy returns. A write to ECC_LOG clears it
+the same way. While clk_ic is in reset or initializing, such a read returns 0
+and such a write does nothing, and neither waits longer than 16 hclk cycles.
+
+FILTER_EN. A write that sets FILTER_EN while SHADOW_LOST is set is refused and
+leaves it 0. The clk_ic domain turns filtering on when it sees a 0 to 1 change
+of FILTER_EN, and off when it sees FILTER_EN clear. FILTER_ON shows the clk_ic
+state.
+
+ECC_INJ. A nonzero write arms a one-shot injection, shown by INJ_PENDING. The
+next update accepted after the clk_ic domain has seen it writes the named way
+with the mask XORed into its 32-bit codeword, and the mask returns to 0. A mask
+with one bit set gives a correctable error, two bits an uncorrectable one.
+
+ECC_LOG holds the first error since it was cleared. Later errors set overflow.
+
+SEC-DED code
+------------
+
+Each way is a 32-bit codeword: tag in [23:0], state in [25:24], check bits in
+[31:26]. The 26 data bits d[25:0] = {state, tag} take the Hamming positions 1
+to 31 that are not powers of two, in increasing order. Check bit c[i] (i = 0
+to 4) is the XOR of the data bits whose position has bit i set, and c[5] is
+the XOR of the other 31 bits. An Invalid way with a zero tag encodes as all
+zeros.
+
+The syndrome is the recomputed c[4:0] XOR the stored one, with c[5] compared
+over the whole word. A nonzero syndrome with a parity mismatch is corrected at
+that position. A zero syndrome with a mismatch is an error in c[5]. A nonzero
+syndrome with matching parity is uncorrectable. The log's syndrome field holds
+{parity mismatch, syndrome[4:0]}.
+
+Ordering at shared resources
+----------------------------
+
+- Update and snoop to one set: an update accepted in cycle t is seen by every
+  snoop whose flit arrives in cycle t+1 or later. A snoop that arrives in
+  cycle t or earlier does not see it. The order is free for a snoop in the
+  same cycle as the update's acceptance, which sees it or not.
+- Snoops to one line: answered or queued in arrival order. A snoop that
+  matches a queue entry is queued behind it, and the cluster sees them in
+  arrival order.
+- Clear and update to one way: both are read-modify-writes in scheduling
+  order. A clear whose tag no longer matches (a later fill) changes nothing.
+- Queue drain and new snoops: new snoops for the cluster enter behind every
+  queued entry, so the queue drains in arrival order.
+- Own and passed responses on RSP out: round robin between the own-response
+  FIFO and the RSP-in FIFO, one flit per credit. Responses from the two
+  sources are in no fixed order against each other.
+- Counter reads and increments: a snapshot holds every increment up to the
+  cycle in which the request arrived in clk_ic and none after it.
+- Scrub and RMW to one macro: a scrub takes a write place only if a place is
+  left for every RMW already issued to that macro. Otherwise the scrub is
+  dropped and counted in SCRUB_DROP.
+
+Throughput
+----------
+
+The block accepts one snoop per cycle and one update every two cycles, when
+each update goes to a bank that no snoop of its cycle reads. A macro serves
+one access per cycle, so a pattern that needs more than that is slowed, never
+lost.
+
+Resets
+------
+
+==================== ==========================================================
+reset alone          effect
+==================== ==========================================================
+``rst_ic_n``         Loses the shadow, the queue, the counters and the log. The
+                     store is initialized again (256 cycles) before credits and
+                     ``upd_ready`` return. SHADOW_LOST is set, filtering is off
+                     until FILTER_EN is written again from 0 to 1, and the wake
+                     request stays low until ``wake_ack`` has been seen low.
+``hresetn``          Clears CTRL and ECC_INJ, so filtering turns off in clk_ic.
+                     A transfer in progress is dropped. Counters are kept.
+``rst_aon_n``        Restarts the handshake with ``wake_req`` and
+                     ``wake_drained`` low, and clears SHADOW_LOST.
+==================== ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset or
+initializing.
+
+SHADOW_LOST lives in the clk_aon domain, so that neither ``rst_ic_n`` nor
+``hresetn`` clears it. Software clears it by writing 1 after the cluster's L2
+has been cleaned and invalidated.
+
+Scan
+----
+
+``scan_en`` high shifts the ten chains and forces every clock gate open.
+Chains 0 to 7 are clocked by ``clk_ic``, chain 8 by ``hclk`` and chain 9 by
+``clk_aon``. In functional mode ``scan_en`` is 0 and ``scan_out`` carries no
+function.

@@ -1,0 +1,3 @@
+// placeholder
+module snp_bank;
+endmodule

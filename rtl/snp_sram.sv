@@ -1,0 +1,10 @@
+// One 256 x 128 single-port tag macro.
+module snp_sram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+endmodule

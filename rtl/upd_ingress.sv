@@ -1,0 +1,3 @@
+// placeholder
+module upd_ingress;
+endmodule

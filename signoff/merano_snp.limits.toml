@@ -1,0 +1,95 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x128 = 2.5
+
+[timing]
+max_delay_ns = 1.176
+
+[[timing.clock]]
+name = "clk_ic"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk_ic"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.clock]]
+name = "clk_aon"
+modes = ["func"]
+period_ns = 52.083
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.clock]]
+name = ["hclk", "clk_aon"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.150]
+optional = true
+
+[[timing.port]]
+name = ["snp_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["rsp_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["upd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["snp_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["rsp_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hrdata*", "hresp"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[goal]]
+figure = "bench_snoop_rate_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_update_rate_permille"
+min = 500
