@@ -322,7 +322,10 @@ on RSP in are accepted until then.
 invalidation is queued or outstanding, and ``STATUS.SHADOW_LOST`` is clear.
 After any wake from a collapsed state, the power controller releases the
 cores only once ``wake_drained`` is high. A cold start, in which the cluster's
-L2 starts empty, does not wait for it.
+L2 starts empty, does not wait for it. ``wake_drained`` follows
+``cluster_live`` through two synchronizers, so after lowering ``cluster_live``
+the power controller must see ``wake_drained`` low before it raises
+``cluster_live`` again.
 
 Registers
 ---------
@@ -349,8 +352,11 @@ offset name         access fields
 0x024  SCRUB_DROP   ro     scrubs dropped for want of a write place
 ====== ============ ====== =========================================================
 
-Counters are 32 bits and wrap. STATUS bits other than SHADOW_LOST are read
-through synchronizers and may lag by a few cycles.
+Counters are 32 bits and wrap. STATUS bits are read through synchronizers
+and may lag by a few cycles of their own clock. A FILTER_EN write that follows
+a SHADOW_LOST clear by less than four hclk cycles and four clk_aon cycles may
+still be refused, so software reads SHADOW_LOST back as 0 before writing
+FILTER_EN.
 
 The registers from 0x010 to 0x024 live in the clk_ic domain. A read of one of
 them holds ``hreadyout`` low while a request crosses to clk_ic, all of them are
@@ -435,7 +441,14 @@ reset alone          effect
 ==================== ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset or
-initializing.
+initializing. The response path does not wait for the store: after
+``rst_ic_n`` is released, flits on RSP in (sent on credits of the old session)
+are accepted and passed to RSP out as usual. Flits that arrive while
+``rst_ic_n`` is asserted are lost with the transactions that the reset ends.
+
+At power-on all three resets are asserted together. SHADOW_LOST is set after
+every release of ``rst_ic_n``, the power-on reset included, so boot software
+clears it once the cluster's L2 has been initialized.
 
 SHADOW_LOST lives in the clk_aon domain, so that neither ``rst_ic_n`` nor
 ``hresetn`` clears it. Software clears it by writing 1 after the cluster's L2
