@@ -298,7 +298,8 @@ Wake handshake
 2. The power controller raises ``wake_ack`` once the cluster's snoop port is
    live and has started a new link session with zero credits on both cluster
    links.
-3. ``wake_req`` falls when the block no longer needs the cluster.
+3. ``wake_req`` falls when the block no longer needs the cluster, and never
+   before ``wake_ack`` has risen.
 4. The power controller lowers ``wake_ack`` only after the cluster's snoop port
    has answered every snoop it accepted, and ends the link session.
 
@@ -361,8 +362,8 @@ FILTER_EN.
 The registers from 0x010 to 0x024 live in the clk_ic domain. A read of one of
 them holds ``hreadyout`` low while a request crosses to clk_ic, all of them are
 copied into a held snapshot, and the copy returns. A write to ECC_LOG clears it
-the same way. While clk_ic is in reset or initializing, such a read returns 0
-and such a write does nothing, and neither waits longer than 16 hclk cycles.
+the same way. While clk_ic is in reset or initializing, or if the copy has not returned
+after 12 wait states, such a read returns 0 and such a write does nothing.
 
 FILTER_EN. A write that sets FILTER_EN while SHADOW_LOST is set is refused and
 leaves it 0. The clk_ic domain turns filtering on when it sees a 0 to 1 change
@@ -441,7 +442,11 @@ reset alone          effect
 ==================== ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset or
-initializing. The response path does not wait for the store: after
+initializing. Each domain leaves reset on the second edge of its own clock
+after its reset input is released. On AHB-Lite, a transfer whose address phase
+is sampled before that edge is answered OKAY with read data 0 and has no
+effect, and a transfer from that edge on is served. The clk_ic ports refuse
+transfers by credits and ``upd_ready`` until initialization ends. The response path does not wait for the store: after
 ``rst_ic_n`` is released, flits on RSP in (sent on credits of the old session)
 are accepted and passed to RSP out as usual. Flits that arrive while
 ``rst_ic_n`` is asserted are lost with the transactions that the reset ends.

@@ -5,4 +5,12 @@ module snp_icg (
   input  logic test_enable,
   output logic gclk
 );
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gclk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
 endmodule

@@ -32,4 +32,230 @@ module snp_regs (
   input  logic        snap_ack_toggle_ic, // asynchronous
   input  logic [5:0][31:0] snap_data_ic // qualified by the acknowledge
 );
+
+  localparam logic [9:0] CTRL       = 10'h000;
+  localparam logic [9:0] STATUS     = 10'h001;
+  localparam logic [9:0] ECC_INJ    = 10'h002;
+  localparam logic [9:0] ECC_LOG    = 10'h004;
+  localparam logic [9:0] SCRUB_DROP = 10'h009;
+  localparam logic [2:0] SIZE_WORD  = 3'b010;
+
+  // Snapshot accesses give up after this many wait states, which keeps
+  // every access within 16 hclk cycles even with clk_ic stopped.
+  localparam logic [3:0] WAIT_LIMIT = 4'd12;
+
+  // SYNCHRONIZERS
+  logic [4:0] status_sync;
+  logic       filter_on;
+  logic       ic_ready;
+  logic       wake_req_seen;
+  logic       wake_ack_seen;
+  logic       live;
+  logic       shadow_lost;
+  logic       inj_done;
+  logic       snap_ack;
+
+  snp_sync #(.WIDTH(5)) u_status_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     ({cluster_live, wake_ack, wake_req_aon, ic_ready_ic, filter_on_ic}),
+    .q     (status_sync)
+  );
+
+  assign {live, wake_ack_seen, wake_req_seen, ic_ready, filter_on} = status_sync;
+
+  // Reset high, so that an enable written in the first cycles after hresetn
+  // is refused until the real bit has arrived.
+  snp_sync #(.RESET_VALUE(1'b1)) u_lost_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (shadow_lost_aon),
+    .q     (shadow_lost)
+  );
+
+  snp_sync u_inj_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (inj_done_toggle_ic),
+    .q     (inj_done)
+  );
+
+  snp_sync u_snap_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (snap_ack_toggle_ic),
+    .q     (snap_ack)
+  );
+
+  // ADDRESS PHASE
+  logic [9:0] word;
+  logic       access;
+  logic       full_write;
+  logic       local_write;
+  logic       snap_start;
+  logic [2:0] snap_start_index;
+
+  assign word             = haddr[11:2];
+  assign access           = hsel && hready && htrans[1];
+  assign full_write       = access && hwrite && (hsize == SIZE_WORD);
+  assign local_write      = full_write && (word == CTRL || word == STATUS || word == ECC_INJ);
+  assign snap_start       = hwrite ? (full_write && word == ECC_LOG) : (access && word >= ECC_LOG && word <= SCRUB_DROP);
+  assign snap_start_index = 3'(word - ECC_LOG);
+
+  // Byte offset and the SEQ bit select nothing here
+  logic unused_bits;
+
+  assign unused_bits = ^{haddr[1:0], htrans[0]};
+
+  // DATA PHASE WRITES
+  logic       write_q;
+  logic [9:0] write_word_q;
+  logic       write_ctrl;
+  logic       write_status;
+  logic       write_inj;
+
+  assign write_ctrl   = write_q && write_word_q == CTRL;
+  assign write_status = write_q && write_word_q == STATUS;
+  assign write_inj    = write_q && write_word_q == ECC_INJ;
+
+  // CONTROL REGISTERS
+  logic        filter_en_q;
+  logic        filter_en_next;
+  logic        lost_clear_q;
+  logic        lost_clear_next;
+  logic        inj_request_q;
+  logic        inj_request_next;
+  logic [31:0] inj_mask_q;
+  logic [31:0] inj_mask_next;
+  logic        inj_busy_next;
+  logic        inj_start;
+
+  // lost_clear_toggle carries a level, held until the bit reads clear.
+  assign lost_clear_next = (write_status && hwdata[1] && shadow_lost) || (lost_clear_q && shadow_lost);
+  assign filter_en_next  = write_ctrl ? (hwdata[0] && !shadow_lost) : filter_en_q;
+
+  // Injection request, four-phase
+  assign inj_start        = write_inj && hwdata != '0 && !inj_request_q && !inj_done;
+  assign inj_request_next = inj_start || (inj_request_q && !inj_done);
+  assign inj_mask_next    = inj_start ? hwdata : (inj_request_next ? inj_mask_q : '0);
+  assign inj_busy_next    = inj_request_next || inj_done;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      filter_en_q   <= 1'b0;
+      lost_clear_q  <= 1'b0;
+      inj_request_q <= 1'b0;
+      inj_mask_q    <= '0;
+    end else begin
+      filter_en_q   <= filter_en_next;
+      lost_clear_q  <= lost_clear_next;
+      inj_request_q <= inj_request_next;
+      inj_mask_q    <= inj_mask_next;
+    end
+  end
+
+  // LOCAL READ DATA
+  // Read from the next values, so that a read right behind a write sees it.
+  logic [31:0] local_data;
+
+  always_comb begin
+    local_data = '0;
+    case (word)
+      CTRL:    local_data[0] = filter_en_next;
+      STATUS:  local_data[6:0] = {inj_busy_next, live, wake_ack_seen, wake_req_seen, ic_ready, shadow_lost, filter_on};
+      ECC_INJ: local_data = inj_mask_next;
+      default: local_data = '0;
+    endcase
+  end
+
+  // SNAPSHOT
+  logic        snap_wait_q;
+  logic        snap_issued_q;
+  logic        snap_write_q;
+  logic [2:0]  snap_index_q;
+  logic [3:0]  wait_count_q;
+  logic        snap_toggle_q;
+  logic        snap_clear_log_q;
+  logic        snap_match;
+  logic        snap_done;
+  logic        snap_abort;
+  logic        snap_issue;
+  logic [31:0] snap_word;
+
+  // Wait state control
+  assign snap_match = snap_ack == snap_toggle_q;
+  assign snap_done  = snap_wait_q && snap_issued_q && snap_match && ic_ready;
+  assign snap_abort = snap_wait_q && !snap_done && (!ic_ready || wait_count_q == WAIT_LIMIT);
+  assign snap_issue = snap_wait_q && !snap_issued_q && snap_match && !snap_abort;
+
+  // Word select
+  assign snap_word = snap_data_ic[snap_index_q];
+
+  // Request and wait
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      snap_wait_q      <= 1'b0;
+      snap_issued_q    <= 1'b0;
+      snap_write_q     <= 1'b0;
+      snap_index_q     <= '0;
+      wait_count_q     <= '0;
+      snap_toggle_q    <= 1'b0;
+      snap_clear_log_q <= 1'b0;
+    end else if (snap_start) begin
+      snap_wait_q      <= 1'b1;
+      snap_issued_q    <= 1'b0;
+      snap_write_q     <= hwrite;
+      snap_index_q     <= snap_start_index;
+      wait_count_q     <= '0;
+    end else if (snap_done || snap_abort) begin
+      snap_wait_q      <= 1'b0;
+    end else if (snap_wait_q) begin
+      wait_count_q     <= wait_count_q + 4'd1;
+      if (snap_issue) begin
+        snap_issued_q    <= 1'b1;
+        snap_toggle_q    <= !snap_toggle_q;
+        snap_clear_log_q <= snap_write_q;
+      end
+    end
+  end
+
+  // BUS RESPONSE
+  logic        hreadyout_q;
+  logic [31:0] hrdata_q;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      write_q      <= 1'b0;
+      write_word_q <= '0;
+      hreadyout_q  <= 1'b1;
+      hrdata_q     <= '0;
+    end else begin
+      write_q      <= local_write;
+      write_word_q <= word;
+      if (snap_start) begin
+        hreadyout_q <= 1'b0;
+        hrdata_q    <= '0;
+      end else if (access) begin
+        hrdata_q    <= hwrite ? '0 : local_data;
+      end else if (snap_done) begin
+        hreadyout_q <= 1'b1;
+        hrdata_q    <= snap_write_q ? '0 : snap_word;
+      end else if (snap_abort) begin
+        hreadyout_q <= 1'b1;
+        hrdata_q    <= '0;
+      end
+    end
+  end
+
+  // OUTPUTS
+  assign hreadyout         = hreadyout_q;
+  assign hrdata            = hrdata_q;
+  assign hresp             = 1'b0;
+  assign filter_en         = filter_en_q;
+  assign lost_clear_toggle = lost_clear_q;
+  assign inj_mask          = inj_mask_q;
+  assign inj_toggle        = inj_request_q;
+  assign snap_toggle       = snap_toggle_q;
+  assign snap_clear_log    = snap_clear_log_q;
+
 endmodule

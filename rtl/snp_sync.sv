@@ -8,4 +8,20 @@ module snp_sync #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
+
+  logic [WIDTH-1:0] meta_q;  // first stage, may go metastable
+  logic [WIDTH-1:0] sync_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_q <= {WIDTH{RESET_VALUE}};
+      sync_q <= {WIDTH{RESET_VALUE}};
+    end else begin
+      meta_q <= d;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign q = sync_q;
+
 endmodule

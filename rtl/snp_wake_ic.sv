@@ -21,4 +21,87 @@ module snp_wake_ic (
   output logic session_end,        // session over: cluster-link credits are void
   output logic wake_event          // one cycle at each rise of req_ic
 );
+
+  // SYNCHRONIZERS
+  logic live;
+  logic granted;
+  logic session_idle;
+  logic shadow_lost;
+
+  snp_sync u_live_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cluster_live),
+    .q     (live)
+  );
+
+  snp_sync u_granted_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (granted_aon),
+    .q     (granted)
+  );
+
+  snp_sync u_idle_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (session_idle_aon),
+    .q     (session_idle)
+  );
+
+  snp_sync u_lost_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (shadow_lost_aon),
+    .q     (shadow_lost)
+  );
+
+  // REQUEST
+  // After reset the request waits for an idle session, because the
+  // credits of a session that was open across rst_ic_n are unknown.
+  logic allowed_q;
+  logic req_q;
+  logic req_next;
+  logic send_ok_q;
+  logic wake_event_q;
+
+  assign req_next = (need_cluster || queue_full || (live && any_queued)) && allowed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allowed_q    <= 1'b0;
+      req_q        <= 1'b0;
+      send_ok_q    <= 1'b0;
+      wake_event_q <= 1'b0;
+    end else begin
+      allowed_q    <= allowed_q || session_idle;
+      req_q        <= req_next;
+      send_ok_q    <= granted && req_next;
+      wake_event_q <= req_next && !req_q;
+    end
+  end
+
+  // DRAINED AND LOST
+  logic drained_q;
+  logic lost_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_q <= 1'b0;
+      lost_q    <= 1'b1;
+    end else begin
+      drained_q <= live && inval_idle;
+      lost_q    <= lost_q && !shadow_lost;
+    end
+  end
+
+  // OUTPUTS
+  assign req_ic      = req_q;
+  assign drained_ic  = drained_q;
+  assign lost_ic     = lost_q;
+  assign online      = live;
+  assign send_ok     = send_ok_q;
+  assign session_end = session_idle;
+  assign wake_event  = wake_event_q;
+
 endmodule
