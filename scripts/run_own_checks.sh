@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: scripts/run_own_checks.sh DATABASE.odb NETLIST.v [PARASITICS.spef]"
+  exit 2
+fi
+database=$1
+netlist=$2
+spef=${3:-}
+
+logs=build/own/checks
+mkdir -p "$logs"
+failed=0
+
+# Each script ends with RESULT lines. A script that prints none, or exits
+# non-zero with nothing but PASS, counts as failed.
+run() {
+  local label=$1
+  local subject=$2
+  shift 2
+  local log=$logs/$label.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local results
+  results=$(grep -E "^RESULT " "$log" | sed 's/^RESULT //')
+  if [ -z "$results" ]; then
+    printf "%-16s FAIL no result, exit %d (see %s) [%s]\n" "$label" "$status" "$log" "$subject"
+    failed=1
+    return
+  fi
+  local reported_fail=0
+  grep -q -E "^[^ ]+ FAIL" <<< "$results" && reported_fail=1
+  while read -r name verdict figure; do
+    if [ "$verdict" = PASS ] && [ $status -ne 0 ] && [ $reported_fail -eq 0 ]; then
+      verdict=FAIL
+      figure="$figure, but the script exited with $status"
+    fi
+    [ "$verdict" = PASS ] || failed=1
+    printf "%-16s %-4s %s [%s]\n" "$name" "$verdict" "$figure" "$subject"
+  done <<< "$results"
+}
+
+# CLOCK TREE
+run clock_report "$(basename "$database")${spef:+ with $(basename "$spef")}" scripts/clock_report.tcl "$database" ${spef:+"$spef"}
+
+# GATING AND VT MIX
+run gating_database "$(basename "$database")" scripts/gating_share.tcl "$database"
+run gating_netlist "$(basename "$netlist")" scripts/gating_share.tcl "$netlist"
+run vt_database "$(basename "$database")" scripts/vt_mix.tcl "$database"
+run vt_netlist "$(basename "$netlist")" scripts/vt_mix.tcl "$netlist"
+
+# FOUR-STATE SIMULATION
+run xcheck_icarus RTL scripts/xcheck/run_xcheck.sh --frontend icarus
+run xcheck_yosys RTL scripts/xcheck/run_xcheck.sh --frontend yosys
+
+exit $failed
