@@ -33,10 +33,24 @@
   "bench": {
     "top": "merano_snp_tb",
     "files": ["tb/merano_snp_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=queue",
+      "+test=ecc",
+      "+test=resets",
+      "+test=filter",
+      "+test=credits",
+      "+test=updates",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/snp_ref.py",

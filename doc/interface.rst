@@ -442,10 +442,11 @@ reset alone          effect
 ==================== ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset or
-initializing. Each domain leaves reset on the second edge of its own clock
-after its reset input is released. On AHB-Lite, a transfer whose address phase
-is sampled before that edge is answered OKAY with read data 0 and has no
-effect, and a transfer from that edge on is served. The clk_ic ports refuse
+initializing. The reset synchronizer of each domain releases its logic after
+the second edge of its own clock that follows the release of the reset input,
+so the logic acts from the third edge on. On AHB-Lite, a transfer whose
+address phase is sampled before the third hclk edge is answered OKAY with
+read data 0 and has no effect, and a transfer from that edge on is served. The clk_ic ports refuse
 transfers by credits and ``upd_ready`` until initialization ends. The response path does not wait for the store: after
 ``rst_ic_n`` is released, flits on RSP in (sent on credits of the old session)
 are accepted and passed to RSP out as usual. Flits that arrive while

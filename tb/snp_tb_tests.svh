@@ -1,0 +1,1632 @@
+  // RUN SUPPORT
+  string  subtest_name   = "";
+  int     subtest_errors = 0;
+  logic   ctrl_expected   = 1'b0;
+  logic   filter_expected = 1'b0;
+
+  function automatic void subtest(string name);
+    subtest_name   = name;
+    subtest_errors = errors;
+  endfunction
+
+  function automatic void subtest_done(string detail = "");
+    string verdict;
+    verdict = (errors == subtest_errors) ? "ok" : $sformatf("FAILED (%0d errors)", errors - subtest_errors);
+    if (detail != "") $display("%s: %s (%s): %s", test_name, subtest_name, detail, verdict);
+    else $display("%s: %s: %s", test_name, subtest_name, verdict);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk_ic);
+  endtask
+
+  task automatic aon_cycles(int count);
+    repeat (count) @(posedge clk_aon);
+    @(negedge clk_ic);
+  endtask
+
+  task automatic wait_update(int u, int limit = 3000);
+    longint start;
+    start = now;
+    while (update_accepted_at[u] < 0) begin
+      cycles(1);
+      if (now - start > limit) give_up($sformatf("update %0d not accepted within %0d cycles", u, limit));
+    end
+  endtask
+
+  task automatic wait_stimulus(int limit = 20000);
+    longint start;
+    start = now;
+    while (tx_queue.size() > 0 || tx_background.size() > 0 || update_queue.size() > 0 || update_current >= 0) begin
+      cycles(1);
+      if (now - start > limit) begin
+        list_leftovers();
+        give_up($sformatf("stimulus not taken within %0d cycles (%0d snoops, %0d updates waiting, %0d SNP-in credits held, upd_ready %0b)",
+                          limit, tx_queue.size() + tx_background.size(), update_queue.size() + (update_current >= 0),
+                          crossbar_snoop_credits, upd_ready));
+      end
+    end
+  endtask
+
+  // until the snoop is answered or has reached the cluster
+  task automatic wait_observed(int r, int limit = 3000);
+    longint start;
+    start = now;
+    while (!rec[r].answered && !rec[r].forwarded && !rec[r].stale) begin
+      cycles(1);
+      if (now - start > limit) give_up($sformatf("no outcome within %0d cycles for %s", limit, describe(r)));
+    end
+  endtask
+
+  task automatic wait_complete(int r, int limit = 20000);
+    longint start;
+    start = now;
+    while (!rec[r].complete) begin
+      cycles(1);
+      if (now - start > limit) give_up($sformatf("not completed within %0d cycles: %s", limit, describe(r)));
+    end
+  endtask
+
+  task automatic wait_quiet(int quiet, int limit = 20000);
+    longint start;
+    wait_stimulus(limit);
+    start = now;
+    while (now - last_event_at < quiet) begin
+      cycles(1);
+      if (now - start > limit) give_up("traffic did not settle");
+    end
+  endtask
+
+  task automatic wait_rest(int limit = 20000);
+    longint start;
+    start = now;
+    while (wake_req || wake_ack || cluster_live || wake_drained || pc_state != PC_ASLEEP || session_state != SESSION_CLOSED) begin
+      cycles(8);
+      if (now - start > limit)
+        give_up($sformatf("wake handshake not back at rest (wake_req %0b wake_ack %0b cluster_live %0b wake_drained %0b)",
+                          wake_req, wake_ack, cluster_live, wake_drained));
+    end
+  endtask
+
+  function automatic void list_leftovers();
+    int shown;
+    shown = 0;
+    foreach (open_records[i]) begin
+      int e;
+      e = open_records[i];
+      if (rec[e].stale || shown >= 6) continue;
+      if (!rec[e].complete) begin
+        $display("  waiting: %s answered %0b forwarded %0b cluster answered %0b", describe(e),
+                 rec[e].answered, rec[e].forwarded, rec[e].cluster_answered);
+        shown++;
+      end else if (rec[e].log == LOG_DEFINITE && !rec[e].inval_answered) begin
+        $display("  logged invalidation sent %0b answered %0b: %s", rec[e].inval_sent, rec[e].inval_answered, describe(e));
+        shown++;
+      end
+    end
+  endfunction
+
+  // Whatever is left needs the cluster, so an own wake of the power controller brings it up.
+  task automatic drain_work(int limit);
+    longint start;
+    crossbar_grant_budget = -1;
+    cluster_grant_budget  = -1;
+    pc_hold               = 1'b0;
+    wait_quiet(60, limit);
+    start = now;
+    if (work_left() > 0) begin
+      pc_own_wake = 1'b1;
+      while (work_left() > 0) begin
+        cycles(16);
+        if (now - start > limit) begin
+          list_leftovers();
+          give_up($sformatf("%0d snoops or logged invalidations still outstanding after a wake (the cluster holds %0d RSP-in credits for %0d answers)",
+                            work_left(), cluster_response_credits, pending_entry.size()));
+        end
+      end
+      if (!shadow_lost_expected) begin
+        while (!pc_cores_running) begin
+          cycles(16);
+          if (now - start > limit) give_up("wake_drained did not rise after every logged invalidation was answered");
+        end
+      end
+      pc_own_wake = 1'b0;
+    end
+    wait_rest(limit);
+    settle_maybe_logs();
+  endtask
+
+  int drains_requested = 0;
+  int drains_served    = 0;
+  int drain_limit      = 20000;
+
+  initial begin
+    forever begin
+      wait (drains_requested > drains_served);
+      drain_work(drain_limit);
+      drains_served++;
+    end
+  end
+
+  task automatic drain_all(int limit = 20000);
+    drain_limit = limit;
+    drains_requested++;
+    wait (drains_served == drains_requested);
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) report_error($sformatf("%s reads %08h, expected %08h", what, value, expected));
+  endtask
+
+  task automatic read_status_bit(int bit_index, logic expected, string what, int tries = 30);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      reg_read(REG_STATUS, value);
+      if (value[bit_index] == expected) return;
+    end
+    report_error($sformatf("STATUS.%s stays %0b, expected %0b", what, value[bit_index], expected));
+  endtask
+
+  task automatic set_filter(logic enable);
+    int          window;
+    logic        accepted;
+    logic [31:0] value;
+    window   = open_filter_window();
+    accepted = enable && !shadow_lost_expected;
+    reg_write(REG_CTRL, {31'b0, enable});
+    if (accepted && !ctrl_expected) filter_expected = 1'b1;
+    if (!accepted) filter_expected = 1'b0;
+    ctrl_expected = accepted;
+    reg_read(REG_CTRL, value);
+    if (value[0] != ctrl_expected)
+      report_error($sformatf("CTRL.FILTER_EN reads %0b after writing %0b, expected %0b", value[0], enable, ctrl_expected));
+    read_status_bit(STATUS_FILTER_ON, filter_expected, "FILTER_ON");
+    repeat (10) @(posedge hclk);
+    read_status_bit(STATUS_FILTER_ON, filter_expected, "FILTER_ON", 1);
+    close_filter_window(window, filter_expected, 4);
+  endtask
+
+  task automatic clear_shadow_lost();
+    reg_write(REG_STATUS, 32'h2);
+    shadow_lost_expected   = 1'b0;
+    shadow_lost_changed_at = now;
+    read_status_bit(STATUS_SHADOW_LOST, 1'b0, "SHADOW_LOST");
+  endtask
+
+  function automatic void check_latency(longint latency, string what);
+    if (latency > 8)
+      report_error($sformatf("%s answered after %0d cycles, over the 8-cycle requirement", what, latency));
+    else if (latency != 7)
+      report_error($sformatf("%s answered after %0d cycles, the interface specification (Lookups) gives 7", what, latency));
+  endfunction
+
+  function automatic logic [31:0] log_word(logic uncorrectable, int way, logic [9:0] set, logic [5:0] syndrome);
+    return {10'b0, syndrome, set, 3'(way), 1'b0, uncorrectable, 1'b1};
+  endfunction
+
+  // BRING-UP
+  task automatic bring_up(logic enable_filter);
+    logic [31:0] value;
+    clear_shadow();
+    #20;
+    rst_aon_n = 1'b1;
+    #30;
+    hresetn = 1'b1;
+    #10;
+    rst_ic_n = 1'b1;
+
+    subtest("reset release and store initialization");
+    while (!ic_initialized) cycles(1);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_INIT_DONE]) break;
+    end
+    if (!value[STATUS_INIT_DONE]) report_error("STATUS.INIT_DONE stays 0 after initialization");
+
+    // A cold start may or may not report SHADOW_LOST. The L2 is empty, so it is cleared either way.
+    if (value[STATUS_SHADOW_LOST]) begin
+      shadow_lost_expected = 1'b1;
+      clear_shadow_lost();
+    end
+    shadow_lost_expected = 1'b0;
+    ctrl_expected        = 1'b0;
+    filter_expected      = 1'b0;
+    subtest_done($sformatf("first SNP-in credit %0d cycles after release", first_credit_at - ic_released_at));
+    if (enable_filter) set_filter(1'b1);
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    int          left;
+    int          forwarded;
+    int          logged;
+    drain_all(30000);
+
+    subtest("end of run");
+    reg_read(REG_FILT_CNT, value);
+    if (value != 32'(filtered_expected))
+      report_error($sformatf("FILT_CNT reads %0d, the block answered %0d snoops since rst_ic_n", value, filtered_expected));
+    left = 0;
+    forwarded = 0;
+    logged = 0;
+    for (int r = 0; r < record_count; r++) begin
+      if (rec[r].forwarded) forwarded++;
+      if (rec[r].log == LOG_DEFINITE) logged++;
+      if (!rec[r].sent || rec[r].stale) continue;
+      if (!rec[r].complete && left < 5) begin
+        report_error($sformatf("never answered: %s", describe(r)));
+        left++;
+      end
+      if (rec[r].log == LOG_DEFINITE && !(rec[r].inval_sent && rec[r].inval_answered))
+        report_error($sformatf("logged invalidation never answered: %s", describe(r)));
+    end
+    for (int r = 0; r < record_count; r++) begin
+      if (rec[r].stale && rec[r].must_pass && !rec[r].passed)
+        report_error($sformatf("answer sent after rst_ic_n never reached RSP out: %s", describe(r)));
+    end
+    if (tx_queue.size() + tx_background.size() != 0) report_error("snoops never sent");
+    subtest_done($sformatf("%0d snoops, %0d answered by the block, %0d forwarded, %0d logged, %0d left open, %0d updates",
+                           arrival_count, snoops_answered_by_block, forwarded, logged, open_outcomes, update_count));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  // GENERATORS
+  localparam int WORKLOAD_CYCLES = 4352;
+  localparam int MEASURE_FROM    = 128;
+  localparam int MEASURE_CYCLES  = 4096;
+
+  longint      workload_start   = 0;
+  real         measure_from_ns  = 0.0;
+  real         measure_to_ns    = 0.0;
+  logic [33:0] workload_hits [8][2];
+  logic [33:0] workload_lines [4][$];
+  logic [2:0]  workload_ways  [4][$];
+
+  function automatic void stream_step();
+    int bank;
+    if (now % stream_period != 0 || tx_background.size() >= 2 || stream_banks == 4'b0000) return;
+    do bank = below(4); while (!stream_banks[bank]);
+    void'(background_snoop(miss_line(set_in(bank, below(256))), 5'(1 + below(12))));
+  endfunction
+
+  // One snoop every cycle to one pair of banks and one update every two cycles to the other pair.
+  function automatic void workload_step();
+    longint      k;
+    int          period;
+    int          snoop_base;
+    int          update_base;
+    int          bank;
+    logic [33:0] line;
+    int          r;
+    k = now + 1 - workload_start;
+    if (k < 0) return;
+    if (k == MEASURE_FROM) begin
+      measuring = 1'b1;
+      measure_from_ns = $realtime;
+    end
+    if (k == MEASURE_FROM + MEASURE_CYCLES) begin
+      measuring = 1'b0;
+      measure_to_ns = $realtime;
+    end
+    if (k >= WORKLOAD_CYCLES) begin
+      workload_on = 1'b0;
+      return;
+    end
+    period      = int'(k / 512);
+    snoop_base  = (period % 2 == 0) ? 0 : 2;
+    update_base = 2 - snoop_base;
+
+    // snoop: mostly misses, two SharedClean hits per period in periods 1 to 6
+    bank = snoop_base + int'(k % 2);
+    if (period >= 1 && period <= 6 && (k % 512) >= 200 && (k % 512) <= 201)
+      line = workload_hits[period][int'(k % 2)];
+    else
+      line = miss_line(set_in(bank, below(256)));
+    r = new_snoop(line, 5'(1 + below(12)));
+    rec[r].not_before = 64'(now + 1);
+
+    // update: fills, with evictions and upgrades of earlier fills
+    if (k % 2 == 0) begin
+      int roll;
+      bank = update_base + int'((k / 2) % 2);
+      roll = below(10);
+      if (roll < 2 && workload_lines[bank].size() > 8) begin
+        line = workload_lines[bank].pop_front();
+        void'(new_update(line, int'(workload_ways[bank].pop_front()), ST_I, OP_EVICT, now + 1));
+      end else if (roll < 3 && workload_lines[bank].size() > 0) begin
+        void'(new_update(workload_lines[bank][0], int'(workload_ways[bank][0]), ST_UQ, OP_UPGRADE, now + 1));
+      end else begin
+        int way;
+        way  = 1 + below(7);
+        line = fresh_line(set_in(bank, below(256)));
+        void'(new_update(line, way, (below(4) == 0) ? ST_UQ : ST_SC, OP_FILL, now + 1));
+        workload_lines[bank].push_back(line);
+        workload_ways[bank].push_back(3'(way));
+      end
+    end
+  endfunction
+
+  // RANDOM TRAFFIC
+  int          random_snoop_permille  = 600;
+  int          random_update_permille = 300;
+  logic [9:0]  random_sets [24];
+  logic [23:0] random_tags [24][6];
+
+  // snoops to the line still sending, unobserved, or answered with a clear that may still be landing
+  function automatic bit update_would_race(logic [33:0] line);
+    foreach (tx_queue[i]) if (flit_line(rec[tx_queue[i]].flit) == line) return 1;
+    foreach (open_records[i]) begin
+      int e;
+      e = open_records[i];
+      if (rec[e].stale || flit_line(rec[e].flit) != line) continue;
+      if (!rec[e].answered && !rec[e].forwarded) return 1;
+      if (rec[e].log != LOG_NONE && longint'(rec[e].done_at) + 64 > now) return 1;
+    end
+    return 0;
+  endfunction
+
+  // a fill, upgrade or downgrade of the line not yet accepted
+  function automatic bit snoop_would_race(logic [33:0] line);
+    if (update_current >= 0 && update_data[update_current][33:0] == line && update_data[update_current][40:39] != OP_EVICT)
+      return 1;
+    foreach (update_queue[i]) begin
+      if (update_data[update_queue[i]][33:0] == line && update_data[update_queue[i]][40:39] != OP_EVICT) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void random_setup(int seed);
+    prng = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    for (int i = 0; i < 10; i++) void'(random32());
+    for (int k = 0; k < 24; k++) begin
+      // more sets in bank 0, so that bank conflicts are common
+      random_sets[k] = set_in((k < 8) ? 0 : k % 4, below(256));
+      for (int t = 0; t < 6; t++) random_tags[k][t] = fresh_line(10'h0)[33:10];
+    end
+  endfunction
+
+  function automatic void random_step();
+    // snoop
+    if (tx_queue.size() < 3 && below(1000) < random_snoop_permille) begin
+      logic [33:0] line;
+      logic [4:0]  opcode;
+      int          roll;
+      int          k;
+      k = below(24);
+      if (below(4) == 0) line = miss_line(random_sets[k]);
+      else line = line_of(random_sets[k], random_tags[k][below(6)]);
+      roll = below(100);
+      if (roll < 88) opcode = 5'(1 + below(12));
+      else if (roll < 96) opcode = SNP_DVM_OP;
+      else opcode = 5'(14 + below(18));
+      if (!snoop_would_race(line)) void'(new_snoop(line, opcode, below(100) < 8));
+    end
+
+    // update
+    if (update_queue.size() < 2 && below(1000) < random_update_permille) begin
+      int          k;
+      int          way;
+      int          roll;
+      logic [9:0]  set;
+      logic [33:0] line;
+      k    = below(24);
+      set  = random_sets[k];
+      way  = below(8);
+      roll = below(100);
+      if (roll >= 50 && shadow[set][way].state != ST_I && !way_unsure[set][way] && way_error[set][way] == ERR_NONE) begin
+        logic [23:0] tag;
+        tag  = (below(5) != 0) ? shadow[set][way].tag : random_tags[k][below(6)];
+        line = line_of(set, tag);
+        if (roll < 65) begin
+          if (!update_would_race(line)) void'(new_update(line, way, ST_UQ, OP_UPGRADE));
+        end else if (roll < 80) begin
+          if (!update_would_race(line)) void'(new_update(line, way, ST_SC, OP_DOWNGRADE));
+        end else begin
+          void'(new_update(line, way, ST_I, OP_EVICT));
+        end
+      end else begin
+        logic [1:0] state;
+        roll  = below(100);
+        state = (roll < 60) ? ST_SC : (roll < 75) ? ST_SD : ST_UQ;
+        line  = line_of(set, random_tags[k][below(6)]);
+        if (!update_would_race(line)) void'(new_update(line, way, state, OP_FILL));
+      end
+    end
+  endfunction
+
+  function automatic void ic_generate();
+    if (stream_on) stream_step();
+    if (workload_on) workload_step();
+    if (random_on) random_step();
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    bring_up(1'b1);
+
+    // SharedClean lines for the hits, in the banks that are snooped in their period
+    for (int period = 1; period <= 6; period++) begin
+      for (int j = 0; j < 2; j++) begin
+        int bank;
+        bank = ((period % 2 == 0) ? 0 : 2) + j;
+        workload_hits[period][j] = line_of(set_in(bank, 10 + period), 24'h0e0000 + 24'(period * 2 + j));
+        void'(new_update(workload_hits[period][j], 0, ST_SC, OP_FILL));
+      end
+    end
+    wait_quiet(20);
+
+    subtest("sustained workload, filter on, cluster offline");
+    workload_start = now + 2;
+    workload_on = 1'b1;
+    while (workload_on) cycles(16);
+    wait_quiet(40);
+    if (measured_snoops != MEASURE_CYCLES || measured_updates != MEASURE_CYCLES / 2)
+      report_error($sformatf("workload took %0d snoops and %0d updates in %0d cycles, the targets are one and one half per cycle",
+                             measured_snoops, measured_updates, MEASURE_CYCLES));
+    subtest_done($sformatf("%0d snoops and %0d updates in %0d cycles", measured_snoops, measured_updates, MEASURE_CYCLES));
+    $display("FIGURE snoop_rate_permille %0d", measured_snoops * 1000 / MEASURE_CYCLES);
+    $display("FIGURE update_rate_permille %0d", measured_updates * 1000 / MEASURE_CYCLES);
+    $display("FIGURE workload_from_ns %0d", longint'(measure_from_ns));
+    $display("FIGURE workload_to_ns %0d", longint'(measure_to_ns));
+    finish_run();
+  endtask
+
+  task automatic test_latency();
+    int          r;
+    int          u;
+    longint      worst;
+    logic [33:0] line;
+    bring_up(1'b1);
+    worst = 0;
+
+    // DR9: every region starts from a long idle, with its clock gate closed
+    subtest("miss and SharedClean hit latency in every bank after idle (DR9)");
+    for (int bank = 0; bank < 4; bank++) begin
+      cycles(300);
+      r = new_snoop(miss_line(set_in(bank, 17 + bank)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+      wait_observed(r, 200);
+      check_latency(longint'(rec[r].done_at - rec[r].arrival), $sformatf("miss in bank %0d", bank));
+      if (longint'(rec[r].done_at - rec[r].arrival) > worst) worst = longint'(rec[r].done_at - rec[r].arrival);
+
+      for (int macro = 0; macro < 2; macro++) begin
+        line = line_of(set_in(bank, 40 + 2 * bank + macro), 24'h0a2000 + 24'(bank * 2 + macro));
+        u = new_update(line, macro * 4 + bank, ST_SC, OP_FILL);
+        wait_update(u);
+        cycles(300);
+        r = new_snoop(line, SNP_SHARED, 1'b0, EXPECT_ANSWER);
+        wait_observed(r, 200);
+        check_latency(longint'(rec[r].done_at - rec[r].arrival),
+                      $sformatf("SharedClean hit in bank %0d macro %0d", bank, macro));
+        if (longint'(rec[r].done_at - rec[r].arrival) > worst) worst = longint'(rec[r].done_at - rec[r].arrival);
+        if (rec[r].log != LOG_DEFINITE) report_error("offline SharedClean hit not taken as a logged invalidation");
+      end
+    end
+    subtest_done($sformatf("worst %0d cycles", worst));
+    $display("FIGURE snoop_latency_cycles %0d", worst);
+
+    // DR8: nothing is in flight when the update arrives
+    subtest("snoop one cycle after an update on an idle block (DR8)");
+    cycles(300);
+    line = line_of(set_in(2, 99), 24'h0a3000);
+    u = new_update(line, 6, ST_UQ, OP_FILL);
+    r = snoop_after(u, 1, line, SNP_SHARED, EXPECT_FORWARD);
+    wait_observed(r, 5000);
+    if (rec[r].arrival != update_accepted_at[u] + 1) report_error("bench could not place the snoop one cycle after the update");
+    subtest_done();
+    finish_run();
+  endtask
+
+  task automatic test_ordering();
+    logic [9:0]  set;
+    logic [33:0] line_unique;
+    logic [33:0] line_clean;
+    logic [33:0] line_a [2][5];
+    logic [33:0] line_b [2][5];
+    int          update_a [2][5];
+    int          snoop_a [2][5];
+    int          r [8];
+    int          u;
+    int          u0;
+    longint      start;
+    bring_up(1'b1);
+
+    subtest("same-line order behind a queued snoop and a logged invalidation");
+    set         = set_in(0, 5);
+    line_unique = line_of(set, 24'h0b0001);
+    line_clean  = line_of(set, 24'h0b0002);
+    void'(new_update(line_unique, 0, ST_UQ, OP_FILL));
+    void'(new_update(line_clean, 5, ST_SC, OP_FILL));
+    wait_quiet(20);
+    pc_hold = 1'b1;
+    r[0] = new_snoop(line_clean, SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    r[1] = new_snoop(line_clean, SNP_CLEAN, 1'b0, EXPECT_FORWARD);
+    r[2] = new_snoop(line_unique, SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    r[3] = new_snoop(line_unique, SNP_ONCE, 1'b0, EXPECT_FORWARD);
+    r[4] = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    r[5] = new_snoop(line_unique, SNP_UNIQUE, 1'b0, EXPECT_FORWARD);
+    r[6] = new_snoop(line_clean, SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    wait_observed(r[4], 400);
+    cycles(200);
+    if (rec[r[1]].arrival != rec[r[0]].arrival + 1) report_error("bench could not send the two snoops to one line back to back");
+    for (int i = 0; i < 7; i++) begin
+      if (i != 0 && i != 4 && rec[r[i]].forwarded)
+        report_error($sformatf("queued snoop left while the cluster was held off: %s", describe(r[i])));
+    end
+    drain_all();
+    r[7] = new_snoop(line_clean, SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[7]);
+    if (rec[r[7]].log != LOG_NONE) report_error("the line answered and logged earlier still hits after its clear");
+    subtest_done();
+
+    // DR3: the first update waits for bank 2, which snoops keep busy, and holds the fill of a line
+    // in idle bank 1 behind it, so a snoop to that line finds its own bank free
+    subtest("update stalled behind another, snoop one cycle after its acceptance (DR3)");
+    for (int offset = 0; offset < 3; offset++) begin
+      start = now + 20;
+      for (int i = 0; i < 2; i++) begin
+        r[i] = new_snoop(miss_line(set_in(2, 40 + i)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+        rec[r[i]].not_before = 64'(start + offset + i);
+      end
+      line_unique = line_of(set_in(1, 32 + offset), 24'h0b1010 + 24'(offset));
+      u0 = new_update(line_of(set_in(2, 32 + offset), 24'h0b1020 + 24'(offset)), 3, ST_UQ, OP_FILL, start + 2);
+      u  = new_update(line_unique, 5, ST_UQ, OP_FILL, start + 2);
+      r[2] = snoop_after(u, 1, line_unique, SNP_SHARED, EXPECT_FORWARD);
+      wait_update(u);
+      cycles(20);
+      if (rec[r[2]].arrival != update_accepted_at[u] + 1)
+        report_error($sformatf("bench placed the snoop %0d cycles after the update", longint'(rec[r[2]].arrival) - update_accepted_at[u]));
+    end
+    drain_all();
+    subtest_done();
+
+    subtest("snoops one cycle before, in and after an update's acceptance");
+    start = now + 30;
+    line_unique = line_of(set_in(2, 31), 24'h0b1001);
+    u  = new_update(line_unique, 5, ST_UQ, OP_FILL, start);
+    r[0] = new_snoop(line_unique, SNP_SHARED);
+    rec[r[0]].not_before = 64'(start - 1);
+    r[1] = new_snoop(line_unique, SNP_SHARED);
+    rec[r[1]].not_before = 64'(start);
+    r[2] = snoop_after(u, 1, line_unique, SNP_SHARED, EXPECT_FORWARD);
+    wait_update(u);
+    wait_observed(r[2], 6000);
+    if (rec[r[0]].arrival >= update_accepted_at[u]) report_error("bench could not send a snoop before the update's acceptance");
+    if (rec[r[2]].arrival != update_accepted_at[u] + 1) report_error("bench could not place the snoop one cycle after acceptance");
+    subtest_done($sformatf("snoops at %0d, %0d and %0d from the acceptance",
+                           longint'(rec[r[0]].arrival) - update_accepted_at[u],
+                           longint'(rec[r[1]].arrival) - update_accepted_at[u],
+                           longint'(rec[r[2]].arrival) - update_accepted_at[u]));
+    drain_all();
+
+    // DR1: the lookup reads the row while the fill still waits to be written
+    subtest("fills followed by lookups of the same set at gaps of 1 to 4 cycles (DR1)");
+    pc_hold       = 1'b1;
+    stream_banks  = 4'b0010;
+    stream_period = 2;
+    stream_on     = 1'b1;
+    for (int gap = 1; gap <= 4; gap++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        set = set_in(1, 60 + gap * 2 + macro);
+        line_a[macro][gap] = line_of(set, 24'h0b2000 + 24'(gap * 16 + macro * 2));
+        line_b[macro][gap] = line_of(set, 24'h0b2001 + 24'(gap * 16 + macro * 2));
+        update_a[macro][gap] = new_update(line_a[macro][gap], macro * 4 + 1, ST_SC, OP_FILL);
+        u = new_update(line_b[macro][gap], macro * 4 + 2, ST_UQ, OP_FILL);
+        snoop_a[macro][gap] = snoop_after(update_a[macro][gap], gap, line_a[macro][gap], SNP_SHARED, EXPECT_ANSWER);
+        void'(snoop_after(u, gap, line_b[macro][gap], SNP_SHARED, EXPECT_FORWARD));
+        wait_observed(snoop_a[macro][gap], 400);
+        cycles(20);
+      end
+    end
+    stream_on = 1'b0;
+    for (int gap = 1; gap <= 4; gap++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        if (longint'(rec[snoop_a[macro][gap]].arrival) != update_accepted_at[update_a[macro][gap]] + gap)
+          report_error($sformatf("bench placed the gap-%0d lookup at %0d", gap,
+                                 longint'(rec[snoop_a[macro][gap]].arrival) - update_accepted_at[update_a[macro][gap]]));
+      end
+    end
+    drain_all();
+
+    // the clear of line A rewrote the row that holds line B
+    for (int gap = 1; gap <= 4; gap++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        void'(new_snoop(line_a[macro][gap], SNP_SHARED, 1'b0, EXPECT_ANSWER));
+        void'(new_snoop(line_b[macro][gap], SNP_SHARED, 1'b0, EXPECT_FORWARD));
+      end
+    end
+    drain_all();
+    subtest_done();
+
+    // DR2: every snoop reads the macro that every update writes
+    subtest("snoops and updates aimed at one macro are slowed, never lost (DR2)");
+    stream_banks  = 4'b1000;
+    stream_period = 1;
+    stream_on     = 1'b1;
+    cycles(20);
+    measured_snoops  = 0;
+    measured_updates = 0;
+    start = now;
+    for (int i = 0; i < 60; i++) u = new_update(line_of(set_in(3, i * 4 + 1), 24'h0b3000 + 24'(i)), i % 4, ST_UQ, OP_FILL,
+                                                 now + 2 * i + 4);
+    measuring = 1'b1;
+    wait_update(u, 6000);
+    measuring = 1'b0;
+    stream_on = 1'b0;
+    wait_quiet(40);
+    for (int i = 0; i < 60; i++) void'(new_snoop(line_of(set_in(3, i * 4 + 1), 24'h0b3000 + 24'(i)), SNP_SHARED, 1'b0,
+                                                 EXPECT_FORWARD));
+    drain_all();
+    subtest_done($sformatf("%0d snoops and %0d updates taken in %0d cycles", measured_snoops, measured_updates, now - start));
+    measured_snoops  = 0;
+    measured_updates = 0;
+    finish_run();
+  endtask
+
+  task automatic test_queue();
+    logic [33:0] lines [32];
+    int          r [32];
+    int          held [6];
+    int          requests;
+    int          sessions;
+    logic [31:0] wakes_before;
+    logic [31:0] wakes_after;
+    longint      start;
+    longint      last_answer;
+    bring_up(1'b1);
+
+    // DR11: five places stay reserved for snoops in flight
+    subtest("queue full at the usable depth of 19 requests wake (DR11)");
+    for (int i = 0; i < 25; i++) begin
+      lines[i] = line_of(set_in(i % 4, 100 + i), 24'h0c0000 + 24'(i));
+      void'(new_update(lines[i], i % 8, ST_SC, OP_FILL));
+    end
+    wait_quiet(20);
+    reg_read(REG_WAKE_CNT, wakes_before);
+    requests = pc_requests;
+    pc_hold = 1'b1;
+    for (int i = 0; i < USABLE_DEPTH - 1; i++) r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    for (int i = 0; i < USABLE_DEPTH - 1; i++) wait_observed(r[i], 600);
+    aon_cycles(6);
+    if (wake_req) report_error("wake requested with 18 logged invalidations, below the usable depth");
+    r[18] = new_snoop(lines[18], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[18], 600);
+    start = now;
+    while (!wake_req && now - start < 600) cycles(1);
+    if (!wake_req) report_error("19 queued entries did not request wake");
+    for (int i = 0; i < 5; i++) held[i] = new_snoop(lines[19 + i], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    held[5] = new_snoop(miss_line(set_in(1, 7)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    cycles(600);
+    for (int i = 0; i < 6; i++) begin
+      if (rec[held[i]].answered || rec[held[i]].forwarded)
+        report_error($sformatf("snoop passed the scheduler while the queue was full: %s", describe(held[i])));
+    end
+    read_status_bit(STATUS_WAKE_REQ, 1'b1, "WAKE_REQ");
+    subtest_done();
+
+    subtest("queue drains on wake in arrival order");
+    pc_hold = 1'b0;
+    for (int i = 0; i < 6; i++) wait_complete(held[i]);
+    wait_rest();
+    reg_read(REG_WAKE_CNT, wakes_after);
+    if (wakes_after - wakes_before != 1 || pc_requests - requests != 1)
+      report_error($sformatf("one wake expected, WAKE_CNT counted %0d and wake_req rose %0d times",
+                             wakes_after - wakes_before, pc_requests - requests));
+    subtest_done();
+
+    // DR4: the session ends while the cluster still owes answers
+    subtest("wake ended with traffic in flight, snoop as wake_req falls (DR4)");
+    for (int i = 0; i < 12; i++) begin
+      lines[i] = line_of(set_in(i % 4, 150 + i), 24'h0c1000 + 24'(i));
+      void'(new_update(lines[i], 7 - i % 8, ST_UQ, OP_FILL));
+    end
+    wait_quiet(20);
+    cluster_delay_min = 100;
+    cluster_delay_max = 250;
+    sessions = pc_sessions;
+    for (int i = 0; i < 4; i++) r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    start = now;
+    while (!wake_ack) begin
+      cycles(1);
+      if (now - start > 3000) give_up("no wake for the forwarded snoops");
+    end
+    for (int i = 4; i < 10; i++) begin
+      cycles(40);
+      r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    end
+    start = now;
+    while (wake_req) begin
+      cycles(1);
+      if (now - start > 8000) give_up("wake_req never fell");
+    end
+    r[10] = new_snoop(lines[10], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    cycles(1);
+    r[11] = new_snoop(lines[11], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    for (int i = 0; i < 12; i++) wait_complete(r[i], 30000);
+    wait_rest();
+    cluster_delay_min = 4;
+    cluster_delay_max = 40;
+    subtest_done($sformatf("%0d sessions", pc_sessions - sessions));
+
+    // DR5: the power controller wakes the cluster for its own reasons
+    subtest("unrequested wake with logged invalidations and a slow cluster (DR5)");
+    for (int i = 0; i < 6; i++) begin
+      lines[i] = line_of(set_in(i % 4, 170 + i), 24'h0c2000 + 24'(i));
+      void'(new_update(lines[i], i, ST_SC, OP_FILL));
+    end
+    wait_quiet(20);
+    cluster_delay_min = 300;
+    cluster_delay_max = 400;
+    for (int i = 0; i < 6; i++) r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    for (int i = 0; i < 6; i++) wait_observed(r[i]);
+    aon_cycles(6);
+    if (wake_req) report_error("logged invalidations alone requested wake while the cluster is offline");
+    pc_own_wake = 1'b1;
+    start = now;
+    while (!pc_cores_running) begin
+      cycles(4);
+      if (now - start > 12000) give_up("cores never released on an unrequested wake");
+    end
+    last_answer = 0;
+    for (int i = 0; i < 6; i++) begin
+      if (!rec[r[i]].inval_answered) report_error($sformatf("cores released before the invalidation of %s was answered", describe(r[i])));
+      if (longint'(rec[r[i]].inval_answered_at) > last_answer) last_answer = longint'(rec[r[i]].inval_answered_at);
+    end
+
+    // the running cluster fills lines, and clean hits now go to it
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = line_of(set_in(i, 180 + i), 24'h0c3000 + 24'(i));
+      void'(new_update(lines[i], 4 + i, ST_SC, OP_FILL));
+    end
+    wait_quiet(20);
+    for (int i = 0; i < 4; i++) r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    for (int i = 0; i < 4; i++) wait_complete(r[i]);
+    pc_own_wake = 1'b0;
+    wait_rest();
+    aon_cycles(4);
+    if (wake_drained) report_error("wake_drained stays high after the cluster went offline");
+    cluster_delay_min = 4;
+    cluster_delay_max = 40;
+    subtest_done($sformatf("cores waited %0d cycles after the last answer", drained_rose_at - last_answer));
+
+    subtest("unrequested wake with an empty queue");
+    requests = pc_requests;
+    pc_own_wake = 1'b1;
+    start = now;
+    while (!pc_cores_running) begin
+      cycles(4);
+      if (now - start > 4000) give_up("cores never released on an unrequested wake with nothing queued");
+    end
+    aon_cycles(8);
+    if (pc_requests != requests) report_error("wake_req rose with nothing queued");
+    pc_own_wake = 1'b0;
+    wait_rest();
+    subtest_done();
+
+    // DR7: the cluster answers these with data, which the block does not see
+    subtest("forwarded Unique hits followed by a return to sleep (DR7)");
+    for (int i = 0; i < 6; i++) begin
+      lines[i] = line_of(set_in(i % 4, 190 + i), 24'h0c4000 + 24'(i));
+      void'(new_update(lines[i], i, ST_UQ, OP_FILL));
+    end
+    wait_quiet(20);
+    cluster_data_percent = 100;
+    for (int i = 0; i < 6; i++) r[i] = new_snoop(lines[i], SNP_UNIQUE, 1'b0, EXPECT_FORWARD);
+    for (int i = 0; i < 6; i++) wait_complete(r[i]);
+    start = now;
+    while (wake_req || wake_ack) begin
+      cycles(8);
+      if (now - start > 6000) give_up("the block kept the cluster awake after its Unique hits were answered with data");
+    end
+    cluster_data_percent = 0;
+    wait_rest();
+    subtest_done();
+    finish_run();
+  endtask
+
+  task automatic arm_injection(logic [31:0] mask);
+    logic [31:0] value;
+    reg_write(REG_ECC_INJ, mask);
+    read_expect(REG_ECC_INJ, mask, "ECC_INJ after arming");
+    read_status_bit(STATUS_INJ_PENDING, 1'b1, "INJ_PENDING", 1);
+    cycles(80);
+    inject_armed = 1'b1;
+    inject_mask  = mask;
+  endtask
+
+  task automatic inject_fill(logic [33:0] line, int way, logic [1:0] state, logic [31:0] mask);
+    int u;
+    arm_injection(mask);
+    u = new_update(line, way, state, OP_FILL);
+    wait_update(u);
+    if (inject_update != u) report_error("injection not taken by the expected update");
+    read_status_bit(STATUS_INJ_PENDING, 1'b0, "INJ_PENDING");
+    read_expect(REG_ECC_INJ, 32'h0, "ECC_INJ after use");
+  endtask
+
+  task automatic test_ecc();
+    logic [9:0]  set;
+    logic [33:0] line;
+    logic [33:0] line_e [6];
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [31:0] base_ce;
+    logic [31:0] base_ue;
+    logic [31:0] base_drop;
+    logic [31:0] count;
+    logic [31:0] after_rmw;
+    logic [31:0] drop;
+    logic [5:0]  syndrome;
+    logic [5:0]  syndrome_other;
+    int          r;
+    int          u;
+    int          rmw_counted;
+    bring_up(1'b1);
+
+    subtest("correctable error found by a lookup, logged, counted and written back");
+    set  = set_in(0, 200);
+    line = line_of(set, 24'h0d0001);
+    mask = 32'h0000_0080;
+    inject_fill(line, 2, ST_UQ, mask);
+    syndrome = ecc_syndrome(ecc_encode({ST_UQ, line[33:10]}) ^ mask);
+    reg_write(REG_ECC_LOG, 32'h0);
+    reg_read(REG_ECC_CE_CNT, base_ce);
+    reg_read(REG_ECC_UE_CNT, base_ue);
+    reg_read(REG_SCRUB_DROP, base_drop);
+
+    // the raw tag of way 2 now equals this line, which must still miss
+    r = new_snoop(line ^ 34'(32'h80 << 10), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r);
+    cycles(60);
+    read_expect(REG_ECC_LOG, log_word(1'b0, 2, set, syndrome), "ECC_LOG after a correctable error");
+    read_expect(REG_ECC_CE_CNT, base_ce + 1, "ECC_CE_CNT");
+    read_expect(REG_ECC_UE_CNT, base_ue, "ECC_UE_CNT");
+    r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r);
+    cycles(60);
+    reg_read(REG_SCRUB_DROP, drop);
+    if (drop == base_drop) read_expect(REG_ECC_CE_CNT, base_ce + 1, "ECC_CE_CNT after the scrub");
+    reg_write(REG_ECC_LOG, 32'h0);
+    read_expect(REG_ECC_LOG, 32'h0, "ECC_LOG after a clearing write");
+    subtest_done();
+
+    subtest("uncorrectable error found by lookups, kept by an RMW, sent to the cluster");
+    set  = set_in(1, 201);
+    line = line_of(set, 24'h0d0010);
+    mask = 32'h0010_0008;
+    inject_fill(line, 5, ST_SC, mask);
+    syndrome = ecc_syndrome(ecc_encode({ST_SC, line[33:10]}) ^ mask);
+    reg_write(REG_ECC_LOG, 32'h0);
+    reg_read(REG_ECC_UE_CNT, base_ue);
+    r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    wait_observed(r, 6000);
+    cycles(60);
+    read_expect(REG_ECC_LOG, log_word(1'b1, 5, set, syndrome), "ECC_LOG after an uncorrectable error");
+    read_expect(REG_ECC_UE_CNT, base_ue + 1, "ECC_UE_CNT");
+
+    // An RMW of way 6 shares the row. Whether an RMW counts what it finds is not specified, so either is taken.
+    line = line_of(set, 24'h0d0011);
+    void'(new_update(line, 6, ST_SC, OP_FILL));
+    wait_quiet(20);
+    cycles(40);
+    reg_read(REG_ECC_UE_CNT, after_rmw);
+    if (after_rmw - base_ue - 1 > 1) report_error($sformatf("one RMW counted %0d uncorrectable errors", after_rmw - base_ue - 1));
+    r = new_snoop(line, SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    wait_observed(r, 6000);
+    cycles(60);
+    read_expect(REG_ECC_UE_CNT, after_rmw + 1, "ECC_UE_CNT after a lookup of the kept error");
+
+    // the refill may count the error it overwrites, the lookup after it finds none
+    void'(new_update(line_of(set, 24'h0d0012), 5, ST_SC, OP_FILL));
+    wait_quiet(20);
+    cycles(40);
+    reg_read(REG_ECC_UE_CNT, count);
+    r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r, 6000);
+    cycles(60);
+    read_expect(REG_ECC_UE_CNT, count, "ECC_UE_CNT after the way was refilled");
+    drain_all();
+    subtest_done();
+
+    subtest("correctable error found by an RMW and written back corrected");
+    set  = set_in(2, 202);
+    line = line_of(set, 24'h0d0020);
+    inject_fill(line, 1, ST_UQ, 32'h0800_0000);
+    reg_read(REG_ECC_CE_CNT, base_ce);
+    void'(new_update(line_of(set, 24'h0d0021), 3, ST_SC, OP_FILL));
+    wait_quiet(20);
+    cycles(40);
+    reg_read(REG_ECC_CE_CNT, after_rmw);
+    if (after_rmw - base_ce > 1) report_error($sformatf("one RMW counted %0d corrected errors", after_rmw - base_ce));
+    rmw_counted = int'(after_rmw - base_ce);
+    r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r);
+    cycles(60);
+    read_expect(REG_ECC_CE_CNT, after_rmw, "ECC_CE_CNT after a lookup of the corrected row");
+    subtest_done($sformatf("the RMW counted %0d", rmw_counted));
+
+    // DR10: one lookup needs two scrubs
+    subtest("two erroneous macros in one lookup (DR10)");
+    set  = set_in(3, 203);
+    line = line_of(set, 24'h0d0030);
+    inject_fill(line, 0, ST_UQ, 32'h0000_0002);
+    syndrome = ecc_syndrome(ecc_encode({ST_UQ, line[33:10]}) ^ 32'h0000_0002);
+    inject_fill(line_of(set, 24'h0d0031), 7, ST_UQ, 32'h4000_0000);
+    syndrome_other = ecc_syndrome(ecc_encode({ST_UQ, 24'h0d0031}) ^ 32'h4000_0000);
+    reg_write(REG_ECC_LOG, 32'h0);
+    reg_read(REG_ECC_CE_CNT, base_ce);
+    reg_read(REG_SCRUB_DROP, base_drop);
+    r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r);
+    cycles(60);
+
+    // The specification does not say whether two errors of one lookup count once or twice.
+    reg_read(REG_ECC_CE_CNT, count);
+    if (count - base_ce != 1 && count - base_ce != 2)
+      report_error($sformatf("ECC_CE_CNT rose by %0d for one lookup with two corrected errors", count - base_ce));
+    reg_read(REG_ECC_LOG, value);
+    if (value[1:0] != 2'b01 || value[15:6] != set ||
+        !((value[5:3] == 3'd0 && value[21:16] == syndrome) || (value[5:3] == 3'd7 && value[21:16] == syndrome_other)))
+      report_error($sformatf("ECC_LOG reads %08h after errors in ways 0 and 7 of set %0d", value, set));
+    r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r);
+    cycles(60);
+    reg_read(REG_SCRUB_DROP, drop);
+    if (drop == base_drop) read_expect(REG_ECC_CE_CNT, count, "ECC_CE_CNT after both scrubs");
+
+    // several such lookups back to back while updates keep the bank's write buffers busy
+    for (int i = 0; i < 4; i++) begin
+      line_e[i] = line_of(set_in(3, 210 + i), 24'h0d0040 + 24'(i));
+      inject_fill(line_e[i], 1, ST_UQ, 32'h1 << (3 + i));
+      inject_fill(line_of(set_in(3, 210 + i), 24'h0d0050 + 24'(i)), 5, ST_UQ, 32'h1 << (10 + i));
+    end
+    reg_read(REG_ECC_CE_CNT, base_ce);
+    reg_read(REG_SCRUB_DROP, base_drop);
+    for (int i = 0; i < 16; i++) void'(new_update(line_of(set_in(3, 220 + i), 24'h0d0060 + 24'(i)), i % 8, ST_SC, OP_FILL, now + 2 * i));
+    for (int i = 0; i < 8; i++) void'(new_snoop(miss_line(set_in(3, 210 + i % 4)), SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    wait_quiet(60);
+    reg_read(REG_ECC_CE_CNT, count);
+    reg_read(REG_SCRUB_DROP, drop);
+    for (int i = 0; i < 4; i++) void'(new_snoop(miss_line(set_in(3, 210 + i)), SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    wait_quiet(60);
+    if (drop == base_drop) read_expect(REG_ECC_CE_CNT, count, "ECC_CE_CNT after the scrubs of the burst");
+    subtest_done($sformatf("%0d corrected, %0d scrubs dropped", count - base_ce, drop - base_drop));
+
+    subtest("scrub competing with RMWs for one macro's write buffer");
+    set  = set_in(0, 230);
+    line = line_of(set, 24'h0d0070);
+    inject_fill(line, 2, ST_UQ, 32'h0000_1000);
+    reg_read(REG_SCRUB_DROP, base_drop);
+    stream_banks  = 4'b0001;
+    stream_period = 1;
+    stream_on     = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      void'(new_update(line_of(set_in(0, 231 + i % 20), 24'h0d0080 + 24'(i)), i % 4, ST_UQ, OP_FILL, now + 2 * i + 2));
+      if (i % 10 == 0) void'(new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    end
+    u = new_update(line_of(set, 24'h0d0071), 3, ST_SC, OP_FILL, now + 90);
+    wait_update(u);
+    stream_on = 1'b0;
+    wait_quiet(60);
+    reg_read(REG_ECC_CE_CNT, count);
+    r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r);
+    cycles(60);
+    read_expect(REG_ECC_CE_CNT, count, "ECC_CE_CNT after the row was rewritten by an RMW");
+    reg_read(REG_SCRUB_DROP, drop);
+    for (int i = 0; i < 40; i++)
+      void'(new_snoop(line_of(set_in(0, 231 + i % 20), 24'h0d0080 + 24'(i)), SNP_SHARED, 1'b0, (i < 20) ? EXPECT_ANY : EXPECT_FORWARD));
+    drain_all();
+    subtest_done($sformatf("%0d scrubs dropped", drop - base_drop));
+
+    subtest("corrected ways still hit");
+    void'(new_snoop(line_of(set_in(0, 200), 24'h0d0001), SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    void'(new_snoop(line_of(set_in(3, 203), 24'h0d0030), SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    void'(new_snoop(line_of(set_in(3, 203), 24'h0d0031), SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    drain_all();
+    subtest_done();
+    finish_run();
+  endtask
+
+  task automatic test_resets();
+    logic [33:0] line_clean [2];
+    logic [33:0] line_unique [6];
+    logic [31:0] value;
+    int          r [8];
+    int          u;
+    int          first;
+    int          sessions;
+    int          window;
+    int          ticket;
+    int          dropped;
+    longint      start;
+    bring_up(1'b1);
+
+    // DR6 and DR8: the shadow and the queue are lost, the cluster keeps its lines
+    subtest("rst_ic_n alone in mid-traffic, first access after initialization (DR6, DR8)");
+    for (int i = 0; i < 2; i++) begin
+      line_clean[i] = line_of(set_in(i, 40), 24'h0f0000 + 24'(i));
+      void'(new_update(line_clean[i], 2, ST_SC, OP_FILL));
+    end
+    line_unique[0] = line_of(set_in(2, 40), 24'h0f0010);
+    void'(new_update(line_unique[0], 3, ST_UQ, OP_FILL));
+    wait_quiet(20);
+    pc_hold = 1'b1;
+    r[0] = new_snoop(line_clean[0], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    r[1] = new_snoop(line_clean[1], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    r[2] = new_snoop(line_unique[0], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    stream_banks  = 4'b1111;
+    stream_period = 2;
+    stream_on     = 1'b1;
+    for (int i = 0; i < 20; i++) void'(new_update(fresh_line(set_in(i % 4, 60 + i)), i % 8, ST_SC, OP_FILL, now + 3 * i));
+    cycles(40);
+    stream_on = 1'b0;
+    while (update_queue.size() > 0 || update_current >= 0) cycles(1);
+
+    // this update is offered during the reset and held until upd_ready rises
+    u = new_update(line_of(set_in(3, 41), 24'h0f0020), 4, ST_UQ, OP_FILL);
+    #0.3;
+    rst_ic_n = 1'b0;
+    reg_read(REG_FILT_CNT, value);
+    if (value != 0) report_error($sformatf("FILT_CNT reads %0d while clk_ic is in reset", value));
+    cycles(4);
+    first = new_snoop(miss_line(set_in(1, 42)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    #0.3;
+    rst_ic_n = 1'b1;
+    cycles(20);
+    reg_read(REG_FILT_CNT, value);
+    if (value != 0) report_error($sformatf("FILT_CNT reads %0d while clk_ic initializes", value));
+    reg_write(REG_ECC_LOG, 32'h0);
+    while (!ic_initialized) cycles(1);
+    while (!rec[first].sent) begin
+      cycles(1);
+      if (now - first_credit_at > 100) give_up("the first snoop after rst_ic_n was never sent");
+    end
+    if (rec[first].arrival != first_credit_at + 1) report_error("the first snoop did not go in the cycle after the first credit");
+    wait_update(u, 400);
+    if (update_accepted_at[u] != first_ready_at) report_error("the held update was not accepted in the first cycle of upd_ready");
+    if (first_credit_at - ic_released_at < INIT_CYCLES || first_ready_at - ic_released_at < INIT_CYCLES)
+      report_error("a port accepted before the store was initialized");
+    read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST");
+    read_status_bit(STATUS_FILTER_ON, 1'b0, "FILTER_ON");
+    read_expect(REG_FILT_CNT, 32'h0, "FILT_CNT after rst_ic_n");
+    read_expect(REG_ECC_LOG, 32'h0, "ECC_LOG after rst_ic_n");
+    read_expect(REG_ECC_CE_CNT, 32'h0, "ECC_CE_CNT after rst_ic_n");
+
+    // the refused enable, with the filter off every snoop goes to the cluster
+    reg_write(REG_CTRL, 32'h0);
+    ctrl_expected = 1'b0;
+    set_filter(1'b1);
+    pc_hold = 1'b0;
+    r[3] = new_snoop(line_clean[0], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    wait_complete(first);
+    wait_complete(r[3]);
+    if (wake_drained) report_error("wake_drained high while SHADOW_LOST is set");
+    wait_rest();
+
+    // software has cleaned and invalidated the L2
+    clear_shadow_lost();
+    pc_own_wake = 1'b1;
+    start = now;
+    while (!pc_cores_running) begin
+      cycles(4);
+      if (now - start > 4000) give_up("cores never released after SHADOW_LOST was cleared");
+    end
+    pc_own_wake = 1'b0;
+    wait_rest();
+    set_filter(1'b1);
+    r[4] = new_snoop(line_clean[1], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[4]);
+    subtest_done();
+
+    subtest("rst_ic_n during a live session, then a fresh session");
+    for (int i = 0; i < 6; i++) begin
+      line_unique[i] = line_of(set_in(i % 4, 50 + i), 24'h0f0030 + 24'(i));
+      void'(new_update(line_unique[i], i, ST_UQ, OP_FILL));
+    end
+    wait_quiet(20);
+    cluster_delay_min = 200;
+    cluster_delay_max = 300;
+    for (int i = 0; i < 4; i++) r[i] = new_snoop(line_unique[i], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    wait_observed(r[1], 6000);
+    sessions = pc_sessions;
+    #0.4;
+    rst_ic_n = 1'b0;
+    cycles(4);
+    #0.2;
+    rst_ic_n = 1'b1;
+    for (int i = 0; i < 3; i++) r[4 + i] = new_snoop(miss_line(set_in(i, 55)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    for (int i = 4; i < 7; i++) wait_complete(r[i], 30000);
+    if (pc_sessions == sessions) report_error("no fresh session after rst_ic_n");
+    wait_rest();
+
+    // the cluster answered the snoops of the old session after the reset, and RSP out carried them
+    for (int i = 0; i < 4; i++) begin
+      if (rec[r[i]].must_pass && !rec[r[i]].passed)
+        report_error($sformatf("answer sent after rst_ic_n never reached RSP out: %s", describe(r[i])));
+    end
+    cluster_delay_min = 4;
+    cluster_delay_max = 40;
+    subtest_done();
+
+    subtest("rst_aon_n alone in mid-traffic, first handshake edge after release");
+    read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST");
+    for (int i = 0; i < 4; i++) r[i] = new_snoop(miss_line(set_in(i, 56)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    start = now;
+    while (!wake_ack || !rec[r[0]].forwarded) begin
+      cycles(1);
+      if (now - start > 6000) give_up("no session for the snoops before rst_aon_n");
+    end
+    pc_release_hold = 1'b1;
+    @(posedge clk_aon);
+    #3;
+    rst_aon_n = 1'b0;
+
+    // these wait in the queue until a session after the reset
+    aon_cycles(1);
+    for (int i = 4; i < 6; i++) r[i] = new_snoop(miss_line(set_in(i, 57)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    aon_cycles(2);
+    @(posedge clk_aon);
+    #1;
+    rst_aon_n = 1'b1;
+    note("rst_aon_n released");
+    pc_release_hold = 1'b0;
+    shadow_lost_expected   = 1'b0;
+    shadow_lost_changed_at = now;
+    for (int i = 0; i < 6; i++) wait_complete(r[i], 30000);
+    if (rec[r[4]].forwarded_at < rec[r[3]].forwarded_at + 100) report_error("snoops queued during rst_aon_n left in the old session");
+    wait_rest();
+    read_status_bit(STATUS_SHADOW_LOST, 1'b0, "SHADOW_LOST");
+    subtest_done();
+
+    subtest("FILTER_EN kept at 1 through rst_ic_n does not turn the filter on");
+    if (!ctrl_expected) report_error("bench expected CTRL.FILTER_EN set before this step");
+    set_filter(1'b1);
+    r[0] = new_snoop(miss_line(set_in(2, 58)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    drain_all();
+    set_filter(1'b0);
+    set_filter(1'b1);
+    r[0] = new_snoop(miss_line(set_in(3, 58)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[0]);
+    subtest_done();
+
+    subtest("hresetn alone in mid-traffic, transfer dropped, accesses on the first two edges after release");
+    stream_banks  = 4'b1111;
+    stream_period = 2;
+    stream_on     = 1'b1;
+    cycles(20);
+    // the reset comes while the data phase waits for the copy from clk_ic
+    dropped = post_transfer(REG_FILT_CNT, 1'b0, '0, 3'd2);
+    do @(posedge hclk); while (requests_served <= dropped && !(ahb_busy && !hsel && !hreadyout));
+    #0.2;
+    window  = open_filter_window();
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    if (requests_served <= dropped) report_error("AHB transfer still waiting during hresetn");
+
+    // sampled on the first edge after release: answered OKAY with no effect
+    #0.2;
+    hresetn = 1'b1;
+    ticket = post_transfer(REG_CTRL, 1'b1, 32'h1, 3'd2, 1'b1);
+    wait (requests_served > ticket);
+    if (!result_done[ticket]) report_error("transfer on the first edge after hresetn was not answered");
+    read_expect(REG_CTRL, 32'h0, "CTRL written on the first edge after hresetn");
+
+    // sampled on the second edge: served
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_CTRL, value);
+    if (value[0]) begin
+      ctrl_expected   = 1'b1;
+      filter_expected = 1'b1;
+      read_status_bit(STATUS_FILTER_ON, 1'b1, "FILTER_ON");
+    end else begin
+      report_error("CTRL write sampled on the second edge after hresetn was lost");
+      ctrl_expected   = 1'b0;
+      filter_expected = 1'b0;
+      set_filter(1'b1);
+    end
+    close_filter_window(window, 1'b1, 4);
+    read_expect(REG_ECC_INJ, 32'h0, "ECC_INJ after hresetn");
+    stream_on = 1'b0;
+    wait_quiet(40);
+    read_expect(REG_FILT_CNT, 32'(filtered_expected), "FILT_CNT kept through hresetn");
+    subtest_done(result_done[dropped] ? "the transfer had finished before the reset" : "transfer dropped");
+
+    // DR8: registers on the ungated branch answer on an idle block
+    subtest("idle block: snapshot read and an isolated cluster response (DR8)");
+    cycles(600);
+    read_expect(REG_FILT_CNT, 32'(filtered_expected), "FILT_CNT on an idle block");
+    line_unique[0] = line_of(set_in(1, 58), 24'h0f0040);
+    void'(new_update(line_unique[0], 2, ST_UQ, OP_FILL));
+    wait_quiet(400);
+    cluster_delay_min = 300;
+    cluster_delay_max = 300;
+    r[0] = new_snoop(line_unique[0], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    wait_complete(r[0], 8000);
+    cluster_delay_min = 4;
+    cluster_delay_max = 40;
+    subtest_done();
+    finish_run();
+  endtask
+
+  task automatic test_filter();
+    logic [33:0] line;
+    logic [31:0] value;
+    int          r [8];
+    bring_up(1'b0);
+
+    subtest("filter off after reset: every snoop goes to the cluster");
+    read_status_bit(STATUS_FILTER_ON, 1'b0, "FILTER_ON");
+    line = line_of(set_in(2, 70), 24'h100001);
+    void'(new_update(line, 3, ST_SC, OP_FILL));
+    wait_quiet(20);
+    for (int i = 0; i < 4; i++) r[i] = new_snoop(miss_line(set_in(i, 71)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    r[4] = new_snoop(line, SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    drain_all();
+    subtest_done();
+
+    subtest("enable changes: 0 to 1 turns on, 1 to 1 keeps, 0 turns off");
+    set_filter(1'b1);
+    for (int i = 0; i < 4; i++) r[i] = new_snoop(miss_line(set_in(i, 72)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_quiet(20);
+    set_filter(1'b1);
+    r[0] = new_snoop(miss_line(set_in(0, 73)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_quiet(20);
+    set_filter(1'b0);
+    r[0] = new_snoop(miss_line(set_in(1, 73)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    drain_all();
+    set_filter(1'b1);
+    r[0] = new_snoop(miss_line(set_in(2, 73)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_quiet(20);
+    subtest_done();
+
+    subtest("DVM and other opcodes always go to the cluster");
+    r[0] = new_snoop(miss_line(set_in(0, 74)), SNP_DVM_OP, 1'b0, EXPECT_FORWARD);
+    r[1] = new_snoop(miss_line(set_in(1, 74)), 5'h0e, 1'b0, EXPECT_FORWARD);
+    r[2] = new_snoop(miss_line(set_in(2, 74)), 5'h1f, 1'b0, EXPECT_FORWARD);
+    r[3] = new_snoop(miss_line(set_in(3, 74)), SNP_SHARED, 1'b1, EXPECT_ANSWER);
+    drain_all();
+    subtest_done();
+
+    subtest("filter changes under traffic");
+    stream_banks  = 4'b1111;
+    stream_period = 1;
+    stream_on     = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      cycles(200);
+      set_filter(1'b0);
+      cycles(200);
+      set_filter(1'b1);
+    end
+    stream_on = 1'b0;
+    drain_all();
+    subtest_done();
+
+    subtest("register map: narrow writes, unmapped addresses, status");
+    reg_write(REG_CTRL, 32'h0, 3'd0);
+    reg_write(REG_CTRL, 32'h0, 3'd1);
+    read_expect(REG_CTRL, 32'h1, "CTRL after byte and halfword writes");
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? 12'h00c : (i == 1) ? 12'h028 : (i == 2) ? 12'h02c : (i == 3) ? 12'h100 : (i == 4) ? 12'h7fc : 12'hffc;
+      reg_write(address, 32'hffff_ffff);
+      read_expect(address, 32'h0, $sformatf("unmapped address %03h", address));
+    end
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_INIT_DONE] || value[STATUS_SHADOW_LOST] || value[STATUS_INJ_PENDING] || !value[STATUS_FILTER_ON] ||
+        value[STATUS_WAKE_REQ] || value[STATUS_WAKE_ACK] || value[STATUS_CLUSTER_LIVE])
+      report_error($sformatf("STATUS reads %08h on an idle block with the filter on", value));
+    reg_write(REG_ECC_INJ, 32'h0000_0100);
+    read_expect(REG_ECC_INJ, 32'h0000_0100, "ECC_INJ");
+    read_status_bit(STATUS_INJ_PENDING, 1'b1, "INJ_PENDING", 1);
+    cycles(80);
+    inject_armed = 1'b1;
+    inject_mask  = 32'h0000_0100;
+    void'(new_update(line_of(set_in(0, 75), 24'h100002), 1, ST_SC, OP_FILL));
+    wait_quiet(20);
+    read_status_bit(STATUS_INJ_PENDING, 1'b0, "INJ_PENDING");
+    read_expect(REG_ECC_INJ, 32'h0, "ECC_INJ after use");
+    read_expect(REG_FILT_CNT, 32'(filtered_expected), "FILT_CNT");
+    subtest_done();
+    finish_run();
+  endtask
+
+  task automatic test_credits();
+    logic [33:0] lines [16];
+    int          r [64];
+    int          answered;
+    int          sent_before;
+    int          forwarded;
+    longint      last_answer;
+    longint      start;
+    bring_up(1'b1);
+
+    subtest("RSP-out credits withheld: 15 responses, then back-pressure on SNP in");
+    start = now;
+    while (block_response_credits < 15) begin
+      cycles(1);
+      if (now - start > 200) give_up("the crossbar could not hand out 15 RSP-out credits");
+    end
+    crossbar_grant_budget = 0;
+    for (int i = 0; i < 60; i++) r[i] = new_snoop(miss_line(set_in(i % 4, 80 + i)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    cycles(1500);
+    answered = 0;
+    for (int i = 0; i < 60; i++) if (rec[r[i]].answered) answered++;
+    if (answered != 15) report_error($sformatf("%0d responses sent with 15 RSP-out credits", answered));
+    if (tx_queue.size() == 0) report_error("SNP-in credits kept coming while RSP out was blocked");
+    for (int i = 0; i < 10; i++) begin
+      crossbar_grant_budget = 1;
+      cycles(30);
+    end
+    answered = 0;
+    for (int i = 0; i < 60; i++) if (rec[r[i]].answered) answered++;
+    if (answered != 25) report_error($sformatf("%0d responses sent with 25 RSP-out credits", answered));
+    crossbar_grant_budget = -1;
+    for (int i = 0; i < 60; i++) wait_complete(r[i]);
+    subtest_done();
+
+    subtest("SNP-out credits withheld in a session, then granted one at a time");
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = line_of(set_in(i % 4, 150 + i), 24'h110000 + 24'(i));
+      void'(new_update(lines[i], i, ST_UQ, OP_FILL));
+    end
+    wait_quiet(20);
+    cluster_grant_budget = 0;
+    for (int i = 0; i < 8; i++) r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    cycles(1000);
+    for (int i = 0; i < 8; i++) if (rec[r[i]].forwarded) report_error("snoop sent to the cluster with no SNP-out credit");
+    if (!wake_req || !wake_ack) report_error("no wake while snoops wait for the cluster");
+    for (int i = 0; i < 8; i++) begin
+      cluster_grant_budget = 1;
+      cycles(60);
+    end
+    cluster_grant_budget = -1;
+    for (int i = 0; i < 8; i++) wait_complete(r[i]);
+    wait_rest();
+    subtest_done();
+
+    subtest("RSP-in credits held back while RSP out is blocked");
+    for (int i = 0; i < 10; i++) begin
+      lines[i] = line_of(set_in(i % 4, 160 + i), 24'h110010 + 24'(i));
+      void'(new_update(lines[i], i % 8, ST_UQ, OP_FILL));
+    end
+    wait_quiet(20);
+    crossbar_grant_budget = 0;
+    for (int i = 0; i < 15; i++) r[i] = new_snoop(miss_line(set_in(i % 4, 170 + i)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_quiet(40);
+    cluster_delay_min = 5;
+    cluster_delay_max = 10;
+    sent_before = cluster_responses_sent;
+    for (int i = 15; i < 25; i++) r[i] = new_snoop(lines[i - 15], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    cycles(1500);
+    forwarded = 0;
+    for (int i = 15; i < 25; i++) if (rec[r[i]].forwarded) forwarded++;
+    if (cluster_responses_sent - sent_before > 4)
+      report_error($sformatf("the cluster sent %0d responses into a block whose RSP out is blocked", cluster_responses_sent - sent_before));
+    if (wake_ack == 1'b0) report_error("the session ended while the cluster still owed responses");
+    crossbar_grant_budget = -1;
+    for (int i = 0; i < 25; i++) wait_complete(r[i]);
+    wait_rest();
+    cluster_delay_min = 4;
+    cluster_delay_max = 40;
+    subtest_done($sformatf("%0d forwarded, %0d answered while blocked", forwarded, cluster_responses_sent - sent_before));
+
+    // DR5: responses to logged invalidations come back slowly
+    subtest("slow cluster: wake_drained waits for the invalidation responses (DR5)");
+    for (int i = 0; i < 6; i++) begin
+      lines[i] = line_of(set_in(i % 4, 180 + i), 24'h110020 + 24'(i));
+      void'(new_update(lines[i], 7 - i, ST_SC, OP_FILL));
+    end
+    wait_quiet(20);
+    for (int i = 0; i < 6; i++) r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_quiet(20);
+    cluster_delay_min = 400;
+    cluster_delay_max = 500;
+    pc_own_wake = 1'b1;
+    start = now;
+    while (!pc_cores_running) begin
+      cycles(4);
+      if (now - start > 12000) give_up("cores never released");
+    end
+    last_answer = 0;
+    for (int i = 0; i < 6; i++) begin
+      if (!rec[r[i]].inval_answered || longint'(rec[r[i]].inval_answered_at) > drained_rose_at)
+        report_error($sformatf("wake_drained rose before the invalidation of %s was answered", describe(r[i])));
+      if (longint'(rec[r[i]].inval_answered_at) > last_answer) last_answer = longint'(rec[r[i]].inval_answered_at);
+    end
+    pc_own_wake = 1'b0;
+    wait_rest();
+    cluster_delay_min = 4;
+    cluster_delay_max = 40;
+    subtest_done($sformatf("wake_drained rose %0d cycles after the last response", drained_rose_at - last_answer));
+
+    subtest("held SNP-in credits and a burst after a long idle");
+    cycles(500);
+    if (crossbar_snoop_credits != 4) report_error($sformatf("crossbar holds %0d SNP-in credits on an idle block", crossbar_snoop_credits));
+    for (int i = 0; i < 4; i++) r[i] = new_snoop(miss_line(set_in(i, 190)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    for (int i = 0; i < 4; i++) wait_observed(r[i]);
+    if (rec[r[3]].arrival != rec[r[0]].arrival + 3) report_error("the four held credits did not carry a back-to-back burst");
+    subtest_done();
+    finish_run();
+  endtask
+
+  task automatic test_updates();
+    logic [9:0]  set;
+    logic [33:0] line_l;
+    logic [33:0] line_m;
+    logic [33:0] line_a;
+    logic [33:0] line_b;
+    logic [33:0] line_c;
+    logic [33:0] line_d;
+    logic [33:0] line_f;
+    logic [33:0] line_g;
+    logic [33:0] line_h;
+    bring_up(1'b1);
+
+    subtest("two ways holding one tag go to the cluster");
+    line_l = line_of(set_in(0, 90), 24'h120001);
+    line_m = line_of(set_in(1, 90), 24'h120002);
+    void'(new_update(line_l, 1, ST_SC, OP_FILL));
+    void'(new_update(line_l, 6, ST_SC, OP_FILL));
+    void'(new_update(line_m, 2, ST_SC, OP_FILL));
+    void'(new_update(line_m, 3, ST_SC, OP_FILL));
+    wait_quiet(20);
+    void'(new_snoop(line_l, SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    void'(new_snoop(line_m, SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    drain_all();
+    void'(new_update(line_of(set_in(0, 90), 24'h120003), 1, ST_I, OP_EVICT));
+    void'(new_update(line_l, 6, ST_I, OP_EVICT));
+    wait_quiet(20);
+    void'(new_snoop(line_l, SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    drain_all();
+    subtest_done();
+
+    subtest("downgrade, upgrade and eviction change only a matching way");
+    set    = set_in(2, 91);
+    line_a = line_of(set, 24'h120010);
+    line_b = line_of(set, 24'h120011);
+    void'(new_update(line_a, 2, ST_UQ, OP_FILL));
+    void'(new_update(line_b, 3, ST_UQ, OP_FILL));
+    void'(new_update(line_a, 3, ST_SC, OP_DOWNGRADE));
+    wait_quiet(20);
+    void'(new_snoop(line_b, SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    void'(new_snoop(line_a, SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    drain_all();
+    void'(new_update(line_a, 2, ST_SC, OP_DOWNGRADE));
+    wait_quiet(20);
+    void'(new_snoop(line_a, SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    drain_all();
+
+    set    = set_in(3, 92);
+    line_c = line_of(set, 24'h120020);
+    line_d = line_of(set, 24'h120021);
+    void'(new_update(line_c, 4, ST_SC, OP_FILL));
+    void'(new_update(line_d, 5, ST_SC, OP_FILL));
+    void'(new_update(line_c, 5, ST_UQ, OP_UPGRADE));
+    void'(new_update(line_c, 4, ST_UQ, OP_UPGRADE));
+    wait_quiet(20);
+    void'(new_snoop(line_d, SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    void'(new_snoop(line_c, SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    drain_all();
+    void'(new_update(line_of(set, 24'h120022), 4, ST_I, OP_EVICT));
+    wait_quiet(20);
+    void'(new_snoop(line_c, SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    drain_all();
+    void'(new_update(line_c, 4, ST_I, OP_EVICT));
+    wait_quiet(20);
+    void'(new_snoop(line_c, SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    drain_all();
+    subtest_done();
+
+    subtest("SharedDirty, RetToSrc and a fill over a valid way");
+    set    = set_in(0, 93);
+    line_f = line_of(set, 24'h120030);
+    line_g = line_of(set, 24'h120031);
+    line_h = line_of(set, 24'h120032);
+    void'(new_update(line_f, 7, ST_SD, OP_FILL));
+    void'(new_update(line_g, 0, ST_SC, OP_FILL));
+    wait_quiet(20);
+    void'(new_snoop(line_f, SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    void'(new_snoop(line_g, SNP_SHARED, 1'b1, EXPECT_FORWARD));
+    drain_all();
+    void'(new_update(line_h, 0, ST_SC, OP_FILL));
+    wait_quiet(20);
+    void'(new_snoop(line_g, SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    void'(new_snoop(line_h, SNP_SHARED, 1'b0, EXPECT_ANSWER));
+    drain_all();
+    subtest_done();
+    finish_run();
+  endtask
+
+  task automatic test_random(int seed);
+    longint stop_at;
+    int     event_roll;
+    bring_up(1'b1);
+    random_setup(seed);
+    if (seed % 3 == 0) begin
+      random_snoop_permille  = 700;
+      random_update_permille = 250;
+      cluster_delay_min      = 1;
+      cluster_delay_max      = 30;
+      cluster_data_percent   = 50;
+    end else if (seed % 3 == 2) begin
+      random_snoop_permille  = 900;
+      random_update_permille = 450;
+      cluster_delay_min      = 10;
+      cluster_delay_max      = 120;
+      cluster_data_percent   = 25;
+      cluster_buffer         = 6;
+    end else begin
+      random_snoop_permille  = 600;
+      random_update_permille = 300;
+      cluster_delay_min      = 2;
+      cluster_delay_max      = 80;
+      cluster_data_percent   = 10;
+    end
+
+    subtest($sformatf("random mixed traffic, seed %0d", seed));
+    random_on = 1'b1;
+    stop_at = now + 12000;
+    while (now < stop_at) begin
+      cycles(100 + below(400));
+      event_roll = below(100);
+      if (event_roll < ((seed % 3 == 0) ? 40 : 20)) begin
+        pc_own_wake = !pc_own_wake;
+      end else if (event_roll < 35) begin
+        crossbar_grant_budget = 0;
+        cycles(50 + below(250));
+        crossbar_grant_budget = -1;
+      end else if (event_roll < 50) begin
+        cluster_grant_budget = 0;
+        cycles(50 + below(250));
+        cluster_grant_budget = -1;
+      end else if (event_roll < 56 && seed % 3 == 2) begin
+        set_filter(1'b0);
+        cycles(100 + below(200));
+        set_filter(1'b1);
+      end
+    end
+    random_on   = 1'b0;
+    pc_own_wake = 1'b0;
+    subtest_done($sformatf("%0d snoops, %0d updates sent", record_count, update_count));
+    finish_run();
+  endtask
+
+  // RUN SELECTION
+  // Each test has its own process, which keeps every generated coroutine to a size the C++ compiler handles quickly.
+  int seed = 1;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    if (test_name != "workload" && test_name != "latency" && test_name != "ordering" && test_name != "queue" &&
+        test_name != "ecc" && test_name != "resets" && test_name != "filter" && test_name != "credits" &&
+        test_name != "updates" && test_name != "random")
+      give_up($sformatf("unknown test %s", test_name));
+  end
+
+  initial begin #1; if (test_name == "workload") test_workload(); end
+  initial begin #1; if (test_name == "latency") test_latency(); end
+  initial begin #1; if (test_name == "ordering") test_ordering(); end
+  initial begin #1; if (test_name == "queue") test_queue(); end
+  initial begin #1; if (test_name == "ecc") test_ecc(); end
+  initial begin #1; if (test_name == "resets") test_resets(); end
+  initial begin #1; if (test_name == "filter") test_filter(); end
+  initial begin #1; if (test_name == "credits") test_credits(); end
+  initial begin #1; if (test_name == "updates") test_updates(); end
+  initial begin #1; if (test_name == "random") test_random(seed); end
+
+  // Every run ends well inside this, whether or not the block answers.
+  initial begin
+    #300us;
+    give_up("watchdog, 300 us of simulated time");
+  end
