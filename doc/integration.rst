@@ -33,9 +33,15 @@ The shadow stays exact only if the interconnect reports on the update port:
 - every invalidation or downgrade of a line in the cluster that a snoop
   forwarded by the block causes (op downgrade or eviction)
 
-Each report must be accepted before the interconnect completes another
-request to that line. A snoop sees an update that was accepted at least one
-cycle before its flit arrives. ``upd_data`` must stay stable while
+Each report must be accepted in a cycle before the flit of any snoop that
+the interconnect sends for a later request to that line. Completing the report
+before the later request completes is not enough, because a snoop sees only
+updates accepted at least one cycle before its flit arrives.
+
+The shadow tag holds PA[39:16] and no NS bit, and the update port carries no
+NS bit either. One physical line cached under both security states would
+share one way, and a clear for one copy would remove the other. The system
+must not let the cluster cache one line under both states. ``upd_data`` must stay stable while
 ``upd_valid`` is high and ``upd_ready`` low, and ``upd_ready`` may be low in
 any cycle. The encoding is given in the interface specification, section
 Update.
@@ -52,7 +58,8 @@ Cluster snoop port
 
 - The cluster links (SNP out and RSP in) live for one link session, which is
   one four-phase cycle of the wake handshake. Each session starts with zero
-  credits on both links, and both ends drop every credit when it ends.
+  credits on both links, and both ends drop every credit when it ends. The
+  cluster grants SNP-out credits only while ``wake_ack`` is high.
 - The snoop port must answer every snoop it has accepted before the power
   controller lowers ``wake_ack``.
 - A SnpMakeInvalid with SrcID ``PROXY_NID`` is answered on RSP in with TgtID
@@ -72,6 +79,8 @@ not, shows on ``cluster_live``, which must be high before the cores run and
 may fall only after they have stopped. After a wake from a collapsed state
 with the L2 retained, the cores are released only once ``wake_drained`` is
 high. A cold start, in which the L2 starts empty, does not wait for it.
+After lowering ``cluster_live`` the controller must see ``wake_drained`` low
+before it raises ``cluster_live`` again.
 
 ``wake_req`` and ``wake_drained`` are driven by clk_aon flops.
 ``wake_ack`` and ``cluster_live`` are synchronized inside the block and must

@@ -116,7 +116,8 @@ Opcodes 5'h01 to 5'h0C (SnpShared to SnpStashShared) are data snoops and can
 be filtered. SnpDVMOp (5'h0D) and every other code are always queued for the
 cluster. The block sends its own invalidations as SnpMakeInvalid (5'h0A) with
 SrcID ``PROXY_NID``, TxnID the low eight bits of a count of such snoops sent
-since reset, and Addr[1:0] (PA[5:4]) zero.
+since reset, Addr[1:0] (PA[5:4]) zero, the QoS and NS of the snoop that was
+answered, and DoNotGoToSD and RetToSrc 0.
 
 A snoop replayed from the queue to the cluster keeps QoS, SrcID, TxnID,
 Opcode, Addr, NS, DoNotGoToSD and RetToSrc. TgtID becomes ``CLUSTER_NID`` and
@@ -157,8 +158,11 @@ Update
 
 ``upd_data`` reports one change of the cluster's L2 tags. The interconnect
 reports every fill, upgrade and eviction of the running cluster, and every
-invalidation or downgrade that a snoop forwarded by the block causes, before it
-completes another request to that line.
+invalidation or downgrade that a snoop forwarded by the block causes. Each
+update must be accepted in a cycle before the flit of any snoop that the
+interconnect sends for a later request to that line. Reporting it before the
+later request completes is not enough, because the block answers from the
+state that it has been told.
 
 ========= ============== =========================================================
 bits      field          notes
@@ -174,11 +178,13 @@ bits      field          notes
 - An upgrade or downgrade writes the state into the way if the way holds the
   tag, and changes nothing otherwise.
 - An eviction writes Invalid into the way if the way holds the tag, and
-  changes nothing otherwise.
+  changes nothing otherwise. An eviction and a clear keep the tag in the way.
 
 Every update is a read-modify-write of one macro row, because the macros have
 no write mask. Ways of the row that the update does not name are written back
-corrected, or verbatim if they hold an uncorrectable error.
+corrected, or verbatim if they hold an uncorrectable error. Errors that a
+read-modify-write finds are corrected in this way but not logged or counted.
+Only lookups log and count errors.
 
 An update is accepted in a cycle in which ``upd_valid`` and ``upd_ready`` are
 both high. ``upd_data`` must stay stable while ``upd_valid`` is high and
@@ -203,8 +209,9 @@ RSP in       4 flits in the block         up to 4 credits outstanding, per sessi
 
 The crossbar links (SNP in, RSP out) are reset with ``rst_ic_n``, on both
 sides. The cluster links (SNP out, RSP in) live for one link session, which is
-one four-phase cycle of the wake handshake (below). At the end of a session
-both ends drop every credit on both cluster links.
+one four-phase cycle of the wake handshake (below). The cluster grants
+SNP-out credits only while ``wake_ack`` is high. At the end of a session both
+ends drop every credit on both cluster links.
 
 The block grants no SNP-in credit and holds ``upd_ready`` low until the store
 has been initialized, 256 cycles after ``rst_ic_n`` is released.
@@ -315,12 +322,17 @@ is queued. After ``rst_ic_n`` the request stays low until the block has seen
 The wake is granted while ``wake_req`` and the synchronized ``wake_ack`` are
 both high. The grant reaches clk_ic through a synchronizer and is also gated
 by the block's own request there, so sending stops in the cycle in which the
-request falls. SNP-out credits are dropped at that point. RSP-in credits are
-counted as returned when the session ends (``wake_ack`` seen low), and flits
-on RSP in are accepted until then.
+request falls. SNP-out credits are kept while the request is low, since the
+session may go on, and are dropped when the session ends (``wake_ack`` seen
+low). RSP-in credits are counted as returned at the same point, and flits on
+RSP in are accepted until then.
 
 ``wake_drained`` is high while the block sees the cluster online, no logged
 invalidation is queued or outstanding, and ``STATUS.SHADOW_LOST`` is clear.
+After ``rst_ic_n`` it stays low until the block has seen ``wake_ack`` low, as
+the request does, because an own invalidation sent before the reset may still
+wait in the cluster's snoop buffer. Clearing SHADOW_LOST also clears the
+clk_aon copy of the drained state, so ``wake_drained`` waits for a fresh one.
 After any wake from a collapsed state, the power controller releases the
 cores only once ``wake_drained`` is high. A cold start, in which the cluster's
 L2 starts empty, does not wait for it. ``wake_drained`` follows
@@ -398,8 +410,9 @@ Ordering at shared resources
 
 - Update and snoop to one set: an update accepted in cycle t is seen by every
   snoop whose flit arrives in cycle t+1 or later. A snoop that arrives in
-  cycle t or earlier does not see it. The order is free for a snoop in the
-  same cycle as the update's acceptance, which sees it or not.
+  cycle t-1 or earlier does not see it, so the scheduler never issues an
+  update while an older snoop to its set waits. The order is free for a
+  snoop in the same cycle as the update's acceptance, which sees it or not.
 - Snoops to one line: answered or queued in arrival order. A snoop that
   matches a queue entry is queued behind it, and the cluster sees them in
   arrival order.
@@ -413,8 +426,13 @@ Ordering at shared resources
 - Counter reads and increments: a snapshot holds every increment up to the
   cycle in which the request arrived in clk_ic and none after it.
 - Scrub and RMW to one macro: a scrub takes a write place only if a place is
-  left for every RMW already issued to that macro. Otherwise the scrub is
-  dropped and counted in SCRUB_DROP.
+  left for every RMW already issued to that macro and for one that the
+  scheduler may issue on the same edge. Otherwise the scrub is dropped and
+  counted in SCRUB_DROP. A scrub writes the corrected row that its lookup
+  used.
+- Clear and snoops: a clear waits in the clear FIFO for an edge on which its
+  macro is free, behind updates that have waited. Later snoops to the logged
+  line are queued behind its logged invalidation, so the delay is not seen.
 
 Throughput
 ----------
@@ -433,12 +451,14 @@ reset alone          effect
 ``rst_ic_n``         Loses the shadow, the queue, the counters and the log. The
                      store is initialized again (256 cycles) before credits and
                      ``upd_ready`` return. SHADOW_LOST is set, filtering is off
-                     until FILTER_EN is written again from 0 to 1, and the wake
-                     request stays low until ``wake_ack`` has been seen low.
+                     until FILTER_EN is written again from 0 to 1 after
+                     SHADOW_LOST has been cleared, and the wake request and
+                     ``wake_drained`` stay low until ``wake_ack`` has been seen
+                     low.
 ``hresetn``          Clears CTRL and ECC_INJ, so filtering turns off in clk_ic.
                      A transfer in progress is dropped. Counters are kept.
 ``rst_aon_n``        Restarts the handshake with ``wake_req`` and
-                     ``wake_drained`` low, and clears SHADOW_LOST.
+                     ``wake_drained`` low, and sets SHADOW_LOST.
 ==================== ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset or
@@ -452,13 +472,18 @@ transfers by credits and ``upd_ready`` until initialization ends. The response p
 are accepted and passed to RSP out as usual. Flits that arrive while
 ``rst_ic_n`` is asserted are lost with the transactions that the reset ends.
 
-At power-on all three resets are asserted together. SHADOW_LOST is set after
-every release of ``rst_ic_n``, the power-on reset included, so boot software
-clears it once the cluster's L2 has been initialized.
+At power-on all three resets are asserted together and SHADOW_LOST is set,
+so boot software clears it once the cluster's L2 has been initialized.
+The clk_ic synchronizers of ``cluster_live`` and ``wake_ack`` settle during
+the 256-cycle initialization, before any snoop is accepted.
 
 SHADOW_LOST lives in the clk_aon domain, so that neither ``rst_ic_n`` nor
-``hresetn`` clears it. Software clears it by writing 1 after the cluster's L2
-has been cleaned and invalidated.
+``hresetn`` clears it, and ``rst_aon_n`` sets it. Software clears it by
+writing 1 after the cluster's L2 has been cleaned and invalidated, or after a
+cold start. The clk_ic domain holds filtering off from the assertion of
+``rst_ic_n`` until it has seen SHADOW_LOST set and then cleared, so that a
+FILTER_EN write in the window before SHADOW_LOST is visible cannot turn
+filtering on.
 
 Scan
 ----

@@ -1,0 +1,331 @@
+Protocol models
+===============
+
+Two Murphi models check the snoop protocol of Merano-SNP before the RTL of
+the scheduler, the bank pipeline and the replay queue is written. The message
+model follows snoops, updates, link credits and the wake handshake between the
+crossbar, the block, the cluster and the power controller. The pipeline model
+follows one bank cycle by cycle. A Python reference model gives the
+transaction-level results that the testbench compares against. All three are
+written from the interface specification.
+
+Both Murphi models are checked with rumur, compiled with ``cc -O2 -mcx16`` and
+run on two threads. ``model/run_models.sh`` (called by ``make model``) builds
+and runs them and the reference model's self-test, and fails on an error, a
+time-out of five minutes per model or a missing tool. Scratch files and logs
+go to ``build/model/``.
+
+======================== ================== ============ ============== ========
+check                    size               states       run time       verdict
+======================== ================== ============ ============== ========
+message model            one line           2,589,048    44 s (50 s)    no error
+pipeline model           one bank, one row  1,146,274    41 s (51 s)    no error
+reference self-test      19 tests                        0.2 s          pass
+======================== ================== ============ ============== ========
+
+The run times are the verifiers' own, with the wall time including the build
+in parentheses. They vary by a few seconds with the load on the machine.
+
+Message model
+-------------
+
+``model/snp_msg.m`` holds one cache line and these agents:
+
+- The crossbar sends SnpShared, SnpShared with RetToSrc and SnpUnique to the
+  line, with up to two snoops outstanding, so that two requests to one line
+  can meet in the block.
+- The block has a two-entry ingress FIFO, the shadow state of the line, a
+  replay queue of two entries with logged invalidations, the filter enable,
+  and synchronized copies of ``cluster_live``, ``wake_ack`` and the grant. Its
+  clk_aon part holds ``wake_req``, its own copy of ``wake_ack``, the drained
+  state and SHADOW_LOST.
+- The cluster holds the line Invalid, SharedClean, SharedDirty, Unique clean or
+  Unique dirty. Unique clean turns dirty without an update. Its snoop port
+  has one buffer place, so one credit per session, and answers every snoop it
+  accepted before the session ends.
+- The power controller powers the cluster up for its own reasons or for
+  ``wake_req``, runs the four-phase handshake, releases the cores only on
+  ``wake_drained`` and powers the cluster down.
+- The interconnect reports fills, upgrades and evictions of the running cores,
+  and the downgrades and invalidations that forwarded snoops cause, on an
+  update port of one place.
+- Software enables and disables the filter, cleans the L2 when the shadow has
+  been lost and clears SHADOW_LOST. ``rst_ic_n`` alone and ``rst_aon_n`` alone
+  can occur at any point while the crossbar has no snoop at the block.
+
+The model checks the following properties.
+
+- The block never answers SnpResp_I while the cluster may hold the line dirty.
+  It answers SnpResp_I for a line that the cluster holds SharedClean only
+  while an invalidation for it is queued or outstanding (ownership).
+- The cores never run while the cluster holds a line that was answered
+  Invalid.
+- Whenever no update is pending, the shadow covers the cluster's state, apart
+  from a line whose invalidation is pending. Filtering is never on with a lost
+  shadow (data).
+- A forwarded snoop reaches the cluster only after every older snoop to the
+  line has left the block (order).
+- No snoop is sent outside a session or without a buffer place, and the block
+  never holds more credits than the cluster has places.
+- From every state, a state with no snoop outstanding can be reached, and so
+  can a state with the cores running (deadlock).
+
+A message that a state does not expect (a response for a snoop the crossbar
+is not waiting for, an own response with none outstanding, an update on a busy
+port) fails an assertion.
+
+When each rule listed under Findings is taken out again, the model gives the
+counterexample shown there. Without the words "or outstanding" in the
+condition for ``wake_drained``, the cores run while an own invalidation waits
+in the cluster's snoop buffer.
+
+The clk_ic synchronizers settle in a few nanoseconds, so the model lets the
+power controller act only when the block's clk_ic copies of its signals are
+up to date. Crossings into clk_aon take up to two 52 ns cycles and are left
+free. The rule keeps out failures that would need the power controller to
+react within a few nanoseconds.
+
+The message model leaves out the following.
+
+- A second line, the other seven ways and ECC.
+- SnpDVMOp and the other codes that are always queued.
+- The RSP-in credits. Responses reach the block at once.
+- A cold start.
+- A reset while the crossbar has a snoop at the block. The interface
+  specification ends those transactions, and a reset there would also stand in
+  for progress in the deadlock check.
+- Fairness. The deadlock check asks that progress be possible, not that it
+  happen.
+
+Pipeline model
+--------------
+
+``model/snp_pipe.m`` follows one bank with two macros, one row and one way per
+macro, which holds Invalid or a SharedClean line with one of two tags. Each
+rule firing is one clock edge with the inputs of that cycle. The model
+contains the following.
+
+- S1 schedules updates, clears and snoops. It keeps the write-place
+  reservations per macro, holds lookups while a write buffer is full, reserves
+  clear-FIFO places for snoops in flight and keeps the order rules between
+  updates and snoops to one set.
+- C0, the macro read, C1 and C2 with the three forwarding sources (write
+  register, write buffer, last written row).
+- The write register and a two-entry write buffer per macro. A macro read on
+  an edge takes no write.
+- Scrubs of correctable errors, which take a write place only under the rule
+  of finding P2.
+- R and the Q stage, which issues a clear for a SharedClean hit answered
+  offline, and a clear FIFO of five places.
+- Idle cycles.
+
+A reference copy of the store, updated when each read-modify-write passes C2,
+gives the checks.
+
+- Every lookup and read-modify-write sees the row written by every operation
+  that left S1 before it.
+- The store with its pending writes always equals the reference copy, and
+  neither a write buffer nor the clear FIFO overflows.
+- A snoop never passes an update accepted before it, and an update never
+  passes a snoop that arrived before it.
+
+The pipeline model leaves out the following.
+
+- A second row. With two rows the model had explored 21 million states after
+  seven minutes, so the row compare of the forwarding paths is not checked.
+- More than one place in the update and snoop FIFOs. A place freed on an edge
+  takes a new input on that edge, so updates can still arrive in every cycle.
+- Updates other than fills. Conditional writes come from clears.
+- Errors in macro 1, and uncorrectable errors.
+- An update and a snoop in the same cycle, whose order the interface leaves
+  free.
+- More than one logged line. The replay queue makes later snoops to a logged
+  line wait, so one clear is pending at a time.
+- The S0 capture stage (equal on both paths), the replay queue and the
+  own-response FIFO.
+
+When each rule listed under Findings is taken out again, the model gives the
+counterexample shown there. It also finds a stale read without the
+last-written-row source and an overflow without the write-place reservation.
+Without the hold of lookups on a full write buffer it finds no error, because
+that rule serves progress and the model checks safety only.
+
+Reference model
+---------------
+
+``model/snp_ref.py`` works at transaction level. It contains the shadow store
+with the (32,26) SEC-DED code, the update rules, the lookup outcome table, the
+replay queue with logged invalidations and its usable depth
+(``REPLAY_DEPTH`` less five), the wake request and ``wake_drained``
+conditions, the filter enable rules and the field layouts of the SNP and RSP
+flits, the update and the queue entry. ``model/test_snp_ref.py`` checks it
+against cases of the specification, among them the all-zero codeword of an
+Invalid way, two hand-computed codewords, every single-bit error, a
+double-bit error and the ECC_LOG fields.
+
+The store is corrected at every lookup, as if every scrub finds a place. The
+ECC counters and SCRUB_DROP therefore match the RTL only while SCRUB_DROP
+stays 0. The model does not predict when the queue becomes full under
+traffic. It gives the usable depth, and the RTL may hold up to
+``REPLAY_DEPTH`` entries when fewer snoops are in flight.
+
+Findings
+--------
+
+Each finding is a counterexample of a model run against the rules of the
+interface specification. The fix is in the model, and the interface
+specification needs the rule given.
+
+M1. Update not yet accepted when the snoop arrives
+  The cores fill the line. The fill is offered on the update port but not yet
+  accepted when the crossbar sends a snoop to the line. The block misses and
+  answers SnpResp_I while the cluster holds the line. The section Update says
+  only that the update is reported before another request completes.
+
+  Rule (section Update): the interconnect has every update accepted in a cycle
+  before the flit of any snoop that it sends for a later request to that line.
+
+  Test ``fill_then_snoop``: a fill accepted in cycle t and a snoop to its line
+  in cycle t+1 give an answer from the filled state.
+
+M2. rst_aon_n clears SHADOW_LOST
+  ``rst_ic_n`` alone loses the shadow while the cluster holds the line and sets
+  SHADOW_LOST. ``rst_aon_n`` alone then clears it, software writes FILTER_EN
+  from 0 to 1 and the filter is on with a lost shadow.
+
+  Rule (section Resets): ``rst_aon_n`` sets SHADOW_LOST. Software clears it
+  after a cold start or after cleaning the L2.
+
+  Test ``reset_ic_then_aon``: fill lines, reset clk_ic alone, then clk_aon
+  alone, then write FILTER_EN 0 and 1. FILTER_ON must stay 0.
+
+M3. Fast power cycle with a stale ``wake_drained``
+  The cores stop and ``cluster_live`` falls. A snoop that hits SharedClean is
+  answered and logged while ``wake_drained`` in clk_aon still shows the last
+  wake. ``cluster_live`` rises again and the power controller releases the
+  cores with the invalidation still queued. The section Wake handshake
+  requires the power controller to see ``wake_drained`` low before it raises
+  ``cluster_live`` again. The model needs that rule and finds this trace
+  without it.
+
+  Test ``power_cycle_with_log``: drop and raise ``cluster_live`` quickly with a
+  SharedClean hit answered in between. ``wake_drained`` stays low until the
+  invalidation is answered.
+
+M4. SHADOW_LOST cleared over a stale drained state
+  As in M3, but ``wake_drained`` was low only because SHADOW_LOST was set, so
+  the power controller could raise ``cluster_live``. Software then clears
+  SHADOW_LOST and ``wake_drained`` rises from the old synchronized state while
+  a logged invalidation is queued.
+
+  Rule (section Wake handshake): clearing SHADOW_LOST also clears the
+  synchronized drained state, so ``wake_drained`` waits for a fresh sample.
+
+  Test ``lost_clear_with_log``: with SHADOW_LOST set and a logged invalidation
+  queued, clear SHADOW_LOST. ``wake_drained`` stays low until the invalidation
+  is answered.
+
+M5. Own invalidation left in the snoop buffer across ``rst_ic_n``
+  A logged SnpMakeInvalid waits in the cluster's snoop buffer when
+  ``rst_ic_n`` clears the count of outstanding invalidations. The L2 held
+  nothing, so software clears SHADOW_LOST. ``wake_drained`` rises, the cores
+  fill the line Unique and write it, and the old SnpMakeInvalid then discards
+  the dirty line.
+
+  Rule (section Wake handshake): after ``rst_ic_n``, ``wake_drained`` stays low
+  until the block has seen ``wake_ack`` low, as the request does.
+
+  Test ``reset_ic_with_invalidation_out``: send an own invalidation, hold its
+  response, reset clk_ic alone. ``wake_drained`` stays low until ``wake_ack``
+  falls.
+
+M6. SNP-out credits dropped while the session goes on
+  The cluster grants its credit while the block's queue is empty between two
+  snoops, so the request is low and the block drops the credit, which the
+  cluster still counts as granted. The next snoop raises the request before
+  clk_aon has sampled the low, so ``wake_req`` stays high and the session
+  continues. Neither side holds a credit and the snoop is never sent. In a
+  second trace the request stays high across the end of a session, and the
+  block brings a credit of the old session into the new one, whose cluster
+  grants its place again.
+
+  Rule (section Wake handshake): SNP-out credits are kept while the request is
+  low, and sending stops. They are dropped when the block sees ``wake_ack``
+  fall.
+
+  Tests ``request_pulse``: let the queue drain, then send a snoop that needs
+  the cluster within a few cycles. It is forwarded in the same session.
+  ``request_across_session_end``: keep the request high while the session
+  ends. No flit of the new session uses an old credit.
+
+M7. Credits granted before ``wake_ack``
+  The cluster starts a session and grants a credit before it raises
+  ``wake_ack``. ``rst_ic_n`` drops the block's credit, the block sees
+  ``wake_ack`` still low and ends its hold, and a new snoop raises the request
+  inside the same session. Neither side holds a credit.
+
+  Rule (section Link credits): the cluster grants credits on the cluster links
+  only while ``wake_ack`` is high.
+
+  Test ``reset_ic_before_ack``: reset clk_ic between the start of a session
+  and ``wake_ack``. The bench's cluster follows the rule and the next snoop is
+  forwarded.
+
+P1. An update passes an older snoop
+  A snoop to set X waits at S1 because a write buffer is full. An update to
+  set X, accepted one cycle later, waits one cycle and then takes the bank
+  ahead of snoops. The snoop sees the later update, which the section Ordering
+  at shared resources forbids.
+
+  Rule (section Ordering at shared resources): S1 never issues an update while
+  an older snoop to the same set waits, just as it never issues a snoop ahead
+  of an older update to its set.
+
+  Test ``evict_behind_held_snoop``: fill the write buffer of one macro, send a
+  snoop to a SharedClean line offline, and evict that line one cycle later.
+  The snoop is answered with a logged invalidation, as it does not see the
+  eviction.
+
+P2. Scrub and read-modify-write share the last write place
+  A lookup at C2 finds a correctable error in macro 0 while one write place is
+  left, and S1 issues a fill to macro 0 on the same edge. Both take the
+  place. Further reads of macro 0 on consecutive edges keep the writes waiting
+  until the write register finds the buffer full.
+
+  Rule (section Ordering at shared resources): a scrub takes a write place only
+  if a place remains beyond every RMW already issued to the macro and the one
+  that S1 may issue on the same edge.
+
+  Test ``scrub_with_fills``: inject a correctable error in ways 0 to 3 of a set,
+  then offer lookups of that set with back-to-back fills of macro 0. No update
+  is lost and SCRUB_DROP counts the dropped scrubs.
+
+Decisions
+---------
+
+The specification leaves these points open. We chose as follows, and each
+should be written into the interface specification or the plan.
+
+- The clk_ic synchronizers of ``cluster_live`` and ``wake_ack`` settle during
+  the 256-cycle initialization. A model that let them restart at 0 answered a
+  SharedClean hit offline while the cores ran. Test ``reset_ic_while_running``:
+  after ``rst_ic_n`` with the cores running, the first snoop that hits
+  SharedClean is queued for the cluster.
+- SHADOW_LOST is set in the same step as ``rst_ic_n``. If it is set only after
+  the release, a FILTER_EN write from 0 to 1 while clk_ic is in reset is
+  accepted, and the filter can turn on with a lost shadow. The RTL sets it on
+  assertion, or the clk_ic edge detector of FILTER_EN resets to 1.
+- After ``rst_aon_n`` the clk_aon copy of ``wake_ack`` restarts at 0, so
+  ``wake_req`` may rise again inside a session. The model found no failure
+  from this, and we added no hold.
+- Clears go ahead of snoops at S1 and behind updates that have waited, so the
+  clear FIFO stays short.
+- A scrub writes the corrected row that C2 used, whatever its source.
+- Errors found by an update's read-modify-write are corrected without being
+  logged or counted. Only lookups log and count.
+- A clear or an eviction keeps the tag and writes the state Invalid.
+- A logged invalidation carries the QoS and NS of the snoop that was answered,
+  with DoNotGoToSD and RetToSrc 0.
+- The shadow tag and the update carry no NS bit. A line held in both security
+  states would share one way, and a clear for one would remove the other. The
+  system must not cache one address in both states, or NS must join the tag.

@@ -1,0 +1,477 @@
+-- SIZES
+
+const
+  ROWS: 1;
+  WRITE_PLACES: 2;        -- write buffer entries per macro
+  UPDATE_DEPTH: 1;
+  SNOOP_DEPTH: 1;
+  CLEAR_DEPTH: 5;         -- one place per snoop that can be in flight
+  UPDATE_INPUTS: 2 * 2 * ROWS;
+
+type
+  Macro: 0..1;
+  Row: 0..ROWS-1;
+  Tag: 0..1;
+
+  -- One way per macro row, so macro m holds way m of the set.
+  WayValue: enum { WAY_INVALID, WAY_TAG0, WAY_TAG1 };
+
+  Word: record
+    value: WayValue;
+    flipped: boolean;     -- correctable error in the stored codeword
+  end;
+
+  OpKind: enum { OP_LOOKUP, OP_FILL, OP_CLEAR };
+
+  Op: record
+    kind: OpKind;
+    row: Row;
+    macro: Macro;         -- read-modify-writes only
+    tag: Tag;
+    inject: boolean;      -- fills only
+  end;
+
+  Stage: record
+    valid: boolean;
+    op: Op;
+  end;
+
+  ReadStage: record
+    valid: boolean;
+    op: Op;
+    data: array[Macro] of Word;
+  end;
+
+  Outcome: record
+    valid: boolean;       -- a lookup is in R
+    hit_clean: boolean;   -- SharedClean hit in exactly one way
+    row: Row;
+    macro: Macro;
+  end;
+
+  WriteEntry: record
+    valid: boolean;
+    row: Row;
+    word: Word;
+  end;
+
+  WriteBuffer: record
+    count: 0..WRITE_PLACES;
+    entry: array[0..WRITE_PLACES-1] of WriteEntry;
+  end;
+
+  SnoopEntry: record
+    row: Row;
+    ahead: 0..UPDATE_DEPTH;   -- updates accepted before this snoop, still queued
+  end;
+
+  SnoopQueue: record
+    count: 0..SNOOP_DEPTH;
+    entry: array[0..SNOOP_DEPTH-1] of SnoopEntry;
+  end;
+
+  UpdateQueue: record
+    count: 0..UPDATE_DEPTH;
+    waited: boolean;          -- the head was passed over on an earlier edge
+    entry: array[0..UPDATE_DEPTH-1] of Op;
+  end;
+
+  ClearQueue: record
+    count: 0..CLEAR_DEPTH;
+    entry: array[0..CLEAR_DEPTH-1] of Op;
+  end;
+
+  Source: enum { FROM_NONE, FROM_UPDATE, FROM_SNOOP, FROM_CLEAR };
+
+-- STATE
+
+var
+  store: array[Macro] of array[Row] of Word;
+  golden: array[Macro] of array[Row] of WayValue;   -- every RMW applied in S1 order
+  snoops: SnoopQueue;
+  updates: UpdateQueue;
+  clears: ClearQueue;
+  c0: Stage;
+  reading: Stage;
+  c1: ReadStage;
+  r: Outcome;
+  logged: boolean;        -- the replay queue holds the line's logged invalidation
+  write_reg: array[Macro] of WriteEntry;
+  write_buffer: array[Macro] of WriteBuffer;
+  last_write: array[Macro] of WriteEntry;
+
+-- HELPERS
+
+function clean(tag: Tag): WayValue;
+begin
+  if tag = 0 then return WAY_TAG0; else return WAY_TAG1; end;
+end;
+
+function reads(op: Op; m: Macro): boolean;
+begin
+  if op.kind = OP_LOOKUP then return true; end;
+  return op.macro = m;
+end;
+
+function is_rmw_to(valid: boolean; op: Op; m: Macro): boolean;
+begin
+  if !valid then return false; end;
+  if op.kind = OP_LOOKUP then return false; end;
+  return op.macro = m;
+end;
+
+function places_left(m: Macro): 0..WRITE_PLACES;
+var used: 0..WRITE_PLACES + 4;
+begin
+  used := write_buffer[m].count;
+  if write_reg[m].valid then used := used + 1; end;
+  if is_rmw_to(c0.valid, c0.op, m) then used := used + 1; end;
+  if is_rmw_to(reading.valid, reading.op, m) then used := used + 1; end;
+  if is_rmw_to(c1.valid, c1.op, m) then used := used + 1; end;
+  if used >= WRITE_PLACES then return 0; end;
+  return WRITE_PLACES - used;
+end;
+
+function snoops_in_flight(): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  if c0.valid & c0.op.kind = OP_LOOKUP then n := n + 1; end;
+  if reading.valid & reading.op.kind = OP_LOOKUP then n := n + 1; end;
+  if c1.valid & c1.op.kind = OP_LOOKUP then n := n + 1; end;
+  if r.valid then n := n + 1; end;
+  return n;
+end;
+
+function older_update_to(row: Row; ahead: 0..UPDATE_DEPTH): boolean;
+begin
+  for i: 0..UPDATE_DEPTH-1 do
+    if i < ahead then
+      if updates.entry[i].row = row then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function older_snoop_to(row: Row): boolean;
+begin
+  for j: 0..SNOOP_DEPTH-1 do
+    if j < snoops.count then
+      if snoops.entry[j].ahead = 0 & snoops.entry[j].row = row then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function any_buffer_full(): boolean;
+begin
+  return exists m: Macro do write_buffer[m].count = WRITE_PLACES end;
+end;
+
+-- Row as C2 sees it: the read data, then the last write, the buffer
+-- entries from oldest to newest, and the write register.
+function forwarded(m: Macro; row: Row; data: Word): Word;
+var w: Word;
+begin
+  w := data;
+  if last_write[m].valid & last_write[m].row = row then w := last_write[m].word; end;
+  for i: 0..WRITE_PLACES-1 do
+    if i < write_buffer[m].count then
+      if write_buffer[m].entry[i].row = row then w := write_buffer[m].entry[i].word; end;
+    end;
+  end;
+  if write_reg[m].valid & write_reg[m].row = row then w := write_reg[m].word; end;
+  return w;
+end;
+
+function merged(op: Op; old: WayValue): WayValue;
+begin
+  if op.kind = OP_FILL then return clean(op.tag); end;
+  if old = clean(op.tag) then return WAY_INVALID; end;
+  return old;
+end;
+
+-- Store with every pending write applied, oldest first.
+function settled(m: Macro; row: Row): WayValue;
+var w: Word;
+begin
+  w := store[m][row];
+  for i: 0..WRITE_PLACES-1 do
+    if i < write_buffer[m].count then
+      if write_buffer[m].entry[i].row = row then w := write_buffer[m].entry[i].word; end;
+    end;
+  end;
+  if write_reg[m].valid & write_reg[m].row = row then w := write_reg[m].word; end;
+  return w.value;
+end;
+
+procedure clear_write(var e: WriteEntry);
+begin
+  e.valid := false;
+  undefine e.row;
+  undefine e.word;
+end;
+
+procedure push_write(m: Macro; e: WriteEntry);
+begin
+  assert write_buffer[m].count < WRITE_PLACES "write buffer overflow";
+  write_buffer[m].entry[write_buffer[m].count] := e;
+  write_buffer[m].count := write_buffer[m].count + 1;
+end;
+
+procedure pop_write(m: Macro);
+begin
+  for i: 1..WRITE_PLACES do
+    if i < write_buffer[m].count then
+      write_buffer[m].entry[i-1] := write_buffer[m].entry[i];
+    end;
+  end;
+  write_buffer[m].count := write_buffer[m].count - 1;
+  clear_write(write_buffer[m].entry[write_buffer[m].count]);
+end;
+
+-- Fills of tag 0 and tag 1 into either macro. A fill of tag 1 into macro 0
+-- carries an injected single-bit error, as ECC_INJ would give it.
+function update_op(n: 1..UPDATE_INPUTS): Op;
+var op: Op; k: 0..UPDATE_INPUTS-1;
+begin
+  k := n - 1;
+  op.kind := OP_FILL;
+  op.row := k / 4;
+  op.macro := (k / 2) % 2;
+  op.tag := k % 2;
+  op.inject := op.macro = 0 & op.tag = 1;
+  return op;
+end;
+
+-- START
+
+startstate
+begin
+  for m: Macro do
+    for row: Row do
+      store[m][row].value := WAY_INVALID;
+      store[m][row].flipped := false;
+      golden[m][row] := WAY_INVALID;
+    end;
+    clear_write(write_reg[m]);
+    clear_write(last_write[m]);
+    write_buffer[m].count := 0;
+    for i: 0..WRITE_PLACES-1 do clear_write(write_buffer[m].entry[i]); end;
+  end;
+  undefine snoops;
+  snoops.count := 0;
+  undefine updates;
+  updates.count := 0;
+  updates.waited := false;
+  undefine clears;
+  clears.count := 0;
+  undefine c0;
+  c0.valid := false;
+  undefine reading;
+  reading.valid := false;
+  undefine c1;
+  c1.valid := false;
+  undefine r;
+  r.valid := false;
+  logged := false;
+end;
+
+-- CLOCK EDGE
+-- port_in is idle (0), a snoop to a row (1..ROWS) or an update. The two ports
+-- never transfer in the same cycle, whose order the interface leaves free.
+
+ruleset port_in: 0..ROWS + UPDATE_INPUTS; offline: boolean do
+rule "edge"
+  !offline | (r.valid & r.hit_clean & !logged)
+==>
+var
+  places: array[Macro] of 0..WRITE_PLACES;
+  next_write: array[Macro] of WriteEntry;
+  next_r: Outcome;
+  next_c1: ReadStage;
+  word: Word;
+  hits: 0..2;
+  hit_macro: Macro;
+  source: Source;
+  issued: Op;
+  written: boolean;
+  update_ready: boolean;
+begin
+  for m: Macro do places[m] := places_left(m); end;
+
+  -- C2
+  for m: Macro do clear_write(next_write[m]); end;
+  undefine next_r;
+  next_r.valid := false;
+  if c1.valid then
+    if c1.op.kind = OP_LOOKUP then
+      hits := 0;
+      for m: Macro do
+        word := forwarded(m, c1.op.row, c1.data[m]);
+        assert word.value = golden[m][c1.op.row] "lookup reads a stale row";
+        if word.value = clean(c1.op.tag) then
+          hits := hits + 1;
+          hit_macro := m;
+        end;
+
+        -- A scrub needs a place beyond the RMWs already issued and the one
+        -- that S1 may issue on this same edge.
+        if word.flipped & places[m] > 1 then
+          next_write[m].valid := true;
+          next_write[m].row := c1.op.row;
+          next_write[m].word.value := word.value;
+          next_write[m].word.flipped := false;
+        end;
+      end;
+      next_r.valid := true;
+      next_r.hit_clean := hits = 1;
+      if hits = 1 then
+        next_r.row := c1.op.row;
+        next_r.macro := hit_macro;
+      end;
+    else
+      word := forwarded(c1.op.macro, c1.op.row, c1.data[c1.op.macro]);
+      assert word.value = golden[c1.op.macro][c1.op.row] "RMW reads a stale row";
+      next_write[c1.op.macro].valid := true;
+      next_write[c1.op.macro].row := c1.op.row;
+      next_write[c1.op.macro].word.value := merged(c1.op, word.value);
+      next_write[c1.op.macro].word.flipped := c1.op.kind = OP_FILL & c1.op.inject;
+      golden[c1.op.macro][c1.op.row] := merged(c1.op, word.value);
+      if c1.op.kind = OP_CLEAR then logged := false; end;
+    end;
+  end;
+
+  -- S1
+  -- An update never passes an older snoop to its set, or the snoop would see it.
+  source := FROM_NONE;
+  update_ready := updates.count > 0;
+  if update_ready then
+    update_ready := places[updates.entry[0].macro] > 0 & !older_snoop_to(updates.entry[0].row);
+  end;
+  if update_ready & updates.waited then
+    source := FROM_UPDATE;
+  elsif clears.count > 0 & places[clears.entry[0].macro] > 0 then
+    source := FROM_CLEAR;
+  elsif snoops.count > 0 & !any_buffer_full() & CLEAR_DEPTH - clears.count > snoops_in_flight()
+        & !older_update_to(snoops.entry[0].row, snoops.entry[0].ahead) then
+    source := FROM_SNOOP;
+  elsif update_ready then
+    source := FROM_UPDATE;
+  end;
+
+  undefine issued;
+  switch source
+  case FROM_UPDATE:
+    issued := updates.entry[0];
+    for j: 0..SNOOP_DEPTH-1 do
+      if j < snoops.count then
+        if snoops.entry[j].ahead > 0 then
+          snoops.entry[j].ahead := snoops.entry[j].ahead - 1;
+        else
+          assert snoops.entry[j].row != issued.row "update passes an older snoop to its set";
+        end;
+      end;
+    end;
+    for i: 1..UPDATE_DEPTH do
+      if i < updates.count then updates.entry[i-1] := updates.entry[i]; end;
+    end;
+    updates.count := updates.count - 1;
+    undefine updates.entry[updates.count];
+    updates.waited := false;
+  case FROM_SNOOP:
+    assert !older_update_to(snoops.entry[0].row, snoops.entry[0].ahead)
+      "snoop passes an older update to its set";
+    issued.kind := OP_LOOKUP;
+    issued.row := snoops.entry[0].row;
+    issued.tag := 0;
+    for i: 1..SNOOP_DEPTH do
+      if i < snoops.count then snoops.entry[i-1] := snoops.entry[i]; end;
+    end;
+    snoops.count := snoops.count - 1;
+    undefine snoops.entry[snoops.count];
+    if updates.count > 0 then updates.waited := true; end;
+  case FROM_CLEAR:
+    issued := clears.entry[0];
+    for i: 1..CLEAR_DEPTH do
+      if i < clears.count then clears.entry[i-1] := clears.entry[i]; end;
+    end;
+    clears.count := clears.count - 1;
+    undefine clears.entry[clears.count];
+    if updates.count > 0 then updates.waited := true; end;
+  else
+    if updates.count > 0 then updates.waited := true; end;
+  end;
+
+  -- MACRO READ
+  -- Data read on this edge is captured in C1 on the next one.
+  undefine next_c1;
+  next_c1.valid := reading.valid;
+  if reading.valid then
+    next_c1.op := reading.op;
+    for m: Macro do
+      if reads(reading.op, m) then next_c1.data[m] := store[m][reading.op.row]; end;
+    end;
+  end;
+
+  -- MACRO PORTS
+  -- A macro read on this edge takes no write. Otherwise the oldest write lands.
+  for m: Macro do
+    written := false;
+    clear_write(last_write[m]);
+    if !(c0.valid & reads(c0.op, m)) then
+      if write_buffer[m].count > 0 then
+        store[m][write_buffer[m].entry[0].row] := write_buffer[m].entry[0].word;
+        last_write[m] := write_buffer[m].entry[0];
+        pop_write(m);
+      elsif write_reg[m].valid then
+        store[m][write_reg[m].row] := write_reg[m].word;
+        last_write[m] := write_reg[m];
+        written := true;
+      end;
+    end;
+    if write_reg[m].valid & !written then push_write(m, write_reg[m]); end;
+    write_reg[m] := next_write[m];
+  end;
+
+  -- PIPELINE ADVANCE
+  c1 := next_c1;
+  reading := c0;
+  undefine c0;
+  c0.valid := source != FROM_NONE;
+  if source != FROM_NONE then c0.op := issued; end;
+
+  -- Q
+  -- A SharedClean hit answered offline logs the line and queues a clear.
+  -- Later snoops to the line match the log entry and queue behind it.
+  if offline then
+    logged := true;
+    assert clears.count < CLEAR_DEPTH "clear FIFO overflow";
+    clears.entry[clears.count].kind := OP_CLEAR;
+    clears.entry[clears.count].row := r.row;
+    clears.entry[clears.count].macro := r.macro;
+    clears.entry[clears.count].tag := 0;
+    clears.count := clears.count + 1;
+  end;
+  r := next_r;
+
+  -- PORT INPUTS
+  -- A FIFO place freed on this edge takes a new input at once, as a deeper
+  -- FIFO would, so updates can arrive on every edge.
+  if port_in >= 1 & port_in <= ROWS & snoops.count < SNOOP_DEPTH then
+    snoops.entry[snoops.count].row := port_in - 1;
+    snoops.entry[snoops.count].ahead := updates.count;
+    snoops.count := snoops.count + 1;
+  end;
+  if port_in > ROWS & updates.count < UPDATE_DEPTH then
+    if updates.count = 0 then updates.waited := false; end;
+    updates.entry[updates.count] := update_op(port_in - ROWS);
+    updates.count := updates.count + 1;
+  end;
+end;
+end;
+
+-- PROPERTIES
+
+invariant "no write is lost"
+  forall m: Macro do forall row: Row do settled(m, row) = golden[m][row] end end;

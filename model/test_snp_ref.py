@@ -1,0 +1,193 @@
+import pytest
+
+from snp_ref import (
+    CLUSTER_NID, ENTRY_FIELDS, PROXY_NID, RSP_FIELDS, SNP_DVM_OP, SNP_FIELDS, SNP_MAKE_INVALID,
+    UPDATE_FIELDS, ECC_LOG_FIELDS, Kind, Outcome, ReferenceModel, State, UpdateOp, decode,
+    encode, pack, set_of, snoop_flit, tag_of, line_of, unpack, update_data,
+)
+
+PA = 0x12_3456_7840          # set 0x1E1, tag 0x123456
+SRC = 0x10
+
+
+def filtering_model():
+    model = ReferenceModel()
+    model.write_filter_enable(True)
+    return model
+
+
+def fill(model, pa, way, state):
+    model.update(update_data(pa, way, UpdateOp.FILL, state))
+
+
+# SEC-DED
+
+def test_invalid_way_with_zero_tag_is_all_zeros():
+    assert encode(0, State.INVALID) == 0
+    assert not decode(0).error
+
+
+def test_hand_computed_codewords():
+    assert encode(0x000001, State.INVALID) == 0x8C000001      # position 3, c[1:0] and c[5]
+    assert encode(0x000000, State.SHARED_CLEAN) == 0xF9000000  # d[24] at position 30
+
+
+def test_every_single_bit_error_is_corrected():
+    word = encode(tag_of(line_of(PA)), State.UNIQUE)
+    for bit in range(32):
+        decoded = decode(word ^ (1 << bit))
+        assert decoded.correctable
+        assert decoded.corrected == word
+
+
+def test_single_bit_error_log_fields():
+    word = encode(0x123456, State.SHARED_CLEAN)
+    decoded = decode(word ^ 1)                 # d[0] sits at Hamming position 3
+    assert decoded.syndrome == 3
+    assert decoded.log_syndrome == 0b100011
+    assert decode(word ^ (1 << 31)).log_syndrome == 0b100000
+
+
+def test_double_bit_error_is_uncorrectable():
+    decoded = decode(encode(0x123456, State.SHARED_CLEAN) ^ 0b11)
+    assert decoded.uncorrectable
+    assert decoded.syndrome == 3 ^ 5
+    assert not decoded.parity_mismatch
+
+
+# LOOKUPS
+
+def test_miss_is_answered_with_own_response():
+    model = filtering_model()
+    result = model.snoop(snoop_flit(PA, src_id=SRC, txn_id=0x5A, qos=7))
+    assert result.outcome == Outcome.ANSWERED
+    rsp = unpack(RSP_FIELDS, result.response)
+    assert rsp == dict(qos=7, tgt_id=SRC, src_id=CLUSTER_NID, txn_id=0x5A, opcode=1,
+                       resp_err=0, resp=0, fwd_state=0, dbid=0, pcrd_type=0, trace_tag=0)
+    assert model.filtered == 1
+
+
+def test_shared_clean_hit_offline_logs_and_clears():
+    model = filtering_model()
+    fill(model, PA, 5, State.SHARED_CLEAN)
+    assert model.snoop(snoop_flit(PA)).outcome == Outcome.LOGGED
+    assert decode(model.store.word(set_of(line_of(PA)), 5)).state == State.INVALID
+    entry = pack(ENTRY_FIELDS, **model.queue[0])
+    assert entry >> 63 == Kind.INVALIDATION
+    assert entry & ((1 << 34) - 1) == line_of(PA)
+    assert model.snoop(snoop_flit(PA + 0x10)).outcome == Outcome.BEHIND
+    assert not model.wake_drained()
+
+
+@pytest.mark.parametrize("state, ret_to_src, online", [
+    (State.UNIQUE, 0, False),
+    (State.SHARED_DIRTY, 0, False),
+    (State.SHARED_CLEAN, 1, False),
+    (State.SHARED_CLEAN, 0, True),
+])
+def test_hits_that_need_the_cluster_are_queued(state, ret_to_src, online):
+    model = filtering_model()
+    model.set_online(online)
+    fill(model, PA, 0, state)
+    assert model.snoop(snoop_flit(PA, ret_to_src=ret_to_src)).outcome == Outcome.QUEUED
+    assert model.wake_request()
+
+
+def test_filter_off_and_dvm_are_queued():
+    model = ReferenceModel()
+    assert model.snoop(snoop_flit(PA)).outcome == Outcome.QUEUED
+    model = filtering_model()
+    assert model.snoop(snoop_flit(PA, opcode=SNP_DVM_OP)).outcome == Outcome.QUEUED
+
+
+def test_uncorrectable_way_queues_and_is_logged():
+    model = filtering_model()
+    model.inject_mask = 0b11
+    fill(model, PA, 2, State.SHARED_CLEAN)
+    assert model.snoop(snoop_flit(PA)).outcome == Outcome.QUEUED
+    log = unpack(ECC_LOG_FIELDS, model.ecc.log)
+    assert log == dict(valid=1, uncorrectable=1, overflow=0, way=2, set=set_of(line_of(PA)),
+                       syndrome=3 ^ 5)
+    assert model.ecc.uncorrectable == 1
+
+
+def test_correctable_error_is_corrected_before_the_compare():
+    model = filtering_model()
+    model.inject_mask = 1 << 10
+    fill(model, PA, 1, State.SHARED_CLEAN)
+    assert model.snoop(snoop_flit(PA)).outcome == Outcome.LOGGED
+    assert model.ecc.corrected == 1
+
+
+# UPDATES
+
+def test_upgrade_and_eviction_need_the_tag():
+    model = filtering_model()
+    fill(model, PA, 3, State.SHARED_CLEAN)
+    other = PA ^ (1 << 20)
+    model.update(update_data(other, 3, UpdateOp.UPGRADE, State.UNIQUE))
+    model.update(update_data(other, 3, UpdateOp.EVICTION))
+    assert decode(model.store.word(set_of(line_of(PA)), 3)).state == State.SHARED_CLEAN
+    model.update(update_data(PA, 3, UpdateOp.UPGRADE, State.UNIQUE))
+    assert decode(model.store.word(set_of(line_of(PA)), 3)).state == State.UNIQUE
+    model.update(update_data(PA, 3, UpdateOp.EVICTION))
+    assert model.snoop(snoop_flit(PA)).outcome == Outcome.ANSWERED
+
+
+# REPLAY QUEUE AND FLITS
+
+def test_queue_depth_and_drain_order():
+    model = ReferenceModel()
+    assert model.usable_depth() == 19
+    for txn in range(19):
+        model.snoop(snoop_flit(PA + (txn << 6), txn_id=txn))
+    assert model.full()
+    for txn in range(19):
+        snp = unpack(SNP_FIELDS, model.drain())
+        assert snp["txn_id"] == txn
+        assert snp["tgt_id"] == CLUSTER_NID
+        assert snp["trace_tag"] == 0
+
+
+def test_own_invalidation_flit_and_its_response():
+    model = filtering_model()
+    fill(model, PA + 0x30, 0, State.SHARED_CLEAN)
+    model.snoop(snoop_flit(PA + 0x30, qos=3, ns=1))
+    snp = unpack(SNP_FIELDS, model.drain())
+    assert snp["opcode"] == SNP_MAKE_INVALID
+    assert snp["src_id"] == PROXY_NID
+    assert snp["txn_id"] == 0
+    assert snp["addr"] == (line_of(PA) << 2)
+    assert model.invalidations_out == 1
+    model.set_online(True)
+    assert not model.wake_drained()
+    answer = pack(RSP_FIELDS, tgt_id=PROXY_NID, src_id=CLUSTER_NID, opcode=1)
+    assert model.response_in(answer) is None
+    assert model.wake_drained()
+
+
+def test_layouts():
+    flit = snoop_flit(PA, opcode=0x03, src_id=0x7F, txn_id=0xFF, qos=0xF, ns=1,
+                      do_not_go_to_sd=1, ret_to_src=1, trace_tag=1)
+    assert flit >> 71 == 0
+    assert (flit >> 31) & ((1 << 36) - 1) == PA >> 4
+    assert update_data(PA, 7, UpdateOp.EVICTION) == (line_of(PA) | 7 << 34 | 3 << 39)
+    assert pack(ENTRY_FIELDS, kind=1) == 1 << 63
+    assert sum(width for _, width in UPDATE_FIELDS.values()) == 41
+    with pytest.raises(ValueError):
+        pack(SNP_FIELDS, txn_id=0x100)
+
+
+# REGISTERS AND RESETS
+
+def test_filter_enable_after_resets():
+    model = filtering_model()
+    model.reset_ic()
+    assert model.shadow_lost and not model.filter_on
+    model.write_filter_enable(True)
+    assert not model.filter_on and not model.filter_enable
+    model.clear_shadow_lost()
+    model.write_filter_enable(True)
+    assert model.filter_on
+    model.reset_aon()
+    assert model.shadow_lost
