@@ -1,0 +1,168 @@
+# CLOCKS
+create_clock -name clk_ic -period 1176 [get_ports clk_ic]
+create_clock -name hclk -period 5000 [get_ports hclk]
+create_clock -name clk_aon -period 52083 [get_ports clk_aon]
+
+set_clock_uncertainty -setup 35 [get_clocks clk_ic]
+set_clock_uncertainty -setup 150 [get_clocks {hclk clk_aon}]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagated after CTS
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# TEST MODE
+# Scan shift is off in this mode, so scan flops take their functional data and each ICG follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The tag macros have a typical view alone, so they take twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+set clk_ic_outside [at_mean_arrival clk_ic]
+set hclk_outside [at_mean_arrival hclk]
+set clk_aon_outside [at_mean_arrival clk_aon]
+
+# SNP in
+set_input_delay {*}$clk_ic_outside -max 470 [get_ports snp_in_flit*]
+set_input_delay {*}$clk_ic_outside -min 0 [get_ports snp_in_flit*]
+set_output_delay {*}$clk_ic_outside -max 470 [get_ports snp_in_lcrdv]
+set_output_delay {*}$clk_ic_outside -min 0 [get_ports snp_in_lcrdv]
+
+# RSP out
+set_output_delay {*}$clk_ic_outside -max 470 [get_ports rsp_out_flit*]
+set_output_delay {*}$clk_ic_outside -min 0 [get_ports rsp_out_flit*]
+set_input_delay {*}$clk_ic_outside -max 470 [get_ports rsp_out_lcrdv]
+set_input_delay {*}$clk_ic_outside -min 0 [get_ports rsp_out_lcrdv]
+
+# Tag update
+set_input_delay {*}$clk_ic_outside -max 530 [get_ports {upd_valid upd_data*}]
+set_input_delay {*}$clk_ic_outside -min 0 [get_ports {upd_valid upd_data*}]
+set_output_delay {*}$clk_ic_outside -max 530 [get_ports upd_ready]
+set_output_delay {*}$clk_ic_outside -min 0 [get_ports upd_ready]
+
+# SNP out
+set_output_delay {*}$clk_ic_outside -max 640 [get_ports snp_out_flit*]
+set_output_delay {*}$clk_ic_outside -min 0 [get_ports snp_out_flit*]
+set_input_delay {*}$clk_ic_outside -max 640 [get_ports snp_out_lcrdv]
+set_input_delay {*}$clk_ic_outside -min 0 [get_ports snp_out_lcrdv]
+
+# RSP in
+set_input_delay {*}$clk_ic_outside -max 640 [get_ports rsp_in_flit*]
+set_input_delay {*}$clk_ic_outside -min 0 [get_ports rsp_in_flit*]
+set_output_delay {*}$clk_ic_outside -max 640 [get_ports rsp_in_lcrdv]
+set_output_delay {*}$clk_ic_outside -min 0 [get_ports rsp_in_lcrdv]
+
+# AHB-Lite
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
+
+set_input_delay {*}$hclk_outside -max 2000 $ahb_inputs
+set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+set_output_delay {*}$hclk_outside -max 2000 $ahb_outputs
+set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
+
+# Scan chains
+# The chains carry no function in this mode, but once stitched their ports
+# start and end real paths. Each port is timed to its chain's clock with a
+# fifth of that clock's period, as in shift.
+set scan_in_ic [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_out_ic [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set scan_budget_ic [expr {0.2 * [get_property [get_clocks clk_ic] period]}]
+set scan_budget_hclk [expr {0.2 * [get_property [get_clocks hclk] period]}]
+set scan_budget_aon [expr {0.2 * [get_property [get_clocks clk_aon] period]}]
+
+set_input_delay {*}$clk_ic_outside -max $scan_budget_ic $scan_in_ic
+set_input_delay {*}$clk_ic_outside -min 0 $scan_in_ic
+set_output_delay {*}$clk_ic_outside -max $scan_budget_ic $scan_out_ic
+set_output_delay {*}$clk_ic_outside -min 0 $scan_out_ic
+
+set_input_delay {*}$hclk_outside -max $scan_budget_hclk [get_ports {scan_in[8]}]
+set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$hclk_outside -max $scan_budget_hclk [get_ports {scan_out[8]}]
+set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[8]}]
+
+set_input_delay {*}$clk_aon_outside -max $scan_budget_aon [get_ports {scan_in[9]}]
+set_input_delay {*}$clk_aon_outside -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$clk_aon_outside -max $scan_budget_aon [get_ports {scan_out[9]}]
+set_output_delay {*}$clk_aon_outside -min 0 [get_ports {scan_out[9]}]
+
+# CROSSINGS AND ASYNCHRONOUS PINS
+# The three clocks are asynchronous but deliberately not put in clock groups,
+# which would also remove the set_max_delay bounds below. Each crossing is
+# bounded to one clk_ic period, which keeps it within one sampling window of
+# the fastest clock. Targets are the first synchronizer stages and the
+# registers that load held data on a synchronized qualifier.
+
+# wake_ack and cluster_live
+set async_inputs [get_ports {wake_ack cluster_live}]
+set async_capture [get_cells {u_wake_aon.u_ack_sync.meta_q* u_wake_ic.u_live_sync.meta_q* u_regs.u_status_sync.meta_q*}]
+
+# These pins have no clock and are sampled only by synchronizer first stages.
+set_max_delay 1176 -ignore_clock_latency -from $async_inputs -to $async_capture
+# A pin without a clock has no hold relation to the sampling flop.
+set_false_path -hold -from $async_inputs -to $async_capture
+
+# Resets
+set reset_inputs [get_ports {rst_ic_n hresetn rst_aon_n}]
+set reset_capture [get_cells {u_rst_ic.* u_rst_h.* u_rst_aon.*}]
+
+# Each reset asserts asynchronously and reaches only the clear pins of its reset synchronizer.
+set_max_delay 1176 -ignore_clock_latency -from $reset_inputs -to $reset_capture
+# Removal is not checked because the synchronizer retimes the release.
+set_false_path -hold -from $reset_inputs -to $reset_capture
+
+# Into clk_ic
+# Synchronizers for grant, idle session and shadow lost (clk_aon) and for the
+# filter enable, injection request and snapshot toggle (hclk), and the
+# registers that load the held injection mask and log-clear flag.
+set clk_ic_capture [get_cells {u_wake_ic.u_granted_sync.meta_q* u_wake_ic.u_idle_sync.meta_q* u_wake_ic.u_lost_sync.meta_q*
+    u_status.u_filter_sync.meta_q* u_status.u_inj_sync.meta_q* u_status.u_snap_sync.meta_q*
+    u_status.inj_mask* u_status.log_* u_status.snap_data*}]
+
+# Asynchronous crossing into clk_ic, sampled by a synchronizer or qualified by one.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks {hclk clk_aon}] -to $clk_ic_capture
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks {hclk clk_aon}] -to $clk_ic_capture
+
+# Into hclk
+# Synchronizers for the status mirror, shadow lost, injection done and
+# snapshot acknowledge, and hrdata, which loads a held snapshot word.
+set hclk_capture [get_cells {u_regs.u_status_sync.meta_q* u_regs.u_lost_sync.meta_q* u_regs.u_inj_sync.meta_q* u_regs.u_snap_sync.meta_q*
+    u_regs.hrdata*}]
+
+# Asynchronous crossing into hclk, sampled by a synchronizer or qualified by one.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks {clk_ic clk_aon}] -to $hclk_capture
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks {clk_ic clk_aon}] -to $hclk_capture
+
+# Into clk_aon
+# Synchronizers for request, drained and lost (clk_ic) and the shadow-lost
+# clear (hclk).
+set clk_aon_capture [get_cells {u_wake_aon.u_req_sync.meta_q* u_wake_aon.u_drained_sync.meta_q* u_wake_aon.u_lost_sync.meta_q* u_wake_aon.u_clear_sync.meta_q*}]
+
+# Asynchronous crossing into clk_aon, sampled by a synchronizer.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks {clk_ic hclk}] -to $clk_aon_capture
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks {clk_ic hclk}] -to $clk_aon_capture
+
+# Wake outputs
+set wake_registers [get_cells {u_wake_aon.wake_req* u_wake_aon.wake_drained*}]
+set wake_outputs [get_ports {wake_req wake_drained}]
+
+# The power controller synchronizes these pins, so they are bounded instead of given an output delay.
+set_max_delay 1176 -ignore_clock_latency -from $wake_registers -to $wake_outputs
+# The receiver samples asynchronously, so there is no hold relation at the pin.
+set_false_path -hold -from $wake_registers -to $wake_outputs

@@ -1,0 +1,99 @@
+include = "signoff/merano_snp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/merano_snp/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/merano_snp/base/6_final.odb"
+gds = "build/flow/results/asap7/merano_snp/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORT BUDGETS
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["snp_in_*", "rsp_out_*", "upd_*", "snp_out_*", "rsp_in_*", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hrdata*", "hresp"]
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["wake_ack", "cluster_live"]
+to = ["u_wake_aon.u_ack_sync.meta_q", "u_wake_ic.u_live_sync.meta_q", "u_regs.u_status_sync.meta_q"]
+reason = "power-controller inputs with no clock of ours, sampled by two-flop synchronizers in every domain that reads them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wake_ic.*", "u_regs.*"]
+to = ["u_wake_aon.u_req_sync.meta_q", "u_wake_aon.u_drained_sync.meta_q", "u_wake_aon.u_lost_sync.meta_q", "u_wake_aon.u_clear_sync.meta_q"]
+reason = "request, drained and shadow-lost levels from clk_ic and the shadow-lost clear from hclk are levels held until the handshake answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wake_aon.*", "u_regs.*"]
+to = ["u_wake_ic.u_granted_sync.meta_q", "u_wake_ic.u_idle_sync.meta_q", "u_wake_ic.u_lost_sync.meta_q", "u_status.u_filter_sync.meta_q", "u_status.u_inj_sync.meta_q", "u_status.u_snap_sync.meta_q"]
+reason = "grant, idle session and shadow lost from clk_aon, and the filter enable, injection request and snapshot toggle from hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wake_aon.*", "u_status.*"]
+to = ["u_regs.u_status_sync.meta_q", "u_regs.u_lost_sync.meta_q", "u_regs.u_inj_sync.meta_q", "u_regs.u_snap_sync.meta_q"]
+reason = "status mirror, shadow lost, injection done and snapshot acknowledge into the hclk register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.inj_mask*", "u_regs.snap_clear_log*"]
+to = ["u_status.inj_mask*", "u_status.log_*", "u_status.snap_data*"]
+reason = "the injection mask and the log-clear flag stay fixed in hclk while their request is up, and clk_ic loads from them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snap_data*"]
+to = ["u_regs.hrdata*"]
+reason = "the snapshot words stay fixed in clk_ic after the acknowledge, and hclk copies one into hrdata only once it has seen the acknowledge through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ic_n", "hresetn", "rst_aon_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ic_n", "hresetn", "rst_aon_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay out of the chains and scan flops have no asynchronous reset, so shift keeps the functional reset structure"
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x128"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added during layout, and the RTL only declares the ports with scan_out tied low"
+
+# POWER
+
+[power]
+workload = "test=workload"
