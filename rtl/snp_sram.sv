@@ -7,4 +7,14 @@ module snp_sram (
   input  logic [127:0] wdata,
   output logic [127:0] rdata
 );
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule
