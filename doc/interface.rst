@@ -178,7 +178,12 @@ bits      field          notes
 - An upgrade or downgrade writes the state into the way if the way holds the
   tag, and changes nothing otherwise.
 - An eviction writes Invalid into the way if the way holds the tag, and
-  changes nothing otherwise. An eviction and a clear keep the tag in the way.
+  changes nothing otherwise.
+
+A way holds a tag when its state is not Invalid, it has no uncorrectable
+error, and its tag is equal. An eviction or a clear writes the all-zero
+codeword (Invalid with a zero tag), since the tag of an Invalid way is never
+compared.
 
 Every update is a read-modify-write of one macro row, because the macros have
 no write mask. Ways of the row that the update does not name are written back
@@ -383,8 +388,10 @@ of FILTER_EN, and off when it sees FILTER_EN clear. FILTER_ON shows the clk_ic
 state.
 
 ECC_INJ. A nonzero write arms a one-shot injection, shown by INJ_PENDING. The
-next update accepted after the clk_ic domain has seen it writes the named way
-with the mask XORed into its 32-bit codeword, and the mask returns to 0. A mask
+next update scheduled after the clk_ic domain has seen it, and that writes its
+way (a fill, or an upgrade, downgrade or eviction whose tag matches), writes
+that way with the mask XORed into its 32-bit codeword, and the mask returns
+to 0. A mask
 with one bit set gives a correctable error, two bits an uncorrectable one.
 
 ECC_LOG holds the first error since it was cleared. Later errors set overflow.

@@ -93,24 +93,32 @@ Hazard rules, which the pipeline model checks:
 
 - Lookups never change the store. Each change of state is an RMW.
 - A write waits in a two-entry write buffer per macro until an edge on which
-  that macro is not read.
-- Ahead of C2, each row is replaced by the newest of three forwarding sources
-  for its macro and row: the write register, the write buffer, and a register
-  holding the row written on the last edge. A read is two edges ahead of its
-  C2 and at most one write lands in between. No operation therefore reads a
-  row older than one that left S1 before it.
+  that macro is not read. The write register ahead of the macro holds one
+  more write, so up to three writes per macro are counted.
+- A row is forwarded twice. In the cycle of the macro read, the decoded row
+  is replaced by the newest matching row in the write register or the write
+  buffer. At C2 it is replaced again if the write register took a matching
+  row on the edge in between. A read is two edges ahead of its C2 and at most
+  one write lands in between, so no operation reads a row older than one
+  that left S1 before it. The row written on the last edge needs no register
+  of its own, because the first forward already saw it in the write register
+  or the buffer.
 - An update accepted in cycle t is seen by each snoop that arrives in cycle
   t+1 or later. S1 holds a snoop while an earlier update to the same set waits
-  in the update FIFO, and an update that has waited a cycle takes its bank
-  ahead of snoops. The update and snoop ingress paths have equal depth.
-- S1 issues an RMW only when its macro has a free write-buffer place,
-  counting RMWs already in flight to it. S1 issues all reads and therefore
-  knows which edges are free. When a buffer is full its write takes the next
-  edge and S1 holds lookups to that bank for one cycle. Traffic that needs
-  more than one access per macro per cycle is slowed, never lost.
-- A scrub takes a write place only if a place is left for every RMW already
-  issued to that macro. Otherwise it is dropped and counted in
+  in the update FIFO, and never issues an update while an older snoop to its
+  set waits. An update that has waited a cycle otherwise takes its bank ahead
+  of snoops. The update and snoop ingress paths have equal depth.
+- S1 issues an RMW only when its macro has a free write place, counting RMWs
+  already in flight to it. S1 issues all reads and therefore knows which edges
+  are free. When three writes are counted for a macro, S1 stops reading that
+  macro until one has landed. Traffic that needs more than one access per
+  macro per cycle is slowed, never lost.
+- A scrub takes a write place only while at most one other write is counted
+  for that macro, which leaves a place for every RMW already issued and one
+  that S1 may issue on the same edge. Otherwise it is dropped and counted in
   ``SCRUB_DROP``, and the error is corrected again at the next lookup.
+- A clear waits in the clear FIFO (eight places) for an edge on which its
+  bank is free, and never takes a snoop's slot.
 - S1 issues a snoop only when the replay queue, the response FIFO and the
   clear FIFO each have a free place for every snoop in flight, to avoid any
   stall in C2 or Q.
