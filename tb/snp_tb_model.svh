@@ -182,19 +182,27 @@
   longint      update_accepted_at [MAX_UPDATES];
   int          update_count = 0;
   int          update_queue [$];
+  int          update_background [$];
 
   logic        inject_armed = 1'b0;
   logic [31:0] inject_mask  = '0;
   int          inject_update = -1;
 
-  function automatic int new_update(logic [33:0] line, int way, logic [1:0] state, logic [1:0] op,
-                                    longint not_before = 0);
+  function automatic int make_update(logic [33:0] line, int way, logic [1:0] state, logic [1:0] op,
+                                     longint not_before);
     int u;
     if (update_count >= MAX_UPDATES) give_up("update table full");
     u = update_count++;
     update_data[u]        = {7'b0, op, state, 3'(way), line};
     update_not_before[u]  = not_before;
     update_accepted_at[u] = -1;
+    return u;
+  endfunction
+
+  function automatic int new_update(logic [33:0] line, int way, logic [1:0] state, logic [1:0] op,
+                                    longint not_before = 0);
+    int u;
+    u = make_update(line, way, state, op, not_before);
     update_queue.push_back(u);
     return u;
   endfunction
@@ -347,6 +355,7 @@
     logic [63:0] arrival;
     logic [63:0] not_before;
     logic [31:0] after_update;     // update index plus one
+    logic [31:0] then_update;      // update index plus one, offered in the cycle after arrival
     logic [15:0] after_gap;
     logic [31:0] order;            // arrival order
     logic [63:0] done_at;
@@ -568,6 +577,7 @@
     rec[r].clean_way = way;
     open_records.push_back(r);
     last_event_at = now;
+    if (rec[r].then_update != 0) update_not_before[int'(rec[r].then_update) - 1] = now + 1;
   endfunction
 
   // an update accepted in the snoop's own cycle may or may not be seen
@@ -639,14 +649,25 @@
     check_queue_order(r, "snoop");
   endfunction
 
+  function automatic logic [95:0] own_invalidation(int r, int count);
+    logic [95:0] flit;
+    flit = '0;
+    flit[3:0]   = rec[r].flit[3:0];
+    flit[10:4]  = CLUSTER_NID;
+    flit[17:11] = PROXY_NID;
+    flit[25:18] = 8'(count);
+    flit[30:26] = SNP_MAKE_INVALID;
+    flit[66:33] = flit_line(rec[r].flit);
+    flit[67]    = rec[r].flit[67];
+    return flit;
+  endfunction
+
   function automatic int invalidation_seen(logic [95:0] flit);
     logic [33:0] line;
     int          found;
-    line = flit_line(flit);
-    if (flit[30:26] != SNP_MAKE_INVALID || flit[10:4] != CLUSTER_NID || flit[25:18] != 8'(inval_count) ||
-        flit[32:31] != 2'b00 || flit[70] != 1'b0 || flit[95:71] != '0)
-      report_error($sformatf("own invalidation fields %024h (expected TxnID %02h)", flit, 8'(inval_count)));
-    inval_count++;
+    int          count;
+    line  = flit_line(flit);
+    count = inval_count++;
 
     found = -1;
     foreach (open_records[i]) begin
@@ -660,6 +681,9 @@
       report_error($sformatf("SnpMakeInvalid for line %09h that no answered snoop logged", line));
       return -1;
     end
+    if (flit != own_invalidation(found, count))
+      report_error($sformatf("own invalidation fields %024h, expected %024h for %s", flit, own_invalidation(found, count),
+                             describe(found)));
     if (rec[found].log == LOG_MAYBE) begin
       rec[found].log = LOG_DEFINITE;
       apply_clear(found);

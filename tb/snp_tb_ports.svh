@@ -25,11 +25,12 @@
   localparam int SESSION_OPEN      = 1;
 
   int     session_state          = SESSION_CLOSED;
-  logic   session_outlived_reset = 1'b0;   // rst_ic_n came during this session
+  logic   session_outlived_reset = 1'b0;   // rst_ic_n came after wake_ack rose in this session
   logic   session_releasing      = 1'b0;
   logic   session_open_request   = 1'b0;
   logic   session_close_request  = 1'b0;
-  int     cluster_credits_out    = 0;    // SNP-out credits the block holds
+  int     cluster_credits_out    = 0;    // SNP-out credits granted and not used, as the cluster counts them
+  int     block_snoop_credits    = 0;    // those granted since the block last left reset
   int     cluster_response_credits = 0;  // RSP-in credits the cluster holds
   int     cluster_buffer         = 15;
   int     cluster_grant_budget   = -1;
@@ -52,8 +53,10 @@
   longint ic_released_at  = -1;
   logic   ic_initialized  = 1'b0;
   logic   quiet_reported  = 1'b0;
-  logic   shadow_lost_expected = 1'b0;
+  logic   shadow_lost_expected = 1'b1;
   longint shadow_lost_changed_at = 0;
+  logic   filter_allowed       = 1'b0;   // clk_ic has seen SHADOW_LOST set and cleared since rst_ic_n
+  logic   drained_blocked      = 1'b0;   // rst_ic_n came while wake_ack was high
 
   // WORKLOAD MEASUREMENT
   logic   measuring         = 1'b0;
@@ -78,11 +81,18 @@
     shadow_lost_expected   = 1'b1;
     shadow_lost_changed_at = now;
     filter_expected        = 1'b0;
+    filter_allowed         = 1'b0;
     close_filter_window(open_filter_window(), 1'b0, 2);
-
-    // The cluster port knows nothing of rst_ic_n and goes on answering with the credits it holds.
-    if (session_state == SESSION_OPEN) session_outlived_reset = 1'b1;
     scoreboard_reset();
+  endfunction
+
+  // The cluster port knows nothing of rst_ic_n and goes on answering with the credits it holds. Credits
+  // are granted only while wake_ack is high, so a reset before wake_ack leaves the session clean.
+  function automatic void ic_reset_cycle();
+    if (session_state == SESSION_OPEN && wake_ack) session_outlived_reset = 1'b1;
+    if (wake_ack) drained_blocked = 1'b1;
+    block_snoop_credits = 0;
+    if (snp_out_lcrdv) cluster_credits_out++;
   endfunction
 
   function automatic bit tx_ready(int r);
@@ -133,6 +143,7 @@
       session_outlived_reset   = 1'b0;
       session_releasing        = 1'b0;
       cluster_credits_out      = 0;
+      block_snoop_credits      = 0;
       cluster_response_credits = 0;
       session_open_request     = 1'b0;
       note("link session opened");
@@ -143,6 +154,7 @@
       session_outlived_reset   = 1'b0;
       session_releasing        = 1'b0;
       cluster_credits_out      = 0;
+      block_snoop_credits      = 0;
       cluster_response_credits = 0;
       session_close_request    = 1'b0;
       note("link session closed");
@@ -151,6 +163,7 @@
     // reset and initialization
     if (!rst_ic_n) begin
       if (!ic_in_reset) ic_reset_seen();
+      ic_reset_cycle();
       if (snp_in_flitv && tx_in_flight >= 0) begin
         rec[tx_in_flight].stale = 1'b1;
         rec[tx_in_flight].sent  = 1'b1;
@@ -187,6 +200,8 @@
     accepted = -1;
     if (upd_valid && upd_ready) begin
       accepted = update_current;
+      note($sformatf("update op %0d way %0d line %09h", update_data[accepted][40:39], update_data[accepted][36:34],
+                     update_data[accepted][33:0]));
       update_accepted_at[accepted] = now;
       update_current = -1;
       last_event_at = now;
@@ -197,6 +212,7 @@
     r = -1;
     if (snp_in_flitv && tx_in_flight >= 0) begin
       r = tx_in_flight;
+      note($sformatf("SNP in src %02h txn %02h line %09h", rec[r].flit[17:11], rec[r].flit[25:18], flit_line(rec[r].flit)));
       snoop_arrived(r);
       if (measuring) measured_snoops++;
     end
@@ -243,8 +259,11 @@
       if (session_state != SESSION_OPEN) report_error("snoop to the cluster outside a link session");
       else if (session_outlived_reset) report_error("snoop to the cluster in a link session begun before rst_ic_n");
       else if (session_releasing) report_error("snoop to the cluster after wake_req fell");
-      else if (cluster_credits_out == 0) report_error("snoop to the cluster without an SNP-out credit");
-      else cluster_credits_out--;
+      else if (block_snoop_credits == 0) report_error("snoop to the cluster without an SNP-out credit of this session");
+      else begin
+        block_snoop_credits--;
+        cluster_credits_out--;
+      end
       if (snp_out_flit[17:11] == PROXY_NID) begin
         int found;
         found = invalidation_seen(snp_out_flit);
@@ -260,7 +279,10 @@
         end
       end
     end
-    if (snp_out_lcrdv) cluster_credits_out++;
+    if (snp_out_lcrdv) begin
+      cluster_credits_out++;
+      block_snoop_credits++;
+    end
 
     // RSP-in credits count only inside a session
     if (rsp_in_lcrdv && (session_state != SESSION_OPEN || session_outlived_reset)) begin
@@ -321,11 +343,15 @@
       if (crossbar_grant_budget > 0) crossbar_grant_budget--;
     end
 
-    // updates: data is held while upd_ready is low
+    // updates: data is held while upd_ready is low, and a directed update that waits for its time keeps
+    // the background back, so that it finds the port free
     if (update_current < 0) begin
       next_upd_valid = 1'b0;
-      if (update_queue.size() > 0 && now + 1 >= update_not_before[update_queue[0]]) begin
+      if (update_queue.size() > 0 && now + 1 >= update_not_before[update_queue[0]])
         update_current = update_queue.pop_front();
+      else if (update_queue.size() == 0 && update_background.size() > 0 && now + 1 >= update_not_before[update_background[0]])
+        update_current = update_background.pop_front();
+      if (update_current >= 0) begin
         next_upd_valid = 1'b1;
         next_upd_data  = update_data[update_current];
       end
@@ -334,7 +360,7 @@
     // cluster port
     if (session_state == SESSION_OPEN) begin
       int best;
-      if (cluster_grant_budget != 0 && cluster_credits_out + pending_entry.size() < cluster_buffer &&
+      if (wake_ack && cluster_grant_budget != 0 && cluster_credits_out + pending_entry.size() < cluster_buffer &&
           cluster_credits_out < 15) begin
         next_snp_out_lcrdv = 1'b1;
         if (cluster_grant_budget > 0) cluster_grant_budget--;
@@ -413,28 +439,39 @@
   int     pc_off_delay    = 2;
   int     pc_off_timer    = 0;
   logic   pc_hold         = 1'b0;    // leave wake_req unanswered
+  logic   pc_ack_hold     = 1'b0;    // open the session but keep wake_ack low
   logic   pc_release_hold = 1'b0;    // keep wake_ack high after wake_req falls
+  logic   pc_live_fell    = 1'b0;    // cluster_live fell and wake_drained has not been seen low since
   logic   pc_own_wake     = 1'b0;    // a wake of the power controller's own
   logic   pc_cores_running = 1'b0;
   logic   pc_req_seen     = 1'b0;
   int     pc_requests     = 0;       // rising edges of wake_req
   int     pc_sessions     = 0;
   int     aon_reset_edges = 0;
+  int     aon_running_edges = 0;
   logic   aon_recent_reset = 1'b0;
   logic   aon_quiet_reported = 1'b0;
   longint drained_rose_at = -1;
   logic   pc_drained_seen = 1'b0;
   int     pc_live_edges   = 0;       // clk_aon edges since cluster_live rose
+  int     drained_watch   = -1;      // a record whose invalidation must be answered before wake_drained rises
+  int     watch_from_live = -1;      // becomes drained_watch when cluster_live next rises
+  logic   drained_reported = 1'b0;   // one complaint for each period of wake_drained high
   logic   next_wake_ack;
   logic   next_cluster_live;
+
+  function automatic void complain_drained(string text);
+    if (!drained_reported) report_error(text);
+    drained_reported = 1'b1;
+  endfunction
 
   // No logged line may still be held by the cluster once wake_drained is high. The margin of 300 cycles
   // covers the synchronizers from clk_ic to clk_aon and the controller's own sampling.
   function automatic void check_drained(string when);
     if (shadow_lost_expected && now - shadow_lost_changed_at > 300)
-      report_error($sformatf("%s while SHADOW_LOST is set", when));
+      complain_drained($sformatf("%s while SHADOW_LOST is set", when));
     if (!cluster_live && live_changed_at.size() > 0 && now - live_changed_at[live_changed_at.size() - 1] > 300)
-      report_error($sformatf("%s while the cluster is offline", when));
+      complain_drained($sformatf("%s while the cluster is offline", when));
     foreach (open_records[i]) begin
       int e;
       e = open_records[i];
@@ -451,6 +488,11 @@
     if (value != cluster_live) begin
       live_changed_at.push_back(now);
       live_changed_to.push_back(value);
+      if (!value) pc_live_fell = 1'b1;
+      if (value && watch_from_live >= 0) begin
+        drained_watch   = watch_from_live;
+        watch_from_live = -1;
+      end
     end
     next_cluster_live = value;
   endfunction
@@ -475,27 +517,41 @@
       aon_reset_edges = 0;
       aon_quiet_reported = 1'b0;
     end
+    aon_running_edges = rst_aon_n ? aon_running_edges + 1 : 0;
 
     // four-phase rules: wake_req rises only while wake_ack is low and falls only after wake_ack has risen
     if (request != pc_req_seen) note($sformatf("wake_req %0b", request));
     if (!request && pc_req_seen && !wake_ack && rst_aon_n && aon_reset_edges == 0 && !aon_recent_reset)
       report_error("wake_req fell before wake_ack rose");
     if (drained != pc_drained_seen) note($sformatf("wake_drained %0b", drained));
+    // After rst_aon_n the block's copy of wake_ack restarts at 0, so wake_req may rise once inside a session.
     if (request && !pc_req_seen) begin
       pc_requests++;
-      if (wake_ack) report_error("wake_req rose while wake_ack was high");
+      if (wake_ack && aon_running_edges > 4) report_error("wake_req rose while wake_ack was high");
     end
     pc_req_seen = request;
 
+    // A wake_drained that was high before rst_ic_n falls through the same synchronizers, so it may stay high
+    // for the same margin. Rising before wake_ack has been seen low is an error at once.
     if (drained) begin
       if (!pc_drained_seen) drained_rose_at = now;
       check_drained("wake_drained high");
+      if (drained_blocked && (!pc_drained_seen || now - ic_asserted_at > 300))
+        complain_drained("wake_drained high after rst_ic_n before wake_ack was seen low");
+      if (drained_watch >= 0 && !rec[drained_watch].inval_answered)
+        complain_drained($sformatf("wake_drained high before the invalidation logged for line %09h was answered",
+                                   flit_line(rec[drained_watch].flit)));
     end
     pc_drained_seen = drained;
+    if (!drained) begin
+      pc_live_fell     = 1'b0;
+      drained_reported = 1'b0;
+    end
+    if (rst_ic_n && !wake_ack) drained_blocked = 1'b0;
 
     case (pc_state)
       PC_ASLEEP: begin
-        if (request && !pc_hold) begin
+        if (request && !pc_hold && (cluster_live || !pc_live_fell)) begin
           set_live(1'b1);
           pc_timer = pc_power_delay;
           pc_state = PC_POWERING;
@@ -510,7 +566,7 @@
         end
       end
       PC_OPENING: begin
-        if (!session_open_request && session_state == SESSION_OPEN) begin
+        if (!session_open_request && session_state == SESSION_OPEN && !pc_ack_hold) begin
           next_wake_ack = 1'b1;
           pc_sessions++;
           pc_state = PC_GRANTED;
@@ -539,9 +595,10 @@
     endcase
 
     // The block sees cluster_live through synchronizers at both ends, so wake_drained can still show the
-    // previous wake for a few clk_aon cycles. The cores are released only after four.
+    // previous wake for a few clk_aon cycles. The cores are released only after four, and cluster_live
+    // rises again only after wake_drained has been seen low.
     pc_live_edges = cluster_live ? pc_live_edges + 1 : 0;
-    if (pc_own_wake && !cluster_live) set_live(1'b1);
+    if (pc_own_wake && !cluster_live && !pc_live_fell) set_live(1'b1);
     if (pc_own_wake && cluster_live && !pc_cores_running && drained && pc_live_edges > 4) begin
       check_drained("cores released");
       pc_cores_running = 1'b1;

@@ -7,6 +7,7 @@
   function automatic void subtest(string name);
     subtest_name   = name;
     subtest_errors = errors;
+    $display("%s: %s", test_name, name);
   endfunction
 
   function automatic void subtest_done(string detail = "");
@@ -37,7 +38,8 @@
   task automatic wait_stimulus(int limit = 20000);
     longint start;
     start = now;
-    while (tx_queue.size() > 0 || tx_background.size() > 0 || update_queue.size() > 0 || update_current >= 0) begin
+    while (tx_queue.size() > 0 || tx_background.size() > 0 || tx_in_flight >= 0 || update_queue.size() > 0 ||
+           update_background.size() > 0 || update_current >= 0) begin
       cycles(1);
       if (now - start > limit) begin
         list_leftovers();
@@ -176,7 +178,7 @@
     window   = open_filter_window();
     accepted = enable && !shadow_lost_expected;
     reg_write(REG_CTRL, {31'b0, enable});
-    if (accepted && !ctrl_expected) filter_expected = 1'b1;
+    if (accepted && !ctrl_expected && filter_allowed) filter_expected = 1'b1;
     if (!accepted) filter_expected = 1'b0;
     ctrl_expected = accepted;
     reg_read(REG_CTRL, value);
@@ -188,11 +190,72 @@
     close_filter_window(window, filter_expected, 4);
   endtask
 
+  // Software clears SHADOW_LOST only once it reads as set, because the bit is set through synchronizers
+  // some cycles after the reset. clk_ic must also have seen it set for filtering to be allowed again.
   task automatic clear_shadow_lost();
+    logic seen_set;
+    read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST before the clear");
+    seen_set = !ic_in_reset && now - ic_released_at > 8;
     reg_write(REG_STATUS, 32'h2);
     shadow_lost_expected   = 1'b0;
     shadow_lost_changed_at = now;
     read_status_bit(STATUS_SHADOW_LOST, 1'b0, "SHADOW_LOST");
+    if (seen_set) filter_allowed = 1'b1;
+  endtask
+
+  task automatic restore_filter();
+    clear_shadow_lost();
+    set_filter(1'b0);
+    set_filter(1'b1);
+  endtask
+
+  task automatic pulse_ic_reset(int length = 4);
+    #0.3;
+    rst_ic_n = 1'b0;
+    cycles(length);
+    #0.3;
+    rst_ic_n = 1'b1;
+  endtask
+
+  task automatic pulse_aon_reset();
+    @(posedge clk_aon);
+    #3;
+    rst_aon_n = 1'b0;
+    shadow_lost_expected   = 1'b1;
+    shadow_lost_changed_at = now;
+    aon_cycles(2);
+    @(posedge clk_aon);
+    #1;
+    rst_aon_n = 1'b1;
+    shadow_lost_changed_at = now;
+    note("rst_aon_n released");
+  endtask
+
+  task automatic wait_initialized(int limit = 2000);
+    longint start;
+    start = now;
+    while (!ic_initialized || ic_in_reset) begin
+      cycles(1);
+      if (now - start > limit) give_up("store not initialized after rst_ic_n");
+    end
+  endtask
+
+  task automatic wait_cores_running(int limit, string what);
+    longint start;
+    start = now;
+    while (!pc_cores_running) begin
+      cycles(4);
+      if (now - start > limit) give_up($sformatf("cores never released: %s", what));
+    end
+  endtask
+
+  task automatic wait_live(logic value, int limit = 4000);
+    longint start;
+    start = now;
+    while (cluster_live != value) begin
+      cycles(1);
+      if (now - start > limit) give_up($sformatf("cluster_live never went to %0b", value));
+    end
   endtask
 
   function automatic void check_latency(longint latency, string what);
@@ -207,7 +270,7 @@
   endfunction
 
   // BRING-UP
-  task automatic bring_up(logic enable_filter);
+  task automatic power_on();
     logic [31:0] value;
     clear_shadow();
     #20;
@@ -224,16 +287,16 @@
       if (value[STATUS_INIT_DONE]) break;
     end
     if (!value[STATUS_INIT_DONE]) report_error("STATUS.INIT_DONE stays 0 after initialization");
-
-    // A cold start may or may not report SHADOW_LOST. The L2 is empty, so it is cleared either way.
-    if (value[STATUS_SHADOW_LOST]) begin
-      shadow_lost_expected = 1'b1;
-      clear_shadow_lost();
-    end
-    shadow_lost_expected = 1'b0;
-    ctrl_expected        = 1'b0;
-    filter_expected      = 1'b0;
+    if (!value[STATUS_SHADOW_LOST]) report_error("STATUS.SHADOW_LOST is clear after power-on");
+    ctrl_expected   = 1'b0;
+    filter_expected = 1'b0;
     subtest_done($sformatf("first SNP-in credit %0d cycles after release", first_credit_at - ic_released_at));
+  endtask
+
+  // the L2 is empty after a cold start, so boot clears SHADOW_LOST before it enables the filter
+  task automatic bring_up(logic enable_filter);
+    power_on();
+    clear_shadow_lost();
     if (enable_filter) set_filter(1'b1);
   endtask
 
@@ -291,6 +354,22 @@
     if (now % stream_period != 0 || tx_background.size() >= 2 || stream_banks == 4'b0000) return;
     do bank = below(4); while (!stream_banks[bank]);
     void'(background_snoop(miss_line(set_in(bank, below(256))), 5'(1 + below(12))));
+  endfunction
+
+  // fills of one macro into a band of rows that the directed lines of a test keep clear of
+  logic fill_stream_on     = 1'b0;
+  int   fill_stream_bank   = 0;
+  int   fill_stream_macro  = 0;
+  int   fill_stream_row    = 128;
+  int   fill_stream_rows   = 64;
+  int   fill_stream_period = 2;
+
+  function automatic void fill_stream_step();
+    int u;
+    if (now % fill_stream_period != 0 || update_background.size() >= 2) return;
+    u = make_update(fresh_line(set_in(fill_stream_bank, fill_stream_row + below(fill_stream_rows))),
+                    fill_stream_macro * 4 + below(4), ST_UQ, OP_FILL, 0);
+    update_background.push_back(u);
   endfunction
 
   // One snoop every cycle to one pair of banks and one update every two cycles to the other pair.
@@ -356,7 +435,8 @@
   logic [9:0]  random_sets [24];
   logic [23:0] random_tags [24][6];
 
-  // snoops to the line still sending, unobserved, or answered with a clear that may still be landing
+  // Snoops to the line still sending or unobserved, or answered with a logged invalidation that is still out
+  // or a clear that may still be landing. The cores are held until such an invalidation is answered.
   function automatic bit update_would_race(logic [33:0] line);
     foreach (tx_queue[i]) if (flit_line(rec[tx_queue[i]].flit) == line) return 1;
     foreach (open_records[i]) begin
@@ -364,7 +444,18 @@
       e = open_records[i];
       if (rec[e].stale || flit_line(rec[e].flit) != line) continue;
       if (!rec[e].answered && !rec[e].forwarded) return 1;
-      if (rec[e].log != LOG_NONE && longint'(rec[e].done_at) + 64 > now) return 1;
+      if (rec[e].log != LOG_NONE && (!rec[e].inval_answered || longint'(rec[e].done_at) + 64 > now)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // An evicted way keeps its tag, and the bench does not judge whether an upgrade behind the eviction revives it.
+  function automatic bit eviction_waits(logic [9:0] set, int way);
+    if (update_current >= 0 && update_data[update_current][40:39] == OP_EVICT &&
+        update_data[update_current][9:0] == set && int'(update_data[update_current][36:34]) == way) return 1;
+    foreach (update_queue[i]) begin
+      if (update_data[update_queue[i]][40:39] == OP_EVICT && update_data[update_queue[i]][9:0] == set &&
+          int'(update_data[update_queue[i]][36:34]) == way) return 1;
     end
     return 0;
   endfunction
@@ -422,9 +513,9 @@
         tag  = (below(5) != 0) ? shadow[set][way].tag : random_tags[k][below(6)];
         line = line_of(set, tag);
         if (roll < 65) begin
-          if (!update_would_race(line)) void'(new_update(line, way, ST_UQ, OP_UPGRADE));
+          if (!update_would_race(line) && !eviction_waits(set, way)) void'(new_update(line, way, ST_UQ, OP_UPGRADE));
         end else if (roll < 80) begin
-          if (!update_would_race(line)) void'(new_update(line, way, ST_SC, OP_DOWNGRADE));
+          if (!update_would_race(line) && !eviction_waits(set, way)) void'(new_update(line, way, ST_SC, OP_DOWNGRADE));
         end else begin
           void'(new_update(line, way, ST_I, OP_EVICT));
         end
@@ -440,6 +531,7 @@
 
   function automatic void ic_generate();
     if (stream_on) stream_step();
+    if (fill_stream_on) fill_stream_step();
     if (workload_on) workload_step();
     if (random_on) random_step();
   endfunction
@@ -478,6 +570,7 @@
   task automatic test_latency();
     int          r;
     int          u;
+    int          fill_snoops [8];
     longint      worst;
     logic [33:0] line;
     bring_up(1'b1);
@@ -517,6 +610,35 @@
     wait_observed(r, 5000);
     if (rec[r].arrival != update_accepted_at[u] + 1) report_error("bench could not place the snoop one cycle after the update");
     subtest_done();
+
+    // M1: a SharedClean fill seen by the next cycle's snoop leaves a logged invalidation behind
+    subtest("fill_then_snoop");
+    drain_all();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        line = line_of(set_in(bank, 120 + 2 * bank + macro), 24'h0a4000 + 24'(bank * 2 + macro));
+        u = new_update(line, macro * 4 + 3 - bank, ST_SC, OP_FILL);
+        fill_snoops[bank * 2 + macro] = snoop_after(u, 1, line, SNP_SHARED, EXPECT_ANSWER);
+        wait_observed(fill_snoops[bank * 2 + macro], 400);
+        if (rec[fill_snoops[bank * 2 + macro]].arrival != update_accepted_at[u] + 1)
+          report_error("bench could not place the snoop one cycle after the fill");
+        cycles(20);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      line = line_of(set_in(bank, 130 + bank), 24'h0a5000 + 24'(bank));
+      u = new_update(line, 2 * bank, ST_UQ, OP_FILL);
+      r = snoop_after(u, 1, line, SNP_UNIQUE, EXPECT_FORWARD);
+      wait_update(u);
+      cycles(4);
+      if (rec[r].arrival != update_accepted_at[u] + 1) report_error("bench could not place the snoop one cycle after the fill");
+    end
+    drain_all();
+    for (int i = 0; i < 8; i++) begin
+      if (!rec[fill_snoops[i]].inval_answered)
+        report_error($sformatf("no logged invalidation for the SharedClean fill one cycle ahead of %s", describe(fill_snoops[i])));
+    end
+    subtest_done();
     finish_run();
   endtask
 
@@ -531,6 +653,12 @@
     int          r [8];
     int          u;
     int          u0;
+    logic [33:0] held_lines [16];
+    int          held_ways [16];
+    int          held_snoops [16];
+    int          next_cycle;
+    longint      gap_min;
+    longint      gap_max;
     longint      start;
     bring_up(1'b1);
 
@@ -663,6 +791,53 @@
     subtest_done($sformatf("%0d snoops and %0d updates taken in %0d cycles", measured_snoops, measured_updates, now - start));
     measured_snoops  = 0;
     measured_updates = 0;
+
+    // P1: snoops and fills keep the write buffer of macro 0 full, so lookups of bank 2 are held at S1 while
+    // the eviction of the held snoop's line is accepted behind it. The fills pause while the eviction waits
+    // and the snoop goes a few cycles later, so that the port is free for the eviction in the next cycle.
+    subtest("evict_behind_held_snoop");
+    for (int i = 0; i < 16; i++) begin
+      held_lines[i] = line_of(set_in(2, 100 + i), 24'h0b4000 + 24'(i));
+      held_ways[i]  = (i % 2 == 0) ? 4 + (i / 2) % 4 : (i / 2) % 4;
+      void'(new_update(held_lines[i], held_ways[i], ST_SC, OP_FILL));
+    end
+    wait_quiet(20);
+    stream_banks       = 4'b0100;
+    stream_period      = 1;
+    stream_on          = 1'b1;
+    fill_stream_bank   = 2;
+    fill_stream_macro  = 0;
+    fill_stream_row    = 128;
+    fill_stream_rows   = 120;
+    fill_stream_period = 2;
+    fill_stream_on     = 1'b1;
+    cycles(40);
+    gap_min = FOREVER;
+    gap_max = 0;
+    next_cycle = 0;
+    for (int i = 0; i < 16; i++) begin
+      cycles(3 + below(5));
+      u = new_update(held_lines[i], held_ways[i], ST_I, OP_EVICT, FOREVER);
+      held_snoops[i] = new_snoop(held_lines[i], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+      rec[held_snoops[i]].then_update = 32'(u + 1);
+      rec[held_snoops[i]].not_before  = 64'(now + 2 + below(3));
+      wait_update(u, 600);
+      wait_observed(held_snoops[i], 600);
+      if (update_accepted_at[u] - longint'(rec[held_snoops[i]].arrival) < gap_min)
+        gap_min = update_accepted_at[u] - longint'(rec[held_snoops[i]].arrival);
+      if (update_accepted_at[u] - longint'(rec[held_snoops[i]].arrival) > gap_max)
+        gap_max = update_accepted_at[u] - longint'(rec[held_snoops[i]].arrival);
+      if (update_accepted_at[u] == longint'(rec[held_snoops[i]].arrival) + 1) next_cycle++;
+    end
+    stream_on      = 1'b0;
+    fill_stream_on = 1'b0;
+    drain_all();
+    for (int i = 0; i < 16; i++) begin
+      if (!rec[held_snoops[i]].inval_answered)
+        report_error($sformatf("no logged invalidation, the snoop saw the later eviction: %s", describe(held_snoops[i])));
+    end
+    subtest_done($sformatf("evictions accepted %0d to %0d cycles after their snoops, %0d in the next cycle", gap_min, gap_max,
+                           next_cycle));
     finish_run();
   endtask
 
@@ -676,6 +851,7 @@
     logic [31:0] wakes_after;
     longint      start;
     longint      last_answer;
+    longint      down;
     bring_up(1'b1);
 
     // DR11: five places stay reserved for snoops in flight
@@ -824,6 +1000,56 @@
     cluster_data_percent = 0;
     wait_rest();
     subtest_done();
+
+    // M3: the cluster goes down and comes straight back, with a SharedClean hit answered while it is down
+    subtest("power_cycle_with_log");
+    lines[0] = line_of(set_in(1, 200), 24'h0c5000);
+    void'(new_update(lines[0], 3, ST_SC, OP_FILL));
+    wait_quiet(20);
+    cluster_delay_min = 300;
+    cluster_delay_max = 400;
+    pc_own_wake = 1'b1;
+    wait_cores_running(6000, "own wake before the power cycle");
+    pc_own_wake = 1'b0;
+    wait_live(1'b0);
+    start = now;
+    cycles(10);
+    r[0] = new_snoop(lines[0], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[0]);
+    watch_from_live = r[0];
+    pc_own_wake = 1'b1;
+    wait_live(1'b1);
+    down = now - start;
+    wait_cores_running(12000, "after the power cycle");
+    drained_watch = -1;
+    pc_own_wake = 1'b0;
+    wait_rest();
+    subtest_done($sformatf("cluster_live low for %0d cycles", down));
+
+    // M4: after rst_aon_n, wake_drained is low only because of SHADOW_LOST, and the clear follows a log
+    subtest("lost_clear_with_log");
+    lines[0] = line_of(set_in(2, 201), 24'h0c5001);
+    void'(new_update(lines[0], 5, ST_SC, OP_FILL));
+    wait_quiet(20);
+    pc_own_wake = 1'b1;
+    wait_cores_running(6000, "own wake before rst_aon_n");
+    pulse_aon_reset();
+    read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST");
+    pc_own_wake = 1'b0;
+    wait_live(1'b0);
+    cycles(10);
+    r[0] = new_snoop(lines[0], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[0]);
+    watch_from_live = r[0];
+    pc_own_wake = 1'b1;
+    clear_shadow_lost();
+    wait_cores_running(12000, "after SHADOW_LOST was cleared");
+    drained_watch = -1;
+    pc_own_wake = 1'b0;
+    wait_rest();
+    cluster_delay_min = 4;
+    cluster_delay_max = 40;
+    subtest_done();
     finish_run();
   endtask
 
@@ -861,9 +1087,10 @@
     logic [31:0] drop;
     logic [5:0]  syndrome;
     logic [5:0]  syndrome_other;
+    logic [31:0] scrub_masks [4];
+    longint      start;
     int          r;
     int          u;
-    int          rmw_counted;
     bring_up(1'b1);
 
     subtest("correctable error found by a lookup, logged, counted and written back");
@@ -907,27 +1134,29 @@
     read_expect(REG_ECC_LOG, log_word(1'b1, 5, set, syndrome), "ECC_LOG after an uncorrectable error");
     read_expect(REG_ECC_UE_CNT, base_ue + 1, "ECC_UE_CNT");
 
-    // An RMW of way 6 shares the row. Whether an RMW counts what it finds is not specified, so either is taken.
+    // an RMW of way 6 writes the row back with the error kept, and neither logs nor counts it
+    reg_write(REG_ECC_LOG, 32'h0);
     line = line_of(set, 24'h0d0011);
     void'(new_update(line, 6, ST_SC, OP_FILL));
     wait_quiet(20);
     cycles(40);
-    reg_read(REG_ECC_UE_CNT, after_rmw);
-    if (after_rmw - base_ue - 1 > 1) report_error($sformatf("one RMW counted %0d uncorrectable errors", after_rmw - base_ue - 1));
+    read_expect(REG_ECC_UE_CNT, base_ue + 1, "ECC_UE_CNT after an RMW of the row");
+    read_expect(REG_ECC_LOG, 32'h0, "ECC_LOG after an RMW of the row");
     r = new_snoop(line, SNP_SHARED, 1'b0, EXPECT_FORWARD);
     wait_observed(r, 6000);
     cycles(60);
-    read_expect(REG_ECC_UE_CNT, after_rmw + 1, "ECC_UE_CNT after a lookup of the kept error");
+    read_expect(REG_ECC_UE_CNT, base_ue + 2, "ECC_UE_CNT after a lookup of the kept error");
+    read_expect(REG_ECC_LOG, log_word(1'b1, 5, set, syndrome), "ECC_LOG after a lookup of the kept error");
 
-    // the refill may count the error it overwrites, the lookup after it finds none
+    // the refill overwrites the error without counting it, and the lookup after it finds none
     void'(new_update(line_of(set, 24'h0d0012), 5, ST_SC, OP_FILL));
     wait_quiet(20);
     cycles(40);
-    reg_read(REG_ECC_UE_CNT, count);
+    read_expect(REG_ECC_UE_CNT, base_ue + 2, "ECC_UE_CNT after the way was refilled");
     r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
     wait_observed(r, 6000);
     cycles(60);
-    read_expect(REG_ECC_UE_CNT, count, "ECC_UE_CNT after the way was refilled");
+    read_expect(REG_ECC_UE_CNT, base_ue + 2, "ECC_UE_CNT after a lookup of the refilled row");
     drain_all();
     subtest_done();
 
@@ -935,18 +1164,18 @@
     set  = set_in(2, 202);
     line = line_of(set, 24'h0d0020);
     inject_fill(line, 1, ST_UQ, 32'h0800_0000);
+    reg_write(REG_ECC_LOG, 32'h0);
     reg_read(REG_ECC_CE_CNT, base_ce);
     void'(new_update(line_of(set, 24'h0d0021), 3, ST_SC, OP_FILL));
     wait_quiet(20);
     cycles(40);
-    reg_read(REG_ECC_CE_CNT, after_rmw);
-    if (after_rmw - base_ce > 1) report_error($sformatf("one RMW counted %0d corrected errors", after_rmw - base_ce));
-    rmw_counted = int'(after_rmw - base_ce);
+    read_expect(REG_ECC_CE_CNT, base_ce, "ECC_CE_CNT after an RMW corrected the row");
+    read_expect(REG_ECC_LOG, 32'h0, "ECC_LOG after an RMW corrected the row");
     r = new_snoop(miss_line(set), SNP_SHARED, 1'b0, EXPECT_ANSWER);
     wait_observed(r);
     cycles(60);
-    read_expect(REG_ECC_CE_CNT, after_rmw, "ECC_CE_CNT after a lookup of the corrected row");
-    subtest_done($sformatf("the RMW counted %0d", rmw_counted));
+    read_expect(REG_ECC_CE_CNT, base_ce, "ECC_CE_CNT after a lookup of the corrected row");
+    subtest_done();
 
     // DR10: one lookup needs two scrubs
     subtest("two erroneous macros in one lookup (DR10)");
@@ -1028,7 +1257,73 @@
     void'(new_snoop(line_of(set_in(3, 203), 24'h0d0031), SNP_SHARED, 1'b0, EXPECT_FORWARD));
     drain_all();
     subtest_done();
+
+    // P2: every lookup of these rows asks for a scrub of macro 0 while fills of macro 0 arrive back to back.
+    // One injection per row, because each later RMW of a row writes its other ways back corrected.
+    subtest("scrub_with_fills");
+    for (int i = 0; i < 4; i++) begin
+      scrub_masks[i] = 32'h1 << (2 + 5 * i);
+      inject_fill(line_of(set_in(1, 240 + i), 24'h0d0100 + 24'(i)), i, ST_UQ, scrub_masks[i]);
+    end
+    reg_write(REG_ECC_LOG, 32'h0);
+    reg_read(REG_ECC_CE_CNT, base_ce);
+    reg_read(REG_SCRUB_DROP, base_drop);
+    start = now + 4;
+    for (int i = 0; i < 40; i++) begin
+      void'(new_update(line_of(set_in(1, 150 + i), 24'h0d0200 + 24'(i)), i % 4, ST_UQ, OP_FILL, start + i));
+      r = new_snoop(miss_line(set_in(1, 240 + i % 4)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+      rec[r].not_before = 64'(start + i);
+    end
+    wait_quiet(60);
+    reg_read(REG_ECC_CE_CNT, count);
+    reg_read(REG_SCRUB_DROP, drop);
+    if (count - base_ce < 4) report_error($sformatf("ECC_CE_CNT rose by %0d for lookups of four rows with errors", count - base_ce));
+    reg_read(REG_ECC_LOG, value);
+    if (value[1:0] != 2'b01 || value[15:8] != 8'(240 + int'(value[5:3])) || value[7:6] != 2'd1 || value[5:3] > 3'd3 ||
+        value[21:16] != ecc_syndrome(ecc_encode({ST_UQ, 24'h0d0100 + 24'(value[5:3])}) ^ scrub_masks[value[4:3]]))
+      report_error($sformatf("ECC_LOG reads %08h after errors in ways 0 to 3 of rows 240 to 243 of bank 1", value));
+
+    // one lookup at a time finds an empty write buffer, so its scrub lands and a second round finds no error
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) reg_read(REG_ECC_CE_CNT, after_rmw);
+      for (int i = 0; i < 4; i++) begin
+        r = new_snoop(miss_line(set_in(1, 240 + i)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+        wait_observed(r);
+        cycles(20);
+      end
+    end
+    cycles(40);
+    read_expect(REG_ECC_CE_CNT, after_rmw, "ECC_CE_CNT after the scrubs of a quiet block");
+    read_expect(REG_SCRUB_DROP, drop, "SCRUB_DROP after lookups of a quiet block");
+
+    // no fill was lost to a scrub
+    for (int i = 0; i < 40; i++) void'(new_snoop(line_of(set_in(1, 150 + i), 24'h0d0200 + 24'(i)), SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    for (int i = 0; i < 4; i++) void'(new_snoop(line_of(set_in(1, 240 + i), 24'h0d0100 + 24'(i)), SNP_SHARED, 1'b0, EXPECT_FORWARD));
+    drain_all();
+    subtest_done($sformatf("%0d corrected and %0d scrubs dropped under fills", count - base_ce, drop - base_drop));
     finish_run();
+  endtask
+
+  task automatic pulse_hresetn();
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+  endtask
+
+  // address phase on the given hclk edge after the release of hresetn
+  task automatic transfer_after_hresetn(int edge_number, logic [11:0] address, logic write, logic [31:0] wdata,
+                                        output logic [31:0] rdata);
+    int ticket;
+    pulse_hresetn();
+    repeat (edge_number - 1) @(posedge hclk);
+    if (edge_number > 1) #0.2;
+    ticket = post_transfer(address, write, wdata, 3'd2, 1'b1);
+    wait (requests_served > ticket);
+    if (!result_done[ticket]) report_error($sformatf("transfer on edge %0d after hresetn was not answered", edge_number));
+    rdata = result_data[ticket];
   endtask
 
   task automatic test_resets();
@@ -1040,9 +1335,10 @@
     int          first;
     int          sessions;
     int          window;
-    int          ticket;
     int          dropped;
+    int          served_from;
     longint      start;
+    longint      ack_fell;
     bring_up(1'b1);
 
     // DR6 and DR8: the shadow and the queue are lost, the cluster keeps its lines
@@ -1072,6 +1368,12 @@
     rst_ic_n = 1'b0;
     reg_read(REG_FILT_CNT, value);
     if (value != 0) report_error($sformatf("FILT_CNT reads %0d while clk_ic is in reset", value));
+
+    // hclk may still take this 0 to 1 write, but clk_ic must not turn filtering on from it
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_CTRL, value);
+    ctrl_expected = value[0];
     cycles(4);
     first = new_snoop(miss_line(set_in(1, 42)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
     #0.3;
@@ -1097,8 +1399,7 @@
     read_expect(REG_ECC_CE_CNT, 32'h0, "ECC_CE_CNT after rst_ic_n");
 
     // the refused enable, with the filter off every snoop goes to the cluster
-    reg_write(REG_CTRL, 32'h0);
-    ctrl_expected = 1'b0;
+    set_filter(1'b0);
     set_filter(1'b1);
     pc_hold = 1'b0;
     r[3] = new_snoop(line_clean[0], SNP_SHARED, 1'b0, EXPECT_FORWARD);
@@ -1110,11 +1411,7 @@
     // software has cleaned and invalidated the L2
     clear_shadow_lost();
     pc_own_wake = 1'b1;
-    start = now;
-    while (!pc_cores_running) begin
-      cycles(4);
-      if (now - start > 4000) give_up("cores never released after SHADOW_LOST was cleared");
-    end
+    wait_cores_running(4000, "after SHADOW_LOST was cleared");
     pc_own_wake = 1'b0;
     wait_rest();
     set_filter(1'b1);
@@ -1174,12 +1471,12 @@
     rst_aon_n = 1'b1;
     note("rst_aon_n released");
     pc_release_hold = 1'b0;
-    shadow_lost_expected   = 1'b0;
     shadow_lost_changed_at = now;
     for (int i = 0; i < 6; i++) wait_complete(r[i], 30000);
     if (rec[r[4]].forwarded_at < rec[r[3]].forwarded_at + 100) report_error("snoops queued during rst_aon_n left in the old session");
     wait_rest();
-    read_status_bit(STATUS_SHADOW_LOST, 1'b0, "SHADOW_LOST");
+    read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST");
+    clear_shadow_lost();
     subtest_done();
 
     subtest("FILTER_EN kept at 1 through rst_ic_n does not turn the filter on");
@@ -1193,11 +1490,12 @@
     wait_observed(r[0]);
     subtest_done();
 
-    subtest("hresetn alone in mid-traffic, transfer dropped, accesses on the first two edges after release");
+    subtest("hresetn alone in mid-traffic, transfer dropped, transfers on the first three edges after release");
     stream_banks  = 4'b1111;
     stream_period = 2;
     stream_on     = 1'b1;
     cycles(20);
+
     // the reset comes while the data phase waits for the copy from clk_ic
     dropped = post_transfer(REG_FILT_CNT, 1'b0, '0, 3'd2);
     do @(posedge hclk); while (requests_served <= dropped && !(ahb_busy && !hsel && !hreadyout));
@@ -1206,34 +1504,29 @@
     hresetn = 1'b0;
     repeat (4) @(posedge hclk);
     if (requests_served <= dropped) report_error("AHB transfer still waiting during hresetn");
-
-    // sampled on the first edge after release: answered OKAY with no effect
     #0.2;
     hresetn = 1'b1;
-    ticket = post_transfer(REG_CTRL, 1'b1, 32'h1, 3'd2, 1'b1);
-    wait (requests_served > ticket);
-    if (!result_done[ticket]) report_error("transfer on the first edge after hresetn was not answered");
-    read_expect(REG_CTRL, 32'h0, "CTRL written on the first edge after hresetn");
+    ctrl_expected   = 1'b0;
+    filter_expected = 1'b0;
 
-    // sampled on the second edge: served
-    @(posedge hclk);
-    #0.2;
-    hresetn = 1'b0;
-    repeat (4) @(posedge hclk);
-    #0.2;
-    hresetn = 1'b1;
-    reg_write(REG_CTRL, 32'h1);
-    reg_read(REG_CTRL, value);
-    if (value[0]) begin
-      ctrl_expected   = 1'b1;
-      filter_expected = 1'b1;
-      read_status_bit(STATUS_FILTER_ON, 1'b1, "FILTER_ON");
-    end else begin
-      report_error("CTRL write sampled on the second edge after hresetn was lost");
-      ctrl_expected   = 1'b0;
-      filter_expected = 1'b0;
-      set_filter(1'b1);
+    // A transfer sampled on the first or second edge is answered OKAY with read data 0 and has no effect.
+    // FILT_CNT is kept through hresetn and does not move while the filter is off.
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      transfer_after_hresetn(edge_number, REG_FILT_CNT, 1'b0, '0, value);
+      if (value != ((edge_number < 3) ? 32'h0 : 32'(filtered_expected)))
+        report_error($sformatf("FILT_CNT read on edge %0d after hresetn returns %0d (%0d counted)", edge_number, value, filtered_expected));
     end
+    served_from = 0;
+    for (int edge_number = 1; edge_number <= 4 && served_from == 0; edge_number++) begin
+      transfer_after_hresetn(edge_number, REG_CTRL, 1'b1, 32'h1, value);
+      reg_read(REG_CTRL, value);
+      if (value[0]) served_from = edge_number;
+    end
+    if (served_from != 3)
+      report_error($sformatf("the first CTRL write that hresetn let through was sampled on edge %0d after release, not 3", served_from));
+    ctrl_expected   = served_from != 0;
+    filter_expected = served_from != 0;
+    set_filter(1'b1);
     close_filter_window(window, 1'b1, 4);
     read_expect(REG_ECC_INJ, 32'h0, "ECC_INJ after hresetn");
     stream_on = 1'b0;
@@ -1255,6 +1548,104 @@
     cluster_delay_min = 4;
     cluster_delay_max = 40;
     subtest_done();
+
+    // M2: rst_aon_n after rst_ic_n must not make room for an enable over the lost shadow
+    subtest("reset_ic_then_aon");
+    for (int i = 0; i < 2; i++) begin
+      line_clean[i] = line_of(set_in(i + 2, 60), 24'h0f0050 + 24'(i));
+      void'(new_update(line_clean[i], 1, ST_SC, OP_FILL));
+    end
+    wait_quiet(20);
+    pulse_ic_reset();
+    wait_initialized();
+    pulse_aon_reset();
+    read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST");
+    set_filter(1'b0);
+    set_filter(1'b1);
+    r[0] = new_snoop(line_clean[0], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    drain_all();
+    restore_filter();
+    r[1] = new_snoop(miss_line(set_in(0, 61)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[1]);
+    subtest_done();
+
+    // M5: the own invalidation still waits in the cluster when clk_ic is reset, and the L2 then holds nothing
+    subtest("reset_ic_with_invalidation_out");
+    line_clean[0] = line_of(set_in(1, 62), 24'h0f0060);
+    void'(new_update(line_clean[0], 2, ST_SC, OP_FILL));
+    wait_quiet(20);
+    r[0] = new_snoop(line_clean[0], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[0]);
+    cluster_delay_min = 1500;
+    cluster_delay_max = 1500;
+    pc_own_wake = 1'b1;
+    start = now;
+    while (!rec[r[0]].inval_sent) begin
+      cycles(1);
+      if (now - start > 6000) give_up("the logged invalidation was never sent");
+    end
+    cycles(4);
+    pulse_ic_reset();
+    cycles(20);
+    clear_shadow_lost();
+    if (!wake_ack) report_error("bench: the session ended before SHADOW_LOST was cleared");
+    start = now;
+    while (wake_ack) begin
+      cycles(4);
+      if (now - start > 6000) give_up("wake_ack never fell after the invalidation was answered");
+    end
+    ack_fell = now;
+    while (!pc_cores_running && now - ack_fell < 3000) cycles(4);
+    if (!pc_cores_running)
+      report_error("wake_drained stays low after wake_ack fell, with the cluster online, SHADOW_LOST clear and nothing logged");
+    pc_own_wake = 1'b0;
+    cluster_delay_min = 4;
+    cluster_delay_max = 40;
+    wait_rest();
+    set_filter(1'b0);
+    set_filter(1'b1);
+    subtest_done((drained_rose_at > ack_fell) ? $sformatf("wake_drained rose %0d cycles after wake_ack fell", drained_rose_at - ack_fell) : "");
+
+    // M7: rst_ic_n after the cluster opened its session and before wake_ack
+    subtest("reset_ic_before_ack");
+    line_unique[0] = line_of(set_in(2, 63), 24'h0f0070);
+    void'(new_update(line_unique[0], 3, ST_UQ, OP_FILL));
+    wait_quiet(20);
+    sessions = pc_sessions;
+    pc_ack_hold = 1'b1;
+    r[0] = new_snoop(line_unique[0], SNP_SHARED, 1'b0, EXPECT_ANY);
+    start = now;
+    while (session_state != SESSION_OPEN) begin
+      cycles(1);
+      if (now - start > 4000) give_up("the cluster opened no session for the snoop");
+    end
+    pulse_ic_reset();
+    aon_cycles(2);
+    pc_ack_hold = 1'b0;
+    wait_initialized();
+    r[1] = new_snoop(miss_line(set_in(3, 63)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    wait_complete(r[1], 8000);
+    wait_rest();
+    restore_filter();
+    subtest_done($sformatf("%0d sessions", pc_sessions - sessions));
+
+    // the synchronizers of cluster_live and wake_ack settle while the store initializes
+    subtest("reset_ic_while_running");
+    pc_own_wake = 1'b1;
+    wait_cores_running(6000, "before rst_ic_n");
+    pulse_ic_reset();
+    cycles(20);
+    restore_filter();
+    wait_initialized();
+    line_clean[0] = line_of(set_in(0, 64), 24'h0f0080);
+    u = new_update(line_clean[0], 6, ST_SC, OP_FILL);
+    r[0] = snoop_after(u, 1, line_clean[0], SNP_SHARED, EXPECT_FORWARD);
+    r[1] = new_snoop(miss_line(set_in(1, 64)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_complete(r[0], 8000);
+    wait_observed(r[1]);
+    pc_own_wake = 1'b0;
+    wait_rest();
+    subtest_done($sformatf("first SharedClean hit %0d cycles after rst_ic_n release", longint'(rec[r[0]].arrival) - ic_released_at));
     finish_run();
   endtask
 
@@ -1262,7 +1653,15 @@
     logic [33:0] line;
     logic [31:0] value;
     int          r [8];
-    bring_up(1'b0);
+    power_on();
+
+    subtest("FILTER_EN refused while SHADOW_LOST is set after power-on");
+    set_filter(1'b1);
+    r[0] = new_snoop(miss_line(set_in(0, 69)), SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    drain_all();
+    clear_shadow_lost();
+    read_status_bit(STATUS_FILTER_ON, 1'b0, "FILTER_ON", 1);
+    subtest_done();
 
     subtest("filter off after reset: every snoop goes to the cluster");
     read_status_bit(STATUS_FILTER_ON, 1'b0, "FILTER_ON");
@@ -1343,6 +1742,7 @@
   task automatic test_credits();
     logic [33:0] lines [16];
     int          r [64];
+    int          sessions;
     int          answered;
     int          sent_before;
     int          forwarded;
@@ -1455,6 +1855,75 @@
     for (int i = 0; i < 4; i++) r[i] = new_snoop(miss_line(set_in(i, 190)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
     for (int i = 0; i < 4; i++) wait_observed(r[i]);
     if (rec[r[3]].arrival != rec[r[0]].arrival + 3) report_error("the four held credits did not carry a back-to-back burst");
+    subtest_done();
+
+    // M6: the queue drains and a snoop for the cluster follows at once. The cluster has two places, so a
+    // credit that the block dropped while its request was low is never granted again.
+    subtest("request_pulse");
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = line_of(set_in(i, 196), 24'h110030 + 24'(i));
+      void'(new_update(lines[i], i + 1, ST_UQ, OP_FILL));
+    end
+    wait_quiet(20);
+    cluster_buffer       = 2;
+    cluster_grant_budget = 0;
+    sessions = pc_sessions;
+    r[0] = new_snoop(lines[0], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    start = now;
+    while (pc_state != PC_GRANTED) begin
+      cycles(1);
+      if (now - start > 4000) give_up("no session for the first snoop");
+    end
+    cycles(20);
+
+    // The credits are granted just after a clk_aon edge, so the request drops and returns between two edges.
+    @(posedge clk_aon);
+    cycles(2);
+    cluster_grant_budget = 2;
+    start = now;
+    while (!rec[r[0]].forwarded) begin
+      cycles(1);
+      if (now - start > 100) give_up("first snoop not sent on its credit");
+    end
+    r[1] = new_snoop(lines[1], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    start = now;
+    while (!rec[r[1]].forwarded && now - start < 300) cycles(1);
+    if (!rec[r[1]].forwarded)
+      report_error("snoop that followed the drained queue was not sent on the credit the block kept");
+    else if (pc_sessions != sessions + 1 || pc_state != PC_GRANTED)
+      report_error("snoop that followed the drained queue went out in a later session");
+    cluster_grant_budget = -1;
+    cluster_buffer       = 15;
+    wait_complete(r[0]);
+    wait_complete(r[1]);
+    wait_rest();
+    subtest_done($sformatf("sent %0d cycles after the first", longint'(rec[r[1]].forwarded_at) - longint'(rec[r[0]].forwarded_at)));
+
+    // M6: the request rises again before the session ends, and the next session grants nothing at first
+    subtest("request_across_session_end");
+    pc_release_hold = 1'b1;
+    r[2] = new_snoop(lines[2], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    start = now;
+    while (pc_state != PC_RELEASING) begin
+      cycles(1);
+      if (now - start > 6000) give_up("wake_req did not fall after the queue drained");
+    end
+    cluster_grant_budget = 0;
+    sessions = pc_sessions;
+    r[3] = new_snoop(lines[3], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    cycles(100);
+    pc_release_hold = 1'b0;
+    start = now;
+    while (pc_sessions == sessions) begin
+      cycles(1);
+      if (now - start > 6000) give_up("no new session for the request held across the end of the last one");
+    end
+    cycles(300);
+    if (rec[r[3]].forwarded) report_error("snoop sent in the new session before the cluster granted a credit");
+    cluster_grant_budget = -1;
+    wait_complete(r[2]);
+    wait_complete(r[3]);
+    wait_rest();
     subtest_done();
     finish_run();
   endtask
