@@ -9,7 +9,7 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MACRO_MASTER = "fakeram_256x128"
 TAP_DISTANCE_UM = 30.0
 START_TOLERANCE = 1.0   # points around CORE_UTILIZATION
-PLACED_GROWTH = 6.0     # points that scan, taps and buffers may add
+PLACED_GROWTH = 4.0     # points that scan flops, taps and repair buffers may add
 
 failures = []
 

@@ -1,0 +1,3 @@
+# The stock flow connects supplies only in its final report. Buffers from
+# timing-driven placement get theirs here.
+global_connect
