@@ -437,9 +437,13 @@ Ordering at shared resources
   scheduler may issue on the same edge. Otherwise the scrub is dropped and
   counted in SCRUB_DROP. A scrub writes the corrected row that its lookup
   used.
-- Clear and snoops: a clear waits in the clear FIFO for an edge on which its
-  macro is free, behind updates that have waited. Later snoops to the logged
-  line are queued behind its logged invalidation, so the delay is not seen.
+- Clear and snoops: a clear waits in the clear FIFO (eight places) for a
+  cycle in which no snoop reads its bank. Later snoops to the logged line are
+  queued behind its logged invalidation, so the delay is not seen.
+- Clear and update: updates take the read-modify-write slot ahead of clears
+  until four clears wait, and the two then alternate. An update stream of one
+  every two cycles to one macro therefore keeps its full rate while snoops to
+  other banks hit SharedClean lines.
 
 Throughput
 ----------

@@ -1,6 +1,6 @@
 // Snoop-response proxy for a power-collapsed CPU cluster.
 module merano_snp #(
-  parameter int         REPLAY_DEPTH = 24,
+  parameter int         REPLAY_DEPTH = 16,
   parameter logic [6:0] CLUSTER_NID  = 7'h20,
   parameter logic [6:0] PROXY_NID    = 7'h21
 ) (

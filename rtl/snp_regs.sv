@@ -55,20 +55,21 @@ module snp_regs (
   logic       inj_done;
   logic       snap_ack;
 
+  // The status levels keep sampling through hresetn, so they are valid on
+  // the first edge after release. A reset copy would refuse a FILTER_EN
+  // write and abort a snapshot read sampled on that edge.
   snp_sync #(.WIDTH(5)) u_status_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({cluster_live, wake_ack, wake_req_aon, ic_ready_ic, filter_on_ic}),
     .q     (status_sync)
   );
 
   assign {live, wake_ack_seen, wake_req_seen, ic_ready, filter_on} = status_sync;
 
-  // Reset high, so that an enable written in the first cycles after hresetn
-  // is refused until the real bit has arrived.
-  snp_sync #(.RESET_VALUE(1'b1)) u_lost_sync (
+  snp_sync u_lost_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (shadow_lost_aon),
     .q     (shadow_lost)
   );
@@ -88,18 +89,27 @@ module snp_regs (
   );
 
   // ADDRESS PHASE
+  // Address-phase flops load only from these decoded terms, never from a bus
+  // input directly, because Verilator can give a direct read the value that
+  // the testbench drives for the data phase on the same edge.
   logic [9:0] word;
   logic       access;
+  logic       read_access;
   logic       full_write;
   logic       local_write;
+  logic       snap_read;
+  logic       snap_clear;
   logic       snap_start;
   logic [2:0] snap_start_index;
 
   assign word             = haddr[11:2];
   assign access           = hsel && hready && htrans[1];
+  assign read_access      = access && !hwrite;
   assign full_write       = access && hwrite && (hsize == SIZE_WORD);
   assign local_write      = full_write && (word == CTRL || word == STATUS || word == ECC_INJ);
-  assign snap_start       = hwrite ? (full_write && word == ECC_LOG) : (access && word >= ECC_LOG && word <= SCRUB_DROP);
+  assign snap_read        = read_access && word >= ECC_LOG && word <= SCRUB_DROP;
+  assign snap_clear       = full_write && word == ECC_LOG;
+  assign snap_start       = snap_read || snap_clear;
   assign snap_start_index = 3'(word - ECC_LOG);
 
   // Byte offset and the SEQ bit select nothing here
@@ -204,7 +214,7 @@ module snp_regs (
     end else if (snap_start) begin
       snap_wait_q      <= 1'b1;
       snap_issued_q    <= 1'b0;
-      snap_write_q     <= hwrite;
+      snap_write_q     <= snap_clear;
       snap_index_q     <= snap_start_index;
       wait_count_q     <= '0;
     end else if (snap_done || snap_abort) begin
@@ -236,7 +246,7 @@ module snp_regs (
         hreadyout_q <= 1'b0;
         hrdata_q    <= '0;
       end else if (access) begin
-        hrdata_q    <= hwrite ? '0 : local_data;
+        hrdata_q    <= read_access ? local_data : '0;
       end else if (snap_done) begin
         hreadyout_q <= 1'b1;
         hrdata_q    <= snap_write_q ? '0 : snap_word;

@@ -1,6 +1,6 @@
 // Stage Q and the replay queue with its line CAM, clears and drain to SNP out.
 module snp_replay #(
-  parameter int         REPLAY_DEPTH = 24,
+  parameter int         REPLAY_DEPTH = 16,
   parameter logic [6:0] CLUSTER_NID  = 7'h20,
   parameter logic [6:0] PROXY_NID    = 7'h21
 ) (

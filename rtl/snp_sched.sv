@@ -145,6 +145,7 @@ module snp_sched (
   logic prefer_clear_q;
   logic update_ready;
   logic clear_ready;
+  logic clear_backlog;
   logic pick_clear;
   logic rmw_ready;
   logic [1:0] rmw_bank;
@@ -155,8 +156,14 @@ module snp_sched (
   logic same_bank;
 
   assign update_ready = update_valid && !update_behind_snoop && !macro_full[{update_bank, update_macro}];
-  assign clear_ready  = clear_valid && !macro_full[{clear_bank, clear_macro}];
-  assign pick_clear   = clear_ready && (!update_ready || prefer_clear_q);
+  // A clear goes only where no snoop reads this cycle, so it never costs an
+  // update its slot for nothing. Updates go first until half the clear FIFO
+  // is taken, which keeps a macro that takes one update every two cycles
+  // at full rate, and the two then alternate so that clears cannot starve.
+  assign clear_ready   = clear_valid && !macro_full[{clear_bank, clear_macro}] &&
+                         !(snoop_ready && (clear_bank == snoop_bank));
+  assign clear_backlog = clear_free <= 4'd4;
+  assign pick_clear    = clear_ready && (!update_ready || (prefer_clear_q && clear_backlog));
   assign rmw_ready    = update_ready || clear_ready;
   assign rmw_bank     = pick_clear ? clear_bank : update_bank;
   assign rmw_waited   = !pick_clear && update_waited_q;

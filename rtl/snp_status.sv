@@ -14,6 +14,7 @@ module snp_status (
   input  logic [3:0]  scrub_drop,
 
   input  logic        filter_en_h,       // hclk level, asynchronous
+  input  logic        filter_block,      // shadow lost, or loss not yet cleared
   output logic        filter_on,
 
   input  logic [31:0] inj_mask_h,        // hclk, held while the toggle is pending
@@ -70,6 +71,8 @@ module snp_status (
   end
 
   // FILTER ENABLE
+  // A 0 to 1 change seen while filter_block is high is used up, so the
+  // enable must be written 0 and then 1 again after SHADOW_LOST is cleared.
   logic filter_en_last_q;
   logic filter_on_q;
 
@@ -79,7 +82,7 @@ module snp_status (
       filter_on_q      <= 1'b0;
     end else begin
       filter_en_last_q <= filter_en;
-      filter_on_q      <= filter_en && (filter_on_q || !filter_en_last_q);
+      filter_on_q      <= filter_en && (filter_on_q || (!filter_en_last_q && !filter_block));
     end
   end
 

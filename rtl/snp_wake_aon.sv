@@ -14,12 +14,11 @@ module snp_wake_aon (
 
   output logic granted,            // wake_req and synchronized wake_ack
   output logic session_idle,       // wake_req low and wake_ack seen low
-  output logic shadow_lost         // sticky, cleared only by rst_aon_n or software
+  output logic shadow_lost         // sticky, set by rst_aon_n, cleared only by software
 );
 
   // SYNCHRONIZERS
   logic request;
-  logic drained;
   logic lost;
   logic clear_request;
   logic ack;
@@ -29,13 +28,6 @@ module snp_wake_aon (
     .rst_n (rst_n),
     .d     (req_ic),
     .q     (request)
-  );
-
-  snp_sync u_drained_sync (
-    .clk   (clk_aon),
-    .rst_n (rst_n),
-    .d     (drained_ic),
-    .q     (drained)
   );
 
   snp_sync u_lost_sync (
@@ -95,7 +87,20 @@ module snp_wake_aon (
   // SHADOW LOST AND DRAINED
   logic shadow_lost_q;
   logic shadow_lost_next;
+  logic drained_rst_n;
+  logic drained;
   logic wake_drained_q;
+
+  // The drained copy is held clear while SHADOW_LOST is set, so that after a
+  // clear wake_drained waits for a sample of drained_ic taken after it.
+  assign drained_rst_n = rst_n && !shadow_lost_q;
+
+  snp_sync u_drained_sync (
+    .clk   (clk_aon),
+    .rst_n (drained_rst_n),
+    .d     (drained_ic),
+    .q     (drained)
+  );
 
   // Loss wins over clear
   always_comb begin
@@ -109,7 +114,7 @@ module snp_wake_aon (
 
   always_ff @(posedge clk_aon) begin
     if (!rst_n) begin
-      shadow_lost_q  <= 1'b0;
+      shadow_lost_q  <= 1'b1;
       wake_drained_q <= 1'b0;
     end else begin
       shadow_lost_q  <= shadow_lost_next;

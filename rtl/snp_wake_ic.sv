@@ -16,6 +16,7 @@ module snp_wake_ic (
   output logic req_ic,             // to snp_wake_aon
   output logic drained_ic,         // to snp_wake_aon
   output logic lost_ic,            // to snp_wake_aon
+  output logic filter_block,       // to snp_status
   output logic online,
   output logic send_ok,            // granted and still requested: SNP out may send
   output logic session_end,        // session over: cluster-link credits are void
@@ -57,8 +58,9 @@ module snp_wake_ic (
   );
 
   // REQUEST
-  // After reset the request waits for an idle session, because the
-  // credits of a session that was open across rst_ic_n are unknown.
+  // After reset the request and the drained state wait for an idle session.
+  // A session open across rst_ic_n has unknown credits, and an own
+  // invalidation sent before the reset may still sit in the cluster.
   logic allowed_q;
   logic req_q;
   logic req_next;
@@ -82,6 +84,8 @@ module snp_wake_ic (
   end
 
   // DRAINED AND LOST
+  // lost_q stays high from reset until clk_aon shows SHADOW_LOST set, and the
+  // filter stays blocked until that bit has been seen clear again.
   logic drained_q;
   logic lost_q;
 
@@ -90,18 +94,19 @@ module snp_wake_ic (
       drained_q <= 1'b0;
       lost_q    <= 1'b1;
     end else begin
-      drained_q <= live && inval_idle;
+      drained_q <= live && inval_idle && allowed_q;
       lost_q    <= lost_q && !shadow_lost;
     end
   end
 
   // OUTPUTS
-  assign req_ic      = req_q;
-  assign drained_ic  = drained_q;
-  assign lost_ic     = lost_q;
-  assign online      = live;
-  assign send_ok     = send_ok_q;
-  assign session_end = session_idle;
-  assign wake_event  = wake_event_q;
+  assign req_ic       = req_q;
+  assign drained_ic   = drained_q;
+  assign lost_ic      = lost_q;
+  assign filter_block = lost_q || shadow_lost;
+  assign online       = live;
+  assign send_ok      = send_ok_q;
+  assign session_end  = session_idle;
+  assign wake_event   = wake_event_q;
 
 endmodule

@@ -97,3 +97,10 @@ reason = "scan flops and chains are added during layout, and the RTL only declar
 
 [power]
 workload = "test=workload"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "snp_status"
+text = ["if (ecc_valid[bank] && first_found) begin"]
+reason = "only lookups report ECC events and S1 issues at most one lookup per cycle, so no two banks report an event in the same cycle"

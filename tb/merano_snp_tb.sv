@@ -5,7 +5,7 @@ module merano_snp_tb;
   // CONSTANTS
   localparam logic [6:0] CLUSTER_NID  = 7'h20;
   localparam logic [6:0] PROXY_NID    = 7'h21;
-  localparam int         REPLAY_DEPTH = 24;
+  localparam int         REPLAY_DEPTH = 16;
   localparam int         USABLE_DEPTH = REPLAY_DEPTH - 5;
   localparam int         INIT_CYCLES  = 256;
   localparam int         MAX_RECORDS  = 32768;
@@ -72,8 +72,10 @@ module merano_snp_tb;
   logic [9:0]  scan_in       = '0;
   logic [9:0]  scan_out;
 
-  // single slave on the bus
-  assign hready = hreadyout;
+  // other_ready stands for the wait states of another slave on the same bus
+  logic other_ready = 1'b1;
+
+  assign hready = hreadyout && other_ready;
 
   merano_snp dut (.*);
 

@@ -342,6 +342,10 @@
   localparam int MEASURE_FROM    = 128;
   localparam int MEASURE_CYCLES  = 4096;
 
+  // The cluster stays offline, so nothing drains the queue during the workload. Five periods of two
+  // SharedClean hits log ten invalidations, one below the usable depth at the smallest REPLAY_DEPTH.
+  localparam int HIT_PERIODS = 5;
+
   longint      workload_start   = 0;
   real         measure_from_ns  = 0.0;
   real         measure_to_ns    = 0.0;
@@ -363,6 +367,7 @@
   int   fill_stream_row    = 128;
   int   fill_stream_rows   = 64;
   int   fill_stream_period = 2;
+  int   fill_stream_updates [$];
 
   function automatic void fill_stream_step();
     int u;
@@ -370,6 +375,7 @@
     u = make_update(fresh_line(set_in(fill_stream_bank, fill_stream_row + below(fill_stream_rows))),
                     fill_stream_macro * 4 + below(4), ST_UQ, OP_FILL, 0);
     update_background.push_back(u);
+    fill_stream_updates.push_back(u);
   endfunction
 
   // One snoop every cycle to one pair of banks and one update every two cycles to the other pair.
@@ -399,9 +405,9 @@
     snoop_base  = (period % 2 == 0) ? 0 : 2;
     update_base = 2 - snoop_base;
 
-    // snoop: mostly misses, two SharedClean hits per period in periods 1 to 6
+    // snoop: mostly misses, two SharedClean hits per period
     bank = snoop_base + int'(k % 2);
-    if (period >= 1 && period <= 6 && (k % 512) >= 200 && (k % 512) <= 201)
+    if (period >= 1 && period <= HIT_PERIODS && (k % 512) >= 200 && (k % 512) <= 201)
       line = workload_hits[period][int'(k % 2)];
     else
       line = miss_line(set_in(bank, below(256)));
@@ -427,6 +433,30 @@
         workload_ways[bank].push_back(3'(way));
       end
     end
+  endfunction
+
+  // Snoops on every cycle to banks 0 and 1 and an update every two cycles to macro 0 of bank 3. Each update
+  // reads and writes that macro, so it is busy on every edge and any write that misses its free edge
+  // costs an update slot.
+  localparam int BURST_CYCLES = 512;
+
+  logic   burst_on    = 1'b0;
+  longint burst_start = 0;
+
+  function automatic void burst_step();
+    longint k;
+    int     r;
+    k = now + 1 - burst_start;
+    if (k < 0) return;
+    if (k == 64) measuring = 1'b1;
+    if (k == 64 + BURST_CYCLES) measuring = 1'b0;
+    if (k >= 128 + BURST_CYCLES) begin
+      burst_on = 1'b0;
+      return;
+    end
+    r = new_snoop(miss_line(set_in(int'(k % 2), below(256))), 5'(1 + below(12)));
+    rec[r].not_before = 64'(now + 1);
+    if (k % 2 == 0) void'(new_update(fresh_line(set_in(3, below(256))), below(4), ST_SC, OP_FILL, now + 1));
   endfunction
 
   // RANDOM TRAFFIC
@@ -533,15 +563,18 @@
     if (stream_on) stream_step();
     if (fill_stream_on) fill_stream_step();
     if (workload_on) workload_step();
+    if (burst_on) burst_step();
     if (random_on) random_step();
   endfunction
 
   // TESTS
   task automatic test_workload();
+    int requests;
+    int logged;
     bring_up(1'b1);
 
     // SharedClean lines for the hits, in the banks that are snooped in their period
-    for (int period = 1; period <= 6; period++) begin
+    for (int period = 1; period <= HIT_PERIODS; period++) begin
       for (int j = 0; j < 2; j++) begin
         int bank;
         bank = ((period % 2 == 0) ? 0 : 2) + j;
@@ -552,6 +585,7 @@
     wait_quiet(20);
 
     subtest("sustained workload, filter on, cluster offline");
+    requests = pc_requests;
     workload_start = now + 2;
     workload_on = 1'b1;
     while (workload_on) cycles(16);
@@ -559,6 +593,11 @@
     if (measured_snoops != MEASURE_CYCLES || measured_updates != MEASURE_CYCLES / 2)
       report_error($sformatf("workload took %0d snoops and %0d updates in %0d cycles, the targets are one and one half per cycle",
                              measured_snoops, measured_updates, MEASURE_CYCLES));
+    logged = 0;
+    for (int r = 0; r < record_count; r++) if (rec[r].log == LOG_DEFINITE) logged++;
+    if (logged != 2 * HIT_PERIODS)
+      report_error($sformatf("workload logged %0d invalidations for %0d SharedClean hits", logged, 2 * HIT_PERIODS));
+    if (pc_requests != requests) report_error("wake requested during the offline workload");
     subtest_done($sformatf("%0d snoops and %0d updates in %0d cycles", measured_snoops, measured_updates, MEASURE_CYCLES));
     $display("FIGURE snoop_rate_permille %0d", measured_snoops * 1000 / MEASURE_CYCLES);
     $display("FIGURE update_rate_permille %0d", measured_updates * 1000 / MEASURE_CYCLES);
@@ -639,6 +678,18 @@
         report_error($sformatf("no logged invalidation for the SharedClean fill one cycle ahead of %s", describe(fill_snoops[i])));
     end
     subtest_done();
+
+    subtest("full rate with every update to one macro");
+    measured_snoops  = 0;
+    measured_updates = 0;
+    burst_start = now + 2;
+    burst_on    = 1'b1;
+    while (burst_on) cycles(16);
+    wait_quiet(40);
+    if (measured_snoops != BURST_CYCLES || measured_updates != BURST_CYCLES / 2)
+      report_error($sformatf("took %0d snoops and %0d updates in %0d cycles, the targets are one and one half per cycle",
+                             measured_snoops, measured_updates, BURST_CYCLES));
+    subtest_done($sformatf("%0d snoops and %0d updates in %0d cycles", measured_snoops, measured_updates, BURST_CYCLES));
     finish_run();
   endtask
 
@@ -731,12 +782,14 @@
     drain_all();
 
     // DR1: the lookup reads the row while the fill still waits to be written
+    // Every gap leaves a logged invalidation and a queued snoop per macro, so the queue is drained after
+    // each gap to keep it below the usable depth while the cluster is held off.
     subtest("fills followed by lookups of the same set at gaps of 1 to 4 cycles (DR1)");
-    pc_hold       = 1'b1;
     stream_banks  = 4'b0010;
     stream_period = 2;
-    stream_on     = 1'b1;
     for (int gap = 1; gap <= 4; gap++) begin
+      pc_hold   = 1'b1;
+      stream_on = 1'b1;
       for (int macro = 0; macro < 2; macro++) begin
         set = set_in(1, 60 + gap * 2 + macro);
         line_a[macro][gap] = line_of(set, 24'h0b2000 + 24'(gap * 16 + macro * 2));
@@ -748,8 +801,9 @@
         wait_observed(snoop_a[macro][gap], 400);
         cycles(20);
       end
+      stream_on = 1'b0;
+      drain_all();
     end
-    stream_on = 1'b0;
     for (int gap = 1; gap <= 4; gap++) begin
       for (int macro = 0; macro < 2; macro++) begin
         if (longint'(rec[snoop_a[macro][gap]].arrival) != update_accepted_at[update_a[macro][gap]] + gap)
@@ -757,7 +811,6 @@
                                  longint'(rec[snoop_a[macro][gap]].arrival) - update_accepted_at[update_a[macro][gap]]));
       end
     end
-    drain_all();
 
     // the clear of line A rewrote the row that holds line B
     for (int gap = 1; gap <= 4; gap++) begin
@@ -804,18 +857,22 @@
     wait_quiet(20);
     stream_banks       = 4'b0100;
     stream_period      = 1;
-    stream_on          = 1'b1;
     fill_stream_bank   = 2;
     fill_stream_macro  = 0;
     fill_stream_row    = 128;
     fill_stream_rows   = 120;
     fill_stream_period = 2;
-    fill_stream_on     = 1'b1;
-    cycles(40);
     gap_min = FOREVER;
     gap_max = 0;
     next_cycle = 0;
+
+    // two rounds of eight logged invalidations, each drained before the queue reaches the usable depth
     for (int i = 0; i < 16; i++) begin
+      if (i % 8 == 0) begin
+        stream_on      = 1'b1;
+        fill_stream_on = 1'b1;
+        cycles(40);
+      end
       cycles(3 + below(5));
       u = new_update(held_lines[i], held_ways[i], ST_I, OP_EVICT, FOREVER);
       held_snoops[i] = new_snoop(held_lines[i], SNP_SHARED, 1'b0, EXPECT_ANSWER);
@@ -828,16 +885,76 @@
       if (update_accepted_at[u] - longint'(rec[held_snoops[i]].arrival) > gap_max)
         gap_max = update_accepted_at[u] - longint'(rec[held_snoops[i]].arrival);
       if (update_accepted_at[u] == longint'(rec[held_snoops[i]].arrival) + 1) next_cycle++;
+      if (i % 8 == 7) begin
+        stream_on      = 1'b0;
+        fill_stream_on = 1'b0;
+        drain_all();
+      end
     end
-    stream_on      = 1'b0;
-    fill_stream_on = 1'b0;
-    drain_all();
     for (int i = 0; i < 16; i++) begin
       if (!rec[held_snoops[i]].inval_answered)
         report_error($sformatf("no logged invalidation, the snoop saw the later eviction: %s", describe(held_snoops[i])));
     end
     subtest_done($sformatf("evictions accepted %0d to %0d cycles after their snoops, %0d in the next cycle", gap_min, gap_max,
                            next_cycle));
+
+    // A full queue holds the scheduler, so snoops wait in the ingress FIFO and updates to their set wait
+    // in the update FIFO. Each line is filled or evicted once and snooped once per round, in a random
+    // interleaving, and every snoop must see exactly the updates accepted before it.
+    subtest("snoops and updates to one set backed up behind a full queue");
+    for (int round = 0; round < 16; round++) begin
+      logic [33:0] round_lines [4];
+      int          round_snoops [4];
+      int          order [8];
+      set = set_in(round % 4, 20 + round);
+      for (int j = 0; j < 4; j++) round_lines[j] = line_of(set, 24'h0b5000 + 24'(round * 4 + j));
+      for (int j = 0; j < 8; j++) order[j] = j;
+      for (int j = 7; j > 0; j--) begin
+        int pick;
+        int kept;
+        pick = below(j + 1);
+        kept = order[j];
+        order[j] = order[pick];
+        order[pick] = kept;
+      end
+      if (round % 2 == 1) begin
+        for (int j = 0; j < 4; j += 2) void'(new_update(round_lines[j], j * 2 + 1, ST_UQ, OP_FILL));
+        wait_quiet(20);
+      end
+
+      // extra misses and fills of another set move the ingress and update FIFOs to new starting places
+      for (int i = 0; i < round % 4; i++) void'(new_snoop(miss_line(set_in(i, 40 + round)), SNP_SHARED));
+      for (int i = 0; i < round / 4; i++) void'(new_update(fresh_line(set_in(i, 40 + round)), i, ST_SD, OP_FILL));
+      wait_quiet(20);
+
+      pc_hold = 1'b1;
+      for (int i = 0; i < USABLE_DEPTH; i++) void'(new_snoop(miss_line(set_in(i % 4, 30 + round)), SNP_DVM_OP));
+      wait_stimulus();
+      cycles(40);
+
+      start = now + 4;
+      for (int j = 0; j < 8; j++) begin
+        int          k;
+        logic [33:0] line;
+        k    = order[j] % 4;
+        line = round_lines[k];
+        if (order[j] < 4) begin
+          round_snoops[k] = new_snoop(line, SNP_SHARED);
+          rec[round_snoops[k]].not_before = 64'(start + j);
+        end else if (shadow[set][k * 2 + 1].state != ST_I && shadow[set][k * 2 + 1].tag == line[33:10]) begin
+          void'(new_update(line, k * 2 + 1, ST_I, OP_EVICT, start + j));
+        end else begin
+          void'(new_update(line, k * 2 + 1, ST_UQ, OP_FILL, start + j));
+        end
+      end
+      cycles(60);
+      for (int j = 0; j < 4; j++) begin
+        if (rec[round_snoops[j]].answered || rec[round_snoops[j]].forwarded)
+          report_error($sformatf("snoop passed the scheduler while the queue was full: %s", describe(round_snoops[j])));
+      end
+      drain_all();
+    end
+    subtest_done();
     finish_run();
   endtask
 
@@ -855,8 +972,8 @@
     bring_up(1'b1);
 
     // DR11: five places stay reserved for snoops in flight
-    subtest("queue full at the usable depth of 19 requests wake (DR11)");
-    for (int i = 0; i < 25; i++) begin
+    subtest($sformatf("queue full at the usable depth of %0d requests wake (DR11)", USABLE_DEPTH));
+    for (int i = 0; i < USABLE_DEPTH + 5; i++) begin
       lines[i] = line_of(set_in(i % 4, 100 + i), 24'h0c0000 + 24'(i));
       void'(new_update(lines[i], i % 8, ST_SC, OP_FILL));
     end
@@ -867,13 +984,13 @@
     for (int i = 0; i < USABLE_DEPTH - 1; i++) r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_ANSWER);
     for (int i = 0; i < USABLE_DEPTH - 1; i++) wait_observed(r[i], 600);
     aon_cycles(6);
-    if (wake_req) report_error("wake requested with 18 logged invalidations, below the usable depth");
-    r[18] = new_snoop(lines[18], SNP_SHARED, 1'b0, EXPECT_ANSWER);
-    wait_observed(r[18], 600);
+    if (wake_req) report_error($sformatf("wake requested with %0d logged invalidations, below the usable depth", USABLE_DEPTH - 1));
+    r[USABLE_DEPTH - 1] = new_snoop(lines[USABLE_DEPTH - 1], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+    wait_observed(r[USABLE_DEPTH - 1], 600);
     start = now;
     while (!wake_req && now - start < 600) cycles(1);
-    if (!wake_req) report_error("19 queued entries did not request wake");
-    for (int i = 0; i < 5; i++) held[i] = new_snoop(lines[19 + i], SNP_SHARED, 1'b0, EXPECT_FORWARD);
+    if (!wake_req) report_error($sformatf("%0d queued entries did not request wake", USABLE_DEPTH));
+    for (int i = 0; i < 5; i++) held[i] = new_snoop(lines[USABLE_DEPTH + i], SNP_SHARED, 1'b0, EXPECT_FORWARD);
     held[5] = new_snoop(miss_line(set_in(1, 7)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
     cycles(600);
     for (int i = 0; i < 6; i++) begin
@@ -1073,6 +1190,39 @@
     read_expect(REG_ECC_INJ, 32'h0, "ECC_INJ after use");
   endtask
 
+  // Arms the next fill with the least handshake, for sweeps of many injections. The margin of 24 cycles
+  // covers the crossing of ECC_INJ into clk_ic.
+  task automatic quick_inject_fill(logic [33:0] line, int way, logic [1:0] state, logic [31:0] mask);
+    int u;
+    reg_write(REG_ECC_INJ, mask);
+    cycles(24);
+    inject_armed = 1'b1;
+    inject_mask  = mask;
+    u = new_update(line, way, state, OP_FILL);
+    wait_update(u);
+    if (inject_update != u) report_error("injection not taken by the expected update");
+    read_status_bit(STATUS_INJ_PENDING, 1'b0, "INJ_PENDING");
+  endtask
+
+  // every line that the fill stream wrote and the shadow still holds must hit
+  task automatic audit_fill_stream();
+    int checked;
+    checked = 0;
+    foreach (fill_stream_updates[i]) begin
+      logic [47:0] data;
+      int          way;
+      data = update_data[fill_stream_updates[i]];
+      way  = int'(data[36:34]);
+      if (shadow[data[9:0]][way].tag != data[33:10] || shadow[data[9:0]][way].state != ST_UQ ||
+          way_error[data[9:0]][way] != ERR_NONE) continue;
+      void'(new_snoop(data[33:0], SNP_SHARED, 1'b0, EXPECT_FORWARD));
+      checked++;
+    end
+    fill_stream_updates.delete();
+    drain_all();
+    $display("%s: %0d filled lines looked up", test_name, checked);
+  endtask
+
   task automatic test_ecc();
     logic [9:0]  set;
     logic [33:0] line;
@@ -1091,7 +1241,49 @@
     longint      start;
     int          r;
     int          u;
+    int          first_drops;
     bring_up(1'b1);
+
+    // Lookups on every cycle keep the filled macro from writing, so its write buffer fills and a scrub
+    // would find no place. Fills on every cycle, on every second cycle and in short bursts with pauses
+    // leave the buffer full with and without a new write behind it. The store holds no error yet,
+    // so nothing may be corrected, counted or dropped, and every fill must land in its own row.
+    subtest("write buffers of every macro kept full, no error, no scrub dropped");
+    reg_read(REG_SCRUB_DROP, base_drop);
+    reg_read(REG_ECC_CE_CNT, base_ce);
+    reg_read(REG_ECC_UE_CNT, base_ue);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        stream_banks       = 4'(1 << bank);
+        stream_period      = 1;
+        fill_stream_bank   = bank;
+        fill_stream_macro  = macro;
+        fill_stream_row    = 0;
+        fill_stream_rows   = 256;
+        fill_stream_period = 1;
+        stream_on          = 1'b1;
+        fill_stream_on     = 1'b1;
+        cycles(60);
+        fill_stream_period = 2;
+        cycles(60);
+        fill_stream_period = 1;
+        for (int burst = 0; burst < 8; burst++) begin
+          fill_stream_on = 1'b1;
+          cycles(8);
+          fill_stream_on = 1'b0;
+          cycles(16);
+        end
+        stream_on = 1'b0;
+        wait_quiet(20);
+      end
+    end
+    cycles(40);
+    read_expect(REG_SCRUB_DROP, base_drop, "SCRUB_DROP after busy write buffers with no error");
+    audit_fill_stream();
+    cycles(40);
+    read_expect(REG_ECC_CE_CNT, base_ce, "ECC_CE_CNT after busy write buffers with no error");
+    read_expect(REG_ECC_UE_CNT, base_ue, "ECC_UE_CNT after busy write buffers with no error");
+    subtest_done();
 
     subtest("correctable error found by a lookup, logged, counted and written back");
     set  = set_in(0, 200);
@@ -1301,6 +1493,64 @@
     for (int i = 0; i < 4; i++) void'(new_snoop(line_of(set_in(1, 240 + i), 24'h0d0100 + 24'(i)), SNP_SHARED, 1'b0, EXPECT_FORWARD));
     drain_all();
     subtest_done($sformatf("%0d corrected and %0d scrubs dropped under fills", count - base_ce, drop - base_drop));
+
+    // Each way of each bank gets every single-bit error once, in a row of its own. The first round of
+    // lookups finds each error once, and the second finds only those whose scrub was dropped.
+    subtest("every single-bit error in every way of every bank, corrected and scrubbed");
+    cluster_delay_min = 2;
+    cluster_delay_max = 8;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 8; way++) begin
+        for (int bit_index = 0; bit_index < 32; bit_index++) begin
+          quick_inject_fill(line_of(set_in(bank, way * 32 + bit_index), 24'h0e1000 + 24'(way * 32 + bit_index)), way, ST_UQ,
+                            32'h1 << bit_index);
+        end
+      end
+    end
+    wait_quiet(20);
+    reg_read(REG_ECC_CE_CNT, base_ce);
+    reg_read(REG_ECC_UE_CNT, base_ue);
+    reg_read(REG_SCRUB_DROP, base_drop);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        reg_read(REG_ECC_CE_CNT, base_ce);
+        reg_read(REG_SCRUB_DROP, base_drop);
+      end
+      for (int row = 0; row < 256; row++) begin
+        for (int bank = 0; bank < 4; bank++)
+          void'(new_snoop(line_of(set_in(bank, row), 24'h0e1000 + 24'(row)), SNP_SHARED, 1'b0, EXPECT_FORWARD));
+      end
+      drain_all();
+      cycles(40);
+      reg_read(REG_ECC_CE_CNT, count);
+      reg_read(REG_SCRUB_DROP, drop);
+      if (round == 0 && count - base_ce != 1024)
+        report_error($sformatf("ECC_CE_CNT rose by %0d for 1024 lookups of rows with one corrected error each", count - base_ce));
+      if (round == 1 && count - base_ce != drop - base_drop)
+        report_error($sformatf("ECC_CE_CNT rose by %0d in the second round, after %0d scrubs were dropped", count - base_ce,
+                               drop - base_drop));
+      if (round == 0) begin
+        first_drops = int'(drop - base_drop);
+        read_expect(REG_ECC_UE_CNT, base_ue, "ECC_UE_CNT after lookups of single-bit errors");
+      end
+    end
+    subtest_done($sformatf("%0d scrubs dropped in the first round", first_drops));
+
+    // A double-bit error goes into the neighbour of the swept way, in the same macro, so that its fill also
+    // corrects whatever a dropped scrub left in that row.
+    subtest("uncorrectable errors in every way of every bank");
+    reg_read(REG_ECC_UE_CNT, base_ue);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 8; way++) begin
+        quick_inject_fill(line_of(set_in(bank, way * 32 + 7), 24'h0e2000 + 24'(way)), way ^ 1, ST_SC,
+                          32'h3 << (way * 3 + bank));
+        void'(new_snoop(miss_line(set_in(bank, way * 32 + 7)), SNP_SHARED, 1'b0, EXPECT_FORWARD));
+      end
+    end
+    drain_all();
+    cycles(40);
+    read_expect(REG_ECC_UE_CNT, base_ue + 32, "ECC_UE_CNT after 32 lookups of uncorrectable errors");
+    subtest_done();
     finish_run();
   endtask
 
@@ -1649,11 +1899,41 @@
     finish_run();
   endtask
 
+  // Another slave stretches its write data phase while the next address phase, to this block, waits on
+  // the bus. The block may take that address phase only on the edge where hready is high again.
+  task automatic write_behind_other_slave(logic [11:0] address, logic [31:0] value, int waits);
+    wait (!ahb_busy && request.size() == requests_served);
+    @(posedge hclk);
+    hsel   <= 1'b0;
+    haddr  <= 12'h000;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    hsize  <= 3'd2;
+    @(posedge hclk);
+    other_ready <= 1'b0;
+    hwdata      <= 32'hffff_ffff;
+    hsel        <= 1'b1;
+    haddr       <= address;
+    repeat (waits) @(posedge hclk);
+    other_ready <= 1'b1;
+    @(posedge hclk);
+    ahb_idle();
+    hwdata <= value;
+    do @(posedge hclk); while (!hreadyout);
+  endtask
+
   task automatic test_filter();
     logic [33:0] line;
     logic [31:0] value;
     int          r [8];
     power_on();
+
+    // the other slave's write data would clear SHADOW_LOST if the block took the address phase early
+    subtest("address phase held by another slave's wait states");
+    write_behind_other_slave(REG_STATUS, 32'h0, 6);
+    aon_cycles(6);
+    read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST after a write of 0 behind another slave", 1);
+    subtest_done();
 
     subtest("FILTER_EN refused while SHADOW_LOST is set after power-on");
     set_filter(1'b1);
