@@ -92,7 +92,7 @@ check-floorplan:
 
 # VERIFICATION
 bench:
-	signoff run signoff/merano_snp.toml --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 model:
 	bash model/run_models.sh
@@ -116,3 +116,23 @@ ci:
 
 clean-flow:
 	rm -rf build/flow
+
+# CLOCK TREE
+# The stage starts from the saved placement and never reruns it, so run
+# make place first after any change upstream.
+cts:
+	$(STAGE) cts $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb flow/config.mk flow/route.mk flow/cts.tcl $(SDC) -- \
+	  sh -c "$(ORFS) clean_cts clean_route clean_finish && $(ORFS) do-cts"
+
+# ROUTING
+# Global route stops the stage on overflow, before detailed routing.
+route: cts
+	$(STAGE) route $(RESULTS)/5_route.odb build/flow/stamps/cts.sha256 flow/route.mk -- \
+	  sh -c "$(ORFS) clean_route clean_finish && $(ORFS) do-route"
+
+# FINAL
+final: route
+	$(STAGE) final $(RESULTS)/6_final.gds build/flow/stamps/route.sha256 flow/final_report.tcl -- \
+	  sh -c "$(ORFS) clean_finish && $(ORFS) do-finish do-gds"
+
+.PHONY: cts route final

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) for setup and at the fast corner for hold, in ns, with
+5% OCV and the clock uncertainty of the limits. Before the clock tree is
+built, clocks are ideal and parasitics are placement estimates.
+
+===== ========= ============== ===================== ======== ======== ======== ======== ===== ============ =====================
+run   date      RTL            stage reached         WNS      TNS      hold     overflow DRC   core (um)    placed instances
+===== ========= ============== ===================== ======== ======== ======== ======== ===== ============ =====================
+p01   2026-12-20 depth 24      detailed placement    +0.119   0.000    +0.013   n/a      n/a   274.9x137.4  68,497
+p02   2026-12-20 depth 16      detailed placement    +0.091   0.000    +0.013   n/a      n/a   272.1x135.8  65,518
+===== ========= ============== ===================== ======== ======== ======== ======== ===== ============ =====================
+
+Records:
+
+- ``p01_p02_first_placement.rst``: first synthesis and placement, cell
+  count and the queue depth.
