@@ -84,8 +84,10 @@ check-floorplan:
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  --db $(PLACED_DB) --synth-db $(RESULTS)/1_synth.odb --config flow/config.mk
 	@echo "check-floorplan: the copy with M8 must fail"
+	sed -f tests/cases/top_layer_m8.sed flow/config.mk > build/flow/config_top_layer_m8.mk
+	! cmp -s flow/config.mk build/flow/config_top_layer_m8.mk
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --db $(PLACED_DB) --synth-db $(RESULTS)/1_synth.odb --config tests/cases/config_top_layer_m8.mk \
+	  --db $(PLACED_DB) --synth-db $(RESULTS)/1_synth.odb --config build/flow/config_top_layer_m8.mk \
 	  > build/flow/check_floorplan_bad.log 2>&1; \
 	  status=$$?; cat build/flow/check_floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q 'MAX_ROUTING_LAYER' build/flow/check_floorplan_bad.log
