@@ -5,8 +5,11 @@ Before any design work the plan was reviewed against the requirements by
 working concrete cases through it and recomputing its budgets. Each row below
 is a fault shown with its failing case. Rows DR1 to DR12 are fixed in the
 plan. Rows R2-1 to R2-6 come from a second reading of the plan and are fixed
-in the interface specification. The covering tests are listed as planned, and
-their results are recorded in runs/.
+in the interface specification. The covering runs are those of the
+testbench and the two Murphi models. Every testbench run passes on the RTL
+as committed, and both models find no error at the rules now specified
+(the protocol models note gives their sizes). The clock findings (DR9, DR12) wait for
+the first clock tree and sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +29,7 @@ their results are recorded in runs/.
      - A third forwarding source per macro holds the row written on the last
        edge. A read leads its C2 by two edges and at most one write lands in
        between.
-     - ``order`` run (fills, then lookups of the set 1 to 4 cycles later),
+     - ``ordering`` run (fills, then lookups of the set 1 to 4 cycles later),
        pipeline model
    * - DR2
      - serious
@@ -38,7 +41,7 @@ their results are recorded in runs/.
        full buffer writes on the next edge while S1 holds that bank's lookups
        for a cycle. Throughput is stated for traffic that leaves writes a free
        edge.
-     - ``order`` run (snoops and updates aimed at one macro), ``workload``
+     - ``ordering`` run (snoops and updates aimed at one macro), ``workload``
        run, pipeline model
    * - DR3
      - serious
@@ -48,7 +51,7 @@ their results are recorded in runs/.
      - An update accepted in cycle t is seen by each snoop arriving in cycle
        t+1 or later. S1 holds a snoop while an earlier update to its set
        waits, and a waiting update takes its bank ahead of snoops.
-     - ``order`` run (stalled update, snoop to its line one cycle later),
+     - ``ordering`` run (stalled update, snoop to its line one cycle later),
        pipeline model
    * - DR4
      - serious
@@ -81,7 +84,7 @@ their results are recorded in runs/.
      - The specification states what ``rst_ic_n`` alone loses. A sticky status
        bit refuses the enable until software has cleaned and invalidated the
        L2 and cleared the bit.
-     - ``reset`` run (``rst_ic_n`` alone in mid-traffic, then an enable),
+     - ``resets`` run (``rst_ic_n`` alone in mid-traffic, then an enable),
        message model
    * - DR7
      - serious
@@ -104,7 +107,7 @@ their results are recorded in runs/.
        the ungated branch (credit counters, port output registers,
        ``upd_ready``, initialization state, snapshot responder), about 400
        flops.
-     - ``reset`` run (traffic in the first cycle after each reset), on RTL and
+     - ``resets`` run (traffic in the first cycle after each reset), on RTL and
        netlist, no model
    * - DR9
      - serious
@@ -151,7 +154,7 @@ their results are recorded in runs/.
      - The interconnect reports invalidations and downgrades caused by
        forwarded snoops on the update port (op downgrade or eviction). A
        lookup that finds the tag in more than one way goes to the cluster.
-     - ``multihit`` run, message model
+     - ``updates`` run, message model
    * - R2-2
      - serious
      - The request rises again while the power controller is taking the
@@ -178,7 +181,7 @@ their results are recorded in runs/.
      - Link sessions bound to the four-phase cycle, with zero credits at each
        start. After ``rst_ic_n`` the request stays low until ``wake_ack`` has
        been seen low, and RSP-in flits are accepted until the session ends.
-     - ``reset`` run (``rst_ic_n`` during a live session), message model
+     - ``resets`` run (``rst_ic_n`` during a live session), message model
    * - R2-5
      - serious
      - After ``rst_ic_n`` alone, the cores could be released after a wake
@@ -186,7 +189,7 @@ their results are recorded in runs/.
        They then ran on lines already answered Invalid.
      - ``SHADOW_LOST`` in the clk_aon domain, cleared only by ``rst_aon_n``
        or software. It holds ``wake_drained`` low and refuses ``FILTER_EN``.
-     - ``reset`` run (``SHADOW_LOST`` holding ``wake_drained`` low and
+     - ``resets`` run (``SHADOW_LOST`` holding ``wake_drained`` low and
        refusing ``FILTER_EN``), message model
    * - R2-6
      - serious

@@ -13,7 +13,6 @@ p01   2026-12-20 depth 24      detailed placement    +0.119   0.000    +0.013   
 p02   2026-12-20 depth 16      detailed placement    +0.091   0.000    +0.013   n/a      n/a   272.1x135.8  65,518
 ===== ========= ============== ===================== ======== ======== ======== ======== ===== ============ =====================
 
-Records:
+Records, one per run that decided something, beside this table:
 
-- ``p01_p02_first_placement.rst``: first synthesis and placement, cell
-  count and the queue depth.
+- p01 and p02: first placement and the queue depth.
