@@ -53,7 +53,9 @@ Closed in this state:
   (`model/`, `make model`), none of which finds an error at the rules now
   specified.
 - Full RTL (`rtl/`) and a self-checking testbench (`tb/`) of twelve runs, all
-  passing, with 100% of lines and branches covered.
+  passing, with 100% of lines and branches covered. The mutant check catches
+  26 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14),
+  in a clean clone of commit 36d2687.
 - Constraints for both modes (`constraints/`), with `signoff run --early`
   reading SIGNOFF PARTIAL and nothing failing on the globally placed
   database.
@@ -63,9 +65,6 @@ Closed in this state:
 
 Open:
 
-- Mutants: the last full run caught 25 of 30 over all modules (bar 26) and 20
-  of 20 in control logic. The survivors and the work on them are listed in
-  `tb/pending` when the bar is missed.
 - Clock trunk, clock tree, routing, GDS, hand-off views and the full
   `signoff run` in both modes. A first pass through the stock clock tree and
   routing is under way (`make cts route final`), and its record will be in
