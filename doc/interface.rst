@@ -469,7 +469,8 @@ reset alone          effect
 ``hresetn``          Clears CTRL and ECC_INJ, so filtering turns off in clk_ic.
                      A transfer in progress is dropped. Counters are kept.
 ``rst_aon_n``        Restarts the handshake with ``wake_req`` and
-                     ``wake_drained`` low, and sets SHADOW_LOST.
+                     ``wake_drained`` low, and sets SHADOW_LOST. The shadow
+                     is intact, so filtering that is on stays on.
 ==================== ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset or

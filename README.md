@@ -75,6 +75,19 @@ Open:
 - The outline joins the locked limits at RTL freeze, which has not been
   declared.
 
+Known weaknesses, found by reasoning or unit tests and not yet fixed:
+
+- A write that clears SHADOW_LOST and is still crossing to clk_aon (about
+  four clk_aon cycles) when `rst_ic_n` or `rst_aon_n` arrives clears the new
+  loss too. Closing it needs an acknowledged loss report and an acknowledged
+  clear, two more crossings.
+- The testbench drives AHB-Lite with nonblocking assignments at the clock
+  edge. Under Verilator this once let an address-phase register sample a
+  data-phase value, which the RTL now avoids by loading only decoded
+  address-phase terms. A bench that drives the bus after the edge would be
+  sturdier.
+- The mutant bar is met with no margin (26 of 30).
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
