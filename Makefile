@@ -96,7 +96,10 @@ check-floorplan:
 bench:
 	signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
+# rumur and pytest are installed here because CI does not run the models.
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	python3 -c 'import pytest' 2> /dev/null || python3 -m pip install -q pytest
 	bash model/run_models.sh
 
 # CI
