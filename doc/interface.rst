@@ -451,7 +451,11 @@ Throughput
 The block accepts one snoop per cycle and one update every two cycles, when
 each update goes to a bank that no snoop of its cycle reads. A macro serves
 one access per cycle, so a pattern that needs more than that is slowed, never
-lost.
+lost. The scheduler issues one read-modify-write per cycle, an update or a
+clear. A clear therefore needs a cycle in which no update issues and no snoop
+reads its bank. Where the traffic leaves no such cycle, as with snoops to the
+clear's bank every other cycle and updates in every cycle between, each clear
+costs one snoop cycle.
 
 Resets
 ------

@@ -443,6 +443,18 @@
   logic   burst_on    = 1'b0;
   longint burst_start = 0;
 
+  // SharedClean lines that a burst hits, each at its burst cycle, in the bank snooped on that cycle
+  logic [33:0] burst_hit_lines  [$];
+  longint      burst_hit_cycles [$];
+
+  function automatic logic [33:0] burst_line(longint k);
+    if (burst_hit_cycles.size() > 0 && burst_hit_cycles[0] == k) begin
+      void'(burst_hit_cycles.pop_front());
+      return burst_hit_lines.pop_front();
+    end
+    return miss_line(set_in(int'(k % 2), below(256)));
+  endfunction
+
   function automatic void burst_step();
     longint k;
     int     r;
@@ -454,9 +466,37 @@
       burst_on = 1'b0;
       return;
     end
-    r = new_snoop(miss_line(set_in(int'(k % 2), below(256))), 5'(1 + below(12)));
+    r = new_snoop(burst_line(k), 5'(1 + below(12)));
     rec[r].not_before = 64'(now + 1);
     if (k % 2 == 0) void'(new_update(fresh_line(set_in(3, below(256))), below(4), ST_SC, OP_FILL, now + 1));
+  endfunction
+
+  // Snoops on every cycle to banks 0 and 1 while an update is offered on every cycle to the four macros of
+  // banks 2 and 3, so that an update is ready for the RMW slot in every cycle.
+  localparam int STEADY_SNOOPS  = 96;
+  localparam int STEADY_UPDATES = 640;
+
+  logic   steady_on    = 1'b0;
+  longint steady_start = 0;
+  int     steady_snoops [$];
+
+  function automatic void steady_step();
+    longint k;
+    int     bank;
+    int     r;
+    k = now + 1 - steady_start;
+    if (k < 0) return;
+    if (k >= STEADY_UPDATES) begin
+      steady_on = 1'b0;
+      return;
+    end
+    if (k < STEADY_SNOOPS) begin
+      r = new_snoop(burst_line(k), 5'(1 + below(12)));
+      rec[r].not_before = 64'(now + 1);
+      steady_snoops.push_back(r);
+    end
+    bank = 2 + int'(k % 2);
+    void'(new_update(fresh_line(set_in(bank, below(256))), int'((k / 2) % 2) * 4 + below(4), ST_SC, OP_FILL, now + 1));
   endfunction
 
   // RANDOM TRAFFIC
@@ -564,6 +604,7 @@
     if (fill_stream_on) fill_stream_step();
     if (workload_on) workload_step();
     if (burst_on) burst_step();
+    if (steady_on) steady_step();
     if (random_on) random_step();
   endfunction
 
@@ -610,6 +651,9 @@
     int          r;
     int          u;
     int          fill_snoops [8];
+    int          first_hit;
+    int          hits;
+    int          waiting;
     longint      worst;
     logic [33:0] line;
     bring_up(1'b1);
@@ -690,6 +734,67 @@
       report_error($sformatf("took %0d snoops and %0d updates in %0d cycles, the targets are one and one half per cycle",
                              measured_snoops, measured_updates, BURST_CYCLES));
     subtest_done($sformatf("%0d snoops and %0d updates in %0d cycles", measured_snoops, measured_updates, BURST_CYCLES));
+
+    // Each hit is answered offline and issues a clear in the snooped bank. Updates leave the RMW slot free
+    // in the cycles that snoop bank 1, so clears of bank 0 must cost neither stream a cycle.
+    for (int bank = 0; bank < 2; bank++) begin
+      subtest($sformatf("full update rate to one macro while snoops hit SharedClean lines in bank %0d", bank));
+      drain_all();
+      cycles(50);
+      for (int i = 0; i < 10; i++) begin
+        line = line_of(set_in(bank, 150 + i), 24'h0b6000 + 24'(16 * bank + i));
+        void'(new_update(line, i % 8, ST_SC, OP_FILL));
+        burst_hit_lines.push_back(line);
+        burst_hit_cycles.push_back(longint'(100 + 36 * i + bank));
+      end
+      wait_quiet(20);
+      first_hit = record_count;
+      measured_snoops  = 0;
+      measured_updates = 0;
+      burst_start = now + 2;
+      burst_on    = 1'b1;
+      while (burst_on) cycles(16);
+      wait_quiet(40);
+      hits = 0;
+      for (r = first_hit; r < record_count; r++) if (rec[r].log == LOG_DEFINITE) hits++;
+      if (measured_updates != BURST_CYCLES / 2)
+        report_error($sformatf("took %0d updates in %0d cycles, the target is one every two cycles", measured_updates,
+                               BURST_CYCLES));
+
+      // A clear of bank 1 has no cycle that neither a snoop of its bank nor an update takes, so it may
+      // cost the snoops one cycle.
+      if (bank == 0 && measured_snoops != BURST_CYCLES)
+        report_error($sformatf("took %0d snoops in %0d cycles, the target is one per cycle", measured_snoops, BURST_CYCLES));
+      if (bank == 1 && measured_snoops < BURST_CYCLES - hits)
+        report_error($sformatf("took %0d snoops in %0d cycles with %0d clears", measured_snoops, BURST_CYCLES, hits));
+      if (hits != 10) report_error($sformatf("%0d of 10 SharedClean hits answered with a logged invalidation", hits));
+      subtest_done($sformatf("%0d snoops and %0d updates in %0d cycles, %0d clears", measured_snoops, measured_updates,
+                             BURST_CYCLES, hits));
+    end
+
+    // Nine hits in a row queue nine clears of bank 1 against an update on every cycle. Once four clears wait,
+    // updates must give up every other slot, so the snoops behind the clears are answered while updates
+    // still arrive.
+    subtest("clears are not starved by an update on every cycle");
+    drain_all();
+    cycles(50);
+    for (int i = 0; i < 9; i++) begin
+      line = line_of(set_in(1, 170 + i), 24'h0b7000 + 24'(i));
+      void'(new_update(line, i % 8, ST_SC, OP_FILL));
+      burst_hit_lines.push_back(line);
+      burst_hit_cycles.push_back(longint'(1 + 2 * i));
+    end
+    wait_quiet(20);
+    steady_snoops.delete();
+    steady_start = now + 2;
+    steady_on    = 1'b1;
+    while (steady_on) cycles(1);
+    waiting = 0;
+    foreach (steady_snoops[i]) if (!rec[steady_snoops[i]].complete) waiting++;
+    if (waiting > 0)
+      report_error($sformatf("%0d of %0d snoops still unanswered after %0d cycles of updates", waiting,
+                             STEADY_SNOOPS, STEADY_UPDATES));
+    subtest_done($sformatf("%0d of %0d snoops unanswered at the end of the update stream", waiting, STEADY_SNOOPS));
     finish_run();
   endtask
 
@@ -1116,6 +1221,57 @@
     end
     cluster_data_percent = 0;
     wait_rest();
+    subtest_done();
+
+    // While the queue is full, a snoop waits behind an older update to its set and an update behind an older
+    // snoop to its set. Each episode puts three held snoops through the four-flit SNP-in buffer and four held
+    // updates through the update FIFO, or three in every fourth episode, so over the sixteen episodes the
+    // snoop and the Unique fill that it must see meet in every pair of places.
+    subtest("snoops and updates to one set held behind a full queue");
+    for (int episode = 0; episode < 16; episode++) begin
+      logic [9:0]  set_x;
+      logic [9:0]  set_y;
+      logic [33:0] line_l;
+      int          fill_y;
+      int          fill_l;
+      int          fill_x;
+      set_x  = set_in(2, 20 + episode);
+      set_y  = set_in(0, 20 + episode);
+      line_l = line_of(set_x, 24'h0c7000 + 24'(episode));
+      for (int i = 0; i < USABLE_DEPTH; i++) begin
+        lines[i] = line_of(set_in(i % 4, 64 + 11 * episode + i), 24'h0c6000 + 24'(16 * episode + i));
+        void'(new_update(lines[i], i % 8, ST_SC, OP_FILL));
+      end
+      wait_quiet(20);
+      pc_hold = 1'b1;
+      for (int i = 0; i < USABLE_DEPTH; i++) r[i] = new_snoop(lines[i], SNP_SHARED, 1'b0, EXPECT_ANSWER);
+      for (int i = 0; i < USABLE_DEPTH; i++) wait_observed(r[i], 600);
+      start = now;
+      while (!wake_req && now - start < 600) cycles(1);
+      if (!wake_req) report_error("full queue did not request wake");
+
+      held[0] = new_snoop(miss_line(set_y), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+      fill_y  = new_update(line_of(set_y, 24'h0c7100 + 24'(episode)), 1, ST_SC, OP_FILL, FOREVER);
+      rec[held[0]].then_update = 32'(fill_y + 1);
+      void'(new_update(line_of(set_in(3, 30 + episode), 24'h0c7400 + 24'(episode)), 6, ST_SC, OP_FILL));
+      fill_l  = new_update(line_l, 2, ST_UQ, OP_FILL);
+      held[1] = snoop_after(fill_l, 1, line_l, SNP_SHARED, EXPECT_FORWARD);
+      if (episode % 4 != 0) begin
+        fill_x = new_update(line_of(set_x, 24'h0c7200 + 24'(episode)), 3, ST_SC, OP_FILL, FOREVER);
+        rec[held[1]].then_update = 32'(fill_x + 1);
+      end
+      held[2] = new_snoop(miss_line(set_in(3, 20 + episode)), SNP_SHARED, 1'b0, EXPECT_ANSWER);
+      cycles(100);
+      for (int i = 0; i < 3; i++) begin
+        if (rec[held[i]].answered || rec[held[i]].forwarded)
+          report_error($sformatf("snoop passed the scheduler while the queue was full: %s", describe(held[i])));
+      end
+
+      pc_hold = 1'b0;
+      for (int i = 0; i < 3; i++) wait_complete(held[i], 6000);
+      wait_stimulus(2000);
+      drain_all();
+    end
     subtest_done();
 
     // M3: the cluster goes down and comes straight back, with a SharedClean hit answered while it is down
