@@ -54,8 +54,11 @@ Closed in this state:
   specified.
 - Full RTL (`rtl/`) and a self-checking testbench (`tb/`) of twelve runs, all
   passing, with 100% of lines and branches covered. The mutant check catches
-  26 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14),
-  in a clean clone of commit 36d2687.
+  27 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar 14)
+  at commit 5639d89. The three survivors change which of two ready operations
+  takes the scheduler's RMW slot (the specification fixes no port count that
+  shows it), release the clk_aon reset one edge early (within what the
+  Resets section allows), or hold the north clock gate open (power only).
 - Constraints for both modes (`constraints/`), with `signoff run --early`
   reading SIGNOFF PARTIAL and nothing failing on the globally placed
   database.
@@ -86,7 +89,7 @@ Known weaknesses, found by reasoning or unit tests and not yet fixed:
   data-phase value, which the RTL now avoids by loading only decoded
   address-phase terms. A bench that drives the bus after the edge would be
   sturdier.
-- The mutant bar is met with no margin (26 of 30).
+- The mutant bar is met with a margin of one (27 of 30).
 
 ## Tools
 
