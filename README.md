@@ -64,7 +64,9 @@ Closed in this state:
   database.
 - The flow through detailed placement (`flow/`, `Makefile`), the project's own
   floorplan check, and the own checks for clock figures, gating share, Vt mix
-  and unknown outputs after reset (`scripts/`).
+  and unknown outputs after reset (`scripts/`). The four-state simulation in
+  Icarus finds no unknown control output in 5,509 samples over power-on and
+  each reset alone (RTL at commit 36d2687).
 
 Open:
 
