@@ -132,7 +132,7 @@ cts:
 # ROUTING
 # Global route stops the stage on overflow, before detailed routing.
 route: cts
-	$(STAGE) route $(RESULTS)/5_route.odb build/flow/stamps/cts.sha256 flow/route.mk -- \
+	$(STAGE) route $(RESULTS)/5_route.odb build/flow/stamps/cts.sha256 flow/route.mk flow/route.tcl -- \
 	  sh -c "$(ORFS) clean_route clean_finish && $(ORFS) do-route"
 
 # FINAL

@@ -59,3 +59,5 @@ export MAX_ROUTING_LAYER     = M7
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+include $(FLOW_DIR)/route.mk

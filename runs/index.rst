@@ -6,13 +6,15 @@ One row per flow run that decided something. Slack is at the slow corner
 5% OCV and the clock uncertainty of the limits. Before the clock tree is
 built, clocks are ideal and parasitics are placement estimates.
 
-===== ========= ============== ===================== ======== ======== ======== ======== ===== ============ =====================
-run   date      RTL            stage reached         WNS      TNS      hold     overflow DRC   core (um)    placed instances
-===== ========= ============== ===================== ======== ======== ======== ======== ===== ============ =====================
-p01   2026-12-20 depth 24      detailed placement    +0.119   0.000    +0.013   n/a      n/a   274.9x137.4  68,497
-p02   2026-12-20 depth 16      detailed placement    +0.091   0.000    +0.013   n/a      n/a   272.1x135.8  65,518
-===== ========= ============== ===================== ======== ======== ======== ======== ===== ============ =====================
+=== ========== ======== ================== ====== ===== ====== ======== === =========== ========================
+run date       RTL      stage reached      WNS    TNS   hold   overflow DRC core (um)   instances
+=== ========== ======== ================== ====== ===== ====== ======== === =========== ========================
+p01 2026-12-20 depth 24 detailed placement +0.119 0.000 +0.013 n/a      n/a 274.9x137.4 68,497 placed
+p02 2026-12-20 depth 16 detailed placement +0.091 0.000 +0.013 n/a      n/a 272.1x135.8 65,518 placed
+r01 2026-12-20 depth 16 global route       +0.005 0.000 +0.015 0        n/a 272.1x135.8 p02 with tree and repair
+=== ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
 
 - p01 and p02: first placement and the queue depth.
+- r01: first clock tree and routing.

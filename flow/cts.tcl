@@ -1,0 +1,54 @@
+# The same file serves as PRE_CTS_TCL and POST_CTS_TCL. On the first pass
+# ::clock_tree_built does not exist yet.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+
+  # CLOCK WIRE MODEL
+  # The platform estimates clock wires at 51 ohm/um. The tree is routed on
+  # M4 and above, so it is estimated on M5 (19 ohm/um) instead.
+  set_wire_rc -clock -layer M5
+
+  # REGIONAL GATES
+  set regional_gates {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_*"] {
+    foreach pin [get_pins -of_objects $gate] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend regional_gates "[get_full_name $gate] on [get_full_name [get_nets -of_objects $pin]]"
+      }
+    }
+  }
+  utl::report "Regional gates: [llength $regional_gates]"
+  foreach gate $regional_gates {
+    utl::report "  $gate"
+  }
+  if {[llength $regional_gates] != 5} {
+    utl::warn FLW 910 "Expected five regional clock gates, found [llength $regional_gates]."
+  }
+  return
+}
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the clocks are propagated.
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUMMARY
+foreach corner {slow fast} {
+  utl::report [format "After repair (%s): setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner]]
+}
+report_clock_skew -setup
+report_clock_skew -hold

@@ -1,0 +1,200 @@
+r01: first clock tree and routing
+==================================
+
+This run takes the placement of p02 (``3_place.odb``, queue depth 16) through
+the clock tree, global and detailed routing, fill and GDS, with
+``make cts route final`` on 8 threads. It is a deliberately plain pass that
+gives the clock and routing work its first real figures. Synthesis,
+floorplan and placement were not rerun.
+
+- The clock tree is the stock TritonCTS build over the five regional gates
+  (``u_icg_bank0`` to ``u_icg_bank3`` and ``u_icg_north``, all ICGx2 on
+  ``clk_ic``), with clock wires estimated on M5.
+- Timing repair after the tree runs in our own hook. It re-reads the
+  functional constraints with propagated clocks, so that the port budgets
+  count from the tree's mean arrival, then repairs with a hold margin of
+  15 ps and legalizes.
+- Signals route on M2 to M7 and the clock on M4 to M7.
+
+Clock tree
+----------
+
+The builder found 13 clock nets and used BUFx24_ASAP7_75t_L alone. It put
+the five gate clock pins on a macro tree of their own off ``clk_ic``, the 671
+ungated flops on a second tree, and each gated net on a register tree
+(1,416 flops per bank, 2,882 in the north region). Each bank's two SRAMs got
+a macro tree of one buffer level off the bank's gated clock, while the bank's
+flops sit three to four levels down. Latency balancing then added 25 delay
+buffers.
+
+::
+
+  [INFO CTS-0011]  Clock net "clk_ic" for macros has 5 sinks.
+  [INFO CTS-0011]  Clock net "clk_ic_regs" for registers has 671 sinks.
+  [INFO CTS-0010]  Clock net "north_clk" has 2882 sinks.
+  [INFO CTS-0011]  Clock net "u_bank0.gclk" for macros has 2 sinks.
+  [INFO CTS-0011]  Clock net "u_bank0.gclk_regs" for registers has 1416 sinks.
+  [INFO CTS-0036]  inserted 25 delay buffers
+
+The tree misses all three clock targets. The gate clock pins arrive early
+(159 to 210 ps) and spread over about 50 ps, and the sinks arrive late,
+because the ungated branch is pushed down to match the gated ones.
+
+=========================================== ============ ============ =======
+figure (slow corner, placement parasitics)  M5 clock RC  platform RC  target
+=========================================== ============ ============ =======
+insertion, latest flop or SRAM pin          452.7 ps     477.4 ps     350 ps
+skew over flops and SRAM pins               133.2 ps     126.2 ps     80 ps
+spread of the regional gate clock pins      50.9 ps      49.9 ps      30 ps
+=========================================== ============ ============ =======
+
+The first column is ``report_clock_latency`` with the clock wire model of the
+run. The second is the project's clock report (the clock part of
+``scripts/run_own_checks.sh``), which estimates clock wires with the
+platform's 51 ohm/um. Both include the 5% derate of the constraints.
+
+The tree builder handled the SRAM clock pins as feared, on a separate macro
+tree that it balances only coarsely against the bank's flops. The plan wants
+each SRAM about 25 ps ahead of its bank's flops. Instead the SRAMs land
+inside or after the flops' range.
+
+====== ====================== ======================
+bank   SRAM clk (ps)          bank flops (ps)
+====== ====================== ======================
+0      394.4, 395.7           384.8 to 419.3
+1      406.6, 407.9           409.5 to 420.8
+2      400.7, 401.9           393.9 to 412.6
+3      408.9, 410.1           374.3 to 396.4
+====== ====================== ======================
+
+Bank 3's SRAMs are clocked 13 ps after its latest flop, which adds to the
+macros' 50 ps input hold.
+
+Timing after the tree
+---------------------
+
+The stock report of the tree stage is written before our hook, and it uses
+the placement's constraints, whose port budgets were computed with ideal
+clocks. It reads -327.4 ps of setup and -398.2 ps of hold. Once the
+constraints are read again with the tree in place, no setup path fails.
+
+::
+
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 824 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1591 hold buffers.
+
+The hold misses (up to 53.5 ps at the fast corner) are the port capture
+registers (``capture_entry_q`` of both ingress units, ``capture_flit_q`` and
+``in_entry_q`` of the response unit). They sit on the ungated branch, which
+the balancing pushed late. On the worst path at the fast corner, the
+capture flop takes the clock at 294.1 ps, 77 ps after the reference pin that
+the input budgets count from (216.7 ps).
+
+The worst setup path is the one p02 named, ``rsp_in_flitv`` to
+``u_sched.north_enable``, at +7.0 ps. The enable flops are clocked at up to
+453 ps, while their gates take the clock at 159 to 210 ps.
+
+Scan enable
+-----------
+
+The constraints hold ``scan_en`` at 0 by case analysis, so it was never
+buffered. It drove all 9,343 scan flops from the pin, with 159 ns of slew at
+the slow corner (9,345 slew violations in the tree stage's report). The first
+global route attempt found no overflow, but then spent 14 minutes in the
+antenna check after routing, on one thread, and was stopped.
+
+::
+
+  [WARNING GRT-0281] Net scan_en has a large fanout of 9343 terminals.
+  [WARNING DRT-0120] Large net scan_en has 9343 pins which may impact routing performance.
+
+A hook ahead of global routing now puts a buffer at the pin, lifts the case
+while ``repair_design`` runs, and legalizes. The repair built a tree of 154
+buffers. The second attempt checked antennas in seconds and left no slew or
+capacitance violation.
+
+::
+
+  [INFO RSZ-0038] Inserted 154 buffers in 2 nets.
+  [INFO ANT-0002] Found 0 net violations.
+
+Global route
+------------
+
+Global routing converged with no overflow after one extra iteration, and the
+layers are lightly used. The hold repair that follows added 96 buffers.
+
+====== =========== =========
+layer  usage       overflow
+====== =========== =========
+M2     28.21%      0
+M3     32.41%      0
+M4     13.74%      0
+M5     11.27%      0
+M6     2.30%       0
+M7     0.24%       0
+====== =========== =========
+
+Detailed route
+--------------
+
+Detailed routing started at 20:28 and was still in its optimization passes
+when the session had to end, so this run has no routed database, fill or
+GDS. The first pass left 18,825 violations, which says nothing yet about
+whether the router converges.
+
+::
+
+  [INFO DRT-0199]   Number of violations = 18825.
+  [INFO DRT-0195] Start 1st optimization iteration.
+
+Peak memory in that pass was about 17 GB on 8 threads.
+
+Figures by stage
+----------------
+
+====================== ========== ========== ========== ========== ========
+stage                  setup WNS  setup TNS  hold WNS   overflow   DRC
+====================== ========== ========== ========== ========== ========
+placement (p02)        +0.091     0.000      +0.013     n/a        n/a
+tree, after repair     +0.007     0.000      +0.015     n/a        n/a
+global route           +0.005     0.000      +0.015     0          n/a
+detailed route         n/a        n/a        n/a        n/a        not reached
+====================== ========== ========== ========== ========== ========
+
+Slack is in ns, setup at the slow corner and hold at the fast one, with the
+constraints read again after the tree. The tree stage added 1,591 hold
+buffers, global route 96 more, and the scan enable tree 154 buffers. The
+tree stage took 8 minutes and global route 12 (2.5 GB).
+
+Not checked or not met
+----------------------
+
+- No routed database, so no extraction, no sign-off timing, no DRC, LVS,
+  antenna, power or IR figure.
+- The clock targets fail at the tree (insertion 477 ps, skew 126 ps, gate
+  spread 50 ps by the project's clock report). They stand in the pending
+  list of the sign-off configuration under keys of the project's own.
+- Hold slack at global route is the flow's own estimate, and every corner
+  uses the typical-only SRAM view.
+- Scan chains are not stitched, so the shift mode was not timed with real
+  chains.
+
+Next round
+----------
+
+- Build the clock trunk by script: placed trunk buffers to the five taps and
+  the ungated branch, then ``clock_tree_synthesis -clk_nets`` on the tap
+  nets, so that the ungated flops are no longer delayed to match the gated
+  ones. The gate clock pins must come within 30 ps of each other.
+- Take the SRAM clock pins off before the tree is built and hang them on
+  their bank's register tree afterwards, about 25 ps ahead of the bank's
+  flops.
+- Try a smaller clock buffer than BUFx24 on the leaves, since insertion is
+  100 ps over its target.
+- Buffer ``scan_en`` in the placement stage, where the hold and slew repair
+  can see the tree, and drop the hook before global routing once that is
+  done.
+- Rerun the clock report and the per-corner timing on the routed database
+  after these changes, and add the run to the run table.

@@ -15,19 +15,20 @@ edge, the west macro of each mirrored, the north band under the pins). It is
 written by `make place-image` from the flow's placed database and reduced to
 800 pixels wide.
 
-**Status: not signed off.** The design is placed, not routed, and no full
-`signoff run` has been made yet. The figures below come from runs p01 and p02
+**Status: not signed off.** The design is placed and globally routed with a
+stock clock tree (run r01), not yet routed in detail, and no full `signoff
+run` has been made yet. The figures below come from runs p01, p02 and r01
 (see `runs/`) and from the testbench at commit 36d2687.
 
 ## Targets
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.091 ns, ideal clocks | p02 placement | open: no tree, no routing |
-| hold slack, SS and FF | >= 0 | +0.013 ns at FF, ideal clocks | p02 placement | open: no tree, no routing |
-| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | not measured | | open: no clock tree |
-| skew within clk_ic | <= 80 ps | not measured | | open: no clock tree |
-| regional gate clock pins | within 30 ps | not measured | | open: no clock tree |
+| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.005 ns, stock tree, routing estimate | r01 global route | open: not routed in detail, no extraction |
+| hold slack, SS and FF | >= 0 | +0.015 ns at FF, routing estimate | r01 global route | open: not routed in detail, no extraction |
+| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 477.4 ps, stock tree | r01 tree | missed: own trunk not built |
+| skew within clk_ic | <= 80 ps | 126.2 ps, stock tree | r01 tree | missed: own trunk not built |
+| regional gate clock pins | within 30 ps | 49.9 ps, stock tree | r01 tree | missed: own trunk not built |
 | clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,217) | p02 placement | met at placement |
 | SLVT share of cells | <= 35% | 12.3% | p02 placement | met at placement |
 | starting utilization, outline | 52%, 2:1, long side north | 52.1%, core 272.05 x 135.81 um | p02 floorplan | met, not frozen |
@@ -70,10 +71,12 @@ Closed in this state:
 
 Open:
 
-- Clock trunk, clock tree, routing, GDS, hand-off views and the full
-  `signoff run` in both modes. A first pass through the stock clock tree and
-  routing is under way (`make cts route final`), and its record will be in
-  `runs/`.
+- Clock trunk, detailed routing, GDS, hand-off views and the full
+  `signoff run` in both modes. A first pass with the stock clock tree (r01)
+  reached global routing with no overflow and setup met at the flow's
+  estimate, but the tree misses all three clock targets, and detailed
+  routing did not finish within the session. The clock misses stand in
+  `signoff/pending`.
 - Scan chains are swapped but not stitched, so the scan shift simulation has
   not run.
 - IR drop, power and every timing figure with a real clock tree.
