@@ -2,10 +2,14 @@ r01: first clock tree and routing
 ==================================
 
 This run takes the placement of p02 (``3_place.odb``, queue depth 16) through
-the clock tree, global and detailed routing, fill and GDS, with
-``make cts route final`` on 8 threads. It is a deliberately plain pass that
-gives the clock and routing work its first real figures. Synthesis,
-floorplan and placement were not rerun.
+the clock tree, global and detailed routing, fill and GDS, on 8 threads. It
+is a deliberately plain pass that gives the clock and routing work its first
+real figures. Synthesis, floorplan and placement were not rerun.
+
+The tree was built with ``make cts``. The global route hook was added after
+that, which changes the tree stage's inputs, so routing was started with
+``make -o cts route`` to keep the tree as built. ``make final`` was not
+reached.
 
 - The clock tree is the stock TritonCTS build over the five regional gates
   (``u_icg_bank0`` to ``u_icg_bank3`` and ``u_icg_north``, all ICGx2 on
@@ -23,8 +27,8 @@ The builder found 13 clock nets and used BUFx24_ASAP7_75t_L alone. It put
 the five gate clock pins on a macro tree of their own off ``clk_ic``, the 671
 ungated flops on a second tree, and each gated net on a register tree
 (1,416 flops per bank, 2,882 in the north region). Each bank's two SRAMs got
-a macro tree of one buffer level off the bank's gated clock, while the bank's
-flops sit three to four levels down. Latency balancing then added 25 delay
+a macro tree of depth two off the bank's gated clock, while the bank's flops
+sit two to four levels down. Latency balancing then added 25 delay
 buffers.
 
 ::
@@ -49,9 +53,32 @@ spread of the regional gate clock pins      50.9 ps      49.9 ps      30 ps
 =========================================== ============ ============ =======
 
 The first column is ``report_clock_latency`` with the clock wire model of the
-run. The second is the project's clock report (the clock part of
-``scripts/run_own_checks.sh``), which estimates clock wires with the
-platform's 51 ohm/um. Both include the 5% derate of the constraints.
+run and the constraints' 5% derate. The second is the project's clock report
+(the clock part of ``scripts/run_own_checks.sh``, run alone on the tree
+database), which estimates clock wires with the platform's 51 ohm/um and
+applies no derate.
+
+The flow's own clock report gives a different kind of figure. Its
+``report_clock_skew`` pairs the latest enable flop with the earliest gate
+clock pin, so it measures how early the gates take the clock rather than the
+skew between sinks.
+
+=============== ============== ============= =======================
+stage           setup skew     hold skew     latest target latency
+=============== ============== ============= =======================
+tree            339.7 ps       215.2 ps      386.6 ps
+global route    352.0 ps       223.7 ps      403.7 ps
+=============== ============== ============= =======================
+
+::
+
+  Clock clk_ic
+   445.19 source latency u_sched.bank_enable[0]$_SDFF_PN1_/CLK ^
+  -140.49 target latency u_icg_bank0.u_icg/CLK ^
+    35.00 clock uncertainty
+     0.00 CRPR
+  --------------
+   339.70 setup skew
 
 The tree builder handled the SRAM clock pins as feared, on a separate macro
 tree that it balances only coarsely against the bank's flops. The plan wants
@@ -100,9 +127,10 @@ Scan enable
 
 The constraints hold ``scan_en`` at 0 by case analysis, so it was never
 buffered. It drove all 9,343 scan flops from the pin, with 159 ns of slew at
-the slow corner (9,345 slew violations in the tree stage's report). The first
-global route attempt found no overflow, but then spent 14 minutes in the
-antenna check after routing, on one thread, and was stopped.
+the slow corner (9,345 slew violations in the tree stage's report). In the first
+global route attempt, routing took 274 s and found no overflow, but the
+antenna check that follows ran for 14 minutes on one thread without an end,
+and we stopped it.
 
 ::
 
@@ -111,8 +139,8 @@ antenna check after routing, on one thread, and was stopped.
 
 A hook ahead of global routing now puts a buffer at the pin, lifts the case
 while ``repair_design`` runs, and legalizes. The repair built a tree of 154
-buffers. The second attempt checked antennas in seconds and left no slew or
-capacitance violation.
+buffers. In the second attempt global routing took 24 s, the antenna
+check took seconds, and no slew or capacitance violation was left.
 
 ::
 
@@ -139,45 +167,68 @@ M7     0.24%       0
 Detailed route
 --------------
 
-Detailed routing started at 20:28 and was still in its optimization passes
-when the session had to end, so this run has no routed database, fill or
-GDS. The first pass left 18,825 violations, which says nothing yet about
-whether the router converges.
+Detailed routing had not finished when this record was written, so there is
+no routed database, fill, extraction or GDS from this run yet. Its pin access
+took 4 minutes. The first pass left 18,825 violations, most of them on M2,
+and the first repair pass brought them down to 1,853, so the router is
+converging.
 
 ::
 
   [INFO DRT-0199]   Number of violations = 18825.
-  [INFO DRT-0195] Start 1st optimization iteration.
-
-Peak memory in that pass was about 17 GB on 8 threads.
+  [INFO DRT-0267] cpu time = 03:02:39, elapsed time = 00:24:07, memory = 21337.71 (MB), peak = 22869.23 (MB)
+  [INFO DRT-0199]   Number of violations = 1853.
+  Viol/Layer          M1     M2     M3     V3     M4     V4
+  Metal Spacing       33     32    273      0      3      0
+  Recheck             11    280    178      0     22      0
+  eolKeepOut           0    600     90      0     32      0
+  [INFO DRT-0267] cpu time = 04:14:35, elapsed time = 00:34:17, memory = 22025.82 (MB), peak = 24453.45 (MB)
 
 Figures by stage
 ----------------
 
-====================== ========== ========== ========== ========== ========
+====================== ========== ========== ========== ========== ==========
 stage                  setup WNS  setup TNS  hold WNS   overflow   DRC
-====================== ========== ========== ========== ========== ========
+====================== ========== ========== ========== ========== ==========
 placement (p02)        +0.091     0.000      +0.013     n/a        n/a
+tree, stock report     -0.327     -5.112     -0.398     n/a        n/a
 tree, after repair     +0.007     0.000      +0.015     n/a        n/a
 global route           +0.005     0.000      +0.015     0          n/a
-detailed route         n/a        n/a        n/a        n/a        not reached
-====================== ========== ========== ========== ========== ========
+detailed route         n/a        n/a        n/a        n/a        1,853 (pass 1)
+====================== ========== ========== ========== ========== ==========
 
-Slack is in ns, setup at the slow corner and hold at the fast one, with the
-constraints read again after the tree. The tree stage added 1,591 hold
-buffers, global route 96 more, and the scan enable tree 154 buffers. The
-tree stage took 8 minutes and global route 12 (2.5 GB).
+Slack is in ns, setup at the slow corner and hold at the fast one. The stock
+tree report uses the placement's constraints and takes the worst of both
+corners. The other corners were measured after the tree alone: setup at the
+fast corner is +0.236 ns and hold at the slow corner +0.037 ns. At global
+route the flow reports only the worst of both corners.
+
+The tree stage added 1,591 hold buffers, the scan enable tree 154 buffers
+and global route 96 more hold buffers.
+
+=========================== =================== ============
+stage                       wall time           peak memory
+=========================== =================== ============
+tree and repair             7 min 51 s          1.8 GB
+global route, first try     34 min, stopped     2.4 GB
+global route                12 min 17 s         2.6 GB
+detailed route, passes 0-1  4 + 24 + 34 min     24.5 GB
+=========================== =================== ============
 
 Not checked or not met
 ----------------------
 
-- No routed database, so no extraction, no sign-off timing, no DRC, LVS,
-  antenna, power or IR figure.
+- No routed database yet, so there is no extraction, sign-off timing, DRC
+  deck, LVS, antenna, power or IR figure, and the clock report was not run on
+  a routed database.
 - The clock targets fail at the tree (insertion 477 ps, skew 126 ps, gate
   spread 50 ps by the project's clock report). They stand in the pending
-  list of the sign-off configuration under keys of the project's own.
-- Hold slack at global route is the flow's own estimate, and every corner
-  uses the typical-only SRAM view.
+  list of the sign-off configuration.
+- Clock and slack figures at the tree rest on placement estimates, and those
+  at global route on the flow's estimate with the worst of both corners only.
+  Every figure that touches the SRAMs uses their typical-only view and is an
+  estimate.
+- ``signoff run`` was not run on any database of this run.
 - Scan chains are not stitched, so the shift mode was not timed with real
   chains.
 
