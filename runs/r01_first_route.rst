@@ -114,9 +114,9 @@ constraints are read again with the tree in place, no setup path fails.
 The hold misses (up to 53.5 ps at the fast corner) are the port capture
 registers (``capture_entry_q`` of both ingress units, ``capture_flit_q`` and
 ``in_entry_q`` of the response unit). They sit on the ungated branch, which
-the balancing pushed late. On the worst path at the fast corner, the
-capture flop takes the clock at 294.1 ps, 77 ps after the reference pin that
-the input budgets count from (216.7 ps).
+the balancing pushed late. On the worst hold path at global route (fast
+corner), the capture flop takes the clock at 294.1 ps, 77 ps after the
+reference pin that the input budgets count from (216.7 ps).
 
 The worst setup path is the one p02 named, ``rsp_in_flitv`` to
 ``u_sched.north_enable``, at +7.0 ps. The enable flops are clocked at up to
@@ -127,15 +127,15 @@ Scan enable
 
 The constraints hold ``scan_en`` at 0 by case analysis, so it was never
 buffered. It drove all 9,343 scan flops from the pin, with 159 ns of slew at
-the slow corner (9,345 slew violations in the tree stage's report). In the first
-global route attempt, routing took 274 s and found no overflow, but the
+the slow corner (9,345 slew violations in the tree stage's report). In the
+first global route attempt, routing took 274 s and found no overflow, but the
 antenna check that follows ran for 14 minutes on one thread without an end,
 and we stopped it.
 
 ::
 
   [WARNING GRT-0281] Net scan_en has a large fanout of 9343 terminals.
-  [WARNING DRT-0120] Large net scan_en has 9343 pins which may impact routing performance.
+  [WARNING DRT-0120] Large net scan_en has 9343 pins which may impact routing performance. Consider optimization.
 
 A hook ahead of global routing now puts a buffer at the pin, lifts the case
 while ``repair_design`` runs, and legalizes. The repair built a tree of 154
@@ -169,9 +169,9 @@ Detailed route
 
 Detailed routing had not finished when this record was written, so there is
 no routed database, fill, extraction or GDS from this run yet. Its pin access
-took 4 minutes. The first pass left 18,825 violations, most of them on M2,
-and the first repair pass brought them down to 1,853, so the router is
-converging.
+took 4 minutes. The first pass left 18,825 violations, most of them on M2.
+The repair passes brought them down to 1,853 and then 954, and the third
+pass was at 711 when this record was written, so the router is converging.
 
 ::
 
@@ -183,6 +183,8 @@ converging.
   Recheck             11    280    178      0     22      0
   eolKeepOut           0    600     90      0     32      0
   [INFO DRT-0267] cpu time = 04:14:35, elapsed time = 00:34:17, memory = 22025.82 (MB), peak = 24453.45 (MB)
+  [INFO DRT-0199]   Number of violations = 954.
+  [INFO DRT-0267] cpu time = 01:43:32, elapsed time = 00:14:03, memory = 20454.68 (MB), peak = 24453.45 (MB)
 
 Figures by stage
 ----------------
@@ -194,7 +196,7 @@ placement (p02)        +0.091     0.000      +0.013     n/a        n/a
 tree, stock report     -0.327     -5.112     -0.398     n/a        n/a
 tree, after repair     +0.007     0.000      +0.015     n/a        n/a
 global route           +0.005     0.000      +0.015     0          n/a
-detailed route         n/a        n/a        n/a        n/a        1,853 (pass 1)
+detailed route         n/a        n/a        n/a        n/a        954 (pass 2)
 ====================== ========== ========== ========== ========== ==========
 
 Slack is in ns, setup at the slow corner and hold at the fast one. The stock
@@ -206,14 +208,14 @@ route the flow reports only the worst of both corners.
 The tree stage added 1,591 hold buffers, the scan enable tree 154 buffers
 and global route 96 more hold buffers.
 
-=========================== =================== ============
-stage                       wall time           peak memory
-=========================== =================== ============
-tree and repair             7 min 51 s          1.8 GB
-global route, first try     34 min, stopped     2.4 GB
-global route                12 min 17 s         2.6 GB
-detailed route, passes 0-1  4 + 24 + 34 min     24.5 GB
-=========================== =================== ============
+============================ ====================== ============
+stage                        wall time              peak memory
+============================ ====================== ============
+tree and repair              7 min 51 s             1.8 GB
+global route, first try      34 min, stopped        2.4 GB
+global route                 12 min 17 s            2.6 GB
+detailed route, passes 0-2   4 + 24 + 34 + 14 min   24.5 GB
+============================ ====================== ============
 
 Not checked or not met
 ----------------------
