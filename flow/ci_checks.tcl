@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc
 
+# The flow's constraints leave scan_en free for hold repair. The checks
+# judge the functional mode, as sign-off does.
+set_case_analysis 0 [get_ports scan_en]
+
 set block [ord::get_db_block]
 set ::report [open [file join $::env(REPORTS_DIR) ci_checks.rpt] w]
 set ::failures 0

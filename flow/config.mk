@@ -1,5 +1,5 @@
 FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 
 # DESIGN
 export DESIGN_NAME     = merano_snp
@@ -8,13 +8,7 @@ export PLATFORM        = asap7
 
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 
-# The constraint file is used once it exists. Until then the top Makefile
-# writes a clock-only copy under build/flow.
-ifneq ($(wildcard $(PROJECT_ROOT)/constraints/func.sdc),)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-else
-export SDC_FILE = $(PROJECT_ROOT)/build/flow/clocks.sdc
-endif
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
 
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef

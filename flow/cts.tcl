@@ -8,24 +8,13 @@ if {![info exists ::clock_tree_built]} {
   # M4 and above, so it is estimated on M5 (19 ohm/um) instead.
   set_wire_rc -clock -layer M5
 
-  # REGIONAL GATES
-  set regional_gates {}
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_*"] {
-    foreach pin [get_pins -of_objects $gate] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        lappend regional_gates "[get_full_name $gate] on [get_full_name [get_nets -of_objects $pin]]"
-      }
-    }
-  }
-  utl::report "Regional gates: [llength $regional_gates]"
-  foreach gate $regional_gates {
-    utl::report "  $gate"
-  }
-  if {[llength $regional_gates] != 5} {
-    utl::warn FLW 910 "Expected five regional clock gates, found [llength $regional_gates]."
-  }
+  # TRUNK
+  source [file join [file dirname [info script]] clock_trunk.tcl]
   return
 }
+
+# REGION BALANCE AND SRAM CLOCK PINS
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean clock arrival, so the constraints are read

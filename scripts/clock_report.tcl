@@ -90,10 +90,11 @@ set gate_pins {}
 set leaf_gate_pins {}
 set problems {}
 set visited [dict create]
-set queue [list [list [$root_port getNet] 0]]
+set region_of [dict create]
+set queue [list [list [$root_port getNet] 0 ungated]]
 while {[llength $queue] > 0} {
   set queue [lassign $queue item]
-  lassign $item net depth
+  lassign $item net depth region
   if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
     continue
   }
@@ -109,24 +110,27 @@ while {[llength $queue] > 0} {
     if {[[$instance getMaster] isBlock]} {
       if {$pin eq "clk"} {
         lappend sram_pins $pin_name
+        dict set region_of $pin_name $region
       } else {
         lappend problems "clock on macro pin $pin_name"
       }
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach output [$instance getITerms] {
         if {[$output isOutputSignal]} {
-          lappend queue [list [$output getNet] $depth]
+          lappend queue [list [$output getNet] $depth $region]
         }
       }
     } elseif {[string match ICG* $master] && $pin eq "CLK"} {
       if {$depth == 0} {
         lappend gate_pins $pin_name
+        set region [$instance getName]
       } else {
         lappend leaf_gate_pins $pin_name
       }
-      lappend queue [list [[$instance findITerm GCLK] getNet] [expr {$depth + 1}]]
+      lappend queue [list [[$instance findITerm GCLK] getNet] [expr {$depth + 1}] $region]
     } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master] && $pin eq "CLK"} {
       lappend flop_pins $pin_name
+      dict set region_of $pin_name $region
     } else {
       lappend problems "clock reaches $pin_name ($master)"
     }
@@ -195,6 +199,24 @@ foreach {group label} {flops "flop CLK pins" sram "SRAM clk pins" gates "regiona
 }
 foreach pin_name [dict get $arrivals gates late] {
   puts [format "  gate %-40s %8.1f ps" {*}$pin_name]
+}
+
+# REGIONS
+# A region is everything below one regional gate, or the ungated branch.
+set region_arrivals [dict create]
+foreach group {flops sram} {
+  foreach item [dict get $arrivals $group late] {
+    lassign $item pin_name arrival
+    dict lappend region_arrivals "[dict get $region_of $pin_name] $group" $arrival
+  }
+}
+puts ""
+puts [format "%-30s %6s %10s %10s %10s" "region" count "min (ps)" "mean (ps)" "max (ps)"]
+foreach key [lsort [dict keys $region_arrivals]] {
+  set values [dict get $region_arrivals $key]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "%-30s %6d %10.1f %10.1f %10.1f" $key [llength $values] \
+    [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 foreach item [lrange $problems 0 9] {
   puts "not a clock sink: $item"

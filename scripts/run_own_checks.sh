@@ -55,4 +55,7 @@ run vt_netlist "$(basename "$netlist")" scripts/vt_mix.tcl "$netlist"
 run xcheck_icarus RTL scripts/xcheck/run_xcheck.sh --frontend icarus
 run xcheck_yosys RTL scripts/xcheck/run_xcheck.sh --frontend yosys
 
+# SCAN SHIFT
+run scan_shift "$(basename "$netlist")" scripts/scan_shift/run_scan_shift.sh --self-test "$netlist"
+
 exit $failed

@@ -1,0 +1,172 @@
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Walks a tree from its root net through buffers and inverters, and returns
+# the nets passed and the flop clock pins reached.
+proc tree_walk {root_net} {
+  set nets {}
+  set pins {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $nets $pins]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+proc region_roots {} {
+  set block [ord::get_db_block]
+  set roots [dict create]
+  foreach region {bank0 bank1 bank2 bank3 north} {
+    set gate [$block findInst u_icg_$region.u_icg]
+    dict set roots $region [[$gate findITerm GCLK] getNet]
+  }
+  foreach side {west east} {
+    dict set roots ungated_$side [$block findNet clk_tap_ungated_${side}_out]
+  }
+  return $roots
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer of its own beside it, so that the pin's
+# load stays off the bank's tree. The buffer hangs on the tree net whose
+# arrival comes closest to the set lead ahead of the bank's flops, less the
+# delay from that net to the pin. That delay is first guessed, then measured
+# and the choice made again.
+proc sram_source {nets target delay} {
+  set best ""
+  set best_cost 1e9
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set cost [expr {abs([get_property [get_pins $driver_pin] arrival_max_rise] + $delay - $target)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+set sram_lead $::env(CLOCK_SRAM_LEAD_PS)
+set sram_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {[$clock_pin getNet] ne "NULL"} {
+    continue
+  }
+  regexp {u_(bank[0-3])} [$inst getName] -> region
+  lassign [tree_walk [dict get [region_roots] $region]] nets pins
+  set target [expr {[mean_arrival $pins] - $sram_lead}]
+  set source [sram_source $nets $target 40.0]
+
+  # The buffer stands 2 um into the channel from the pin.
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set buffer_name clk_sram_[string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)] $buffer_name]
+  set buffer_net [odb::dbNet_create $block ${buffer_name}_out]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $buffer_net
+  $clock_pin connect $buffer_net
+  set x [expr {$pin_x + $side * 2 * $dbu}]
+  $buffer setLocation [expr {$x - $x % 54}] [expr {$pin_y - $pin_y % 270}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $inst $buffer $nets $target]
+}
+estimate_parasitics -placement
+
+foreach round {0 1} {
+  foreach item $sram_buffers {
+    lassign $item inst buffer nets target
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set delay [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - [net_arrival $source]}]
+    set better [sram_source $nets $target $delay]
+    if {$better ne $source} {
+      $input disconnect
+      $input connect $better
+    }
+    utl::report [format "Clock balance: %s clk behind %s on %s (target %.1f ps, %.1f ps from net to pin)" \
+      [$inst getName] [$buffer getName] [$better getName] $target $delay]
+  }
+  estimate_parasitics -placement
+}
+
+# REGION BALANCE
+# A region whose flops arrive early gets a buffer below its gate or tap,
+# which leaves the gate clock pins where the trunk put them.
+# The target is the latest region before any padding, so that a region that
+# overshoots does not raise the others.
+set balance_step $::env(CLOCK_REGION_BALANCE_PS)
+for {set round 0} {$round < 8} {incr round} {
+  set means [dict create]
+  dict for {region root} [region_roots] {
+    lassign [tree_walk $root] nets pins
+    dict set means $region [mean_arrival $pins]
+  }
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  utl::report "Clock balance: round $round, mean flop arrivals [dict map {region mean} $means {format %.1f $mean}]"
+  set padded 0
+  dict for {region root} [region_roots] {
+    if {$latest - [dict get $means $region] > $balance_step} {
+      set driver [$root getFirstOutput]
+      lassign [$driver getAvgXY] found x y
+      insert_buffer -buffer_cell $::env(CLOCK_TAP_CELL) -net [$root getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_delay_${region}_$round
+      incr padded
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    utl::report [format "Clock balance: %s clk at %.1f ps" [$inst getName] \
+      [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
+  }
+}
