@@ -6,7 +6,7 @@ RESULTS   = build/flow/results/asap7/merano_snp/base
 REPORTS   = build/flow/reports/asap7/merano_snp/base
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC = $(firstword $(wildcard constraints/func.sdc) build/flow/clocks.sdc)
+SDC = constraints/func.sdc flow/flow.sdc
 
 # DFFHQx4 has no scan twin, so it joins the platform's list. The list goes on
 # the command line because the platform's config overwrites it. The flow is
@@ -34,17 +34,6 @@ all: place
 synth: $(SDC)
 	$(STAGE) synth $(RESULTS)/1_synth.odb design.json flow/config.mk $(SDC) $(RTL) -- \
 	  sh -c "$(ORFS) clean_synth && $(ORFS) synth"
-
-# Written only while constraints/func.sdc is missing.
-build/flow/clocks.sdc:
-	mkdir -p $(@D)
-	printf '%s\n' \
-	  'create_clock -name clk_ic -period 1176 [get_ports clk_ic]' \
-	  'create_clock -name hclk -period 5000 [get_ports hclk]' \
-	  'create_clock -name clk_aon -period 52083 [get_ports clk_aon]' \
-	  'set_clock_uncertainty -setup 35 [get_clocks clk_ic]' \
-	  'set_clock_uncertainty -setup 150 [get_clocks {hclk clk_aon}]' \
-	  'set_clock_uncertainty -hold 8 [all_clocks]' > $@
 
 # FLOORPLAN
 floorplan: synth
@@ -79,18 +68,29 @@ ci-checks:
 early:
 	signoff run signoff/merano_snp.toml --early $(PLACED_DB) --out build/signoff_early
 
-# The check must also reject a copy of the config that routes signals on M8.
+# The check must also reject a copy of the config that routes signals on M8,
+# and a copy of the database in which two scan chains cross.
+check-floorplan: CHECK_DIR ?= build/flow
 check-floorplan:
+	mkdir -p $(CHECK_DIR)
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  --db $(PLACED_DB) --synth-db $(RESULTS)/1_synth.odb --config flow/config.mk
 	@echo "check-floorplan: the copy with M8 must fail"
-	sed -f tests/cases/top_layer_m8.sed flow/config.mk > build/flow/config_top_layer_m8.mk
-	! cmp -s flow/config.mk build/flow/config_top_layer_m8.mk
+	sed -f tests/cases/top_layer_m8.sed flow/config.mk > $(CHECK_DIR)/config_top_layer_m8.mk
+	! cmp -s flow/config.mk $(CHECK_DIR)/config_top_layer_m8.mk
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --db $(PLACED_DB) --synth-db $(RESULTS)/1_synth.odb --config build/flow/config_top_layer_m8.mk \
-	  > build/flow/check_floorplan_bad.log 2>&1; \
-	  status=$$?; cat build/flow/check_floorplan_bad.log; \
-	  test $$status -ne 0 && grep -q 'MAX_ROUTING_LAYER' build/flow/check_floorplan_bad.log
+	  --db $(PLACED_DB) --synth-db $(RESULTS)/1_synth.odb --config $(CHECK_DIR)/config_top_layer_m8.mk \
+	  > $(CHECK_DIR)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/check_floorplan_bad.log; \
+	  test $$status -ne 0 && grep -q 'MAX_ROUTING_LAYER' $(CHECK_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan: the copy with crossed scan chains must fail"
+	CASE_INPUT=$(PLACED_DB) CASE_OUTPUT=$(CHECK_DIR)/scan_chains_crossed.odb \
+	  openroad -no_init -no_splash -exit tests/cases/scan_chains_crossed.tcl
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --db $(CHECK_DIR)/scan_chains_crossed.odb --synth-db $(RESULTS)/1_synth.odb --config flow/config.mk \
+	  > $(CHECK_DIR)/check_floorplan_chains.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/check_floorplan_chains.log; \
+	  test $$status -ne 0 && grep -q 'scan chain 0: ends on scan_out\[8\]' $(CHECK_DIR)/check_floorplan_chains.log
 
 # VERIFICATION
 bench:
@@ -141,3 +141,125 @@ final: route
 	  sh -c "$(ORFS) clean_finish && $(ORFS) do-finish do-gds"
 
 .PHONY: cts route final
+
+# VIEWS
+# Every view is written again on each call, so that no view outlives the
+# database it came from.
+VIEW_DB         ?= $(RESULTS)/6_final.odb
+VIEW_GDS        ?= $(dir $(VIEW_DB))6_final.gds
+VIEW_DIR        ?= build/views
+VIEW_WORK        = $(VIEW_DIR)/work
+VIEW_THREADS    ?= 2
+
+# A database before detailed routing has nothing to extract. With
+# VIEW_PARASITICS=estimate its placement parasitics stand in, to try the views.
+VIEW_PARASITICS ?= extract
+
+VIEW_CORNERS = slow fast
+VIEW_MODES   = func shift
+
+VIEW_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
+VIEW_ENV      = VIEW_DB=$(VIEW_DB) VIEW_PLATFORM=$(VIEW_WORK)/platform.tcl VIEW_PARASITICS=$(VIEW_PARASITICS)
+
+# $(call view_session,SCRIPT,VARIABLES,LOG) and $(call view_check,FILE)
+view_session = $(VIEW_ENV) $(2) $(VIEW_OPENROAD) flow/views/$(1).tcl > $(VIEW_WORK)/$(3).log 2>&1 || { tail -n 20 $(VIEW_WORK)/$(3).log; echo "views: $(1).tcl failed, see $(VIEW_WORK)/$(3).log"; exit 1; }
+view_check = test -s $(1) || { echo "views: $(1) was not written or is empty"; exit 1; }
+
+.PHONY: views views-input views-gds views-netlist views-lef views-spef views-lib views-sdc \
+        $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
+
+views: views-gds views-netlist views-lef views-spef views-lib views-sdc
+	ls -l $(VIEW_DIR)
+
+views-input:
+	@test -s $(VIEW_DB) || { echo "views: no database at $(VIEW_DB). Run make final, or give VIEW_DB."; exit 1; }
+	mkdir -p $(VIEW_WORK)
+
+# The corners' Liberty lists and the RC files are taken from the flow's own
+# configuration, so the views see the libraries that the flow used.
+$(VIEW_WORK)/platform.tcl: flow/config.mk
+	mkdir -p $(@D)
+	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-RCX_RULES print-SET_RC_TCL print-PLATFORM_TCL | sed -n \
+	  -e 's/^SLOW_LIB_FILES: *\(.*\)/set liberty_files(slow) {\1}/p' \
+	  -e 's/^FAST_LIB_FILES: *\(.*\)/set liberty_files(fast) {\1}/p' \
+	  -e 's/^RCX_RULES: *\(.*\)/set extraction_rules {\1}/p' \
+	  -e 's/^SET_RC_TCL: *\(.*\)/set rc_script {\1}/p' \
+	  -e 's/^PLATFORM_TCL: *\(.*\)/set platform_script {\1}/p' > $@.tmp
+	test $$(grep -c ' {/' $@.tmp) -eq 5
+	mv $@.tmp $@
+
+# write_timing_model counts an input's driving cell into every arc, and the
+# top would count its own driver again, so the model's copy drops it.
+$(VIEW_WORK)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@.tmp
+	! grep -q set_driving_cell $@.tmp
+	mv $@.tmp $@
+
+# Layout and netlist
+views-gds: views-input
+	@test -s $(VIEW_GDS) || { echo "views: no GDS at $(VIEW_GDS). Run make final, or give VIEW_GDS."; exit 1; }
+	@test ! $(VIEW_DB) -nt $(VIEW_GDS) || { echo "views: $(VIEW_GDS) is older than $(VIEW_DB)"; exit 1; }
+	rm -f $(VIEW_DIR)/merano_snp.gds
+	cp $(VIEW_GDS) $(VIEW_DIR)/merano_snp.gds
+	@$(call view_check,$(VIEW_DIR)/merano_snp.gds)
+
+# The netlist has no supply pins and no physical-only cells. It serves
+# simulation, equivalence and timing at the top.
+views-netlist: views-input
+	rm -f $(VIEW_DIR)/merano_snp.v
+	$(call view_session,netlist,VIEW_OUTPUT=$(VIEW_DIR)/merano_snp.v,netlist)
+	@$(call view_check,$(VIEW_DIR)/merano_snp.v)
+
+views-lef: views-input
+	rm -f $(VIEW_DIR)/merano_snp.lef
+	$(call view_session,abstract,VIEW_OUTPUT=$(VIEW_DIR)/merano_snp.lef,abstract)
+	@$(call view_check,$(VIEW_DIR)/merano_snp.lef)
+
+# Parasitics and timing models
+# The platform has a single extraction model, so the slow and fast SPEF hold
+# the same RC. Each corner still gets sessions of its own, because with both
+# corners loaded the fast model takes the slow clock-to-output.
+views-spef: $(VIEW_CORNERS:%=views-spef-%)
+
+$(VIEW_CORNERS:%=views-spef-%): views-spef-%: views-input $(VIEW_WORK)/platform.tcl
+	rm -f $(VIEW_DIR)/merano_snp_$*.spef
+	$(call view_session,parasitics,VIEW_CORNER=$* VIEW_OUTPUT=$(VIEW_DIR)/merano_snp_$*.spef,spef_$*)
+	@$(call view_check,$(VIEW_DIR)/merano_snp_$*.spef)
+
+views-lib: $(VIEW_CORNERS:%=views-lib-%)
+
+$(VIEW_CORNERS:%=views-lib-%): views-lib-%: views-spef-% $(VIEW_WORK)/func_model.sdc
+	rm -f $(VIEW_DIR)/merano_snp_$*.lib
+	$(call view_session,timing_model,VIEW_CORNER=$* VIEW_SPEF=$(VIEW_DIR)/merano_snp_$*.spef \
+	  VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_OUTPUT=$(VIEW_DIR)/merano_snp_$*.lib,lib_$*)
+	@$(call view_check,$(VIEW_DIR)/merano_snp_$*.lib)
+
+# Constraints
+# The reference register of each port budget is chosen at the slow corner.
+views-sdc: $(VIEW_MODES:%=views-sdc-%)
+
+$(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef-slow
+	rm -f $(VIEW_DIR)/merano_snp_$*.sdc
+	$(call view_session,constraints,VIEW_CORNER=slow VIEW_SPEF=$(VIEW_DIR)/merano_snp_slow.spef \
+	  VIEW_SDC=constraints/$*.sdc VIEW_OUTPUT=$(VIEW_DIR)/merano_snp_$*.sdc,sdc_$*)
+	@$(call view_check,$(VIEW_DIR)/merano_snp_$*.sdc)
+
+# SIGN-OFF
+# The sign-off command judges the routed layout in both modes at both
+# corners, and the project's own checks follow with the flow's extracted
+# parasitics. Both always run, and either failing fails the target.
+SIGNOFF_DIR ?= build/signoff
+
+.PHONY: signoff own-checks
+
+OWN_CHECKS = scripts/run_own_checks.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+
+signoff: final
+	status=0; \
+	signoff run signoff/merano_snp.toml --out $(SIGNOFF_DIR) || status=1; \
+	$(OWN_CHECKS) || status=1; \
+	exit $$status
+
+own-checks:
+	$(OWN_CHECKS)
