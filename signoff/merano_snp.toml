@@ -42,7 +42,8 @@ reason = "power-controller inputs with no clock of ours, sampled by two-flop syn
 scheme = "synchroniser"
 from = ["u_wake_ic.*", "u_regs.*"]
 to = ["u_wake_aon.u_req_sync.meta_q", "u_wake_aon.u_drained_sync.meta_q", "u_wake_aon.u_lost_sync.meta_q", "u_wake_aon.u_clear_sync.meta_q"]
-reason = "request, drained and shadow-lost levels from clk_ic and the shadow-lost clear from hclk are levels held until the handshake answers"
+gated_by = ["u_wake_aon.shadow_lost"]
+reason = "request, drained and shadow-lost levels from clk_ic and the shadow-lost clear from hclk are levels held until the handshake answers. The drained synchronizer is held clear by the clk_aon register SHADOW_LOST, so that wake_drained waits for a sample taken after a clear"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,6 +80,35 @@ scheme = "reset"
 from = ["rst_ic_n", "hresetn", "rst_aon_n"]
 modes = ["shift"]
 reason = "the reset synchronizers stay out of the chains and scan flops have no asynchronous reset, so shift keeps the functional reset structure"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["hresp",
+  "snp_out_flit[4]", "snp_out_flit[5]", "snp_out_flit[6]", "snp_out_flit[7]", "snp_out_flit[8]",
+  "snp_out_flit[9]", "snp_out_flit[10]", "snp_out_flit[70]", "snp_out_flit[71]",
+  "snp_out_flit[72]", "snp_out_flit[73]", "snp_out_flit[74]", "snp_out_flit[75]",
+  "snp_out_flit[76]", "snp_out_flit[77]", "snp_out_flit[78]", "snp_out_flit[79]",
+  "snp_out_flit[80]", "snp_out_flit[81]", "snp_out_flit[82]", "snp_out_flit[83]",
+  "snp_out_flit[84]", "snp_out_flit[85]", "snp_out_flit[86]", "snp_out_flit[87]",
+  "snp_out_flit[88]", "snp_out_flit[89]", "snp_out_flit[90]", "snp_out_flit[91]",
+  "snp_out_flit[92]", "snp_out_flit[93]", "snp_out_flit[94]", "snp_out_flit[95]"]
+reason = "the interface specification fixes these: hresp is always OKAY, SNP-out TgtID is CLUSTER_NID, TraceTag is driven 0 and bits 95 to 71 are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]",
+  "snp_in_flit[4]", "snp_in_flit[5]", "snp_in_flit[6]", "snp_in_flit[7]", "snp_in_flit[8]",
+  "snp_in_flit[9]", "snp_in_flit[10]", "snp_in_flit[70]", "snp_in_flit[71]", "snp_in_flit[72]",
+  "snp_in_flit[73]", "snp_in_flit[74]", "snp_in_flit[75]", "snp_in_flit[76]", "snp_in_flit[77]",
+  "snp_in_flit[78]", "snp_in_flit[79]", "snp_in_flit[80]", "snp_in_flit[81]", "snp_in_flit[82]",
+  "snp_in_flit[83]", "snp_in_flit[84]", "snp_in_flit[85]", "snp_in_flit[86]", "snp_in_flit[87]",
+  "snp_in_flit[88]", "snp_in_flit[89]", "snp_in_flit[90]", "snp_in_flit[91]", "snp_in_flit[92]",
+  "snp_in_flit[93]", "snp_in_flit[94]", "snp_in_flit[95]",
+  "upd_data[41]", "upd_data[42]", "upd_data[43]", "upd_data[44]", "upd_data[45]", "upd_data[46]",
+  "upd_data[47]"]
+reason = "the interface specification leaves these unused: registers are whole words, so haddr[1:0] and the SEQ bit of htrans are not decoded, SNP-in TgtID is ignored, TraceTag is not kept, and the reserved flit and update bits are not read"
 
 # MACROS
 

@@ -519,9 +519,12 @@
     end
     aon_running_edges = rst_aon_n ? aon_running_edges + 1 : 0;
 
-    // four-phase rules: wake_req rises only while wake_ack is low and falls only after wake_ack has risen
+    // four-phase rules: wake_req rises only while wake_ack is low and falls only after wake_ack has risen.
+    // The first edges after rst_aon_n rises are not judged, because the block's flops hold whatever they
+    // powered up with until its reset synchronizer has released.
     if (request != pc_req_seen) note($sformatf("wake_req %0b", request));
-    if (!request && pc_req_seen && !wake_ack && rst_aon_n && aon_reset_edges == 0 && !aon_recent_reset)
+    if (!request && pc_req_seen && !wake_ack && rst_aon_n && aon_reset_edges == 0 && !aon_recent_reset
+        && aon_running_edges > 4)
       report_error("wake_req fell before wake_ack rose");
     if (drained != pc_drained_seen) note($sformatf("wake_drained %0b", drained));
     // After rst_aon_n the block's copy of wake_ack restarts at 0, so wake_req may rise once inside a session.
