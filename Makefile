@@ -22,10 +22,11 @@ STAGE = bash flow/stage.sh
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pin_order.cfg
 PLACE_SCRIPTS     = flow/detail_place.tcl flow/report_place.tcl flow/save_image.tcl
+CTS_SCRIPTS       = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl
 
 PLACED_DB ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
 
-.PHONY: all synth floorplan global-place place place-image ci-checks early \
+.PHONY: all synth floorplan global-place place place-image final-image ci-checks early \
         check-floorplan bench model ci clean-flow
 
 all: place
@@ -44,17 +45,21 @@ floorplan: synth
 # CI stops after global placement. The full stage adds resizing and
 # detailed placement, and the image.
 global-place: floorplan
-	$(STAGE) global-place $(RESULTS)/3_3_place_gp.odb build/flow/stamps/floorplan.sha256 flow/config.mk flow/global_place.tcl -- \
+	$(STAGE) global-place $(RESULTS)/3_3_place_gp.odb build/flow/stamps/floorplan.sha256 flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl -- \
 	  sh -c "$(ORFS) clean_place && $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
 
 place: global-place
 	$(STAGE) place $(RESULTS)/3_place.odb build/flow/stamps/global-place.sha256 flow/config.mk $(PLACE_SCRIPTS) -- \
 	  sh -c "$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && make --no-print-directory place-image"
 
-place-image:
-	IMAGE_DB=$(CURDIR)/$(RESULTS)/3_place.odb IMAGE_FILE=$(CURDIR)/$(REPORTS)/3_place.png \
+# The same picture serves the placed and the final layout.
+IMAGE_STAGE_place = 3_place
+IMAGE_STAGE_final = 6_final
+
+place-image final-image: %-image:
+	IMAGE_DB=$(CURDIR)/$(RESULTS)/$(IMAGE_STAGE_$*).odb IMAGE_FILE=$(CURDIR)/$(REPORTS)/$(IMAGE_STAGE_$*).png \
 	  xvfb-run -a openroad -no_init -no_splash -gui flow/save_image.tcl
-	test -s $(REPORTS)/3_place.png
+	test -s $(REPORTS)/$(IMAGE_STAGE_$*).png
 
 # CHECKS
 # The flow's own reports, read after global placement: unconstrained
@@ -126,7 +131,7 @@ clean-flow:
 # The stage starts from the saved placement and never reruns it, so run
 # make place first after any change upstream.
 cts:
-	$(STAGE) cts $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb flow/config.mk flow/route.mk flow/cts.tcl $(SDC) -- \
+	$(STAGE) cts $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb flow/config.mk flow/route.mk $(CTS_SCRIPTS) $(SDC) -- \
 	  sh -c "$(ORFS) clean_cts clean_route clean_finish && $(ORFS) do-cts"
 
 # ROUTING
@@ -142,10 +147,28 @@ final: route
 
 .PHONY: cts route final
 
+# ECO
+# Fixes on the routed database run as a flow variant of their own, so that
+# the final stage's database stays as it was built. The variant's final
+# report and GDS are the stock flow's.
+ECO_RESULTS = build/flow/results/asap7/merano_snp/eco
+ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
+
+eco: final
+	$(STAGE) eco $(ECO_RESULTS)/6_final.gds build/flow/stamps/final.sha256 flow/eco.tcl -- \
+	  sh -c "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
+	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef && \
+	    ECO_CLOCK_SLEW_PS=55 ECO_CLOCK_BUFFER=BUFx4f_ASAP7_75t_SL \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    $(ORFS_ECO) do-6_report do-gds"
+
+.PHONY: eco
+
 # VIEWS
 # Every view is written again on each call, so that no view outlives the
 # database it came from.
-VIEW_DB         ?= $(RESULTS)/6_final.odb
+VIEW_DB         ?= $(ECO_RESULTS)/6_final.odb
 VIEW_GDS        ?= $(dir $(VIEW_DB))6_final.gds
 VIEW_DIR        ?= build/views
 VIEW_WORK        = $(VIEW_DIR)/work
@@ -253,9 +276,9 @@ SIGNOFF_DIR ?= build/signoff
 
 .PHONY: signoff own-checks
 
-OWN_CHECKS = scripts/run_own_checks.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+OWN_CHECKS = scripts/run_own_checks.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
 
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run signoff/merano_snp.toml --out $(SIGNOFF_DIR) || status=1; \
 	$(OWN_CHECKS) || status=1; \

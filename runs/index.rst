@@ -4,7 +4,10 @@ Runs
 One row per flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, in ns, with
 5% OCV and the clock uncertainty of the limits. Before the clock tree is
-built, clocks are ideal and parasitics are placement estimates.
+built, clocks are ideal and parasitics are placement estimates. From r02 on,
+slack is sign-off's, with extracted parasitics, and hold is the worst of
+the three corners (SS in r02). The RTL column gives the queue depth or the
+frozen commit.
 
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 run date       RTL      stage reached      WNS    TNS   hold   overflow DRC core (um)   instances
@@ -12,9 +15,12 @@ run date       RTL      stage reached      WNS    TNS   hold   overflow DRC core
 p01 2026-12-20 depth 24 detailed placement +0.119 0.000 +0.013 n/a      n/a 274.9x137.4 68,497 placed
 p02 2026-12-20 depth 16 detailed placement +0.091 0.000 +0.013 n/a      n/a 272.1x135.8 65,518 placed
 r01 2026-12-20 depth 16 global route       +0.005 0.000 +0.015 0        n/a 272.1x135.8 p02 with tree and repair
+r02 2026-12-21 36d2687  GDS, sign-off      +0.062 0.000 +0.001 0        0   272.6x136.1 70,224 placed
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
 
 - p01 and p02: first placement and the queue depth.
 - r01: first clock tree and routing.
+- r02: own clock trunk, scan chains, the first routed layout, sign-off in
+  both modes and the ECO on the routed database.

@@ -173,6 +173,11 @@ took 4 minutes. The first pass left 18,825 violations, most of them on M2.
 The repair passes brought them down to 1,853 and then 954, and the third
 pass was at 711 when this record was written, so the router is converging.
 
+A rerun of detailed routing from the saved global route, in the next
+session, repeated the first pass exactly and was stopped in its first
+repair pass to free memory for run r02, which replaces this run. No routed
+database of r01 exists.
+
 ::
 
   [INFO DRT-0199]   Number of violations = 18825.
