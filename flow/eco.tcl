@@ -146,7 +146,10 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# A site of padding on each side of a new cell keeps its neighbours' pins
+# reachable, because a flop's SE pin otherwise lost its only access point.
 set_placement_padding -global -left 0 -right 0
+set_placement_padding -instances [lmap buffer $new_buffers {$buffer getName}] -left 1 -right 1
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -178,6 +181,11 @@ foreach inst [$block getInsts] {
     }
     break
   }
+}
+# The router also found no access point on this pin with its net's old
+# wire in place (DRT-1231), although no new cell stands near it.
+foreach {inst_name pin} {{u_bank2.g_macro\[1\].buffer_data_q\[113\]$_DFFE_PP_} SE} {
+  lappend changed_nets [[[$block findInst $inst_name] findITerm $pin] getNet]
 }
 set changed_nets [lsort -unique $changed_nets]
 utl::report "ECO: [llength $changed_nets] nets routed again"
