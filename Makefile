@@ -272,7 +272,9 @@ $(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef-slow
 # The sign-off command judges the routed layout in both modes at both
 # corners, and the project's own checks follow with the flow's extracted
 # parasitics. Both always run, and either failing fails the target.
-SIGNOFF_DIR ?= build/signoff
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_DIR   ?= build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
 
@@ -280,7 +282,7 @@ OWN_CHECKS = scripts/run_own_checks.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)
 
 signoff: eco
 	status=0; \
-	signoff run signoff/merano_snp.toml --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/merano_snp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -8,41 +8,65 @@ answer until a four-phase wake handshake with the power controller brings the
 cluster up. It runs at 850 MHz in ASAP7 as one flat block in the
 interconnect's always-on domain.
 
-![Placed design, run p02](doc/images/placed.png)
+![Routed design, run r02](doc/images/routed.png)
 
-The picture is the placed design of run p02 (four bank tiles along the south
-edge, the west macro of each mirrored, the north band under the pins). It is
-written by `make place-image` from the flow's placed database and reduced to
-800 pixels wide.
+The picture is the routed layout of run r02, final stage, before its ECO
+(four bank tiles along the south edge, the west macro of each mirrored, the
+north band under the pins, M8 and M9 hidden). It is written by `make
+final-image` from the flow's final database and reduced to 800 pixels wide.
 
-**Status: not signed off.** The design is placed and globally routed with a
-stock clock tree (run r01), not yet routed in detail, and no full `signoff
-run` has been made yet. The figures below come from runs p01, p02 and r01
-(see `runs/`) and from the testbench at commit 36d2687.
+**Status: not signed off.** Run r02 took the frozen RTL from synthesis to a
+routed, DRC- and LVS-clean GDS, with the own clock trunk, scan chains and
+both modes. `signoff run` on its final database passed 26 checks and failed
+two (clock slew at the typical corner on 37 flop clock pins, and 5 scan
+ports without a buffer). A scripted ECO on the routed database (`make eco`)
+addresses both. The sign-off figures below are those of the final stage,
+recorded in `runs/signoff.csv`, and the two misses stand in
+`signoff/pending`. The ECO's third round was still in detailed routing when
+this state landed (its first two stopped on a pin that the router could not
+reach), so the ECO has no sign-off result yet. The figures come from run
+r02 (`runs/r02_trunk_route.rst`): its layout was built by the flow of
+commit 74be06a from the RTL of 36d2687, and sign-off and the own checks ran
+at commit 2ccbf3f.
 
 ## Targets
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.005 ns, stock tree, routing estimate | r01 global route | open: not routed in detail, no extraction |
-| hold slack, SS and FF | >= 0 | +0.015 ns at FF, routing estimate | r01 global route | open: not routed in detail, no extraction |
-| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 477.4 ps, stock tree | r01 tree | missed: own trunk not built |
-| skew within clk_ic | <= 80 ps | 126.2 ps, stock tree | r01 tree | missed: own trunk not built |
-| regional gate clock pins | within 30 ps | 49.9 ps, stock tree | r01 tree | missed: own trunk not built |
-| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,217) | p02 placement | met at placement |
-| SLVT share of cells | <= 35% | 12.3% | p02 placement | met at placement |
-| starting utilization, outline | 52%, 2:1, long side north | 52.1%, core 272.05 x 135.81 um | p02 floorplan | met, not frozen |
-| signal layers | M1 to M7, M8 and M9 power | set in the flow, held by the floorplan check | p02 | open: not routed |
-| static IR drop per rail | <= 3% | not measured | | open |
-| snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench, latency and workload | met in RTL simulation |
-| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench, workload | met in RTL simulation |
-| size | about 50,000 placed instances | 65,518 at `REPLAY_DEPTH` 16 | p02 placement | over the estimate, see below |
+| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.062 ns func, +0.622 ns shift | r02, sign-off | met |
+| hold slack, SS, TT and FF | >= 0 | +0.001 ns (SS), +0.005 ns (TT), +0.006 ns (FF) | r02, sign-off | met, thin |
+| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 263.0 ps | r02, own clock report with extracted parasitics | met |
+| skew within clk_ic | <= 80 ps | 59.5 ps (52.3 ps flops alone) | r02, own clock report | met |
+| regional gate clock pins | within 30 ps | 18.3 ps | r02, own clock report | met |
+| clock slew at flop pins, TT | <= 60 ps (sign-off) | 126.3 ps on 37 of 9,343 pins | r02, sign-off | missed before the ECO |
+| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,217) | r02 final | met |
+| SLVT share of cells | <= 35% | 10.6% (6,762 of 63,798) | r02 final | met |
+| starting utilization, outline | 52%, 2:1, long side north | 52.1%, core 272.65 x 136.08 um | r02 floorplan | met, frozen |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r02, sign-off routing | met |
+| static IR drop per rail | <= 3% | 0.59% VDD, 0.65% VSS | r02, sign-off | met |
+| power, workload at 850 MHz | none | 56.0 mW (35.6 mW in the SRAMs, 2.5 mW each as specified) | r02, sign-off | measured |
+| snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench, latency and workload | met |
+| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench, workload | met |
+| size | about 50,000 placed instances | 70,224 placed instances besides fill (63,798 cells, 6,418 taps, 8 macros) | r02 final | over the estimate, see below |
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design placed
-68,497 instances (p01), at 16 it places 65,518 (p02), still 31% over. The
-banks, not the queue, hold most of the cells, and no logic was added or
-removed to move the count.
+68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan chains
+were stitched, and 68,141 in r02 with the chains, their buffers and the
+scan enable tree. After the clock tree and 1,659 hold buffers the final
+layout holds 70,224. The banks, not the queue, hold most of the cells, and
+no logic was added or removed to move the count.
+
+## RTL freeze
+
+The RTL is frozen at commit 36d2687 (`rtl/`, `design.json`). Runs r02 and
+later start from it. The outline that 52% starting utilization and a 2:1
+rectangle with the long side north give from this netlist is:
+
+| outline | width | height | area |
+|---|---|---|---|
+| die | 276.983 um | 140.652 um | 38,958.2 um2 |
+| core | 272.646 um | 136.080 um | 37,101.7 um2 |
 
 ## What is closed and what is open
 
@@ -54,47 +78,60 @@ Closed in this state:
   (`model/`, `make model`), none of which finds an error at the rules now
   specified.
 - Full RTL (`rtl/`) and a self-checking testbench (`tb/`) of twelve runs, all
-  passing, with 100% of lines and branches covered. The mutant check catches
-  27 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar 14)
-  at commit 5639d89. The three survivors change which of two ready operations
-  takes the scheduler's RMW slot (the specification fixes no port count that
-  shows it), release the clk_aon reset one edge early (within what the
-  Resets section allows), or hold the north clock gate open (power only).
-- Constraints for both modes (`constraints/`), with `signoff run --early`
-  reading SIGNOFF PARTIAL and nothing failing on the globally placed
-  database.
-- The flow through detailed placement (`flow/`, `Makefile`), the project's own
-  floorplan check, and the own checks for clock figures, gating share, Vt mix
-  and unknown outputs after reset (`scripts/`). The four-state simulation in
-  Icarus finds no unknown control output in 5,509 samples over power-on and
-  each reset alone (RTL at commit 36d2687).
+  passing on the RTL and, in sign-off, on the synthesized and final netlists
+  from three random starts and from all ones. Lines and branches are 100%
+  covered, and coverage runs in CI. The mutant check catches 27 of 30 over
+  all modules (bar 26) and 20 of 20 in control logic (bar 14). The three
+  survivors change which of two ready operations takes the scheduler's RMW
+  slot, release the clk_aon reset one edge early (within what the Resets
+  section allows), or hold the north clock gate open (power only).
+- Constraints for both modes (`constraints/`), and the flow's variant of the
+  functional ones (`flow/flow.sdc`), which leaves `scan_en` free so that
+  hold repair sees the shift paths.
+- The flow from RTL to GDS (`flow/`, `Makefile`): own floorplan, grid and
+  pin order, scan flop swap and chain stitching by location (ten chains),
+  the own clk_ic trunk with five regional gates and SRAM clock buffers
+  (`doc/trunk_report.rst`), routing on M2 to M7, and a scripted ECO stage on
+  the routed database.
+- The project's own checks (`scripts/`, `make own-checks`) on r02's final
+  database: clock insertion, skew and gate spread, gating share, Vt mix, the
+  four-state check of the RTL in Icarus and Yosys, and a scan shift
+  simulation of the final netlist through all ten chains (9,337 flops).
+  All pass.
+- Hand-off views (`make views`): GDS, LEF, netlist, SPEF and Liberty for
+  each corner, each corner in an openroad session of its own, and the SDC of
+  both modes.
 
 Open:
 
-- Clock trunk, detailed routing, GDS, hand-off views and the full
-  `signoff run` in both modes. A first pass with the stock clock tree (r01)
-  reached global routing with no overflow and setup met at the flow's
-  estimate, but the tree misses all three clock targets, and detailed
-  routing did not finish within the session. The clock misses stand in
-  `signoff/pending`.
-- Scan chains are swapped but not stitched, so the scan shift simulation has
-  not run.
-- IR drop, power and every timing figure with a real clock tree.
-- The outline joins the locked limits at RTL freeze, which has not been
-  declared.
+- SIGNOFF PASS. The recorded run (r02, final stage) misses clock slew at
+  the typical corner and five scan port buffers, both listed in
+  `signoff/pending`. `make eco` addresses both on the routed database; its
+  routing and sign-off are the next step.
+- The slow and fast SPEF views hold the same RC, because the kit has one set
+  of extraction rules, and every figure that touches the SRAMs rests on
+  their typical-only Liberty view and is an estimate.
 
-Known weaknesses, found by reasoning or unit tests and not yet fixed:
+Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
 - A write that clears SHADOW_LOST and is still crossing to clk_aon (about
   four clk_aon cycles) when `rst_ic_n` or `rst_aon_n` arrives clears the new
   loss too. Closing it needs an acknowledged loss report and an acknowledged
   clear, two more crossings.
 - The testbench drives AHB-Lite with nonblocking assignments at the clock
-  edge. Under Verilator this once let an address-phase register sample a
-  data-phase value, which the RTL now avoids by loading only decoded
-  address-phase terms. A bench that drives the bus after the edge would be
-  sturdier.
+  edge. A bench that drives the bus after the edge would be sturdier.
 - The mutant bar is met with a margin of one (27 of 30).
+- Hold slack is thin everywhere (+0.8 ps at SS on `scan_in[7]` into the first
+  flop of chain 7 before the ECO, which buffers that port). The flow's hold
+  margin of 15 ps leaves less than that after routing.
+- The tree stage allows leaf clusters 70 um across, which left some far
+  flops of the ungated taps with slow clock edges. The ECO splits those
+  leaves, but the setting itself should come down in the next full run.
+- Chain stitching connects scan ports straight to flops. The ECO adds the
+  missing port buffers, and the stitch should add them itself in the next
+  full run.
+- Detailed routing takes 90 minutes and 25 GB at 8 threads, most of it in
+  its first two passes on M2 and M3.
 
 ## Tools
 
@@ -109,27 +146,32 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early`, and the floorplan check |
+| `make ci` | bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early`, and the floorplan and chain check |
 | `make bench` | `signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | both Murphi models and the reference model's self-test |
-| `make place` | synthesis, floorplan, scan flop swap and placement under `build/flow/` |
-| `make cts route final` | clock tree, routing and GDS from the saved placement |
-| `scripts/run_own_checks.sh DB NETLIST [SPEF]` | insertion, skew, gate arrival, gating share, Vt mix and the four-state check |
+| `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
+| `make final` | clock trunk and trees, routing, fill and GDS |
+| `make eco` | the scripted ECO on the routed database, with its own final report and GDS |
+| `make signoff` | everything above from a clean checkout, then `signoff run` in both modes and the own checks |
+| `make own-checks` | insertion, skew, gate arrival, gating share, Vt mix, the four-state check and the scan shift simulation |
+| `make views` | GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode, under `build/views/` |
+| `make final-image` | the picture of the final layout |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 is not committed; keep it as a link to a folder outside the checkout.
+`make signoff` takes about three hours on 8 threads and up to 25 GB.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the testbench and its pending list |
+| `tb/` | the testbench |
 | `model/` | Murphi models, reference model, their runner |
 | `doc/` | interface specification, plan, integration notes, design review, models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and hook scripts, pin order |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table and run records |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
