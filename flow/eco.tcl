@@ -183,7 +183,7 @@ foreach inst [$block getInsts] {
   }
 }
 # The router also found no access point on this pin with its net's old
-# wire in place (DRT-1231), although no new cell stands near it.
+# wire in place (DRT-1231), with or without padding beside the new cells.
 foreach {inst_name pin} {{u_bank2.g_macro\[1\].buffer_data_q\[113\]$_DFFE_PP_} SE} {
   lappend changed_nets [[[$block findInst $inst_name] findITerm $pin] getNet]
 }

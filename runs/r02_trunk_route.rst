@@ -155,19 +155,26 @@ the fillers, then:
   again every changed net and every signal net on a cell within 2 um of a
   new one (about 3,100 nets).
 
-The first two rounds stopped in detailed routing on one pin that no new
-cell stands near:
+Three earlier rounds stopped in detailed routing on the same pin of a bank 2
+flop:
 
 ::
 
   [ERROR DRT-1231] Pin u_bank2.g_macro\[1\].buffer_data_q\[113\]$_DFFE_PP_/SE does not have access point
 
-Padding the new cells did not change it. Routing that pin's net again as
-well (a branch of the ``scan_en`` tree) let the third round pass the point
-where the first two stopped. Its first pass left about 5,000 violations
-around the rerouted nets, and the repair passes were still running when
-this record was written, so there is no ECO database, GDS or sign-off
-result yet.
+Routing the nets near the new cells again, and then padding the new cells,
+did not change it. Routing that pin's own net again as well (a branch of
+the ``scan_en`` tree) let the fourth round pass the point where the others
+stopped. Its first pass left 6,521 violations (the full
+run's left 18,652), and the repair passes were still running when this
+record was written, so there is no ECO database, GDS or sign-off result
+yet.
+
+::
+
+  ECO: clock net clknet_leaf_10_clk_tap_ungated_east_out split into 7 groups of 30 sinks
+  ECO: 3114 nets routed again
+  [INFO DRT-0199]   Number of violations = 6521.
 
 Not checked
 -----------
@@ -180,3 +187,17 @@ Not checked
   view and are estimates. The slow and fast SPEF hold the same RC, because
   the kit has one set of extraction rules.
 - The clock report covers the slow corner alone.
+
+Next round
+----------
+
+- Let the ECO's detailed routing finish, then run ``make signoff`` on it.
+  If its repair passes do not converge, reroute only the changed nets and
+  the one unreachable pin's net, without the 2 um neighbourhood, which
+  roughly doubled the nets that the router had to place again.
+- In the next full run, put the scan port buffers into the chain stitch and
+  bring the leaf cluster diameter down from 70 um, so that neither needs an
+  ECO.
+- Hold is met by under 1 ps at SS on the scan input path. The port buffer
+  adds margin there, and the flow's hold margin of 15 ps should be checked
+  against sign-off's figures once the ECO is signed off.

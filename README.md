@@ -22,9 +22,9 @@ two (clock slew at the typical corner on 37 flop clock pins, and 5 scan
 ports without a buffer). A scripted ECO on the routed database (`make eco`)
 addresses both. The sign-off figures below are those of the final stage,
 recorded in `runs/signoff.csv`, and the two misses stand in
-`signoff/pending`. The ECO's third round was still in detailed routing when
-this state landed (its first two stopped on a pin that the router could not
-reach), so the ECO has no sign-off result yet. The figures come from run
+`signoff/pending`. The ECO's fourth round was still in detailed routing when
+this state landed (the earlier ones stopped on a pin that the router could
+not reach), so the ECO has no sign-off result yet. The figures come from run
 r02 (`runs/r02_trunk_route.rst`): its layout was built by the flow of
 commit 74be06a from the RTL of 36d2687, and sign-off and the own checks ran
 at commit 2ccbf3f.
