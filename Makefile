@@ -128,9 +128,7 @@ clean-flow:
 	rm -rf build/flow
 
 # CLOCK TREE
-# The stage starts from the saved placement and never reruns it, so run
-# make place first after any change upstream.
-cts:
+cts: place
 	$(STAGE) cts $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb flow/config.mk flow/route.mk $(CTS_SCRIPTS) $(SDC) -- \
 	  sh -c "$(ORFS) clean_cts clean_route clean_finish && $(ORFS) do-cts"
 
@@ -150,7 +148,8 @@ final: route
 # ECO
 # Fixes on the routed database run as a flow variant of their own, so that
 # the final stage's database stays as it was built. The variant's final
-# report and GDS are the stock flow's.
+# report and GDS are the stock flow's. Sign-off, views and own checks read
+# the final stage until the ECO routes through.
 ECO_RESULTS = build/flow/results/asap7/merano_snp/eco
 ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
 
@@ -168,7 +167,7 @@ eco: final
 # VIEWS
 # Every view is written again on each call, so that no view outlives the
 # database it came from.
-VIEW_DB         ?= $(ECO_RESULTS)/6_final.odb
+VIEW_DB         ?= $(RESULTS)/6_final.odb
 VIEW_GDS        ?= $(dir $(VIEW_DB))6_final.gds
 VIEW_DIR        ?= build/views
 VIEW_WORK        = $(VIEW_DIR)/work
@@ -278,9 +277,9 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
 
-OWN_CHECKS = scripts/run_own_checks.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
+OWN_CHECKS = scripts/run_own_checks.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 
-signoff: eco
+signoff: final
 	status=0; \
 	signoff run signoff/merano_snp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(OWN_CHECKS) || status=1; \

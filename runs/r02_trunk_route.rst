@@ -165,22 +165,27 @@ flop:
 Routing the nets near the new cells again, and then padding the new cells,
 did not change it. Routing that pin's own net again as well (a branch of
 the ``scan_en`` tree) let the fourth round pass the point where the others
-stopped. Its first pass left 6,521 violations (the full
-run's left 18,652), and the repair passes were still running when this
-record was written, so there is no ECO database, GDS or sign-off result
-yet.
+stopped. Its first pass left 6,521 violations (the full run's left 18,652)
+and its second 415, but its third stopped on the same message for the SE
+pin of another flop, in the replay queue. The round was ended there, so
+there is no ECO database, GDS or sign-off result.
 
 ::
 
   ECO: clock net clknet_leaf_10_clk_tap_ungated_east_out split into 7 groups of 30 sinks
   ECO: 3114 nets routed again
   [INFO DRT-0199]   Number of violations = 6521.
+  [INFO DRT-0199]   Number of violations = 415.
+  [ERROR DRT-1231] Pin u_replay.entry_q\[946\]$_DFFE_PP_/SE does not have access point
+
+Both pins are SE pins of scan flops on branches of the ``scan_en`` tree.
+Whether a new cell stands beside either was not checked, and the cause was
+not looked into further.
 
 Not checked
 -----------
 
-- Sign-off on the ECO database, which was still being routed when this
-  record was written.
+- Sign-off on the ECO database, which was never completed.
 - The hand-off views were written from the final stage's database
   (``make views`` against ``base/6_final.odb``), not from the ECO's.
 - Timing figures that touch the SRAMs rest on their typical-only Liberty
@@ -191,10 +196,10 @@ Not checked
 Next round
 ----------
 
-- Let the ECO's detailed routing finish, then run ``make signoff`` on it.
-  If its repair passes do not converge, reroute only the changed nets and
-  the one unreachable pin's net, without the 2 um neighbourhood, which
-  roughly doubled the nets that the router had to place again.
+- Find why the router loses the access points of SE pins on the routed
+  ``scan_en`` tree in an ECO. Routing every ``scan_en`` net again with the
+  changed ones is the next thing to try, then ``make signoff`` on the ECO
+  database.
 - In the next full run, put the scan port buffers into the chain stitch and
   bring the leaf cluster diameter down from 70 um, so that neither needs an
   ECO.

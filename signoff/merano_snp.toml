@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/merano_snp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/merano_snp/eco/6_final.odb"
-gds = "build/flow/results/asap7/merano_snp/eco/6_final.gds"
+odb = "build/flow/results/asap7/merano_snp/base/6_final.odb"
+gds = "build/flow/results/asap7/merano_snp/base/6_final.gds"
 
 # MODES
 

@@ -22,9 +22,12 @@ two (clock slew at the typical corner on 37 flop clock pins, and 5 scan
 ports without a buffer). A scripted ECO on the routed database (`make eco`)
 addresses both. The sign-off figures below are those of the final stage,
 recorded in `runs/signoff.csv`, and the two misses stand in
-`signoff/pending`. The ECO's fourth round was still in detailed routing when
-this state landed (the earlier ones stopped on a pin that the router could
-not reach), so the ECO has no sign-off result yet. The figures come from run
+`signoff/pending`. The ECO has not completed: each of its rounds stopped in
+detailed routing on the SE pin of a scan flop that the router could not
+reach (DRT-1231), so it has no database or sign-off result. `make signoff`
+on r02's final stage, run end to end at the last commit, reads SIGNOFF OPEN:
+only the two pending items fail, and the record check matches
+`runs/signoff.csv`; the own checks all pass. The figures come from run
 r02 (`runs/r02_trunk_route.rst`): its layout was built by the flow of
 commit 74be06a from the RTL of 36d2687, and sign-off and the own checks ran
 at commit 2ccbf3f.
@@ -106,8 +109,8 @@ Open:
 
 - SIGNOFF PASS. The recorded run (r02, final stage) misses clock slew at
   the typical corner and five scan port buffers, both listed in
-  `signoff/pending`. `make eco` addresses both on the routed database; its
-  routing and sign-off are the next step.
+  `signoff/pending`. `make eco` addresses both on the routed database, but
+  its detailed routing stops on SE pins of the `scan_en` tree (DRT-1231).
 - The slow and fast SPEF views hold the same RC, because the kit has one set
   of extraction rules, and every figure that touches the SRAMs rests on
   their typical-only Liberty view and is an estimate.
@@ -132,6 +135,10 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   full run.
 - Detailed routing takes 90 minutes and 25 GB at 8 threads, most of it in
   its first two passes on M2 and M3.
+- In the ECO, the router loses the access points of SE pins on the routed
+  `scan_en` tree. Until that is understood, `make eco` stops in detailed
+  routing, and `make signoff`, the views and the own checks read the final
+  stage's database.
 
 ## Tools
 
@@ -151,8 +158,8 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
 | `make final` | clock trunk and trees, routing, fill and GDS |
-| `make eco` | the scripted ECO on the routed database, with its own final report and GDS |
-| `make signoff` | everything above from a clean checkout, then `signoff run` in both modes and the own checks |
+| `make eco` | the scripted ECO on the routed database, with its own final report and GDS (stops in detailed routing, see above) |
+| `make signoff` | the flow to `make final` from a clean checkout, then `signoff run` in both modes and the own checks |
 | `make own-checks` | insertion, skew, gate arrival, gating share, Vt mix, the four-state check and the scan shift simulation |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode, under `build/views/` |
 | `make final-image` | the picture of the final layout |
