@@ -5,7 +5,12 @@ Before any design work the plan was reviewed against the requirements by
 working concrete cases through it and recomputing its budgets. Each row below
 is a fault shown with its failing case. Rows DR1 to DR12 are fixed in the
 plan. Rows R2-1 to R2-6 come from a second reading of the plan and are fixed
-in the interface specification. The covering runs are those of the
+in the interface specification. Rows R3-1 to R3-23 come from three readings of the changed
+rule for clearing ``SHADOW_LOST``, each given only the requirements and the
+interface specification, made before the RTL changed. Each reading worked
+cases edge by edge and found faults in the text it was given, which was
+then rewritten. The text after the third reading has not been read again.
+The covering runs are those of the
 testbench and the two Murphi models. Every testbench run passes on the RTL
 as committed, and both models find no error at the rules now specified
 (the protocol models note gives their sizes). The clock findings (DR9, DR12) wait for
@@ -200,3 +205,167 @@ the first clock tree and sign-off run.
        to that macro. Otherwise it is dropped and counted in ``SCRUB_DROP``.
      - ``ecc`` run (scrub competing with an RMW for one write buffer),
        pipeline model
+   * - R3-1
+     - serious
+     - A short ``rst_ic_n`` while SHADOW_LOST is already set drops its loss
+       report before clk_aon samples it, and a clear in flight then removes a
+       loss that software never read.
+     - clk_aon sees ``rst_ic_n`` through a reset synchronizer of its own, which
+       catches every assertion, and counts losses in LOSS_SEQ.
+     - ``resets`` run (clear crossing sweep), message model
+   * - R3-2
+     - serious
+     - A loss asserted just before the take lets SHADOW_LOST read 0 for a few
+       clk_aon periods before it is set again.
+     - The order within three clk_aon periods of the take is stated as free,
+       and LOSS_SEQ advances in both orders. CLEAR_BUSY falls only after the
+       new loss shows (R3-13).
+     - ``resets`` run
+   * - R3-3
+     - serious
+     - hclk kept the LOSS_SEQ of any STATUS read, so a read during the clean
+       armed a clear for a loss that the clean did not cover.
+     - A clear names in the written data the LOSS_SEQ value that software read
+       before its clean.
+     - ``resets`` run, message model
+   * - R3-4
+     - serious
+     - Software could not tell a refused write from a clear in flight, and
+       looped for ever after a dropped clear.
+     - STATUS shows LOSS_SEQ and CLEAR_BUSY, and the four-step procedure says
+       when to repeat the write and when to clean again.
+     - ``resets`` run
+   * - R3-5
+     - minor
+     - A stale acknowledge after ``rst_aon_n`` ended a new request before
+       clk_aon saw it.
+     - hclk starts a clear only after 64 hclk edges of acknowledge low, and a
+       refused write leaves CLEAR_BUSY 0.
+     - ``resets`` run
+   * - R3-6
+     - minor
+     - ``hresetn`` during a handshake left hclk either waiting for an
+       acknowledge that never came or ending a new request on a late one.
+     - The 64-edge wait is counted from the release of ``hresetn``, and the
+       held clear value has no reset.
+     - ``resets`` run
+   * - R3-7
+     - minor
+     - ``wake_drained`` waiting for a fresh drained state was not defined.
+     - The clk_ic drained state waits for the loss to settle and a clear after
+       it (R3-12).
+     - ``resets`` run
+   * - R3-8
+     - serious
+     - A loss while the cluster is collapsed with its L2 retained holds
+       ``wake_drained`` low, and nothing said how the cores get to clean the
+       L2.
+     - The specification states the recovery: the power controller releases the
+       cores into a routine that runs with caches off, cleans the L2 and clears
+       SHADOW_LOST.
+     - not simulated (power-controller behaviour)
+   * - R3-9
+     - minor
+     - LOSS_SEQ returned to 0 under ``rst_aon_n``, changing several bits at
+       once, and two steps on one edge were not excluded.
+     - LOSS_SEQ is not reset by ``rst_aon_n`` (R3-10) and advances at most one
+       step an edge.
+     - message model
+   * - R3-10
+     - serious
+     - ``rst_aon_n`` with ``rst_ic_n`` inside it returned LOSS_SEQ to its
+       power-on value, so a value kept from boot matched again and filtering
+       turned on over an empty shadow.
+     - LOSS_SEQ is reset only at power-on, while all three resets are asserted
+       together, and advances once after each ``rst_aon_n``.
+     - ``resets`` run, message model
+   * - R3-11
+     - serious
+     - A clear of an older loss, taken before clk_aon saw a new ``rst_ic_n``,
+       met clk_ic's rule of SHADOW_LOST seen set and then cleared, so filtering
+       turned on over an empty shadow.
+     - After ``rst_ic_n`` the clk_ic domain waits for clk_aon's loss input
+       high, then low, and only then for SHADOW_LOST low.
+     - ``resets`` run, message model
+   * - R3-12
+     - serious
+     - After ``rst_ic_n`` emptied the queue, the drained state reached clk_aon
+       one edge before the loss, and ``wake_drained`` rose for one clk_aon
+       period.
+     - The clk_ic drained state waits for the same condition as filtering.
+     - ``resets`` run, message model
+   * - R3-13
+     - minor
+     - CLEAR_BUSY could fall before a loss asserted just ahead of the take
+       showed in STATUS.
+     - clk_aon keeps the acknowledge high for at least four edges after the
+       take, and step 4 also checks LOSS_SEQ.
+     - ``resets`` run
+   * - R3-14
+     - minor
+     - A four-bit LOSS_SEQ wraps within a few microseconds of repeated resets,
+       well inside an L2 clean.
+     - LOSS_SEQ is 16 bits, so a wrap takes at least 10 ms.
+     - not simulated
+   * - R3-15
+     - minor
+     - The edge at which the loss input counts, the first acting edge after
+       ``rst_aon_n`` and the loss input's reset value were open.
+     - Each is stated in the subsection Clearing SHADOW_LOST.
+     - message model
+   * - R3-16
+     - minor
+     - Wording allowed a dropped request without an acknowledge, and left step
+       1 open when SHADOW_LOST reads 0.
+     - Both are stated.
+     - none needed
+   * - R3-17
+     - serious
+     - All three resets asserted together, which resets LOSS_SEQ, can also be a
+       warm reset of the interconnect subsystem, after which a value kept from
+       boot matches again.
+     - The specification defines all three resets together as this block's
+       power-on, to be asserted only when the software that runs the clear
+       procedure restarts too. A glitch of the combined reset is listed as a
+       weakness.
+     - not simulated (system rule)
+   * - R3-18
+     - serious
+     - If only the last flop of the clk_aon drained copy were cleared, a stale
+       high sample in the synchronizer could raise ``wake_drained`` for one
+       period after a take.
+     - Both synchronizer stages are held clear while SHADOW_LOST is set, and
+       the clk_ic drained state waits for the loss to settle.
+     - ``resets`` run
+   * - R3-19
+     - minor
+     - The edges of the acknowledge hold and of the loss input were counted
+       from different references.
+     - The acknowledge falls no earlier than the fourth edge after the take
+       edge, and a loss asserted before the take edge is seen by the third.
+     - ``resets`` run
+   * - R3-20
+     - minor
+     - ``hresetn`` cleared CLEAR_BUSY at once, and writes during the 64-edge
+       wait were refused without a sign.
+     - CLEAR_BUSY covers the request, the acknowledge and the 64-edge wait.
+     - ``resets`` run
+   * - R3-21
+     - minor
+     - The hclk copies of SHADOW_LOST and LOSS_SEQ after ``hresetn`` were not
+       stated.
+     - They keep sampling through ``hresetn``, so the first served read shows
+       current values.
+     - ``resets`` run
+   * - R3-22
+     - minor
+     - The wrap bound was stated on steps 1 to 3, while retries of step 3
+       extend the interval.
+     - The bound runs from the read of step 1 to the take of the last write of
+       step 3.
+     - not simulated
+   * - R3-23
+     - minor
+     - Step 4 did not say how filtering resumes after the clear.
+     - Software writes FILTER_EN 0 and then 1 once the clear is done.
+     - ``filter`` run

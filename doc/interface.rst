@@ -336,7 +336,8 @@ RSP in are accepted until then.
 invalidation is queued or outstanding, and ``STATUS.SHADOW_LOST`` is clear.
 After ``rst_ic_n`` it stays low until the block has seen ``wake_ack`` low, as
 the request does, because an own invalidation sent before the reset may still
-wait in the cluster's snoop buffer. Clearing SHADOW_LOST also clears the
+wait in the cluster's snoop buffer, and until the clk_ic domain has seen the
+loss settle (subsection Clearing SHADOW_LOST, section Resets). Clearing SHADOW_LOST also clears the
 clk_aon copy of the drained state, so ``wake_drained`` waits for a fresh one.
 After any wake from a collapsed state, the power controller releases the
 cores only once ``wake_drained`` is high. A cold start, in which the cluster's
@@ -357,9 +358,10 @@ gets an OKAY response.
 offset name         access fields
 ====== ============ ====== =========================================================
 0x000  CTRL         rw     [0] FILTER_EN
-0x004  STATUS       ro/w1c [0] FILTER_ON, [1] SHADOW_LOST (w1c), [2] INIT_DONE,
-                           [3] WAKE_REQ, [4] WAKE_ACK, [5] CLUSTER_LIVE,
-                           [6] INJ_PENDING
+0x004  STATUS       ro/w1c [0] FILTER_ON, [1] SHADOW_LOST (w1c with LOSS_SEQ),
+                           [2] INIT_DONE, [3] WAKE_REQ, [4] WAKE_ACK,
+                           [5] CLUSTER_LIVE, [6] INJ_PENDING, [7] CLEAR_BUSY,
+                           [31:16] LOSS_SEQ
 0x008  ECC_INJ      rw     [31:0] mask
 0x010  ECC_LOG      ro/wc  [0] valid, [1] uncorrectable, [2] overflow, [5:3] way,
                            [15:6] set, [21:16] syndrome; any write clears it
@@ -371,10 +373,8 @@ offset name         access fields
 ====== ============ ====== =========================================================
 
 Counters are 32 bits and wrap. STATUS bits are read through synchronizers
-and may lag by a few cycles of their own clock. A FILTER_EN write that follows
-a SHADOW_LOST clear by less than four hclk cycles and four clk_aon cycles may
-still be refused, so software reads SHADOW_LOST back as 0 before writing
-FILTER_EN.
+and may lag by a few cycles of their own clock. SHADOW_LOST is cleared by
+the procedure of the subsection Clearing SHADOW_LOST (section Resets).
 
 The registers from 0x010 to 0x024 live in the clk_ic domain. A read of one of
 them holds ``hreadyout`` low while a request crosses to clk_ic, all of them are
@@ -494,12 +494,104 @@ The clk_ic synchronizers of ``cluster_live`` and ``wake_ack`` settle during
 the 256-cycle initialization, before any snoop is accepted.
 
 SHADOW_LOST lives in the clk_aon domain, so that neither ``rst_ic_n`` nor
-``hresetn`` clears it, and ``rst_aon_n`` sets it. Software clears it by
-writing 1 after the cluster's L2 has been cleaned and invalidated, or after a
-cold start. The clk_ic domain holds filtering off from the assertion of
-``rst_ic_n`` until it has seen SHADOW_LOST set and then cleared, so that a
-FILTER_EN write in the window before SHADOW_LOST is visible cannot turn
-filtering on.
+``hresetn`` clears it, and ``rst_aon_n`` sets it. Software clears it after
+the cluster's L2 has been cleaned and invalidated, or after a cold start.
+
+Clearing SHADOW_LOST
+~~~~~~~~~~~~~~~~~~~~
+
+A clear removes only the loss that software has read. Losses are counted in
+clk_aon by LOSS_SEQ, a 16-bit Gray count that STATUS shows, and a clear
+names the LOSS_SEQ value that software read before it cleaned the L2.
+
+clk_aon sees ``rst_ic_n`` through a reset synchronizer of its own followed
+by a two-flop synchronizer, the loss input. Its value at an edge is the
+value that the last synchronizer flop held just before that edge. Every
+assertion of ``rst_ic_n``, however short, makes the loss input high within
+three clk_aon edges, and it falls at the fourth or fifth edge after the
+release. Under ``rst_aon_n`` the loss input and its history reset high.
+
+LOSS_SEQ is reset to 0 only at power-on, which for this block is all three
+resets asserted together. The system asserts them together only when the
+software that runs the procedure below restarts as well. LOSS_SEQ advances
+by exactly one step at an edge where either of these holds:
+
+- it is the first edge at which the clk_aon logic acts after ``rst_aon_n``
+  (a loss present at that release is covered by this step), or
+- the loss input is high at this edge and was low at the one before.
+
+SHADOW_LOST is set by ``rst_aon_n``, at every edge where LOSS_SEQ advances,
+and at every edge where the loss input is high. Since LOSS_SEQ changes by
+one bit a step, hclk reads it through one synchronizer a bit and every read
+shows a value that it held. The hclk copies of SHADOW_LOST and LOSS_SEQ keep
+sampling through ``hresetn``, so the first served read after it shows their
+current values.
+
+Software clears SHADOW_LOST in four steps:
+
+1. Read STATUS. If SHADOW_LOST is 0 there is nothing to clear. Otherwise
+   keep its LOSS_SEQ.
+2. Clean and invalidate the cluster's L2.
+3. Write STATUS with SHADOW_LOST (bit 1) set and the kept value in LOSS_SEQ
+   (bits 31 to 16).
+4. Read STATUS until CLEAR_BUSY is 0. If SHADOW_LOST is then 0 and LOSS_SEQ
+   equals the kept value, the clear is done. If LOSS_SEQ has changed, a new
+   loss came first: go back to step 1. Otherwise go back to step 3.
+
+Once step 4 has found the clear done, software writes CTRL with FILTER_EN 0
+and then 1. The time from the read of step 1 to the take of the last write
+of step 3, retries included, must stay under 10 ms (see below).
+
+hclk starts a clear on such a write only if it sees SHADOW_LOST 1 and
+LOSS_SEQ equal to the written value, and CLEAR_BUSY is 0. Otherwise the
+write does nothing. CLEAR_BUSY is 1 while the request described below is
+high, while hclk sees the acknowledge high, and until the acknowledge has
+been seen low on 64 hclk edges in a row, counted from the end of a clear or
+from the release of ``hresetn``.
+
+A started clear crosses to clk_aon as a four-phase handshake. hclk holds the
+written value in a register that changes only when a clear starts, and
+raises one request wire. clk_aon takes the request at the first edge where
+its synchronized request is high after having been seen low. At that edge it
+clears SHADOW_LOST if its LOSS_SEQ equals the held value, LOSS_SEQ does not
+advance at this edge, and the loss input is low. Otherwise it leaves
+SHADOW_LOST set. It raises the acknowledge in both cases and keeps it high
+until it sees the request low, and for at least four edges after the take,
+so that it falls no earlier than the fourth edge after the take edge. A
+loss asserted before the take edge is seen by the third edge after it, so
+it has set SHADOW_LOST and advanced LOSS_SEQ before CLEAR_BUSY can fall.
+hclk lowers the request once it sees the acknowledge high.
+
+The request synchronizer and the acknowledge reset to 1 in clk_aon, so a
+request still high when ``rst_aon_n`` is released is never taken. ``hresetn``
+lowers the request. A request that ``hresetn`` cuts
+short may still be taken up to three clk_aon periods later (156 ns), and
+hclk sees the acknowledge within two more hclk cycles. The 64-edge wait
+(320 ns) outlasts that, so no clear starts while such an acknowledge may
+still arrive. This holds while hclk runs no faster than about 400 MHz. The
+held value has no reset, so a request that clk_aon catches while
+``hresetn`` cuts it short still names the value that software wrote.
+
+After ``rst_ic_n``, the clk_ic domain holds filtering off, and its drained
+state low, until it has seen the loss input high, then low, and after that
+SHADOW_LOST low. Both stages of the clk_aon synchronizer of the drained
+state are held clear while SHADOW_LOST is set, so after a take
+``wake_drained`` rises only on a drained state sampled after the take. While the loss input is high no clear is taken, so a
+SHADOW_LOST seen low after that comes from a clear whose value was read
+after this loss. The clk_ic domain reads the loss input through a
+synchronizer of its own.
+
+Two losses count separately when they are at least three clk_aon periods
+apart. A second ``rst_ic_n`` asserted while the loss input of the first is
+still high counts as the same loss. It falls within the first loss's
+initialization, during which no update or snoop is accepted. LOSS_SEQ wraps
+after 65,536 counted losses, which take at least 10.2 ms, hence the bound on
+the procedure above.
+
+A loss while the cluster is collapsed with its L2 retained holds
+``wake_drained`` low. The power controller then releases the cores only into
+a routine that runs with caches off, cleans and invalidates the L2 and clears
+SHADOW_LOST as above. The block does not tell this release from others.
 
 Scan
 ----
