@@ -45,7 +45,7 @@ floorplan: synth
 # CI stops after global placement. The full stage adds resizing and
 # detailed placement, and the image.
 global-place: floorplan
-	$(STAGE) global-place $(RESULTS)/3_3_place_gp.odb build/flow/stamps/floorplan.sha256 flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl -- \
+	$(STAGE) global-place $(RESULTS)/3_3_place_gp.odb build/flow/stamps/floorplan.sha256 flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl -- \
 	  sh -c "$(ORFS) clean_place && $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
 
 place: global-place
@@ -74,7 +74,8 @@ early:
 	signoff run signoff/merano_snp.toml --early $(PLACED_DB) --out build/signoff_early
 
 # The check must also reject a copy of the config that routes signals on M8,
-# and a copy of the database in which two scan chains cross.
+# a copy whose outline differs from the database's, and a copy of the
+# database in which two scan chains cross.
 check-floorplan: CHECK_DIR ?= build/flow
 check-floorplan:
 	mkdir -p $(CHECK_DIR)
@@ -88,6 +89,14 @@ check-floorplan:
 	  > $(CHECK_DIR)/check_floorplan_bad.log 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/check_floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q 'MAX_ROUTING_LAYER' $(CHECK_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan: the copy with another outline must fail"
+	sed -f tests/cases/die_area_moved.sed flow/config.mk > $(CHECK_DIR)/config_die_area_moved.mk
+	! cmp -s flow/config.mk $(CHECK_DIR)/config_die_area_moved.mk
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --db $(PLACED_DB) --synth-db $(RESULTS)/1_synth.odb --config $(CHECK_DIR)/config_die_area_moved.mk \
+	  > $(CHECK_DIR)/check_floorplan_outline.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/check_floorplan_outline.log; \
+	  test $$status -ne 0 && grep -q 'FAIL DIE_AREA' $(CHECK_DIR)/check_floorplan_outline.log
 	@echo "check-floorplan: the copy with crossed scan chains must fail"
 	CASE_INPUT=$(PLACED_DB) CASE_OUTPUT=$(CHECK_DIR)/scan_chains_crossed.odb \
 	  openroad -no_init -no_splash -exit tests/cases/scan_chains_crossed.tcl
@@ -287,3 +296,18 @@ signoff: final
 
 own-checks:
 	$(OWN_CHECKS)
+
+# CLOCK AND PATH REPORTS
+# The trunk report page is written from the final database and names its
+# run (TRUNK_RUN=r03). The worst paths read sign-off's parasitics, so they
+# follow make signoff, and the table lands in build/worst_paths.
+TRUNK_RUN ?=
+
+.PHONY: trunk-report worst-paths
+
+trunk-report:
+	@test -n "$(TRUNK_RUN)" || { echo "trunk-report: name the run, as in TRUNK_RUN=r03"; exit 1; }
+	python3 scripts/trunk_report.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --run $(TRUNK_RUN)
+
+worst-paths:
+	python3 scripts/worst_paths.py --database $(RESULTS)/6_final.odb --parasitics $(SIGNOFF_DIR)/parasitics

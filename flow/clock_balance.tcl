@@ -53,6 +53,143 @@ proc region_roots {} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF DRIVERS
+# A leaf buffer whose flop clock pins see more than the leaf slew target is
+# swapped for the next larger SLVT buffer. The target sits below the 60 ps
+# limit at the typical corner, because it is read at the slow corner from
+# placement parasitics, which routed wires exceed.
+set leaf_sizes {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set leaf_target $::env(CLOCK_LEAF_SLEW_PS)
+
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+foreach round {0 1 2} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set index [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $leaf_sizes] - 1 || [leaf_slew $net] <= $leaf_target} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$index + 1}]]]
+    incr resized
+  }
+  estimate_parasitics -placement
+  utl::report "Clock balance: leaf round $round, $resized drivers resized"
+  if {$resized == 0} {
+    break
+  }
+}
+
+# A leaf that stays over the target at the largest size is split in two
+# along the longer side of its sinks' box. The new half gets a driver of the
+# same size beside the first, on the same input net, so that both halves
+# keep the depth of the tree, and each driver moves to the middle of its
+# sinks. Detailed placement legalizes them afterwards.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return $sinks
+}
+
+proc leaf_centre {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  set count [llength $sinks]
+  return [list [expr {$x / $count - ($x / $count) % 54}] [expr {$y / $count - ($y / $count) % 270}]]
+}
+
+set split_count 0
+foreach round {0 1 2} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [leaf_slew $net] <= $leaf_target} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $leaf_sizes [[[$driver getInst] getMaster] getName]] < 0} {
+      continue
+    }
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set first [lrange $sinks 0 [expr {$half - 1}]]
+    set second [lrange $sinks $half end]
+
+    set inst [$driver getInst]
+    set name [$inst getName]_split$round
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set buffer_net [odb::dbNet_create $block $name]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    foreach sink $second {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    lassign [leaf_centre $first] x y
+    $inst setLocation $x $y
+    lassign [leaf_centre $second] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  estimate_parasitics -placement
+  incr split_count $split
+  utl::report "Clock balance: split round $round, $split leaves split"
+  if {$split == 0} {
+    break
+  }
+}
+
+set leaf_worst 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set slew [leaf_slew $net]
+  set leaf_worst [expr {max($leaf_worst, $slew)}]
+  if {$slew > $leaf_target} {
+    set driver [$net getFirstOutput]
+    utl::report [format "Clock balance: %s at %.1f ps, driven by %s" [$net getName] $slew \
+      [expr {$driver eq "NULL" ? "a port" : [[[$driver getInst] getMaster] getName]}]]
+  }
+}
+utl::report [format "Clock balance: worst flop clock slew %.1f ps (target %s ps)" $leaf_worst $leaf_target]
+
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own beside it, so that the pin's
 # load stays off the bank's tree. The buffer hangs on the tree net whose

@@ -29,11 +29,12 @@ export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 
 # FLOORPLAN
-# The margin is 8 rows and 45 M4 tracks, so the south core edge, where the
-# macros sit, is on both grids.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2.16
+# The outline was fixed at RTL freeze, from the netlist of that commit at 52%
+# starting utilization and a 2:1 core with the long side north, so that later
+# netlist changes leave it where it is. The core margin is 8 rows and 45 M4
+# tracks, so the south core edge, where the macros sit, is on both grids.
+export DIE_AREA  = 0 0 276.983 140.652
+export CORE_AREA = 2.160 2.160 274.806 138.240
 export PIN_ORDER_FILE    = $(FLOW_DIR)/pin_order.cfg
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 

@@ -8,9 +8,15 @@ export CTS_SDC_FILE           = $(FLOW_DIR)/flow.sdc
 # The trunk runs from the pin to the five regional gates and the ungated
 # tap. Gates arrive within the gate step of each other, and regions are
 # padded below their gate until their flops arrive within the region step.
-# Clock buffers are SLVT and leaf clusters large, because LVT buffers and
-# the default clusters put the mean flop arrival at 320 ps against a 350 ps
-# limit on the latest one.
+# Clock buffers are SLVT, because LVT buffers put the mean flop arrival at
+# 320 ps against a 350 ps limit on the latest one. Leaf clusters are bounded
+# to 20 sinks and 30 um, because 70 um clusters gave 126 ps of clock pin slew
+# at sign-off at TT in run r02 (limit 60). The tree builder still leaves a
+# few leaves of the ungated taps over 80 um long, on flops spread along the
+# north edge, so leaf drivers are then sized, and a leaf still over the
+# target at the largest size is split. The target is read from placement
+# parasitics at the slow corner. In r02 no pin under 35 ps by that estimate
+# came out above 36 ps at the slow corner after routing.
 export CLOCK_TRUNK_CELL         = BUFx12f_ASAP7_75t_SL
 export CLOCK_TAP_CELL           = BUFx4f_ASAP7_75t_SL
 export CLOCK_GATE_BALANCE_PS    = 15
@@ -18,13 +24,21 @@ export CLOCK_REGION_BALANCE_PS  = 10
 export CLOCK_SRAM_LEAD_PS       = 20
 export CTS_BUF_LIST             = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF             = BUFx12f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE         = 30
-export CTS_CLUSTER_DIAMETER     = 70
+export CTS_CLUSTER_SIZE         = 20
+export CTS_CLUSTER_DIAMETER     = 30
+export CLOCK_LEAF_SLEW_PS       = 35
 
 # TIMING REPAIR
-# Hold is over-fixed by 15 ps because later stages and flat sign-off read
-# hold a few ps worse than the tree stage does.
-export HOLD_SLACK_MARGIN  = 15
+# Hold is repaired with a 25 ps margin at the tree stage and at global route.
+# In run r02 a 15 ps margin left +0.8 ps at sign-off at SS (scan_in[7] into
+# the first flop of chain 7), +5.2 ps at TT and +6.1 ps at FF. On that path
+# the flow's final report, with each corner's parasitics read, gave -4.7 ps
+# at SS and -0.2 ps at FF, so it reads 5.5 and 6.3 ps below sign-off: its
+# port budgets stay as the tree stage computed them, while sign-off counts
+# them from the routed clock arrivals. Routing itself took about 14 ps from
+# the repaired 15 ps, and the 10 ps added here keep sign-off about that far
+# above zero. The flow has no TT corner, so that gap was not measured.
+export HOLD_SLACK_MARGIN  = 25
 export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE

@@ -214,6 +214,12 @@ for {set chain 0} {$chain < 10} {incr chain} {
     [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 
+# PORT BUFFERS
+# The flow buffered the ports before the chains existed, so the scan ports
+# get theirs here.
+source [file join [file dirname [info script]] port_buffers.tcl]
+lappend summary "Scan ports: [llength [buffer_ports $block BUFx2_ASAP7_75t_R port_buffer_]] buffers added"
+
 # SUMMARY
 foreach line $summary {
   utl::report $line

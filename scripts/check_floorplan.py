@@ -9,7 +9,10 @@ import odb
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MACRO_MASTER = "fakeram_256x128"
 TAP_DISTANCE_UM = 30.0
-START_TOLERANCE = 1.0   # points around CORE_UTILIZATION
+FREEZE_DIE_UM = (276.983, 140.652)   # outline fixed at RTL freeze
+FREEZE_UTILIZATION = 52.0
+OUTLINE_TOLERANCE_UM = 0.03
+START_TOLERANCE = 1.0   # points around the freeze utilization
 PLACED_GROWTH = 4.0     # points that scan flops, taps and repair buffers may add
 
 failures = []
@@ -118,6 +121,27 @@ if above:
 else:
     passed(f"{routed} routed signal nets, none above M7")
 
+# OUTLINE
+die_size = (um(die.dx()), um(die.dy()))
+message = f"die {die_size[0]:.3f} x {die_size[1]:.3f} um ({die_size[0] * die_size[1]:.1f} um2), frozen {FREEZE_DIE_UM[0]} x {FREEZE_DIE_UM[1]} um"
+if die.xMin() != 0 or die.yMin() != 0 or any(abs(size - frozen) > OUTLINE_TOLERANCE_UM for size, frozen in zip(die_size, FREEZE_DIE_UM)):
+    fail(message)
+else:
+    passed(message)
+
+for key, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+    given = [float(value) for value in settings.get(key, "").split()]
+    found = [um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())]
+    if len(given) != 4 or any(abs(a - b) > 0.0005 for a, b in zip(given, found)):
+        fail(f"{key} in the config is {settings.get(key)}, the database has {' '.join(f'{value:.3f}' for value in found)}")
+    else:
+        passed(f"{key} {' '.join(f'{value:.3f}' for value in found)} as configured")
+
+if core.dx() < core.dy() or abs(core.dy() / core.dx() - 0.5) > 0.005:
+    fail(f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um is not 2:1 with the long side north")
+else:
+    passed(f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, long side north")
+
 # UTILIZATION
 core_area = um(core.dx()) * um(core.dy())
 synth_block = load(args.synth_db).getChip().getBlock()
@@ -125,19 +149,11 @@ start_area = sum(area_um2(inst.getMaster()) for inst in synth_block.getInsts())
 placed_area = sum(area_um2(inst.getMaster()) for inst in block.getInsts())
 start = 100.0 * start_area / core_area
 placed = 100.0 * placed_area / core_area
-target = float(settings["CORE_UTILIZATION"])
-message = f"utilization {start:.1f}% at synthesis, {placed:.1f}% placed, target {target:.0f}%"
-if abs(start - target) > START_TOLERANCE or placed > target + PLACED_GROWTH:
+message = f"utilization {start:.1f}% at synthesis, {placed:.1f}% placed, {FREEZE_UTILIZATION:.0f}% at freeze"
+if abs(start - FREEZE_UTILIZATION) > START_TOLERANCE or placed > FREEZE_UTILIZATION + PLACED_GROWTH:
     fail(message)
 else:
     passed(message)
-
-aspect = core.dy() / core.dx()
-expected_aspect = float(settings["CORE_ASPECT_RATIO"])
-if abs(aspect - expected_aspect) > 0.01 * expected_aspect or core.dx() < core.dy():
-    fail(f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um is not {expected_aspect} with the long side north")
-else:
-    passed(f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, long side north")
 
 # MACROS
 halo = round(float(settings["MACRO_ROWS_HALO_X"]) * dbu)

@@ -93,3 +93,19 @@ min = 1000
 [[goal]]
 figure = "bench_update_rate_permille"
 min = 500
+
+# Outline fixed at RTL freeze: 52% starting utilization, 2:1, long side north
+[[goal]]
+figure = "die_area_um2"
+min = 38950
+max = 38960
+
+[[goal]]
+figure = "die_width_um"
+min = 276.95
+max = 277.01
+
+[[goal]]
+figure = "die_height_um"
+min = 140.62
+max = 140.68
