@@ -6,24 +6,110 @@ set insertion_limit 350.0
 set skew_limit 80.0
 set gate_limit 30.0
 
-set arguments [split [string trim $::env(OWN_ARGS)] "\n"]
+set usage "usage: scripts/clock_report.tcl \[--corner SS|TT|FF\] \[--table FILE\] DATABASE.odb|NETLIST.v \[PARASITICS.spef\]\n       scripts/clock_report.tcl --self-test"
+set corner SS
+set table_file ""
+set self_test 0
+set arguments {}
+set words [split [string trim $::env(OWN_ARGS)] "\n"]
+for {set index 0} {$index < [llength $words]} {incr index} {
+  set word [lindex $words $index]
+  switch -- $word {
+    --corner    { set corner [lindex $words [incr index]] }
+    --table     { set table_file [lindex $words [incr index]] }
+    --self-test { set self_test 1 }
+    default     { lappend arguments $word }
+  }
+}
+
+# SELF-TEST
+# Every case is a broken input, run in a session of its own, and must fail
+# for the reason given by its pattern.
+if {$self_test} {
+  set script [file normalize [info script]]
+  cd [file dirname [file dirname $script]]
+  set cases_dir tests/cases/own
+  set work build/own/clock_self_test
+  file mkdir $work
+  file delete $work/missing.spef
+  exec sed -f $cases_dir/clock_no_gate.sed $cases_dir/clock_late_sink.v > $work/clock_no_gate.v
+
+  set cases {}
+  foreach corner_name {SS TT FF} {
+    lappend cases [list late_sink_$corner_name \
+      [list --corner $corner_name $cases_dir/clock_late_sink.v $cases_dir/clock_late_sink.spef] \
+      "^RESULT clock_skew/$corner_name FAIL \[0-9.\]+ ps over flops and SRAM pins, held \\(flops only \[0-9.\]+ ps, limit [format %.0f $skew_limit]\\)$"]
+  }
+  lappend cases [list missing_spef \
+    [list --corner SS $cases_dir/clock_late_sink.v $work/missing.spef] \
+    "^RESULT clock_report/SS FAIL cannot read $work/missing.spef$"]
+  lappend cases [list no_gate \
+    [list --corner SS $work/clock_no_gate.v] \
+    "^RESULT gate_arrival/SS FAIL no regional gate on clk_ic$"]
+
+  set wrong {}
+  foreach item $cases {
+    lassign $item name case_arguments pattern
+    catch {exec $script {*}$case_arguments > $work/$name.log 2>@1}
+    set log [read [set channel [open $work/$name.log]]]
+    close $channel
+    set results [regexp -all -inline -line {^RESULT .*$} $log]
+    set matched [regexp -line $pattern $log]
+    puts "self-test $name: [expr {$matched ? {failed as expected} : {wrong verdict}}]"
+    foreach line $results {
+      puts "  $line"
+    }
+    if {!$matched || [llength $results] == 0} {
+      lappend wrong $name
+    }
+  }
+  if {[llength $wrong] > 0} {
+    puts "RESULT clock_self_test FAIL wrong verdict on [join $wrong {, }]"
+    exit 1
+  }
+  puts "RESULT clock_self_test PASS [llength $cases] broken inputs failed as expected"
+  exit 0
+}
+
 if {[llength $arguments] < 1 || [llength $arguments] > 2} {
-  puts "usage: scripts/clock_report.tcl DATABASE.odb|NETLIST.v \[PARASITICS.spef\]"
+  puts $usage
   puts "RESULT clock_report FAIL no input"
   exit 2
+}
+set corners {
+  SS {SS 0.63 V 100 C}
+  TT {TT 0.70 V 25 C}
+  FF {FF 0.77 V 0 C}
+}
+if {![dict exists $corners $corner]} {
+  puts $usage
+  puts "RESULT clock_report FAIL unknown corner $corner"
+  exit 2
+}
+set tag /$corner
+if {$table_file ne ""} {
+  file delete $table_file
 }
 lassign $arguments design_file spef_file
 foreach file [concat $design_file $spef_file] {
   if {![file readable $file]} {
-    puts "RESULT clock_report FAIL cannot read $file"
+    puts "RESULT clock_report$tag FAIL cannot read $file"
     exit 2
   }
 }
 
-# SLOW CORNER LIBRARIES
+# LIBRARIES
+# The platform's own set for the corner, in three Vt flavours. The macro has
+# one typical view, which serves every corner.
 set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
 foreach flavor {R L SL} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}VT_SS_*] {
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set library [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_${date}.lib*]
+    if {[llength $library] != 1} {
+      puts "RESULT clock_report$tag FAIL no $family ${flavor}VT library for $corner"
+      exit 2
+    }
     read_liberty $library
   }
 }
@@ -47,7 +133,7 @@ if {[string match *.odb $design_file]} {
 set block [ord::get_db_block]
 set root_port [$block findBTerm clk_ic]
 if {$root_port eq "NULL"} {
-  puts "RESULT clock_report FAIL no clk_ic port"
+  puts "RESULT clock_report$tag FAIL no clk_ic port"
   exit 1
 }
 
@@ -181,7 +267,7 @@ foreach {group pins} [list flops $flop_pins sram $sram_pins gates $gate_pins lea
 
 # REPORT
 puts "design:      $design_file"
-puts "corner:      SS 0.63 V 100 C (fakeram_256x128 from its typical-only view)"
+puts "corner:      [dict get $corners $corner] (fakeram_256x128 from its typical-only view)"
 puts "parasitics:  $parasitics"
 if {[llength $root_loads] > 0} {
   puts [format "clock pin:   clk_ic driven by BUFx2_ASAP7_75t_R, root net loads from %.1f ps" [tcl::mathfunc::min {*}$root_loads]]
@@ -207,16 +293,18 @@ set region_arrivals [dict create]
 foreach group {flops sram} {
   foreach item [dict get $arrivals $group late] {
     lassign $item pin_name arrival
-    dict lappend region_arrivals "[dict get $region_of $pin_name] $group" $arrival
+    dict lappend region_arrivals [list [dict get $region_of $pin_name] $group] $arrival
   }
 }
 puts ""
 puts [format "%-30s %6s %10s %10s %10s" "region" count "min (ps)" "mean (ps)" "max (ps)"]
+set region_rows {}
 foreach key [lsort [dict keys $region_arrivals]] {
   set values [dict get $region_arrivals $key]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts [format "%-30s %6d %10.1f %10.1f %10.1f" $key [llength $values] \
-    [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  set region_row [list {*}$key [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  lappend region_rows $region_row
+  puts [format "%-30s %6d %10.1f %10.1f %10.1f" [join $key " "] {*}[lrange $region_row 2 end]]
 }
 foreach item [lrange $problems 0 9] {
   puts "not a clock sink: $item"
@@ -226,12 +314,17 @@ foreach pin_name [lrange $unknown_arrival 0 9] {
 }
 puts ""
 
+# MISSING SECTIONS
 if {[llength $problems] > 0 || [llength $unknown_arrival] > 0} {
-  puts "RESULT clock_report FAIL [llength $problems] unknown cells on the clk_ic tree, [llength $unknown_arrival] sinks without an arrival"
+  puts "RESULT clock_report$tag FAIL [llength $problems] unknown cells on the clk_ic tree, [llength $unknown_arrival] sinks without an arrival"
   exit 1
 }
 if {[llength $flop_pins] == 0} {
-  puts "RESULT clock_report FAIL no flop on clk_ic"
+  puts "RESULT clock_report$tag FAIL no flop on clk_ic"
+  exit 1
+}
+if {[llength $sram_pins] == 0} {
+  puts "RESULT clock_report$tag FAIL no SRAM clock pin on clk_ic"
   exit 1
 }
 
@@ -248,7 +341,7 @@ set verdicts {}
 set failed 0
 set judged [expr {$spef_file ne "" || $placed}]
 proc verdict {name value limit text} {
-  upvar judged judged failed failed
+  upvar judged judged failed failed tag tag
   if {$value > $limit} {
     set result FAIL
     set failed 1
@@ -259,7 +352,7 @@ proc verdict {name value limit text} {
   } else {
     set result PASS
   }
-  return "RESULT $name $result $text"
+  return "RESULT $name$tag $result $text"
 }
 
 lappend verdicts [verdict clock_insertion $insertion $insertion_limit \
@@ -269,13 +362,50 @@ lappend verdicts [verdict clock_skew $skew_all $skew_limit \
 
 set gate_late [dict get $arrivals gates late]
 set gate_early [dict get $arrivals gates early]
+set gate_spread ""
 if {[llength $gate_late] == 0} {
-  lappend verdicts "RESULT gate_arrival FAIL no regional gate on clk_ic"
+  lappend verdicts "RESULT gate_arrival$tag FAIL no regional gate on clk_ic"
   set failed 1
 } else {
   set gate_spread [expr {[lindex $gate_late end 1] - [lindex $gate_early 0 1]}]
   lappend verdicts [verdict gate_arrival $gate_spread $gate_limit \
     [format "%.1f ps across %d regional gate clock pins (limit %.0f)" $gate_spread [llength $gate_late] $gate_limit]]
 }
+
+# TABLE
+# The trunk report is written from this file, one corner per file.
+proc row {channel args} {
+  puts $channel [string map {\\ {}} [join $args \t]]
+}
+
+if {$table_file ne ""} {
+  set table [open $table_file w]
+  row $table corner $corner [dict get $corners $corner]
+  row $table design [file normalize $design_file]
+  row $table parasitics $parasitics
+  foreach item $gate_late {
+    lassign $item pin_name late
+    set early [lindex [lsearch -inline -index 0 -exact $gate_early $pin_name] 1]
+    row $table gate $pin_name [format %.1f $late] [format %.1f $early]
+  }
+  foreach region_row $region_rows {
+    lassign $region_row region group count minimum mean maximum
+    row $table region $region $group $count [format %.1f $minimum] [format %.1f $mean] [format %.1f $maximum]
+  }
+  foreach item [dict get $arrivals sram late] {
+    lassign $item pin_name late
+    row $table sram $pin_name [dict get $region_of $pin_name] [format %.1f $late]
+  }
+  row $table sink latest [lindex $late_all end 0] [format %.1f [lindex $late_all end 1]]
+  row $table sink earliest [lindex $early_all 0 0] [format %.1f [lindex $early_all 0 1]]
+  row $table figure insertion [format %.1f $insertion] $insertion_limit
+  row $table figure skew [format %.1f $skew_all] $skew_limit
+  row $table figure skew_flops [format %.1f $skew_flops] $skew_limit
+  if {$gate_spread ne ""} {
+    row $table figure gate_spread [format %.1f $gate_spread] $gate_limit
+  }
+  close $table
+}
+
 puts [join $verdicts "\n"]
 exit $failed

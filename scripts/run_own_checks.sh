@@ -43,7 +43,14 @@ run() {
 }
 
 # CLOCK TREE
-run clock_report "$(basename "$database")${spef:+ with $(basename "$spef")}" scripts/clock_report.tcl "$database" ${spef:+"$spef"}
+# The platform has one extraction model, so the same parasitics serve every
+# corner. Each corner has a session of its own, because with several loaded
+# the timer mixes them.
+for corner in SS TT FF; do
+  run clock_report_$corner "$(basename "$database")${spef:+ with $(basename "$spef")}" \
+    scripts/clock_report.tcl --corner $corner "$database" ${spef:+"$spef"}
+done
+run clock_self_test tests/cases/own scripts/clock_report.tcl --self-test
 
 # GATING AND VT MIX
 run gating_database "$(basename "$database")" scripts/gating_share.tcl "$database"
