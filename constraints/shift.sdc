@@ -81,18 +81,21 @@ set_false_path -hold -from $async_inputs -to $async_capture
 
 # Resets
 set reset_inputs [get_ports {rst_ic_n hresetn rst_aon_n}]
-set reset_capture [get_cells {u_rst_ic.* u_rst_h.* u_rst_aon.*}]
+set reset_capture [get_cells {u_rst_ic.* u_rst_h.* u_rst_aon.* u_wake_aon.u_ic_rst_sync.* u_wake_aon.u_por_sync.*}]
 
-# Each reset asserts asynchronously and reaches only the clear pins of its reset synchronizer.
+# Each reset asserts asynchronously and reaches only the clear pins of its reset synchronizers.
+# rst_ic_n has a second one in clk_aon, which counts losses, and the three
+# together reach the power-on synchronizer of the loss count.
 set_max_delay 1176 -ignore_clock_latency -from $reset_inputs -to $reset_capture
 # Removal is not checked because the synchronizer retimes the release.
 set_false_path -hold -from $reset_inputs -to $reset_capture
 
 # Into clk_ic
-# Synchronizers for grant, idle session and shadow lost (clk_aon) and for the
+# Synchronizers for grant, idle session, shadow lost and loss (clk_aon) and for the
 # filter enable, injection request and snapshot toggle (hclk), and the
 # registers that load the held injection mask and log-clear flag.
 set clk_ic_capture [get_cells {u_wake_ic.u_granted_sync.meta_q* u_wake_ic.u_idle_sync.meta_q* u_wake_ic.u_lost_sync.meta_q*
+    u_wake_ic.u_loss_sync.meta_q*
     u_status.u_filter_sync.meta_q* u_status.u_inj_sync.meta_q* u_status.u_snap_sync.meta_q*
     u_status.inj_mask* u_status.log_* u_status.snap_data*}]
 
@@ -102,10 +105,11 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks {hclk clk_aon}] -to $
 set_false_path -hold -from [get_clocks {hclk clk_aon}] -to $clk_ic_capture
 
 # Into hclk
-# Synchronizers for the status mirror, shadow lost, injection done and
-# snapshot acknowledge, and hrdata, which loads a held snapshot word.
-set hclk_capture [get_cells {u_regs.u_status_sync.meta_q* u_regs.u_lost_sync.meta_q* u_regs.u_inj_sync.meta_q* u_regs.u_snap_sync.meta_q*
-    u_regs.hrdata*}]
+# Synchronizers for the status mirror, shadow lost, loss sequence, clear
+# acknowledge, injection done and snapshot acknowledge, and hrdata, which
+# loads a held snapshot word.
+set hclk_capture [get_cells {u_regs.u_status_sync.meta_q* u_regs.u_lost_sync.meta_q* u_regs.u_seq_sync.meta_q*
+    u_regs.u_clear_ack_sync.meta_q* u_regs.u_inj_sync.meta_q* u_regs.u_snap_sync.meta_q* u_regs.hrdata*}]
 
 # Asynchronous crossing into hclk, sampled by a synchronizer or qualified by one.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {clk_ic clk_aon}] -to $hclk_capture
@@ -113,11 +117,13 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks {clk_ic clk_aon}] -to
 set_false_path -hold -from [get_clocks {clk_ic clk_aon}] -to $hclk_capture
 
 # Into clk_aon
-# Synchronizers for request, drained and lost (clk_ic) and the shadow-lost
-# clear (hclk).
-set clk_aon_capture [get_cells {u_wake_aon.u_req_sync.meta_q* u_wake_aon.u_drained_sync.meta_q* u_wake_aon.u_lost_sync.meta_q* u_wake_aon.u_clear_sync.meta_q*}]
+# Synchronizers for request and drained (clk_ic) and the shadow-lost clear
+# request (hclk), and the SHADOW_LOST and wake_drained registers, which read
+# the held clear value only on a synchronized request.
+set clk_aon_capture [get_cells {u_wake_aon.u_req_sync.meta_q* u_wake_aon.u_drained_sync.meta_q* u_wake_aon.u_clear_sync.meta_q*
+    u_wake_aon.shadow_lost_q* u_wake_aon.wake_drained_q*}]
 
-# Asynchronous crossing into clk_aon, sampled by a synchronizer.
+# Asynchronous crossing into clk_aon, sampled by a synchronizer or qualified by one.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {clk_ic hclk}] -to $clk_aon_capture
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {clk_ic hclk}] -to $clk_aon_capture

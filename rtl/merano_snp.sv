@@ -65,6 +65,7 @@ module merano_snp #(
   logic ic_rst_n;
   logic h_rst_n;
   logic aon_rst_n;
+  logic por_n;
 
   snp_rst_sync u_rst_ic (
     .clk       (clk_ic),
@@ -83,6 +84,9 @@ module merano_snp #(
     .rst_n_in  (rst_aon_n),
     .rst_n_out (aon_rst_n)
   );
+
+  // Power-on is all three resets at once, which alone resets the loss count.
+  assign por_n = rst_aon_n || rst_ic_n || hresetn;
 
   // REGIONAL CLOCK GATES
   logic [3:0] bank_enable;
@@ -217,11 +221,13 @@ module merano_snp #(
   logic                 wake_event;
   logic                 req_ic;
   logic                 drained_ic;
-  logic                 lost_ic;
   logic                 filter_block;
   logic                 granted_aon;
   logic                 session_idle_aon;
   logic                 shadow_lost_aon;
+  logic [15:0]          loss_seq_aon;
+  logic                 loss_active_aon;
+  logic                 clear_ack_aon;
 
   logic                 filter_en_h;
   logic                 filter_on;
@@ -236,7 +242,8 @@ module merano_snp #(
   logic                 snap_clear_log_h;
   logic                 snap_ack_toggle;
   logic [5:0][31:0]     snap_data;
-  logic                 lost_clear_toggle;
+  logic                 clear_request_h;
+  logic [15:0]          clear_seq_h;
 
   // INGRESS
   snp_ingress u_snp_ingress (
@@ -578,9 +585,9 @@ module merano_snp #(
     .granted_aon      (granted_aon),
     .session_idle_aon (session_idle_aon),
     .shadow_lost_aon  (shadow_lost_aon),
+    .loss_active_aon  (loss_active_aon),
     .req_ic           (req_ic),
     .drained_ic       (drained_ic),
-    .lost_ic          (lost_ic),
     .filter_block     (filter_block),
     .online           (online),
     .send_ok          (send_ok),
@@ -591,16 +598,21 @@ module merano_snp #(
   snp_wake_aon u_wake_aon (
     .clk_aon           (clk_aon),
     .rst_n             (aon_rst_n),
+    .rst_ic_n          (rst_ic_n),
+    .por_n             (por_n),
     .req_ic            (req_ic),
     .drained_ic        (drained_ic),
-    .lost_ic           (lost_ic),
-    .lost_clear_toggle (lost_clear_toggle),
+    .clear_request     (clear_request_h),
+    .clear_seq         (clear_seq_h),
     .wake_ack          (wake_ack),
     .wake_req          (wake_req),
     .wake_drained      (wake_drained),
     .granted           (granted_aon),
     .session_idle      (session_idle_aon),
-    .shadow_lost       (shadow_lost_aon)
+    .shadow_lost       (shadow_lost_aon),
+    .loss_seq          (loss_seq_aon),
+    .loss_active       (loss_active_aon),
+    .clear_ack         (clear_ack_aon)
   );
 
   // STATUS AND REGISTERS
@@ -652,7 +664,10 @@ module merano_snp #(
     .wake_ack           (wake_ack),
     .cluster_live       (cluster_live),
     .shadow_lost_aon    (shadow_lost_aon),
-    .lost_clear_toggle  (lost_clear_toggle),
+    .loss_seq_aon       (loss_seq_aon),
+    .clear_ack_aon      (clear_ack_aon),
+    .clear_request      (clear_request_h),
+    .clear_seq          (clear_seq_h),
     .inj_mask           (inj_mask_h),
     .inj_toggle         (inj_toggle_h),
     .inj_done_toggle_ic (inj_done_toggle),

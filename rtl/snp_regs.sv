@@ -21,7 +21,10 @@ module snp_regs (
   input  logic        wake_ack,          // port, asynchronous
   input  logic        cluster_live,      // port, asynchronous
   input  logic        shadow_lost_aon,   // asynchronous
-  output logic        lost_clear_toggle,
+  input  logic [15:0] loss_seq_aon,      // asynchronous, Gray
+  input  logic        clear_ack_aon,     // asynchronous
+  output logic        clear_request,
+  output logic [15:0] clear_seq,
 
   output logic [31:0] inj_mask,
   output logic        inj_toggle,
@@ -40,6 +43,11 @@ module snp_regs (
   localparam logic [9:0] SCRUB_DROP = 10'h009;
   localparam logic [2:0] SIZE_WORD  = 3'b010;
 
+  // A clear starts only after the acknowledge has been low this long, which
+  // outlasts one that clk_aon may still raise for a request cut short by
+  // hresetn.
+  localparam logic [5:0] CLEAR_QUIET = 6'd63;
+
   // Snapshot accesses give up after this many wait states, which keeps
   // every access within 16 hclk cycles even with clk_ic stopped.
   localparam logic [3:0] WAIT_LIMIT = 4'd12;
@@ -52,6 +60,8 @@ module snp_regs (
   logic       wake_ack_seen;
   logic       live;
   logic       shadow_lost;
+  logic [15:0] loss_seq;
+  logic        clear_ack;
   logic       inj_done;
   logic       snap_ack;
 
@@ -72,6 +82,20 @@ module snp_regs (
     .rst_n (1'b1),
     .d     (shadow_lost_aon),
     .q     (shadow_lost)
+  );
+
+  snp_sync #(.WIDTH(16)) u_seq_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (loss_seq_aon),
+    .q     (loss_seq)
+  );
+
+  snp_sync #(.RESET_VALUE(1'b1)) u_clear_ack_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (clear_ack_aon),
+    .q     (clear_ack)
   );
 
   snp_sync u_inj_sync (
@@ -131,8 +155,6 @@ module snp_regs (
   // CONTROL REGISTERS
   logic        filter_en_q;
   logic        filter_en_next;
-  logic        lost_clear_q;
-  logic        lost_clear_next;
   logic        inj_request_q;
   logic        inj_request_next;
   logic [31:0] inj_mask_q;
@@ -140,8 +162,6 @@ module snp_regs (
   logic        inj_busy_next;
   logic        inj_start;
 
-  // lost_clear_toggle carries a level, held until the bit reads clear.
-  assign lost_clear_next = (write_status && hwdata[1] && shadow_lost) || (lost_clear_q && shadow_lost);
   assign filter_en_next  = write_ctrl ? (hwdata[0] && !shadow_lost) : filter_en_q;
 
   // Injection request, four-phase
@@ -153,14 +173,48 @@ module snp_regs (
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       filter_en_q   <= 1'b0;
-      lost_clear_q  <= 1'b0;
       inj_request_q <= 1'b0;
       inj_mask_q    <= '0;
     end else begin
       filter_en_q   <= filter_en_next;
-      lost_clear_q  <= lost_clear_next;
       inj_request_q <= inj_request_next;
       inj_mask_q    <= inj_mask_next;
+    end
+  end
+
+  // SHADOW_LOST CLEAR
+  logic        clear_request_q;
+  logic        clear_request_next;
+  logic        clear_busy;
+  logic        clear_busy_next;
+  logic [5:0]  clear_quiet_q;
+  logic [15:0] clear_seq_q;
+  logic        clear_start;
+
+  assign clear_busy         = clear_request_q || clear_ack || clear_quiet_q != CLEAR_QUIET;
+  assign clear_start        = write_status && hwdata[1] && shadow_lost && hwdata[31:16] == loss_seq && !clear_busy;
+  assign clear_request_next = clear_start || (clear_request_q && !clear_ack);
+  assign clear_busy_next    = clear_start || clear_busy;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      clear_request_q <= 1'b0;
+      clear_quiet_q   <= '0;
+    end else begin
+      clear_request_q <= clear_request_next;
+      if (clear_ack || clear_request_q) begin
+        clear_quiet_q <= '0;
+      end else if (clear_quiet_q != CLEAR_QUIET) begin
+        clear_quiet_q <= clear_quiet_q + 6'd1;
+      end
+    end
+  end
+
+  // The value has no reset, so that a request cut short by hresetn still
+  // names what software wrote.
+  always_ff @(posedge hclk) begin
+    if (clear_start) begin
+      clear_seq_q <= hwdata[31:16];
     end
   end
 
@@ -172,7 +226,11 @@ module snp_regs (
     local_data = '0;
     case (word)
       CTRL:    local_data[0] = filter_en_next;
-      STATUS:  local_data[6:0] = {inj_busy_next, live, wake_ack_seen, wake_req_seen, ic_ready, shadow_lost, filter_on};
+      STATUS: begin
+        local_data[7:0]   = {clear_busy_next, inj_busy_next, live, wake_ack_seen, wake_req_seen, ic_ready, shadow_lost,
+                             filter_on};
+        local_data[31:16] = loss_seq;
+      end
       ECC_INJ: local_data = inj_mask_next;
       default: local_data = '0;
     endcase
@@ -262,7 +320,8 @@ module snp_regs (
   assign hrdata            = hrdata_q;
   assign hresp             = 1'b0;
   assign filter_en         = filter_en_q;
-  assign lost_clear_toggle = lost_clear_q;
+  assign clear_request     = clear_request_q;
+  assign clear_seq         = clear_seq_q;
   assign inj_mask          = inj_mask_q;
   assign inj_toggle        = inj_request_q;
   assign snap_toggle       = snap_toggle_q;

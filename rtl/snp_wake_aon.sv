@@ -3,10 +3,12 @@ module snp_wake_aon (
   input  logic clk_aon,
   input  logic rst_n,              // synchronized rst_aon_n
 
-  input  logic req_ic,             // from clk_ic, asynchronous
-  input  logic drained_ic,         // from clk_ic, asynchronous
-  input  logic lost_ic,            // from clk_ic, asynchronous
-  input  logic lost_clear_toggle,  // from hclk, asynchronous
+  input  logic       rst_ic_n,           // port, asynchronous
+  input  logic       por_n,              // low only while all three reset ports are low
+  input  logic       req_ic,             // from clk_ic, asynchronous
+  input  logic       drained_ic,         // from clk_ic, asynchronous
+  input  logic       clear_request,      // from hclk, asynchronous
+  input  logic [15:0] clear_seq,         // from hclk, held while clear_request is up
 
   input  logic wake_ack,           // port, asynchronous
   output logic wake_req,           // port
@@ -14,13 +16,17 @@ module snp_wake_aon (
 
   output logic granted,            // wake_req and synchronized wake_ack
   output logic session_idle,       // wake_req low and wake_ack seen low
-  output logic shadow_lost         // sticky, set by rst_aon_n, cleared only by software
+  output logic shadow_lost,        // sticky, set by every loss, cleared only by software
+  output logic [15:0] loss_seq,    // Gray count of losses
+  output logic loss_active,        // loss input, for clk_ic
+  output logic clear_ack
 );
 
   // SYNCHRONIZERS
   logic request;
-  logic lost;
-  logic clear_request;
+  logic ic_reset_n;
+  logic loss;
+  logic clear_seen;
   logic ack;
 
   snp_sync u_req_sync (
@@ -30,20 +36,36 @@ module snp_wake_aon (
     .q     (request)
   );
 
-  snp_sync u_lost_sync (
-    .clk   (clk_aon),
-    .rst_n (rst_n),
-    .d     (lost_ic),
-    .q     (lost)
+  // Every assertion of rst_ic_n is caught here, however short, and held
+  // until the second clk_aon edge after its release.
+  snp_rst_sync u_ic_rst_sync (
+    .clk       (clk_aon),
+    .rst_n_in  (rst_ic_n),
+    .rst_n_out (ic_reset_n)
   );
 
-  // hclk holds this level from a write of SHADOW_LOST until it reads the bit clear.
-  // A toggle here would be flipped by hresetn alone and clear the bit.
-  snp_sync u_clear_sync (
+  // LOSS_SEQ survives every reset but power-on.
+  logic por_sync_n;
+
+  snp_rst_sync u_por_sync (
+    .clk       (clk_aon),
+    .rst_n_in  (por_n),
+    .rst_n_out (por_sync_n)
+  );
+
+  snp_sync #(.RESET_VALUE(1'b1)) u_loss_sync (
     .clk   (clk_aon),
     .rst_n (rst_n),
-    .d     (lost_clear_toggle),
-    .q     (clear_request)
+    .d     (!ic_reset_n),
+    .q     (loss)
+  );
+
+  // A request still high across rst_aon_n counts as seen, so it is never taken.
+  snp_sync #(.RESET_VALUE(1'b1)) u_clear_sync (
+    .clk   (clk_aon),
+    .rst_n (rst_n),
+    .d     (clear_request),
+    .q     (clear_seen)
   );
 
   // The acknowledge counts as high until it has been sampled, so that a
@@ -102,21 +124,65 @@ module snp_wake_aon (
     .q     (drained)
   );
 
-  // Loss wins over clear
+  // LOSS SEQUENCE
+  logic        started_q;
+  logic        loss_q;
+  logic [15:0] loss_seq_q;
+  logic [15:0] loss_count;
+  logic [15:0] loss_count_next;
+  logic        loss_step;
+
+  assign loss_step = !started_q || (loss && !loss_q);
+
+  always_comb begin
+    loss_count[15] = loss_seq_q[15];
+    for (int bit_index = 14; bit_index >= 0; bit_index--) begin
+      loss_count[bit_index] = loss_count[bit_index + 1] ^ loss_seq_q[bit_index];
+    end
+  end
+
+  assign loss_count_next = loss_count + 16'd1;
+
+  always_ff @(posedge clk_aon) begin
+    if (!por_sync_n) begin
+      loss_seq_q <= '0;
+    end else if (rst_n && loss_step) begin
+      loss_seq_q <= loss_count_next ^ (loss_count_next >> 1);
+    end
+  end
+
+  // CLEAR HANDSHAKE
+  // Loss wins over a clear taken on the same edge. The acknowledge stays up
+  // four edges, so that a loss asserted before the take shows in STATUS
+  // before hclk can see the clear end.
+  logic       clear_ack_q;
+  logic [1:0] clear_hold_q;
+  logic       clear_take;
+
+  assign clear_take = clear_seen && !clear_ack_q;
+
   always_comb begin
     shadow_lost_next = shadow_lost_q;
-    if (lost) begin
+    if (loss_step || loss) begin
       shadow_lost_next = 1'b1;
-    end else if (clear_request) begin
+    end else if (clear_take && clear_seq == loss_seq_q) begin
       shadow_lost_next = 1'b0;
     end
   end
 
   always_ff @(posedge clk_aon) begin
     if (!rst_n) begin
+      started_q      <= 1'b0;
+      loss_q         <= 1'b1;
+      clear_ack_q    <= 1'b1;
+      clear_hold_q   <= '0;
       shadow_lost_q  <= 1'b1;
       wake_drained_q <= 1'b0;
     end else begin
+      started_q      <= 1'b1;
+      loss_q         <= loss;
+      clear_ack_q    <= clear_seen || clear_take || clear_hold_q != '0;
+      clear_hold_q   <= clear_take ? 2'd3 : clear_hold_q - 2'(clear_hold_q != '0);
       shadow_lost_q  <= shadow_lost_next;
       wake_drained_q <= drained && !shadow_lost_next;
     end
@@ -128,5 +194,8 @@ module snp_wake_aon (
   assign granted      = granted_q;
   assign session_idle = session_idle_q;
   assign shadow_lost  = shadow_lost_q;
+  assign loss_seq     = loss_seq_q;
+  assign loss_active  = loss_q;
+  assign clear_ack    = clear_ack_q;
 
 endmodule

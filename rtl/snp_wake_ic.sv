@@ -12,10 +12,10 @@ module snp_wake_ic (
   input  logic granted_aon,        // asynchronous
   input  logic session_idle_aon,   // asynchronous
   input  logic shadow_lost_aon,    // asynchronous
+  input  logic loss_active_aon,    // asynchronous, clk_aon has seen rst_ic_n
 
   output logic req_ic,             // to snp_wake_aon
   output logic drained_ic,         // to snp_wake_aon
-  output logic lost_ic,            // to snp_wake_aon
   output logic filter_block,       // to snp_status
   output logic online,
   output logic send_ok,            // granted and still requested: SNP out may send
@@ -28,6 +28,7 @@ module snp_wake_ic (
   logic granted;
   logic session_idle;
   logic shadow_lost;
+  logic loss_active;
 
   snp_sync u_live_sync (
     .clk   (clk),
@@ -57,6 +58,13 @@ module snp_wake_ic (
     .q     (shadow_lost)
   );
 
+  snp_sync u_loss_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (loss_active_aon),
+    .q     (loss_active)
+  );
+
   // REQUEST
   // After reset the request and the drained state wait for an idle session.
   // A session open across rst_ic_n has unknown credits, and an own
@@ -84,26 +92,33 @@ module snp_wake_ic (
   end
 
   // DRAINED AND LOST
-  // lost_q stays high from reset until clk_aon shows SHADOW_LOST set, and the
-  // filter stays blocked until that bit has been seen clear again.
+  // After reset the filter and the drained state wait until clk_aon has shown
+  // its loss input high and low again, and then SHADOW_LOST clear. No clear
+  // is taken while that input is high, so a clear seen after it names a
+  // LOSS_SEQ value read after this reset.
   logic drained_q;
-  logic lost_q;
+  logic loss_seen_q;
+  logic loss_settled_q;
+  logic lost_cleared_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drained_q <= 1'b0;
-      lost_q    <= 1'b1;
+      drained_q      <= 1'b0;
+      loss_seen_q    <= 1'b0;
+      loss_settled_q <= 1'b0;
+      lost_cleared_q <= 1'b0;
     end else begin
-      drained_q <= live && inval_idle && allowed_q;
-      lost_q    <= lost_q && !shadow_lost;
+      drained_q      <= live && inval_idle && allowed_q && lost_cleared_q;
+      loss_seen_q    <= loss_seen_q || loss_active;
+      loss_settled_q <= loss_settled_q || (loss_seen_q && !loss_active);
+      lost_cleared_q <= lost_cleared_q || (loss_settled_q && !shadow_lost);
     end
   end
 
   // OUTPUTS
   assign req_ic       = req_q;
   assign drained_ic   = drained_q;
-  assign lost_ic      = lost_q;
-  assign filter_block = lost_q || shadow_lost;
+  assign filter_block = !lost_cleared_q || shadow_lost;
   assign online       = live;
   assign send_ok      = send_ok_q;
   assign session_end  = session_idle;

@@ -41,27 +41,33 @@ reason = "power-controller inputs with no clock of ours, sampled by two-flop syn
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_wake_ic.*", "u_regs.*"]
-to = ["u_wake_aon.u_req_sync.meta_q", "u_wake_aon.u_drained_sync.meta_q", "u_wake_aon.u_lost_sync.meta_q", "u_wake_aon.u_clear_sync.meta_q"]
+to = ["u_wake_aon.u_req_sync.meta_q", "u_wake_aon.u_drained_sync.meta_q", "u_wake_aon.u_clear_sync.meta_q"]
 gated_by = ["u_wake_aon.shadow_lost"]
-reason = "request, drained and shadow-lost levels from clk_ic and the shadow-lost clear from hclk are levels held until the handshake answers. The drained synchronizer is held clear by the clk_aon register SHADOW_LOST, so that wake_drained waits for a sample taken after a clear"
+reason = "request and drained levels from clk_ic and the shadow-lost clear request from hclk are levels held until the handshake answers. The drained synchronizer is held clear by the clk_aon register SHADOW_LOST, so that wake_drained waits for a sample taken after a clear"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_wake_aon.*", "u_regs.*"]
-to = ["u_wake_ic.u_granted_sync.meta_q", "u_wake_ic.u_idle_sync.meta_q", "u_wake_ic.u_lost_sync.meta_q", "u_status.u_filter_sync.meta_q", "u_status.u_inj_sync.meta_q", "u_status.u_snap_sync.meta_q"]
-reason = "grant, idle session and shadow lost from clk_aon, and the filter enable, injection request and snapshot toggle from hclk"
+to = ["u_wake_ic.u_granted_sync.meta_q", "u_wake_ic.u_idle_sync.meta_q", "u_wake_ic.u_lost_sync.meta_q", "u_wake_ic.u_loss_sync.meta_q", "u_status.u_filter_sync.meta_q", "u_status.u_inj_sync.meta_q", "u_status.u_snap_sync.meta_q"]
+reason = "grant, idle session, shadow lost and the loss input from clk_aon, and the filter enable, injection request and snapshot toggle from hclk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_wake_aon.*", "u_status.*"]
-to = ["u_regs.u_status_sync.meta_q", "u_regs.u_lost_sync.meta_q", "u_regs.u_inj_sync.meta_q", "u_regs.u_snap_sync.meta_q"]
-reason = "status mirror, shadow lost, injection done and snapshot acknowledge into the hclk register file"
+to = ["u_regs.u_status_sync.meta_q", "u_regs.u_lost_sync.meta_q", "u_regs.u_seq_sync.meta_q", "u_regs.u_clear_ack_sync.meta_q", "u_regs.u_inj_sync.meta_q", "u_regs.u_snap_sync.meta_q"]
+reason = "status mirror, shadow lost, the 16-bit Gray loss count (one bit changes a step), clear acknowledge, injection done and snapshot acknowledge into the hclk register file"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.inj_mask*", "u_regs.snap_clear_log*"]
 to = ["u_status.inj_mask*", "u_status.log_*", "u_status.snap_data*"]
 reason = "the injection mask and the log-clear flag stay fixed in hclk while their request is up, and clk_ic loads from them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.clear_seq_q*"]
+to = ["u_wake_aon.shadow_lost_q", "u_wake_aon.wake_drained_q"]
+reason = "the clear value changes in hclk only when a clear starts, stays fixed while its request is up and for 64 hclk edges after the acknowledge, and clk_aon compares it only at the edge that takes the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,7 +79,7 @@ reason = "the snapshot words stay fixed in clk_ic after the acknowledge, and hcl
 scheme = "reset"
 from = ["rst_ic_n", "hresetn", "rst_aon_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through the reset synchronizer of its own domain"
+reason = "each reset asserts asynchronously and is released through the reset synchronizer of its own domain. rst_ic_n has a second one in clk_aon, whose output is sampled by a two-flop synchronizer there to count losses, and the three together reach the power-on synchronizer of the loss count"
 
 [[crossing]]
 scheme = "reset"
