@@ -639,6 +639,8 @@
   localparam int STATUS_WAKE_ACK     = 4;
   localparam int STATUS_CLUSTER_LIVE = 5;
   localparam int STATUS_INJ_PENDING  = 6;
+  localparam int STATUS_CLEAR_BUSY   = 7;
+  localparam int STATUS_LOSS_SEQ     = 16;   // 16 bits, Gray
 
   int   ahb_wait_limit = 200;
   logic ahb_busy       = 1'b0;

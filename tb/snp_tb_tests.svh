@@ -190,16 +190,52 @@
     close_filter_window(window, filter_expected, 4);
   endtask
 
+  function automatic logic [31:0] lost_clear_word(logic [15:0] loss_seq);
+    logic [31:0] word;
+    word = '0;
+    word[STATUS_SHADOW_LOST] = 1'b1;
+    word[STATUS_LOSS_SEQ +: 16] = loss_seq;
+    return word;
+  endfunction
+
+  task automatic wait_clear_idle(output logic [31:0] value);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      reg_read(REG_STATUS, value);
+      if (!value[STATUS_CLEAR_BUSY]) return;
+    end
+    give_up("STATUS.CLEAR_BUSY stays 1 for 200 reads");
+  endtask
+
   // Software clears SHADOW_LOST only once it reads as set, because the bit is set through synchronizers
   // some cycles after the reset. clk_ic must also have seen it set for filtering to be allowed again.
+  // A write that starts no clear is repeated, and a new loss is read again before its clear.
   task automatic clear_shadow_lost();
-    logic seen_set;
-    read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST before the clear");
+    logic [31:0] value;
+    logic [15:0] kept;
+    logic        seen_set;
+    int          rounds;
+    value = '0;
+    for (int attempt = 0; attempt < 30 && !value[STATUS_SHADOW_LOST]; attempt++) reg_read(REG_STATUS, value);
+    if (!value[STATUS_SHADOW_LOST]) report_error("STATUS.SHADOW_LOST stays 0 before the clear, expected 1");
+    kept     = value[STATUS_LOSS_SEQ +: 16];
     seen_set = !ic_in_reset && now - ic_released_at > 8;
-    reg_write(REG_STATUS, 32'h2);
     shadow_lost_expected   = 1'b0;
     shadow_lost_changed_at = now;
-    read_status_bit(STATUS_SHADOW_LOST, 1'b0, "SHADOW_LOST");
+
+    for (rounds = 1; rounds <= 64; rounds++) begin
+      reg_write(REG_STATUS, lost_clear_word(kept));
+      wait_clear_idle(value);
+      if (value[STATUS_LOSS_SEQ +: 16] == kept && !value[STATUS_SHADOW_LOST]) break;
+      if (value[STATUS_LOSS_SEQ +: 16] != kept) begin
+        note("a new loss came before the clear");
+        kept = value[STATUS_LOSS_SEQ +: 16];
+        if (!value[STATUS_SHADOW_LOST]) break;
+      end
+    end
+    if (value[STATUS_SHADOW_LOST]) begin
+      report_error($sformatf("STATUS.SHADOW_LOST stays 1 after %0d clears", rounds - 1));
+      shadow_lost_expected = 1'b1;
+    end
     if (seen_set) filter_allowed = 1'b1;
   endtask
 
@@ -440,8 +476,9 @@
   // costs an update slot.
   localparam int BURST_CYCLES = 512;
 
-  logic   burst_on    = 1'b0;
-  longint burst_start = 0;
+  logic   burst_on        = 1'b0;
+  longint burst_start     = 0;
+  int     burst_miss_bank = -1;    // -1 alternates banks 0 and 1
 
   // SharedClean lines that a burst hits, each at its burst cycle, in the bank snooped on that cycle
   logic [33:0] burst_hit_lines  [$];
@@ -452,7 +489,7 @@
       void'(burst_hit_cycles.pop_front());
       return burst_hit_lines.pop_front();
     end
-    return miss_line(set_in(int'(k % 2), below(256)));
+    return miss_line(set_in((burst_miss_bank >= 0) ? burst_miss_bank : int'(k % 2), below(256)));
   endfunction
 
   function automatic void burst_step();
@@ -471,10 +508,11 @@
     if (k % 2 == 0) void'(new_update(fresh_line(set_in(3, below(256))), below(4), ST_SC, OP_FILL, now + 1));
   endfunction
 
-  // Snoops on every cycle to banks 0 and 1 while an update is offered on every cycle to the four macros of
-  // banks 2 and 3, so that an update is ready for the RMW slot in every cycle.
-  localparam int STEADY_SNOOPS  = 96;
-  localparam int STEADY_UPDATES = 640;
+  // Snoops on every cycle to banks 0 and 1, or misses to burst_miss_bank alone, while an update is offered
+  // on every cycle to the four macros of banks 2 and 3, so that an update is ready for the RMW slot in every
+  // cycle.
+  int steady_snoop_count  = 96;
+  int steady_update_count = 640;
 
   logic   steady_on    = 1'b0;
   longint steady_start = 0;
@@ -486,11 +524,11 @@
     int     r;
     k = now + 1 - steady_start;
     if (k < 0) return;
-    if (k >= STEADY_UPDATES) begin
+    if (k >= steady_update_count) begin
       steady_on = 1'b0;
       return;
     end
-    if (k < STEADY_SNOOPS) begin
+    if (k < steady_snoop_count) begin
       r = new_snoop(burst_line(k), 5'(1 + below(12)));
       rec[r].not_before = 64'(now + 1);
       steady_snoops.push_back(r);
@@ -655,6 +693,7 @@
     int          hits;
     int          waiting;
     longint      worst;
+    longint      last_answer;
     logic [33:0] line;
     bring_up(1'b1);
     worst = 0;
@@ -793,8 +832,47 @@
     foreach (steady_snoops[i]) if (!rec[steady_snoops[i]].complete) waiting++;
     if (waiting > 0)
       report_error($sformatf("%0d of %0d snoops still unanswered after %0d cycles of updates", waiting,
-                             STEADY_SNOOPS, STEADY_UPDATES));
-    subtest_done($sformatf("%0d of %0d snoops unanswered at the end of the update stream", waiting, STEADY_SNOOPS));
+                             steady_snoop_count, steady_update_count));
+    subtest_done($sformatf("%0d of %0d snoops unanswered at the end of the update stream", waiting, steady_snoop_count));
+
+    // Six hits in bank 1 go back to back and every later snoop misses in bank 0, so from the first clear on
+    // every cycle offers both an update and a clear. The first of them goes to the update, with fewer than
+    // four clears waiting. Once four wait the two must alternate, so the clears work down to three while
+    // updates still come on every cycle. S1 then has five free clear places and may keep four snoops in
+    // flight, and 160 misses take about 200 cycles. Updates that kept the slot would leave six clears
+    // waiting and let two snoops into flight.
+    subtest("clears and updates alternate once four clears wait");
+    drain_all();
+    cycles(50);
+    for (int i = 0; i < 6; i++) begin
+      line = line_of(set_in(1, 190 + i), 24'h0b8000 + 24'(i));
+      void'(new_update(line, i, ST_SC, OP_FILL));
+      burst_hit_lines.push_back(line);
+      burst_hit_cycles.push_back(longint'(1 + i));
+    end
+    wait_quiet(20);
+    steady_snoops.delete();
+    burst_miss_bank     = 0;
+    steady_snoop_count  = 160;
+    steady_update_count = 320;
+    steady_start = now + 2;
+    steady_on    = 1'b1;
+    while (steady_on) cycles(1);
+    waiting     = 0;
+    last_answer = 0;
+    foreach (steady_snoops[i]) begin
+      r = steady_snoops[i];
+      if (!rec[r].complete) waiting++;
+      else if (longint'(rec[r].done_at) - steady_start > last_answer) last_answer = longint'(rec[r].done_at) - steady_start;
+    end
+    if (waiting > 0)
+      report_error($sformatf("%0d of %0d snoops still unanswered after %0d cycles of updates", waiting,
+                             steady_snoop_count, steady_update_count));
+    subtest_done($sformatf("%0d of %0d snoops unanswered at the end of the update stream, the last answered in cycle %0d",
+                           waiting, steady_snoop_count, last_answer));
+    burst_miss_bank     = -1;
+    steady_snoop_count  = 96;
+    steady_update_count = 640;
     finish_run();
   endtask
 
@@ -1736,6 +1814,7 @@
     logic [33:0] line_clean [2];
     logic [33:0] line_unique [6];
     logic [31:0] value;
+    logic [31:0] status_before;
     int          r [8];
     int          u;
     int          first;
@@ -1897,6 +1976,7 @@
     subtest_done();
 
     subtest("hresetn alone in mid-traffic, transfer dropped, transfers on the first three edges after release");
+    reg_read(REG_STATUS, status_before);
     stream_banks  = 4'b1111;
     stream_period = 2;
     stream_on     = 1'b1;
@@ -1935,6 +2015,11 @@
     set_filter(1'b1);
     close_filter_window(window, 1'b1, 4);
     read_expect(REG_ECC_INJ, 32'h0, "ECC_INJ after hresetn");
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_LOSS_SEQ +: 16] != status_before[STATUS_LOSS_SEQ +: 16] ||
+        value[STATUS_SHADOW_LOST] != status_before[STATUS_SHADOW_LOST])
+      report_error($sformatf("hresetn alone changed LOSS_SEQ or SHADOW_LOST (STATUS %08h before, %08h after)",
+                             status_before, value));
     stream_on = 1'b0;
     wait_quiet(40);
     read_expect(REG_FILT_CNT, 32'(filtered_expected), "FILT_CNT kept through hresetn");
@@ -2052,12 +2137,171 @@
     pc_own_wake = 1'b0;
     wait_rest();
     subtest_done($sformatf("first SharedClean hit %0d cycles after rst_ic_n release", longint'(rec[r[0]].arrival) - ic_released_at));
+
+    // The cluster stays online, so wake_drained rises whenever SHADOW_LOST is wrongly clear.
+    for (int kind = 0; kind < 2; kind++) begin
+      logic  aon_reset;
+      int    not_busy;
+      int    wrong_sequence;
+      string reset_name;
+      aon_reset  = kind == 0;
+      reset_name = aon_reset ? "rst_aon_n" : "rst_ic_n";
+      subtest($sformatf("SHADOW_LOST clear against %s on each clk_aon edge of its crossing", reset_name));
+      pc_own_wake = 1'b1;
+      wait_cores_running(6000, "before the clears");
+      not_busy = 0;
+      wrong_sequence = 0;
+      // mid-cycle as well on the edges around the take
+      for (int edge_number = 0; edge_number <= 8; edge_number++) begin
+        lost_clear_race(aon_reset, edge_number, 0.5, not_busy, wrong_sequence);
+        if (edge_number <= 4) lost_clear_race(aon_reset, edge_number, 26.0, not_busy, wrong_sequence);
+      end
+      if (not_busy > 0) report_error($sformatf("CLEAR_BUSY read 0 right after %0d of 14 clears", not_busy));
+      if (wrong_sequence > 0)
+        report_error($sformatf("LOSS_SEQ did not advance by exactly one step in %0d of 14 resets", wrong_sequence));
+      pc_own_wake = 1'b0;
+      wait_rest();
+      subtest_done();
+    end
+
+    // Asserted just after a clk_aon edge, a short rst_ic_n is over well before clk_aon sets SHADOW_LOST, so
+    // hclk still takes the FILTER_EN write. clk_ic must not turn the filter on from it, then or after the clear.
+    subtest("FILTER_EN written between a short rst_ic_n and SHADOW_LOST");
+    set_filter(1'b0);
+    @(posedge clk_aon);
+    #1;
+    pulse_ic_reset();
+    reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_CTRL, value);
+    ctrl_expected = value[0];
+    read_status_bit(STATUS_FILTER_ON, 1'b0, "FILTER_ON after a FILTER_EN write right after rst_ic_n", 1);
+    wait_initialized();
+    clear_shadow_lost();
+    repeat (20) @(posedge hclk);
+    read_status_bit(STATUS_FILTER_ON, 1'b0, "FILTER_ON after the clear with no new FILTER_EN change", 1);
+    set_filter(1'b0);
+    set_filter(1'b1);
+    subtest_done(ctrl_expected ? "the write was taken" : "the write was refused");
     finish_run();
+  endtask
+
+  function automatic logic [15:0] gray_step(logic [15:0] gray);
+    logic [15:0] count;
+    count[15] = gray[15];
+    for (int bit_index = 14; bit_index >= 0; bit_index--) count[bit_index] = count[bit_index + 1] ^ gray[bit_index];
+    count = count + 16'd1;
+    return count ^ (count >> 1);
+  endfunction
+
+  // SHADOW_LOST CLEAR AGAINST A RESET
+  int     aon_edge_count   = 0;
+  int     drained_low_from = -1;     // clk_aon edge from which wake_drained must be low
+  string  drained_case     = "";
+  logic   lost_poll_on     = 1'b0;
+  int     lost_poll_reads  = 0;
+  logic   lost_poll_busy   = 1'b0;   // CLEAR_BUSY on the first read after the write
+  longint lost_zero_at     = -1;
+
+  always @(posedge clk_aon) begin
+    aon_edge_count++;
+    if (drained_low_from >= 0 && aon_edge_count >= drained_low_from && wake_drained) begin
+      report_error($sformatf("%s: wake_drained high while SHADOW_LOST is set", drained_case));
+      drained_low_from = -1;
+    end
+  end
+
+  // software reading STATUS after its write
+  initial begin
+    logic [31:0] value;
+    forever begin
+      wait (lost_poll_on);
+      reg_read(REG_STATUS, value);
+      lost_poll_reads++;
+      if (lost_poll_reads == 1) lost_poll_busy = value[STATUS_CLEAR_BUSY];
+      if (!value[STATUS_SHADOW_LOST] && lost_zero_at < 0) lost_zero_at = now;
+    end
+  end
+
+  // The loss that software reads before the clear comes from rst_aon_n. A clear request still high when a
+  // second rst_aon_n ends must not be taken, and a loss input that rises after the take sets the bit again.
+  // The loss input may take four clk_aon edges to set SHADOW_LOST, so wake_drained is judged from the fifth.
+  task automatic lost_clear_race(logic aon_reset, int edge_number, real offset_ns, inout int not_busy,
+                                 inout int wrong_sequence);
+    logic [31:0] value;
+    logic [15:0] kept;
+    int          case_errors;
+    int          reset_edge;
+    longint      asserted_at;
+    longint      start;
+    string       name;
+    string       seen;
+    name = aon_reset ? "rst_aon_n" : "rst_ic_n";
+    name = $sformatf("%s on clk_aon edge %0d +%0.1f ns after the write", name, edge_number, offset_ns);
+    case_errors = errors;
+
+    // a cleared start, then the loss that software reads
+    if (shadow_lost_expected) clear_shadow_lost();
+    drained_case     = name;
+    drained_low_from = aon_edge_count + 6;
+    pulse_aon_reset();
+    wait_clear_idle(value);
+    if (!value[STATUS_SHADOW_LOST]) report_error($sformatf("%s: SHADOW_LOST reads 0 after rst_aon_n", name));
+    kept = value[STATUS_LOSS_SEQ +: 16];
+
+    // the clear, then the reset while software polls STATUS
+    reg_write(REG_STATUS, lost_clear_word(kept));
+    drained_low_from       = -1;
+    shadow_lost_expected   = 1'b0;
+    shadow_lost_changed_at = now;
+    lost_zero_at    = -1;
+    lost_poll_reads = 0;
+    lost_poll_busy  = 1'b0;
+    lost_poll_on    = 1'b1;
+    repeat (edge_number) @(posedge clk_aon);
+    #(offset_ns);
+    asserted_at      = now;
+    reset_edge       = aon_edge_count;
+    drained_low_from = reset_edge + 5;
+    if (aon_reset) begin
+      rst_aon_n = 1'b0;
+      shadow_lost_expected   = 1'b1;
+      shadow_lost_changed_at = now;
+      aon_cycles(3);
+      #1;
+      rst_aon_n = 1'b1;
+      note("rst_aon_n released");
+    end else begin
+      pulse_ic_reset();
+      wait_initialized();
+    end
+    while (aon_edge_count < reset_edge + 10) @(posedge clk_aon);
+    lost_poll_on = 1'b0;
+    wait (request.size() == requests_served);
+    if (!lost_poll_busy) not_busy++;
+
+    // the loss that came after the write stands
+    wait_clear_idle(value);
+    seen = (lost_zero_at >= 0 && lost_zero_at <= asserted_at) ? "cleared before the reset" : "not seen cleared before the reset";
+    if (value[STATUS_LOSS_SEQ +: 16] != gray_step(kept)) wrong_sequence++;
+    drained_low_from = -1;
+
+    // a fresh read and clear still works
+    if (value[STATUS_SHADOW_LOST]) begin
+      clear_shadow_lost();
+      start = now;
+      while (!wake_drained && now - start < 1500) cycles(8);
+      if (!wake_drained) report_error($sformatf("%s: wake_drained stays low after SHADOW_LOST was cleared again", name));
+    end else begin
+      report_error($sformatf("%s: SHADOW_LOST reads 0 after the reset (%s)", name, seen));
+      shadow_lost_expected = 1'b0;
+    end
+    $display("%s:   %s, %s, LOSS_SEQ %04h then %04h: %s", test_name, name, seen, kept, value[STATUS_LOSS_SEQ +: 16],
+             (errors == case_errors) ? "ok" : $sformatf("FAILED (%0d errors)", errors - case_errors));
   endtask
 
   // Another slave stretches its write data phase while the next address phase, to this block, waits on
   // the bus. The block may take that address phase only on the edge where hready is high again.
-  task automatic write_behind_other_slave(logic [11:0] address, logic [31:0] value, int waits);
+  task automatic write_behind_other_slave(logic [11:0] address, logic [31:0] value, int waits, logic [31:0] other_data);
     wait (!ahb_busy && request.size() == requests_served);
     @(posedge hclk);
     hsel   <= 1'b0;
@@ -2067,7 +2311,7 @@
     hsize  <= 3'd2;
     @(posedge hclk);
     other_ready <= 1'b0;
-    hwdata      <= 32'hffff_ffff;
+    hwdata      <= other_data;
     hsel        <= 1'b1;
     haddr       <= address;
     repeat (waits) @(posedge hclk);
@@ -2086,7 +2330,8 @@
 
     // the other slave's write data would clear SHADOW_LOST if the block took the address phase early
     subtest("address phase held by another slave's wait states");
-    write_behind_other_slave(REG_STATUS, 32'h0, 6);
+    wait_clear_idle(value);
+    write_behind_other_slave(REG_STATUS, 32'h0, 6, lost_clear_word(value[STATUS_LOSS_SEQ +: 16]));
     aon_cycles(6);
     read_status_bit(STATUS_SHADOW_LOST, 1'b1, "SHADOW_LOST after a write of 0 behind another slave", 1);
     subtest_done();
