@@ -53,6 +53,44 @@ proc region_roots {} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TREE BUFFERS
+# The tree builder can leave a buffer far from both its driver and its
+# loads: in one run the first buffer below the bank 0 gate stood 44 um east
+# of the gate, in bank 1, and its loads 20 to 45 um back west, which made
+# bank 0's flops 60 ps later than the other banks. Each tree buffer more than
+# 10 um from the middle of its loads moves there, and detailed placement
+# legalizes it afterwards.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  if {[llength $points] == 0} {
+    continue
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > 10 * $dbu} {
+    $inst setLocation [expr {$x - $x % 54}] [expr {$y - $y % 270}]
+    incr moved
+  }
+}
+estimate_parasitics -placement
+utl::report "Clock balance: $moved tree buffers moved to the middle of their loads"
+
 # LEAF DRIVERS
 # A leaf buffer whose flop clock pins see more than the leaf slew target is
 # swapped for the next larger SLVT buffer. The target sits below the 60 ps
