@@ -121,7 +121,7 @@ set_false_path -hold -from [get_clocks {clk_ic clk_aon}] -to $hclk_capture
 # request (hclk), and the SHADOW_LOST and wake_drained registers, which read
 # the held clear value only on a synchronized request.
 set clk_aon_capture [get_cells {u_wake_aon.u_req_sync.meta_q* u_wake_aon.u_drained_sync.meta_q* u_wake_aon.u_clear_sync.meta_q*
-    u_wake_aon.shadow_lost_q* u_wake_aon.wake_drained_q*}]
+    u_wake_aon.shadow_lost* u_wake_aon.wake_drained*}]
 
 # Asynchronous crossing into clk_aon, sampled by a synchronizer or qualified by one.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {clk_ic hclk}] -to $clk_aon_capture

@@ -65,8 +65,8 @@ reason = "the injection mask and the log-clear flag stay fixed in hclk while the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.clear_seq_q*"]
-to = ["u_wake_aon.shadow_lost_q", "u_wake_aon.wake_drained_q"]
+from = ["u_regs.clear_seq*"]
+to = ["u_wake_aon.shadow_lost", "u_wake_aon.wake_drained"]
 reason = "the clear value changes in hclk only when a clear starts, stays fixed while its request is up and for 64 hclk edges after the acknowledge, and clk_aon compares it only at the edge that takes the synchronized request"
 
 [[crossing]]
