@@ -189,7 +189,7 @@ foreach round {0 1 2} {
     set inst [$driver getInst]
     set name [$inst getName]_split$round
     set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-    set buffer_net [odb::dbNet_create $block $name]
+    set buffer_net [odb::dbNet_create $block ${name}_out]
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect [[$inst findITerm A] getNet]
     [$buffer findITerm Y] connect $buffer_net

@@ -38,9 +38,10 @@ proc buffer_ports {block master_name prefix} {
       continue
     }
     set net [$bterm getNet]
-    set name ${prefix}[regsub -all {\W} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block $master $name]
-    set port_net [odb::dbNet_create $block $name]
+    # The netlist writer fails on an instance and a net of one name.
+    set name [regsub -all {\W} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master ${prefix}$name]
+    set port_net [odb::dbNet_create $block port_$name]
     $bterm disconnect
     $bterm connect $port_net
     if {[$bterm getIoType] eq "INPUT"} {
