@@ -37,18 +37,21 @@ proc buffer_ports {block master_name prefix} {
     if {![port_needs_buffer $bterm]} {
       continue
     }
-    set net [$bterm getNet]
-    # The netlist writer fails on an instance and a net of one name.
+    # The port keeps its net, so that the netlist names no wire after a port
+    # it does not carry, and the logic moves to a new net behind the buffer.
+    set port_net [$bterm getNet]
     set name [regsub -all {\W} [$bterm getName] _]
     set buffer [odb::dbInst_create $block $master ${prefix}$name]
-    set port_net [odb::dbNet_create $block port_$name]
-    $bterm disconnect
-    $bterm connect $port_net
+    set logic_net [odb::dbNet_create $block ${prefix}${name}_net]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $logic_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
       [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
+      [$buffer findITerm Y] connect $logic_net
     } else {
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $logic_net
       [$buffer findITerm Y] connect $port_net
     }
 
