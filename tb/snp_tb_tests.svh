@@ -2164,6 +2164,11 @@
       subtest_done();
     end
 
+    subtest("LOSS_SEQ steps on the third clk_aon edge after rst_aon_n");
+    loss_step_timing();
+    clear_shadow_lost();
+    subtest_done(loss_step_detail);
+
     // Asserted just after a clk_aon edge, a short rst_ic_n is over well before clk_aon sets SHADOW_LOST, so
     // hclk still takes the FILTER_EN write. clk_ic must not turn the filter on from it, then or after the clear.
     subtest("FILTER_EN written between a short rst_ic_n and SHADOW_LOST");
@@ -2297,6 +2302,127 @@
     end
     $display("%s:   %s, %s, LOSS_SEQ %04h then %04h: %s", test_name, name, seen, kept, value[STATUS_LOSS_SEQ +: 16],
              (errors == case_errors) ? "ok" : $sformatf("FAILED (%0d errors)", errors - case_errors));
+  endtask
+
+  // LOSS_SEQ STEP AFTER RST_AON_N
+  logic    aon_edge_log_on  = 1'b0;
+  realtime aon_edge_times [$];
+  realtime hclk_rise_at     = 0.0;
+  realtime hclk_period_ns   = 5.0;
+  string   loss_step_detail = "";
+
+  always @(posedge clk_aon) begin
+    if (aon_edge_log_on) aon_edge_times.push_back($realtime);
+  end
+
+  always @(posedge hclk) begin
+    hclk_period_ns = $realtime - hclk_rise_at;
+    hclk_rise_at   = $realtime;
+  end
+
+  // LOSS_SEQ steps on the third clk_aon edge after the release (step_at), the first at which the clk_aon
+  // logic acts. hclk takes it through a two-flop synchronizer, so a STATUS read whose data phase ends before
+  // step_at + 2 hclk periods must still show the old value. A STATUS read has no wait states and its data is
+  // no older than its address phase, so a read whose address phase is sampled at step_at + 3 periods or later
+  // must show the new value. A step on the second or the fourth edge misses this window by over 35 ns.
+  task automatic loss_step_timing();
+    logic [31:0] value;
+    logic [15:0] old_seq;
+    logic [15:0] new_seq;
+    logic [15:0] seen [$];
+    realtime     read_end [$];
+    realtime     edge_at;
+    realtime     previous_edge_at;
+    realtime     aon_period_ns;
+    realtime     step_at;
+    realtime     second_edge_at;
+    realtime     release_at;
+    realtime     posted_at;
+    realtime     phase;
+    realtime     first_new_at;
+    realtime     last_old_at;
+    int          ticket;
+    int          early;
+    int          late;
+    int          foreign;
+
+    // hold clk_aon in reset, LOSS_SEQ is frozen
+    wait (!ahb_busy && request.size() == requests_served);
+    @(posedge clk_aon);
+    #3;
+    rst_aon_n = 1'b0;
+    shadow_lost_expected   = 1'b1;
+    shadow_lost_changed_at = now;
+    aon_cycles(2);
+    reg_read(REG_STATUS, value);
+    old_seq = value[STATUS_LOSS_SEQ +: 16];
+    new_seq = gray_step(old_seq);
+
+    // The release goes 20 ns after a clk_aon edge. That edge is picked so that the third edge after the
+    // release lies at least 1 ns from every hclk edge, which keeps the bounds off the edges that end reads.
+    @(posedge clk_aon);
+    edge_at = $realtime;
+    do begin
+      previous_edge_at = edge_at;
+      @(posedge clk_aon);
+      edge_at       = $realtime;
+      aon_period_ns = edge_at - previous_edge_at;
+      step_at       = edge_at + 3.0 * aon_period_ns;
+      phase         = step_at - hclk_rise_at - hclk_period_ns * $floor((step_at - hclk_rise_at) / hclk_period_ns);
+    end while (phase < 1.0 || phase > hclk_period_ns - 1.0);
+    #20;
+    release_at = $realtime;
+    aon_edge_times.delete();
+    aon_edge_log_on        = 1'b1;
+    rst_aon_n              = 1'b1;
+    shadow_lost_changed_at = now;
+    note("rst_aon_n released");
+
+    // back-to-back STATUS reads, each driven 0.2 ns after the last one ends
+    @(posedge hclk);
+    #0.2;
+    while ($realtime < release_at + 4.5 * aon_period_ns) begin
+      ticket    = post_transfer(REG_STATUS, 1'b0, '0, 3'd2, 1'b1);
+      posted_at = $realtime;
+      wait (requests_served > ticket);
+      if (!result_done[ticket]) give_up("STATUS read after rst_aon_n dropped");
+      if ($realtime - posted_at > 2.0 * hclk_period_ns) give_up("bench: a STATUS read took wait states");
+      read_end.push_back($realtime);
+      seen.push_back(result_data[ticket][STATUS_LOSS_SEQ +: 16]);
+      #0.2;
+    end
+    aon_edge_log_on = 1'b0;
+    if (aon_edge_times.size() < 3) give_up("bench: fewer than three clk_aon edges logged after rst_aon_n");
+    second_edge_at = aon_edge_times[1];
+    step_at        = aon_edge_times[2];
+
+    // judge every read against the window
+    early        = 0;
+    late         = 0;
+    foreign      = 0;
+    first_new_at = -1.0;
+    last_old_at  = -1.0;
+    foreach (seen[i]) begin
+      if (seen[i] != old_seq && seen[i] != new_seq) foreign++;
+      if (seen[i] == new_seq && first_new_at < 0.0) first_new_at = read_end[i];
+      if (seen[i] == old_seq) last_old_at = read_end[i];
+      if (seen[i] != old_seq && read_end[i] < step_at + 2.0 * hclk_period_ns) early++;
+      if (seen[i] != new_seq && read_end[i] - hclk_period_ns >= step_at + 3.0 * hclk_period_ns) late++;
+    end
+    if (foreign > 0)
+      report_error($sformatf("LOSS_SEQ read neither %04h nor its next step %04h in %0d of %0d STATUS reads after rst_aon_n",
+                             old_seq, new_seq, foreign, seen.size()));
+    if (early > 0)
+      report_error({$sformatf("LOSS_SEQ stepped from %04h too early, in a read ending %0.1f ns after the third ", old_seq,
+                              first_new_at - step_at),
+                    $sformatf("clk_aon edge after rst_aon_n (%0.1f ns after the second), %0d such reads",
+                              first_new_at - second_edge_at, early)});
+    if (late > 0)
+      report_error({$sformatf("LOSS_SEQ stepped from %04h to %04h too late, a read ending %0.1f ns after the third ", old_seq,
+                              new_seq, last_old_at - step_at),
+                    $sformatf("clk_aon edge after rst_aon_n still shows %04h, %0d such reads", old_seq, late)});
+    loss_step_detail = $sformatf("LOSS_SEQ %04h then %04h, %0d reads, last old %0.1f ns and first new %0.1f ns after the edge",
+                                 old_seq, new_seq, seen.size(), last_old_at - step_at, first_new_at - step_at);
   endtask
 
   // Another slave stretches its write data phase while the next address phase, to this block, waits on
