@@ -186,7 +186,12 @@ VIEW_THREADS    ?= 2
 # VIEW_PARASITICS=estimate its placement parasitics stand in, to try the views.
 VIEW_PARASITICS ?= extract
 
-VIEW_CORNERS = slow fast
+# The constraints must name the cells of the database, so the views of an
+# older database take the SDC of its own commit from VIEW_CONSTRAINTS.
+VIEW_CONSTRAINTS ?= constraints
+
+# Corners and their files carry sign-off's names.
+VIEW_CORNERS = SS TT FF
 VIEW_MODES   = func shift
 
 VIEW_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
@@ -197,34 +202,44 @@ view_session = $(VIEW_ENV) $(2) $(VIEW_OPENROAD) flow/views/$(1).tcl > $(VIEW_WO
 view_check = test -s $(1) || { echo "views: $(1) was not written or is empty"; exit 1; }
 
 .PHONY: views views-input views-gds views-netlist views-lef views-spef views-lib views-sdc \
-        $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
+        views-check views-check-selftest \
+        $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%) \
+        $(VIEW_CORNERS:%=views-signoff-timing-%)
 
-views: views-gds views-netlist views-lef views-spef views-lib views-sdc
+views: views-gds views-netlist views-lef views-spef views-lib views-sdc $(VIEW_CORNERS:%=views-signoff-timing-%)
 	ls -l $(VIEW_DIR)
+	$(call views_check_run,,check)
 
 views-input:
 	@test -s $(VIEW_DB) || { echo "views: no database at $(VIEW_DB). Run make final, or give VIEW_DB."; exit 1; }
 	mkdir -p $(VIEW_WORK)
 
 # The corners' Liberty lists and the RC files are taken from the flow's own
-# configuration, so the views see the libraries that the flow used.
+# configuration, so the views see the libraries that the flow used. The flow
+# keeps no typical list, so TT takes the platform's TC libraries and the same
+# SRAM view as the other corners.
 $(VIEW_WORK)/platform.tcl: flow/config.mk
 	mkdir -p $(@D)
-	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-RCX_RULES print-SET_RC_TCL print-PLATFORM_TCL | sed -n \
-	  -e 's/^SLOW_LIB_FILES: *\(.*\)/set liberty_files(slow) {\1}/p' \
-	  -e 's/^FAST_LIB_FILES: *\(.*\)/set liberty_files(fast) {\1}/p' \
+	$(ORFS) print-SLOW_LIB_FILES print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS print-FAST_LIB_FILES \
+	  print-RCX_RULES print-SET_RC_TCL print-PLATFORM_TCL | sed -n \
+	  -e 's/^SLOW_LIB_FILES: *\(.*\)/set liberty_files(SS) {\1}/p' \
+	  -e 's/^TC_NLDM_LIB_FILES: *\(.*\)/set liberty_files(TT) {\1}/p' \
+	  -e 's/^ADDITIONAL_LIBS: *\(.*\)/lappend liberty_files(TT) {*}{\1}/p' \
+	  -e 's/^FAST_LIB_FILES: *\(.*\)/set liberty_files(FF) {\1}/p' \
 	  -e 's/^RCX_RULES: *\(.*\)/set extraction_rules {\1}/p' \
 	  -e 's/^SET_RC_TCL: *\(.*\)/set rc_script {\1}/p' \
 	  -e 's/^PLATFORM_TCL: *\(.*\)/set platform_script {\1}/p' > $@.tmp
-	test $$(grep -c ' {/' $@.tmp) -eq 5
+	test $$(grep -c ' {/' $@.tmp) -eq 6 && grep -q '^lappend liberty_files(TT) {\*}{/.*fakeram' $@.tmp
 	mv $@.tmp $@
 
-# write_timing_model counts an input's driving cell into every arc, and the
-# top would count its own driver again, so the model's copy drops it.
-$(VIEW_WORK)/func_model.sdc: constraints/func.sdc
+# A driving cell on a clock pin would go into every clock arrival of the
+# model, while the top drives that pin from its own tree, so the model's copy
+# keeps the limits' BUFx2 on the data inputs alone, as sign-off times them.
+$(VIEW_WORK)/func_model.sdc: $(VIEW_CONSTRAINTS)/func.sdc
 	mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@.tmp
-	! grep -q set_driving_cell $@.tmp
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\] *$$/\1[all_inputs -no_clocks]/' $< > $@.tmp
+	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@.tmp
+	! grep '^set_driving_cell' $@.tmp | grep -v -q 'all_inputs -no_clocks'
 	mv $@.tmp $@
 
 # Layout and netlist
@@ -248,9 +263,9 @@ views-lef: views-input
 	@$(call view_check,$(VIEW_DIR)/merano_snp.lef)
 
 # Parasitics and timing models
-# The platform has a single extraction model, so the slow and fast SPEF hold
-# the same RC. Each corner still gets sessions of its own, because with both
-# corners loaded the fast model takes the slow clock-to-output.
+# The platform has a single extraction model, so the three SPEF hold the same
+# RC. Each corner still gets sessions of its own, because with several
+# corners loaded one model takes another corner's clock-to-output.
 views-spef: $(VIEW_CORNERS:%=views-spef-%)
 
 $(VIEW_CORNERS:%=views-spef-%): views-spef-%: views-input $(VIEW_WORK)/platform.tcl
@@ -270,11 +285,57 @@ $(VIEW_CORNERS:%=views-lib-%): views-lib-%: views-spef-% $(VIEW_WORK)/func_model
 # The reference register of each port budget is chosen at the slow corner.
 views-sdc: $(VIEW_MODES:%=views-sdc-%)
 
-$(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef-slow
+$(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef-SS
 	rm -f $(VIEW_DIR)/merano_snp_$*.sdc
-	$(call view_session,constraints,VIEW_CORNER=slow VIEW_SPEF=$(VIEW_DIR)/merano_snp_slow.spef \
-	  VIEW_SDC=constraints/$*.sdc VIEW_OUTPUT=$(VIEW_DIR)/merano_snp_$*.sdc,sdc_$*)
+	$(call view_session,constraints,VIEW_CORNER=SS VIEW_SPEF=$(VIEW_DIR)/merano_snp_SS.spef \
+	  VIEW_SDC=$(VIEW_CONSTRAINTS)/$*.sdc VIEW_OUTPUT=$(VIEW_DIR)/merano_snp_$*.sdc,sdc_$*)
 	@$(call view_check,$(VIEW_DIR)/merano_snp_$*.sdc)
+
+# Check
+# The views are held to the pin-order file and to each other, and each
+# corner's model to sign-off's timing of the same port paths. That timing is
+# taken again, port by port, from the inputs that sign-off's own run in
+# VIEW_SIGNOFF_DIR loaded.
+VIEW_SIGNOFF_DIR ?= build/signoff
+
+$(VIEW_CORNERS:%=views-signoff-timing-%): views-signoff-timing-%: views-input
+	rm -f $(VIEW_WORK)/signoff_timing_$*.tsv
+	PORT_SIGNOFF_DIR=$(VIEW_SIGNOFF_DIR) PORT_MODE=func PORT_CORNER=$* PORT_OUTPUT=$(VIEW_WORK)/signoff_timing_$*.tsv \
+	  $(VIEW_OPENROAD) scripts/views/port_timing.tcl > $(VIEW_WORK)/signoff_timing_$*.log 2>&1 || \
+	  { tail -n 20 $(VIEW_WORK)/signoff_timing_$*.log; echo "views: sign-off timing of $* failed, see $(VIEW_WORK)/signoff_timing_$*.log"; exit 1; }
+	@$(call view_check,$(VIEW_WORK)/signoff_timing_$*.tsv)
+
+VIEW_CHECK_FILES = --lef $(VIEW_DIR)/merano_snp.lef --netlist $(VIEW_DIR)/merano_snp.v --pin-order flow/pin_order.cfg \
+  --constraints $(VIEW_CONSTRAINTS)/func.sdc \
+  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEW_DIR)/merano_snp_$(corner).lib \
+    --port-timing $(corner)=$(VIEW_WORK)/signoff_timing_$(corner).tsv) \
+  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEW_DIR)/merano_snp_$(mode).sdc)
+
+# $(call views_check_run,ARGUMENTS,LOG) runs the check, with files given in
+# ARGUMENTS in place of some views, prints its log and exits with its status.
+views_check_run = python3 scripts/views/check_views.py $(VIEW_CHECK_FILES) $(1) > $(VIEW_WORK)/$(2).log 2>&1; \
+  status=$$?; cat $(VIEW_WORK)/$(2).log; exit $$status
+
+views-check:
+	$(call views_check_run,,check)
+
+# The check must reject a copy of the LEF in which two pins have swapped
+# places, and a copy of the TT model with one setup arc edited.
+VIEW_SELFTEST = $(VIEW_WORK)/selftest
+
+views-check-selftest:
+	mkdir -p $(VIEW_SELFTEST)
+	@echo "views-check-selftest: the LEF with upd_valid and hwrite swapped must fail"
+	sed -f tests/cases/own/views_lef_swapped_pins.sed $(VIEW_DIR)/merano_snp.lef > $(VIEW_SELFTEST)/merano_snp.lef
+	! cmp -s $(VIEW_DIR)/merano_snp.lef $(VIEW_SELFTEST)/merano_snp.lef
+	! ( $(call views_check_run,--lef $(VIEW_SELFTEST)/merano_snp.lef,selftest/lef_swapped_pins) )
+	grep -q '^FAIL LEF pins: .*upd_valid is on the west edge' $(VIEW_SELFTEST)/lef_swapped_pins.log
+	@echo "views-check-selftest: the TT model with the setup arc of upd_valid edited must fail"
+	sed -f tests/cases/own/views_lib_edited_arc.sed $(VIEW_DIR)/merano_snp_TT.lib > $(VIEW_SELFTEST)/merano_snp_TT.lib
+	! cmp -s $(VIEW_DIR)/merano_snp_TT.lib $(VIEW_SELFTEST)/merano_snp_TT.lib
+	! ( $(call views_check_run,--liberty TT=$(VIEW_SELFTEST)/merano_snp_TT.lib,selftest/lib_edited_arc) )
+	grep -q '^FAIL timing TT update: .*upd_valid setup' $(VIEW_SELFTEST)/lib_edited_arc.log
+	@echo "views-check-selftest: both copies were rejected"
 
 # SIGN-OFF
 # The sign-off command judges the routed layout in both modes at both

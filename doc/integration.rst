@@ -9,6 +9,9 @@ the rest to the cluster's snoop port once the cluster is awake. It stays
 correct only if the interconnect, the cluster and the power controller keep
 the rules below.
 
+Figures in these notes come from run r02, the routed layout recorded in its
+run record, and each one names its source. They will move with the next run.
+
 Instances and node IDs
 ----------------------
 
@@ -41,10 +44,10 @@ updates accepted at least one cycle before its flit arrives.
 The shadow tag holds PA[39:16] and no NS bit, and the update port carries no
 NS bit either. One physical line cached under both security states would
 share one way, and a clear for one copy would remove the other. The system
-must not let the cluster cache one line under both states. ``upd_data`` must stay stable while
-``upd_valid`` is high and ``upd_ready`` low, and ``upd_ready`` may be low in
-any cycle. The encoding is given in the interface specification, section
-Update.
+must not let the cluster cache one line under both states. ``upd_data`` must
+stay stable while ``upd_valid`` is high and ``upd_ready`` low, and
+``upd_ready`` may be low in any cycle. The encoding is given in the interface
+specification, section Update.
 
 The crossbar links (SNP in and RSP out) are credited and reset with
 ``rst_ic_n``, and the crossbar must drop its credits for the block whenever
@@ -74,26 +77,30 @@ The handshake is strictly four-phase on ``clk_aon``. The controller raises
 ``wake_ack`` only in answer to ``wake_req``, once the cluster's snoop port is
 live and a new link session has started. It keeps ``wake_ack`` high while
 ``wake_req`` is high, and lowers it only after the snoop port has answered
-every snoop it accepted and the session has ended. Every wake, requested or
-not, shows on ``cluster_live``, which must be high before the cores run and
-may fall only after they have stopped. After a wake from a collapsed state
-with the L2 retained, the cores are released only once ``wake_drained`` is
-high. A cold start, in which the L2 starts empty, does not wait for it.
-After lowering ``cluster_live`` the controller must see ``wake_drained`` low
-before it raises ``cluster_live`` again.
+every snoop it accepted and the session has ended.
 
-``wake_req`` and ``wake_drained`` are driven by clk_aon flops.
-``wake_ack`` and ``cluster_live`` are synchronized inside the block and must
-be glitch-free levels.
+Every wake, requested or not, shows on ``cluster_live``, which must be high
+before the cores run and may fall only after they have stopped. The block
+reads it to decide whether a SharedClean hit may be answered here. After a
+wake from a collapsed state with the L2 retained, the cores are released only
+once ``wake_drained`` is high. A cold start, in which the L2 starts empty,
+does not wait for it. After lowering ``cluster_live`` the controller must see
+``wake_drained`` low before it raises ``cluster_live`` again.
+
+``wake_req`` and ``wake_drained`` are driven by clk_aon flops and must be
+synchronized by the controller. ``wake_ack`` and ``cluster_live`` are
+synchronized inside the block and must be glitch-free levels.
 
 Software
 --------
 
 Filtering is on only after ``CTRL.FILTER_EN`` has been written from 0 to 1
 since the latest reset of the hclk and clk_ic domains. Every release of
-``rst_ic_n``, the one at power-on included, sets ``STATUS.SHADOW_LOST``, so boot
-software writes 1 to ``STATUS.SHADOW_LOST`` once the cluster's L2 has been
-initialized, and then writes 1 to ``CTRL.FILTER_EN``. ``STATUS.FILTER_ON`` shows when filtering has started.
+``rst_ic_n``, the one at power-on included, sets ``STATUS.SHADOW_LOST``, so
+boot software clears it once the cluster's L2 has been initialized, and then
+writes 1 to ``CTRL.FILTER_EN``. ``STATUS.FILTER_ON`` shows when filtering has
+started. A write of 1 clears ``SHADOW_LOST`` only as the interface
+specification, section Resets, subsection Clearing SHADOW_LOST, describes.
 
 A reset of ``rst_ic_n`` alone loses the shadow and the logged invalidations
 while the cluster's L2 keeps its lines. ``STATUS.SHADOW_LOST`` is then set,
@@ -101,66 +108,357 @@ while the cluster's L2 keeps its lines. ``STATUS.SHADOW_LOST`` is then set,
 To recover, software must:
 
 1. clean and invalidate the cluster's L2
-2. write 1 to ``STATUS.SHADOW_LOST``
+2. clear ``STATUS.SHADOW_LOST`` by that procedure and read it back as 0
 3. write ``CTRL.FILTER_EN`` to 0, then to 1
 
 Until step 3, every snoop is forwarded to the cluster, which keeps the
 system correct at the cost of wakes. The registers are listed in the
 interface specification, section Registers.
 
-Clocks, resets and supply
--------------------------
+Clocks
+------
 
-The interconnect clock ``clk_ic`` (850 MHz), the fabric clock ``hclk``
-(200 MHz) and the power-controller reference ``clk_aon`` (19.2 MHz) are
-asynchronous to each other. ``rst_ic_n``, ``hresetn`` and ``rst_aon_n`` are
-active low, may be asserted at any time and are released inside the block
-through synchronizers. At power-on all three are asserted together. What each
-does alone is given in the interface specification, section Resets.
-``scan_en`` must be held at 0 in functional mode. In shift mode each clock
-runs at 100 MHz on its pin.
+The three clocks are asynchronous to each other, and the block has no path
+that needs them related. Every crossing inside it is a synchronizer or a
+held value qualified by one.
 
-The block's IR drop of up to 3% per rail is measured from its M9 supply
-straps. The interconnect's grid drop adds to it and must be budgeted at the
-top level. The outside delays that the block allows at its ports are given in
-the plan, section Budgets.
+=========== =========== ======================= ========================
+clock       period      setup uncertainty       hold uncertainty
+=========== =========== ======================= ========================
+``clk_ic``  1,176 ps    35 ps                   8 ps
+``hclk``    5,000 ps    150 ps                  8 ps
+``clk_aon`` 52,083 ps   150 ps                  8 ps
+=========== =========== ======================= ========================
 
-Pin order
+``clk_ic`` enters at the middle of the north edge and reaches its flops and
+SRAMs through one trunk and five regional clock gates. The top sees its
+insertion at the pin, which the clock trunk report gives in its section
+Measured arrivals for run r02, with no derate:
+
+====== ====================== ======================= ====================
+corner earliest sink (ps)     mean flop arrival (ps)  latest sink (ps)
+====== ====================== ======================= ====================
+SS     203.6 (an SRAM)        235.2 to 239.5          263.0
+TT     159.0 (an SRAM)        178.8 to 188.2          205.5
+FF     132.4                  148.1 to 160.4          175.4
+====== ====================== ======================= ====================
+
+The middle column is the range of the six regions' means. With sign-off's
+5% OCV the mean register arrival is 230.2 ps at SS, 179.0 ps at TT and
+151.4 ps at FF (r02 sign-off). Each Liberty view carries the block's
+earliest and latest arrival as its ``min_clock_tree_path`` and
+``max_clock_tree_path``.
+
+The port budgets below count from the mean arrival at the block's own
+registers. The top should therefore balance ``clk_ic`` to this pin as a sink
+whose insertion is that mean, so that the registers on both sides of a port
+see the same edge. ``hclk`` clocks 109 flops and ``clk_aon`` 17, with a mean
+arrival of 66.7 ps and 45.9 ps at SS (r02 sign-off).
+
+Resets
+------
+
+``rst_ic_n``, ``hresetn`` and ``rst_aon_n`` are active low. Each is asserted
+asynchronously and released through a reset synchronizer in its own clock
+domain, whose logic acts from the third edge of that clock after the release.
+Each pin needs its clock running for the release to take effect.
+
+At power-on all three are asserted together. Their releases need no order,
+because every port refuses transfers until the logic behind it runs, and the
+interface specification, section Resets, defines what each reset alone does
+at any later time. In short:
+
+============= ===============================================================
+reset alone   effect seen at the top
+============= ===============================================================
+``rst_ic_n``  The shadow, queue, counters and log are lost. Credits and
+              ``upd_ready`` return 256 cycles after the release.
+              ``SHADOW_LOST`` is set and filtering stays off until software
+              recovers as above.
+``hresetn``   The registers are cleared, so filtering turns off. An AHB
+              transfer in progress is dropped. Counters are kept.
+``rst_aon_n`` The handshake restarts with ``wake_req`` and ``wake_drained``
+              low, and ``SHADOW_LOST`` is set. Filtering that is on stays on.
+============= ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset or
+initializing. Each reset pin is timed only to its synchronizers, within one
+``clk_ic`` period, and has no timing arc in the Liberty views.
+
+Port timing
+-----------
+
+Every data port is registered next to its pin. Each budget below is the
+outside delay that the block allows, counted from the mean clock arrival at
+its port registers, with a minimum of 0 on every port. The requirements give
+the outside delays of the wide interfaces and AHB-Lite, and the block keeps
+the rest of the cycle less the setup uncertainty, as the plan, section
+Budgets, derives. The SDC states every budget in the section of its
+interface.
+
+========================= ======================================== ========== ============ =============
+group                     ports                                    clock      outside (ps) inside (ps)
+========================= ======================================== ========== ============ =============
+SNP in                    ``snp_in_flitv``, ``snp_in_flit``,       clk_ic     470          671
+                          ``snp_in_lcrdv``
+RSP out                   ``rsp_out_flitv``, ``rsp_out_flit``,     clk_ic     470          671
+                          ``rsp_out_lcrdv``
+update                    ``upd_valid``, ``upd_ready``,            clk_ic     530          611
+                          ``upd_data``
+SNP out                   ``snp_out_flitv``, ``snp_out_flit``,     clk_ic     640          501
+                          ``snp_out_lcrdv``
+RSP in                    ``rsp_in_flitv``, ``rsp_in_flit``,       clk_ic     640          501
+                          ``rsp_in_lcrdv``
+AHB                       ``hsel`` to ``hresp``                    hclk       2,000        2,850
+scan, chains 0 to 7       ``scan_in[7:0]``, ``scan_out[7:0]``      clk_ic     235.2        905.8
+scan, chain 8             ``scan_in[8]``, ``scan_out[8]``          hclk       1,000        3,850
+scan, chain 9             ``scan_in[9]``, ``scan_out[9]``          clk_aon    10,416.6     41,516.4
+========================= ======================================== ========== ============ =============
+
+- The scan ports carry no function in this mode, but the stitched chains
+  start and end real paths at them, so each gets a fifth of its chain's
+  clock period.
+- ``wake_ack`` and ``cluster_live`` have no clock. Each is bounded by
+  ``set_max_delay`` of one ``clk_ic`` period (1,176 ps) from the pin to its
+  synchronizers, with no hold check. ``wake_req`` and ``wake_drained`` are
+  bounded the same way from their registers to the pins.
+- Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 4 fF,
+  the boundary of the specification's limits.
+
+Sign-off timed every budget at SS, TT and FF in run r02, with 5% OCV, and
+met them all.
+
+Scan
+----
+
+In ``shift`` mode ``scan_en`` is high, every clock gate is forced open, and
+each clock shifts at 100 MHz on its own pin. The ten chains stay inside one
+clock and one clock region each, so no chain needs a lockup latch. Lengths
+are those of the scan shift simulation of the r02 final netlist.
+
+========= ========== ================ ============= =====================================
+chain     clock      region           flops         ports
+========= ========== ================ ============= =====================================
+0 to 3    clk_ic     bank 0 to bank 3 1,416 each    ``scan_in[3:0]``, ``scan_out[3:0]``
+4, 5, 6   clk_ic     north            960, 961, 961 ``scan_in[6:4]``, ``scan_out[6:4]``
+7         clk_ic     ungated branch   669           ``scan_in[7]``, ``scan_out[7]``
+8         hclk       registers        107           ``scan_in[8]``, ``scan_out[8]``
+9         clk_aon    wake             15            ``scan_in[9]``, ``scan_out[9]``
+========= ========== ================ ============= =====================================
+
+Every flop is on a chain except the six of the three reset synchronizers.
+
+- In ``shift`` every clocked port, scan ports included, has 2,000 ps of the
+  10 ns period on each side, counted as in functional mode. The crossings
+  keep their 1,176 ps bound.
+- ``scan_en`` is a mode pin. Sign-off holds it at 1 in ``shift`` and at 0
+  in ``func`` and times no path from it, so the top must change it only while
+  all three clocks are stopped, at least one shift period before the next
+  edge.
+- Every output toggles with the chain data while shifting, ``wake_req`` and
+  ``wake_drained`` included, so the crossbar, the cluster port and the power
+  controller must ignore the block in ``shift``.
+- In r02, ``scan_out[0]``, ``[1]``, ``[3]``, ``[8]`` and ``[9]`` hang on nets
+  that also feed logic, without a buffer of their own. ``scan_out[9]`` sits
+  on the output of the ``wake_drained`` register, so its load moves the
+  timing of ``wake_drained``. The Liberty views hold each of these outputs at
+  4 fF while the arcs of the others are timed.
+
+Floorplan at the top
+--------------------
+
+The block is a 276.983 by 140.652 um rectangle (CLASS BLOCK), with its long
+side north. Its core is inset by 2.16 um on every side.
+
+Pins
+~~~~
+
+All signal pins are on the north and west edges, in the order of the
+pin-order file, which does not change after the first floorplan. North pins
+are on M5 and west pins on M4, each a 0.024 um by 0.192 um rectangle at the
+die edge on the layer's track.
+
+=========== ===== =========================================================
+group       pins  ports, west to east
+=========== ===== =========================================================
+SNP in      98    ``snp_in_flitv``, ``snp_in_flit[0:95]``, ``snp_in_lcrdv``
+RSP out     58    ``rsp_out_flitv``, ``rsp_out_flit[0:55]``, ``rsp_out_lcrdv``
+update      50    ``upd_valid``, ``upd_ready``, ``upd_data[0:47]``
+clock       1     ``clk_ic``
+SNP out     98    ``snp_out_flitv``, ``snp_out_flit[0:95]``, ``snp_out_lcrdv``
+RSP in      58    ``rsp_in_flitv``, ``rsp_in_flit[0:55]``, ``rsp_in_lcrdv``
+=========== ===== =========================================================
+
+The crossbar side, west of ``clk_ic``, runs from x 7.164 to 136.476 um at a
+pitch of 0.631 um. ``clk_ic`` sits at x 138.492 um, the middle of the edge,
+and the cluster side runs from x 140.508 to 269.820 um at a pitch of
+0.834 um. Positions are pin centres from the block's origin in the r02 LEF.
+
+The west edge carries 116 pins from north to south, from y 133.260 down to
+90.492 um at a pitch of 0.372 um, in this order: ``hclk``, ``hresetn``, ``hsel``,
+``haddr[0:11]``, ``htrans[0:1]``, ``hwrite``, ``hsize[0:2]``,
+``hwdata[0:31]``, ``hready``, ``hreadyout``, ``hrdata[0:31]``, ``hresp``,
+``wake_req``, ``wake_ack``, ``cluster_live``, ``wake_drained``, ``clk_aon``,
+``rst_aon_n``, ``rst_ic_n``, ``scan_en``, ``scan_in[0:9]`` and
+``scan_out[0:9]``. Bank 0's west SRAM fills the edge below them.
+
+Supply, keep-outs and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the block's M9 straps, which are also the feed points of
+its IR analysis. They run north to south from y 2.151 to 138.249.
+
+======= ====== ======= ============================ ===========
+pin     layer  straps  x of the west edge (um)      width (um)
+======= ====== ======= ============================ ===========
+``VSS`` M9     13      6.76 + 21.6 k, k = 0 to 12   1.6
+``VDD`` M9     13      9.96 + 21.6 k, k = 0 to 12   1.6
+======= ====== ======= ============================ ===========
+
+- The top's M9 grid should land on these straps at the same pitch, so that
+  every strap is fed.
+- The LEF obstructs M1 to M7 over the whole block from y 2.059, so the top
+  routes no signal across it on those layers and reaches every pin from
+  outside its edge.
+- M8 carries the block's horizontal mesh, 13 straps of 1.6 um at a pitch of
+  21.6 um, which the LEF gives as obstructions. The top may route over the
+  block on M8 between them and on M9 between the supply pins.
+- Inside the block, halos of 2.16 um around the SRAMs and soft blockages
+  between the bank tiles keep logic out of the gaps. The top needs no
+  keep-out of its own beyond the outline.
+
+Power and IR drop
+-----------------
+
+Sign-off's power check on the workload run of the testbench (one snoop every
+clock and one update every two clocks at 850 MHz) gave 56.0 mW for run r02,
+of which 35.6 mW is in the eight SRAMs, 4.0 mW in the clock tree, 10.0 mW in
+other sequential cells and 6.4 mW in combinational cells.
+
+The static drop from the M9 pins, with each SRAM taken as 2.5 mW as the
+specification's limits set, was 0.59% on VDD and 0.65% on VSS (4.5 mV of
+0.7 V) in the r02 sign-off, against a limit of 3% per rail. The block's drop
+adds to the drop of the top's grid up to the M9 pins, so a top that holds
+3% per rail overall may drop at most 2.35% (16.4 mV) to those pins. We take
+this as the top's share for now and will restate it from each new run.
+
+Estimates
 ---------
 
-The wide interfaces are on the north edge, from west to east:
+The SRAMs have a typical-only Liberty view. Figures that rest on it are
+estimates:
 
-=========== ===== ========================================================
-group       pins  ports
-=========== ===== ========================================================
-SNP in      98    ``snp_in_flitv``, ``snp_in_flit[95:0]``, ``snp_in_lcrdv``
-RSP out     58    ``rsp_out_flitv``, ``rsp_out_flit[55:0]``, ``rsp_out_lcrdv``
-update      50    ``upd_valid``, ``upd_ready``, ``upd_data[47:0]``
-clock       1     ``clk_ic``, at the middle of the edge
-SNP out     98    ``snp_out_flitv``, ``snp_out_flit[95:0]``, ``snp_out_lcrdv``
-RSP in      58    ``rsp_in_flitv``, ``rsp_in_flit[55:0]``, ``rsp_in_lcrdv``
-=========== ===== ========================================================
+- the SRAM share of the power (35.6 mW) and so the total
+- the SRAM clock pin arrivals, and with them the earliest sink above and the
+  ``min_clock_tree_path`` of the Liberty views
+- every internal path through an SRAM at SS and FF, which sign-off times with
+  a 10% derate on the typical view
 
-The west edge carries the AHB-Lite port with ``hclk`` and ``hresetn``, the
-wake pins with ``clk_aon`` and ``rst_aon_n``, ``rst_ic_n`` and the scan
-pins, 116 in all, beside the north band. The pin-order file gives the exact
-position of each bit and does not change after the first floorplan.
+No port arc of the Liberty views passes through an SRAM.
 
 Hand-off views
 --------------
 
-==================== ========================================================
-view                 contents
-==================== ========================================================
-GDS and LEF          layout and abstract, supply pins as M9 straps
-Liberty              timing model, one file per sign-off corner
-netlist and SPEF     final netlist and extracted parasitics
-SDC                  one file each for ``func`` and ``shift``
-pin-order file       north and west edge order as above
-trunk report         measured arrivals per region and regional gate
-==================== ========================================================
+``make views`` builds the views from a routed database into
+``build/views`` and checks them before it ends. None of them is committed.
 
-The Makefile builds these views from the routed database. Each Liberty file
-is written in a separate session from an SDC without driving cells, to
-avoid a fast view that carries the slow corner's clock-to-output. Whether the
-database they come from is signed off is stated in the README.
+========================== ============================================================
+view                       contents
+========================== ============================================================
+``merano_snp.gds``         the layout
+``merano_snp.lef``         abstract, supply pins as M9 straps, obstructions as above
+``merano_snp_SS.lib``      timing model at SS (0.63 V, 100 C), library ``merano_snp_SS``
+``merano_snp_TT.lib``      timing model at TT (0.70 V, 25 C), library ``merano_snp_TT``
+``merano_snp_FF.lib``      timing model at FF (0.77 V, 0 C), library ``merano_snp_FF``
+``merano_snp.v``           final netlist without supply pins or physical-only cells
+``merano_snp_SS.spef`` and extracted parasitics, one file per corner with the same RC,
+TT and FF                  since the kit has one extraction model
+``merano_snp_func.sdc``    constraints for ``func`` and ``shift`` as the block's netlist
+and ``_shift.sdc``         reads them
+pin-order file             north and west edge order as above
+clock trunk report         measured arrivals per region and regional gate
+========================== ============================================================
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own at its corner, with the
+sign-off constraints, from the SPEF of the same database. The data inputs
+are driven by the limits' BUFx2 and each output sees 4 fF. The clock pins are
+left undriven, because the top drives them from its own tree. The tool's
+model leaves out the SDC's timing derates, so every arc is timed again with
+the block's 5% OCV and the SRAM derate and written into the model. The top
+must therefore not derate the model's arcs again.
+
+- Each setup and hold arc at an input is the worst over the port's paths at
+  that corner, counted from the clock edge at the clock pin, for a rising and
+  a falling data edge.
+- The reset pins carry no arc, since they are timed only to their
+  synchronizers.
+- Each output has one clock-to-output arc, the latest arrival, in a table
+  over its load. A receiver's hold check needs the earliest arrival, which the
+  model does not carry. The table below gives it for the r02 views.
+
+========== ======= ======= =======
+group      SS (ps) TT (ps) FF (ps)
+========== ======= ======= =======
+SNP in     360.2   266.4   213.6
+RSP out    299.1   221.8   178.5
+update     341.6   253.2   204.8
+SNP out    298.1   221.2   178.2
+RSP in     342.8   261.0   216.1
+AHB        140.9   102.5   79.9
+scan       110.6   79.2    61.7
+========== ======= ======= =======
+
+Each figure is the earliest arrival at any output of the group, from the
+clock edge at the clock pin, with 5% OCV and 4 fF, as timed in the r02
+sign-off setup. The credit and ready outputs (``snp_in_lcrdv``,
+``rsp_in_lcrdv``, ``upd_ready``) arrive much earlier than their arcs say,
+because their latest path starts at the ``rst_ic_n`` synchronizer.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+The check holds the LEF, the three Liberty views, the netlist and the
+pin-order file to each other: the same pins, the same directions, each pin
+on the edge and layer of its group, and the pins of each edge in the order
+of the pin-order file. It also asks for the M9 supply pins, the M1 to M7
+obstructions, M8 open between its straps and M9 free, and SDC that states
+its units, gives every budget as a number and neither sources nor names a
+file.
+
+For timing, the check takes sign-off's own run of the same database
+(``VIEW_SIGNOFF_DIR``, by default ``build/signoff``), loads the libraries,
+layout, parasitics and constraints that sign-off loaded at each corner, and
+times every port path again. Each arc of each view must lie within 2 ps of
+that timing, which leaves room for reading the output tables at 4 fF between
+their index points. ``make views-check-selftest`` shows that the check
+rejects a LEF with two pins swapped and a TT view with one setup arc edited.
+
+On run r02 the check passed every item. The arcs at the inputs agreed with
+sign-off to 0.0 ps and the clock-to-output tables to within 0.6 ps at SS,
+0.4 ps at TT and 0.3 ps at FF, the interpolation at 4 fF. ``make views`` took
+62 minutes on two threads, most of it in the three timing models (about
+15 minutes each).
+
+============================ =============================================
+item                         r02 views
+============================ =============================================
+pins, LEF against the others 479 signal pins, north 363 and west 116, in
+                             order, directions equal in all five views
+supply pins                  13 ``VDD`` and 13 ``VSS`` straps on M9
+obstructions                 M1 to M7 covered, 14% of M8, none on M9
+SDC, ``func`` and ``shift``  936 port delays as numbers, units stated
+timing SS, TT and FF         eight port groups within 2 ps at each corner
+``min_clock_tree_path``,     ``clk_ic`` 181.7 and 260.7 ps at SS, 143.2 and
+``max_clock_tree_path``      205.6 ps at TT, 120.1 and 177.0 ps at FF
+============================ =============================================
+
+The clock tree figures leave out a driver on the pin. Sign-off's mean
+arrivals above count the limits' BUFx2 driving the clock pin, which adds
+about 12 ps at SS.
+
+Views written before this check used the tool's model unchanged. Against the
+same timing its input arcs were up to 60 ps optimistic at SS, and those
+views should not be used.
