@@ -18,13 +18,15 @@ go to ``build/model/``.
 ======================== ================== ============ ============== ========
 check                    size               states       run time       verdict
 ======================== ================== ============ ============== ========
-message model            one line           2,589,048    44 s (50 s)    no error
-pipeline model           one bank, one row  1,146,274    41 s (51 s)    no error
-reference self-test      19 tests                        0.2 s          pass
+message model            one line           4,351,575    77 s (88 s)    no error
+pipeline model           one bank, one row  1,146,274    42 s (53 s)    no error
+reference self-test      27 tests                        0.2 s          pass
 ======================== ================== ============ ============== ========
 
 The run times are the verifiers' own, with the wall time including the build
-in parentheses. They vary by a few seconds with the load on the machine.
+in parentheses. They were taken on a shared machine with a load of about 13
+and vary with that load. Most of the message model's time goes to its
+liveness checks.
 
 Message model
 -------------
@@ -36,9 +38,14 @@ Message model
   can meet in the block.
 - The block has a two-entry ingress FIFO, the shadow state of the line, a
   replay queue of two entries with logged invalidations, the filter enable,
-  and synchronized copies of ``cluster_live``, ``wake_ack`` and the grant. Its
-  clk_aon part holds ``wake_req``, its own copy of ``wake_ack``, the drained
-  state and SHADOW_LOST.
+  synchronized copies of ``cluster_live``, ``wake_ack``, the grant and
+  SHADOW_LOST, and the wait after ``rst_ic_n`` for the loss input high, low
+  and then SHADOW_LOST clear. Its clk_aon part holds ``wake_req``, its own
+  copy of ``wake_ack``, the drained state, SHADOW_LOST, LOSS_SEQ, the loss
+  input with the reset synchronizer that catches ``rst_ic_n``, the two flops
+  of the clear request synchronizer and the acknowledge. Its hclk part holds
+  the synchronized SHADOW_LOST, LOSS_SEQ and acknowledge, the clear request
+  with its held value, and CLEAR_BUSY with the 64-edge quiet time.
 - The cluster holds the line Invalid, SharedClean, SharedDirty, Unique clean or
   Unique dirty. Unique clean turns dirty without an update. Its snoop port
   has one buffer place, so one credit per session, and answers every snoop it
@@ -49,9 +56,11 @@ Message model
 - The interconnect reports fills, upgrades and evictions of the running cores,
   and the downgrades and invalidations that forwarded snoops cause, on an
   update port of one place.
-- Software enables and disables the filter, cleans the L2 when the shadow has
-  been lost and clears SHADOW_LOST. ``rst_ic_n`` alone and ``rst_aon_n`` alone
-  can occur at any point while the crossbar has no snoop at the block.
+- Software enables and disables the filter and clears SHADOW_LOST by the four
+  steps of the specification, with the L2 cleaned in step 2. ``rst_ic_n``
+  alone, ``rst_aon_n`` alone and ``hresetn`` alone can occur at any point of
+  a clear. ``rst_ic_n`` and ``rst_aon_n`` wait until the crossbar has no snoop
+  at the block.
 
 The model checks the following properties.
 
@@ -63,12 +72,18 @@ The model checks the following properties.
 - Whenever no update is pending, the shadow covers the cluster's state, apart
   from a line whose invalidation is pending. Filtering is never on with a lost
   shadow (data).
+- clk_aon clears SHADOW_LOST only if no loss has occurred since the read of
+  step 1 that gave the written LOSS_SEQ value, apart from a loss caught in
+  clk_aon but not yet on its loss input, whose order against the take the
+  specification leaves free. A ``rst_ic_n`` caught while the loss input is
+  high, or before it has risen, is the same loss (clear).
 - A forwarded snoop reaches the cluster only after every older snoop to the
   line has left the block (order).
 - No snoop is sent outside a session or without a buffer place, and the block
   never holds more credits than the cluster has places.
 - From every state, a state with no snoop outstanding can be reached, and so
-  can a state with the cores running (deadlock).
+  can a state with the cores running and a state with SHADOW_LOST clear
+  (deadlock).
 
 A message that a state does not expect (a response for a snoop the crossbar
 is not waiting for, an own response with none outstanding, an update on a busy
@@ -77,13 +92,65 @@ port) fails an assertion.
 When each rule listed under Findings is taken out again, the model gives the
 counterexample shown there. Without the words "or outstanding" in the
 condition for ``wake_drained``, the cores run while an own invalidation waits
-in the cluster's snoop buffer.
+in the cluster's snoop buffer. These runs were repeated with the SHADOW_LOST
+clear in place.
 
 The clk_ic synchronizers settle in a few nanoseconds, so the model lets the
 power controller act only when the block's clk_ic copies of its signals are
 up to date. Crossings into clk_aon take up to two 52 ns cycles and are left
 free. The rule keeps out failures that would need the power controller to
 react within a few nanoseconds.
+
+The SHADOW_LOST clear rests on these timing rules of the specification.
+
+- hclk and clk_ic see every change of SHADOW_LOST, LOSS_SEQ, the loss input
+  and the acknowledge, and act on it, before the next clk_aon edge, because
+  each value lasts at least one 52 ns clk_aon cycle.
+- Each reset is one step. A ``rst_ic_n`` stays caught in clk_aon until a
+  clk_aon edge puts it on the loss input, and no update is accepted until the
+  loss input has fallen again, since that happens within the initialization.
+- The acknowledge stays high until a loss caught before the take has reached
+  the loss input, which the four-edge hold ensures.
+- The 64-edge quiet time ends only when clk_aon holds no sample of a request
+  that ``hresetn`` cut short.
+- LOSS_SEQ is counted modulo four. A reset that would bring it back to the
+  value that software kept in step 1, or to the value hclk holds for its
+  clear, is not applied. This stands for the 10 ms bound on the procedure.
+
+When no loss or clear is in progress, the model renumbers LOSS_SEQ to 0.
+Only equality and succession of its values matter, so this merges states
+that differ by a rotation of the count.
+
+We ran copies of the model with parts of the clear rule changed, and each
+fails:
+
+- With the earlier clear, in which hclk holds one level from a write of 1
+  until it sees SHADOW_LOST clear and clk_aon clears the bit whenever that
+  level is high and the loss input is low, the clear check fails after 15
+  steps: ``rst_aon_n``, the read of step 1, power-up, the clean, the write,
+  a second ``rst_aon_n``, and the level reaching clk_aon clears the bit for
+  the second loss. With that check removed, the copy reaches filtering with a
+  lost shadow after about 30 steps, in which the cores fill the line after
+  the clean and ``rst_ic_n`` loses it before the level is taken.
+- A loss report that falls as soon as clk_ic sees SHADOW_LOST set, so that a
+  short ``rst_ic_n`` is missed (row R3-1 of the Merano-SNP design review),
+  fails the clear check.
+- A clear that names a LOSS_SEQ read during the clean (row R3-3) reaches
+  filtering with a lost shadow.
+- ``rst_aon_n`` returning LOSS_SEQ to a reset value (row R3-10) fails the
+  clear check, as does a take that does not compare LOSS_SEQ.
+- clk_ic waiting only for SHADOW_LOST seen set and then clear (row R3-11)
+  reaches filtering with a lost shadow.
+- A clk_ic drained state that does not wait for the loss to settle (row
+  R3-12) releases the cores over a line answered Invalid.
+
+A copy whose request synchronizer and acknowledge reset to 0 in clk_aon
+passes. A request carried across ``rst_aon_n`` names a LOSS_SEQ value from
+before the step at the release, so it is dropped anyway.
+
+Run on a draft of the rule in which hclk kept a two-bit LOSS_SEQ from the
+last read and clk_ic dropped its report once it saw SHADOW_LOST set, the
+model found the fault of row R3-1 after eight steps.
 
 The message model leaves out the following.
 
@@ -96,6 +163,19 @@ The message model leaves out the following.
   for progress in the deadlock check.
 - Fairness. The deadlock check asks that progress be possible, not that it
   happen.
+- A clear started while a snoop or an update is at the block, an own
+  invalidation is outstanding, or clk_ic has not yet seen the power
+  controller's last change. Such a clear can still meet a queued invalidation
+  or one that ``rst_ic_n`` left in the cluster's snoop buffer.
+- Snoop traffic, the replay, the cluster's snoop port, the link session,
+  ``wake_req``, power-down and the cores' upgrades, evictions, silent writes
+  and stops while a loss or a clear is in progress. Fills, the release of the
+  cores, power-up, FILTER_EN and the drained state go on. With everything
+  running, an earlier version of the model passed 50 million states without
+  finishing in ten minutes.
+- STATUS reads other than those of the procedure, the quiet time after an
+  ``hresetn`` with no clear in progress, and the value of LOSS_SEQ beyond its
+  count modulo four.
 
 Pipeline model
 --------------
@@ -158,7 +238,12 @@ with the (32,26) SEC-DED code, the update rules, the lookup outcome table, the
 replay queue with logged invalidations and its usable depth
 (``REPLAY_DEPTH`` less five), the wake request and ``wake_drained``
 conditions, the filter enable rules and the field layouts of the SNP and RSP
-flits, the update and the queue entry. ``model/test_snp_ref.py`` checks it
+flits, the update and the queue entry. It counts every ``rst_ic_n`` and
+``rst_aon_n`` in LOSS_SEQ, shown as a Gray value in STATUS, and restarts the
+count at power-on. A write of STATUS clears SHADOW_LOST only if it names the
+current LOSS_SEQ. The handshake takes no time in this model, so CLEAR_BUSY
+reads 0, and a loss during a real handshake ends with SHADOW_LOST set as a
+loss just after the write does here. ``model/test_snp_ref.py`` checks it
 against cases of the specification, among them the all-zero codeword of an
 Invalid way, two hand-computed codewords, every single-bit error, a
 double-bit error and the ECC_LOG fields.
@@ -311,10 +396,6 @@ should be written into the interface specification or the plan.
   SharedClean hit offline while the cores ran. Test ``reset_ic_while_running``:
   after ``rst_ic_n`` with the cores running, the first snoop that hits
   SharedClean is queued for the cluster.
-- SHADOW_LOST is set in the same step as ``rst_ic_n``. If it is set only after
-  the release, a FILTER_EN write from 0 to 1 while clk_ic is in reset is
-  accepted, and the filter can turn on with a lost shadow. The RTL sets it on
-  assertion, or the clk_ic edge detector of FILTER_EN resets to 1.
 - After ``rst_aon_n`` the clk_aon copy of ``wake_ack`` restarts at 0, so
   ``wake_req`` may rise again inside a session. The model found no failure
   from this, and we added no hold.

@@ -43,6 +43,11 @@ type
     orphan: boolean;      -- sent before the latest rst_ic_n
   end;
 
+  LossSeq: 0..3;          -- LOSS_SEQ modulo four
+  Hold: enum { HOLD_NONE, HOLD_LOSS_HIGH, HOLD_LOSS_LOW, HOLD_LOST_CLEAR };
+  ClearState: enum { CLEAR_IDLE, CLEAR_REQUEST, CLEAR_ACK, CLEAR_QUIET };
+  Software: enum { SW_IDLE, SW_READ, SW_CLEANED, SW_POLL };
+
 -- STATE
 
 var
@@ -65,6 +70,15 @@ var
   hold_request: boolean;
   snoop_credit: boolean;
   invalidations_out: 0..QUEUE_DEPTH;
+  lost_ic: boolean;
+  ic_hold: Hold;        -- after rst_ic_n: no filtering, drained state low
+
+  -- block, hclk
+  loss_seq_hclk: LossSeq;
+  lost_hclk: boolean;
+  clear_state: ClearState;
+  clear_value: LossSeq; -- held value of the clear, no reset
+  clear_ack_hclk: boolean;
 
   -- block, clk_aon
   request_aon: boolean;
@@ -72,6 +86,13 @@ var
   ack_aon: boolean;
   drained_aon: boolean;
   shadow_lost: boolean;
+  loss_seq: LossSeq;
+  loss_caught: boolean; -- rst_ic_n caught by the reset synchronizer, not yet on the loss input
+  loss_input: boolean;
+  request_meta: boolean;
+  request_seen: boolean;
+  clear_ack: boolean;
+  ack_hold: boolean;    -- a loss caught before the take has not reached the loss input
 
   -- power controller and cluster
   wake_ack: boolean;
@@ -82,9 +103,16 @@ var
   snoop_buffer: Buffer;
   l2: LineState;
 
+  -- software
+  software: Software;
+  software_seq: LossSeq; -- LOSS_SEQ read in step 1
+
   -- observers
   stale: boolean;       -- answered Invalid while the cluster still holds the line SharedClean
   lost: boolean;        -- the shadow has been lost and the L2 not yet cleaned
+  read_stale: boolean;  -- a loss has occurred since the read of step 1
+  clear_stale: boolean; -- the same for the read behind the held clear
+  at_rest: boolean;     -- no loss or clear in progress, set by settle()
 
 -- BLOCK STATUS
 
@@ -118,7 +146,8 @@ end;
 -- for the session end as it does for its request.
 function drained_ic(): boolean;
 begin
-  return live_ic & !hold_request & !queued_invalidation() & invalidations_out = 0;
+  return live_ic & !hold_request & ic_hold = HOLD_NONE & !queued_invalidation()
+    & invalidations_out = 0;
 end;
 
 function wake_drained(): boolean;
@@ -168,6 +197,61 @@ begin
   return l = L_SD | l = L_UC | l = L_UD;
 end;
 
+function next_seq(v: LossSeq): LossSeq;
+begin
+  return (v + 1) % 4;
+end;
+
+function clear_busy(): boolean;
+begin
+  return clear_state != CLEAR_IDLE | clear_ack_hclk;
+end;
+
+-- hclk and clk_ic see every change of SHADOW_LOST, LOSS_SEQ, the loss input
+-- and the clear acknowledge, and act on it, before the next clk_aon edge.
+function fast_settled(): boolean;
+begin
+  if loss_seq_hclk != loss_seq | lost_hclk != shadow_lost | lost_ic != shadow_lost then
+    return false;
+  end;
+  if clear_ack_hclk != clear_ack | clear_ack_hclk != (clear_state = CLEAR_ACK) then
+    return false;
+  end;
+  switch ic_hold
+    case HOLD_LOSS_HIGH: return !loss_input;
+    case HOLD_LOSS_LOW: return loss_input;
+    case HOLD_LOST_CLEAR: return lost_ic;
+  else
+    return true;
+  end;
+end;
+
+-- A clear procedure lasts less than 10 ms, too short for LOSS_SEQ to come
+-- back to the value that software or hclk holds. The resets, not the loss
+-- input, wait on this, so that it cannot hold up the handshake.
+function loss_seq_may_advance(): boolean;
+begin
+  if software != SW_IDLE then
+    if next_seq(loss_seq) = software_seq then return false; end;
+  end;
+  if !isundefined(clear_value) then
+    if next_seq(loss_seq) = clear_value then return false; end;
+  end;
+  return true;
+end;
+
+-- no snoop, update or sent invalidation in progress
+function block_quiet(): boolean;
+begin
+  return snoops_idle() & !update.valid & invalidations_out = 0 & ic_settled();
+end;
+
+function clear_at_rest(): boolean;
+begin
+  return !loss_caught & !loss_input & !ack_hold & clear_state = CLEAR_IDLE & !clear_ack
+    & !request_meta & !request_seen & software = SW_IDLE & fast_settled();
+end;
+
 -- ACTIONS
 
 procedure retire(id: SnoopId);
@@ -193,6 +277,44 @@ begin
     stale := true;
   end;
   retire(id);
+end;
+
+procedure end_clear();
+begin
+  undefine clear_value;
+  undefine clear_stale;
+end;
+
+procedure end_procedure();
+begin
+  software := SW_IDLE;
+  undefine software_seq;
+  undefine read_stale;
+end;
+
+procedure note_loss();
+begin
+  if software != SW_IDLE then read_stale := true; end;
+  if !isundefined(clear_stale) then clear_stale := true; end;
+end;
+
+procedure advance_loss_seq();
+begin
+  loss_seq := next_seq(loss_seq);
+  shadow_lost := true;
+  drained_aon := false;
+end;
+
+-- With no loss or clear in progress, LOSS_SEQ is renumbered to 0. Only
+-- equality and succession of its values matter, so this merges states that
+-- differ by a rotation.
+procedure settle();
+begin
+  at_rest := clear_at_rest();
+  if at_rest then
+    loss_seq := 0;
+    loss_seq_hclk := 0;
+  end;
 end;
 
 procedure enqueue(e: Entry);
@@ -225,11 +347,26 @@ begin
   hold_request := false;
   snoop_credit := false;
   invalidations_out := 0;
+  lost_ic := false;
+  ic_hold := HOLD_NONE;
+  loss_seq_hclk := 0;
+  lost_hclk := false;
+  clear_state := CLEAR_IDLE;
+  end_clear();
+  clear_ack_hclk := false;
   request_aon := false;
   wake_req := false;
   ack_aon := false;
   drained_aon := false;
   shadow_lost := false;
+  loss_seq := 0;
+  loss_caught := false;
+  loss_input := false;
+  request_meta := false;
+  request_seen := false;
+  clear_ack := false;
+  ack_hold := false;
+  at_rest := true;
   wake_ack := false;
   cluster_live := false;
   cores := false;
@@ -238,6 +375,7 @@ begin
   undefine snoop_buffer;
   snoop_buffer.valid := false;
   l2 := L_I;
+  end_procedure();
   stale := false;
   lost := false;
 end;
@@ -248,6 +386,7 @@ ruleset id: SnoopId; k: Kind do
 -- The interconnect has every earlier update accepted before it sends a snoop.
 rule "crossbar sends a snoop"
   place[id] = AT_HOME & k != SNP_MAKE_INVALID & ingress.count < INGRESS_DEPTH & !update.valid
+  & at_rest
 ==>
 begin
   place[id] := AT_INGRESS;
@@ -293,8 +432,10 @@ begin
   end;
 end;
 
+-- The store initializes after rst_ic_n for longer than the loss input takes
+-- to rise and fall.
 rule "update accepted"
-  update.valid
+  update.valid & !loss_caught & !loss_input
 ==>
 begin
   switch update.op
@@ -307,7 +448,7 @@ begin
 end;
 
 rule "replay to the cluster"
-  queue.count > 0 & request_ic() & grant_ic & snoop_credit
+  at_rest & queue.count > 0 & request_ic() & grant_ic & snoop_credit
 ==>
 var e: Entry;
 begin
@@ -356,47 +497,184 @@ begin
 end;
 
 rule "grant synchronized"
-  grant_ic != grant_aon()
+  at_rest & grant_ic != grant_aon()
 ==>
 begin
   grant_ic := grant_aon();
 end;
 
+rule "SHADOW_LOST synchronized"
+  lost_ic != shadow_lost
+==>
+begin
+  lost_ic := shadow_lost;
+  settle();
+end;
+
+-- After rst_ic_n, clk_ic waits for the loss input high, then low, and then
+-- for SHADOW_LOST clear.
+rule "loss seen by clk_ic"
+  (ic_hold = HOLD_LOSS_HIGH & loss_input) | (ic_hold = HOLD_LOSS_LOW & !loss_input)
+  | (ic_hold = HOLD_LOST_CLEAR & !lost_ic)
+==>
+begin
+  switch ic_hold
+    case HOLD_LOSS_HIGH: ic_hold := HOLD_LOSS_LOW;
+    case HOLD_LOSS_LOW: ic_hold := HOLD_LOST_CLEAR;
+  else
+    ic_hold := HOLD_NONE;
+  end;
+  settle();
+end;
+
+-- BLOCK, HCLK
+
+rule "LOSS_SEQ synchronized in hclk"
+  loss_seq_hclk != loss_seq
+==>
+begin
+  loss_seq_hclk := loss_seq;
+  settle();
+end;
+
+rule "SHADOW_LOST synchronized in hclk"
+  lost_hclk != shadow_lost
+==>
+begin
+  lost_hclk := shadow_lost;
+  settle();
+end;
+
+rule "clear acknowledge synchronized in hclk"
+  clear_ack_hclk != clear_ack
+==>
+begin
+  clear_ack_hclk := clear_ack;
+  if clear_ack_hclk then
+    clear_state := CLEAR_ACK;
+  elsif clear_state = CLEAR_ACK then
+    clear_state := CLEAR_QUIET;
+  end;
+  settle();
+end;
+
+rule "hclk follows the clear acknowledge"
+  clear_ack_hclk != (clear_state = CLEAR_ACK)
+==>
+begin
+  if clear_ack_hclk then
+    clear_state := CLEAR_ACK;
+  else
+    clear_state := CLEAR_QUIET;
+  end;
+  settle();
+end;
+
+-- The 64 hclk edges of acknowledge low outlast a request that hresetn cut
+-- short but clk_aon has already sampled.
+rule "clear quiet time ends"
+  clear_state = CLEAR_QUIET & !clear_ack & !request_meta & !request_seen
+==>
+begin
+  clear_state := CLEAR_IDLE;
+  end_clear();
+  settle();
+end;
+
 -- BLOCK, CLK_AON
 
 rule "request synchronized"
-  request_aon != request_ic()
+  at_rest & request_aon != request_ic()
 ==>
 begin
   request_aon := request_ic();
 end;
 
 rule "wake_ack synchronized in clk_aon"
-  ack_aon != wake_ack
+  at_rest & ack_aon != wake_ack
 ==>
 begin
   ack_aon := wake_ack;
 end;
 
+-- The drained synchronizer is held clear while SHADOW_LOST is set.
 rule "drained synchronized"
-  drained_aon != drained_ic()
+  drained_aon != (drained_ic() & !shadow_lost)
 ==>
 begin
-  drained_aon := drained_ic();
+  drained_aon := drained_ic() & !shadow_lost;
 end;
 
 rule "wake_req rises"
-  !wake_req & request_aon & !ack_aon
+  at_rest & !wake_req & request_aon & !ack_aon
 ==>
 begin
   wake_req := true;
 end;
 
 rule "wake_req falls"
-  wake_req & !request_aon & ack_aon
+  at_rest & wake_req & !request_aon & ack_aon
 ==>
 begin
   wake_req := false;
+end;
+
+rule "loss input rises"
+  fast_settled() & loss_caught & !loss_input
+==>
+begin
+  loss_caught := false;
+  loss_input := true;
+  ack_hold := false;
+  advance_loss_seq();
+  settle();
+end;
+
+rule "loss input stays high"
+  fast_settled() & loss_caught & loss_input
+==>
+begin
+  loss_caught := false;
+  ack_hold := false;
+  settle();
+end;
+
+rule "loss input falls"
+  fast_settled() & loss_input & !loss_caught
+==>
+begin
+  loss_input := false;
+  settle();
+end;
+
+-- Clearing SHADOW_LOST also clears the drained synchronizer, so that
+-- wake_drained waits for a fresh sample of the queue.
+rule "clear request synchronized"
+  fast_settled() & (request_meta != (clear_state = CLEAR_REQUEST) | request_seen != request_meta)
+==>
+begin
+  if request_meta & !request_seen then
+    if loss_seq = clear_value & !loss_input then
+      assert !clear_stale | loss_caught "SHADOW_LOST cleared for a loss after the read that the clear names";
+      shadow_lost := false;
+      drained_aon := false;
+    end;
+    clear_ack := true;
+    ack_hold := loss_caught;
+  end;
+  request_seen := request_meta;
+  request_meta := clear_state = CLEAR_REQUEST;
+  settle();
+end;
+
+-- The acknowledge stays high for four edges after the take, by when a loss
+-- caught before the take has reached the loss input.
+rule "clear acknowledge falls"
+  fast_settled() & clear_ack & !request_seen & !ack_hold
+==>
+begin
+  clear_ack := false;
+  settle();
 end;
 
 -- CLUSTER SNOOP PORT
@@ -404,7 +682,7 @@ end;
 -- Credits flow only once wake_ack is high, so that a block reset before
 -- the acknowledge cannot lose credits of the new session.
 rule "cluster grants a snoop credit"
-  session & wake_ack & !credit_out & !snoop_buffer.valid
+  at_rest & session & wake_ack & !credit_out & !snoop_buffer.valid
 ==>
 begin
   credit_out := true;
@@ -413,7 +691,7 @@ begin
 end;
 
 rule "cluster answers a snoop"
-  snoop_buffer.valid & !update.valid
+  at_rest & snoop_buffer.valid & !update.valid
 ==>
 var e: Entry; before: LineState;
 begin
@@ -467,7 +745,7 @@ begin
 end;
 
 rule "cores upgrade the line"
-  cores & l2 = L_SC & !update.valid & snoops_idle()
+  at_rest & cores & l2 = L_SC & !update.valid & snoops_idle()
 ==>
 begin
   l2 := L_UC;
@@ -475,14 +753,14 @@ begin
 end;
 
 rule "cores write the line silently"
-  cores & l2 = L_UC
+  at_rest & cores & l2 = L_UC
 ==>
 begin
   l2 := L_UD;
 end;
 
 rule "cores evict the line"
-  cores & l2 != L_I & !update.valid
+  at_rest & cores & l2 != L_I & !update.valid
 ==>
 begin
   l2 := L_I;
@@ -490,7 +768,7 @@ begin
 end;
 
 rule "cores stop"
-  cores
+  at_rest & cores
 ==>
 begin
   cores := false;
@@ -508,21 +786,21 @@ begin
 end;
 
 rule "session starts"
-  wake_req & !wake_ack & cluster_live & !session & ic_settled()
+  at_rest & wake_req & !wake_ack & cluster_live & !session & ic_settled()
 ==>
 begin
   session := true;
 end;
 
 rule "wake_ack rises"
-  wake_req & !wake_ack & session & ic_settled()
+  at_rest & wake_req & !wake_ack & session & ic_settled()
 ==>
 begin
   wake_ack := true;
 end;
 
 rule "session ends"
-  !wake_req & wake_ack & !snoop_buffer.valid & ic_settled()
+  at_rest & !wake_req & wake_ack & !snoop_buffer.valid & ic_settled()
 ==>
 begin
   session := false;
@@ -538,46 +816,91 @@ begin
 end;
 
 rule "cluster powers down"
-  cluster_live & !cores & !session & !wake_ack & ic_settled()
+  at_rest & cluster_live & !cores & !session & !wake_ack & ic_settled()
 ==>
 begin
   cluster_live := false;
 end;
 
-rule "firmware cleans the L2"
-  cluster_live & lost & !update.valid
-==>
-begin
-  if l2 != L_I then post_update(U_EVICT, S_I); end;
-  l2 := L_I;
-  stale := false;
-  lost := false;
-end;
-
 -- SOFTWARE
 
+-- hclk refuses FILTER_EN while it sees SHADOW_LOST, and clk_ic turns
+-- filtering on only once the loss after its last reset has settled.
 rule "FILTER_EN written 0 then 1"
-  !filter_on & !shadow_lost
+  !filter_on & !lost_hclk & !lost_ic & ic_hold = HOLD_NONE
 ==>
 begin
   filter_on := true;
 end;
 
-rule "FILTER_EN cleared or hresetn"
+rule "FILTER_EN cleared"
   filter_on
 ==>
 begin
   filter_on := false;
 end;
 
--- Clearing SHADOW_LOST also clears the drained synchronizer, so that
--- wake_drained waits for a fresh sample of the queue.
-rule "SHADOW_LOST cleared"
-  shadow_lost & !lost
+procedure read_step_1();
+begin
+  if lost_hclk then
+    software := SW_READ;
+    software_seq := loss_seq_hclk;
+    read_stale := false;
+  else
+    end_procedure();
+  end;
+end;
+
+-- A clear starts only while the block is quiet. Until every loss and clear
+-- has settled, the crossbar, the replay, the cluster's snoop port, the link
+-- session, wake_req, power-down and the cores' upgrades, evictions, silent
+-- writes and stops wait (at_rest in their guards). This keeps the state
+-- space small enough to check.
+rule "STATUS read, step 1"
+  software = SW_IDLE & lost_hclk & at_rest & block_quiet()
 ==>
 begin
-  shadow_lost := false;
-  drained_aon := false;
+  read_step_1();
+  settle();
+end;
+
+rule "firmware cleans the L2, step 2"
+  software = SW_READ & cluster_live & !update.valid
+==>
+begin
+  if l2 != L_I then post_update(U_EVICT, S_I); end;
+  l2 := L_I;
+  stale := false;
+  lost := false;
+  software := SW_CLEANED;
+  settle();
+end;
+
+rule "STATUS written, step 3"
+  software = SW_CLEANED
+==>
+begin
+  if lost_hclk & loss_seq_hclk = software_seq & !clear_busy() then
+    clear_state := CLEAR_REQUEST;
+    clear_value := software_seq;
+    clear_stale := read_stale;
+  end;
+  software := SW_POLL;
+  settle();
+end;
+
+rule "STATUS read, step 4"
+  software = SW_POLL & !clear_busy()
+==>
+begin
+  if loss_seq_hclk != software_seq then
+    read_step_1();
+  elsif lost_hclk then
+    software := SW_CLEANED;
+  else
+    end_procedure();
+  end;
+  settle();
 end;
 
 -- RESETS
@@ -586,8 +909,10 @@ end;
 -- synchronizers refill during the 256-cycle initialization, so they keep
 -- their values here.
 
+-- rst_ic_n is caught in clk_aon however short it is. One caught while the
+-- loss input is high, or before it has risen, is the same loss.
 rule "rst_ic_n alone"
-  snoops_idle()
+  snoops_idle() & fast_settled() & (loss_caught | loss_input | loss_seq_may_advance())
 ==>
 begin
   undefine ingress;
@@ -599,20 +924,49 @@ begin
   hold_request := true;
   invalidations_out := 0;
   snoop_credit := false;
-  shadow_lost := true;
   if snoop_buffer.valid then snoop_buffer.orphan := true; end;
-  if l2 != L_I then lost := true; end;
+  -- A fill still offered on the update port is taken after the initialization.
+  if l2 != L_I & !(update.valid & update.op = U_FILL) then lost := true; end;
+
+  if !loss_caught & !loss_input then note_loss(); end;
+  loss_caught := true;
+  ic_hold := HOLD_LOSS_HIGH;
+  settle();
 end;
 
+-- LOSS_SEQ keeps its value and steps once at the first edge after the
+-- release. The loss input resets high, so a loss caught before the release
+-- is covered by that step.
 rule "rst_aon_n alone"
-  snoops_idle()
+  snoops_idle() & fast_settled() & loss_seq_may_advance()
 ==>
 begin
   request_aon := false;
   wake_req := false;
   ack_aon := false;
-  drained_aon := false;
-  shadow_lost := true;
+
+  note_loss();
+  advance_loss_seq();
+  loss_caught := false;
+  loss_input := true;
+  request_meta := true;
+  request_seen := true;
+  clear_ack := true;
+  ack_hold := false;
+  settle();
+end;
+
+-- hclk keeps its synchronizers and the held clear value, and counts its
+-- quiet time from the release.
+rule "hresetn alone"
+  true
+==>
+begin
+  filter_on := false;
+  if !at_rest & clear_state != CLEAR_ACK then
+    clear_state := CLEAR_QUIET;
+  end;
+  settle();
 end;
 
 -- PROPERTIES
@@ -631,3 +985,6 @@ liveness "every snoop is answered"
 
 liveness "cores can run again"
   cores;
+
+liveness "SHADOW_LOST can be cleared"
+  !shadow_lost;

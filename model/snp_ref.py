@@ -16,6 +16,11 @@ SNP_MAKE_INVALID = 0x0A
 SNP_DVM_OP = 0x0D
 RESP_I = 0
 
+STATUS_FIELDS = {
+    "filter_on": (0, 1), "shadow_lost": (1, 1), "clear_busy": (7, 1), "loss_seq": (16, 16),
+}
+LOSS_SEQ_MASK = 0xFFFF
+
 
 class State(IntEnum):
     INVALID = 0
@@ -83,6 +88,10 @@ def pack(fields, **values):
 
 def unpack(fields, word):
     return {name: (word >> lsb) & ((1 << width) - 1) for name, (lsb, width) in fields.items()}
+
+
+def gray(count):
+    return count ^ (count >> 1)
 
 
 def line_of(pa):
@@ -233,6 +242,7 @@ class ReferenceModel:
     filter_on: bool = False
     online: bool = False
     shadow_lost: bool = False
+    losses: int = 0             # LOSS_SEQ before its Gray coding
     hold_request: bool = False
     inject_mask: int = 0
     filtered: int = 0
@@ -385,8 +395,29 @@ class ReferenceModel:
             self.filter_on = False
         self.filter_enable = value
 
+    # The handshake takes no time here, so CLEAR_BUSY reads 0. A loss during
+    # it sets SHADOW_LOST again afterwards, as in the RTL.
+    def read_status(self):
+        return pack(STATUS_FIELDS, filter_on=int(self.filter_on), shadow_lost=int(self.shadow_lost),
+                    loss_seq=self.loss_seq())
+
+    def write_status(self, word):
+        status = unpack(STATUS_FIELDS, word)
+        if status["shadow_lost"] and self.shadow_lost and status["loss_seq"] == self.loss_seq():
+            self.shadow_lost = False
+
     def clear_shadow_lost(self):
-        self.shadow_lost = False
+        status = unpack(STATUS_FIELDS, self.read_status())
+        if status["shadow_lost"]:
+            self.write_status(pack(STATUS_FIELDS, shadow_lost=1, loss_seq=status["loss_seq"]))
+        return not self.shadow_lost
+
+    def loss_seq(self):
+        return gray(self.losses & LOSS_SEQ_MASK)
+
+    def lose_shadow(self):
+        self.losses += 1
+        self.shadow_lost = True
 
     def reset_ic(self):
         self.store = ShadowStore()
@@ -395,7 +426,7 @@ class ReferenceModel:
         self.invalidations_out = 0
         self.invalidations_sent = 0
         self.filter_on = False
-        self.shadow_lost = True
+        self.lose_shadow()
         self.hold_request = True
         self.filtered = 0
         self.wakes = 0
@@ -407,7 +438,15 @@ class ReferenceModel:
         self.inject_mask = 0
 
     def reset_aon(self):
-        self.shadow_lost = True
+        self.lose_shadow()
+
+    # All three resets together. LOSS_SEQ restarts at 0 and steps once as
+    # clk_aon comes out of reset.
+    def power_on(self):
+        self.reset_ic()
+        self.reset_h()
+        self.losses = 0
+        self.reset_aon()
 
 
 def entry_from_snoop(snp):

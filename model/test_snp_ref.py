@@ -2,8 +2,8 @@ import pytest
 
 from snp_ref import (
     CLUSTER_NID, ENTRY_FIELDS, PROXY_NID, RSP_FIELDS, SNP_DVM_OP, SNP_FIELDS, SNP_MAKE_INVALID,
-    UPDATE_FIELDS, ECC_LOG_FIELDS, Kind, Outcome, ReferenceModel, State, UpdateOp, decode,
-    encode, pack, set_of, snoop_flit, tag_of, line_of, unpack, update_data,
+    STATUS_FIELDS, UPDATE_FIELDS, ECC_LOG_FIELDS, Kind, Outcome, ReferenceModel, State, UpdateOp,
+    decode, encode, gray, pack, set_of, snoop_flit, tag_of, line_of, unpack, update_data,
 )
 
 PA = 0x12_3456_7840          # set 0x1E1, tag 0x123456
@@ -191,3 +191,80 @@ def test_filter_enable_after_resets():
     assert model.filter_on
     model.reset_aon()
     assert model.shadow_lost
+
+
+# CLEARING SHADOW_LOST
+
+def read_status(model):
+    return unpack(STATUS_FIELDS, model.read_status())
+
+
+def clear_word(loss_seq):
+    return pack(STATUS_FIELDS, shadow_lost=1, loss_seq=loss_seq)
+
+
+def test_power_on_sets_shadow_lost_and_steps_loss_seq():
+    model = ReferenceModel()
+    model.power_on()
+    assert read_status(model) == dict(filter_on=0, shadow_lost=1, clear_busy=0, loss_seq=1)
+    model.write_filter_enable(True)
+    assert not model.filter_on
+    assert model.clear_shadow_lost()
+    model.write_filter_enable(True)
+    assert model.filter_on
+
+
+def test_loss_seq_is_a_gray_count_of_every_loss():
+    model = ReferenceModel()
+    model.power_on()
+    seen = [read_status(model)["loss_seq"]]
+    for reset in [model.reset_ic, model.reset_aon, model.reset_ic, model.reset_ic]:
+        reset()
+        seen.append(read_status(model)["loss_seq"])
+    assert seen == [gray(count) for count in range(1, 6)]
+    assert all(bin(a ^ b).count("1") == 1 for a, b in zip(seen, seen[1:]))
+    model.losses = 0xFFFF
+    model.reset_ic()
+    assert read_status(model)["loss_seq"] == 0
+
+
+def test_clear_names_the_loss_seq_it_read():
+    model = ReferenceModel()
+    model.reset_ic()
+    status = read_status(model)
+    model.write_status(clear_word(status["loss_seq"] ^ 1))
+    assert model.shadow_lost
+    model.write_status(pack(STATUS_FIELDS, loss_seq=status["loss_seq"]))
+    assert model.shadow_lost
+    model.write_status(clear_word(status["loss_seq"]))
+    assert read_status(model) == dict(status, shadow_lost=0)
+
+
+# The message model's counterexamples: a loss after the read of step 1
+@pytest.mark.parametrize("first, second", [
+    (ReferenceModel.reset_ic, ReferenceModel.reset_ic),
+    (ReferenceModel.reset_ic, ReferenceModel.reset_aon),
+    (ReferenceModel.reset_aon, ReferenceModel.reset_ic),
+    (ReferenceModel.reset_aon, ReferenceModel.reset_aon),
+], ids=["ic_ic", "ic_aon", "aon_ic", "aon_aon"])
+def test_loss_between_read_and_clear_keeps_the_bit(first, second):
+    model = ReferenceModel()
+    first(model)
+    kept = read_status(model)["loss_seq"]
+    second(model)
+    model.write_status(clear_word(kept))
+    assert model.shadow_lost
+    assert read_status(model)["loss_seq"] != kept
+    model.write_filter_enable(True)
+    assert not model.filter_on
+    assert model.clear_shadow_lost()
+
+
+def test_hresetn_keeps_loss_seq_and_shadow_lost():
+    model = ReferenceModel()
+    model.reset_ic()
+    before = read_status(model)
+    model.reset_h()
+    assert read_status(model) == before
+    model.write_status(clear_word(before["loss_seq"]))
+    assert not model.shadow_lost
