@@ -157,8 +157,8 @@ final: route
 # ECO
 # Fixes on the routed database run as a flow variant of their own, so that
 # the final stage's database stays as it was built. The variant's final
-# report and GDS are the stock flow's. Sign-off, views and own checks read
-# the final stage until the ECO routes through.
+# report and GDS are the stock flow's. The full flow needs no ECO, so
+# sign-off, views and own checks read the final stage.
 ECO_RESULTS = build/flow/results/asap7/merano_snp/eco
 ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
 

@@ -11,66 +11,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -start_incremental
 
 # PORT BUFFERS
-# Every signal port must reach logic through a buffer. Chain stitching after
-# placement left a few scan ports wired straight to a flop, so each such port
-# gets a buffer of its own beside its pin.
-proc port_needs_buffer {bterm} {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-    return 0
-  }
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    if {[llength $loads] == 0} {
-      return 0
-    }
-    return [expr {[llength $loads] > 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
-  }
-  if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-    return 0
-  }
-  return [expr {[llength $loads] > 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]}]
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# The flow buffers every switching port, the scan ports right after the
+# chains are stitched. This catches any port that a later change left
+# reaching logic directly.
+source [file join [file dirname [info script]] port_buffers.tcl]
 set changed_nets {}
-set new_buffers {}
-foreach bterm [$block getBTerms] {
-  if {![port_needs_buffer $bterm]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  set buffer [odb::dbInst_create $block $buffer_master eco_port_[regsub -all {\W} $name _]]
-  set port_net [odb::dbNet_create $block eco_port_[regsub -all {\W} $name _]]
-  $bterm disconnect
-  $bterm connect $port_net
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  }
-
-  set pin_box [$bterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set x [expr {min(max($pin_x, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
-  set y [expr {min(max($pin_y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
-  $buffer setLocation [expr {$x - $x % 54}] [expr {$y - $y % 270}]
-  $buffer setPlacementStatus PLACED
-  lappend changed_nets $net
-  lappend new_buffers $buffer
-  utl::report "ECO: buffer [$buffer getName] on port $name"
+set new_buffers [buffer_ports $block BUFx2_ASAP7_75t_R eco_port_]
+foreach buffer $new_buffers {
+  lappend changed_nets [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
 }
 
 # CLOCK LEAF SLEW
@@ -146,8 +94,8 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-# A site of padding on each side of a new cell keeps its neighbours' pins
-# reachable, because a flop's SE pin otherwise lost its only access point.
+# A site of padding on each side of a new cell keeps the pins of its
+# neighbours reachable.
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -instances [lmap buffer $new_buffers {$buffer getName}] -left 1 -right 1
 detailed_placement
@@ -157,9 +105,8 @@ foreach inst $held {
 check_placement
 
 # ROUTE THE CHANGED NETS
-# A new cell can take the access points of its neighbours' pins, and the
-# router then stops on a net that was not touched (DRT-1231). Every signal
-# net on a cell within 2 um of a new one is routed again as well.
+# Old wires next to a new cell can block its pins, so every signal net on a
+# cell within 2 um of a new one is routed again as well.
 set margin [expr {2 * $dbu}]
 set boxes [lmap buffer $new_buffers {
   set box [$buffer getBBox]
@@ -182,11 +129,138 @@ foreach inst [$block getInsts] {
     break
   }
 }
-# The router also found no access point on this pin with its net's old
-# wire in place (DRT-1231), with or without padding beside the new cells.
-foreach {inst_name pin} {{u_bank2.g_macro\[1\].buffer_data_q\[113\]$_DFFE_PP_} SE} {
-  lappend changed_nets [[[$block findInst $inst_name] findITerm $pin] getNet]
+
+# OLD WIRES ACROSS GCELL LINES ON PINS
+# The router cuts old wires at the edges of its workers, which lie on gcell
+# lines, and a cut end that lies on a pin puts that pin into the worker. When
+# none of the pin's access points lie in that worker, the router stops with
+# DRT-1231. The SE, SI and D pins of the scan flops carry an M2 strap on a
+# routing track, and old wires often run along it across a gcell line. Such
+# nets are routed again, whether or not an access point lies on both sides,
+# because the access points cannot be read here.
+set min_level [[[[ord::get_db] getTech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set pin_shapes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] >= $min_level} {
+            dict lappend pin_shapes [$master getName]/[$mterm getName] \
+              [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
 }
+
+set grid_x [lsort -integer [[$block getGCellGrid] getGridX]]
+set grid_y [lsort -integer [[$block getGCellGrid] getGridY]]
+foreach net $changed_nets {
+  set rerouted($net) 1
+}
+set path_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                   $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set crossing_nets {}
+foreach net [$block getNets] {
+  if {[info exists rerouted($net)] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+
+  # own pin shapes on routing layers
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $pin_shapes $key]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    foreach shape [dict get $pin_shapes $key] {
+      lassign $shape layer x0 y0 x1 y1
+      switch [$inst getOrient] {
+        MX   { lassign [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] x0 y0 x1 y1 }
+        MY   { lassign [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] x0 y0 x1 y1 }
+        R180 { lassign [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] x0 y0 x1 y1 }
+      }
+      lappend pins [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] >= $min_level} {
+          lappend pins [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+
+  # wire centre lines on those shapes
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set crossing 0
+  set previous {}
+  while {!$crossing} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in $path_starts} {
+      set previous {}
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } else {
+      continue
+    }
+    if {$previous eq ""} {
+      set previous $point
+      continue
+    }
+    lassign [concat $previous $point] xa ya xb yb
+    set previous $point
+    set layer [[$decoder getLayer] getName]
+    foreach pin $pins {
+      lassign $pin pin_layer x0 y0 x1 y1
+      if {$pin_layer ne $layer} {
+        continue
+      }
+      set x0 [expr {max($x0, min($xa, $xb))}]
+      set x1 [expr {min($x1, max($xa, $xb))}]
+      set y0 [expr {max($y0, min($ya, $yb))}]
+      set y1 [expr {min($y1, max($ya, $yb))}]
+      if {$x0 > $x1 || $y0 > $y1} {
+        continue
+      }
+      set line_x [lindex $grid_x [lsearch -bisect -integer $grid_x $x1]]
+      set line_y [lindex $grid_y [lsearch -bisect -integer $grid_y $y1]]
+      if {($line_x ne "" && $line_x >= $x0) || ($line_y ne "" && $line_y >= $y0)} {
+        set crossing 1
+        break
+      }
+    }
+  }
+  $decoder -delete
+  if {$crossing} {
+    lappend crossing_nets $net
+  }
+}
+utl::report "ECO: [llength $crossing_nets] nets with old wires across a gcell line on their own pins"
+lappend changed_nets {*}$crossing_nets
+
 set changed_nets [lsort -unique $changed_nets]
 utl::report "ECO: [llength $changed_nets] nets routed again"
 foreach net $changed_nets {
