@@ -6,7 +6,7 @@ One row per flow run that decided something. Slack is at the slow corner
 5% OCV and the clock uncertainty of the limits. Before the clock tree is
 built, clocks are ideal and parasitics are placement estimates. From r02 on,
 slack is sign-off's, with extracted parasitics, and hold is the worst of
-the three corners (SS in r02). The RTL column gives the queue depth or the
+the three corners (SS in r02, FF in r03). The RTL column gives the queue depth or the
 frozen commit.
 
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
@@ -16,6 +16,7 @@ p01 2026-12-20 depth 24 detailed placement +0.119 0.000 +0.013 n/a      n/a 274.
 p02 2026-12-20 depth 16 detailed placement +0.091 0.000 +0.013 n/a      n/a 272.1x135.8 65,518 placed
 r01 2026-12-20 depth 16 global route       +0.005 0.000 +0.015 0        n/a 272.1x135.8 p02 with tree and repair
 r02 2026-12-21 36d2687  GDS, sign-off      +0.062 0.000 +0.001 0        0   272.6x136.1 70,224 placed
+r03 2026-12-21 eacd83f  GDS, sign-off      +0.019 0.000 +0.010 0        0   272.6x136.1 78,122 placed
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -24,3 +25,6 @@ Records, one per run that decided something, beside this table:
 - r01: first clock tree and routing.
 - r02: own clock trunk, scan chains, the first routed layout, sign-off in
   both modes and the ECO on the routed database.
+- r03: the SHADOW_LOST clear, bounded and split clock leaves, scan port
+  buffers and the hold margin, by make signoff from an empty build; the
+  ECO completed on r02's database.

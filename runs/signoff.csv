@@ -2,18 +2,18 @@ name,figure,value
 merano_snp,bench_snoop_latency_cycles,7
 merano_snp,bench_snoop_rate_permille,1000
 merano_snp,bench_update_rate_permille,500
-merano_snp,bench_workload_from_ns,871
-merano_snp,bench_workload_to_ns,5688
-merano_snp,cell_area_um2,8827.93
+merano_snp,bench_workload_from_ns,1561
+merano_snp,bench_workload_to_ns,6378
+merano_snp,cell_area_um2,9470.57
 merano_snp,core_area_um2,37101.7
 merano_snp,die_area_um2,38958.2
-merano_snp,excepted_endpoints,1184
+merano_snp,excepted_endpoints,1276
 merano_snp,exceptions,26
-merano_snp,hold_slack_ns,0.000826
+merano_snp,hold_slack_ns,0.009885
 merano_snp,max_delays_ns,1.176
 merano_snp,period_ns,1.176
-merano_snp,power_mw,56.018
-merano_snp,setup_slack_ns,0.062416
-merano_snp,synth_cells,64423
-merano_snp,timed_endpoints,39922
-merano_snp,wire_length_um,429247
+merano_snp,power_mw,54.0754
+merano_snp,setup_slack_ns,0.018921
+merano_snp,synth_cells,64790
+merano_snp,timed_endpoints,40258
+merano_snp,wire_length_um,437777

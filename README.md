@@ -8,63 +8,75 @@ answer until a four-phase wake handshake with the power controller brings the
 cluster up. It runs at 850 MHz in ASAP7 as one flat block in the
 interconnect's always-on domain.
 
-![Routed design, run r02](doc/images/routed.png)
+![Routed design, run r03](doc/images/routed.png)
 
-The picture is the routed layout of run r02, final stage, before its ECO
-(four bank tiles along the south edge, the west macro of each mirrored, the
-north band under the pins, M8 and M9 hidden). It is written by `make
-final-image` from the flow's final database and reduced to 800 pixels wide.
+The picture is the routed layout of run r03, final stage (four bank tiles
+along the south edge, the west macro of each mirrored, the north band under
+the pins, M8 and M9 hidden). It is written by `make final-image` from the
+flow's final database and reduced to 800 pixels wide.
 
-**Status: not signed off.** Run r02 took the frozen RTL from synthesis to a
-routed, DRC- and LVS-clean GDS, with the own clock trunk, scan chains and
-both modes. `signoff run` on its final database passed 26 checks and failed
-two (clock slew at the typical corner on 37 flop clock pins, and 5 scan
-ports without a buffer). A scripted ECO on the routed database (`make eco`)
-addresses both. The sign-off figures below are those of the final stage,
-recorded in `runs/signoff.csv`, and the two misses stand in
-`signoff/pending`. The ECO has not completed: each of its rounds stopped in
-detailed routing on the SE pin of a scan flop that the router could not
-reach (DRT-1231), so it has no database or sign-off result. `make signoff`
-on r02's final stage, run end to end at the last commit, reads SIGNOFF OPEN:
-only the two pending items fail, and the record check matches
-`runs/signoff.csv`; the own checks all pass. The figures come from run
-r02 (`runs/r02_trunk_route.rst`): its layout was built by the flow of
-commit 74be06a from the RTL of 36d2687, and sign-off and the own checks ran
-at commit 2ccbf3f.
+**Status: not signed off.** Run r03 built the RTL frozen at eacd83f from an
+empty `build/` by `make signoff` in a fresh clone (`runs/r03_closure.rst`).
+Sign-off passed 26 checks, among them setup and hold in both modes at SS,
+TT and FF, clock slew at TT, port buffers, DRC, LVS, IR, gate-level
+simulation, equivalence, crossings and mutants. It failed on one class:
+signal slew on 58 pins of three buffered nets, 354.7 ps against 320, which
+stands in `signoff/pending` with its cause. Its second failure, in clocks,
+is only the r02 pending row that no longer fails, now removed. The figures
+are recorded in `runs/signoff.csv`. The layout was built by the flow of
+commit 8ef7a45 (synthesis and floorplan kept from 4893d0a, whose flow is the
+same), and sign-off ran at commit fff50f1, whose later changes touch no
+flow stage's inputs. Commit 3c745ee then moved the supply connection of the
+scan port buffers into global placement (CI's supply check had found them
+unconnected there; the route stage connected them in r03), so `make signoff`
+at a later commit places the design again.
 
 ## Targets
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.062 ns func, +0.622 ns shift | r02, sign-off | met |
-| hold slack, SS, TT and FF | >= 0 | +0.001 ns (SS), +0.005 ns (TT), +0.006 ns (FF) | r02, sign-off | met, thin |
-| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 263.0 ps | r02, own clock report with extracted parasitics | met |
-| skew within clk_ic | <= 80 ps | 59.5 ps (52.3 ps flops alone) | r02, own clock report | met |
-| regional gate clock pins | within 30 ps | 18.3 ps | r02, own clock report | met |
-| clock slew at flop pins, TT | <= 60 ps (sign-off) | 126.3 ps on 37 of 9,343 pins | r02, sign-off | missed before the ECO |
-| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,217) | r02 final | met |
-| SLVT share of cells | <= 35% | 10.6% (6,762 of 63,798) | r02 final | met |
-| starting utilization, outline | 52%, 2:1, long side north | 52.1%, core 272.65 x 136.08 um | r02 floorplan | met, frozen |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r02, sign-off routing | met |
-| static IR drop per rail | <= 3% | 0.59% VDD, 0.65% VSS | r02, sign-off | met |
-| power, workload at 850 MHz | none | 56.0 mW (35.6 mW in the SRAMs, 2.5 mW each as specified) | r02, sign-off | measured |
+| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.019 ns func, +0.530 ns shift | r03, sign-off | met |
+| hold slack, SS, TT and FF, both modes | >= 0 | +0.023 ns (SS), +0.018 ns (TT), +0.010 ns (FF) | r03, sign-off | met |
+| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 260.5 ps (SS), 203.2 (TT), 173.4 (FF) | r03, own clock report | met |
+| skew within clk_ic | <= 80 ps | 58.6 ps (SS), 46.9 (TT), 42.0 (FF) | r03, own clock report | met |
+| regional gate clock pins | within 30 ps | 16.0 ps (SS), 19.1 (TT), 21.0 (FF) | r03, own clock report | met |
+| clock slew at flop pins, TT | <= 60 ps (sign-off) | 31.9 ps | r03, sign-off | met |
+| signal slew, every corner | <= 320 ps (Liberty and SDC) | 354.7 ps on 58 pins of three nets | r03, sign-off | missed, pending |
+| switching ports with a buffer | all | all | r03, sign-off | met |
+| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | r03, own check | met |
+| SLVT share of cells | <= 35% | 7.8% (5,561 of 71,696) | r03, own check | met |
+| outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2) | r03, sign-off goals | met |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r03, sign-off routing | met |
+| static IR drop per rail | <= 3% | 0.56% | r03, sign-off | met |
+| power, workload at 850 MHz | none | 54.1 mW (34.2 mW in the SRAMs) | r03, sign-off | measured |
 | snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench, latency and workload | met |
 | throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench, workload | met |
-| size | about 50,000 placed instances | 70,224 placed instances besides fill (63,798 cells, 6,418 taps, 8 macros) | r02 final | over the estimate, see below |
+| size | about 50,000 placed instances | 78,122 placed instances besides fill (71,696 cells, 6,418 taps, 8 macros) | r03 final | over the estimate, see below |
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design placed
 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan chains
-were stitched, and 68,141 in r02 with the chains, their buffers and the
-scan enable tree. After the clock tree and 1,659 hold buffers the final
-layout holds 70,224. The banks, not the queue, hold most of the cells, and
-no logic was added or removed to move the count.
+were stitched. r02 ended with 70,224. r03 ends with 78,122, because hold is
+now repaired with a 25 ps margin instead of 15: the tree stage inserted 8,814
+hold buffers against 1,508 in r02, most of them on scan shift paths. The
+banks, not the queue, hold most of the logic, and no logic was added or
+removed to move the count.
 
 ## RTL freeze
 
-The RTL is frozen at commit 36d2687 (`rtl/`, `design.json`). Runs r02 and
-later start from it. The outline that 52% starting utilization and a 2:1
-rectangle with the long side north give from this netlist is:
+The RTL is frozen at commit eacd83f (`rtl/`, `design.json`), and run r03
+starts from it. The earlier freeze, at 36d2687, was reopened for one late
+change: a clear of SHADOW_LOST that was still crossing to clk_aon when
+`rst_ic_n` or `rst_aon_n` arrived removed the new loss as well, so the cores
+could be released onto stale lines. The clear now names the LOSS_SEQ value
+that software read before its clean, and clk_aon counts every loss
+(interface specification, section Resets, subsection Clearing SHADOW_LOST;
+design review rows R3-1 to R3-23). The change adds 85 flops (9,428 against 9,343 in the synthesized netlist).
+
+The outline stays the one fixed at the first freeze, from the netlist of
+36d2687 at 52% starting utilization and a 2:1 rectangle with the long side
+north. The floorplan takes it as given (`DIE_AREA`, `CORE_AREA`), so no
+later netlist moves it, and the floorplan check holds the database to it.
 
 | outline | width | height | area |
 |---|---|---|---|
@@ -76,69 +88,78 @@ rectangle with the long side north give from this netlist is:
 Closed in this state:
 
 - Interface specification, plan, integration notes and the design-review
-  table (`doc/`), with the findings of the protocol models folded in.
+  table (`doc/`). The rule for clearing SHADOW_LOST was read three times
+  against the requirements and the specification before the RTL changed,
+  and the 23 faults found are in the table.
 - Two Murphi models (message and bank pipeline) and a Python reference model
-  (`model/`, `make model`), none of which finds an error at the rules now
-  specified.
+  (`model/`, `make model`). The message model now carries the SHADOW_LOST
+  clear through its crossings with every reset at any point of it (4.35 M
+  states), and a copy with the old clear fails its new invariant.
 - Full RTL (`rtl/`) and a self-checking testbench (`tb/`) of twelve runs, all
-  passing on the RTL and, in sign-off, on the synthesized and final netlists
-  from three random starts and from all ones. Lines and branches are 100%
-  covered, and coverage runs in CI. The mutant check catches 27 of 30 over
-  all modules (bar 26) and 20 of 20 in control logic (bar 14). The three
-  survivors change which of two ready operations takes the scheduler's RMW
-  slot, release the clk_aon reset one edge early (within what the Resets
-  section allows), or hold the north clock gate open (power only).
+  passing on the RTL and, in sign-off, on the synthesized and final netlists.
+  The `resets` run sweeps `rst_ic_n` and `rst_aon_n` over the clk_aon edges
+  of a clear's crossing; it fails on the RTL of 36d2687. Lines and branches
+  are 100% covered. The mutant check catches 29 of 30 over all modules (bar
+  26) and 20 of 20 in control logic (bar 14).
 - Constraints for both modes (`constraints/`), and the flow's variant of the
-  functional ones (`flow/flow.sdc`), which leaves `scan_en` free so that
-  hold repair sees the shift paths.
-- The flow from RTL to GDS (`flow/`, `Makefile`): own floorplan, grid and
-  pin order, scan flop swap and chain stitching by location (ten chains),
-  the own clk_ic trunk with five regional gates and SRAM clock buffers
-  (`doc/trunk_report.rst`), routing on M2 to M7, and a scripted ECO stage on
-  the routed database.
-- The project's own checks (`scripts/`, `make own-checks`) on r02's final
-  database: clock insertion, skew and gate spread, gating share, Vt mix, the
+  functional ones (`flow/flow.sdc`), which leaves `scan_en` free so that hold
+  repair sees the shift paths.
+- The flow from RTL to GDS (`flow/`, `Makefile`): fixed outline, own grid and
+  pin order, scan flop swap, chain stitching by location with port buffers,
+  the own clk_ic trunk with five regional gates, bounded and split clock
+  leaves and SRAM clock buffers, routing on M2 to M7.
+- The scripted ECO stage on a routed database (`make eco`), which now
+  completes detailed routing with zero violations on r02's database. The
+  full flow needs no ECO, so `make signoff` does not run it.
+- The project's own checks (`scripts/`, `make own-checks`): clock insertion,
+  skew and gate spread at SS, TT and FF, gating share, Vt mix, the
   four-state check of the RTL in Icarus and Yosys, and a scan shift
-  simulation of the final netlist through all ten chains (9,337 flops).
-  All pass.
-- Hand-off views (`make views`): GDS, LEF, netlist, SPEF and Liberty for
-  each corner, each corner in an openroad session of its own, and the SDC of
-  both modes.
+  simulation of the final netlist through all ten chains.
+- Hand-off view scripts (`make views`): GDS, LEF, netlist, SPEF and Liberty
+  for SS, TT and FF, SDC for both modes, and a check of the views against
+  the pin-order file, each other and sign-off's port timing, seen to fail on
+  a swapped pin and an edited arc.
 
 Open:
 
-- SIGNOFF PASS. The recorded run (r02, final stage) misses clock slew at
-  the typical corner and five scan port buffers, both listed in
-  `signoff/pending`. `make eco` addresses both on the routed database, but
-  its detailed routing stops on SE pins of the `scan_en` tree (DRT-1231).
-- The slow and fast SPEF views hold the same RC, because the kit has one set
-  of extraction rules, and every figure that touches the SRAMs rests on
-  their typical-only Liberty view and is an estimate.
+- SIGNOFF PASS. r03 misses signal slew on three nets that the placement and
+  route stages buffered (a BUFx10 driving 91 pins, a BUFx6f driving 60, and
+  one more): the repair at global route left them under 320 ps by its
+  parasitics, and detailed routing took them to 355 ps. The fix belongs in
+  the stage that made them, as a slew margin for that repair, or in the
+  scripted ECO as a repair on the routed database. Neither has been run.
+- The ECO stage was shown to complete on r02's routed database, not on
+  r03's, because its detailed route takes about two hours.
+- The hand-off views and their check were run on r02's database, not on
+  r03's, and release 1.0 is not declared.
+- Every figure that touches the SRAMs rests on their typical-only Liberty
+  view and is an estimate, and the three corners' SPEF hold the same RC,
+  because the kit has one set of extraction rules.
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
-- A write that clears SHADOW_LOST and is still crossing to clk_aon (about
-  four clk_aon cycles) when `rst_ic_n` or `rst_aon_n` arrives clears the new
-  loss too. Closing it needs an acknowledged loss report and an acknowledged
-  clear, two more crossings.
+- LOSS_SEQ is reset only while all three resets are asserted together, which
+  the system must keep for a power-on that restarts the clearing software
+  too. The three resets are combined by an OR gate ahead of a reset
+  synchronizer, so a release of one while another asserts can glitch it and
+  reset LOSS_SEQ outside a power-on.
+- The 64-edge wait after `hresetn` holds only while hclk runs no faster than
+  about 400 MHz (it runs at 200 MHz).
+- The message model abstracts the edge counts of the clear (the 64-edge
+  wait, the four-edge acknowledge hold, the loss input's timing) into
+  orderings; the testbench covers them at the specified clock rates.
+- The one surviving mutant holds the north clock gate open. The rule for its
+  enable is in the plan, not at the block's ports, and the effect is power
+  only, so no port-level check sees it (29 of 30 caught, bar 26).
+- Hold is repaired with a 25 ps margin, which left 10 to 23 ps at sign-off
+  but cost 8,814 hold buffers at the tree stage, against 1,508 with 15 ps
+  in r02. A margin between the two, or a margin that spares the shift
+  paths, would need fewer.
+- Setup at SS is +0.019 ns in r03, against +0.062 ns in r02, on the same
+  logic: the larger hold repair and the deeper clock leaves cost margin.
 - The testbench drives AHB-Lite with nonblocking assignments at the clock
   edge. A bench that drives the bus after the edge would be sturdier.
-- The mutant bar is met with a margin of one (27 of 30).
-- Hold slack is thin everywhere (+0.8 ps at SS on `scan_in[7]` into the first
-  flop of chain 7 before the ECO, which buffers that port). The flow's hold
-  margin of 15 ps leaves less than that after routing.
-- The tree stage allows leaf clusters 70 um across, which left some far
-  flops of the ungated taps with slow clock edges. The ECO splits those
-  leaves, but the setting itself should come down in the next full run.
-- Chain stitching connects scan ports straight to flops. The ECO adds the
-  missing port buffers, and the stitch should add them itself in the next
-  full run.
-- Detailed routing takes 90 minutes and 25 GB at 8 threads, most of it in
-  its first two passes on M2 and M3.
-- In the ECO, the router loses the access points of SE pins on the routed
-  `scan_en` tree. Until that is understood, `make eco` stops in detailed
-  routing, and `make signoff`, the views and the own checks read the final
-  stage's database.
+- Detailed routing takes about 105 minutes and 26 GB at 8 threads.
 
 ## Tools
 
@@ -158,15 +179,18 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
 | `make final` | clock trunk and trees, routing, fill and GDS |
-| `make eco` | the scripted ECO on the routed database, with its own final report and GDS (stops in detailed routing, see above) |
+| `make eco` | the scripted ECO on the routed database, with its own final report and GDS |
 | `make signoff` | the flow to `make final` from a clean checkout, then `signoff run` in both modes and the own checks |
-| `make own-checks` | insertion, skew, gate arrival, gating share, Vt mix, the four-state check and the scan shift simulation |
-| `make views` | GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode, under `build/views/` |
+| `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check and the scan shift simulation |
+| `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other and against sign-off's port timing in `build/signoff` |
+| `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
+| `make trunk-report TRUNK_RUN=rNN` | the trunk report page from the final database |
+| `make worst-paths` | worst setup path by class at SS and worst hold at each corner in both modes, from sign-off's parasitics |
 | `make final-image` | the picture of the final layout |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 is not committed; keep it as a link to a folder outside the checkout.
-`make signoff` takes about three hours on 8 threads and up to 25 GB.
+`make signoff` takes about three and a half hours on 8 threads and up to 26 GB.
 
 ## Layout of the repository
 
