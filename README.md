@@ -18,10 +18,11 @@ flow's final database and reduced to 800 pixels wide.
 **Status: not signed off.** Run r03 built the RTL frozen at eacd83f from an
 empty `build/` by `make signoff` in a fresh clone (`runs/r03_closure.rst`).
 Sign-off passed 26 checks, among them setup and hold in both modes at SS,
-TT and FF, clock slew at TT, port buffers, DRC, LVS, IR, gate-level
-simulation, equivalence, crossings and mutants. It failed on one class:
-signal slew on 58 pins of three buffered nets, 354.7 ps against 320, which
-stands in `signoff/pending` with its cause. Its second failure, in clocks,
+TT and FF, DRC, LVS, IR, gate-level simulation, equivalence, crossings and
+mutants, and within its clock and electrical checks the clock slew at TT
+and the port buffers. It failed on one class: signal slew on 58 pins of
+three buffered nets, 354.7 ps against 320, which stands in
+`signoff/pending` with its cause. Its second failure, in clocks,
 is only the r02 pending row that no longer fails, now removed. The figures
 are recorded in `runs/signoff.csv`. The layout was built by the flow of
 commit 8ef7a45 (synthesis and floorplan kept from 4893d0a, whose flow is the
