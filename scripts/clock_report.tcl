@@ -98,39 +98,11 @@ foreach file [concat $design_file $spef_file] {
   }
 }
 
-# LIBRARIES
-# The platform's own set for the corner, in three Vt flavours. The macro has
-# one typical view, which serves every corner.
-set platform $::env(FLOW_HOME)/platforms/asap7
-suppress_message STA 1212
-foreach flavor {R L SL} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set library [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_${date}.lib*]
-    if {[llength $library] != 1} {
-      puts "RESULT clock_report$tag FAIL no $family ${flavor}VT library for $corner"
-      exit 2
-    }
-    read_liberty $library
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-
-# DESIGN
-# A netlist is linked against the kit's LEF. Its top is the last module in the
-# file, as in the flow's netlists.
-if {[string match *.odb $design_file]} {
-  read_db $design_file
-} else {
-  suppress_message ORD 2011
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef $platform/lef/fakeram*.lef] {
-    read_lef $lef
-  }
-  read_verilog $design_file
-  set modules [regexp -all -inline -line {^\s*module\s+(\w+)} [read [open $design_file]]]
-  link_design [lindex $modules end]
-}
-set block [ord::get_db_block]
+# LIBRARIES AND DESIGN
+source [file join [file dirname [file normalize [info script]]] own_load.tcl]
+set platform $own_platform
+own_read_libraries $corner clock_report$tag
+set block [own_read_design $design_file]
 set root_port [$block findBTerm clk_ic]
 if {$root_port eq "NULL"} {
   puts "RESULT clock_report$tag FAIL no clk_ic port"

@@ -3,35 +3,11 @@
 exec env OWN_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
 
 set limit_percent 35.0
-set arguments [split [string trim $::env(OWN_ARGS)] "\n"]
-if {[llength $arguments] != 1} {
-  puts "usage: scripts/vt_mix.tcl DATABASE.odb|NETLIST.v"
-  puts "RESULT vt_mix FAIL no input"
-  exit 2
-}
-set design_file [lindex $arguments 0]
-if {![file readable $design_file]} {
-  puts "RESULT vt_mix FAIL cannot read $design_file"
-  exit 2
-}
+source [file join [file dirname [file normalize [info script]]] own_load.tcl]
+set design_file [own_design_argument vt_mix]
 
 # LOAD
-# A netlist is linked against the kit's LEF alone. Its top is the last module
-# in the file, as in the flow's netlists.
-set platform $::env(FLOW_HOME)/platforms/asap7
-if {[string match *.odb $design_file]} {
-  read_db $design_file
-} else {
-  suppress_message ORD 2011
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef $platform/lef/fakeram*.lef] {
-    read_lef $lef
-  }
-  read_verilog $design_file
-  set modules [regexp -all -inline -line {^\s*module\s+(\w+)} [read [open $design_file]]]
-  link_design [lindex $modules end]
-}
-set block [ord::get_db_block]
+set block [own_read_design $design_file]
 
 # COUNT BY FLAVOR
 set counts [dict create R 0 L 0 SL 0 SRAM 0]

@@ -40,19 +40,8 @@ foreach file [list $database $spef_file $sdc_file] {
 }
 
 # LIBRARIES
-set platform $::env(FLOW_HOME)/platforms/asap7
-suppress_message STA 1212
-foreach flavor {R L SL} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set library [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_${date}.lib*]
-    if {[llength $library] != 1} {
-      puts "RESULT worst_paths$tag FAIL no $family ${flavor}VT library for $corner"
-      exit 2
-    }
-    read_liberty $library
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source [file join [file dirname [file normalize [info script]]] own_load.tcl]
+own_read_libraries $corner worst_paths$tag
 
 # DESIGN AND CONSTRAINTS
 # The mode's own constraints, with propagated clocks and their derates,
