@@ -338,8 +338,8 @@ views-check-selftest:
 	@echo "views-check-selftest: both copies were rejected"
 
 # SIGN-OFF
-# The sign-off command judges the routed layout in both modes at both
-# corners, and the project's own checks follow with the flow's extracted
+# The sign-off command judges the routed layout in both modes at SS, TT
+# and FF, and the project's own checks follow with the flow's extracted
 # parasitics. Both always run, and either failing fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_DIR   ?= build/signoff
