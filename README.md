@@ -149,9 +149,24 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 - The message model abstracts the edge counts of the clear (the 64-edge
   wait, the four-edge acknowledge hold, the loss input's timing) into
   orderings; the testbench covers them at the specified clock rates.
-- The one surviving mutant holds the north clock gate open. The rule for its
-  enable is in the plan, not at the block's ports, and the effect is power
-  only, so no port-level check sees it (29 of 30 caught, bar 26).
+- The one surviving mutant holds the north clock gate open (the enable pin of
+  the north gate stuck at 1). The rule for that enable is in the plan,
+  section Clock plan, and no rule of the interface specification depends on
+  it. Its enable is registered and covers every valid ingress, queue and
+  operation in flight, so on each edge that the gate skips the control
+  registers behind it would reload their own value, and their data
+  registers are loaded again before any valid uses them. The effect is clock
+  power only, so no port-level check sees it (29 of 30 caught, bar 26). Run
+  against the unchanged RTL with all outputs compared on every clock edge,
+  the twelve bench runs differed only in the flit data of RSP out and SNP
+  out before the first flit after power-up, with random initial values,
+  which the specification leaves undefined.
+- The plan, sections Clock plan and Ports, places the port output registers
+  on the ungated branch. In the RTL only the valid flops of RSP out and SNP
+  out are there, while their flit data registers are clocked behind the
+  north gate. Function is the same, since those registers load only when a
+  flit is sent, but their clock arrivals are not held to the ungated
+  branch.
 - Hold is repaired with a 25 ps margin, which left 10 to 23 ps at sign-off
   but cost 8,814 hold buffers at the tree stage, against 1,508 with 15 ps
   in r02. A margin between the two, or a margin that spares the shift
@@ -183,7 +198,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make eco` | the scripted ECO on the routed database, with its own final report and GDS |
 | `make signoff` | the flow to `make final` from a clean checkout, then `signoff run` in both modes and the own checks |
 | `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check and the scan shift simulation |
-| `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other and against sign-off's port timing in `build/signoff` |
+| `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other and against sign-off's port timing in `build/signoff`, and the check's own test on two bad inputs |
 | `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
 | `make trunk-report TRUNK_RUN=rNN` | the trunk report page from the final database |
 | `make worst-paths` | worst setup path by class at SS and worst hold at each corner in both modes, from sign-off's parasitics |
