@@ -167,7 +167,7 @@ eco: final
 	  sh -c "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
 	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef && \
-	    ECO_CLOCK_SLEW_PS=55 ECO_CLOCK_BUFFER=BUFx4f_ASAP7_75t_SL \
+	    ECO_CLOCK_SLEW_PS=55 ECO_CLOCK_BUFFER=BUFx4f_ASAP7_75t_SL ECO_SLEW_MARGIN=20 \
 	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    $(ORFS_ECO) do-6_report do-gds"
 
@@ -209,6 +209,7 @@ view_check = test -s $(1) || { echo "views: $(1) was not written or is empty"; e
 views: views-gds views-netlist views-lef views-spef views-lib views-sdc $(VIEW_CORNERS:%=views-signoff-timing-%)
 	ls -l $(VIEW_DIR)
 	$(call views_check_run,,check)
+	$(MAKE) --no-print-directory views-check-selftest
 
 views-input:
 	@test -s $(VIEW_DB) || { echo "views: no database at $(VIEW_DB). Run make final, or give VIEW_DB."; exit 1; }
