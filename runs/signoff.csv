@@ -4,16 +4,16 @@ merano_snp,bench_snoop_rate_permille,1000
 merano_snp,bench_update_rate_permille,500
 merano_snp,bench_workload_from_ns,1561
 merano_snp,bench_workload_to_ns,6378
-merano_snp,cell_area_um2,9470.57
+merano_snp,cell_area_um2,9479.73
 merano_snp,core_area_um2,37101.7
 merano_snp,die_area_um2,38958.2
 merano_snp,excepted_endpoints,1276
 merano_snp,exceptions,26
-merano_snp,hold_slack_ns,0.009885
+merano_snp,hold_slack_ns,0.010877
 merano_snp,max_delays_ns,1.176
 merano_snp,period_ns,1.176
-merano_snp,power_mw,54.0754
-merano_snp,setup_slack_ns,0.018921
+merano_snp,power_mw,54.081
+merano_snp,setup_slack_ns,0.047122
 merano_snp,synth_cells,64790
 merano_snp,timed_endpoints,40258
-merano_snp,wire_length_um,437777
+merano_snp,wire_length_um,437735
