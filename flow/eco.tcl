@@ -86,6 +86,39 @@ foreach net_name $slow_nets {
   utl::report "ECO: clock net $net_name split into $index groups of [llength $sinks] sinks"
 }
 
+# SIGNAL SLEW
+# Detailed routing can take a long net over the slew limit that the repair
+# at global route met by its own parasitics. repair_design runs again here on
+# the routed parasitics (the SPEF read above; the nets that this stage made
+# are estimated from placement), with a margin of ECO_SLEW_MARGIN percent.
+# Each cell that it adds or resizes is legalized below, and its nets are
+# routed again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters $inst]} {
+    incr added
+  } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
+  }
+  lappend new_buffers $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend changed_nets $net
+    }
+  }
+}
+set new_buffers [lsort -unique $new_buffers]
+utl::report "ECO: signal slew repair added $added cells and resized $resized"
+
 # LEGALIZE THE NEW CELLS ONLY
 set held {}
 foreach inst [$block getInsts] {
