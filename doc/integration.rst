@@ -9,8 +9,8 @@ the rest to the cluster's snoop port once the cluster is awake. It stays
 correct only if the interconnect, the cluster and the power controller keep
 the rules below.
 
-Figures in these notes come from run r02, the routed layout recorded in its
-run record, and each one names its source. They will move with the next run.
+Figures in these notes come from run r04, the signed-off layout of release
+1.0 recorded in its run record, and each one names its source.
 
 Instances and node IDs
 ----------------------
@@ -133,27 +133,28 @@ clock       period      setup uncertainty       hold uncertainty
 ``clk_ic`` enters at the middle of the north edge and reaches its flops and
 SRAMs through one trunk and five regional clock gates. The top sees its
 insertion at the pin, which the clock trunk report gives in its section
-Measured arrivals for run r02, with no derate:
+Measured arrivals for run r04, with no derate:
 
 ====== ====================== ======================= ====================
 corner earliest sink (ps)     mean flop arrival (ps)  latest sink (ps)
 ====== ====================== ======================= ====================
-SS     203.6 (an SRAM)        235.2 to 239.5          263.0
-TT     159.0 (an SRAM)        178.8 to 188.2          205.5
-FF     132.4                  148.1 to 160.4          175.4
+SS     203.0 (an SRAM)        242.4 to 249.2          260.6
+TT     157.2 (an SRAM)        185.0 to 196.2          203.0
+FF     132.1 (an SRAM)        152.6 to 167.3          173.5
 ====== ====================== ======================= ====================
 
 The middle column is the range of the six regions' means. With sign-off's
-5% OCV the mean register arrival is 230.2 ps at SS, 179.0 ps at TT and
-151.4 ps at FF (r02 sign-off). Each Liberty view carries the block's
+5% OCV the mean register arrival is 239.9 ps at SS, 186.2 ps at TT and
+157.3 ps at FF (r04 sign-off). Each Liberty view carries the block's
 earliest and latest arrival as its ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
 The port budgets below count from the mean arrival at the block's own
 registers. The top should therefore balance ``clk_ic`` to this pin as a sink
 whose insertion is that mean, so that the registers on both sides of a port
-see the same edge. ``hclk`` clocks 109 flops and ``clk_aon`` 17, with a mean
-arrival of 66.7 ps and 45.9 ps at SS (r02 sign-off).
+see the same edge. ``hclk`` clocks the 163 flops of scan chain 8 and
+``clk_aon`` the 36 of chain 9, besides their reset synchronizers, with a mean
+register arrival of 76.5 ps and 56.9 ps at SS (r04 sign-off).
 
 Resets
 ------
@@ -225,8 +226,9 @@ scan, chain 9             ``scan_in[9]``, ``scan_out[9]``          clk_aon    10
 - Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 4 fF,
   the boundary of the specification's limits.
 
-Sign-off timed every budget at SS, TT and FF in run r02, with 5% OCV, and
-met them all.
+Sign-off timed every budget at SS, TT and FF in run r04, with 5% OCV, and
+met them all. The tightest is RSP in, from ``rsp_in_flitv`` to the north
+gate's enable register, with 47.1 ps of setup slack at SS.
 
 Scan
 ----
@@ -234,19 +236,19 @@ Scan
 In ``shift`` mode ``scan_en`` is high, every clock gate is forced open, and
 each clock shifts at 100 MHz on its own pin. The ten chains stay inside one
 clock and one clock region each, so no chain needs a lockup latch. Lengths
-are those of the scan shift simulation of the r02 final netlist.
+are those of the scan shift simulation of the r04 final netlist.
 
 ========= ========== ================ ============= =====================================
 chain     clock      region           flops         ports
 ========= ========== ================ ============= =====================================
 0 to 3    clk_ic     bank 0 to bank 3 1,416 each    ``scan_in[3:0]``, ``scan_out[3:0]``
 4, 5, 6   clk_ic     north            960, 961, 961 ``scan_in[6:4]``, ``scan_out[6:4]``
-7         clk_ic     ungated branch   669           ``scan_in[7]``, ``scan_out[7]``
-8         hclk       registers        107           ``scan_in[8]``, ``scan_out[8]``
-9         clk_aon    wake             15            ``scan_in[9]``, ``scan_out[9]``
+7         clk_ic     ungated branch   673           ``scan_in[7]``, ``scan_out[7]``
+8         hclk       registers        163           ``scan_in[8]``, ``scan_out[8]``
+9         clk_aon    wake             36            ``scan_in[9]``, ``scan_out[9]``
 ========= ========== ================ ============= =====================================
 
-Every flop is on a chain except the six of the three reset synchronizers.
+Every flop is on a chain except the ten of the five reset synchronizers.
 
 - In ``shift`` every clocked port, scan ports included, has 2,000 ps of the
   10 ns period on each side, counted as in functional mode. The crossings
@@ -258,11 +260,10 @@ Every flop is on a chain except the six of the three reset synchronizers.
 - Every output toggles with the chain data while shifting, ``wake_req`` and
   ``wake_drained`` included, so the crossbar, the cluster port and the power
   controller must ignore the block in ``shift``.
-- In r02, ``scan_out[0]``, ``[1]``, ``[3]``, ``[8]`` and ``[9]`` hang on nets
-  that also feed logic, without a buffer of their own. ``scan_out[9]`` sits
-  on the output of the ``wake_drained`` register, so its load moves the
-  timing of ``wake_drained``. The Liberty views hold each of these outputs at
-  4 fF while the arcs of the others are timed.
+- Every scan port has a buffer of its own beside its pin, placed when the
+  chains are stitched. ``scan_out[9]`` leaves from the ``wake_drained``
+  register through its buffer, so a load on the scan output moves the timing
+  of ``wake_drained`` only by that buffer's input.
 
 Floorplan at the top
 --------------------
@@ -292,7 +293,7 @@ RSP in      58    ``rsp_in_flitv``, ``rsp_in_flit[0:55]``, ``rsp_in_lcrdv``
 The crossbar side, west of ``clk_ic``, runs from x 7.164 to 136.476 um at a
 pitch of 0.631 um. ``clk_ic`` sits at x 138.492 um, the middle of the edge,
 and the cluster side runs from x 140.508 to 269.820 um at a pitch of
-0.834 um. Positions are pin centres from the block's origin in the r02 LEF.
+0.834 um. Positions are pin centres from the block's origin in the r04 LEF.
 
 The west edge carries 116 pins from north to south, from y 133.260 down to
 90.492 um at a pitch of 0.372 um, in this order: ``hclk``, ``hresetn``, ``hsel``,
@@ -331,16 +332,16 @@ Power and IR drop
 -----------------
 
 Sign-off's power check on the workload run of the testbench (one snoop every
-clock and one update every two clocks at 850 MHz) gave 56.0 mW for run r02,
-of which 35.6 mW is in the eight SRAMs, 4.0 mW in the clock tree, 10.0 mW in
-other sequential cells and 6.4 mW in combinational cells.
+clock and one update every two clocks at 850 MHz) gave 54.1 mW at TT for
+run r04, of which 34.2 mW is in the eight SRAMs, 4.7 mW in the clock tree,
+9.0 mW in other sequential cells and 6.2 mW in combinational cells.
 
 The static drop from the M9 pins, with each SRAM taken as 2.5 mW as the
-specification's limits set, was 0.59% on VDD and 0.65% on VSS (4.5 mV of
-0.7 V) in the r02 sign-off, against a limit of 3% per rail. The block's drop
-adds to the drop of the top's grid up to the M9 pins, so a top that holds
-3% per rail overall may drop at most 2.35% (16.4 mV) to those pins. We take
-this as the top's share for now and will restate it from each new run.
+specification's limits set, was 0.56% on VDD (3.9 mV of 0.7 V) and 0.50% on
+VSS (3.5 mV) in the r04 sign-off, against a limit of 3% per rail. The block's
+drop adds to the drop of the top's grid up to the M9 pins, so a top that
+holds 3% per rail overall may drop at most 2.44% (17.1 mV) on VDD and 2.50%
+(17.5 mV) on VSS to those pins.
 
 Estimates
 ---------
@@ -348,7 +349,7 @@ Estimates
 The SRAMs have a typical-only Liberty view. Figures that rest on it are
 estimates:
 
-- the SRAM share of the power (35.6 mW) and so the total
+- the SRAM share of the power (34.2 mW) and so the total
 - the SRAM clock pin arrivals, and with them the earliest sink above and the
   ``min_clock_tree_path`` of the Liberty views
 - every internal path through an SRAM at SS and FF, which sign-off times with
@@ -397,23 +398,23 @@ must therefore not derate the model's arcs again.
   synchronizers.
 - Each output has one clock-to-output arc, the latest arrival, in a table
   over its load. A receiver's hold check needs the earliest arrival, which the
-  model does not carry. The table below gives it for the r02 views.
+  model does not carry. The table below gives it for the r04 views.
 
 ========== ======= ======= =======
 group      SS (ps) TT (ps) FF (ps)
 ========== ======= ======= =======
-SNP in     360.2   266.4   213.6
-RSP out    299.1   221.8   178.5
-update     341.6   253.2   204.8
-SNP out    298.1   221.2   178.2
-RSP in     342.8   261.0   216.1
-AHB        140.9   102.5   79.9
-scan       110.6   79.2    61.7
+SNP in     334.5   246.8   197.4
+RSP out    300.9   223.3   179.8
+update     343.3   256.9   209.7
+SNP out    306.1   226.6   181.8
+RSP in     343.0   259.0   212.4
+AHB        151.3   110.9   88.1
+scan       147.0   104.0   79.6
 ========== ======= ======= =======
 
 Each figure is the earliest arrival at any output of the group, from the
-clock edge at the clock pin, with 5% OCV and 4 fF, as timed in the r02
-sign-off setup. The credit and ready outputs (``snp_in_lcrdv``,
+clock edge at the clock pin, with 5% OCV and 4 fF, as the check of the
+views timed it from the inputs of r04's sign-off. The credit and ready outputs (``snp_in_lcrdv``,
 ``rsp_in_lcrdv``, ``upd_ready``) arrive much earlier than their arcs say,
 because their latest path starts at the ``rst_ic_n`` synchronizer.
 
@@ -433,17 +434,18 @@ For timing, the check takes sign-off's own run of the same database
 layout, parasitics and constraints that sign-off loaded at each corner, and
 times every port path again. Each arc of each view must lie within 2 ps of
 that timing, which leaves room for reading the output tables at 4 fF between
-their index points. ``make views-check-selftest`` shows that the check
-rejects a LEF with two pins swapped and a TT view with one setup arc edited.
+their index points. ``make views`` ends with the check's own test, which
+must see it reject a LEF with two pins swapped and a TT view with one setup
+arc edited (``make views-check-selftest`` runs that test alone).
 
-On run r02 the check passed every item. The arcs at the inputs agreed with
-sign-off to 0.0 ps and the clock-to-output tables to within 0.6 ps at SS,
-0.4 ps at TT and 0.3 ps at FF, the interpolation at 4 fF. ``make views`` took
-62 minutes on two threads, most of it in the three timing models (about
-15 minutes each).
+On run r04 the check passed every item, and its test rejected both bad
+copies. The arcs at the inputs and the clock-to-output tables agreed with
+sign-off to within 0.1 ps at every corner. ``make views -j3`` took 34 minutes
+on two threads a session, beside other runs, most of it in the three timing
+models.
 
 ============================ =============================================
-item                         r02 views
+item                         r04 views
 ============================ =============================================
 pins, LEF against the others 479 signal pins, north 363 and west 116, in
                              order, directions equal in all five views
@@ -451,8 +453,8 @@ supply pins                  13 ``VDD`` and 13 ``VSS`` straps on M9
 obstructions                 M1 to M7 covered, 14% of M8, none on M9
 SDC, ``func`` and ``shift``  936 port delays as numbers, units stated
 timing SS, TT and FF         eight port groups within 2 ps at each corner
-``min_clock_tree_path``,     ``clk_ic`` 181.7 and 260.7 ps at SS, 143.2 and
-``max_clock_tree_path``      205.6 ps at TT, 120.1 and 177.0 ps at FF
+``min_clock_tree_path``,     ``clk_ic`` 181.1 and 258.0 ps at SS, 141.4 and
+``max_clock_tree_path``      203.0 ps at TT, 119.8 and 175.0 ps at FF
 ============================ =============================================
 
 The clock tree figures leave out a driver on the pin. Sign-off's mean

@@ -6,8 +6,8 @@ One row per flow run that decided something. Slack is at the slow corner
 5% OCV and the clock uncertainty of the limits. Before the clock tree is
 built, clocks are ideal and parasitics are placement estimates. From r02 on,
 slack is sign-off's, with extracted parasitics, and hold is the worst of
-the three corners (SS in r02, FF in r03). The RTL column gives the queue depth or the
-frozen commit.
+the three corners (SS in r02, FF in r03 and r04). The RTL column gives the
+queue depth or the frozen commit.
 
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 run date       RTL      stage reached      WNS    TNS   hold   overflow DRC core (um)   instances
@@ -17,6 +17,7 @@ p02 2026-12-20 depth 16 detailed placement +0.091 0.000 +0.013 n/a      n/a 272.
 r01 2026-12-20 depth 16 global route       +0.005 0.000 +0.015 0        n/a 272.1x135.8 p02 with tree and repair
 r02 2026-12-21 36d2687  GDS, sign-off      +0.062 0.000 +0.001 0        0   272.6x136.1 70,224 placed
 r03 2026-12-21 eacd83f  GDS, sign-off      +0.019 0.000 +0.010 0        0   272.6x136.1 78,122 placed
+r04 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.6x136.1 78,174 placed
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -28,3 +29,6 @@ Records, one per run that decided something, beside this table:
 - r03: the SHADOW_LOST clear, bounded and split clock leaves, scan port
   buffers and the hold margin, by make signoff from an empty build; the
   ECO completed on r02's database.
+- r04: signal slew repaired at global route with a 30% margin, by make
+  signoff from an empty build; signed off and released as 1.0; the ECO
+  stage's slew repair, and its run on r04's database stopped for memory.

@@ -8,65 +8,63 @@ answer until a four-phase wake handshake with the power controller brings the
 cluster up. It runs at 850 MHz in ASAP7 as one flat block in the
 interconnect's always-on domain.
 
-![Routed design, run r03](doc/images/routed.png)
+![Routed design, run r04](doc/images/routed.png)
 
-The picture is the routed layout of run r03, final stage (four bank tiles
-along the south edge, the west macro of each mirrored, the north band under
-the pins, M8 and M9 hidden). It is written by `make final-image` from the
-flow's final database and reduced to 800 pixels wide.
+The picture is the signed-off layout of run r04, final stage (four bank
+tiles along the south edge, the west macro of each mirrored, the north band
+under the pins, M8 and M9 hidden). It is written by `make final-image` from
+the flow's final database and reduced to 800 pixels wide.
 
-**Status: not signed off.** Run r03 built the RTL frozen at eacd83f from an
-empty `build/` by `make signoff` in a fresh clone (`runs/r03_closure.rst`).
-Sign-off passed 26 checks, among them setup and hold in both modes at SS,
-TT and FF, DRC, LVS, IR, gate-level simulation, equivalence, crossings and
-mutants, and within its clock and electrical checks the clock slew at TT
-and the port buffers. It failed on one class: signal slew on 58 pins of
-three buffered nets, 354.7 ps against 320, which stands in
-`signoff/pending` with its cause. Its second failure, in clocks,
-is only the r02 pending row that no longer fails, now removed. The figures
-are recorded in `runs/signoff.csv`. The layout was built by the flow of
-commit 8ef7a45 (synthesis and floorplan kept from 4893d0a, whose flow is the
-same), and sign-off ran at commit fff50f1, whose later changes touch no
-flow stage's inputs. Commit 3c745ee then moved the supply connection of the
-scan port buffers into global placement (CI's supply check had found them
-unconnected there; the route stage connected them in r03), so `make signoff`
-at a later commit places the design again.
+**Status: signed off, release 1.0.** Run r04 built the RTL frozen at
+eacd83f from an empty `build/` by `make signoff` in a fresh clone of commit
+aad0580 (`runs/r04_closure.rst`). Its sign-off passed every check but one
+item, the pending row of r03's slew miss, under which nothing failed any
+more. Commit 6a4d6f8 removed that row, and 6144028 recorded that sign-off's
+figures in `runs/signoff.csv`. Neither changes a stage's inputs. At
+6144028, in the same clone and on the same database,
+`signoff run signoff/merano_snp.toml --release` gave SIGNOFF PASS with 29
+checks passed and nothing open. Release 1.0 is commit 6144028, and every
+figure below is from that database. Later commits change only records,
+documents and the ECO stage, which `make signoff` does not run.
 
 ## Targets
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.019 ns func, +0.530 ns shift | r03, sign-off | met |
-| hold slack, SS, TT and FF, both modes | >= 0 | +0.023 ns (SS), +0.018 ns (TT), +0.010 ns (FF) | r03, sign-off | met |
-| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 260.5 ps (SS), 203.2 (TT), 173.4 (FF) | r03, own clock report | met |
-| skew within clk_ic | <= 80 ps | 58.6 ps (SS), 46.9 (TT), 42.0 (FF) | r03, own clock report | met |
-| regional gate clock pins | within 30 ps | 16.0 ps (SS), 19.1 (TT), 21.0 (FF) | r03, own clock report | met |
-| clock slew at flop pins, TT | <= 60 ps (sign-off) | 31.9 ps | r03, sign-off | met |
-| signal slew, every corner | <= 320 ps (Liberty and SDC) | 354.7 ps on 58 pins of three nets | r03, sign-off | missed, pending |
-| switching ports with a buffer | all | all | r03, sign-off | met |
-| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | r03, own check | met |
-| SLVT share of cells | <= 35% | 7.8% (5,561 of 71,696) | r03, own check | met |
-| outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2) | r03, sign-off goals | met |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r03, sign-off routing | met |
-| static IR drop per rail | <= 3% | 0.56% | r03, sign-off | met |
-| power, workload at 850 MHz | none | 54.1 mW (34.2 mW in the SRAMs) | r03, sign-off | measured |
-| snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench, latency and workload | met |
-| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench, workload | met |
-| size | about 50,000 placed instances | 78,122 placed instances besides fill (71,696 cells, 6,418 taps, 8 macros) | r03 final | over the estimate, see below |
+| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.047 ns func, +0.533 ns shift | r04, sign-off, 6144028 | met |
+| hold slack, SS, TT and FF, both modes | >= 0 | +0.024 ns (SS), +0.019 ns (TT), +0.011 ns (FF) | r04, sign-off, 6144028 | met |
+| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 260.6 ps (SS), 203.0 (TT), 173.5 (FF) | r04, own clock report, aad0580 | met |
+| skew within clk_ic | <= 80 ps | 57.7 ps (SS), 45.8 (TT), 41.3 (FF) | r04, own clock report, aad0580 | met |
+| regional gate clock pins | within 30 ps | 15.7 ps (SS), 18.8 (TT), 20.7 (FF) | r04, own clock report, aad0580 | met |
+| clock slew at flop pins, TT | <= 60 ps (sign-off) | 31.8 ps | r04, sign-off, 6144028 | met |
+| signal slew, every corner | <= 320 ps (Liberty and SDC) | 241.9 ps (SS), 233.4 (TT), 239.1 (FF) | r04, sign-off, 6144028 | met |
+| switching ports with a buffer | all | all | r04, sign-off, 6144028 | met |
+| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | r04, own check, aad0580 | met |
+| SLVT share of cells | <= 35% | 7.8% (5,565 of 71,748) | r04, own check, aad0580 | met |
+| outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2) | r04, sign-off goals, 6144028 | met |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r04, sign-off routing, 6144028 | met |
+| static IR drop per rail | <= 3% | 0.56% | r04, sign-off, 6144028 | met |
+| power, workload at 850 MHz | none | 54.1 mW (34.2 mW in the SRAMs) | r04, sign-off, 6144028 | measured |
+| snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench, latency and workload, 6144028 | met |
+| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench, workload, 6144028 | met |
+| size | about 50,000 placed instances | 78,174 placed instances besides fill (71,748 cells, 6,418 taps, 8 macros) | r04 final, aad0580 | over the estimate, see below |
+
+The own checks ran within each `make signoff` of r04, at aad0580 and
+again at 6a4d6f8, on the same database, with the same figures.
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
-comes nearest the estimate of 50,000 placed instances. At 24 the design placed
-68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan chains
-were stitched. r02 ended with 70,224. r03 ends with 78,122, because hold is
-now repaired with a 25 ps margin instead of 15: the tree stage inserted 8,814
-hold buffers against 1,508 in r02, most of them on scan shift paths. The
-banks, not the queue, hold most of the logic, and no logic was added or
-removed to move the count.
+comes nearest the estimate of 50,000 placed instances. At 24 the design
+placed 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan
+chains were stitched. r02 ended with 70,224. r03 ended with 78,122 and r04
+with 78,174, because hold is now repaired with a 25 ps margin instead of 15:
+the tree stage inserted 8,814 hold buffers against 1,508 in r02, most of
+them on scan shift paths. The banks, not the queue, hold most of the logic,
+and no logic was added or removed to move the count.
 
 ## RTL freeze
 
-The RTL is frozen at commit eacd83f (`rtl/`, `design.json`), and run r03
-starts from it. The earlier freeze, at 36d2687, was reopened for one late
+The RTL is frozen at commit eacd83f (`rtl/`, `design.json`), and runs r03
+and r04 start from it. The earlier freeze, at 36d2687, was reopened for one late
 change: a clear of SHADOW_LOST that was still crossing to clk_aon when
 `rst_ic_n` or `rst_aon_n` arrived removed the new loss as well, so the cores
 could be released onto stale lines. The clear now names the LOSS_SEQ value
@@ -83,6 +81,24 @@ later netlist moves it, and the floorplan check holds the database to it.
 |---|---|---|---|
 | die | 276.983 um | 140.652 um | 38,958.2 um2 |
 | core | 272.646 um | 136.080 um | 37,101.7 um2 |
+
+## Hand-off
+
+The interconnect top takes the block as a hard macro. `make views` builds
+its views from the signed-off database into `build/views/`, and none of
+them is committed. The integration notes (`doc/integration.rst`) say how
+to place, clock, reset, time and feed the block.
+
+| view | file | make target |
+|---|---|---|
+| layout | `merano_snp.gds` | `views-gds` |
+| abstract | `merano_snp.lef` | `views-lef` |
+| timing models, SS, TT and FF | `merano_snp_SS.lib`, `_TT.lib`, `_FF.lib` | `views-lib` |
+| netlist | `merano_snp.v` | `views-netlist` |
+| parasitics, one file a corner | `merano_snp_SS.spef`, `_TT.spef`, `_FF.spef` | `views-spef` |
+| constraints, `func` and `shift` | `merano_snp_func.sdc`, `_shift.sdc` | `views-sdc` |
+| pin order | `flow/pin_order.cfg` | committed |
+| clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r04` |
 
 ## What is closed and what is open
 
@@ -108,34 +124,48 @@ Closed in this state:
 - The flow from RTL to GDS (`flow/`, `Makefile`): fixed outline, own grid and
   pin order, scan flop swap, chain stitching by location with port buffers,
   the own clk_ic trunk with five regional gates, bounded and split clock
-  leaves and SRAM clock buffers, routing on M2 to M7.
-- The scripted ECO stage on a routed database (`make eco`), which now
-  completes detailed routing with zero violations on r02's database. The
-  full flow needs no ECO, so `make signoff` does not run it.
+  leaves and SRAM clock buffers, slew repair at global route with a 30%
+  margin, routing on M2 to M7.
+- SIGNOFF PASS on the database of run r04, with release 1.0 (see Status).
 - The project's own checks (`scripts/`, `make own-checks`): clock insertion,
   skew and gate spread at SS, TT and FF, gating share, Vt mix, the
   four-state check of the RTL in Icarus and Yosys, and a scan shift
-  simulation of the final netlist through all ten chains.
-- Hand-off view scripts (`make views`): GDS, LEF, netlist, SPEF and Liberty
-  for SS, TT and FF, SDC for both modes, and a check of the views against
-  the pin-order file, each other and sign-off's port timing, seen to fail on
-  a swapped pin and an edited arc.
+  simulation of the final netlist through all ten chains. All pass on r04.
+- Hand-off views (`make views`): GDS, LEF, netlist, SPEF and Liberty for
+  SS, TT and FF, SDC for both modes, the pin-order file and the trunk
+  report, with a check of the views against the pin-order file, each other
+  and sign-off's port timing, which `make views` also shows failing on a
+  swapped pin and an edited arc. On r04's database every view was written
+  and the check passed every item, each arc within 0.1 ps of sign-off's
+  port timing. The views were built at 6a4d6f8 in a second clone, with an
+  empty `build/views`, from r04's final database (`VIEW_DB`) and against the
+  inputs of r04's first sign-off (`VIEW_SIGNOFF_DIR`), whose database is the
+  one signed off.
+- Integration notes (`doc/integration.rst`) and the clock trunk report
+  (`doc/trunk_report.rst`), both with r04's figures.
+- The scripted ECO stage on a routed database (`make eco`), with port
+  buffers, clock leaf splits and, new in r04, a signal slew repair on the
+  routed parasitics. It completed detailed routing with zero violations on
+  r02's database. The full flow needs no ECO, so `make signoff` does not
+  run it.
 
 Open:
 
-- SIGNOFF PASS. r03 misses signal slew on three nets that the placement and
-  route stages buffered (a BUFx10 driving 91 pins, a BUFx6f driving 60, and
-  one more): the repair at global route left them under 320 ps by its
-  parasitics, and detailed routing took them to 355 ps. The fix belongs in
-  the stage that made them, as a slew margin for that repair, or in the
-  scripted ECO as a repair on the routed database. Neither has been run.
-- The ECO stage was shown to complete on r02's routed database, not on
-  r03's, because its detailed route takes about two hours.
-- The hand-off views and their check were run on r02's database, not on
-  r03's, and release 1.0 is not declared.
+- `make signoff` from an empty `build/` at the release commit. It ran from
+  an empty `build/` at aad0580, whose stage inputs are the same, and failed
+  there only on the stale pending row; at 6144028 it ran with every stage
+  kept by its content stamp.
+- The ECO stage on the signed-off database. On r04's it routed 538 nets
+  again and was stopped in detailed routing by the kernel's out-of-memory
+  handler, with two sign-off runs, the views and CI beside it. It has
+  completed only on r02's database, and sign-off has never judged an ECO
+  database.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, and the three corners' SPEF hold the same RC,
   because the kit has one set of extraction rules.
+- Sign-off's DRC ran its deck on 84 of the die's 420 windows, as its note
+  says, and its equivalence of the RTL and the final netlist rests on 20,000
+  random cycles for 1,200 of its 29,695 compare points.
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
@@ -156,26 +186,30 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   operation in flight, so on each edge that the gate skips the control
   registers behind it would reload their own value, and their data
   registers are loaded again before any valid uses them. The effect is clock
-  power only, so no port-level check sees it (29 of 30 caught, bar 26). Run
-  against the unchanged RTL with all outputs compared on every clock edge,
-  the twelve bench runs differed only in the flit data of RSP out and SNP
-  out before the first flit after power-up, with random initial values,
-  which the specification leaves undefined.
+  power only, so no port-level check sees it (29 of 30 caught, bar 26). With
+  every output compared against the unchanged RTL on every clock edge of
+  the twelve bench runs, the mutant differed only in the flit data of RSP
+  out and SNP out before the first flit after power-up, and only from
+  random initial values, which the specification leaves undefined.
 - The plan, sections Clock plan and Ports, places the port output registers
   on the ungated branch. In the RTL only the valid flops of RSP out and SNP
   out are there, while their flit data registers are clocked behind the
   north gate. Function is the same, since those registers load only when a
   flit is sent, but their clock arrivals are not held to the ungated
   branch.
-- Hold is repaired with a 25 ps margin, which left 10 to 23 ps at sign-off
+- Hold is repaired with a 25 ps margin, which left 11 to 24 ps at sign-off
   but cost 8,814 hold buffers at the tree stage, against 1,508 with 15 ps
   in r02. A margin between the two, or a margin that spares the shift
   paths, would need fewer.
-- Setup at SS is +0.019 ns in r03, against +0.062 ns in r02, on the same
-  logic: the larger hold repair and the deeper clock leaves cost margin.
+- Setup at SS is +0.047 ns in r04 (+0.019 ns in r03), against +0.062 ns in
+  r02, on the same logic. The binding path runs from `rsp_in_flitv` into
+  the north gate's enable register, and ECC and merge in bank 1 follow
+  within 3 ps.
 - The testbench drives AHB-Lite with nonblocking assignments at the clock
   edge. A bench that drives the bus after the edge would be sturdier.
-- Detailed routing takes about 105 minutes and 26 GB at 8 threads.
+- Detailed routing takes about 105 minutes and 26 GB at 8 threads, and the
+  ECO stage's as much again, so the two cannot run side by side on this
+  48 GB machine, nor the ECO beside two sign-off runs.
 
 ## Tools
 
