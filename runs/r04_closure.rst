@@ -98,7 +98,10 @@ other runs) gave:
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS merano_snp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-This is release 1.0.
+This is release 1.0. ``make signoff`` at the same commit, in the same
+clone, kept every stage by its content stamp and gave the same verdict,
+``SIGNOFF PASS merano_snp: 29 passed``, and its own checks passed again with
+the figures below.
 
 Before and after, by class of failure:
 
@@ -137,9 +140,9 @@ mutants, all / control            29 of 30 / 20 of 20   26 / 14
 Own checks
 ----------
 
-``scripts/run_own_checks.sh`` ran after the first sign-off within
-``make signoff``, with the flow's extracted parasitics, and every item
-passed:
+``scripts/run_own_checks.sh`` ran within each ``make signoff`` (at
+aad0580, 6a4d6f8 and 6144028), with the flow's extracted parasitics, and
+every item passed each time with the same figures:
 
 ::
 

@@ -15,16 +15,17 @@ tiles along the south edge, the west macro of each mirrored, the north band
 under the pins, M8 and M9 hidden). It is written by `make final-image` from
 the flow's final database and reduced to 800 pixels wide.
 
-**Status: signed off, release 1.0.** Run r04 built the RTL frozen at
-eacd83f from an empty `build/` by `make signoff` in a fresh clone of commit
-aad0580 (`runs/r04_closure.rst`). Its sign-off passed every check but one
-item, the pending row of r03's slew miss, under which nothing failed any
-more. Commit 6a4d6f8 removed that row, and 6144028 recorded that sign-off's
-figures in `runs/signoff.csv`. Neither changes a stage's inputs. At
-6144028, in the same clone and on the same database,
-`signoff run signoff/merano_snp.toml --release` gave SIGNOFF PASS with 29
-checks passed and nothing open. Release 1.0 is commit 6144028, and every
-figure below is from that database. Later commits change only records,
+**Status: signed off, release 1.0.** Run r04 built the RTL frozen at eacd83f
+from an empty `build/` by `make signoff` in a fresh clone of commit aad0580
+(`runs/r04_closure.rst`). Its sign-off passed every check but one item, the
+pending row of r03's slew miss, under which nothing failed any more. Commit
+6a4d6f8 removed that row, and 6144028 recorded that sign-off's figures in
+`runs/signoff.csv`. Neither changes a stage's inputs. At 6144028, in the
+same clone and on the same database, `signoff run signoff/merano_snp.toml
+--release` gave SIGNOFF PASS with 29 checks passed and nothing open, and
+`make signoff` kept every stage by its content stamp and gave SIGNOFF PASS
+again, with every own check passing. Release 1.0 is commit 6144028, and
+every figure below is from that database. Later commits change only records,
 documents and the ECO stage, which `make signoff` does not run.
 
 ## Targets
@@ -49,8 +50,8 @@ documents and the ECO stage, which `make signoff` does not run.
 | throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench, workload, 6144028 | met |
 | size | about 50,000 placed instances | 78,174 placed instances besides fill (71,748 cells, 6,418 taps, 8 macros) | r04 final, aad0580 | over the estimate, see below |
 
-The own checks ran within each `make signoff` of r04, at aad0580 and
-again at 6a4d6f8, on the same database, with the same figures.
+The own checks ran within each `make signoff` of r04, at aad0580, 6a4d6f8
+and 6144028, on the same database, with the same figures.
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design
