@@ -359,6 +359,19 @@ signoff: final
 own-checks:
 	$(OWN_CHECKS)
 
+# The ECO stage's database is judged whole by the same configuration, and
+# the own checks read its extracted parasitics into logs of their own.
+ECO_SIGNOFF_DIR ?= build/signoff_eco
+
+.PHONY: signoff-eco
+
+signoff-eco: eco
+	status=0; \
+	signoff run signoff/merano_snp.toml -D layout=eco --out $(ECO_SIGNOFF_DIR) || status=1; \
+	OWN_CHECKS_LOGS=build/own/checks_eco \
+	  scripts/run_own_checks.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef || status=1; \
+	exit $$status
+
 # CLOCK AND PATH REPORTS
 # The trunk report page is written from the final database and names its
 # run (TRUNK_RUN=r03). The worst paths read sign-off's parasitics, so they

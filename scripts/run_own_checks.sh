@@ -10,7 +10,7 @@ database=$1
 netlist=$2
 spef=${3:-}
 
-logs=build/own/checks
+logs=${OWN_CHECKS_LOGS:-build/own/checks}
 mkdir -p "$logs"
 failed=0
 

@@ -1,10 +1,17 @@
 include = "signoff/merano_snp.limits.toml"
 design = "design.json"
 
+# The layout is the full flow's (base). The scripted ECO stage writes its
+# own database as the flow variant eco, judged by
+# signoff run signoff/merano_snp.toml -D layout=eco. Both keep the full
+# flow's synthesis netlist, since the ECO stage does not synthesise again.
+[vars]
+layout = "base"
+
 [files]
 synth = "build/flow/results/asap7/merano_snp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/merano_snp/base/6_final.odb"
-gds = "build/flow/results/asap7/merano_snp/base/6_final.gds"
+odb = "build/flow/results/asap7/merano_snp/$layout/6_final.odb"
+gds = "build/flow/results/asap7/merano_snp/$layout/6_final.gds"
 
 # MODES
 
