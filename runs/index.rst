@@ -18,6 +18,7 @@ r01 2026-12-20 depth 16 global route       +0.005 0.000 +0.015 0        n/a 272.
 r02 2026-12-21 36d2687  GDS, sign-off      +0.062 0.000 +0.001 0        0   272.6x136.1 70,224 placed
 r03 2026-12-21 eacd83f  GDS, sign-off      +0.019 0.000 +0.010 0        0   272.6x136.1 78,122 placed
 r04 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.6x136.1 78,174 placed
+r05 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.6x136.1 78,174 placed
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -32,3 +33,7 @@ Records, one per run that decided something, beside this table:
 - r04: signal slew repaired at global route with a 30% margin, by make
   signoff from an empty build; signed off and released as 1.0; the ECO
   stage's slew repair, and its run on r04's database stopped for memory.
+- r04, ECO: the ECO stage on r04's database to zero routing violations,
+  and sign-off of its database.
+- r05: the release's stage inputs built again from a clean checkout by
+  make, with SIGNOFF PASS and r04's figures.

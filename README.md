@@ -17,7 +17,7 @@ the flow's final database and reduced to 800 pixels wide.
 
 **Status: signed off, release 1.0.** Run r04 built the RTL frozen at eacd83f
 from an empty `build/` by `make signoff` in a fresh clone of commit aad0580
-(`runs/r04_closure.rst`). Its sign-off passed every check but one item, the
+(run record r04, in `runs/`). Its sign-off passed every check but one item, the
 pending row of r03's slew miss, under which nothing failed any more. Commit
 6a4d6f8 removed that row, and 6144028 recorded that sign-off's figures in
 `runs/signoff.csv`. Neither changes a stage's inputs. At 6144028, in the
@@ -26,7 +26,20 @@ same clone and on the same database, `signoff run signoff/merano_snp.toml
 `make signoff` kept every stage by its content stamp and gave SIGNOFF PASS
 again, with every own check passing. Release 1.0 is commit 6144028, and
 every figure below is from that database. Later commits change only records,
-documents and the ECO stage, which `make signoff` does not run.
+documents, the ECO stage, which `make signoff` does not run, and the
+sign-off configuration's choice of layout, whose default is unchanged.
+
+Run r05 built commit 05ffc1b, whose stage inputs are the release's, in a
+fresh clone with an empty `build/`: `make cts`, then `make signoff`, which
+kept those stages by their content stamps and built the rest. It gave
+SIGNOFF PASS (28 checks; the lock check had no copy of the locked limits to
+compare in that clone; with one put beside it afterwards, `signoff run
+--release` on the same database gave SIGNOFF PASS with 29), every own
+check passed, and 109 of sign-off's 110 figures equal r04's, the other
+being a simulation's wall time (run record r05). The
+scripted ECO stage completed on r04's database with zero routing
+violations, and sign-off judged its database: SIGNOFF PASS, 29 checks
+(the run record of the ECO on r04's database).
 
 ## Targets
 
@@ -87,7 +100,7 @@ later netlist moves it, and the floorplan check holds the database to it.
 
 The interconnect top takes the block as a hard macro. `make views` builds
 its views from the signed-off database into `build/views/`, and none of
-them is committed. The integration notes (`doc/integration.rst`) say how
+them is committed. The integration notes (in `doc/`) say how
 to place, clock, reset, time and feed the block.
 
 | view | file | make target |
@@ -142,25 +155,25 @@ Closed in this state:
   empty `build/views`, from r04's final database (`VIEW_DB`) and against the
   inputs of r04's first sign-off (`VIEW_SIGNOFF_DIR`), whose database is the
   one signed off.
-- Integration notes (`doc/integration.rst`) and the clock trunk report
-  (`doc/trunk_report.rst`), both with r04's figures.
+- Integration notes and the clock trunk report (in `doc/`), both with
+  r04's figures.
 - The scripted ECO stage on a routed database (`make eco`), with port
   buffers, clock leaf splits and, new in r04, a signal slew repair on the
-  routed parasitics. It completed detailed routing with zero violations on
-  r02's database. The full flow needs no ECO, so `make signoff` does not
-  run it.
+  routed parasitics. On r04's database it had nothing to fix, routed 538
+  nets again and reached zero violations in four passes (1 h 13 min, peak
+  26.4 GB), and `signoff run signoff/merano_snp.toml -D layout=eco` gave
+  SIGNOFF PASS with 29 checks on its database, every own check passing
+  too (`make signoff-eco` runs all three). It had also completed on r02's
+  database. The full flow needs no ECO, so `make signoff` does not run it.
+- `make signoff` from a clean checkout with an empty `build/` (r05, at
+  05ffc1b): SIGNOFF PASS and every own check passing, with r04's figures.
 
 Open:
 
-- `make signoff` from an empty `build/` at the release commit. It ran from
-  an empty `build/` at aad0580, whose stage inputs are the same, and failed
-  there only on the stale pending row; at 6144028 it ran with every stage
-  kept by its content stamp.
-- The ECO stage on the signed-off database. On r04's it routed 538 nets
-  again and was stopped in detailed routing by the kernel's out-of-memory
-  handler, with two sign-off runs, the views and CI beside it. It has
-  completed only on r02's database, and sign-off has never judged an ECO
-  database.
+- The ECO stage has not run on a database with something to fix since its
+  signal slew repair was added; on r04's it changed no cell. On r02's it
+  split a clock leaf, and its own final report then showed a 5.2 ps hold
+  miss at FF; that database was never signed off.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, and the three corners' SPEF hold the same RC,
   because the kit has one set of extraction rules.
@@ -208,9 +221,11 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   within 3 ps.
 - The testbench drives AHB-Lite with nonblocking assignments at the clock
   edge. A bench that drives the bus after the edge would be sturdier.
-- Detailed routing takes about 105 minutes and 26 GB at 8 threads, and the
-  ECO stage's as much again, so the two cannot run side by side on this
-  48 GB machine, nor the ECO beside two sign-off runs.
+- Detailed routing takes 76 to 105 minutes and 26 GB at 8 threads, and the
+  ECO stage's 48 minutes and 26 GB at 7, so the two cannot run side by side
+  on this 48 GB machine. Nor can either run beside a sign-off run, which
+  held about 18 GB while r05 routed; that sign-off run was stopped and
+  started again later.
 
 ## Tools
 
@@ -231,6 +246,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
 | `make final` | clock trunk and trees, routing, fill and GDS |
 | `make eco` | the scripted ECO on the routed database, with its own final report and GDS |
+| `make signoff-eco` | `make eco`, then `signoff run -D layout=eco` on its database and the own checks on it |
 | `make signoff` | the flow to `make final` from a clean checkout, then `signoff run` in both modes and the own checks |
 | `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check and the scan shift simulation |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other and against sign-off's port timing in `build/signoff`, and the check's own test on two bad inputs |
