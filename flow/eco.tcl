@@ -128,9 +128,13 @@ foreach inst [$block getInsts] {
   }
 }
 # A site of padding on each side of a new cell keeps the pins of its
-# neighbours reachable.
+# neighbours reachable. It is set on the database objects, because a
+# resized register's name holds escaped brackets, which a lookup by name
+# does not find (STA-0127).
 set_placement_padding -global -left 0 -right 0
-set_placement_padding -instances [lmap buffer $new_buffers {$buffer getName}] -left 1 -right 1
+foreach buffer $new_buffers {
+  dpl::set_padding_inst $buffer 1 1
+}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
