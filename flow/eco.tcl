@@ -89,10 +89,14 @@ foreach net_name $slow_nets {
 # SIGNAL SLEW
 # Detailed routing can take a long net over the slew limit that the repair
 # at global route met by its own parasitics. repair_design runs again here on
-# the routed parasitics (the SPEF read above; the nets that this stage made
-# are estimated from placement), with a margin of ECO_SLEW_MARGIN percent.
-# Each cell that it adds or resizes is legalized below, and its nets are
-# routed again.
+# the routed parasitics (the SPEF read above; the nets that this stage makes
+# have no estimate, and the timer falls back to wire load models, EST-0027),
+# with a margin of ECO_SLEW_MARGIN percent. Each cell that it adds or resizes
+# is legalized below, and its nets are routed again. The flow's list of cells
+# not to use is set first, as every repairing stage of the flow sets it:
+# without it, a trial at a 40% margin on r04's database put in 37 HB1xp67
+# cells, and the net of one came out at 338 ps against 320 at sign-off.
+set_dont_use $::env(DONT_USE_CELLS)
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
