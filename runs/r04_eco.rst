@@ -89,13 +89,91 @@ logs apart from the full flow's, and all passed:
   vt_mix           PASS SLVT 7.8% (5565 of 71748 cells, limit 35%)
   scan_shift       PASS 10 chains, 9418 flops
 
+A trial with something to fix
+-----------------------------
+
+To make the stage edit the database, it ran again on a copy of r04's
+results with ``ECO_SLEW_MARGIN`` at 40% in place of 20, as flow variant
+``eco40``, on 14 threads with nothing else running. This is a trial of the
+stage, not a fix that the database needs: at 40% the repair holds each pin
+to 192 ps against the limit of 320.
+
+The first start stopped after the repair:
+
+::
+
+  [INFO RSZ-0038] Inserted 290 buffers in 202 nets.
+  ECO: signal slew repair added 290 cells and resized 13
+  [ERROR STA-0127] instance 'u_bank1.c1_new_syndrome_q\\[2\\]$_SDFF_PN0_' not found.
+
+The padding of the new and resized cells looked them up by name, and a
+resized register's name holds escaped brackets. The padding is now set on
+each cell's database object (0c551dc), and the second start ran through:
+
+::
+
+  ECO: signal slew repair added 290 cells and resized 13
+  Total cells:                     303
+  Total Placement Failures:          0
+  ECO: 323 nets with old wires across a gcell line on their own pins
+  ECO: 28438 nets routed again
+  [INFO DRT-0199]   Number of violations = 22606.
+  ...  1482, 690, 22, 2, 2
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 08:21:48, elapsed time = 00:41:20, memory = 24345.35 (MB), peak = 29106.12 (MB)
+
+The stage took 56 minutes in all, and the router's DRC report is empty.
+Its final report reads +41.76 ps of setup slack at the slow corner, 8 ps
+below the start's. The rule that routes again every signal net of each
+cell within 2 um of a new one took 28,438 nets, about a third of the
+design, for 303 cells; that is where the time and the lost slack come
+from.
+
+``signoff run signoff/merano_snp.toml -D layout=eco40`` (17 minutes)
+failed on signal slew:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 294 s
+          fail slew/func/SS: 3 pins over; worst place6875/A 0.3399 ns (at most 0.32), _113433_/A 0.3392 ns (at most 0.32)
+  PASS  slack        42 of 42 items passed, 301 s
+  SIGNOFF FAIL merano_snp (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The third pin over the limit is the output of ``wire17128``, a cell that
+this stage put in, and the other two are its loads. It is an HB1xp67, one
+of 37 HB1xp67 cells in the stage's netlist and none in r04's. The flow
+bars every ``*xp*`` cell (``DONT_USE_CELLS``), and each of its repairing
+stages sets that list, but the ECO stage did not, so its repair chose
+them; their nets had no parasitics estimate (EST-0027), so the repair did
+not see how slow this one would be once routed. The stage now sets the
+list before its repair (023e6e6). A session that ran only
+the stage's repair on the same database with the list set then put in 309
+buffers in 211 nets, none of them an ``*xp*`` cell:
+
+::
+
+  [INFO RSZ-0038] Inserted 309 buffers in 211 nets.
+  PROBE: added 309 cells, 0 of them *xp* masters
+
+The stage with that change has not been run through routing and
+sign-off; that is open.
+
 Not checked
 -----------
 
-- The stage has not yet run on a database with something to fix since its
-  signal slew repair was added. On r02's database it split a clock leaf and
-  then showed a hold miss of 5.2 ps at FF in its own final report, and that
-  database was never signed off.
+- The ECO stage with its list of cells not to use, through routing and
+  sign-off. Its trial database at a 40% margin failed sign-off on three
+  slew pins, for the cause above.
+- The stage routes again every signal net of each cell within 2 um of a
+  new one: 28,438 nets for 303 cells in the trial, 41 minutes of detailed
+  routing on 14 threads and 8 ps of setup slack in its own final report.
+  A narrower rule, such as only the nets whose pins a new cell covers, was
+  not tried.
+- Nets that the stage makes have no parasitics estimate in its repair, so
+  it judges them by wire load models.
+- On r02's database the stage split a clock leaf and then showed a hold
+  miss of 5.2 ps at FF in its own final report; that database was never
+  signed off, and no clock split has run since.
 - The configuration does not freeze the ECO database against its start
   (sign-off's frozen check); the stage's own log shows that no cell was
   added, removed or resized.

@@ -170,9 +170,17 @@ Closed in this state:
 
 Open:
 
-- The ECO stage has not run on a database with something to fix since its
-  signal slew repair was added; on r04's it changed no cell. On r02's it
-  split a clock leaf, and its own final report then showed a 5.2 ps hold
+- The ECO stage with something to fix. A trial on r04's database at a 40%
+  slew margin (so that it had cells to add) found that the stage did not
+  set the flow's list of cells not to use: it put in 37 HB1xp67 cells,
+  routed to zero violations, and sign-off then failed on three slew pins
+  at 339.9 ps against 320. The stage now sets the list, and a session of
+  its repair alone then chose no such cell, but the changed stage has not
+  been run through routing and sign-off. The trial also routed 28,438 nets
+  again for 303 new and resized cells, because every net of each cell
+  within 2 um of a new one is routed again; and nets that the stage makes
+  are judged by wire load models in its repair. On r02's database the
+  stage split a clock leaf and its own final report showed a 5.2 ps hold
   miss at FF; that database was never signed off.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, and the three corners' SPEF hold the same RC,
