@@ -161,9 +161,10 @@ Closed in this state:
   buffers, clock leaf splits and, new in r04, a signal slew repair on the
   routed parasitics. On r04's database, as the stage stood at 05ffc1b, it
   had nothing to fix, routed 538 nets again and reached zero violations in
-  four passes (1 h 13 min, peak 26.4 GB), and `signoff run signoff/merano_snp.toml -D layout=eco` gave
-  SIGNOFF PASS with 29 checks on its database, every own check passing
-  too (`make signoff-eco` runs all three). It had also completed on r02's
+  four passes (1 h 13 min, peak 26.4 GB), and `signoff run
+  signoff/merano_snp.toml -D layout=eco` gave SIGNOFF PASS with 29 checks
+  on its database, every own check passing too (`make signoff-eco` runs
+  all three). It had also completed on r02's
   database. The full flow needs no ECO, so `make signoff` does not run it.
 - `make signoff` from a clean checkout with an empty `build/` (r05, at
   05ffc1b): SIGNOFF PASS and every own check passing, with r04's figures.
