@@ -139,7 +139,8 @@ failed on signal slew:
   PASS  slack        42 of 42 items passed, 301 s
   SIGNOFF FAIL merano_snp (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every other check passed; sign-off read +41.8 ps of setup slack at SS
+Every other check passed, and so did every own check on that database;
+sign-off read +41.8 ps of setup slack at SS
 (r04: +47.1) and +11.5 ps of hold at FF (r04: +10.9). The third pin over
 the limit is the output of ``wire17128``, a cell that
 this stage put in, and the other two are its loads. It is an HB1xp67, one
