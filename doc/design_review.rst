@@ -369,3 +369,119 @@ the first clock tree and sign-off run.
      - Step 4 did not say how filtering resumes after the clear.
      - Software writes FILTER_EN 0 and then 1 once the clear is done.
      - ``filter`` run
+
+Release 1.1: power-on rule
+--------------------------
+
+The power-on rule of release 1.1 (interface specification, Power-on) was
+read once, before the RTL patch was written, by a reviewer given only the
+requirements and the specification. Rows P1 to P6 are its findings, each
+with a failing case, and the specification was rewritten for each. The
+design itself did not change: P3 asked for the step after ``rst_aon_n`` to
+wait for the end of power-on, which the patch does. The rewritten text has
+not been read again.
+
+Rows E1 to E5 come from a review of the plan for the ECO (the requirements,
+the plan's section on the ECO, and the 1.0 specification, RTL, sign-off
+configuration and ECO stage), made before the patch was written. Each is
+fixed in the plan and in the ECO as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The text said that an overlap shorter than the minimum width keeps
+       LOSS_SEQ, while overlaps between 153.7 ns and 5 periods may be
+       recognized. After software reads 0001, a 160 ns overlap without a
+       restart can be recognized, LOSS_SEQ returns to 0001 and a stale clear
+       is taken.
+     - The system may give an overlap of 153.7 ns or more only at a power-on
+       that restarts every agent that may hold a LOSS_SEQ it has read. Only
+       shorter overlaps are said to keep the count.
+     - specification only
+   * - P2
+     - medium
+     - The filter counts sampled edges, so two 150 ns overlaps joined by a
+       5 ns release that no edge samples, or overlaps on both sides of a
+       stop of clk_aon, add up to a recognized power-on.
+     - The specification states that such overlaps count as one, and the
+       system rule of P1 covers the joined width.
+     - specification only
+   * - P3
+     - minor
+     - The list under Clearing SHADOW_LOST and the Power-on text disagreed on
+       when LOSS_SEQ steps after ``rst_aon_n`` when the sampler sees the
+       release one edge after the reset synchronizer.
+     - The step is defined once, at the first edge after ``rst_aon_n`` where
+       the clk_aon logic acts and power-on is not recognized.
+     - ``resets`` run (power-on cases), four-state check of 1.1
+   * - P4
+     - minor
+     - A 1 ns margin under 3 periods did not cover the difference between
+       the three port-to-sampler paths, which can lengthen the overlap seen
+       by the samplers.
+     - The never-recognized bound is 3 periods less 2.5 ns (153.7 ns), since
+       the constraints bound each path to 1.176 ns.
+     - sign-off timing of 1.1 (reset bound to the samplers)
+   * - P5
+     - minor
+     - A STATUS read soon after a power-on can show LOSS_SEQ before its step
+       to 0001.
+     - Step 1 of the clear procedure waits for CLEAR_BUSY to read 0, and
+       the text states when the step is visible.
+     - specification only
+   * - P6
+     - minor
+     - A late start of clk_aon inside the overlap was not covered, and a scan
+       shift can leave any value in LOSS_SEQ.
+     - The 5 periods must run inside the overlap, and the block needs a
+       power-on after scan test.
+     - specification only
+   * - E1
+     - high
+     - Samplers reset by ``rst_aon_n`` to asserted let ``rst_ic_n`` with
+       ``rst_aon_n`` (``hresetn`` high) count as power-on, and LOSS_SEQ
+       return to 0001. Reset to released, power-on is never seen.
+     - No reset, raw or synchronized, clears the samplers, the filter or
+       LOSS_SEQ, and LOSS_SEQ is known K + 2 edges after clk_aon starts.
+     - ``resets`` run (short overlap and release-at-assert cases), four-state
+       check of 1.1
+   * - E2
+     - high
+     - Both modes' constraints bound the reset ports to the power-on reset
+       synchronizer that the ECO removes, and editing them in place would
+       change the 1.0 database. The design file pointed sign-off at the 1.0
+       RTL.
+     - The ECO patches the constraints and the design file too, in copies
+       that the stage, its sign-off configuration and the views read.
+     - sign-off of the ECO database in both modes
+   * - E3
+     - medium
+     - The bench released ``rst_aon_n`` before the first clk_aon edge, so
+       LOSS_SEQ would stay unknown in four-state simulation after the ECO.
+     - The bench holds power-on for the minimum width with clk_aon running,
+       and the own checks of 1.1 run on the patched copy.
+     - bench and four-state check of 1.1
+   * - E4
+     - medium
+     - The change's flops come from synthesis as plain flops, so the scan
+       check finds non-scan flops and chain 9's stated length is wrong.
+     - New flops are scan flops stitched into chain 9, and the chain lengths
+       are restated.
+     - scan shift simulation and floorplan check of the ECO database
+   * - E5
+     - medium
+     - New flops on the clk_aon root and on the raw reset ports would add
+       port buffering outside the change and clock the samplers about 57 ps
+       ahead of LOSS_SEQ, a hold miss at FF.
+     - Clock pins join the leaf net of the removed synchronizer, samplers
+       take the existing port buffer outputs, and hold buffers go on changed
+       nets only, counted as cells added.
+     - hold at FF in sign-off of the ECO database, frozen figures

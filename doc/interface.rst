@@ -491,7 +491,8 @@ are accepted and passed to RSP out as usual. Flits that arrive while
 At power-on all three resets are asserted together and SHADOW_LOST is set,
 so boot software clears it once the cluster's L2 has been initialized.
 The clk_ic synchronizers of ``cluster_live`` and ``wake_ack`` settle during
-the 256-cycle initialization, before any snoop is accepted.
+the 256-cycle initialization, before any snoop is accepted. How the block
+recognizes power-on is given under `Power-on`_.
 
 SHADOW_LOST lives in the clk_aon domain, so that neither ``rst_ic_n`` nor
 ``hresetn`` clears it, and ``rst_aon_n`` sets it. Software clears it after
@@ -511,13 +512,12 @@ assertion of ``rst_ic_n``, however short, makes the loss input high within
 three clk_aon edges, and it falls at the fourth or fifth edge after the
 release. Under ``rst_aon_n`` the loss input and its history reset high.
 
-LOSS_SEQ is reset to 0 only at power-on, which for this block is all three
-resets asserted together. The system asserts them together only when the
-software that runs the procedure below restarts as well. LOSS_SEQ advances
-by exactly one step at an edge where either of these holds:
+LOSS_SEQ is reset to 0 only at an edge where power-on is recognized (see
+`Power-on`_). LOSS_SEQ advances by exactly one step at an edge where power-on
+is not recognized and either of these holds:
 
-- it is the first edge at which the clk_aon logic acts after ``rst_aon_n``
-  (a loss present at that release is covered by this step), or
+- it is the first such edge at which the clk_aon logic acts after
+  ``rst_aon_n`` (a loss present at that release is covered by this step), or
 - the loss input is high at this edge and was low at the one before.
 
 SHADOW_LOST is set by ``rst_aon_n``, at every edge where LOSS_SEQ advances,
@@ -529,8 +529,8 @@ current values.
 
 Software clears SHADOW_LOST in four steps:
 
-1. Read STATUS. If SHADOW_LOST is 0 there is nothing to clear. Otherwise
-   keep its LOSS_SEQ.
+1. Read STATUS until CLEAR_BUSY is 0. If SHADOW_LOST is then 0 there is
+   nothing to clear. Otherwise keep its LOSS_SEQ.
 2. Clean and invalidate the cluster's L2.
 3. Write STATUS with SHADOW_LOST (bit 1) set and the kept value in LOSS_SEQ
    (bits 31 to 16).
@@ -593,10 +593,81 @@ A loss while the cluster is collapsed with its L2 retained holds
 a routine that runs with caches off, cleans and invalidates the L2 and clears
 SHADOW_LOST as above. The block does not tell this release from others.
 
+Power-on
+~~~~~~~~
+
+Power-on is the only event that resets LOSS_SEQ. From release 1.1 the block
+recognizes it in clk_aon from the three reset ports alone, as follows.
+Release 1.0 took any overlap of the three, however short, as power-on, and
+a reset released at the instant another asserted could look like one.
+
+- Each of ``rst_ic_n``, ``hresetn`` and ``rst_aon_n`` is sampled at every
+  clk_aon edge by a two-flop synchronizer of its own, the power-on samplers.
+  As for the loss input, the sampled value of a port at an edge is the value
+  that the second flop held just before that edge.
+- Power-on is recognized at an edge where the three sampled values are all
+  asserted (low) and were all asserted at each of the K - 1 edges before it,
+  that is at K successive edges, with K = 4. A filter of K - 1 flops keeps
+  the earlier edges' values; with the samplers it is the power-on filter.
+- At an edge where power-on is recognized, LOSS_SEQ loads 0 and does not
+  advance. It then takes the step after ``rst_aon_n`` given under `Clearing
+  SHADOW_LOST`_, at the first later edge where power-on is not recognized
+  and the clk_aon logic acts, whichever of the two releases comes first. A
+  completed power-on therefore leaves LOSS_SEQ at Gray 0001.
+- No reset, raw or synchronized, clears the samplers, the filter or LOSS_SEQ.
+  In particular ``rst_aon_n`` does not: if it did, ``rst_ic_n`` asserted
+  together with ``rst_aon_n`` would look like power-on, or, with the samplers
+  held released, no power-on would ever be seen.
+
+A port sampled at an edge shows its level of two edges before, so power-on
+is recognized two clk_aon edges after the fourth successive edge at which
+all three ports were low. The filter counts edges, not one unbroken
+overlap: two overlaps joined by a release that no clk_aon edge samples
+(shorter than one period plus 1 ns), or by a stop of clk_aon, count as one.
+
+Minimum power-on width. At power-on the system holds all three resets
+asserted together for at least 5 clk_aon periods (260.4 ns at 19.2 MHz)
+during which clk_aon runs, and keeps clk_aon running for at least two
+periods after the first of the three is released. A late start of clk_aon
+is allowed, provided those 5 running periods fall inside the overlap. Such a
+power-on is always recognized, and LOSS_SEQ reads Gray 0001 once the
+clk_aon logic acts. An overlap shorter than 3 clk_aon periods less 2.5 ns
+(153.7 ns) is never recognized, whatever its phase to clk_aon, and neither
+is a reset released at the instant another asserts. Between the two widths
+an overlap may or may not be recognized. Both bounds hold at the ports. The
+constraints hold the path from each reset port to its sampler under
+1.176 ns, so the samplers see an overlap at most 2.4 ns longer than the
+ports do, and the rest of the margin covers the sampling aperture.
+
+The system may hold all three resets asserted together for 153.7 ns or
+more, counting overlaps joined as above, only at a power-on that also
+restarts every agent that may hold a LOSS_SEQ value it has read. Below that
+width, LOSS_SEQ keeps its value, apart from the steps that the resets
+themselves cause under `Clearing SHADOW_LOST`_: one step after
+``rst_aon_n`` and one for a loss on ``rst_ic_n``. Software therefore never
+reads an earlier value again, and a clear that names a value read before
+the overlap is refused. If no power-on has been recognized since clk_aon's
+supply came up, LOSS_SEQ holds an arbitrary value and counts from it.
+SHADOW_LOST is set in every case, since ``rst_aon_n`` sets it.
+
+After a power-on, LOSS_SEQ reaches Gray 0001 at the third clk_aon edge
+after the release of ``rst_aon_n``, or the fourth where a sampler resolves
+late. A STATUS read before hclk has seen that step may show any value, so
+step 1 of the procedure above waits for CLEAR_BUSY to read 0, which happens
+64 hclk edges after the release of ``hresetn``. Where ``rst_aon_n`` is released later than
+``hresetn``, the retry of step 4 catches a value read before the step.
+
+In four-state simulation the samplers, the filter and LOSS_SEQ start
+unknown. Under a power-on held from the first clk_aon edge, the samplers are
+known after the second edge and LOSS_SEQ after the sixth (K + 2). The
+specification does not define LOSS_SEQ before that.
+
 Scan
 ----
 
 ``scan_en`` high shifts the ten chains and forces every clock gate open.
 Chains 0 to 7 are clocked by ``clk_ic``, chain 8 by ``hclk`` and chain 9 by
 ``clk_aon``. In functional mode ``scan_en`` is 0 and ``scan_out`` carries no
-function.
+function. A shift leaves arbitrary values in every flop on the chains,
+LOSS_SEQ and the power-on filter included, so the block needs a power-on
+after scan test.
