@@ -202,11 +202,15 @@ Clock plan
   for any valid ingress, a non-empty queue or FIFO, or an operation in flight.
   Enables come only from registers.
 - Each register that must change while nothing is queued or in flight sits
-  on the ungated branch: link capture and port output registers, credit
-  counters, ``upd_ready``, the initialization state, the snapshot responder,
-  synchronizers, reset synchronizers and the enable registers. That is about
-  400 flops, or 5% of the clk_ic flops, against the 8% that the 92% gating
-  target allows.
+  on the ungated branch: link capture registers, the valid and credit
+  registers of the output ports, credit counters, ``upd_ready``, the
+  initialization state, the snapshot responder, synchronizers, reset
+  synchronizers and the enable registers. That is about 400 flops, or 5% of
+  the clk_ic flops, against the 8% that the 92% gating target allows.
+- The flit data registers of RSP out and SNP out sit behind the north gate.
+  They load only in a cycle that sends a flit, and a send needs the north
+  gate open, while the valid register beside them clears on the ungated
+  branch.
 - The ungated branch has no ICG and gets about 50 ps of buffer delay at its
   root to line up with the gated leaves.
 - There are no leaf clock gates, and register enables recirculate through a
@@ -351,7 +355,9 @@ Ports
 
 Each port is registered next to its pin, and budgets count from the mean
 clock arrival at the port registers. These registers sit on the ungated
-branch, and we keep their arrivals within 30 ps of the mean.
+branch, except the flit data registers of RSP out and SNP out, which sit
+behind the north gate (see Clock plan), and we keep their arrivals within
+30 ps of the mean.
 
 =================== ======= ======== ================== ===================
 interface           clock   period   outside delay (ps) left inside (ps)
