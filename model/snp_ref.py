@@ -21,6 +21,11 @@ STATUS_FIELDS = {
 }
 LOSS_SEQ_MASK = 0xFFFF
 
+# Overlap of the three resets, with clk_aon running
+AON_PERIOD_NS = 52.083
+POWER_ON_MIN_NS = 5 * AON_PERIOD_NS                 # always recognized
+POWER_ON_NEVER_BELOW_NS = 3 * AON_PERIOD_NS - 2.5   # never recognized
+
 
 class State(IntEnum):
     INVALID = 0
@@ -419,18 +424,21 @@ class ReferenceModel:
         self.losses += 1
         self.shadow_lost = True
 
-    def reset_ic(self):
+    def clear_ic_domain(self):
         self.store = ShadowStore()
         self.ecc = EccStatus()
         self.queue = []
         self.invalidations_out = 0
         self.invalidations_sent = 0
         self.filter_on = False
-        self.lose_shadow()
         self.hold_request = True
         self.filtered = 0
         self.wakes = 0
         self.request = False
+
+    def reset_ic(self):
+        self.clear_ic_domain()
+        self.lose_shadow()
 
     def reset_h(self):
         self.filter_enable = False
@@ -440,13 +448,33 @@ class ReferenceModel:
     def reset_aon(self):
         self.lose_shadow()
 
-    # All three resets together. LOSS_SEQ restarts at 0 and steps once as
-    # clk_aon comes out of reset.
+    # All three resets together, recognized as power-on. LOSS_SEQ restarts at
+    # 0 and steps once as clk_aon comes out of reset.
     def power_on(self):
-        self.reset_ic()
+        self.clear_ic_domain()
         self.reset_h()
         self.losses = 0
         self.reset_aon()
+
+    # All three resets together, not recognized as power-on. Each acts as it
+    # does alone, but the loss on rst_ic_n falls under rst_aon_n and is covered
+    # by its step, so LOSS_SEQ steps once. A reset released at the instant
+    # another asserts is not an overlap, and is modelled as the single resets
+    # in their order.
+    def reset_overlap(self):
+        self.clear_ic_domain()
+        self.reset_h()
+        self.reset_aon()
+
+    # Between the two widths the block may take either path, so the caller
+    # names one by calling power_on or reset_overlap.
+    def resets_together(self, width_ns):
+        if width_ns >= POWER_ON_MIN_NS:
+            self.power_on()
+        elif width_ns < POWER_ON_NEVER_BELOW_NS:
+            self.reset_overlap()
+        else:
+            raise ValueError(f"an overlap of {width_ns} ns may or may not be recognized as power-on")
 
 
 def entry_from_snoop(snp):

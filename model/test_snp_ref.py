@@ -1,7 +1,8 @@
 import pytest
 
 from snp_ref import (
-    CLUSTER_NID, ENTRY_FIELDS, PROXY_NID, RSP_FIELDS, SNP_DVM_OP, SNP_FIELDS, SNP_MAKE_INVALID,
+    AON_PERIOD_NS, CLUSTER_NID, ENTRY_FIELDS, POWER_ON_MIN_NS, POWER_ON_NEVER_BELOW_NS, PROXY_NID,
+    RSP_FIELDS, SNP_DVM_OP, SNP_FIELDS, SNP_MAKE_INVALID,
     STATUS_FIELDS, UPDATE_FIELDS, ECC_LOG_FIELDS, Kind, Outcome, ReferenceModel, State, UpdateOp,
     decode, encode, gray, pack, set_of, snoop_flit, tag_of, line_of, unpack, update_data,
 )
@@ -268,3 +269,61 @@ def test_hresetn_keeps_loss_seq_and_shadow_lost():
     assert read_status(model) == before
     model.write_status(clear_word(before["loss_seq"]))
     assert not model.shadow_lost
+
+
+# POWER-ON
+
+def counted_model(losses):
+    model = ReferenceModel()
+    model.power_on()
+    for _ in range(losses - 1):
+        model.reset_aon()
+    return model
+
+
+def test_power_on_restarts_loss_seq_from_any_count():
+    model = counted_model(6)
+    model.write_filter_enable(True)
+    model.power_on()
+    assert read_status(model) == dict(filter_on=0, shadow_lost=1, clear_busy=0, loss_seq=1)
+    assert not model.filter_enable
+
+
+# Design review row E1: the clear written with 1 must not be taken after an overlap.
+def test_overlap_short_of_power_on_keeps_loss_seq():
+    model = ReferenceModel()
+    model.power_on()
+    assert model.clear_shadow_lost()
+    model.write_filter_enable(True)
+    fill(model, PA, 2, State.SHARED_CLEAN)
+    kept = read_status(model)["loss_seq"]
+    assert model.store.word(set_of(line_of(PA)), 2) != 0
+    model.reset_overlap()
+    assert read_status(model) == dict(filter_on=0, shadow_lost=1, clear_busy=0, loss_seq=gray(2))
+    assert not model.filter_enable
+    assert model.store.word(set_of(line_of(PA)), 2) == 0
+    model.write_status(clear_word(kept))
+    assert model.shadow_lost
+    assert model.clear_shadow_lost()
+
+
+def test_overlap_widths_from_the_specification():
+    assert round(POWER_ON_MIN_NS, 1) == 260.4
+    assert round(POWER_ON_NEVER_BELOW_NS, 1) == 153.7
+    model = counted_model(6)
+    model.resets_together(2.5 * AON_PERIOD_NS)
+    assert read_status(model)["loss_seq"] == gray(7)
+    model.resets_together(5 * AON_PERIOD_NS)
+    assert read_status(model)["loss_seq"] == 1
+    with pytest.raises(ValueError):
+        model.resets_together(4 * AON_PERIOD_NS)
+
+
+# rst_ic_n held, hresetn released at the instant rst_aon_n asserts
+def test_release_at_an_assertion_is_no_power_on():
+    model = counted_model(6)
+    seen = []
+    for reset in [model.reset_ic, model.reset_h, model.reset_aon]:
+        reset()
+        seen.append(read_status(model)["loss_seq"])
+    assert seen == [gray(7), gray(7), gray(8)]
