@@ -124,26 +124,8 @@ set new_buffers [lsort -unique $new_buffers]
 utl::report "ECO: signal slew repair added $added cells and resized $resized"
 
 # LEGALIZE THE NEW CELLS ONLY
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_buffers $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-# A site of padding on each side of a new cell keeps the pins of its
-# neighbours reachable. It is set on the database objects, because a
-# resized register's name holds escaped brackets, which a lookup by name
-# does not find (STA-0127).
-set_placement_padding -global -left 0 -right 0
-foreach buffer $new_buffers {
-  dpl::set_padding_inst $buffer 1 1
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+source [file join [file dirname [info script]] eco_common.tcl]
+legalize_new_cells $block $new_buffers
 
 # ROUTE THE CHANGED NETS
 # Old wires next to a new cell can block its pins, so every signal net on a
@@ -172,147 +154,13 @@ foreach inst [$block getInsts] {
 }
 
 # OLD WIRES ACROSS GCELL LINES ON PINS
-# The router cuts old wires at the edges of its workers, which lie on gcell
-# lines, and a cut end that lies on a pin puts that pin into the worker. When
-# none of the pin's access points lie in that worker, the router stops with
-# DRT-1231. The SE, SI and D pins of the scan flops carry an M2 strap on a
-# routing track, and old wires often run along it across a gcell line. Such
-# nets are routed again, whether or not an access point lies on both sides,
-# because the access points cannot be read here.
-set min_level [[[[ord::get_db] getTech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-set pin_shapes [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          set layer [$box getTechLayer]
-          if {$layer ne "NULL" && [$layer getRoutingLevel] >= $min_level} {
-            dict lappend pin_shapes [$master getName]/[$mterm getName] \
-              [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          }
-        }
-      }
-    }
-  }
-}
-
-set grid_x [lsort -integer [[$block getGCellGrid] getGridX]]
-set grid_y [lsort -integer [[$block getGCellGrid] getGridY]]
-foreach net $changed_nets {
-  set rerouted($net) 1
-}
-set path_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                   $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
-set crossing_nets {}
-foreach net [$block getNets] {
-  if {[info exists rerouted($net)] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-
-  # own pin shapes on routing layers
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set key [$master getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $pin_shapes $key]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set width [$master getWidth]
-    set height [$master getHeight]
-    foreach shape [dict get $pin_shapes $key] {
-      lassign $shape layer x0 y0 x1 y1
-      switch [$inst getOrient] {
-        MX   { lassign [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] x0 y0 x1 y1 }
-        MY   { lassign [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] x0 y0 x1 y1 }
-        R180 { lassign [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] x0 y0 x1 y1 }
-      }
-      lappend pins [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] >= $min_level} {
-          lappend pins [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  if {[llength $pins] == 0} {
-    continue
-  }
-
-  # wire centre lines on those shapes
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set crossing 0
-  set previous {}
-  while {!$crossing} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode in $path_starts} {
-      set previous {}
-      continue
-    }
-    if {$opcode == $odb::dbWireDecoder_POINT} {
-      set point [$decoder getPoint]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint_ext] 0 1]
-    } else {
-      continue
-    }
-    if {$previous eq ""} {
-      set previous $point
-      continue
-    }
-    lassign [concat $previous $point] xa ya xb yb
-    set previous $point
-    set layer [[$decoder getLayer] getName]
-    foreach pin $pins {
-      lassign $pin pin_layer x0 y0 x1 y1
-      if {$pin_layer ne $layer} {
-        continue
-      }
-      set x0 [expr {max($x0, min($xa, $xb))}]
-      set x1 [expr {min($x1, max($xa, $xb))}]
-      set y0 [expr {max($y0, min($ya, $yb))}]
-      set y1 [expr {min($y1, max($ya, $yb))}]
-      if {$x0 > $x1 || $y0 > $y1} {
-        continue
-      }
-      set line_x [lindex $grid_x [lsearch -bisect -integer $grid_x $x1]]
-      set line_y [lindex $grid_y [lsearch -bisect -integer $grid_y $y1]]
-      if {($line_x ne "" && $line_x >= $x0) || ($line_y ne "" && $line_y >= $y0)} {
-        set crossing 1
-        break
-      }
-    }
-  }
-  $decoder -delete
-  if {$crossing} {
-    lappend crossing_nets $net
-  }
-}
+set crossing_nets [nets_crossing_gcell_lines $block $changed_nets]
 utl::report "ECO: [llength $crossing_nets] nets with old wires across a gcell line on their own pins"
 lappend changed_nets {*}$crossing_nets
 
 set changed_nets [lsort -unique $changed_nets]
 utl::report "ECO: [llength $changed_nets] nets routed again"
-foreach net $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+route_again $changed_nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect
