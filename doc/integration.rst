@@ -186,6 +186,37 @@ No port accepts a transfer while the logic behind it is in reset or
 initializing. Each reset pin is timed only to its synchronizers, within one
 ``clk_ic`` period, and has no timing arc in the Liberty views.
 
+Power-on
+~~~~~~~~
+
+From release 1.1 the block recognizes power-on in clk_aon, from the three
+reset pins sampled there, and only power-on returns LOSS_SEQ to its start
+(interface specification, section Resets, subsection Power-on). The system
+must keep these rules:
+
+- At power-on, hold ``rst_ic_n``, ``hresetn`` and ``rst_aon_n`` low together
+  for at least 5 ``clk_aon`` periods (260.4 ns at 19.2 MHz) during which
+  ``clk_aon`` runs, and keep ``clk_aon`` running for two periods after the
+  first of them is released. ``clk_aon`` may start late, as long as those
+  5 running periods lie inside the overlap. LOSS_SEQ then reads Gray 0001.
+- Outside power-on, never hold the three low together for 153.7 ns or more.
+  Two overlaps joined by a release shorter than one ``clk_aon`` period plus
+  1 ns, or by a stop of ``clk_aon``, count as one. A shorter overlap is never
+  taken for power-on: LOSS_SEQ keeps its count, apart from the step after
+  ``rst_aon_n`` and one for a loss on ``rst_ic_n``, and ``SHADOW_LOST`` is
+  set. An overlap between 153.7 ns and the minimum width may or may not be
+  taken for power-on, so the system gives one only at a power-on that also
+  restarts the software that reads LOSS_SEQ.
+- A scan shift leaves arbitrary values in LOSS_SEQ and the power-on filter,
+  so the block needs a power-on after scan test.
+- After a power-on, software waits for ``STATUS.CLEAR_BUSY`` to read 0
+  before it reads LOSS_SEQ for a clear.
+
+Release 1.0 took any overlap of the three resets, however short, for
+power-on. An integration that met the 1.0 notes and asserts the three
+together for less than 5 running ``clk_aon`` periods at power-on must
+lengthen that overlap for release 1.1.
+
 Port timing
 -----------
 

@@ -59,10 +59,12 @@ run vt_database "$(basename "$database")" scripts/vt_mix.tcl "$database"
 run vt_netlist "$(basename "$netlist")" scripts/vt_mix.tcl "$netlist"
 
 # FOUR-STATE SIMULATION
-run xcheck_icarus RTL scripts/xcheck/run_xcheck.sh --frontend icarus
-run xcheck_yosys RTL scripts/xcheck/run_xcheck.sh --frontend yosys
+# OWN_CHECKS_DESIGN names the design file of a patched copy of the RTL.
+design=${OWN_CHECKS_DESIGN:-design.json}
+run xcheck_icarus "RTL of $design" scripts/xcheck/run_xcheck.sh --design "$design" --frontend icarus --work "$logs/xcheck_icarus"
+run xcheck_yosys "RTL of $design" scripts/xcheck/run_xcheck.sh --design "$design" --frontend yosys --work "$logs/xcheck_yosys"
 
 # SCAN SHIFT
-run scan_shift "$(basename "$netlist")" scripts/scan_shift/run_scan_shift.sh --self-test "$netlist"
+run scan_shift "$(basename "$netlist")" scripts/scan_shift/run_scan_shift.sh --self-test --work "$logs/scan_shift" "$netlist"
 
 exit $failed

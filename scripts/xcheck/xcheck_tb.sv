@@ -7,7 +7,7 @@ module xcheck_tb;
   localparam int HCLK_HALF    = 2500;
   localparam int CLK_AON_HALF = 26042;
 
-  localparam int RESET_HOLD   = 250_000;   // longer than four clk_aon cycles
+  localparam int RESET_HOLD   = 313_000;   // six clk_aon cycles, above the minimum power-on width
   localparam int SETTLE       = 420_000;   // eight clk_aon cycles after release
   localparam int WINDOW       = 1_500_000; // covers the 256-cycle store initialization
 

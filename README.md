@@ -241,8 +241,12 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 The project needs these installed tools: `signoff` (the project's sign-off
 command, version 1.6d), OpenROAD-flow-scripts with the asap7 platform in
 `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
-KLayout, Python 3, and rumur for the Murphi models (`make model`, outside CI).
-Only SIGNOFF PASS from `signoff` counts as signed off.
+KLayout, Python 3, GNU make, `patch` (the ECO's patches), `xvfb-run`
+(Debian's xvfb package, for the layout pictures that `make place`,
+`make final-image` and `make eco-image` save through OpenROAD's GUI), the
+coreutils `sha256sum`, and rumur for the Murphi models (`make model`,
+outside CI). `.ci/run` installs make, patch and xvfb where they are
+missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Commands
 
