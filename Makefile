@@ -218,20 +218,26 @@ eco-synth: eco-src
 # The stage copies the cones of the changed registers from the patched
 # synthesis into the signed-off 1.0 database. The scope names the instance
 # that the RTL patch changes, since synthesis maps unchanged logic
-# differently from run to run.
+# differently from run to run. The stage times and reports with the 1.0
+# database's SDC, whose port budgets the tree stage tied to register clock
+# pins, with the reset bound moved to the samplers as the patch moves it.
+# The sign-off configuration reads the patched constraints themselves.
 ECO_SCOPE = u_wake_aon.
 ECO_LEFS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
             $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 eco-poweron: final eco-synth
 	$(STAGE) eco-poweron $(POWERON_RESULTS)/6_final.gds build/flow/stamps/final.sha256 build/flow/stamps/eco-synth.sha256 \
-	  flow/eco_change.py flow/eco_function.tcl flow/eco_common.tcl $(POWERON_SDC) -- \
+	  flow/eco_change.py flow/eco_sdc.py flow/eco_function.tcl flow/eco_common.tcl $(POWERON_SDC) -- \
 	  sh -c "rm -f $(POWERON_RESULTS)/6_* && \
 	    cp $(RESULTS)/6_final.odb $(POWERON_RESULTS)/6_0_eco.odb && : > $(POWERON_RESULTS)/6_0_eco.sdc && \
 	    python3 flow/eco_change.py --old $(RESULTS)/1_2_yosys.v --new $(POWERON_RESULTS)/1_2_yosys.v \
 	      --lef $(ECO_LEFS) --scope $(ECO_SCOPE) \
 	      --edits $(POWERON_RESULTS)/6_0_eco_edits.tcl --summary $(POWERON_RESULTS)/6_0_eco_change.json && \
-	    ECO_EDITS=$(CURDIR)/$(POWERON_RESULTS)/6_0_eco_edits.tcl ECO_SDC=$(CURDIR)/$(ECO_SRC)/flow.sdc \
+	    python3 flow/eco_sdc.py --start $(RESULTS)/6_final.sdc --removed u_wake_aon.u_por_sync. \
+	      --added 'u_wake_aon.u_ic_sample.meta_q*' 'u_wake_aon.u_h_sample.meta_q*' 'u_wake_aon.u_aon_sample.meta_q*' \
+	      --lists 2 --output $(POWERON_RESULTS)/6_0_eco_start.sdc && \
+	    ECO_EDITS=$(CURDIR)/$(POWERON_RESULTS)/6_0_eco_edits.tcl ECO_SDC=$(CURDIR)/$(POWERON_RESULTS)/6_0_eco_start.sdc \
 	    ECO_SCAN_FLOP=SDFHx1_ASAP7_75t_L ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN_PS=20 \
 	      $(ORFS_POWERON) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    $(ORFS_POWERON) do-6_report do-gds"

@@ -157,7 +157,10 @@ The message model leaves out the following.
 - A second line, the other seven ways and ECC.
 - SnpDVMOp and the other codes that are always queued.
 - The RSP-in credits. Responses reach the block at once.
-- A cold start.
+- A cold start, and every later power-on. The model has none of the three
+  resets together, so the power-on rule of release 1.1 leaves it unchanged,
+  and it was not run again for that release. The reference model and the
+  bench carry that rule.
 - A reset while the crossbar has a snoop at the block. The interface
   specification ends those transactions, and a reset there would also stand in
   for progress in the deadlock check.

@@ -4,9 +4,8 @@ load_design 6_0_eco.odb 6_0_eco.sdc
 set block [ord::get_db_block]
 
 # FILLERS
-# Fillers give way to the placer. Each is put back where it was unless a
-# new cell now covers its sites, so that the start database's fillers keep
-# their names and places, and only the gaps left over are filled anew.
+# Fillers give way to the placer and are placed again after routing. Their
+# names and places are kept to tell which of them the change displaced.
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -455,38 +454,20 @@ utl::report "ECO: [llength $rerouted] nets routed again"
 route_again $rerouted
 write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
-set taken {}
-foreach inst $added_cells {
-  set box [$inst getBBox]
-  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set refilled 0
+filler_placement $::env(FILL_CELLS)
+
+# The filler names follow their row and site, so an untouched gap is filled
+# as before. A start filler that is gone, or back with another master or
+# place, counts as removed.
 set removed_fillers {}
 foreach filler $fillers {
   lassign $filler name master_name x y orient
-  set master [master $master_name]
-  set x1 [expr {$x + [$master getWidth]}]
-  set y1 [expr {$y + [$master getHeight]}]
-  set covered 0
-  foreach box $taken {
-    lassign $box bx0 by0 bx1 by1
-    if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
-      set covered 1
-      break
-    }
-  }
-  if {$covered} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name || [$inst getLocation] ne [list $x $y]} {
     lappend removed_fillers $name
-    continue
   }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr refilled
 }
-utl::report "ECO: [llength $fillers] fillers, $refilled put back in place"
-filler_placement $::env(FILL_CELLS)
+utl::report "ECO: [llength $fillers] fillers in the start database, [llength $removed_fillers] of them not in place again"
 
 # RECORD
 set out [open $::env(REPORTS_DIR)/6_0_eco_change.txt w]
