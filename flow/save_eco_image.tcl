@@ -1,16 +1,11 @@
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 
+# Wires would hide the cells, so only cell outlines and the highlights show.
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # ADDED CELLS
