@@ -10,7 +10,10 @@ correct only if the interconnect, the cluster and the power controller keep
 the rules below.
 
 Figures in these notes come from run r04, the signed-off layout of release
-1.0 recorded in its run record, and each one names its source.
+1.0 recorded in its run record, and each one names its source. Release 1.1
+changes only clk_aon logic of the wake unit, in an ECO on that layout (run
+r06), so the figures stand for it too except where a section says
+otherwise.
 
 Instances and node IDs
 ----------------------
@@ -153,7 +156,7 @@ The port budgets below count from the mean arrival at the block's own
 registers. The top should therefore balance ``clk_ic`` to this pin as a sink
 whose insertion is that mean, so that the registers on both sides of a port
 see the same edge. ``hclk`` clocks the 163 flops of scan chain 8 and
-``clk_aon`` the 36 of chain 9, besides their reset synchronizers, with a mean
+``clk_aon`` the 36 of chain 9 (45 in release 1.1), besides their reset synchronizers, with a mean
 register arrival of 76.5 ps and 56.9 ps at SS (r04 sign-off).
 
 Resets
@@ -267,7 +270,8 @@ Scan
 In ``shift`` mode ``scan_en`` is high, every clock gate is forced open, and
 each clock shifts at 100 MHz on its own pin. The ten chains stay inside one
 clock and one clock region each, so no chain needs a lockup latch. Lengths
-are those of the scan shift simulation of the r04 final netlist.
+are those of the scan shift simulation of the r04 final netlist, and for
+chain 9 in release 1.1 of the r06 ECO netlist.
 
 ========= ========== ================ ============= =====================================
 chain     clock      region           flops         ports
@@ -276,10 +280,12 @@ chain     clock      region           flops         ports
 4, 5, 6   clk_ic     north            960, 961, 961 ``scan_in[6:4]``, ``scan_out[6:4]``
 7         clk_ic     ungated branch   673           ``scan_in[7]``, ``scan_out[7]``
 8         hclk       registers        163           ``scan_in[8]``, ``scan_out[8]``
-9         clk_aon    wake             36            ``scan_in[9]``, ``scan_out[9]``
+9         clk_aon    wake             45 (1.0: 36)  ``scan_in[9]``, ``scan_out[9]``
 ========= ========== ================ ============= =====================================
 
-Every flop is on a chain except the ten of the five reset synchronizers.
+Every flop is on a chain except those of the reset synchronizers: ten of
+five in release 1.0, eight of four in 1.1, whose power-on samplers and
+filter are scan flops on chain 9.
 
 - In ``shift`` every clocked port, scan ports included, has 2,000 ps of the
   10 ns period on each side, counted as in functional mode. The crossings

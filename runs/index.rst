@@ -7,7 +7,7 @@ One row per flow run that decided something. Slack is at the slow corner
 built, clocks are ideal and parasitics are placement estimates. From r02 on,
 slack is sign-off's, with extracted parasitics, and hold is the worst of
 the three corners (SS in r02, FF in r03 and r04). The RTL column gives the
-queue depth or the frozen commit.
+queue depth or the frozen commit; r06 is the patched copy of release 1.1.
 
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 run date       RTL      stage reached      WNS    TNS   hold   overflow DRC core (um)   instances
@@ -19,6 +19,7 @@ r02 2026-12-21 36d2687  GDS, sign-off      +0.062 0.000 +0.001 0        0   272.
 r03 2026-12-21 eacd83f  GDS, sign-off      +0.019 0.000 +0.010 0        0   272.6x136.1 78,122 placed
 r04 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.6x136.1 78,174 placed
 r05 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.6x136.1 78,174 placed
+r06 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.047 0.000 +0.011 0        0   272.6x136.1 78,248 placed
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -37,3 +38,6 @@ Records, one per run that decided something, beside this table:
   and sign-off of its database.
 - r05: the release's stage inputs built again from a clean checkout by
   make, with SIGNOFF PASS and r04's figures.
+- r06: release 1.1, the power-on ECO on the 1.0 database by make signoff,
+  with both configurations' sign-off, the frozen figures and the trials of
+  the stage.

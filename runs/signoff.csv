@@ -17,3 +17,21 @@ merano_snp,setup_slack_ns,0.047122
 merano_snp,synth_cells,64790
 merano_snp,timed_endpoints,40258
 merano_snp,wire_length_um,437735
+merano_snp_eco,bench_snoop_latency_cycles,7
+merano_snp_eco,bench_snoop_rate_permille,1000
+merano_snp_eco,bench_update_rate_permille,500
+merano_snp_eco,bench_workload_from_ns,1977
+merano_snp_eco,bench_workload_to_ns,6793
+merano_snp_eco,cell_area_um2,9487.09
+merano_snp_eco,core_area_um2,37101.7
+merano_snp_eco,die_area_um2,38958.2
+merano_snp_eco,excepted_endpoints,1280
+merano_snp_eco,exceptions,26
+merano_snp_eco,hold_slack_ns,0.01079
+merano_snp_eco,max_delays_ns,1.176
+merano_snp_eco,period_ns,1.176
+merano_snp_eco,power_mw,53.9004
+merano_snp_eco,setup_slack_ns,0.047168
+merano_snp_eco,synth_cells,64308
+merano_snp_eco,timed_endpoints,40288
+merano_snp_eco,wire_length_um,438599

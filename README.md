@@ -15,56 +15,50 @@ tiles along the south edge, the west macro of each mirrored, the north band
 under the pins, M8 and M9 hidden). It is written by `make final-image` from
 the flow's final database and reduced to 800 pixels wide.
 
-**Status: signed off, release 1.0.** Run r04 built the RTL frozen at eacd83f
-from an empty `build/` by `make signoff` in a fresh clone of commit aad0580
-(run record r04, in `runs/`). Its sign-off passed every check but one item, the
-pending row of r03's slew miss, under which nothing failed any more. Commit
-6a4d6f8 removed that row, and 6144028 recorded that sign-off's figures in
-`runs/signoff.csv`. Neither changes a stage's inputs. At 6144028, in the
-same clone and on the same database, `signoff run signoff/merano_snp.toml
---release` gave SIGNOFF PASS with 29 checks passed and nothing open, and
-`make signoff` kept every stage by its content stamp and gave SIGNOFF PASS
-again, with every own check passing. Release 1.0 is commit 6144028, and
-every figure below is from that database. Later commits change only records,
-documents, the ECO stage, which `make signoff` does not run, and the
-sign-off configuration's choice of layout, whose default is unchanged.
+**Status: release 1.1, signed off in run r06; views and the `--release` run not yet made.** Release 1.1 is the
+power-on ECO described below, carried into the signed-off 1.0 database by a
+scripted stage. Run r06 ran `make signoff` at commit f97829c in the clone of
+run r05, whose `build/` held r05's build of the 1.0 stages from an empty
+folder; every 1.0 stage was kept by its content stamp. In one run it signed
+off the 1.0 database again (SIGNOFF PASS, 28 checks), ran the 1.0 own checks
+(all pass), synthesized the patched copy, ran the ECO stage and signed off
+the ECO database with `signoff/merano_snp_eco.toml`: SIGNOFF PASS, 29 checks, with every own check passing on both databases; the whole `make signoff` took 2 h 22 min on 8 threads (run
+record r06, in `runs/`). `make views` from the ECO database and `signoff run signoff/merano_snp_eco.toml --release` at the commit that records r06's figures have not been run yet. The figures below are from the ECO
+database of r06 where the ECO could move them.
 
-Run r05 built commit 05ffc1b, whose stage inputs are the release's, in a
-fresh clone with an empty `build/`: `make cts`, then `make signoff`, which
-kept those stages by their content stamps and built the rest. It gave
-SIGNOFF PASS (28 checks; the lock check had no copy of the locked limits to
-compare in that clone; with one put beside it afterwards, `signoff run
---release` on the same database gave SIGNOFF PASS with 29), every own
-check passed, and 109 of sign-off's 110 figures equal r04's, the other
-being a simulation's wall time (run record r05). The
-scripted ECO stage completed on r04's database with zero routing
-violations, and sign-off judged its database: SIGNOFF PASS, 29 checks
-(the run record of the ECO on r04's database).
+**Release 1.0** is commit 6144028, RTL eacd83f, run r04: signed off with
+SIGNOFF PASS and 29 checks under `--release`, and built again from a clean
+checkout with the same figures by run r05. `rtl/`, `tb/` and `constraints/`
+keep its text, so `make final` still builds its database, and `make
+signoff` still signs it off before the ECO.
 
 ## Targets
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.047 ns func, +0.533 ns shift | r04, sign-off, 6144028 | met |
-| hold slack, SS, TT and FF, both modes | >= 0 | +0.024 ns (SS), +0.019 ns (TT), +0.011 ns (FF) | r04, sign-off, 6144028 | met |
-| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 260.6 ps (SS), 203.0 (TT), 173.5 (FF) | r04, own clock report, aad0580 | met |
-| skew within clk_ic | <= 80 ps | 57.7 ps (SS), 45.8 (TT), 41.3 (FF) | r04, own clock report, aad0580 | met |
-| regional gate clock pins | within 30 ps | 15.7 ps (SS), 18.8 (TT), 20.7 (FF) | r04, own clock report, aad0580 | met |
-| clock slew at flop pins, TT | <= 60 ps (sign-off) | 31.8 ps | r04, sign-off, 6144028 | met |
-| signal slew, every corner | <= 320 ps (Liberty and SDC) | 241.9 ps (SS), 233.4 (TT), 239.1 (FF) | r04, sign-off, 6144028 | met |
-| switching ports with a buffer | all | all | r04, sign-off, 6144028 | met |
-| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | r04, own check, aad0580 | met |
-| SLVT share of cells | <= 35% | 7.8% (5,565 of 71,748) | r04, own check, aad0580 | met |
-| outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2) | r04, sign-off goals, 6144028 | met |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r04, sign-off routing, 6144028 | met |
-| static IR drop per rail | <= 3% | 0.56% | r04, sign-off, 6144028 | met |
-| power, workload at 850 MHz | none | 54.1 mW (34.2 mW in the SRAMs) | r04, sign-off, 6144028 | measured |
-| snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench, latency and workload, 6144028 | met |
-| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench, workload, 6144028 | met |
-| size | about 50,000 placed instances | 78,174 placed instances besides fill (71,748 cells, 6,418 taps, 8 macros) | r04 final, aad0580 | over the estimate, see below |
+| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.047 ns func, +0.533 ns shift | r06, ECO sign-off, f97829c | met |
+| hold slack, SS, TT and FF, both modes | >= 0 | +0.024 ns (SS), +0.019 ns (TT), +0.011 ns (FF) | r06, ECO sign-off, f97829c | met |
+| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 260.9 ps (SS), 203.3 (TT), 173.7 (FF) | r06, own clock report, f97829c | met |
+| skew within clk_ic | <= 80 ps | 57.5 ps (SS), 45.8 (TT), 41.3 (FF) | r06, own clock report, f97829c | met |
+| regional gate clock pins | within 30 ps | 15.7 ps (SS), 18.8 (TT), 20.7 (FF) | r06, own clock report, f97829c | met |
+| clock slew at flop pins, TT | <= 60 ps (sign-off) | 31.8 ps | r06, ECO sign-off, f97829c | met |
+| signal slew, every corner | <= 320 ps (Liberty and SDC) | within the limit at every corner (electrical, 13 of 13) | r06, ECO sign-off, f97829c | met |
+| switching ports with a buffer | all | all | r06, ECO sign-off, f97829c | met |
+| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | r06, own check, f97829c | met |
+| SLVT share of cells | <= 35% | 7.8% (5,576 of 71,822) | r06, own check, f97829c | met |
+| outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2), equal to 1.0's (frozen) | r06, ECO sign-off, f97829c | met |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r06, ECO sign-off, f97829c | met |
+| static IR drop per rail | <= 3% | 0.56% | r06, ECO sign-off, f97829c | met |
+| power, workload at 850 MHz | none | 53.9 mW (34.4 mW in the SRAMs) | r06, ECO sign-off, f97829c | measured |
+| snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench of the patched copy, latency and workload, f97829c | met |
+| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench of the patched copy, workload, f97829c | met |
+| ECO: cells added, removed, moved | stated bound 183, 109, 0 | 183, 109, 0 | r06, ECO sign-off frozen and goals, f97829c | met |
+| ECO: nets routed again | stated bound 1,009 | 883 | r06, ECO sign-off frozen and goals, f97829c | met |
+| size | about 50,000 placed instances | 78,248 placed instances besides fill (71,822 cells, 6,418 taps, 8 macros) | r06 final, f97829c | over the estimate, see below |
 
-The own checks ran within each `make signoff` of r04, at aad0580, 6a4d6f8
-and 6144028, on the same database, with the same figures.
+The figures of 1.0 (run r04) are in its run record and in the run table;
+the ECO changed setup at SS by +0.1 ps and hold at FF by -0.1 ps (run
+record r06).
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design
@@ -72,8 +66,51 @@ placed 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan
 chains were stitched. r02 ended with 70,224. r03 ended with 78,122 and r04
 with 78,174, because hold is now repaired with a 25 ps margin instead of 15:
 the tree stage inserted 8,814 hold buffers against 1,508 in r02, most of
-them on scan shift paths. The banks, not the queue, hold most of the logic,
+them on scan shift paths. Release 1.1's ECO (r06) adds 183 cells and
+removes 109, for 78,248. The banks, not the queue, hold most of the logic,
 and no logic was added or removed to move the count.
+
+## Release 1.1
+
+Release 1.0 reset the loss count LOSS_SEQ whenever the three reset ports
+overlapped, through an OR of the raw ports ahead of a reset synchronizer.
+A reset released while another asserted could glitch that OR, and an
+overlap of any length counted as power-on, so LOSS_SEQ could return to an
+earlier value outside power-on, let a clear written with a stale value be
+taken, and release the cores onto stale lines. Release 1.1 samples each
+reset port in clk_aon with a two-flop synchronizer of its own and takes
+power-on only when all three are seen low at four successive clk_aon edges.
+No reset clears the samplers, the filter or LOSS_SEQ. The system must hold
+power-on for at least 5 running clk_aon periods, and never give an overlap
+of 153.7 ns or more outside power-on (interface specification, section
+Resets, subsection Power-on; integration notes, section Resets). The rule
+was read by a reviewer with only the requirements and the specification
+before the patch was written, and its six findings and the five of the ECO
+plan's review are rows P1 to P6 and E1 to E5 of the design review.
+
+The change is done as an ECO after hand-off:
+
+- `eco/` holds patches to the RTL (`snp_wake_aon`, the top), the bench
+  (power-on held for 6 clk_aon periods, and three new cases in the
+  `resets` run: an overlap of 2.5 periods and a release at the instant of
+  another assertion, which both fail on the 1.0 RTL, and a power-on of
+  exactly the minimum width), both modes' constraints (the reset bound
+  names the samplers' first stages and keeps its hold false path) and the
+  design file. `make eco-src` applies them to copies under `build/eco/src`.
+- `make eco-poweron` synthesizes the copy, copies the cones of the changed
+  registers into the routed 1.0 database, removes the old power-on logic,
+  stitches the nine new flops into chain 9 (now 45 flops), places the new
+  cells in free sites with every start cell held, adds hold buffers only on
+  the new flops' scan inputs, and routes again only the changed nets, the
+  nets whose wires crossed a new cell and the nets that the router needs
+  for DRT-1231 (1,009 nets, against 28,438 in the trial of 1.0's stage).
+- `signoff/merano_snp_eco.toml` includes the same locked limits, reads the
+  patched copies and the patched synthesis, adds the samplers' crossing,
+  holds the ECO database to the 1.0 database in ports, pins, pin order,
+  outline and placement, and bounds the cells added and removed, the cells
+  moved and the nets routed again.
+- The reference model tells a recognized power-on from a shorter overlap.
+  The message model has no power-on and was not run again.
 
 ## RTL freeze
 
@@ -99,8 +136,10 @@ later netlist moves it, and the floorplan check holds the database to it.
 ## Hand-off
 
 The interconnect top takes the block as a hard macro. `make views` builds
-its views from the signed-off database into `build/views/`, and none of
-them is committed. The integration notes (in `doc/`) say how
+release 1.1's views from the ECO database into `build/views/`, with the
+patched constraints and the ECO's sign-off run, and none of them is
+committed. It also writes 1.0's abstract and checks that 1.1's keeps its
+outline and pins. The integration notes (in `doc/`) say how
 to place, clock, reset, time and feed the block.
 
 | view | file | make target |
@@ -140,11 +179,18 @@ Closed in this state:
   the own clk_ic trunk with five regional gates, bounded and split clock
   leaves and SRAM clock buffers, slew repair at global route with a 30%
   margin, routing on M2 to M7.
-- SIGNOFF PASS on the database of run r04, with release 1.0 (see Status).
+- SIGNOFF PASS on the database of run r04, with release 1.0, and again on
+  the same database in r06 (see Status).
+- Release 1.1: the power-on rule, its review, the patches in `eco/`, the
+  functional ECO stage and its own sign-off configuration. In r06: SIGNOFF PASS of the ECO database (29 checks), frozen figures 183 cells added, 109 removed, 0 moved, 883 nets routed again; CI green at 8305f20 (5 passed, 29 min with r06 beside it).
 - The project's own checks (`scripts/`, `make own-checks`): clock insertion,
   skew and gate spread at SS, TT and FF, gating share, Vt mix, the
   four-state check of the RTL in Icarus and Yosys, and a scan shift
-  simulation of the final netlist through all ten chains. All pass on r04.
+  simulation of the final netlist through all ten chains. All pass on r04
+  and, in r06, on the 1.0 database and (`make own-checks-poweron`, with the
+  four-state check on the patched RTL and chain 9 at 45 flops) on the ECO
+  database. The four-state check fails on the patched RTL when power-on is
+  held only 20 ns, with LOSS_SEQ unknown.
 - Hand-off views (`make views`): GDS, LEF, netlist, SPEF and Liberty for
   SS, TT and FF, SDC for both modes, the pin-order file and the trunk
   report, with a check of the views against the pin-order file, each other
@@ -155,8 +201,8 @@ Closed in this state:
   empty `build/views`, from r04's final database (`VIEW_DB`) and against the
   inputs of r04's first sign-off (`VIEW_SIGNOFF_DIR`), whose database is the
   one signed off.
-- Integration notes and the clock trunk report (in `doc/`), both with
-  r04's figures.
+- Integration notes and the clock trunk report (in `doc/`), with r04's
+  figures and release 1.1's power-on rules and chain lengths.
 - The scripted ECO stage on a routed database (`make eco`), with port
   buffers, clock leaf splits and, new in r04, a signal slew repair on the
   routed parasitics. On r04's database, as the stage stood at 05ffc1b, it
@@ -171,7 +217,12 @@ Closed in this state:
 
 Open:
 
-- The ECO stage with something to fix. A trial on r04's database at a 40%
+- Release 1.1 hand-off: `make views` from the ECO database (with the new
+  check of its abstract against 1.0's), `signoff run
+  signoff/merano_snp_eco.toml --release` at the commit holding r06's
+  figures, and `make signoff` and `make views` from a fresh clone with an
+  empty `build/` (r06 reused r05's 1.0 stages by content stamp).
+- The timing ECO stage of 1.0 (`make eco`) with something to fix. A trial on r04's database at a 40%
   slew margin (so that it had cells to add) found that the stage did not
   set the flow's list of cells not to use: it put in 37 HB1xp67 cells,
   routed to zero violations, and sign-off then failed on three slew pins
@@ -192,11 +243,24 @@ Open:
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
-- LOSS_SEQ is reset only while all three resets are asserted together, which
-  the system must keep for a power-on that restarts the clearing software
-  too. The three resets are combined by an OR gate ahead of a reset
-  synchronizer, so a release of one while another asserts can glitch it and
-  reset LOSS_SEQ outside a power-on.
+- In release 1.0, LOSS_SEQ is reset while all three resets are asserted
+  together, through an OR gate ahead of a reset synchronizer, so a release
+  of one while another asserts can glitch it and reset LOSS_SEQ outside a
+  power-on. Release 1.1 removes this (see Release 1.1); 1.0 keeps it.
+- Release 1.1 leaves open, by its specification, whether an overlap of the
+  three resets between 153.7 ns and 5 clk_aon periods is power-on, so the
+  system must not give one outside power-on. That band is not simulated,
+  and the bench's short overlap runs at one phase and one width. Its case
+  of a release at the instant of another assertion fails on the 1.0 RTL
+  only because the bench lowers `rst_aon_n` one delta cycle before it
+  raises `hresetn`; in the other order 1.0 passes it.
+- The ECO stage finds the changed registers by structure inside the one
+  instance that the patch changes (`ECO_SCOPE`), since synthesis maps
+  unchanged logic differently from run to run. A patch that reached into
+  other instances would need the scope widened; sign-off's equivalence
+  check proves the result either way. It also routes again the 535 nets
+  whose old wires cross a gcell line on their own pins anywhere in the
+  block, because the router stops with DRT-1231 without them.
 - The 64-edge wait after `hresetn` holds only while hclk runs no faster than
   about 400 MHz (it runs at 200 MHz).
 - The message model abstracts the edge counts of the clear (the 64-edge
@@ -214,12 +278,10 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   the twelve bench runs, the mutant differed only in the flit data of RSP
   out and SNP out before the first flit after power-up, and only from
   random initial values, which the specification leaves undefined.
-- The plan, sections Clock plan and Ports, places the port output registers
-  on the ungated branch. In the RTL only the valid flops of RSP out and SNP
-  out are there, while their flit data registers are clocked behind the
-  north gate. Function is the same, since those registers load only when a
-  flit is sent, but their clock arrivals are not held to the ungated
-  branch.
+- The flit data registers of RSP out and SNP out are clocked behind the
+  north gate, as the plan now says (sections Clock plan and Ports). They
+  load only when a flit is sent, so function is the same, but their clock
+  arrivals are not held to the ungated branch.
 - Hold is repaired with a 25 ps margin, which left 11 to 24 ps at sign-off
   but cost 8,814 hold buffers at the tree stage, against 1,508 with 15 ps
   in r02. A margin between the two, or a margin that spares the shift
@@ -258,10 +320,16 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
 | `make final` | clock trunk and trees, routing, fill and GDS |
-| `make eco` | the scripted ECO on the routed database, with its own final report and GDS |
+| `make eco` | the timing ECO of release 1.0 on the routed database, with its own final report and GDS |
 | `make signoff-eco` | `make eco`, then `signoff run -D layout=eco` on its database and the own checks on it |
-| `make signoff` | the flow to `make final` from a clean checkout, then `signoff run` in both modes and the own checks |
-| `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check and the scan shift simulation |
+| `make eco-src` | copies of `rtl/`, `tb/`, `constraints/` and `design.json` under `build/eco/src`, with the patches of `eco/` applied |
+| `make eco-synth` | synthesis of the patched copy (flow variant `poweron`) |
+| `make eco-poweron` | the functional ECO of release 1.1 on the routed 1.0 database, with its own final report and GDS |
+| `make eco-image` | the picture of the ECO's changed area |
+| `make bench-poweron` | bench, mutants and coverage of the patched copy through `signoff` (CI runs this one) |
+| `make signoff` | the flow to `make final` from a clean checkout, `signoff run` of 1.0 in both modes and its own checks, then `make eco-poweron`, `signoff run signoff/merano_snp_eco.toml` and the own checks of 1.1 |
+| `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check and the scan shift simulation, on 1.0 |
+| `make own-checks-poweron` | the same on the ECO database, with the four-state check on the patched RTL |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other and against sign-off's port timing in `build/signoff`, and the check's own test on two bad inputs |
 | `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
 | `make trunk-report TRUNK_RUN=rNN` | the trunk report page from the final database |
@@ -276,13 +344,14 @@ is not committed; keep it as a link to a folder outside the checkout.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the testbench |
+| `rtl/` | SystemVerilog, one module per file (release 1.0) |
+| `tb/` | the testbench (release 1.0) |
+| `eco/` | release 1.1's patches to the RTL, bench, constraints and design file |
 | `model/` | Murphi models, reference model, their runner |
 | `doc/` | interface specification, plan, integration notes, design review, models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and hook scripts, pin order |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of 1.0 and of the ECO (`merano_snp_eco.toml`, with its frozen table written by `flow/eco_frozen.py`), their shared part, the locked limits and the pending list |
 | `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
