@@ -20,6 +20,7 @@ r03 2026-12-21 eacd83f  GDS, sign-off      +0.019 0.000 +0.010 0        0   272.
 r04 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.6x136.1 78,174 placed
 r05 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.6x136.1 78,174 placed
 r06 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.047 0.000 +0.011 0        0   272.6x136.1 78,248 placed
+r07 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.048 0.000 +0.011 0        0   272.6x136.1 78,248 placed
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -41,3 +42,5 @@ Records, one per run that decided something, beside this table:
 - r06: release 1.1, the power-on ECO on the 1.0 database by make signoff,
   with both configurations' sign-off, the frozen figures and the trials of
   the stage.
+- r07: release 1.1 by make signoff from a fresh clone with an empty build,
+  with both configurations' sign-off, the --release run and the views.

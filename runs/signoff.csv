@@ -27,11 +27,11 @@ merano_snp_eco,core_area_um2,37101.7
 merano_snp_eco,die_area_um2,38958.2
 merano_snp_eco,excepted_endpoints,1280
 merano_snp_eco,exceptions,26
-merano_snp_eco,hold_slack_ns,0.01079
+merano_snp_eco,hold_slack_ns,0.010774
 merano_snp_eco,max_delays_ns,1.176
 merano_snp_eco,period_ns,1.176
-merano_snp_eco,power_mw,53.9004
-merano_snp_eco,setup_slack_ns,0.047168
+merano_snp_eco,power_mw,53.8999
+merano_snp_eco,setup_slack_ns,0.048047
 merano_snp_eco,synth_cells,64308
 merano_snp_eco,timed_endpoints,40288
-merano_snp_eco,wire_length_um,438599
+merano_snp_eco,wire_length_um,438592

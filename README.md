@@ -15,16 +15,24 @@ tiles along the south edge, the west macro of each mirrored, the north band
 under the pins, M8 and M9 hidden). It is written by `make final-image` from
 the flow's final database and reduced to 800 pixels wide.
 
-**Status: release 1.1, signed off in run r06; views and the `--release` run not yet made.** Release 1.1 is the
+**Status: release 1.1, signed off in run r07 at commit 325f176, views built and checked.** Release 1.1 is the
 power-on ECO described below, carried into the signed-off 1.0 database by a
-scripted stage. Run r06 ran `make signoff` at commit f97829c in the clone of
-run r05, whose `build/` held r05's build of the 1.0 stages from an empty
-folder; every 1.0 stage was kept by its content stamp. In one run it signed
-off the 1.0 database again (SIGNOFF PASS, 28 checks), ran the 1.0 own checks
-(all pass), synthesized the patched copy, ran the ECO stage and signed off
-the ECO database with `signoff/merano_snp_eco.toml`: SIGNOFF PASS, 29 checks, with every own check passing on both databases; the whole `make signoff` took 2 h 22 min on 8 threads (run
-record r06, in `runs/`). `make views` from the ECO database and `signoff run signoff/merano_snp_eco.toml --release` at the commit that records r06's figures have not been run yet. The figures below are from the ECO
-database of r06 where the ECO could move them.
+scripted stage. Run r07 ran `make signoff` at commit 325f176 in a fresh
+clone with an empty `build/`: it built the 1.0 database from the RTL,
+signed it off (SIGNOFF PASS), ran the 1.0 own checks (all pass),
+synthesized the patched copy, ran the ECO stage and signed off the ECO
+database with `signoff/merano_snp_eco.toml` (SIGNOFF PASS, 29 checks), with
+every own check passing on both databases, in 2 h 3 min on 8 threads. In
+the same clone, `signoff run signoff/merano_snp_eco.toml --release` gave
+SIGNOFF PASS with 30 checks, and `make views` built every view from the ECO
+database with its check passing and the LEF's outline and 481 pins equal
+to 1.0's (run record r07, in `runs/`). The 1.0 sign-off within `make
+signoff` ran before the specification's locked limits were beside the
+clone, so its lock check was not applicable; run alone again on the same
+database with them, it gave SIGNOFF PASS with 29 checks, the lock check
+passing. Run r06 (commit f97829c) had signed off the same release with the
+1.0 stages kept from r05. The figures below are from r07's ECO database
+where the ECO could move them, else from r06.
 
 **Release 1.0** is commit 6144028, RTL eacd83f, run r04: signed off with
 SIGNOFF PASS and 29 checks under `--release`, and built again from a clean
@@ -36,24 +44,24 @@ signoff` still signs it off before the ECO.
 
 | target | limit | measured | from | status |
 |---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.047 ns func, +0.533 ns shift | r06, ECO sign-off, f97829c | met |
-| hold slack, SS, TT and FF, both modes | >= 0 | +0.024 ns (SS), +0.019 ns (TT), +0.011 ns (FF) | r06, ECO sign-off, f97829c | met |
-| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 260.9 ps (SS), 203.3 (TT), 173.7 (FF) | r06, own clock report, f97829c | met |
-| skew within clk_ic | <= 80 ps | 57.5 ps (SS), 45.8 (TT), 41.3 (FF) | r06, own clock report, f97829c | met |
-| regional gate clock pins | within 30 ps | 15.7 ps (SS), 18.8 (TT), 20.7 (FF) | r06, own clock report, f97829c | met |
+| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.048 ns func, +0.533 ns shift | r07, ECO sign-off, 325f176 | met |
+| hold slack, SS, TT and FF, both modes | >= 0 | +0.025 ns (SS), +0.019 ns (TT), +0.011 ns (FF) | r07, ECO sign-off, 325f176 | met |
+| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 260.9 ps (SS), 203.3 (TT), 173.7 (FF) | r07, own clock report, 325f176 | met |
+| skew within clk_ic | <= 80 ps | 57.5 ps (SS), 45.8 (TT), 41.3 (FF) | r07, own clock report, 325f176 | met |
+| regional gate clock pins | within 30 ps | 15.7 ps (SS), 18.8 (TT), 20.7 (FF) | r07, own clock report, 325f176 | met |
 | clock slew at flop pins, TT | <= 60 ps (sign-off) | 31.8 ps | r06, ECO sign-off, f97829c | met |
 | signal slew, every corner | <= 320 ps (Liberty and SDC) | within the limit at every corner (electrical, 13 of 13) | r06, ECO sign-off, f97829c | met |
 | switching ports with a buffer | all | all | r06, ECO sign-off, f97829c | met |
-| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | r06, own check, f97829c | met |
-| SLVT share of cells | <= 35% | 7.8% (5,576 of 71,822) | r06, own check, f97829c | met |
+| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | r07, own check, 325f176 | met |
+| SLVT share of cells | <= 35% | 7.8% (5,576 of 71,822) | r07, own check, 325f176 | met |
 | outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2), equal to 1.0's (frozen) | r06, ECO sign-off, f97829c | met |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r06, ECO sign-off, f97829c | met |
-| static IR drop per rail | <= 3% | 0.56% | r06, ECO sign-off, f97829c | met |
+| static IR drop per rail | <= 3% | 0.56% | r07, ECO sign-off, 325f176 | met |
 | power, workload at 850 MHz | none | 53.9 mW (34.4 mW in the SRAMs) | r06, ECO sign-off, f97829c | measured |
 | snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench of the patched copy, latency and workload, f97829c | met |
 | throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench of the patched copy, workload, f97829c | met |
-| ECO: cells added, removed, moved | stated bound 183, 109, 0 | 183, 109, 0 | r06, ECO sign-off frozen and goals, f97829c | met |
-| ECO: nets routed again | stated bound 1,009 | 883 | r06, ECO sign-off frozen and goals, f97829c | met |
+| ECO: cells added, removed, moved | stated bound 183, 109, 0 | 183, 109, 0 | r07, ECO sign-off frozen and goals, 325f176 | met |
+| ECO: nets routed again | stated bound 1,009 | 888 (883 in r06) | r07, ECO sign-off frozen and goals, 325f176 | met |
 | size | about 50,000 placed instances | 78,248 placed instances besides fill (71,822 cells, 6,418 taps, 8 macros) | r06 final, f97829c | over the estimate, see below |
 
 The figures of 1.0 (run r04) are in its run record and in the run table;
@@ -214,14 +222,16 @@ Closed in this state:
   database. The full flow needs no ECO, so `make signoff` does not run it.
 - `make signoff` from a clean checkout with an empty `build/` (r05, at
   05ffc1b): SIGNOFF PASS and every own check passing, with r04's figures.
+- Release 1.1 hand-off (r07, commit 325f176, fresh clone, empty `build/`):
+  `make signoff` with SIGNOFF PASS for both configurations and every own
+  check passing on both, `signoff run signoff/merano_snp_eco.toml
+  --release` with SIGNOFF PASS (30 checks), and `make views` from the ECO
+  database with the views check and the LEF-against-1.0 check passing.
+  CI at 325f176 from a fresh clone with an empty HOME: 5 passed, 12 min on
+  4 threads on this machine.
 
 Open:
 
-- Release 1.1 hand-off: `make views` from the ECO database (with the new
-  check of its abstract against 1.0's), `signoff run
-  signoff/merano_snp_eco.toml --release` at the commit holding r06's
-  figures, and `make signoff` and `make views` from a fresh clone with an
-  empty `build/` (r06 reused r05's 1.0 stages by content stamp).
 - The timing ECO stage of 1.0 (`make eco`) with something to fix. A trial on r04's database at a 40%
   slew margin (so that it had cells to add) found that the stage did not
   set the flow's list of cells not to use: it put in 37 HB1xp67 cells,
