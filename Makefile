@@ -61,13 +61,6 @@ place-image final-image: %-image:
 	  xvfb-run -a openroad -no_init -no_splash -gui flow/save_image.tcl
 	test -s $(REPORTS)/$(IMAGE_STAGE_$*).png
 
-# The changed area of the ECO database, its added cells highlighted
-eco-image:
-	IMAGE_DB=$(CURDIR)/$(POWERON_RESULTS)/6_final.odb IMAGE_CHANGE=$(CURDIR)/$(POWERON_REPORTS)/6_0_eco_change.txt \
-	IMAGE_MARGIN_UM=6 IMAGE_FILE=$(CURDIR)/$(POWERON_REPORTS)/eco_area.png \
-	  xvfb-run -a openroad -no_init -no_splash -gui flow/save_eco_image.tcl
-	test -s $(POWERON_REPORTS)/eco_area.png
-
 # CHECKS
 # The flow's own reports, read after global placement: unconstrained
 # endpoints, constraints that match nothing, illegal macros and supplies.
@@ -117,10 +110,6 @@ check-floorplan:
 bench:
 	signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
-# The same on the patched copy of release 1.1
-bench-poweron: eco-src
-	signoff run signoff/merano_snp_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench_poweron
-
 # rumur and pytest are installed here because CI does not run the models.
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
@@ -128,10 +117,8 @@ model:
 	bash model/run_models.sh
 
 # CI
-# Every step runs even after a failure, so that one run shows them all. The
-# bench runs on the patched copy of release 1.1, since rtl/ and tb/ keep the
-# signed-off 1.0 text, which make signoff judges again.
-CI_STEPS = bench-poweron global-place ci-checks early check-floorplan
+# Every step runs even after a failure, so that one run shows them all.
+CI_STEPS = bench global-place ci-checks early check-floorplan
 
 ci:
 	@passed=0; failed=""; \
@@ -186,68 +173,10 @@ eco: final
 
 .PHONY: eco
 
-# FUNCTIONAL ECO, RELEASE 1.1
-# rtl/, tb/ and constraints/ keep the 1.0 text, so the stages above still
-# build the 1.0 database. The power-on change is a set of patches in eco/,
-# applied to copies under build/eco/src, which the ECO's synthesis, stage,
-# sign-off, own checks and views read. The copies are made again on every
-# call, and the stages below judge them by content.
-ECO_SRC         = build/eco/src
-ECO_PATCHES     = eco/rtl.patch eco/tb.patch eco/constraints.patch eco/design.patch
-POWERON_RESULTS = build/flow/results/asap7/merano_snp/poweron
-POWERON_REPORTS = build/flow/reports/asap7/merano_snp/poweron
-POWERON_RTL     = $(addprefix $(ECO_SRC)/,$(RTL))
-POWERON_SDC     = $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc $(ECO_SRC)/flow.sdc
-ORFS_POWERON    = $(ORFS) FLOW_VARIANT=poweron VERILOG_FILES='$(addprefix $(CURDIR)/,$(POWERON_RTL))' \
-                  SDC_FILE=$(CURDIR)/$(ECO_SRC)/flow.sdc
-
-.PHONY: eco-src eco-synth eco-poweron eco-image
-
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	sed 's#/constraints/func.sdc#/$(ECO_SRC)/constraints/func.sdc#' flow/flow.sdc > $(ECO_SRC)/flow.sdc
-	grep -q '$(ECO_SRC)/constraints/func.sdc' $(ECO_SRC)/flow.sdc
-
-eco-synth: eco-src
-	$(STAGE) eco-synth $(POWERON_RESULTS)/1_2_yosys.v $(ECO_SRC)/design.json flow/config.mk $(POWERON_SDC) $(POWERON_RTL) -- \
-	  sh -c "$(ORFS_POWERON) clean_synth && $(ORFS_POWERON) synth"
-
-# The stage copies the cones of the changed registers from the patched
-# synthesis into the signed-off 1.0 database. The scope names the instance
-# that the RTL patch changes, since synthesis maps unchanged logic
-# differently from run to run. The stage times and reports with the 1.0
-# database's SDC, whose port budgets the tree stage tied to register clock
-# pins, with the reset bound moved to the samplers as the patch moves it.
-# The sign-off configuration reads the patched constraints themselves.
-ECO_SCOPE = u_wake_aon.
-ECO_LEFS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-            $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
-
-eco-poweron: final eco-synth
-	$(STAGE) eco-poweron $(POWERON_RESULTS)/6_final.gds build/flow/stamps/final.sha256 build/flow/stamps/eco-synth.sha256 \
-	  flow/eco_change.py flow/eco_sdc.py flow/eco_function.tcl flow/eco_common.tcl $(POWERON_SDC) -- \
-	  sh -c "rm -f $(POWERON_RESULTS)/6_* && \
-	    cp $(RESULTS)/6_final.odb $(POWERON_RESULTS)/6_0_eco.odb && : > $(POWERON_RESULTS)/6_0_eco.sdc && \
-	    python3 flow/eco_change.py --old $(RESULTS)/1_2_yosys.v --new $(POWERON_RESULTS)/1_2_yosys.v \
-	      --lef $(ECO_LEFS) --scope $(ECO_SCOPE) \
-	      --edits $(POWERON_RESULTS)/6_0_eco_edits.tcl --summary $(POWERON_RESULTS)/6_0_eco_change.json && \
-	    python3 flow/eco_sdc.py --start $(RESULTS)/6_final.sdc --removed u_wake_aon.u_por_sync. \
-	      --added 'u_wake_aon.u_ic_sample.meta_q*' 'u_wake_aon.u_h_sample.meta_q*' 'u_wake_aon.u_aon_sample.meta_q*' \
-	      --lists 2 --output $(POWERON_RESULTS)/6_0_eco_start.sdc && \
-	    ECO_EDITS=$(CURDIR)/$(POWERON_RESULTS)/6_0_eco_edits.tcl ECO_SDC=$(CURDIR)/$(POWERON_RESULTS)/6_0_eco_start.sdc \
-	    ECO_SCAN_FLOP=SDFHx1_ASAP7_75t_L ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN_PS=20 \
-	      $(ORFS_POWERON) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	    $(ORFS_POWERON) do-6_report do-gds"
-
 # VIEWS
 # Every view is written again on each call, so that no view outlives the
 # database it came from.
-# The hand-off views are release 1.1's, from the ECO database, with its
-# patched constraints and its sign-off run.
-VIEW_DB         ?= $(POWERON_RESULTS)/6_final.odb
+VIEW_DB         ?= $(RESULTS)/6_final.odb
 VIEW_GDS        ?= $(dir $(VIEW_DB))6_final.gds
 VIEW_DIR        ?= build/views
 VIEW_WORK        = $(VIEW_DIR)/work
@@ -259,7 +188,7 @@ VIEW_PARASITICS ?= extract
 
 # The constraints must name the cells of the database, so the views of an
 # older database take the SDC of its own commit from VIEW_CONSTRAINTS.
-VIEW_CONSTRAINTS ?= $(ECO_SRC)/constraints
+VIEW_CONSTRAINTS ?= constraints
 
 # Corners and their files carry sign-off's names.
 VIEW_CORNERS = SS TT FF
@@ -283,7 +212,7 @@ views: views-gds views-netlist views-lef views-spef views-lib views-sdc $(VIEW_C
 	$(call views_check_run,,check)
 	$(MAKE) --no-print-directory views-check-selftest
 
-views-input: eco-src
+views-input:
 	@test -s $(VIEW_DB) || { echo "views: no database at $(VIEW_DB). Run make final, or give VIEW_DB."; exit 1; }
 	mkdir -p $(VIEW_WORK)
 
@@ -335,16 +264,15 @@ views-lef: views-input
 	$(call view_session,abstract,VIEW_OUTPUT=$(VIEW_DIR)/merano_snp.lef,abstract)
 	@$(call view_check,$(VIEW_DIR)/merano_snp.lef)
 
-# The abstract of release 1.1 must keep the outline and pins of 1.0's,
-# which is written from the 1.0 database beside the views.
-VIEW_RELEASE_DB ?= $(RESULTS)/6_final.odb
-lef_release_run = python3 scripts/views/compare_lef.py --reference $(VIEW_WORK)/merano_snp_1_0.lef --lef $(1) \
+# The abstract must keep the outline and pins of release 1.1, whose table,
+# written from 1.1's own abstract by compare_lef.py --write-table, is
+# committed as the reference.
+LEF_REFERENCE ?= flow/views/merano_snp_1_1_lef.tsv
+lef_release_run = python3 scripts/views/compare_lef.py --reference $(LEF_REFERENCE) --release 1.1 --lef $(1) \
   > $(VIEW_WORK)/$(2).log 2>&1; status=$$?; cat $(VIEW_WORK)/$(2).log; exit $$status
 
 views-lef-release: views-lef
-	rm -f $(VIEW_WORK)/merano_snp_1_0.lef
-	$(call view_session,abstract,VIEW_DB=$(VIEW_RELEASE_DB) VIEW_OUTPUT=$(VIEW_WORK)/merano_snp_1_0.lef,abstract_1_0)
-	@$(call view_check,$(VIEW_WORK)/merano_snp_1_0.lef)
+	@test -s $(LEF_REFERENCE) || { echo "views: no reference table at $(LEF_REFERENCE)"; exit 1; }
 	$(call lef_release_run,$(VIEW_DIR)/merano_snp.lef,lef_release)
 
 # Parasitics and timing models
@@ -381,7 +309,7 @@ $(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef-SS
 # corner's model to sign-off's timing of the same port paths. That timing is
 # taken again, port by port, from the inputs that sign-off's own run in
 # VIEW_SIGNOFF_DIR loaded.
-VIEW_SIGNOFF_DIR ?= $(POWERON_SIGNOFF_DIR)
+VIEW_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 
 $(VIEW_CORNERS:%=views-signoff-timing-%): views-signoff-timing-%: views-input
 	rm -f $(VIEW_WORK)/signoff_timing_$*.tsv
@@ -415,9 +343,9 @@ views-check-selftest:
 	! cmp -s $(VIEW_DIR)/merano_snp.lef $(VIEW_SELFTEST)/merano_snp.lef
 	! ( $(call views_check_run,--lef $(VIEW_SELFTEST)/merano_snp.lef,selftest/lef_swapped_pins) )
 	grep -q '^FAIL LEF pins: .*upd_valid is on the west edge' $(VIEW_SELFTEST)/lef_swapped_pins.log
-	@echo "views-check-selftest: the same LEF must fail the comparison with release 1.0"
+	@echo "views-check-selftest: the same LEF must fail the comparison with release 1.1"
 	! ( $(call lef_release_run,$(VIEW_SELFTEST)/merano_snp.lef,selftest/lef_release_swapped_pins) )
-	grep -q '^FAIL LEF against release 1.0: pin upd_valid has other shapes' $(VIEW_SELFTEST)/lef_release_swapped_pins.log
+	grep -q '^FAIL LEF against release 1.1: pin upd_valid has other shapes' $(VIEW_SELFTEST)/lef_release_swapped_pins.log
 	@echo "views-check-selftest: the TT model with the setup arc of upd_valid edited must fail"
 	sed -f tests/cases/own/views_lib_edited_arc.sed $(VIEW_DIR)/merano_snp_TT.lib > $(VIEW_SELFTEST)/merano_snp_TT.lib
 	! cmp -s $(VIEW_DIR)/merano_snp_TT.lib $(VIEW_SELFTEST)/merano_snp_TT.lib
@@ -433,32 +361,18 @@ views-check-selftest:
 SIGNOFF_DIR   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks own-checks-poweron
+.PHONY: signoff own-checks
 
 OWN_CHECKS = scripts/run_own_checks.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
-
-# Release 1.1 is judged after 1.0: its ECO stage starts from the signed-off
-# 1.0 database, its own configuration reads the patched copies, and its own
-# checks run the four-state check on the patched RTL and the scan shift on
-# the ECO's netlist.
-POWERON_SIGNOFF_DIR ?= build/signoff_poweron
-POWERON_OWN_CHECKS   = OWN_CHECKS_LOGS=build/own/checks_poweron OWN_CHECKS_DESIGN=$(ECO_SRC)/design.json \
-  scripts/run_own_checks.sh $(POWERON_RESULTS)/6_final.odb $(POWERON_RESULTS)/6_final.v $(POWERON_RESULTS)/6_final.spef
 
 signoff: final
 	status=0; \
 	signoff run signoff/merano_snp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco-poweron || status=1; \
-	signoff run signoff/merano_snp_eco.toml $(SIGNOFF_FLAGS) --out $(POWERON_SIGNOFF_DIR) || status=1; \
-	$(POWERON_OWN_CHECKS) || status=1; \
 	exit $$status
 
 own-checks:
 	$(OWN_CHECKS)
-
-own-checks-poweron:
-	$(POWERON_OWN_CHECKS)
 
 # The ECO stage's database is judged whole by the same configuration, and
 # the own checks read its extracted parasitics into logs of their own.

@@ -65,7 +65,6 @@ module merano_snp #(
   logic ic_rst_n;
   logic h_rst_n;
   logic aon_rst_n;
-  logic por_n;
 
   snp_rst_sync u_rst_ic (
     .clk       (clk_ic),
@@ -84,9 +83,6 @@ module merano_snp #(
     .rst_n_in  (rst_aon_n),
     .rst_n_out (aon_rst_n)
   );
-
-  // Power-on is all three resets at once, which alone resets the loss count.
-  assign por_n = rst_aon_n || rst_ic_n || hresetn;
 
   // REGIONAL CLOCK GATES
   logic [3:0] bank_enable;
@@ -599,7 +595,8 @@ module merano_snp #(
     .clk_aon           (clk_aon),
     .rst_n             (aon_rst_n),
     .rst_ic_n          (rst_ic_n),
-    .por_n             (por_n),
+    .hresetn           (hresetn),
+    .rst_aon_n         (rst_aon_n),
     .req_ic            (req_ic),
     .drained_ic        (drained_ic),
     .clear_request     (clear_request_h),

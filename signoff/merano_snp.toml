@@ -24,12 +24,21 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # RESET CROSSINGS
+# The samplers' entry comes first, so that the reset entry does not take
+# their crossings.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ic_n", "hresetn", "rst_aon_n"]
+to = ["u_wake_aon.u_ic_sample.meta_q", "u_wake_aon.u_h_sample.meta_q", "u_wake_aon.u_aon_sample.meta_q"]
+modes = ["func"]
+reason = "each reset port is also sampled as a level in clk_aon by a two-flop synchronizer of its own, with no reset, for the power-on filter of the loss count"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ic_n", "hresetn", "rst_aon_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through the reset synchronizer of its own domain. rst_ic_n has a second one in clk_aon, whose output is sampled by a two-flop synchronizer there to count losses, and the three together reach the power-on synchronizer of the loss count"
+reason = "each reset asserts asynchronously and is released through the reset synchronizer of its own domain. rst_ic_n has a second one in clk_aon, whose output is sampled by a two-flop synchronizer there to count losses"
 
 [[crossing]]
 scheme = "reset"

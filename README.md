@@ -15,30 +15,32 @@ tiles along the south edge, the west macro of each mirrored, the north band
 under the pins, M8 and M9 hidden). It is written by `make final-image` from
 the flow's final database and reduced to 800 pixels wide.
 
-**Status: release 1.1, signed off in run r07 at commit 325f176, views built and checked.** Release 1.1 is the
-power-on ECO described below, carried into the signed-off 1.0 database by a
-scripted stage. Run r07 ran `make signoff` at commit 325f176 in a fresh
-clone with an empty `build/`: it built the 1.0 database from the RTL,
-signed it off (SIGNOFF PASS), ran the 1.0 own checks (all pass),
-synthesized the patched copy, ran the ECO stage and signed off the ECO
-database with `signoff/merano_snp_eco.toml` (SIGNOFF PASS, 29 checks), with
-every own check passing on both databases, in 2 h 3 min on 8 threads. In
-the same clone, `signoff run signoff/merano_snp_eco.toml --release` gave
-SIGNOFF PASS with 30 checks, and `make views` built every view from the ECO
-database with its check passing and the LEF's outline and 481 pins equal
-to 1.0's (run record r07, in `runs/`). The 1.0 sign-off within `make
-signoff` ran before the specification's locked limits were beside the
-clone, so its lock check was not applicable; run alone again on the same
-database with them, it gave SIGNOFF PASS with 29 checks, the lock check
-passing. Run r06 (commit f97829c) had signed off the same release with the
-1.0 stages kept from r05. The figures below are from r07's ECO database
-where the ECO could move them, else from r06.
+**Status: release 1.1 is the release, signed off in run r07 at commit
+325f176 with its views built and checked. Release 1.2 is in progress and
+not signed off.** Release 1.1 was the power-on change described below,
+carried into the signed-off 1.0 database by a scripted ECO stage. Its
+patches are now folded into `rtl/`, `tb/` and `constraints/`, so the
+mainline builds 1.1's logic from the RTL, and release 1.2 implements that
+logic again with the hold strategy fixed at its cause (see Release 1.2).
+The figures below are release 1.1's, from run r07's ECO database where the
+ECO could move them, else from r06.
 
-**Release 1.0** is commit 6144028, RTL eacd83f, run r04: signed off with
-SIGNOFF PASS and 29 checks under `--release`, and built again from a clean
-checkout with the same figures by run r05. `rtl/`, `tb/` and `constraints/`
-keep its text, so `make final` still builds its database, and `make
-signoff` still signs it off before the ECO.
+## Releases
+
+| release | commit | signed off in | what it is |
+|---|---|---|---|
+| 1.0 | 6144028 (RTL eacd83f) | r04, built again in r05 | first hand-off |
+| 1.1 | 325f176 | r06, built again from a fresh clone in r07 | 1.0's database with the power-on ECO |
+| 1.2 | not yet | | 1.1's logic implemented again, hold-buffer recovery |
+
+An older release is built again from a clone at its commit with an empty
+`build/`, by `make signoff` and then `make views`. The specification's lock
+beside the clone, where `signoff lock` looks for it, must then hold only the
+locked limits of that release. The lock now also holds release 1.1's
+testbench, which the bench of 1.0 and the 1.0 text of `tb/` at 325f176
+differ from, so a full lock fails their lock check. In 1.0's and 1.1's
+commits `make signoff` signs off 1.0's database, and in 1.1's it then runs
+the ECO stage and signs off 1.1's (`signoff/merano_snp_eco.toml`).
 
 ## Targets
 
@@ -96,29 +98,20 @@ was read by a reviewer with only the requirements and the specification
 before the patch was written, and its six findings and the five of the ECO
 plan's review are rows P1 to P6 and E1 to E5 of the design review.
 
-The change is done as an ECO after hand-off:
-
-- `eco/` holds patches to the RTL (`snp_wake_aon`, the top), the bench
-  (power-on held for 6 clk_aon periods, and three new cases in the
-  `resets` run: an overlap of 2.5 periods and a release at the instant of
-  another assertion, which both fail on the 1.0 RTL, and a power-on of
-  exactly the minimum width), both modes' constraints (the reset bound
-  names the samplers' first stages and keeps its hold false path) and the
-  design file. `make eco-src` applies them to copies under `build/eco/src`.
-- `make eco-poweron` synthesizes the copy, copies the cones of the changed
-  registers into the routed 1.0 database, removes the old power-on logic,
-  stitches the nine new flops into chain 9 (now 45 flops), places the new
-  cells in free sites with every start cell held, adds hold buffers only on
-  the new flops' scan inputs, and routes again only the changed nets, the
-  nets whose wires crossed a new cell and the nets that the router needs
-  for DRT-1231 (1,009 nets, against 28,438 in the trial of 1.0's stage).
-- `signoff/merano_snp_eco.toml` includes the same locked limits, reads the
-  patched copies and the patched synthesis, adds the samplers' crossing,
-  holds the ECO database to the 1.0 database in ports, pins, pin order,
-  outline and placement, and bounds the cells added and removed, the cells
-  moved and the nets routed again.
-- The reference model tells a recognized power-on from a shorter overlap.
-  The message model has no power-on and was not run again.
+The change was done as an ECO after hand-off, in commit 325f176: patches
+to the RTL (`snp_wake_aon`, the top), the bench (power-on held for 6
+clk_aon periods, and three new cases in the `resets` run: an overlap of 2.5
+periods and a release at the instant of another assertion, which both fail
+on the 1.0 RTL, and a power-on of exactly the minimum width), both modes'
+constraints (the reset bound names the samplers' first stages and keeps its
+hold false path) and the design file, a functional ECO stage that copied
+the cones of the changed registers into the routed 1.0 database and routed
+again 1,009 nets at most, and a sign-off configuration of its own that
+bound the cells added, removed and moved. The patches' text is now that of
+`rtl/`, `tb/` and `constraints/`. The samplers' crossing entry is in
+`signoff/merano_snp.toml`, ahead of the reset entry, so that the reset entry
+does not take their crossings. The design file took no change, since its
+patch only pointed it at the patched copies.
 
 ## RTL freeze
 
@@ -144,11 +137,12 @@ later netlist moves it, and the floorplan check holds the database to it.
 ## Hand-off
 
 The interconnect top takes the block as a hard macro. `make views` builds
-release 1.1's views from the ECO database into `build/views/`, with the
-patched constraints and the ECO's sign-off run, and none of them is
-committed. It also writes 1.0's abstract and checks that 1.1's keeps its
-outline and pins. The integration notes (in `doc/`) say how
-to place, clock, reset, time and feed the block.
+the views from the final database into `build/views/`, and none of them is
+committed. It also checks that the abstract keeps the outline and pins of
+release 1.1, whose table (`flow/views/merano_snp_1_1_lef.tsv`) is written
+from 1.1's own abstract. Release 1.1's views are built from its commit (see
+Releases). The integration notes (in `doc/`) say how to place, clock,
+reset, time and feed the block.
 
 | view | file | make target |
 |---|---|---|
@@ -189,15 +183,15 @@ Closed in this state:
   margin, routing on M2 to M7.
 - SIGNOFF PASS on the database of run r04, with release 1.0, and again on
   the same database in r06 (see Status).
-- Release 1.1: the power-on rule, its review, the patches in `eco/`, the
-  functional ECO stage and its own sign-off configuration. In r06: SIGNOFF PASS of the ECO database (29 checks), frozen figures 183 cells added, 109 removed, 0 moved, 883 nets routed again; CI green at 8305f20 (5 passed, 29 min with r06 beside it).
+- Release 1.1: the power-on rule, its review, its patches (now folded into
+  the mainline), the functional ECO stage and its own sign-off
+  configuration (both in 325f176). In r06: SIGNOFF PASS of the ECO database (29 checks), frozen figures 183 cells added, 109 removed, 0 moved, 883 nets routed again; CI green at 8305f20 (5 passed, 29 min with r06 beside it).
 - The project's own checks (`scripts/`, `make own-checks`): clock insertion,
   skew and gate spread at SS, TT and FF, gating share, Vt mix, the
   four-state check of the RTL in Icarus and Yosys, and a scan shift
   simulation of the final netlist through all ten chains. All pass on r04
-  and, in r06, on the 1.0 database and (`make own-checks-poweron`, with the
-  four-state check on the patched RTL and chain 9 at 45 flops) on the ECO
-  database. The four-state check fails on the patched RTL when power-on is
+  and, in r06, on the 1.0 database and on the ECO database, with the
+  four-state check on the patched RTL and chain 9 at 45 flops. The four-state check fails on the patched RTL when power-on is
   held only 20 ns, with LOSS_SEQ unknown.
 - Hand-off views (`make views`): GDS, LEF, netlist, SPEF and Liberty for
   SS, TT and FF, SDC for both modes, the pin-order file and the trunk
@@ -313,9 +307,9 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 The project needs these installed tools: `signoff` (the project's sign-off
 command, version 1.6d), OpenROAD-flow-scripts with the asap7 platform in
 `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
-KLayout, Python 3, GNU make, `patch` (the ECO's patches), `xvfb-run`
-(Debian's xvfb package, for the layout pictures that `make place`,
-`make final-image` and `make eco-image` save through OpenROAD's GUI), the
+KLayout, Python 3, GNU make, `patch` (the four-state check's self-test),
+`xvfb-run` (Debian's xvfb package, for the layout pictures that `make place`
+and `make final-image` save through OpenROAD's GUI), the
 coreutils `sha256sum`, and rumur for the Murphi models (`make model`,
 outside CI). `.ci/run` installs make, patch and xvfb where they are
 missing. Only SIGNOFF PASS from `signoff` counts as signed off.
@@ -330,16 +324,10 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
 | `make final` | clock trunk and trees, routing, fill and GDS |
-| `make eco` | the timing ECO of release 1.0 on the routed database, with its own final report and GDS |
+| `make eco` | the timing ECO stage on the routed database, with its own final report and GDS |
 | `make signoff-eco` | `make eco`, then `signoff run -D layout=eco` on its database and the own checks on it |
-| `make eco-src` | copies of `rtl/`, `tb/`, `constraints/` and `design.json` under `build/eco/src`, with the patches of `eco/` applied |
-| `make eco-synth` | synthesis of the patched copy (flow variant `poweron`) |
-| `make eco-poweron` | the functional ECO of release 1.1 on the routed 1.0 database, with its own final report and GDS |
-| `make eco-image` | the picture of the ECO's changed area |
-| `make bench-poweron` | bench, mutants and coverage of the patched copy through `signoff` (CI runs this one) |
-| `make signoff` | the flow to `make final` from a clean checkout, `signoff run` of 1.0 in both modes and its own checks, then `make eco-poweron`, `signoff run signoff/merano_snp_eco.toml` and the own checks of 1.1 |
-| `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check and the scan shift simulation, on 1.0 |
-| `make own-checks-poweron` | the same on the ECO database, with the four-state check on the patched RTL |
+| `make signoff` | the flow to `make final`, `signoff run` in both modes and the own checks |
+| `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check and the scan shift simulation |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other and against sign-off's port timing in `build/signoff`, and the check's own test on two bad inputs |
 | `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
 | `make trunk-report TRUNK_RUN=rNN` | the trunk report page from the final database |
@@ -354,14 +342,13 @@ is not committed; keep it as a link to a folder outside the checkout.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (release 1.0) |
-| `tb/` | the testbench (release 1.0) |
-| `eco/` | release 1.1's patches to the RTL, bench, constraints and design file |
+| `rtl/` | SystemVerilog, one module per file (release 1.1's logic) |
+| `tb/` | the testbench (release 1.1's) |
 | `model/` | Murphi models, reference model, their runner |
 | `doc/` | interface specification, plan, integration notes, design review, models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and hook scripts, pin order |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of 1.0 and of the ECO (`merano_snp_eco.toml`, with its frozen table written by `flow/eco_frozen.py`), their shared part, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, its shared part, the locked limits and the pending list |
 | `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
