@@ -22,7 +22,7 @@ STAGE = bash flow/stage.sh
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pin_order.cfg
 PLACE_SCRIPTS     = flow/detail_place.tcl flow/report_place.tcl flow/save_image.tcl
-CTS_SCRIPTS       = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl
+CTS_SCRIPTS       = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/hold_margins.tcl
 
 PLACED_DB ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
 
@@ -105,6 +105,33 @@ check-floorplan:
 	  > $(CHECK_DIR)/check_floorplan_chains.log 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/check_floorplan_chains.log; \
 	  test $$status -ne 0 && grep -q 'scan chain 0: ends on scan_out\[8\]' $(CHECK_DIR)/check_floorplan_chains.log
+
+# SCAN CHAIN CHECK
+# The chains are read on the tree stage's or the final database. Each rule
+# must also fail on a copy of that database broken for it.
+CHAINS_DB ?= $(RESULTS)/6_final.odb
+CHAINS_CASES = scan_chains_crossed:chains_traced chains_root_crossed:chains_one_root \
+  chains_leaf_reentered:chains_leaf_once chains_north_unbalanced:chains_balance chains_crossing_end:chains_ends
+
+.PHONY: check-chains check-chains-selftest
+
+check-chains:
+	openroad -no_init -no_splash -exit -python scripts/check_chains.py --db $(CHAINS_DB)
+
+check-chains-selftest: CHECK_DIR ?= build/flow
+check-chains-selftest:
+	mkdir -p $(CHECK_DIR)
+	@for item in $(CHAINS_CASES); do \
+	  case=$${item%%:*}; rule=$${item#*:}; \
+	  echo "check-chains: the copy $$case must fail $$rule"; \
+	  CASE_INPUT=$(CHAINS_DB) CASE_OUTPUT=$(CHECK_DIR)/$$case.odb \
+	    openroad -no_init -no_splash -exit tests/cases/$$case.tcl > $(CHECK_DIR)/$$case.log 2>&1 && \
+	  test -s $(CHECK_DIR)/$$case.odb || { cat $(CHECK_DIR)/$$case.log; exit 1; }; \
+	  openroad -no_init -no_splash -exit -python scripts/check_chains.py --db $(CHECK_DIR)/$$case.odb \
+	    > $(CHECK_DIR)/check_chains_$$case.log 2>&1; \
+	  status=$$?; grep '^RESULT' $(CHECK_DIR)/check_chains_$$case.log; \
+	  test $$status -ne 0 && grep -q "^RESULT $$rule FAIL" $(CHECK_DIR)/check_chains_$$case.log || exit 1; \
+	done
 
 # VERIFICATION
 bench:
@@ -369,6 +396,8 @@ signoff: final
 	status=0; \
 	signoff run signoff/merano_snp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-chains CHAINS_DB=$(RESULTS)/4_cts.odb || status=1; \
+	$(MAKE) --no-print-directory check-chains-selftest || status=1; \
 	exit $$status
 
 own-checks:

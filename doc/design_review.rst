@@ -485,3 +485,77 @@ fixed in the plan and in the ECO as built.
        take the existing port buffer outputs, and hold buffers go on changed
        nets only, counted as cells added.
      - hold at FF in sign-off of the ECO database, frozen figures
+
+Rows H1 to H5 come from a review of the plan for release 1.2 (section
+Release 1.2: hold-buffer recovery), made before any work on it, with the
+requirements, the plan and the 1.1 project as input. Each is fixed in the
+plan and in the flow as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - medium
+     - The plan put the tree stage's optimism at about 14 ps, but on the
+       scan input port path at SS it was 17.5 ps in r02 and 17.6 ps in r04,
+       so a margin from the lower figure lands near -3.5 ps at sign-off. The
+       ECO stage that would catch it read the SPEF once without corners, had
+       no TT, routed again every net within 2 um of a new cell (28,438 nets
+       for 303 cells in a trial) and never timed again after its reroute.
+     - Margins by path class from the measured gap, at least 18 ps for
+       scan and input ports at SS. The ECO stage reads the SPEF for SS, TT
+       and FF, routes again only changed nets, nets whose wires cross a new
+       cell and the nets that the router needs (DRT-1231), and extracts and
+       times again until clean.
+     - the run record's table of estimate, routed and sign-off hold by
+       class and corner, hold in sign-off
+   * - H2
+     - medium
+     - The chains were to be ordered again after the tree, but the chain
+       check ran only on the globally placed database, where no leaf nets
+       exist, and the scan shift simulation traces clocks with no delay. A
+       chain that crosses from the north gate to the ungated branch, leaves
+       a leaf twice or is 700 flops against 1,220 within one root passed
+       both.
+     - The chain check runs on the tree stage's and the final database
+       within ``make signoff``, with one root per chain, each leaf left once
+       and the length spread per root.
+     - the chain check and its bad cases in ``tests/cases/``
+   * - H3
+     - medium
+     - Folding 1.1's design patch as text names files under ``build/`` that
+       no longer exist. The samplers' crossing entry lived only in the ECO
+       configuration, so retiring it lets the reset entry take those
+       crossings and fail. CI's bench step would apply the RTL patch to
+       already patched text.
+     - The design file keeps its own paths, the samplers' entry moves into
+       the main configuration ahead of the reset entry, and CI runs the
+       mainline bench, all in the fold commit.
+     - CI, and the crossings check of the first sign-off of 1.2
+   * - H4
+     - medium
+     - With 1.1's bench in the lock, the release commits 6144028 and
+       325f176 fail the lock check when built again beside it. The views'
+       LEF comparison took its reference from the mainline's own final
+       database, which after the fold is 1.2's, so a 1.2 LEF would pass
+       without a 1.1 LEF.
+     - Older releases are built from their commits with a lock of their own
+       limits only, as the README says. 1.2's LEF is compared with a table
+       written from 1.1's LEF, built from its release commit.
+     - the views check of 1.2 against the 1.1 table
+   * - H5
+     - minor
+     - The plan set setup at SS to at least +0.047 ns, 1.1's figure, but the
+       binding path (``rsp_in_flitv`` to the north gate's enable register)
+       and the next class carry no hold buffer, and a new synthesis and
+       placement can move them by a picosecond either way.
+     - Setup at or above 0 in both modes, with a loss of more than 10 ps on
+       any class explained in the run record.
+     - sign-off timing, and the worst paths by class before and after
+

@@ -16,6 +16,12 @@ if {![info exists ::clock_tree_built]} {
 # REGION BALANCE AND SRAM CLOCK PINS
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed. They are
+# stitched again leaf by leaf ahead of hold repair, so that most scan hops
+# stay on one leaf net.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the clocks are propagated.
@@ -24,6 +30,7 @@ read_sdc $::env(CTS_SDC_FILE)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+source [file join [file dirname [info script]] hold_margins.tcl]
 repair_timing_helper
 
 set_placement_padding -global \

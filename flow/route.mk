@@ -28,18 +28,17 @@ export CTS_CLUSTER_SIZE         = 20
 export CTS_CLUSTER_DIAMETER     = 30
 export CLOCK_LEAF_SLEW_PS       = 35
 
-# TIMING REPAIR
-# Hold is repaired with a 25 ps margin at the tree stage and at global route.
-# In run r02 a 15 ps margin left +0.8 ps at sign-off at SS (scan_in[7] into
-# the first flop of chain 7), +5.2 ps at TT and +6.1 ps at FF. On that path
-# the flow's final report, with each corner's parasitics read, gave -4.7 ps
-# at SS and -0.2 ps at FF, so it reads 5.5 and 6.3 ps below sign-off: its
-# port budgets stay as the tree stage computed them, while sign-off counts
-# them from the routed clock arrivals. Routing itself took about 14 ps from
-# the repaired 15 ps, and the 10 ps added here keep sign-off about that far
-# above zero. The flow has no TT corner, so that gap was not measured.
-export HOLD_SLACK_MARGIN  = 25
-export SETUP_SLACK_MARGIN = 0
+# HOLD MARGINS
+# Hold is repaired at the tree stage and again at global route, against
+# placement and then global-route parasitics, which read above sign-off by a
+# gap that depends on the path class. Each class gets the margin that its
+# measured gap needs (plan, section Release 1.2), and flow/hold_margins.tcl
+# gives the classes above HOLD_SLACK_MARGIN their extra margin on the
+# capturing clock pin.
+export HOLD_SLACK_MARGIN      = 10
+export HOLD_MARGIN_CROSS_LEAF = 14
+export HOLD_MARGIN_PORT       = 25
+export SETUP_SLACK_MARGIN     = 0
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

@@ -1,10 +1,11 @@
 import argparse
 import bisect
-import fnmatch
 import re
 import sys
 
 import odb
+
+from scan_chains import ChainTracer
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MACRO_MASTER = "fakeram_256x128"
@@ -372,115 +373,32 @@ else:
     passed(f"scan flops: {scan} SDFH with SE from scan_en, none left unswapped")
 
 # SCAN CHAINS
-# Each chain runs from scan_in[i] through SI and QN to scan_out[i]. Repair
-# may put buffers and inverters on the way. Chains 0 to 7 shift on clk_ic,
-# chain 8 on hclk and chain 9 on clk_aon, and no chain crosses from one
-# clock gate or ungated root to another, so none needs a lockup latch.
+# Each chain runs from scan_in[i] through SI and QN to scan_out[i], under
+# one clock gate or ungated root, on the clock its shift mode expects.
 CHAIN_CLOCKS = ["clk_ic"] * 8 + ["hclk", "clk_aon"]
-CROSSING_FLOPS = ["*meta_q*", "u_status.inj_mask*", "u_status.log_*", "u_status.snap_data*", "u_regs.hrdata*"]
-PASS_THROUGH = re.compile(r"(BUF|INV|HB|CKINV)")
 
-
-def scan_loads(net):
-    # SI pins and scan outputs reached through buffers and inverters.
-    found, pending, seen = [], [net], set()
-    while pending:
-        net = pending.pop()
-        if net.getId() in seen:
-            continue
-        seen.add(net.getId())
-        found += [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out[")]
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            master = inst.getMaster().getName()
-            if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
-                found.append(inst)
-            elif PASS_THROUGH.match(master):
-                pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
-    return found
-
-
-clock_roots = {}
-
-
-def clock_root(net):
-    # The clock gate or port that drives a net, through the tree's buffers.
-    key = net.getId()
-    if key not in clock_roots:
-        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
-        root = None
-        if ports:
-            root = ports[0]
-        elif len(drivers) == 1 and PASS_THROUGH.match(drivers[0].getMaster().getName()):
-            inputs = [iterm.getNet() for iterm in drivers[0].getITerms() if iterm.isInputSignal() and iterm.getNet()]
-            root = clock_root(inputs[0]) if inputs else None
-        elif len(drivers) == 1:
-            root = drivers[0].getName()
-        clock_roots[key] = root
-    return clock_roots[key]
-
-
-def clock_port(root):
-    inst = block.findInst(root) if root else None
-    clock = inst.findITerm("CLK") if inst else None
-    if clock is None or clock.getNet() is None:
-        return root
-    return clock_root(clock.getNet())
-
-
-scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
-chain_of = {}
-for index, expected_clock in enumerate(CHAIN_CLOCKS):
-    label = f"scan chain {index}"
-    port = block.findBTerm(f"scan_in[{index}]")
-    if port is None or port.getNet() is None:
-        fail(f"{label}: scan_in[{index}] is missing or unconnected")
+tracer = ChainTracer(block)
+for chain, expected_clock in zip(tracer.trace_all(), CHAIN_CLOCKS):
+    label = f"scan chain {chain.index}"
+    if chain.problem:
+        fail(f"{label}: {chain.problem}")
         continue
-    net, flops, end, problem = port.getNet(), [], None, None
-    while problem is None and end is None:
-        loads = scan_loads(net)
-        after = flops[-1].getName() if flops else f"scan_in[{index}]"
-        if len(loads) != 1:
-            problem = f"{len(loads)} scan loads after {after}"
-        elif isinstance(loads[0], str):
-            end = loads[0]
-        elif loads[0].getName() in chain_of:
-            problem = f"{loads[0].getName()} after {after} is already on chain {chain_of[loads[0].getName()]}"
-        else:
-            flop = loads[0]
-            chain_of[flop.getName()] = index
-            flops.append(flop)
-            net = flop.findITerm("QN").getNet()
-            if net is None:
-                problem = f"{flop.getName()} has no QN net"
-    if problem:
-        fail(f"{label}: {problem}")
-        continue
-    problems = []
-    if end != f"scan_out[{index}]":
-        problems.append(f"ends on {end}")
-    if not flops:
-        problems.append("holds no flop")
-    roots = sorted({str(clock_root(flop.findITerm("CLK").getNet())) for flop in flops if flop.findITerm("CLK").getNet()})
+    problems = tracer.end_problems(chain)
+    roots = tracer.chain_roots(chain)
     if len(roots) != 1:
-        problems.append(f"{len(flops)} flops under {len(roots)} clock roots ({', '.join(roots[:4])})")
-    elif clock_port(roots[0]) != expected_clock:
+        problems.append(f"{len(chain.flops)} flops under {len(roots)} clock roots ({', '.join(roots[:4])})")
+    elif tracer.clock_port(roots[0]) != expected_clock:
         problems.append(f"clocked from {roots[0]}, which is not on {expected_clock}")
-    if flops and any(fnmatch.fnmatchcase(flops[-1].getName(), pattern) for pattern in CROSSING_FLOPS):
-        problems.append(f"ends on {flops[-1].getName()}, which captures an asynchronous crossing")
     if problems:
         fail(f"{label}: " + ", ".join(problems))
     else:
-        passed(f"{label}: {len(flops)} flops under {roots[0]}, last {flops[-1].getName()}")
+        passed(f"{label}: {len(chain.flops)} flops under {roots[0]}, last {chain.flops[-1].getName()}")
 
-unchained = scan_flops - set(chain_of)
+unchained = tracer.unchained()
 if unchained:
-    fail(f"scan chains: {len(unchained)} of {len(scan_flops)} SDFH on no chain, e.g. {sorted(unchained)[:3]}")
+    fail(f"scan chains: {len(unchained)} of {len(tracer.scan_flops)} SDFH on no chain, e.g. {unchained[:3]}")
 else:
-    passed(f"scan chains: every one of {len(scan_flops)} SDFH on exactly one chain")
+    passed(f"scan chains: every one of {len(tracer.scan_flops)} SDFH on exactly one chain")
 
 if failures:
     print(f"check_floorplan: {len(failures)} failed")

@@ -67,4 +67,7 @@ run xcheck_yosys "RTL of $design" scripts/xcheck/run_xcheck.sh --design "$design
 # SCAN SHIFT
 run scan_shift "$(basename "$netlist")" scripts/scan_shift/run_scan_shift.sh --self-test --work "$logs/scan_shift" "$netlist"
 
+# SCAN CHAINS
+run chains "$(basename "$database")" openroad -no_init -no_splash -exit -python scripts/check_chains.py --db "$database"
+
 exit $failed
