@@ -181,24 +181,6 @@ final: route
 
 .PHONY: cts route final
 
-# ECO
-# Fixes on the routed database run as a flow variant of their own, so that
-# the final stage's database stays as it was built. The variant's final
-# report and GDS are the stock flow's. The full flow needs no ECO, so
-# sign-off, views and own checks read the final stage.
-ECO_RESULTS = build/flow/results/asap7/merano_snp/eco
-ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
-
-eco: final
-	$(STAGE) eco $(ECO_RESULTS)/6_final.gds build/flow/stamps/final.sha256 flow/eco.tcl flow/eco_common.tcl -- \
-	  sh -c "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
-	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef && \
-	    ECO_CLOCK_SLEW_PS=55 ECO_CLOCK_BUFFER=BUFx4f_ASAP7_75t_SL ECO_SLEW_MARGIN=20 \
-	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	    $(ORFS_ECO) do-6_report do-gds"
-
-.PHONY: eco
 
 # VIEWS
 # Every view is written again on each call, so that no view outlives the
@@ -379,6 +361,34 @@ views-check-selftest:
 	! ( $(call views_check_run,--liberty TT=$(VIEW_SELFTEST)/merano_snp_TT.lib,selftest/lib_edited_arc) )
 	grep -q '^FAIL timing TT update: .*upd_valid setup' $(VIEW_SELFTEST)/lib_edited_arc.log
 	@echo "views-check-selftest: both copies were rejected"
+
+# ECO
+# Fixes on the routed database run as a flow variant of their own, so that
+# the final stage's database stays as it was built. The variant's final
+# report and GDS are the stock flow's. The stage times SS, TT and FF with the
+# views' Liberty lists, from the views' platform file. The extra hold
+# margins that the tree stage put on clock pins are dropped from its
+# constraints, since the stage times extracted parasitics.
+ECO_RESULTS         = build/flow/results/asap7/merano_snp/eco
+ORFS_ECO            = $(ORFS) FLOW_VARIANT=eco
+ECO_PLATFORM        = $(VIEW_WORK)/platform.tcl
+ECO_HOLD_MARGIN_PS ?= 3
+ECO_ROUNDS         ?= 3
+
+eco: final $(ECO_PLATFORM)
+	$(STAGE) eco $(ECO_RESULTS)/6_final.gds build/flow/stamps/final.sha256 $(ECO_PLATFORM) \
+	  flow/eco.tcl flow/eco_common.tcl flow/port_buffers.tcl -- \
+	  sh -c "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
+	    grep -v '^set_clock_uncertainty -hold .*get_pins' $(RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_0_eco.sdc && \
+	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef && \
+	    ECO_PLATFORM=$(CURDIR)/$(ECO_PLATFORM) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUNDS=$(ECO_ROUNDS) \
+	    ECO_CLOCK_SLEW_PS=55 ECO_CLOCK_BUFFER=BUFx4f_ASAP7_75t_SL ECO_SLEW_MARGIN=20 \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    $(ORFS_ECO) do-6_report do-gds"
+
+.PHONY: eco
 
 # SIGN-OFF
 # The sign-off command judges the routed layout in both modes at SS, TT

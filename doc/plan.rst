@@ -227,7 +227,8 @@ the eight clk_ic chains stays inside one region, which avoids lockup latches.
 There is one chain per bank, three in the north region and one on the ungated
 branch. Chain 8 is clocked by ``hclk`` and chain 9 by ``clk_aon``. Reset
 synchronizers are not scanned, and no chain ends on the first stage of a
-synchronizer.
+synchronizer. The chains are stitched by location at placement, and again
+leaf by leaf once the tree exists (see Release 1.2).
 
 Floorplan and power
 -------------------
@@ -396,6 +397,38 @@ Replay queue depth
 With five snoops in flight the usable depth is ``REPLAY_DEPTH`` - 5. At the
 planned 24 entries the queue is full, and requests wake, with 19 entries held.
 Over the accepted range of 16 to 28 the usable depth runs from 11 to 23.
+
+Release 1.2: hold-buffer recovery
+---------------------------------
+
+Release 1.1 carries 8,814 hold buffers, 12% of its cells. Run r03 raised
+the hold repair margin from 15 to 25 ps for every path in both modes, and
+most of the buffers went on scan hops, which the 25 ps margin alone made
+fail: a hop between two flops on one clock leaf has about 22 ps of hold
+slack at FF. The others sat on hops between leaves, because the chains were
+stitched by location before the leaves existed. A buffer on the SI branch
+of a Q net switches with Q in functional mode too, so it costs dynamic
+power as well as area and leakage.
+
+Release 1.2 folds the 1.1 ECO into the mainline and implements the same
+logic again, with ports, pin order and outline unchanged:
+
+- After the tree, the chains are stitched again leaf by leaf. Each root
+  keeps its chains (no lockup latch), a chain leaves each leaf once, and the
+  chains of the north root differ by one flop at most.
+- The hold margin of the tree stage and of global route follows the path
+  class. The gap between the tree stage's estimate and sign-off is measured
+  by class and corner on the existing runs, and each class gets a margin
+  that covers its gap. Scan and input ports get at least 18 ps at SS.
+- A miss left on the routed database is fixed by the scripted ECO stage,
+  which times each corner with its own parasitics and routes again only
+  the nets that it changes or must free.
+- The 8 ps hold uncertainty, the 5% OCV and every limit stay as they are.
+
+Targets beside those of 1.1: at most 2,000 hold buffers and 66,000 cells,
+hold and setup at or above 0 at every corner in both modes, less power at
+the sign-off workload than 1.1's 53.9 mW, and the outline and pins of 1.1's
+abstract.
 
 Verification
 ------------

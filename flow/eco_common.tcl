@@ -179,3 +179,95 @@ proc nets_crossing_gcell_lines {block skip} {
   }
   return $crossing_nets
 }
+
+# CORNER TIMING
+# The platform has one extraction model, so one SPEF serves every corner.
+proc read_corner_parasitics {corners spef} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc worst_hold {corners} {
+  set worst [dict create]
+  foreach corner $corners {
+    dict set worst $corner [sta::worst_slack -min -scene $corner]
+  }
+  return $worst
+}
+
+proc hold_misses {worst} {
+  foreach {corner slack} $worst {
+    if {$slack < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc format_hold {worst} {
+  set fields {}
+  foreach {corner slack} $worst {
+    lappend fields $corner [format %+.1f $slack]
+  }
+  return [join $fields " "]
+}
+
+# Worst slack in ps of the paths to one pin, over the given corners or all
+# of them. An unconstrained pin gives an empty string.
+proc pin_slack {pin min_max {corners {}}} {
+  set options [list -to $pin -path_delay $min_max -group_path_count 1]
+  if {[llength $corners] > 0} {
+    lappend options -scenes $corners
+  }
+  set worst ""
+  foreach path_end [find_timing_paths {*}$options] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# OLD WIRES ACROSS NEW CELLS
+# Signal nets whose old wire segments cross the box of a new or moved cell,
+# since such a wire can cover its pins. Only nets whose pins lie within
+# 10 um of the box are decoded.
+proc nets_across_cells {block cells skip} {
+  set boxes [lmap inst $cells {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set detour [expr {10 * [$block getDbUnitsPerMicron]}]
+  foreach net $skip {
+    set skipped($net) 1
+  }
+  set blocking {}
+  foreach net [$block getNets] {
+    if {[info exists skipped($net)] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set term_box [$net getTermBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$term_box xMax] + $detour < $x0 || [$term_box xMin] - $detour > $x1 ||
+          [$term_box yMax] + $detour < $y0 || [$term_box yMin] - $detour > $y1} {
+        continue
+      }
+      set hit 0
+      foreach segment [wire_segments $net] {
+        lassign $segment layer xa ya xb yb
+        if {max($xa, $xb) >= $x0 && min($xa, $xb) <= $x1 && max($ya, $yb) >= $y0 && min($ya, $yb) <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend blocking $net
+        break
+      }
+    }
+  }
+  return $blocking
+}
