@@ -390,6 +390,62 @@ eco: final $(ECO_PLATFORM)
 
 .PHONY: eco
 
+# HOLD BUFFERS AND HOLD BY CLASS
+# The buffers are counted on the final database against the 1.2 target.
+# Hold by class is read at the tree stage with its own estimate and
+# constraints, and on the routed database with its SPEF in each sign-off
+# mode, one corner per session.
+HOLD_DB          ?= $(RESULTS)/6_final.odb
+HOLD_SPEF        ?= $(dir $(HOLD_DB))6_final.spef
+HOLD_TREE_DB     ?= $(RESULTS)/4_cts.odb
+HOLD_WORK        ?= build/hold
+HOLD_BUFFERS_MAX  = 2000
+
+.PHONY: hold-buffers hold-classes hold-selftest
+
+hold-buffers:
+	mkdir -p $(HOLD_WORK)
+	openroad -no_init -no_splash -exit -python scripts/hold_buffers.py --db $(HOLD_DB) \
+	  --tsv $(HOLD_WORK)/buffers.tsv --max $(HOLD_BUFFERS_MAX)
+
+hold-classes: $(VIEW_WORK)/platform.tcl
+	mkdir -p $(HOLD_WORK)
+	for corner in $(VIEW_CORNERS); do \
+	  scripts/hold_classes.tcl --corner $$corner --platform $(VIEW_WORK)/platform.tcl --label flow --estimate \
+	    --sdc $(basename $(HOLD_TREE_DB)).sdc --table $(HOLD_WORK)/tree_$$corner.tsv $(HOLD_TREE_DB) || exit 1; \
+	  for mode in $(VIEW_MODES); do \
+	    scripts/hold_classes.tcl --corner $$corner --platform $(VIEW_WORK)/platform.tcl --label $$mode \
+	      --spef $(HOLD_SPEF) --sdc $(VIEW_CONSTRAINTS)/$$mode.sdc --table $(HOLD_WORK)/$${mode}_$$corner.tsv $(HOLD_DB) || exit 1; \
+	  done; \
+	done
+
+# One buffer added on a same-leaf hop must raise that count by exactly one
+# and fail a limit set at the old count. Scan inputs left open, and a
+# constraint naming a missing port, must fail the classes.
+hold-selftest: $(VIEW_WORK)/platform.tcl
+	mkdir -p $(HOLD_WORK)/cases
+	openroad -no_init -no_splash -exit -python scripts/hold_buffers.py --db $(HOLD_TREE_DB) --tsv $(HOLD_WORK)/cases/before.tsv
+	CASE_INPUT=$(HOLD_TREE_DB) CASE_OUTPUT=$(HOLD_WORK)/cases/hold_same_leaf_added.odb \
+	  openroad -no_init -no_splash -exit tests/cases/own/hold_same_leaf_added.tcl
+	openroad -no_init -no_splash -exit -python scripts/hold_buffers.py --db $(HOLD_WORK)/cases/hold_same_leaf_added.odb \
+	  --tsv $(HOLD_WORK)/cases/after.tsv
+	test $$(awk '$$1 == "si_same_leaf" {print $$2}' $(HOLD_WORK)/cases/after.tsv) -eq \
+	  $$(( $$(awk '$$1 == "si_same_leaf" {print $$2}' $(HOLD_WORK)/cases/before.tsv) + 1 ))
+	! openroad -no_init -no_splash -exit -python scripts/hold_buffers.py --db $(HOLD_WORK)/cases/hold_same_leaf_added.odb \
+	  --max $$(awk '$$1 == "total" {print $$2}' $(HOLD_WORK)/cases/before.tsv)
+	CASE_INPUT=$(HOLD_TREE_DB) CASE_OUTPUT=$(HOLD_WORK)/cases/hold_si_open.odb \
+	  openroad -no_init -no_splash -exit tests/cases/own/hold_si_open.tcl
+	scripts/hold_classes.tcl --corner FF --platform $(VIEW_WORK)/platform.tcl --label shift --estimate \
+	  --sdc $(VIEW_CONSTRAINTS)/shift.sdc $(HOLD_WORK)/cases/hold_si_open.odb > $(HOLD_WORK)/cases/si_open.log 2>&1; \
+	  status=$$?; tail -n 1 $(HOLD_WORK)/cases/si_open.log; \
+	  test $$status -ne 0 && grep -q 'FAIL no scan flop has its SI connected' $(HOLD_WORK)/cases/si_open.log
+	sed -f tests/cases/own/hold_missing_port.sed $(VIEW_CONSTRAINTS)/func.sdc > $(HOLD_WORK)/cases/func_missing_port.sdc
+	! cmp -s $(VIEW_CONSTRAINTS)/func.sdc $(HOLD_WORK)/cases/func_missing_port.sdc
+	scripts/hold_classes.tcl --corner FF --platform $(VIEW_WORK)/platform.tcl --label func --estimate \
+	  --sdc $(HOLD_WORK)/cases/func_missing_port.sdc $(HOLD_TREE_DB) > $(HOLD_WORK)/cases/missing_port.log 2>&1; \
+	  status=$$?; tail -n 1 $(HOLD_WORK)/cases/missing_port.log; \
+	  test $$status -ne 0 && grep -q "FAIL .*port 'cluster_alive' not found" $(HOLD_WORK)/cases/missing_port.log
+
 # SIGN-OFF
 # The sign-off command judges the routed layout in both modes at SS, TT
 # and FF, and the project's own checks follow with the flow's extracted
@@ -408,6 +464,7 @@ signoff: final
 	$(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-chains CHAINS_DB=$(RESULTS)/4_cts.odb || status=1; \
 	$(MAKE) --no-print-directory check-chains-selftest || status=1; \
+	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	exit $$status
 
 own-checks:

@@ -1,0 +1,1 @@
+s/\[get_ports {wake_ack cluster_live}\]/[get_ports {wake_ack cluster_alive}]/
