@@ -10,7 +10,7 @@
 set sdc_text [read [set sdc_file [open $::env(PROJECT_ROOT)/constraints/func.sdc]]]
 close $sdc_file
 if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc_text -> hold_uncertainty]} {
-  utl::error FLW 930 "No hold uncertainty for all clocks in constraints/func.sdc."
+  utl::error FLW 940 "No hold uncertainty for all clocks in constraints/func.sdc."
 }
 set base_margin $::env(HOLD_SLACK_MARGIN)
 set extra(cross_leaf) [expr {$::env(HOLD_MARGIN_CROSS_LEAF) - $base_margin}]
@@ -54,7 +54,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$source eq "port"} {
     set class port
   } elseif {$source eq ""} {
-    utl::error FLW 931 "The scan input of [$inst getName] comes from neither a port nor a scan flop."
+    utl::error FLW 941 "The scan input of [$inst getName] comes from neither a port nor a scan flop."
   } elseif {[[$source findITerm CLK] getNet] eq $clock_net} {
     set class same_leaf
   } else {
@@ -70,7 +70,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Endpoints of the input ports' paths near the port margin at either corner.
 set data_inputs [get_ports -quiet {snp_in_* rsp_out_lcrdv upd_valid upd_data* snp_out_lcrdv rsp_in_* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 if {[llength $data_inputs] == 0} {
-  utl::error FLW 932 "No data input port found for the port hold margin."
+  utl::error FLW 942 "No data input port found for the port hold margin."
 }
 set port_endpoints 0
 foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 \

@@ -59,7 +59,7 @@ run vt_database "$(basename "$database")" scripts/vt_mix.tcl "$database"
 run vt_netlist "$(basename "$netlist")" scripts/vt_mix.tcl "$netlist"
 
 # FOUR-STATE SIMULATION
-# OWN_CHECKS_DESIGN names the design file of a patched copy of the RTL.
+# OWN_CHECKS_DESIGN may name another design file.
 design=${OWN_CHECKS_DESIGN:-design.json}
 run xcheck_icarus "RTL of $design" scripts/xcheck/run_xcheck.sh --design "$design" --frontend icarus --work "$logs/xcheck_icarus"
 run xcheck_yosys "RTL of $design" scripts/xcheck/run_xcheck.sh --design "$design" --frontend yosys --work "$logs/xcheck_yosys"
