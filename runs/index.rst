@@ -7,7 +7,9 @@ One row per flow run that decided something. Slack is at the slow corner
 built, clocks are ideal and parasitics are placement estimates. From r02 on,
 slack is sign-off's, with extracted parasitics, and hold is the worst of
 the three corners (SS in r02, FF in r03 and r04). The RTL column gives the
-queue depth or the frozen commit; r06 is the patched copy of release 1.1.
+queue depth or the frozen commit; r06 is the patched copy of release 1.1,
+and from r08 the RTL is 1.1's, folded in at ec5f07d. Instances count
+placed cells, taps and macros besides fill, and from r08 the cells alone.
 
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 run date       RTL      stage reached      WNS    TNS   hold   overflow DRC core (um)   instances
@@ -21,6 +23,7 @@ r04 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.
 r05 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.6x136.1 78,174 placed
 r06 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.047 0.000 +0.011 0        0   272.6x136.1 78,248 placed
 r07 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.048 0.000 +0.011 0        0   272.6x136.1 78,248 placed
+r08 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.6x136.1 63,161 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -44,3 +47,6 @@ Records, one per run that decided something, beside this table:
   the stage.
 - r07: release 1.1 by make signoff from a fresh clone with an empty build,
   with both configurations' sign-off, the --release run and the views.
+- r08: release 1.2, the chains stitched again by clock leaf and the hold
+  margin by path class, with the measurement on a fresh build of 1.1 that
+  set the margins, the before-and-after table and the setup loss by class.

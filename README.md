@@ -8,22 +8,20 @@ answer until a four-phase wake handshake with the power controller brings the
 cluster up. It runs at 850 MHz in ASAP7 as one flat block in the
 interconnect's always-on domain.
 
-![Routed design, run r04](doc/images/routed.png)
+![Routed design, release 1.2, run r08](doc/images/routed.png)
 
-The picture is the signed-off layout of run r04, final stage (four bank
-tiles along the south edge, the west macro of each mirrored, the north band
-under the pins, M8 and M9 hidden). It is written by `make final-image` from
-the flow's final database and reduced to 800 pixels wide.
+The picture is the routed layout of release 1.2 from run r08, final stage
+(four bank tiles along the south edge, the west macro of each mirrored, the
+north band under the pins, M8 and M9 hidden). It is written by `make
+final-image` from the flow's final database and reduced to 800 pixels wide.
 
-**Status: release 1.1 is the release, signed off in run r07 at commit
-325f176 with its views built and checked. Release 1.2 is in progress and
-not signed off.** Release 1.1 was the power-on change described below,
-carried into the signed-off 1.0 database by a scripted ECO stage. Its
-patches are now folded into `rtl/`, `tb/` and `constraints/`, so the
-mainline builds 1.1's logic from the RTL, and release 1.2 implements that
-logic again with the hold strategy fixed at its cause (see Release 1.2).
-The figures below are release 1.1's, from run r07's ECO database where the
-ECO could move them, else from r06.
+**Status: release 1.2 is being declared. Release 1.1 (commit 325f176, runs
+r06 and r07) remains the release until a `make signoff` of 1.2's commit
+from a fresh clone passes.** Release 1.2 is release 1.1's logic, implemented
+again from the RTL with the hold strategy fixed at its cause: 668 hold
+buffers against 8,912, 63,161 cells against 71,822. Its first
+implementation, run r08, passed every sign-off check but the record (whose
+rows were still 1.1's) and every own check. The figures below are r08's.
 
 ## Releases
 
@@ -31,7 +29,7 @@ ECO could move them, else from r06.
 |---|---|---|---|
 | 1.0 | 6144028 (RTL eacd83f) | r04, built again in r05 | first hand-off |
 | 1.1 | 325f176 | r06, built again from a fresh clone in r07 | 1.0's database with the power-on ECO |
-| 1.2 | not yet | | 1.1's logic implemented again, hold-buffer recovery |
+| 1.2 | not yet | r08 passed all but the record | 1.1's logic implemented again, hold-buffer recovery |
 
 An older release is built again from a clone at its commit with an empty
 `build/`, by `make signoff` and then `make views`. The specification's lock
@@ -44,41 +42,72 @@ the ECO stage and signs off 1.1's (`signoff/merano_snp_eco.toml`).
 
 ## Targets
 
-| target | limit | measured | from | status |
-|---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, OCV | >= 0 | +0.048 ns func, +0.533 ns shift | r07, ECO sign-off, 325f176 | met |
-| hold slack, SS, TT and FF, both modes | >= 0 | +0.025 ns (SS), +0.019 ns (TT), +0.011 ns (FF) | r07, ECO sign-off, 325f176 | met |
-| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 260.9 ps (SS), 203.3 (TT), 173.7 (FF) | r07, own clock report, 325f176 | met |
-| skew within clk_ic | <= 80 ps | 57.5 ps (SS), 45.8 (TT), 41.3 (FF) | r07, own clock report, 325f176 | met |
-| regional gate clock pins | within 30 ps | 15.7 ps (SS), 18.8 (TT), 20.7 (FF) | r07, own clock report, 325f176 | met |
-| clock slew at flop pins, TT | <= 60 ps (sign-off) | 31.8 ps | r06, ECO sign-off, f97829c | met |
-| signal slew, every corner | <= 320 ps (Liberty and SDC) | within the limit at every corner (electrical, 13 of 13) | r06, ECO sign-off, f97829c | met |
-| switching ports with a buffer | all | all | r06, ECO sign-off, f97829c | met |
-| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | r07, own check, 325f176 | met |
-| SLVT share of cells | <= 35% | 7.8% (5,576 of 71,822) | r07, own check, 325f176 | met |
-| outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2), equal to 1.0's (frozen) | r06, ECO sign-off, f97829c | met |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | r06, ECO sign-off, f97829c | met |
-| static IR drop per rail | <= 3% | 0.56% | r07, ECO sign-off, 325f176 | met |
-| power, workload at 850 MHz | none | 53.9 mW (34.4 mW in the SRAMs) | r06, ECO sign-off, f97829c | measured |
-| snoop-in to response-out latency | <= 8 cycles | 7 cycles | bench of the patched copy, latency and workload, f97829c | met |
-| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | bench of the patched copy, workload, f97829c | met |
-| ECO: cells added, removed, moved | stated bound 183, 109, 0 | 183, 109, 0 | r07, ECO sign-off frozen and goals, 325f176 | met |
-| ECO: nets routed again | stated bound 1,009 | 888 (883 in r06) | r07, ECO sign-off frozen and goals, 325f176 | met |
-| size | about 50,000 placed instances | 78,248 placed instances besides fill (71,822 cells, 6,418 taps, 8 macros) | r06 final, f97829c | over the estimate, see below |
+Release 1.2, run r08, against release 1.1 (r07's ECO sign-off, and a fresh
+build of 1.1 for the hold buffers). Sign-off figures are `signoff run`'s;
+hold buffers are counted by `scripts/hold_buffers.py`.
 
-The figures of 1.0 (run r04) are in its run record and in the run table;
-the ECO changed setup at SS by +0.1 ps and hold at FF by -0.1 ps (run
-record r06).
+| target | limit | 1.2 (r08) | 1.1 | status |
+|---|---|---|---|---|
+| hold buffers, final database | <= 2,000 | 668 | 8,912 | met |
+| cells | <= 66,000, no logic added or removed | 63,161 | 71,822 | met |
+| setup slack, SS 0.63 V 100 C, OCV | >= 0 in both modes | +4.6 ps func, +650.7 ps shift | +48.0, +532.5 ps | met, see Release 1.2 |
+| hold slack, SS, TT and FF | >= 0 in both modes | +27.0, +14.9, +5.9 ps | +24.8, +19.1, +10.8 ps | met |
+| power, workload at 850 MHz | below 1.1's 53.9 mW | 53.53 mW (SRAMs 34.36, clock 4.66, sequential 9.04, combinational 5.47) | 53.90 mW (34.36, 4.69, 8.98, 5.87) | met |
+| LEF outline and pins | equal to 1.1's | not yet compared: the views of 1.2 are built in the release run | | open |
+| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 292.7 (SS), 229.8 (TT), 196.3 (FF) ps | 260.9, 203.3, 173.7 ps | met |
+| skew within clk_ic | <= 80 ps | 61.7 (SS), 51.0 (TT), 48.0 (FF) ps | 57.5, 45.8, 41.3 ps | met |
+| regional gate clock pins | within 30 ps | 17.3 (SS), 19.6 (TT), 21.2 (FF) ps | 15.7, 18.8, 20.7 ps | met |
+| clock slew at flop pins, TT | <= 60 ps (sign-off) | 32.6 ps | 31.8 ps | met |
+| signal slew, every corner | <= 320 ps | within the limit (electrical, 13 of 13) | the same | met |
+| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | 92.7% | met |
+| SLVT share of cells | <= 35% | 8.5% (5,398 of 63,161) | 7.8% | met |
+| outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2) | the same | met |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | the same | met |
+| static IR drop per rail | <= 3% | 0.56% | 0.56% | met |
+| snoop-in to response-out latency | <= 8 cycles | 7 cycles | 7 | met |
+| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | the same | met |
+| size | about 50,000 placed instances | 63,161 cells and 8 macros, besides taps and fill | 71,822 cells and 8 macros | over the estimate, see below |
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design
 placed 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan
-chains were stitched. r02 ended with 70,224. r03 ended with 78,122 and r04
-with 78,174, because hold is now repaired with a 25 ps margin instead of 15:
-the tree stage inserted 8,814 hold buffers against 1,508 in r02, most of
-them on scan shift paths. Release 1.1's ECO (r06) adds 183 cells and
-removes 109, for 78,248. The banks, not the queue, hold most of the logic,
-and no logic was added or removed to move the count.
+chains were stitched. Release 1.2 ends with 63,161 cells, of which 668 are
+hold buffers. The banks, not the queue, hold most of the logic, and no
+logic was added or removed to move the count.
+
+## Release 1.2
+
+Release 1.1 carried 8,912 hold buffers, 12% of its cells. Run r03 had
+raised the hold repair margin from 15 to 25 ps for every path, and at that
+margin every scan hop between two flops of one clock leaf (about 22 ps of
+hold slack at FF) got a buffer, and the hops between leaves got one too,
+because the chains were stitched by location before the leaves existed.
+Release 1.2 keeps 1.1's function, ports, pin order and outline, so the top
+can swap the macro, and changes three things (plan, section Release 1.2;
+design review rows H1 to H5):
+
+- The 1.1 ECO is folded into the mainline: its patches are now the text of
+  `rtl/`, `tb/` and `constraints/`, its samplers' crossing entry is in
+  `signoff/merano_snp.toml`, and its stage and configuration are gone.
+- After the tree, the chains are stitched again leaf by leaf
+  (`flow/scan_reorder.tcl`). Each chain stays under one gate or ungated
+  root, leaves each leaf once, and the north root's three chains hold 960,
+  961 and 961 flops. Cross-leaf hops fell from 3,310 to 481.
+- Hold is repaired with a margin by path class, from the gap between the
+  tree stage's estimate and the routed database measured on a fresh build
+  of 1.1: 10 ps for functional paths and same-leaf hops (gap at most
+  4.9 ps), 14 ps for cross-leaf hops (5.5 ps) and 25 ps for port paths
+  (17.6 ps at SS). The classes above 10 ps get theirs as extra hold
+  uncertainty on the capturing clock pin in the flow's constraints only
+  (`flow/hold_margins.tcl`). The 8 ps hold uncertainty, the 5% OCV and
+  every limit stay as they are.
+
+The full flow ended with no hold miss, so the ECO stage on the routed
+database (`make eco`) did not run and `make signoff` leaves it out. Setup at
+SS fell from +48.0 to +4.6 ps. The binding path is `rsp_in_flitv` into the
+RSP in flit registers, where placement repair left a BUFx2 driving 35
+loads, and the clk_ic tree came out 32 ps taller, which every
+port-bounded path pays (run record r08, section Setup by class).
 
 ## Release 1.1
 
@@ -94,8 +123,8 @@ No reset clears the samplers, the filter or LOSS_SEQ. The system must hold
 power-on for at least 5 running clk_aon periods, and never give an overlap
 of 153.7 ns or more outside power-on (interface specification, section
 Resets, subsection Power-on; integration notes, section Resets). The rule
-was read by a reviewer with only the requirements and the specification
-before the patch was written, and its six findings and the five of the ECO
+was read against the requirements and the specification alone before
+the patch was written, and its six findings and the five of the ECO
 plan's review are rows P1 to P6 and E1 to E5 of the design review.
 
 The change was done as an ECO after hand-off, in commit 325f176: patches
@@ -122,7 +151,9 @@ change: a clear of SHADOW_LOST that was still crossing to clk_aon when
 could be released onto stale lines. The clear now names the LOSS_SEQ value
 that software read before its clean, and clk_aon counts every loss
 (interface specification, section Resets, subsection Clearing SHADOW_LOST;
-design review rows R3-1 to R3-23). The change adds 85 flops (9,428 against 9,343 in the synthesized netlist).
+design review rows R3-1 to R3-23). The change adds 85 flops (9,428 against 9,343 in the synthesized netlist). Release
+1.1's power-on change, folded into `rtl/` at commit ec5f07d, is the only
+change since.
 
 The outline stays the one fixed at the first freeze, from the netlist of
 36d2687 at 52% starting utilization and a 2:1 rectangle with the long side
@@ -153,118 +184,92 @@ reset, time and feed the block.
 | parasitics, one file a corner | `merano_snp_SS.spef`, `_TT.spef`, `_FF.spef` | `views-spef` |
 | constraints, `func` and `shift` | `merano_snp_func.sdc`, `_shift.sdc` | `views-sdc` |
 | pin order | `flow/pin_order.cfg` | committed |
-| clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r04` |
+| clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r08` |
 
 ## What is closed and what is open
 
-Closed in this state:
+Closed:
 
 - Interface specification, plan, integration notes and the design-review
   table (`doc/`). The rule for clearing SHADOW_LOST was read three times
   against the requirements and the specification before the RTL changed,
-  and the 23 faults found are in the table.
+  and the 23 faults found are in the table, as are the power-on rule's six
+  (P1 to P6), the 1.1 ECO plan's five (E1 to E5) and the 1.2 plan's five
+  (H1 to H5), each with the test or run that covers it.
 - Two Murphi models (message and bank pipeline) and a Python reference model
-  (`model/`, `make model`). The message model now carries the SHADOW_LOST
+  (`model/`, `make model`). The message model carries the SHADOW_LOST
   clear through its crossings with every reset at any point of it (4.35 M
   states), and a copy with the old clear fails its new invariant.
-- Full RTL (`rtl/`) and a self-checking testbench (`tb/`) of twelve runs, all
-  passing on the RTL and, in sign-off, on the synthesized and final netlists.
-  The `resets` run sweeps `rst_ic_n` and `rst_aon_n` over the clk_aon edges
-  of a clear's crossing; it fails on the RTL of 36d2687. Lines and branches
-  are 100% covered. The mutant check catches 29 of 30 over all modules (bar
-  26) and 20 of 20 in control logic (bar 14).
+- Full RTL (`rtl/`, release 1.1's logic) and a self-checking testbench
+  (`tb/`, equal to the locked bench) of twelve runs, all passing on the RTL
+  and, in sign-off, on the synthesized and final netlists. Lines and
+  branches are 100% covered. The mutant check catches 29 of 30 over all
+  modules (bar 26) and 20 of 20 in control logic (bar 14).
 - Constraints for both modes (`constraints/`), and the flow's variant of the
   functional ones (`flow/flow.sdc`), which leaves `scan_en` free so that hold
   repair sees the shift paths.
 - The flow from RTL to GDS (`flow/`, `Makefile`): fixed outline, own grid and
   pin order, scan flop swap, chain stitching by location with port buffers,
   the own clk_ic trunk with five regional gates, bounded and split clock
-  leaves and SRAM clock buffers, slew repair at global route with a 30%
-  margin, routing on M2 to M7.
-- SIGNOFF PASS on the database of run r04, with release 1.0, and again on
-  the same database in r06 (see Status).
-- Release 1.1: the power-on rule, its review, its patches (now folded into
-  the mainline), the functional ECO stage and its own sign-off
-  configuration (both in 325f176). In r06: SIGNOFF PASS of the ECO database (29 checks), frozen figures 183 cells added, 109 removed, 0 moved, 883 nets routed again; CI green at 8305f20 (5 passed, 29 min with r06 beside it).
-- The project's own checks (`scripts/`, `make own-checks`): clock insertion,
-  skew and gate spread at SS, TT and FF, gating share, Vt mix, the
-  four-state check of the RTL in Icarus and Yosys, and a scan shift
-  simulation of the final netlist through all ten chains. All pass on r04
-  and, in r06, on the 1.0 database and on the ECO database, with the
-  four-state check on the patched RTL and chain 9 at 45 flops. The four-state check fails on the patched RTL when power-on is
-  held only 20 ns, with LOSS_SEQ unknown.
-- Hand-off views (`make views`): GDS, LEF, netlist, SPEF and Liberty for
-  SS, TT and FF, SDC for both modes, the pin-order file and the trunk
-  report, with a check of the views against the pin-order file, each other
-  and sign-off's port timing, which `make views` also shows failing on a
-  swapped pin and an edited arc. On r04's database every view was written
-  and the check passed every item, each arc within 0.1 ps of sign-off's
-  port timing. The views were built at 6a4d6f8 in a second clone, with an
-  empty `build/views`, from r04's final database (`VIEW_DB`) and against the
-  inputs of r04's first sign-off (`VIEW_SIGNOFF_DIR`), whose database is the
-  one signed off.
-- Integration notes and the clock trunk report (in `doc/`), with r04's
-  figures and release 1.1's power-on rules and chain lengths.
-- The scripted ECO stage on a routed database (`make eco`), with port
-  buffers, clock leaf splits and, new in r04, a signal slew repair on the
-  routed parasitics. On r04's database, as the stage stood at 05ffc1b, it
-  had nothing to fix, routed 538 nets again and reached zero violations in
-  four passes (1 h 13 min, peak 26.4 GB), and `signoff run
-  signoff/merano_snp.toml -D layout=eco` gave SIGNOFF PASS with 29 checks
-  on its database, every own check passing too (`make signoff-eco` runs
-  all three). It had also completed on r02's
-  database. The full flow needs no ECO, so `make signoff` does not run it.
-- `make signoff` from a clean checkout with an empty `build/` (r05, at
-  05ffc1b): SIGNOFF PASS and every own check passing, with r04's figures.
-- Release 1.1 hand-off (r07, commit 325f176, fresh clone, empty `build/`):
-  `make signoff` with SIGNOFF PASS for both configurations and every own
-  check passing on both, `signoff run signoff/merano_snp_eco.toml
-  --release` with SIGNOFF PASS (30 checks), and `make views` from the ECO
-  database with the views check and the LEF-against-1.0 check passing.
-  CI at 325f176 from a fresh clone with an empty HOME: 5 passed, 12 min on
-  4 threads on this machine.
+  leaves and SRAM clock buffers, chains stitched again by clock leaf after
+  the tree, hold margins by path class, slew repair at global route with a
+  30% margin, routing on M2 to M7.
+- Releases 1.0 (r04, r05) and 1.1 (r06, r07) signed off and handed off.
+- Release 1.2's first implementation (r08): every sign-off check passes
+  but the record, and every own check passes: clock insertion, skew and
+  gate spread at SS, TT and FF, gating share, Vt mix, the four-state check
+  of the RTL in Icarus and Yosys, the scan shift simulation of the final
+  netlist through all ten chains, the chain check on the tree stage's and
+  the final database (one root per chain, each leaf left once, the spread
+  within each root and the end rule, each seen failing on a bad copy), and
+  the hold-buffer count (668, limit 2,000; one buffer added on a same-leaf
+  hop is counted and fails a limit at the old count).
+- The measurement behind the margins (run record r08): hold buffers by
+  sink class on 1.1's tree stage and final database, and the gap between
+  the tree stage's estimate and the routed database by class and corner
+  on 1.1 and on 1.2 (`make hold-buffers`, `make hold-classes`).
+- The scripted ECO stage on a routed database (`make eco`) now times SS,
+  TT and FF with their own parasitics, buffers each hold endpoint under
+  its margin, routes again only the changed nets, the nets whose wires
+  cross a new cell and the nets that the router needs (DRT-1231), and
+  extracts and times again until clean. On the 1.0 database of a fresh
+  build of 1.1 it matched a one-corner session's worst hold within
+  0.01 ps, and at a 22 ps trial margin listed 625 nets to route again
+  (against 28,438 for 303 cells in the old stage's trial).
+- The 1.1 abstract's outline and 481 pins as a table
+  (`flow/views/merano_snp_1_1_lef.tsv`), which the 1.1 abstract passes and
+  a copy with two pins swapped fails.
+- CI at e1e33ed from a fresh clone with an empty HOME: 5 passed, with the
+  mainline bench.
 
 Open:
 
-- The timing ECO stage of 1.0 (`make eco`) with something to fix. A trial on r04's database at a 40%
-  slew margin (so that it had cells to add) found that the stage did not
-  set the flow's list of cells not to use: it put in 37 HB1xp67 cells,
-  routed to zero violations, and sign-off then failed on three slew pins
-  at 339.9 ps against 320. The stage now sets the list, and a session of
-  its repair alone then chose no such cell, but the changed stage has not
-  been run through routing and sign-off. The trial also routed 28,438 nets
-  again for 303 new and resized cells, because every net of each cell
-  within 2 um of a new one is routed again; and nets that the stage makes
-  are judged by wire load models in its repair. On r02's database the
-  stage split a clock leaf and its own final report showed a 5.2 ps hold
-  miss at FF; that database was never signed off.
+- Release 1.2 is not yet declared: the `make signoff` of its commit from a
+  fresh clone with `--record`, `signoff run --release` and `make views`
+  with the LEF check against 1.1 (run r09) are running.
+- Setup at SS is +4.6 ps in 1.2 against +48.0 in 1.1. Five classes lost
+  more than 10 ps; the run record r08 gives their causes (a taller clk_ic
+  tree after balancing, and on the binding RSP in path a BUFx2 from
+  placement repair driving 35 loads). The limit is met.
+- The ECO stage's rounds after a detailed route have not run: the full
+  flow left no hold miss, so it had nothing to fix, and its trials stopped
+  before routing.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, and the three corners' SPEF hold the same RC,
   because the kit has one set of extraction rules.
 - Sign-off's DRC ran its deck on 84 of the die's 420 windows, as its note
-  says, and its equivalence of the RTL and the final netlist rests on 20,000
-  random cycles for 1,200 of its 29,695 compare points.
+  says, and its equivalence of the RTL and the final netlist rests on
+  random cycles for about 1,200 of its compare points.
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
-- In release 1.0, LOSS_SEQ is reset while all three resets are asserted
-  together, through an OR gate ahead of a reset synchronizer, so a release
-  of one while another asserts can glitch it and reset LOSS_SEQ outside a
-  power-on. Release 1.1 removes this (see Release 1.1); 1.0 keeps it.
-- Release 1.1 leaves open, by its specification, whether an overlap of the
-  three resets between 153.7 ns and 5 clk_aon periods is power-on, so the
-  system must not give one outside power-on. That band is not simulated,
-  and the bench's short overlap runs at one phase and one width. Its case
-  of a release at the instant of another assertion fails on the 1.0 RTL
-  only because the bench lowers `rst_aon_n` one delta cycle before it
-  raises `hresetn`; in the other order 1.0 passes it.
-- The ECO stage finds the changed registers by structure inside the one
-  instance that the patch changes (`ECO_SCOPE`), since synthesis maps
-  unchanged logic differently from run to run. A patch that reached into
-  other instances would need the scope widened; sign-off's equivalence
-  check proves the result either way. It also routes again the 535 nets
-  whose old wires cross a gcell line on their own pins anywhere in the
-  block, because the router stops with DRT-1231 without them.
+- Release 1.1 and 1.2 leave open, by their specification, whether an
+  overlap of the three resets between 153.7 ns and 5 clk_aon periods is
+  power-on, so the system must not give one outside power-on. That band is
+  not simulated, and the bench's short overlap runs at one phase and one
+  width. Its case of a release at the instant of another assertion fails
+  on the 1.0 RTL only because the bench lowers `rst_aon_n` one delta cycle
+  before it raises `hresetn`; in the other order 1.0 passes it.
 - The 64-edge wait after `hresetn` holds only while hclk runs no faster than
   about 400 MHz (it runs at 200 MHz).
 - The message model abstracts the edge counts of the clear (the 64-edge
@@ -286,21 +291,18 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   north gate, as the plan now says (sections Clock plan and Ports). They
   load only when a flit is sent, so function is the same, but their clock
   arrivals are not held to the ungated branch.
-- Hold is repaired with a 25 ps margin, which left 11 to 24 ps at sign-off
-  but cost 8,814 hold buffers at the tree stage, against 1,508 with 15 ps
-  in r02. A margin between the two, or a margin that spares the shift
-  paths, would need fewer.
-- Setup at SS is +0.047 ns in r04 (+0.019 ns in r03), against +0.062 ns in
-  r02, on the same logic. The binding path runs from `rsp_in_flitv` into
-  the north gate's enable register, and ECC and merge in bank 1 follow
-  within 3 ps.
+- The hold margins are by class, not by corner: the flow repairs its slow
+  and fast corners in one session with one margin, so each class takes its
+  largest gap, and TT is not in the flow. The port class keeps 25 ps, and
+  its two hold buffers sit on the binding RSP in path.
+- The ECO stage routes again about 530 nets whose old wires cross a gcell
+  line on their own pins, spread over the block, because the router stops
+  with DRT-1231 without them.
 - The testbench drives AHB-Lite with nonblocking assignments at the clock
   edge. A bench that drives the bus after the edge would be sturdier.
-- Detailed routing takes 76 to 105 minutes and 26 GB at 8 threads, and the
-  ECO stage's 48 minutes and 26 GB at 7, so the two cannot run side by side
-  on this 48 GB machine. Nor can either run beside a sign-off run, which
-  held about 18 GB while r05 routed; that sign-off run was stopped and
-  started again later.
+- Detailed routing takes about 35 minutes and 25 GB at 8 threads, so two
+  cannot run side by side on this 48 GB machine, nor one beside the ECO
+  stage's route.
 
 ## Tools
 
@@ -326,9 +328,12 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make final` | clock trunk and trees, routing, fill and GDS |
 | `make eco` | the timing ECO stage on the routed database, with its own final report and GDS |
 | `make signoff-eco` | `make eco`, then `signoff run -D layout=eco` on its database and the own checks on it |
-| `make signoff` | the flow to `make final`, `signoff run` in both modes and the own checks |
-| `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check and the scan shift simulation |
-| `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other and against sign-off's port timing in `build/signoff`, and the check's own test on two bad inputs |
+| `make signoff` | the flow to `make final`, `signoff run` in both modes, the own checks, the chain check on the tree stage's database with its bad copies, and the hold-buffer count |
+| `make check-chains` | the chain check on `CHAINS_DB` (the final database by default); `check-chains-selftest` runs its bad copies |
+| `make hold-buffers` | hold buffers by sink class on `HOLD_DB`, against the 2,000 limit |
+| `make hold-classes` | worst hold by path class at SS, TT and FF, at the tree stage and on the routed database; `hold-selftest` runs its bad inputs |
+| `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check, the scan shift simulation and the chain check |
+| `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
 | `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
 | `make trunk-report TRUNK_RUN=rNN` | the trunk report page from the final database |
 | `make worst-paths` | worst setup path by class at SS and worst hold at each corner in both modes, from sign-off's parasitics |
@@ -336,7 +341,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 is not committed; keep it as a link to a folder outside the checkout.
-`make signoff` takes about three and a half hours on 8 threads and up to 26 GB.
+`make signoff` took 87 minutes of stages on 8 threads in r08, with up to 26 GB.
 
 ## Layout of the repository
 
