@@ -9,11 +9,12 @@ the rest to the cluster's snoop port once the cluster is awake. It stays
 correct only if the interconnect, the cluster and the power controller keep
 the rules below.
 
-Figures in these notes come from run r04, the signed-off layout of release
-1.0 recorded in its run record, and each one names its source. Release 1.1
-changes only clk_aon logic of the wake unit, in an ECO on that layout (run
-r06), so the figures stand for it too except where a section says
-otherwise.
+Figures in these notes come from run r08, the first implementation of
+release 1.2, and each one names its source. Release 1.2 has the logic of
+release 1.1, with the power-on change of the wake unit in the RTL, laid out
+again with far fewer hold buffers. Its pins, outline and ports are those of
+1.1. Release 1.1's figures are in its run records (runs r04 and r06). A
+figure that has not been measured on r08 yet still names its older run.
 
 Instances and node IDs
 ----------------------
@@ -136,19 +137,19 @@ clock       period      setup uncertainty       hold uncertainty
 ``clk_ic`` enters at the middle of the north edge and reaches its flops and
 SRAMs through one trunk and five regional clock gates. The top sees its
 insertion at the pin, which the clock trunk report gives in its section
-Measured arrivals for run r04, with no derate:
+Measured arrivals for run r08, with no derate:
 
 ====== ====================== ======================= ====================
 corner earliest sink (ps)     mean flop arrival (ps)  latest sink (ps)
 ====== ====================== ======================= ====================
-SS     203.0 (an SRAM)        242.4 to 249.2          260.6
-TT     157.2 (an SRAM)        185.0 to 196.2          203.0
-FF     132.1 (an SRAM)        152.6 to 167.3          173.5
+SS     231.0 (an SRAM)        257.8 to 282.2          292.7
+TT     178.8 (a flop)         198.4 to 220.3          229.8
+FF     148.3 (an SRAM)        166.3 to 187.2          196.3
 ====== ====================== ======================= ====================
 
 The middle column is the range of the six regions' means. With sign-off's
-5% OCV the mean register arrival is 239.9 ps at SS, 186.2 ps at TT and
-157.3 ps at FF (r04 sign-off). Each Liberty view carries the block's
+5% OCV the mean register arrival is 263.2 ps at SS, 203.6 ps at TT and
+171.6 ps at FF (r08 sign-off). Each Liberty view carries the block's
 earliest and latest arrival as its ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
@@ -156,8 +157,9 @@ The port budgets below count from the mean arrival at the block's own
 registers. The top should therefore balance ``clk_ic`` to this pin as a sink
 whose insertion is that mean, so that the registers on both sides of a port
 see the same edge. ``hclk`` clocks the 163 flops of scan chain 8 and
-``clk_aon`` the 36 of chain 9 (45 in release 1.1), besides their reset synchronizers, with a mean
-register arrival of 76.5 ps and 56.9 ps at SS (r04 sign-off).
+``clk_aon`` the 45 of chain 9 (36 in release 1.0), besides their reset
+synchronizers, with a mean register arrival of 78.2 ps and 56.6 ps at SS
+(r08 sign-off).
 
 Resets
 ------
@@ -260,9 +262,10 @@ scan, chain 9             ``scan_in[9]``, ``scan_out[9]``          clk_aon    10
 - Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 4 fF,
   the boundary of the specification's limits.
 
-Sign-off timed every budget at SS, TT and FF in run r04, with 5% OCV, and
-met them all. The tightest is RSP in, from ``rsp_in_flitv`` to the north
-gate's enable register, with 47.1 ps of setup slack at SS.
+Sign-off timed every budget at SS, TT and FF in run r08, with 5% OCV, and
+met them all. The tightest is RSP in, from ``rsp_in_flitv`` to the flit
+capture register ``u_resp.capture_flit_q[40]``, with 4.6 ps of setup slack
+at SS.
 
 Scan
 ----
@@ -270,8 +273,7 @@ Scan
 In ``shift`` mode ``scan_en`` is high, every clock gate is forced open, and
 each clock shifts at 100 MHz on its own pin. The ten chains stay inside one
 clock and one clock region each, so no chain needs a lockup latch. Lengths
-are those of the scan shift simulation of the r04 final netlist, and for
-chain 9 in release 1.1 of the r06 ECO netlist.
+are those of the scan shift simulation of the r08 final netlist.
 
 ========= ========== ================ ============= =====================================
 chain     clock      region           flops         ports
@@ -283,9 +285,9 @@ chain     clock      region           flops         ports
 9         clk_aon    wake             45 (1.0: 36)  ``scan_in[9]``, ``scan_out[9]``
 ========= ========== ================ ============= =====================================
 
-Every flop is on a chain except those of the reset synchronizers: ten of
-five in release 1.0, eight of four in 1.1, whose power-on samplers and
-filter are scan flops on chain 9.
+Every flop is on a chain except those of the reset synchronizers: eight of
+four from release 1.1 on (ten of five in release 1.0), since the power-on
+samplers and filter are scan flops on chain 9.
 
 - In ``shift`` every clocked port, scan ports included, has 2,000 ps of the
   10 ns period on each side, counted as in functional mode. The crossings
@@ -298,9 +300,11 @@ filter are scan flops on chain 9.
   ``wake_drained`` included, so the crossbar, the cluster port and the power
   controller must ignore the block in ``shift``.
 - Every scan port has a buffer of its own beside its pin, placed when the
-  chains are stitched. ``scan_out[9]`` leaves from the ``wake_drained``
-  register through its buffer, so a load on the scan output moves the timing
-  of ``wake_drained`` only by that buffer's input.
+  chains are stitched. No chain ends on a register that drives a functional
+  output. ``scan_out[9]`` leaves from the second stage of the ``rst_aon_n``
+  power-on sampler (``u_wake_aon.u_aon_sample.q``) through its buffer, so a
+  load on the scan output moves no functional port's timing (r08 final
+  database).
 
 Floorplan at the top
 --------------------
@@ -330,7 +334,9 @@ RSP in      58    ``rsp_in_flitv``, ``rsp_in_flit[0:55]``, ``rsp_in_lcrdv``
 The crossbar side, west of ``clk_ic``, runs from x 7.164 to 136.476 um at a
 pitch of 0.631 um. ``clk_ic`` sits at x 138.492 um, the middle of the edge,
 and the cluster side runs from x 140.508 to 269.820 um at a pitch of
-0.834 um. Positions are pin centres from the block's origin in the r04 LEF.
+0.834 um. Positions are pin centres from the block's origin in the abstract
+of release 1.1, which release 1.2 keeps. The r08 database has the same
+rectangle for every signal pin.
 
 The west edge carries 116 pins from north to south, from y 133.260 down to
 90.492 um at a pitch of 0.372 um, in this order: ``hclk``, ``hresetn``, ``hsel``,
@@ -369,15 +375,15 @@ Power and IR drop
 -----------------
 
 Sign-off's power check on the workload run of the testbench (one snoop every
-clock and one update every two clocks at 850 MHz) gave 54.1 mW at TT for
-run r04, of which 34.2 mW is in the eight SRAMs, 4.7 mW in the clock tree,
-9.0 mW in other sequential cells and 6.2 mW in combinational cells.
+clock and one update every two clocks at 850 MHz) gave 53.5 mW at TT for
+run r08, of which 34.4 mW is in the eight SRAMs, 4.7 mW in the clock tree,
+9.0 mW in other sequential cells and 5.5 mW in combinational cells.
 
 The static drop from the M9 pins, with each SRAM taken as 2.5 mW as the
-specification's limits set, was 0.56% on VDD (3.9 mV of 0.7 V) and 0.50% on
-VSS (3.5 mV) in the r04 sign-off, against a limit of 3% per rail. The block's
+specification's limits set, was 0.56% on VDD (3.9 mV of 0.7 V) and 0.49% on
+VSS (3.5 mV) in the r08 sign-off, against a limit of 3% per rail. The block's
 drop adds to the drop of the top's grid up to the M9 pins, so a top that
-holds 3% per rail overall may drop at most 2.44% (17.1 mV) on VDD and 2.50%
+holds 3% per rail overall may drop at most 2.44% (17.1 mV) on VDD and 2.51%
 (17.5 mV) on VSS to those pins.
 
 Estimates
@@ -386,9 +392,9 @@ Estimates
 The SRAMs have a typical-only Liberty view. Figures that rest on it are
 estimates:
 
-- the SRAM share of the power (34.2 mW) and so the total
-- the SRAM clock pin arrivals, and with them the earliest sink above and the
-  ``min_clock_tree_path`` of the Liberty views
+- the SRAM share of the power (34.4 mW) and so the total
+- the SRAM clock pin arrivals, and with them the earliest sink above at SS
+  and FF and the ``min_clock_tree_path`` of the Liberty views
 - every internal path through an SRAM at SS and FF, which sign-off times with
   a 10% derate on the typical view
 
@@ -435,23 +441,24 @@ must therefore not derate the model's arcs again.
   synchronizers.
 - Each output has one clock-to-output arc, the latest arrival, in a table
   over its load. A receiver's hold check needs the earliest arrival, which the
-  model does not carry. The table below gives it for the r04 views.
+  model does not carry. The table below gives it for run r08.
 
 ========== ======= ======= =======
 group      SS (ps) TT (ps) FF (ps)
 ========== ======= ======= =======
-SNP in     334.5   246.8   197.4
-RSP out    300.9   223.3   179.8
-update     343.3   256.9   209.7
-SNP out    306.1   226.6   181.8
-RSP in     343.0   259.0   212.4
-AHB        151.3   110.9   88.1
-scan       147.0   104.0   79.6
+SNP in     377.3   274.8   217.3
+RSP out    323.3   241.0   195.0
+update     341.7   252.7   203.8
+SNP out    329.2   245.5   198.5
+RSP in     364.6   274.6   223.7
+AHB        156.0   114.7   91.7
+scan       144.9   102.4   78.5
 ========== ======= ======= =======
 
 Each figure is the earliest arrival at any output of the group, from the
 clock edge at the clock pin, with 5% OCV and 4 fF, as the check of the
-views timed it from the inputs of r04's sign-off. The credit and ready outputs (``snp_in_lcrdv``,
+views times it (``scripts/views/port_timing.tcl``), here from the inputs of
+r08's sign-off. The credit and ready outputs (``snp_in_lcrdv``,
 ``rsp_in_lcrdv``, ``upd_ready``) arrive much earlier than their arcs say,
 because their latest path starts at the ``rst_ic_n`` synchronizer.
 
@@ -475,11 +482,12 @@ their index points. ``make views`` ends with the check's own test, which
 must see it reject a LEF with two pins swapped and a TT view with one setup
 arc edited (``make views-check-selftest`` runs that test alone).
 
-On run r04 the check passed every item, and its test rejected both bad
-copies. The arcs at the inputs and the clock-to-output tables agreed with
-sign-off to within 0.1 ps at every corner. ``make views -j3`` took 34 minutes
-on two threads a session, beside other runs, most of it in the three timing
-models.
+The views of release 1.2 have not been checked yet, so the figures below
+are still those of r04's views. On run r04 the check passed every item, and
+its test rejected both bad copies. The arcs at the inputs and the
+clock-to-output tables agreed with sign-off to within 0.1 ps at every
+corner. ``make views -j3`` took 34 minutes on two threads a session, beside
+other runs, most of it in the three timing models.
 
 ============================ =============================================
 item                         r04 views

@@ -195,6 +195,10 @@ setup by 0.1 ps)::
   from 260.9 to 292.7 ps. Bank flops now launch 25 to 27 ps later and
   capture 21 ps later, and input ports, whose budgets count from the mean
   arrival, launch 24 ps later with their capture flops about as much later.
+- On the routed database the six regions' mean arrivals at SS spread over
+  24.4 ps (257.8 to 282.2 ps, clock trunk report), against 6.8 ps in r04,
+  wider than the 10 ps that the balance step aims for with its placement
+  estimate.
 - The bank classes lose the rest in logic and wires of a new synthesis and
   placement: C2 compare 658 + 120 ps against 719 + 86, C2 ECC and merge
   769 + 152 against 852 + 85.

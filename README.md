@@ -295,6 +295,11 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   and fast corners in one session with one margin, so each class takes its
   largest gap, and TT is not in the flow. The port class keeps 25 ps, and
   its two hold buffers sit on the binding RSP in path.
+- On r08's routed database the six clk_ic regions' mean arrivals spread
+  over 24.4 ps at SS (6.8 ps in r04), wider than the 10 ps that the balance
+  step aims for from its placement estimate, and the clock trunk report's
+  fixed text still says that every region lands within 10 ps. Skew stays
+  within its limit (61.7 ps against 80).
 - The ECO stage routes again about 530 nets whose old wires cross a gcell
   line on their own pins, spread over the block, because the router stops
   with DRT-1231 without them.
