@@ -13,8 +13,9 @@ Figures in these notes come from run r08, the first implementation of
 release 1.2, and each one names its source. Release 1.2 has the logic of
 release 1.1, with the power-on change of the wake unit in the RTL, laid out
 again with far fewer hold buffers. Its pins, outline and ports are those of
-1.1. Release 1.1's figures are in its run records (runs r04 and r06). A
-figure that has not been measured on r08 yet still names its older run.
+1.1. Release 1.1's figures are in its run records (runs r04 and r06).
+Run r09 built the release commit again from a fresh clone with the same
+figures, and its views give the model figures below.
 
 Instances and node IDs
 ----------------------
@@ -482,24 +483,25 @@ their index points. ``make views`` ends with the check's own test, which
 must see it reject a LEF with two pins swapped and a TT view with one setup
 arc edited (``make views-check-selftest`` runs that test alone).
 
-The views of release 1.2 have not been checked yet, so the figures below
-are still those of r04's views. On run r04 the check passed every item, and
-its test rejected both bad copies. The arcs at the inputs and the
-clock-to-output tables agreed with sign-off to within 0.1 ps at every
-corner. ``make views -j3`` took 34 minutes on two threads a session, beside
-other runs, most of it in the three timing models.
+The views of release 1.2 were built by ``make views -j3`` in run r09, from
+the fresh-clone build of the release commit and against the inputs of its
+own sign-off, in 8 minutes. The check passed every item (37), its test
+rejected both bad copies, and the abstract's outline and 481 pins equal
+release 1.1's. The arcs at the inputs and the clock-to-output tables agreed
+with sign-off to within 0.1 ps at every corner.
 
 ============================ =============================================
-item                         r04 views
+item                         r09 views
 ============================ =============================================
 pins, LEF against the others 479 signal pins, north 363 and west 116, in
                              order, directions equal in all five views
+LEF against release 1.1      outline and 481 pins equal
 supply pins                  13 ``VDD`` and 13 ``VSS`` straps on M9
 obstructions                 M1 to M7 covered, 14% of M8, none on M9
 SDC, ``func`` and ``shift``  936 port delays as numbers, units stated
-timing SS, TT and FF         eight port groups within 2 ps at each corner
-``min_clock_tree_path``,     ``clk_ic`` 181.1 and 258.0 ps at SS, 141.4 and
-``max_clock_tree_path``      203.0 ps at TT, 119.8 and 175.0 ps at FF
+timing SS, TT and FF         nine port groups within 2 ps at each corner
+``min_clock_tree_path``,     ``clk_ic`` 207.8 and 292.1 ps at SS, 162.0 and
+``max_clock_tree_path``      231.2 ps at TT, 135.3 and 199.0 ps at FF
 ============================ =============================================
 
 The clock tree figures leave out a driver on the pin. Sign-off's mean

@@ -24,6 +24,7 @@ r05 2026-12-21 eacd83f  GDS, sign-off      +0.047 0.000 +0.011 0        0   272.
 r06 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.047 0.000 +0.011 0        0   272.6x136.1 78,248 placed
 r07 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.048 0.000 +0.011 0        0   272.6x136.1 78,248 placed
 r08 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.6x136.1 63,161 cells
+r09 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.6x136.1 63,161 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -50,3 +51,5 @@ Records, one per run that decided something, beside this table:
 - r08: release 1.2, the chains stitched again by clock leaf and the hold
   margin by path class, with the measurement on a fresh build of 1.1 that
   set the margins, the before-and-after table and the setup loss by class.
+- r09: release 1.2 by make signoff from a fresh clone with an empty build,
+  with the --release run and the views, the same figures as r08.

@@ -15,13 +15,19 @@ The picture is the routed layout of release 1.2 from run r08, final stage
 north band under the pins, M8 and M9 hidden). It is written by `make
 final-image` from the flow's final database and reduced to 800 pixels wide.
 
-**Status: release 1.2 is being declared. Release 1.1 (commit 325f176, runs
-r06 and r07) remains the release until a `make signoff` of 1.2's commit
-from a fresh clone passes.** Release 1.2 is release 1.1's logic, implemented
-again from the RTL with the hold strategy fixed at its cause: 668 hold
-buffers against 8,912, 63,161 cells against 71,822. Its first
-implementation, run r08, passed every sign-off check but the record (whose
-rows were still 1.1's) and every own check. The figures below are r08's.
+**Status: release 1.2, signed off in run r09 at commit 3ab08ea from a fresh
+clone, views built and checked.** Release 1.2 is release 1.1's logic,
+implemented again from the RTL with the hold strategy fixed at its cause:
+668 hold buffers against 8,912, 63,161 cells against 71,822, 53.53 mW
+against 53.90, with 1.1's ports, pin order and outline. Run r09 ran `make
+signoff SIGNOFF_FLAGS=--record` at 3ab08ea in a fresh clone with an empty
+`build/` (89 minutes on 8 threads): SIGNOFF PASS (28 checks), every own
+check passing. With its recorded figures committed (e7759b9), `signoff run
+signoff/merano_snp.toml --release` gave SIGNOFF PASS with 29 checks, lock
+and record included, and `make views` built every view with the views
+check and the comparison with 1.1's abstract passing. Run r08, the first
+implementation of the same commit's flow, gave the same figures, and the
+figures below are r08's and r09's alike.
 
 ## Releases
 
@@ -29,7 +35,7 @@ rows were still 1.1's) and every own check. The figures below are r08's.
 |---|---|---|---|
 | 1.0 | 6144028 (RTL eacd83f) | r04, built again in r05 | first hand-off |
 | 1.1 | 325f176 | r06, built again from a fresh clone in r07 | 1.0's database with the power-on ECO |
-| 1.2 | not yet | r08 passed all but the record | 1.1's logic implemented again, hold-buffer recovery |
+| 1.2 | 3ab08ea | r09 from a fresh clone, first built in r08 | 1.1's logic implemented again, hold-buffer recovery |
 
 An older release is built again from a clone at its commit with an empty
 `build/`, by `make signoff` and then `make views`. The specification's lock
@@ -42,18 +48,18 @@ the ECO stage and signs off 1.1's (`signoff/merano_snp_eco.toml`).
 
 ## Targets
 
-Release 1.2, run r08, against release 1.1 (r07's ECO sign-off, and a fresh
+Release 1.2, runs r08 and r09, against release 1.1 (r07's ECO sign-off, and a fresh
 build of 1.1 for the hold buffers). Sign-off figures are `signoff run`'s;
 hold buffers are counted by `scripts/hold_buffers.py`.
 
-| target | limit | 1.2 (r08) | 1.1 | status |
+| target | limit | 1.2 (r08, r09) | 1.1 | status |
 |---|---|---|---|---|
 | hold buffers, final database | <= 2,000 | 668 | 8,912 | met |
 | cells | <= 66,000, no logic added or removed | 63,161 | 71,822 | met |
 | setup slack, SS 0.63 V 100 C, OCV | >= 0 in both modes | +4.6 ps func, +650.7 ps shift | +48.0, +532.5 ps | met, see Release 1.2 |
 | hold slack, SS, TT and FF | >= 0 in both modes | +27.0, +14.9, +5.9 ps | +24.8, +19.1, +10.8 ps | met |
 | power, workload at 850 MHz | below 1.1's 53.9 mW | 53.53 mW (SRAMs 34.36, clock 4.66, sequential 9.04, combinational 5.47) | 53.90 mW (34.36, 4.69, 8.98, 5.87) | met |
-| LEF outline and pins | equal to 1.1's | not yet compared: the views of 1.2 are built in the release run | | open |
+| LEF outline and pins | equal to 1.1's | outline and 481 pins equal (r09 views) | | met |
 | insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 292.7 (SS), 229.8 (TT), 196.3 (FF) ps | 260.9, 203.3, 173.7 ps | met |
 | skew within clk_ic | <= 80 ps | 61.7 (SS), 51.0 (TT), 48.0 (FF) ps | 57.5, 45.8, 41.3 ps | met |
 | regional gate clock pins | within 30 ps | 17.3 (SS), 19.6 (TT), 21.2 (FF) ps | 15.7, 18.8, 20.7 ps | met |
@@ -169,7 +175,8 @@ later netlist moves it, and the floorplan check holds the database to it.
 
 The interconnect top takes the block as a hard macro. `make views` builds
 the views from the final database into `build/views/`, and none of them is
-committed. It also checks that the abstract keeps the outline and pins of
+committed. Release 1.2's views were built so in r09 and passed their check
+(37 items), each arc within 0.1 ps of sign-off's port timing. It also checks that the abstract keeps the outline and pins of
 release 1.1, whose table (`flow/views/merano_snp_1_1_lef.tsv`) is written
 from 1.1's own abstract. Release 1.1's views are built from its commit (see
 Releases). The integration notes (in `doc/`) say how to place, clock,
@@ -215,8 +222,8 @@ Closed:
   the tree, hold margins by path class, slew repair at global route with a
   30% margin, routing on M2 to M7.
 - Releases 1.0 (r04, r05) and 1.1 (r06, r07) signed off and handed off.
-- Release 1.2's first implementation (r08): every sign-off check passes
-  but the record, and every own check passes: clock insertion, skew and
+- Release 1.2 (r08, and r09 from a fresh clone at 3ab08ea): SIGNOFF PASS,
+  with `--release` too, and every own check passes: clock insertion, skew and
   gate spread at SS, TT and FF, gating share, Vt mix, the four-state check
   of the RTL in Icarus and Yosys, the scan shift simulation of the final
   netlist through all ten chains, the chain check on the tree stage's and
@@ -239,14 +246,15 @@ Closed:
 - The 1.1 abstract's outline and 481 pins as a table
   (`flow/views/merano_snp_1_1_lef.tsv`), which the 1.1 abstract passes and
   a copy with two pins swapped fails.
-- CI at e1e33ed from a fresh clone with an empty HOME: 5 passed, with the
-  mainline bench.
+- Release 1.2's views (r09): GDS, LEF, netlist, SPEF and Liberty for SS,
+  TT and FF and SDC for both modes, with the views check (37 items) and the
+  comparison with 1.1's abstract passing, and the check's own test
+  rejecting both bad copies.
+- CI from a fresh clone with an empty HOME, with the mainline bench: 5
+  passed at e1e33ed (12 min on 4 threads).
 
 Open:
 
-- Release 1.2 is not yet declared: the `make signoff` of its commit from a
-  fresh clone with `--record`, `signoff run --release` and `make views`
-  with the LEF check against 1.1 (run r09) are running.
 - Setup at SS is +4.6 ps in 1.2 against +48.0 in 1.1. Five classes lost
   more than 10 ps; the run record r08 gives their causes (a taller clk_ic
   tree after balancing, and on the binding RSP in path a BUFx2 from
@@ -346,7 +354,8 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 is not committed; keep it as a link to a folder outside the checkout.
-`make signoff` took 87 minutes of stages on 8 threads in r08, with up to 26 GB.
+`make signoff` took 89 minutes on 8 threads in r09, with up to 26 GB, and
+`make views -j3` 8 minutes.
 
 ## Layout of the repository
 
