@@ -26,8 +26,9 @@ check passing. With its recorded figures committed (e7759b9), `signoff run
 signoff/merano_snp.toml --release` gave SIGNOFF PASS with 29 checks, lock
 and record included, and `make views` built every view with the views
 check and the comparison with 1.1's abstract passing. Run r08, the first
-implementation of the same commit's flow, gave the same figures, and the
-figures below are r08's and r09's alike.
+implementation, built by the same flow before its last commit changed only
+message numbers, gave the same figures, and the figures below are r08's and
+r09's alike.
 
 ## Releases
 
@@ -37,8 +38,10 @@ figures below are r08's and r09's alike.
 | 1.1 | 325f176 | r06, built again from a fresh clone in r07 | 1.0's database with the power-on ECO |
 | 1.2 | 3ab08ea | r09 from a fresh clone, first built in r08 | 1.1's logic implemented again, hold-buffer recovery |
 
-An older release is built again from a clone at its commit with an empty
-`build/`, by `make signoff` and then `make views`. The specification's lock
+Release 1.2 is built from a clone at its commit with an empty `build/`, by
+`make signoff` and then `make views`, with the specification's full lock
+beside it. An older release is built again the same way from its own
+commit. The specification's lock
 beside the clone, where `signoff lock` looks for it, must then hold only the
 locked limits of that release. The lock now also holds release 1.1's
 testbench, which the bench of 1.0 and the 1.0 text of `tb/` at 325f176
