@@ -69,7 +69,7 @@ The models carry ``clk_ic`` insertion of 207.8 to 292.1 ps at SS, 162.0 to
 Not checked
 -----------
 
-- CI ran at e1e33ed and at the landing commit, not at 3ab08ea itself; the
-  commits between change records and documents only.
+- CI ran at e1e33ed and at 9080ba2 (5 passed each), not at 3ab08ea itself;
+  the commits between change records and documents only.
 - The integration notes' figures were taken on r08's database, which r09
   reproduced; they were not read again on r09's.

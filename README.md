@@ -254,7 +254,8 @@ Closed:
   comparison with 1.1's abstract passing, and the check's own test
   rejecting both bad copies.
 - CI from a fresh clone with an empty HOME, with the mainline bench: 5
-  passed at e1e33ed (12 min on 4 threads).
+  passed at e1e33ed (12 min on 4 threads) and at 9080ba2 (11 min on 8
+  threads), the last commit before this README line.
 
 Open:
 
