@@ -38,7 +38,7 @@ Sign-off
 
   synth: inputs unchanged, build/flow/results/asap7/merano_snp/base/1_synth.odb kept
   cts: inputs unchanged, build/flow/results/asap7/merano_snp/base/4_cts.odb kept
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside the checkout, so nothing was compared)
   PASS  electrical   13 of 13 items passed, 243 s
   PASS  slack        42 of 42 items passed, 252 s
   PASS  clocks       22 of 22 items passed, 655 s
