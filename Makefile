@@ -1,6 +1,16 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
+# CLOCK PERIOD
+# One database serves both speed grades, so it is implemented at the 1 GHz
+# grade's clk_ic period. The constraints take clk_ic's functional period and
+# the crossings' bound from CLK_IC_PERIOD_PS, with no default of their own:
+# sign-off sets it from each configuration's modes, and make passes this
+# value to the flow, on its command line so that a stage reruns when it
+# changes, and to the own timing scripts.
+IMPL_CLK_IC_PERIOD_PS = 1000
+export CLK_IC_PERIOD_PS = $(IMPL_CLK_IC_PERIOD_PS)
+
 FLOW_WORK = $(CURDIR)/build/flow
 RESULTS   = build/flow/results/asap7/merano_snp/base
 REPORTS   = build/flow/reports/asap7/merano_snp/base
@@ -13,6 +23,7 @@ SDC = constraints/func.sdc flow/flow.sdc
 # called as plain make, so that make -n only prints a stage.
 ORFS = make --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+  CLK_IC_PERIOD_PS=$(CLK_IC_PERIOD_PS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
 # A stage reruns when the content of its inputs changes, whatever their

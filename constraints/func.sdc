@@ -1,5 +1,17 @@
+# CLOCK PERIOD
+# clk_ic's functional period and the crossings' bound of one clk_ic period
+# come from CLK_IC_PERIOD_PS. Each sign-off configuration's modes set it
+# (1176 for the 850 MHz grade, 1000 for the 1 GHz grade), and make passes it
+# to the flow and the own timing scripts. It has no default: a run without
+# it, or with a period above the specification's 1176 ps, stops here.
+if {![info exists ::env(CLK_IC_PERIOD_PS)] || ![string is double -strict $::env(CLK_IC_PERIOD_PS)]
+    || $::env(CLK_IC_PERIOD_PS) <= 0 || $::env(CLK_IC_PERIOD_PS) > 1176} {
+  error "CLK_IC_PERIOD_PS must be set to clk_ic's functional period in ps, at most 1176"
+}
+set clk_ic_period $::env(CLK_IC_PERIOD_PS)
+
 # CLOCKS
-create_clock -name clk_ic -period 1176 [get_ports clk_ic]
+create_clock -name clk_ic -period $clk_ic_period [get_ports clk_ic]
 create_clock -name hclk -period 5000 [get_ports hclk]
 create_clock -name clk_aon -period 52083 [get_ports clk_aon]
 
@@ -111,7 +123,7 @@ set async_inputs [get_ports {wake_ack cluster_live}]
 set async_capture [get_cells {u_wake_aon.u_ack_sync.meta_q* u_wake_ic.u_live_sync.meta_q* u_regs.u_status_sync.meta_q*}]
 
 # These pins have no clock and are sampled only by synchronizer first stages.
-set_max_delay 1176 -ignore_clock_latency -from $async_inputs -to $async_capture
+set_max_delay $clk_ic_period -ignore_clock_latency -from $async_inputs -to $async_capture
 # A pin without a clock has no hold relation to the sampling flop.
 set_false_path -hold -from $async_inputs -to $async_capture
 
@@ -123,7 +135,7 @@ set reset_capture [get_cells {u_rst_ic.* u_rst_h.* u_rst_aon.* u_wake_aon.u_ic_r
 # Each reset asserts asynchronously and reaches only the clear pins of its
 # reset synchronizers and the first stage of its power-on sampler in clk_aon.
 # rst_ic_n has a second reset synchronizer in clk_aon, which counts losses.
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs -to $reset_capture
+set_max_delay $clk_ic_period -ignore_clock_latency -from $reset_inputs -to $reset_capture
 # Removal is not checked because the synchronizers retime the release, and
 # a sampler has no hold relation to a pin without a clock.
 set_false_path -hold -from $reset_inputs -to $reset_capture
@@ -138,7 +150,7 @@ set clk_ic_capture [get_cells {u_wake_ic.u_granted_sync.meta_q* u_wake_ic.u_idle
     u_status.inj_mask* u_status.log_* u_status.snap_data*}]
 
 # Asynchronous crossing into clk_ic, sampled by a synchronizer or qualified by one.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks {hclk clk_aon}] -to $clk_ic_capture
+set_max_delay $clk_ic_period -ignore_clock_latency -from [get_clocks {hclk clk_aon}] -to $clk_ic_capture
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {hclk clk_aon}] -to $clk_ic_capture
 
@@ -150,7 +162,7 @@ set hclk_capture [get_cells {u_regs.u_status_sync.meta_q* u_regs.u_lost_sync.met
     u_regs.u_clear_ack_sync.meta_q* u_regs.u_inj_sync.meta_q* u_regs.u_snap_sync.meta_q* u_regs.hrdata*}]
 
 # Asynchronous crossing into hclk, sampled by a synchronizer or qualified by one.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks {clk_ic clk_aon}] -to $hclk_capture
+set_max_delay $clk_ic_period -ignore_clock_latency -from [get_clocks {clk_ic clk_aon}] -to $hclk_capture
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {clk_ic clk_aon}] -to $hclk_capture
 
@@ -162,7 +174,7 @@ set clk_aon_capture [get_cells {u_wake_aon.u_req_sync.meta_q* u_wake_aon.u_drain
     u_wake_aon.shadow_lost* u_wake_aon.wake_drained*}]
 
 # Asynchronous crossing into clk_aon, sampled by a synchronizer or qualified by one.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks {clk_ic hclk}] -to $clk_aon_capture
+set_max_delay $clk_ic_period -ignore_clock_latency -from [get_clocks {clk_ic hclk}] -to $clk_aon_capture
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {clk_ic hclk}] -to $clk_aon_capture
 
@@ -171,6 +183,6 @@ set wake_registers [get_cells {u_wake_aon.wake_req* u_wake_aon.wake_drained*}]
 set wake_outputs [get_ports {wake_req wake_drained}]
 
 # The power controller synchronizes these pins, so they are bounded instead of given an output delay.
-set_max_delay 1176 -ignore_clock_latency -from $wake_registers -to $wake_outputs
+set_max_delay $clk_ic_period -ignore_clock_latency -from $wake_registers -to $wake_outputs
 # The receiver samples asynchronously, so there is no hold relation at the pin.
 set_false_path -hold -from $wake_registers -to $wake_outputs

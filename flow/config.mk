@@ -21,10 +21,18 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# CLOCK PERIOD
+# The project's make passes clk_ic's functional period in ps; the constraints
+# and synthesis read it, and there is no default.
+ifeq ($(strip $(CLK_IC_PERIOD_PS)),)
+  $(error CLK_IC_PERIOD_PS is not set: run the flow through the project's make)
+endif
+export CLK_IC_PERIOD_PS
+
 # SYNTHESIS
 export CORNER                 = WC
 export SYNTH_HDL_FRONTEND     = slang
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = $(CLK_IC_PERIOD_PS)
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 

@@ -171,6 +171,35 @@ proc worst {name side selections {keep {}}} {
   return $best
 }
 
+# Failing setup endpoints of a class and their total negative slack, each
+# endpoint counted once over the class's selections.
+proc failing {side selections {keep {}}} {
+  array set seen {}
+  foreach selection $selections {
+    foreach {option objects} $selection {
+      if {[llength $objects] == 0} {
+        return [list 0 0.0]
+      }
+    }
+    foreach end [sta::find_timing_paths -path_delay $side {*}$selection \
+                   -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+      if {$keep ne "" && ![{*}$keep $end]} {
+        continue
+      }
+      set pin [pin_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![info exists seen($pin)] || $slack < $seen($pin)} {
+        set seen($pin) $slack
+      }
+    }
+  }
+  set total 0.0
+  foreach pin [array names seen] {
+    set total [expr {$total + $seen($pin)}]
+  }
+  return [list [array size seen] $total]
+}
+
 proc is_path_delay {end} {
   $end is_path_delay
 }
@@ -184,6 +213,7 @@ proc find_cells {patterns} {
 }
 
 set missing {}
+set failing_rows {}
 
 # SETUP BY CLASS
 if {$setup} {
@@ -218,6 +248,7 @@ if {$setup} {
       continue
     }
     record setup $row
+    lappend failing_rows [list $name {*}[failing max $selections]]
   }
 
   # Bounded crossings are the set_max_delay paths from one clock to another.
@@ -235,6 +266,17 @@ if {$setup} {
     puts [format "%-28s no path" "bounded crossings"]
   } else {
     record setup $row
+    lappend failing_rows [list "bounded crossings" {*}[failing max $crossings is_path_delay]]
+  }
+
+  # Failing endpoints and total negative slack, by class and for the whole
+  # design. The classes may share endpoints and need not cover them all.
+  lappend failing_rows [list "all endpoints" [sta::endpoint_violation_count max] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  puts "\nFAILING SETUP ENDPOINTS ($corner, $mode)"
+  foreach item $failing_rows {
+    lassign $item name count total
+    puts [format "%-28s %6d endpoints, total %10.1f ps" $name $count $total]
   }
 }
 
@@ -254,6 +296,10 @@ if {$table_file ne ""} {
   puts $table [join [list session $corner $mode [file normalize $database] [file normalize $spef_file] [file normalize $sdc_file]] \t]
   foreach row $rows {
     puts $table [join $row \t]
+  }
+  foreach item $failing_rows {
+    lassign $item name count total
+    puts $table [join [list failing $name $count [format %.1f $total]] \t]
   }
   foreach name $missing {
     puts $table [join [list missing $name] \t]

@@ -59,6 +59,29 @@ from = ["u_status.snap_data*"]
 to = ["u_regs.hrdata*"]
 reason = "the snapshot words stay fixed in clk_ic after the acknowledge, and hclk copies one into hrdata only once it has seen the acknowledge through its synchronizer"
 
+# RESET CROSSINGS
+# The samplers' entry comes first, so that the reset entry does not take
+# their crossings.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ic_n", "hresetn", "rst_aon_n"]
+to = ["u_wake_aon.u_ic_sample.meta_q", "u_wake_aon.u_h_sample.meta_q", "u_wake_aon.u_aon_sample.meta_q"]
+modes = ["func"]
+reason = "each reset port is also sampled as a level in clk_aon by a two-flop synchronizer of its own, with no reset, for the power-on filter of the loss count"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ic_n", "hresetn", "rst_aon_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through the reset synchronizer of its own domain. rst_ic_n has a second one in clk_aon, whose output is sampled by a two-flop synchronizer there to count losses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ic_n", "hresetn", "rst_aon_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay out of the chains and scan flops have no asynchronous reset, so shift keeps the functional reset structure"
+
 # STRUCTURE
 
 [[allow]]
