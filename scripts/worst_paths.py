@@ -24,7 +24,11 @@ def run_session(args, corner, mode, setup, work):
                "--constraints", str(Path(args.constraints).resolve()), "--table", str(table)]
     if setup:
         command.append("--setup")
-    command += [str(Path(args.database).resolve()), str(spef_for(args.parasitics, corner).resolve())]
+    if args.parasitics.startswith("estimate:"):
+        kind, _, ideal = args.parasitics[len("estimate:"):].partition(":")
+        command += ["--estimate", kind] + (["--ideal"] if ideal == "ideal" else []) + [str(Path(args.database).resolve())]
+    else:
+        command += [str(Path(args.database).resolve()), str(spef_for(args.parasitics, corner).resolve())]
     started = time.monotonic()
     with open(log, "w") as output:
         status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
@@ -63,7 +67,8 @@ def main():
                                      "at every corner in both modes, as a reStructuredText table.")
     parser.add_argument("--database", required=True, help="routed database (.odb)")
     parser.add_argument("--parasitics", required=True,
-                        help="one SPEF for every corner, or a folder with SS.spef, TT.spef and FF.spef")
+                        help="one SPEF for every corner, a folder with SS.spef, TT.spef and FF.spef, or the flow's"
+                        " estimate: estimate:placement, estimate:placement:ideal or estimate:global_route")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder with func.sdc and shift.sdc")
     parser.add_argument("--work", default=str(ROOT / "build/worst_paths"))
     parser.add_argument("--output", help="default WORK/worst_paths.rst")

@@ -2,11 +2,14 @@
 # openroad takes no script arguments, so the shell passes them in OWN_ARGS. \
 exec env OWN_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -threads 2 "$0"
 
-set usage "usage: scripts/worst_paths.tcl --corner SS|TT|FF --mode func|shift \[--setup\] \[--constraints DIR\] \[--table FILE\] DATABASE.odb PARASITICS.spef"
+set usage "usage: scripts/worst_paths.tcl --corner SS|TT|FF --mode func|shift \[--setup\] \[--constraints DIR\] \[--table FILE\]\
+ (DATABASE.odb PARASITICS.spef | --estimate placement|global_route \[--ideal\] DATABASE.odb)"
 set corner ""
 set mode ""
 set setup 0
 set table_file ""
+set estimate ""
+set ideal 0
 set constraints [file join [file dirname [file dirname [file normalize [info script]]]] constraints]
 set arguments {}
 set words [split [string trim $::env(OWN_ARGS)] "\n"]
@@ -18,10 +21,13 @@ for {set index 0} {$index < [llength $words]} {incr index} {
     --setup  { set setup 1 }
     --table  { set table_file [lindex $words [incr index]] }
     --constraints { set constraints [lindex $words [incr index]] }
+    --estimate { set estimate [lindex $words [incr index]] }
+    --ideal    { set ideal 1 }
     default  { lappend arguments $word }
   }
 }
-if {$corner ni {SS TT FF} || $mode ni {func shift} || [llength $arguments] != 2} {
+if {$corner ni {SS TT FF} || $mode ni {func shift} || $estimate ni {"" placement global_route}
+    || [llength $arguments] != ($estimate eq "" ? 2 : 1) || ($ideal && $estimate eq "")} {
   puts $usage
   puts "RESULT worst_paths FAIL bad arguments"
   exit 2
@@ -32,7 +38,7 @@ if {$table_file ne ""} {
 }
 lassign $arguments database spef_file
 set sdc_file [file join $constraints $mode.sdc]
-foreach file [list $database $spef_file $sdc_file] {
+foreach file [list $database {*}[expr {$estimate eq "" ? [list $spef_file] : {}}] $sdc_file] {
   if {![file readable $file]} {
     puts "RESULT worst_paths$tag FAIL cannot read $file"
     exit 2
@@ -47,9 +53,33 @@ own_read_libraries $corner worst_paths$tag
 # The mode's own constraints, with propagated clocks and their derates,
 # under OCV with recovery, removal and clock gate checks on.
 read_db $database
-read_spef $spef_file
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$ideal}]
 source $sdc_file
+
+# PARASITICS
+# Before detailed routing the flow's own estimates stand in, with the clock
+# wire model of the tree stage. The global-route estimate reads the guides
+# that the stage saved in its database.
+switch -- $estimate {
+  "" {
+    read_spef $spef_file
+  }
+  placement {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set spef_file "estimate, placement"
+  }
+  global_route {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    if {[catch {estimate_parasitics -global_routing} message]} {
+      puts "RESULT worst_paths$tag FAIL no global-route estimate: $message"
+      exit 2
+    }
+    set spef_file "estimate, global route"
+  }
+}
 set_operating_conditions -analysis_type on_chip_variation
 suppress_message STA 1010
 set sta_recovery_removal_checks_enabled 1
@@ -293,7 +323,7 @@ if {$row eq ""} {
 # TABLE
 if {$table_file ne ""} {
   set table [open $table_file w]
-  puts $table [join [list session $corner $mode [file normalize $database] [file normalize $spef_file] [file normalize $sdc_file]] \t]
+  puts $table [join [list session $corner $mode [file normalize $database] [expr {$estimate eq "" ? [file normalize $spef_file] : $spef_file}] [file normalize $sdc_file]] \t]
   foreach row $rows {
     puts $table [join $row \t]
   }
