@@ -53,8 +53,6 @@ own_read_libraries $corner worst_paths$tag
 # The mode's own constraints, with propagated clocks and their derates,
 # under OCV with recovery, removal and clock gate checks on.
 read_db $database
-set ::clock_tree_built [expr {!$ideal}]
-source $sdc_file
 
 # PARASITICS
 # Before detailed routing the flow's own estimates stand in, with the clock
@@ -80,6 +78,12 @@ switch -- $estimate {
     set spef_file "estimate, global route"
   }
 }
+
+# The port budgets follow the clock arrivals, so the constraints are read
+# after the parasitics.
+set ::clock_tree_built [expr {!$ideal}]
+source $sdc_file
+
 set_operating_conditions -analysis_type on_chip_variation
 suppress_message STA 1010
 set sta_recovery_removal_checks_enabled 1
