@@ -5,11 +5,13 @@ NUM_CORES ?= 8
 # One database serves both speed grades, so it is implemented at the 1 GHz
 # grade's clk_ic period. The constraints take clk_ic's functional period and
 # the crossings' bound from CLK_IC_PERIOD_PS, with no default of their own:
-# sign-off sets it from each configuration's modes, and make passes this
-# value to the flow, on its command line so that a stage reruns when it
-# changes, and to the own timing scripts.
-IMPL_CLK_IC_PERIOD_PS = 1000
-export CLK_IC_PERIOD_PS = $(IMPL_CLK_IC_PERIOD_PS)
+# sign-off sets it from each configuration's modes, and make passes the
+# implementation period to the flow, on its command line so that a stage
+# reruns when it changes, and to the own timing scripts. Views and path
+# tables that belong to one grade set that grade's period.
+PERIOD_PS_850 = 1176
+PERIOD_PS_1G  = 1000
+export CLK_IC_PERIOD_PS = $(PERIOD_PS_1G)
 
 FLOW_WORK = $(CURDIR)/build/flow
 RESULTS   = build/flow/results/asap7/merano_snp/base
@@ -37,7 +39,7 @@ CTS_SCRIPTS       = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flo
 
 PLACED_DB ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
 
-.PHONY: all synth floorplan global-place place place-image final-image ci-checks early \
+.PHONY: all synth floorplan global-place place place-image final-image ci-checks early early-1g \
         check-floorplan bench bench-poweron model ci clean-flow
 
 all: place
@@ -83,6 +85,9 @@ ci-checks:
 
 early:
 	signoff run signoff/merano_snp.toml --early $(PLACED_DB) --out build/signoff_early
+
+early-1g:
+	signoff run signoff/merano_snp_1g.toml --early $(PLACED_DB) --out build/signoff_early_1g
 
 # The check must also reject a copy of the config that routes signals on M8,
 # a copy whose outline differs from the database's, and a copy of the
@@ -154,9 +159,34 @@ model:
 	python3 -c 'import pytest' 2> /dev/null || python3 -m pip install -q pytest
 	bash model/run_models.sh
 
+# SPEED GRADES
+# The 1 GHz grade's design file and configuration must differ from the
+# 850 MHz grade's only in clk_ic's period. The check must reject a design
+# file with another bench setting and a configuration whose shift mode
+# takes the other grade's period.
+GRADES_WORK = build/grades
+
+.PHONY: check-grades
+
+check-grades:
+	mkdir -p $(GRADES_WORK)
+	python3 scripts/check_grades.py
+	@echo "check-grades: the design file with another bench time-out must fail"
+	sed -f tests/cases/own/grades_bench_seconds.sed design_1g.json > $(GRADES_WORK)/design_1g.json
+	! cmp -s design_1g.json $(GRADES_WORK)/design_1g.json
+	python3 scripts/check_grades.py --grade-design $(GRADES_WORK)/design_1g.json > $(GRADES_WORK)/bench_seconds.log; \
+	  status=$$?; cat $(GRADES_WORK)/bench_seconds.log; \
+	  test $$status -ne 0 && grep -q '^RESULT grades FAIL .* beyond clk_ic.s period and target: bench$$' $(GRADES_WORK)/bench_seconds.log
+	@echo "check-grades: the configuration whose shift mode sets 1176 must fail"
+	sed -f tests/cases/own/grades_shift_period.sed signoff/merano_snp_1g.toml > $(GRADES_WORK)/merano_snp_1g.toml
+	! cmp -s signoff/merano_snp_1g.toml $(GRADES_WORK)/merano_snp_1g.toml
+	python3 scripts/check_grades.py --grade-config $(GRADES_WORK)/merano_snp_1g.toml > $(GRADES_WORK)/shift_period.log; \
+	  status=$$?; cat $(GRADES_WORK)/shift_period.log; \
+	  test $$status -ne 0 && grep -q '^RESULT grades FAIL .*CLK_IC_PERIOD_PS must be 1000 in every mode (shift sets 1176)$$' $(GRADES_WORK)/shift_period.log
+
 # CI
 # Every step runs even after a failure, so that one run shows them all.
-CI_STEPS = bench global-place ci-checks early check-floorplan
+CI_STEPS = check-grades bench global-place ci-checks early early-1g check-floorplan
 
 ci:
 	@passed=0; failed=""; \
@@ -223,7 +253,7 @@ view_check = test -s $(1) || { echo "views: $(1) was not written or is empty"; e
 
 .PHONY: views views-input views-gds views-netlist views-lef views-spef views-lib views-sdc \
         views-check views-check-selftest views-lef-release \
-        $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%) \
+        $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%) $(VIEW_MODES:%=views-sdc-1g-%) \
         $(VIEW_CORNERS:%=views-signoff-timing-%)
 
 views: views-gds views-netlist views-lef views-spef views-lib views-sdc $(VIEW_CORNERS:%=views-signoff-timing-%) \
@@ -315,14 +345,22 @@ $(VIEW_CORNERS:%=views-lib-%): views-lib-%: views-spef-% $(VIEW_WORK)/func_model
 	@$(call view_check,$(VIEW_DIR)/merano_snp_$*.lib)
 
 # Constraints
-# The reference register of each port budget is chosen at the slow corner.
-views-sdc: $(VIEW_MODES:%=views-sdc-%)
+# Each speed grade has its own pair, merano_snp_MODE.sdc at 850 MHz and
+# merano_snp_1g_MODE.sdc at 1 GHz. The reference register of each port
+# budget is chosen at the slow corner.
+views-sdc: $(VIEW_MODES:%=views-sdc-%) $(VIEW_MODES:%=views-sdc-1g-%)
 
 $(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef-SS
 	rm -f $(VIEW_DIR)/merano_snp_$*.sdc
-	$(call view_session,constraints,VIEW_CORNER=SS VIEW_SPEF=$(VIEW_DIR)/merano_snp_SS.spef \
+	$(call view_session,constraints,CLK_IC_PERIOD_PS=$(PERIOD_PS_850) VIEW_CORNER=SS VIEW_SPEF=$(VIEW_DIR)/merano_snp_SS.spef \
 	  VIEW_SDC=$(VIEW_CONSTRAINTS)/$*.sdc VIEW_OUTPUT=$(VIEW_DIR)/merano_snp_$*.sdc,sdc_$*)
 	@$(call view_check,$(VIEW_DIR)/merano_snp_$*.sdc)
+
+$(VIEW_MODES:%=views-sdc-1g-%): views-sdc-1g-%: views-spef-SS
+	rm -f $(VIEW_DIR)/merano_snp_1g_$*.sdc
+	$(call view_session,constraints,CLK_IC_PERIOD_PS=$(PERIOD_PS_1G) VIEW_CORNER=SS VIEW_SPEF=$(VIEW_DIR)/merano_snp_SS.spef \
+	  VIEW_SDC=$(VIEW_CONSTRAINTS)/$*.sdc VIEW_OUTPUT=$(VIEW_DIR)/merano_snp_1g_$*.sdc,sdc_1g_$*)
+	@$(call view_check,$(VIEW_DIR)/merano_snp_1g_$*.sdc)
 
 # Check
 # The views are held to the pin-order file and to each other, and each
@@ -342,7 +380,8 @@ VIEW_CHECK_FILES = --lef $(VIEW_DIR)/merano_snp.lef --netlist $(VIEW_DIR)/merano
   --constraints $(VIEW_CONSTRAINTS)/func.sdc \
   $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEW_DIR)/merano_snp_$(corner).lib \
     --port-timing $(corner)=$(VIEW_WORK)/signoff_timing_$(corner).tsv) \
-  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEW_DIR)/merano_snp_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEW_DIR)/merano_snp_$(mode).sdc --sdc 1g_$(mode)=$(VIEW_DIR)/merano_snp_1g_$(mode).sdc) \
+  --sdc-period func=$(PERIOD_PS_850) --sdc-period 1g_func=$(PERIOD_PS_1G)
 
 # $(call views_check_run,ARGUMENTS,LOG) runs the check, with files given in
 # ARGUMENTS in place of some views, prints its log and exits with its status.
@@ -371,7 +410,12 @@ views-check-selftest:
 	! cmp -s $(VIEW_DIR)/merano_snp_TT.lib $(VIEW_SELFTEST)/merano_snp_TT.lib
 	! ( $(call views_check_run,--liberty TT=$(VIEW_SELFTEST)/merano_snp_TT.lib,selftest/lib_edited_arc) )
 	grep -q '^FAIL timing TT update: .*upd_valid setup' $(VIEW_SELFTEST)/lib_edited_arc.log
-	@echo "views-check-selftest: both copies were rejected"
+	@echo "views-check-selftest: the 1 GHz func SDC with the 850 MHz period must fail"
+	sed -f tests/cases/own/views_sdc_1g_period.sed $(VIEW_DIR)/merano_snp_1g_func.sdc > $(VIEW_SELFTEST)/merano_snp_1g_func.sdc
+	! cmp -s $(VIEW_DIR)/merano_snp_1g_func.sdc $(VIEW_SELFTEST)/merano_snp_1g_func.sdc
+	! ( $(call views_check_run,--sdc 1g_func=$(VIEW_SELFTEST)/merano_snp_1g_func.sdc,selftest/sdc_1g_period) )
+	grep -q "^FAIL SDC 1g_func: clk_ic's period is 1176.0000, not 1000" $(VIEW_SELFTEST)/sdc_1g_period.log
+	@echo "views-check-selftest: every copy was rejected"
 
 # ECO
 # Fixes on the routed database run as a flow variant of their own, so that
@@ -459,11 +503,14 @@ hold-selftest: $(VIEW_WORK)/platform.tcl
 
 # SIGN-OFF
 # The sign-off command judges the routed layout in both modes at SS, TT
-# and FF, and the project's own checks follow with the flow's extracted
-# parasitics. Both always run, and either failing fails the target.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_DIR   ?= build/signoff
-SIGNOFF_FLAGS ?=
+# and FF, once for each speed grade, and the project's own checks follow
+# with the flow's extracted parasitics. All always run, and any failing
+# fails the target. SIGNOFF_FLAGS=--record writes each grade's figures to
+# runs/signoff.csv under its own name; the grades run one after the other,
+# since both write that file.
+SIGNOFF_DIR    ?= build/signoff
+SIGNOFF_1G_DIR ?= build/signoff_1g
+SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff own-checks
 
@@ -472,6 +519,7 @@ OWN_CHECKS = scripts/run_own_checks.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final
 signoff: final
 	status=0; \
 	signoff run signoff/merano_snp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/merano_snp_1g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_1G_DIR) || status=1; \
 	$(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-chains CHAINS_DB=$(RESULTS)/4_cts.odb || status=1; \
 	$(MAKE) --no-print-directory check-chains-selftest || status=1; \
@@ -507,4 +555,7 @@ trunk-report:
 	python3 scripts/trunk_report.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --run $(TRUNK_RUN)
 
 worst-paths:
-	python3 scripts/worst_paths.py --database $(RESULTS)/6_final.odb --parasitics $(SIGNOFF_DIR)/parasitics
+	CLK_IC_PERIOD_PS=$(PERIOD_PS_850) python3 scripts/worst_paths.py --database $(RESULTS)/6_final.odb \
+	  --parasitics $(SIGNOFF_DIR)/parasitics --work build/worst_paths
+	CLK_IC_PERIOD_PS=$(PERIOD_PS_1G) python3 scripts/worst_paths.py --database $(RESULTS)/6_final.odb \
+	  --parasitics $(SIGNOFF_1G_DIR)/parasitics --work build/worst_paths_1g --setup-corners SS,TT,FF

@@ -310,18 +310,37 @@ foreach round {0 1} {
 # A region whose flops arrive early gets a buffer below its gate or tap,
 # which leaves the gate clock pins where the trunk put them.
 # The target is the latest region before any padding, so that a region that
-# overshoots does not raise the others.
+# overshoots does not raise the others. Placement estimates miss the routed
+# arrivals by an amount that differs by region, so each region's estimate
+# takes the offset measured between this step and the routed database of an
+# earlier run before it is compared.
 set balance_step $::env(CLOCK_REGION_BALANCE_PS)
-for {set round 0} {$round < 8} {incr round} {
+set offsets [dict create]
+foreach {region offset} $::env(CLOCK_REGION_OFFSETS_PS) {
+  dict set offsets $region $offset
+}
+dict for {region root} [region_roots] {
+  if {![dict exists $offsets $region]} {
+    utl::error FLW 950 "CLOCK_REGION_OFFSETS_PS has no offset for region $region."
+  }
+}
+
+proc region_means {offsets} {
   set means [dict create]
   dict for {region root} [region_roots] {
     lassign [tree_walk $root] nets pins
-    dict set means $region [mean_arrival $pins]
+    dict set means $region [expr {[mean_arrival $pins] + [dict get $offsets $region]}]
   }
+  return $means
+}
+
+set pads [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set means [region_means $offsets]
   if {$round == 0} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
   }
-  utl::report "Clock balance: round $round, mean flop arrivals [dict map {region mean} $means {format %.1f $mean}]"
+  utl::report "Clock balance: round $round, corrected mean flop arrivals [dict map {region mean} $means {format %.1f $mean}]"
   set padded 0
   dict for {region root} [region_roots] {
     if {$latest - [dict get $means $region] > $balance_step} {
@@ -330,6 +349,7 @@ for {set round 0} {$round < 8} {incr round} {
       insert_buffer -buffer_cell $::env(CLOCK_TAP_CELL) -net [$root getName] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clk_delay_${region}_$round
+      dict set pads $region clk_delay_${region}_$round
       incr padded
     }
   }
@@ -338,6 +358,32 @@ for {set round 0} {$round < 8} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# The last pad of each region is sized to bring the region's mean closest to
+# the target, since one pad step is larger than the balance step.
+set pad_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+dict for {region pad_name} $pads {
+  set pad [$block findInst $pad_name]
+  set best_size ""
+  set best_error 1e9
+  foreach size $pad_sizes {
+    $pad swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set error [expr {abs([dict get [region_means $offsets] $region] - $latest)}]
+    if {$error < $best_error} {
+      set best_size $size
+      set best_error $error
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster $best_size]
+  estimate_parasitics -placement
+  utl::report [format "Clock balance: %s last pad %s, %.1f ps from the target" $region $best_size $best_error]
+}
+set raw_means [region_means [dict map {region offset} $offsets {expr 0.0}]]
+utl::report "Clock balance: final estimated mean flop arrivals [dict map {region mean} $raw_means {format %.1f $mean}]"
+set means [region_means $offsets]
+utl::report "Clock balance: final corrected mean flop arrivals [dict map {region mean} $means {format %.1f $mean}],\
+ spread [format %.1f [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]] ps"
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -21,6 +21,14 @@ export CLOCK_TRUNK_CELL         = BUFx12f_ASAP7_75t_SL
 export CLOCK_TAP_CELL           = BUFx4f_ASAP7_75t_SL
 export CLOCK_GATE_BALANCE_PS    = 15
 export CLOCK_REGION_BALANCE_PS  = 10
+
+# Offsets added to each region's estimated mean flop arrival before the
+# regions are balanced. Each is the region's routed mean at SS (own clock
+# report on the final database with its SPEF) less the balance step's last
+# estimate, less the mean of those gaps over the regions. Measured on run
+# r08, whose regions were balanced within 10 ps by estimate and came out
+# 24.4 ps apart when routed, bank 3 earliest.
+export CLOCK_REGION_OFFSETS_PS  = bank0 7.0 bank1 6.6 bank2 2.1 bank3 -13.7 north -0.8 ungated_west -1.5 ungated_east -1.5
 export CLOCK_SRAM_LEAD_PS       = 20
 export CTS_BUF_LIST             = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF             = BUFx12f_ASAP7_75t_SL

@@ -5,6 +5,7 @@ exec env OWN_ARGS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_splash -th
 set insertion_limit 350.0
 set skew_limit 80.0
 set gate_limit 30.0
+set region_limit 10.0
 
 set usage "usage: scripts/clock_report.tcl \[--corner SS|TT|FF\] \[--table FILE\] DATABASE.odb|NETLIST.v \[PARASITICS.spef\]\n       scripts/clock_report.tcl --self-test"
 set corner SS
@@ -40,6 +41,9 @@ if {$self_test} {
       [list --corner $corner_name $cases_dir/clock_late_sink.v $cases_dir/clock_late_sink.spef] \
       "^RESULT clock_skew/$corner_name FAIL \[0-9.\]+ ps over flops and SRAM pins, held \\(flops only \[0-9.\]+ ps, limit [format %.0f $skew_limit]\\)$"]
   }
+  lappend cases [list region_means_SS \
+    [list --corner SS $cases_dir/clock_late_sink.v $cases_dir/clock_late_sink.spef] \
+    "^RESULT region_means/SS FAIL \[0-9.\]+ ps across the mean flop arrivals of 2 regions, early_gate earliest and late_gate latest \\(limit [format %.0f $region_limit]\\)$"]
   lappend cases [list missing_spef \
     [list --corner SS $cases_dir/clock_late_sink.v $work/missing.spef] \
     "^RESULT clock_report/SS FAIL cannot read $work/missing.spef$"]
@@ -342,6 +346,26 @@ if {[llength $gate_late] == 0} {
   set gate_spread [expr {[lindex $gate_late end 1] - [lindex $gate_early 0 1]}]
   lappend verdicts [verdict gate_arrival $gate_spread $gate_limit \
     [format "%.1f ps across %d regional gate clock pins (limit %.0f)" $gate_spread [llength $gate_late] $gate_limit]]
+}
+
+# REGIONAL MEANS
+# The flops below each regional gate, and the ungated flops, form a region.
+set region_means {}
+foreach region_row $region_rows {
+  lassign $region_row region group count minimum mean maximum
+  if {$group eq "flops"} {
+    lappend region_means [list $region $mean]
+  }
+}
+set region_means [lsort -real -index 1 $region_means]
+if {[llength $region_means] < 2} {
+  lappend verdicts "RESULT region_means$tag FAIL fewer than two clock regions"
+  set failed 1
+} else {
+  set region_spread [expr {[lindex $region_means end 1] - [lindex $region_means 0 1]}]
+  lappend verdicts [verdict region_means $region_spread $region_limit \
+    [format "%.1f ps across the mean flop arrivals of %d regions, %s earliest and %s latest (limit %.0f)" \
+      $region_spread [llength $region_means] [lindex $region_means 0 0] [lindex $region_means end 0] $region_limit]]
 }
 
 # TABLE

@@ -273,7 +273,7 @@ def read_load(path):
     raise ValueError(f"{path} has no set_load")
 
 
-def check_sdc(mode, path):
+def check_sdc(mode, path, period=None):
     with open(path) as sdc:
         lines = sdc.readlines()
     sourced = [number + 1 for number, line in enumerate(lines) if re.match(r"\s*(source|include)\b", line)]
@@ -296,6 +296,10 @@ def check_sdc(mode, path):
         problems.append(f"{len(symbolic)} port delays are not plain numbers, e.g. {symbolic[0].strip()[:80]}")
     if clocks != ["clk_aon", "clk_ic", "hclk"]:
         problems.append(f"creates clocks {clocks}")
+    if period is not None:
+        periods = re.findall(r"create_clock\s+-name\s+clk_ic\s+-period\s+([0-9.]+)", "".join(lines))
+        if len(periods) != 1 or abs(float(periods[0]) - period) > 0.001:
+            problems.append(f"clk_ic's period is {', '.join(periods) or 'not given'}, not {period:g}")
     if problems:
         fail(f"SDC {mode}: " + ", ".join(problems))
     else:
@@ -320,6 +324,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
+    parser.add_argument("--sdc-period", action="append", default=[], metavar="MODE=PS",
+                        help="clk_ic's period that the SDC view of MODE must give")
     parser.add_argument("--pin-order", default="flow/pin_order.cfg")
     parser.add_argument("--port-timing", action="append", default=[], metavar="CORNER=FILE",
                         help="sign-off's timing of each port path at that corner, from port_timing.tcl")
@@ -432,9 +438,12 @@ def main():
             passed(f"{label} pins: the LEF's {len(directions)} signal pins with the same directions")
 
     # SDC
-    for entry in args.sdc:
-        mode, path = entry.split("=", 1)
-        check_sdc(mode, path)
+    periods = {mode: float(value) for mode, value in (entry.split("=", 1) for entry in args.sdc_period)}
+    views = [entry.split("=", 1) for entry in args.sdc]
+    for mode, path in views:
+        check_sdc(mode, path, periods.get(mode))
+    for mode in sorted(set(periods) - {mode for mode, path in views}):
+        fail(f"SDC {mode}: a period is given for it, but no view")
 
     # TIMING
     load = read_load(args.constraints)

@@ -1,0 +1,1 @@
+s/"seconds": 40/"seconds": 30/
