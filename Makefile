@@ -435,7 +435,7 @@ eco: final $(ECO_PLATFORM)
 	  flow/eco.tcl flow/eco_common.tcl flow/port_buffers.tcl -- \
 	  sh -c "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
-	    grep -v '^set_clock_uncertainty -hold .*get_pins' $(RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_0_eco.sdc && \
+	    grep -v '^set_clock_uncertainty -\(hold\|setup\) .*get_pins' $(RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_0_eco.sdc && \
 	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef && \
 	    ECO_PLATFORM=$(CURDIR)/$(ECO_PLATFORM) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUNDS=$(ECO_ROUNDS) \

@@ -4,13 +4,26 @@
 # here reads further above sign-off get the difference as extra hold
 # uncertainty on the capturing clock pin: hops between leaves, and paths from
 # the input ports, whose budgets sign-off takes again from the routed clock
-# arrivals. A pin's uncertainty replaces its clock's, so it is the
-# specification's figure plus that difference. These lines change the flow's
-# constraints only, and sign-off reads its own.
+# arrivals. A pin's uncertainty replaces its clock's for setup as well as for
+# hold, so the pin gets the specification's hold figure plus that difference
+# and its clock's setup figure again. Release 1.2 set the hold figure alone,
+# and its flow timed these endpoints without the 35 ps of setup uncertainty.
+# These lines change the flow's constraints only, and sign-off reads its own.
 set sdc_text [read [set sdc_file [open $::env(PROJECT_ROOT)/constraints/func.sdc]]]
 close $sdc_file
 if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc_text -> hold_uncertainty]} {
   utl::error FLW 940 "No hold uncertainty for all clocks in constraints/func.sdc."
+}
+foreach {line setup_figure clock_names} [regexp -all -inline -line \
+    {^set_clock_uncertainty -setup ([0-9.]+) \[get_clocks \{?([^\]\}]+)\}?\]} $sdc_text] {
+  foreach clock_name $clock_names {
+    set setup_uncertainty($clock_name) $setup_figure
+  }
+}
+foreach clock [all_clocks] {
+  if {![info exists setup_uncertainty([get_full_name $clock])]} {
+    utl::error FLW 943 "No setup uncertainty for clock [get_full_name $clock] in constraints/func.sdc."
+  }
 }
 set base_margin $::env(HOLD_SLACK_MARGIN)
 set extra(cross_leaf) [expr {$::env(HOLD_MARGIN_CROSS_LEAF) - $base_margin}]
@@ -85,7 +98,17 @@ foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_c
 }
 
 foreach {pin class} $pin_class {
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra($class)}] [get_pins $pin]
+  set clock_pin [get_pins $pin]
+  set pin_clocks [get_property $clock_pin clocks]
+  if {[llength $pin_clocks] == 0} {
+    utl::error FLW 944 "No clock reaches $pin, which takes a hold margin."
+  }
+  set pin_setup 0.0
+  foreach clock $pin_clocks {
+    set pin_setup [expr {max($pin_setup, $setup_uncertainty([get_full_name $clock]))}]
+  }
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra($class)}] $clock_pin
+  set_clock_uncertainty -setup $pin_setup $clock_pin
 }
 utl::report [format "Hold margins: %d same-leaf, %d cross-leaf and %d port scan hops, %d port data endpoints;\
   margin %s ps, cross-leaf %s ps, ports %s ps" $class_count(same_leaf) $class_count(cross_leaf) $class_count(port) \

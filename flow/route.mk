@@ -46,7 +46,13 @@ export CLOCK_LEAF_SLEW_PS       = 35
 export HOLD_SLACK_MARGIN      = 10
 export HOLD_MARGIN_CROSS_LEAF = 14
 export HOLD_MARGIN_PORT       = 25
-export SETUP_SLACK_MARGIN     = 0
+
+# SETUP MARGIN
+# Nothing repairs setup after global route. Timed one corner at a time with
+# sign-off's constraints, r08's global-route estimate read above its
+# sign-off by at most 5.5 ps in any class at 1.000 ns (C2 ECC and merge;
+# the port classes read below it), so the repair keeps 10 ps in hand.
+export SETUP_SLACK_MARGIN     = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
