@@ -521,6 +521,7 @@ signoff: final
 	signoff run signoff/merano_snp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	signoff run signoff/merano_snp_1g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_1G_DIR) || status=1; \
 	$(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory check-chains CHAINS_DB=$(RESULTS)/4_cts.odb || status=1; \
 	$(MAKE) --no-print-directory check-chains-selftest || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
@@ -554,8 +555,13 @@ trunk-report:
 	@test -n "$(TRUNK_RUN)" || { echo "trunk-report: name the run, as in TRUNK_RUN=r03"; exit 1; }
 	python3 scripts/trunk_report.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --run $(TRUNK_RUN)
 
+# The macro's view is typical only, so its read paths keep a margin at SS
+# in the 1 GHz grade, against a macro that slows as much as the cells.
+SRAM_READ_MARGIN_PS = 40
+
 worst-paths:
 	CLK_IC_PERIOD_PS=$(PERIOD_PS_850) python3 scripts/worst_paths.py --database $(RESULTS)/6_final.odb \
 	  --parasitics $(SIGNOFF_DIR)/parasitics --work build/worst_paths
 	CLK_IC_PERIOD_PS=$(PERIOD_PS_1G) python3 scripts/worst_paths.py --database $(RESULTS)/6_final.odb \
-	  --parasitics $(SIGNOFF_1G_DIR)/parasitics --work build/worst_paths_1g --setup-corners SS,TT,FF
+	  --parasitics $(SIGNOFF_1G_DIR)/parasitics --work build/worst_paths_1g --setup-corners SS,TT,FF \
+	  --class-min "SRAM read into C1=$(SRAM_READ_MARGIN_PS)"

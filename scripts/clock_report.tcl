@@ -400,6 +400,9 @@ if {$table_file ne ""} {
   if {$gate_spread ne ""} {
     row $table figure gate_spread [format %.1f $gate_spread] $gate_limit
   }
+  if {[info exists region_spread]} {
+    row $table figure region_means [format %.1f $region_spread] $region_limit
+  }
   close $table
 }
 

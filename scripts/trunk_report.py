@@ -13,6 +13,7 @@ FIGURES = [
     ("skew", "skew over flops and SRAM clock pins"),
     ("skew_flops", "skew over flops alone"),
     ("gate_spread", "spread of the regional gate clock pins"),
+    ("region_means", "spread of the regions' mean flop arrivals"),
 ]
 NUMBERS = {1: "one", 2: "two", 3: "three", 4: "four", 5: "five", 6: "six", 7: "seven", 8: "eight", 9: "nine"}
 
@@ -122,8 +123,14 @@ After the local trees are built, the tree stage compares the mean flop
 arrival of each region with the latest one and puts buffers below the gate
 or tap of each early region, one per round, until it is within 10 ps. A
 buffer below the gate moves the region's flops and leaves the gate clock
-pins where the trunk put them. The ungated taps, which have no gate delay,
-take four or five such buffers.
+pins where the trunk put them. The last buffer of each region is then
+sized so that the region lands closest to the target. The stage compares
+placement estimates, which miss the routed arrivals by an amount that
+differs by region, so each region's estimate first takes an offset measured
+on an earlier run between that estimate and its routed mean at SS
+(``CLOCK_REGION_OFFSETS_PS``). How far apart the regions' means come out
+after routing is measured below, in the figure "spread of the regions'
+mean flop arrivals".
 
 Each SRAM clock pin is driven by a buffer of its own, 2 um into the channel
 from the pin, so that the macro's pin load stays off the bank's tree. The

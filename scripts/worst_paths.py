@@ -29,10 +29,17 @@ def run_session(args, corner, mode, setup, work):
         command += ["--estimate", kind] + (["--ideal"] if ideal == "ideal" else []) + [str(Path(args.database).resolve())]
     else:
         command += [str(Path(args.database).resolve()), str(spef_for(args.parasitics, corner).resolve())]
+    if setup and corner == "SS":
+        for minimum in args.class_min:
+            command[1:1] = ["--class-min", minimum]
     started = time.monotonic()
     with open(log, "w") as output:
         status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
     print(f"{corner} {mode}: exit {status}, {time.monotonic() - started:.0f} s, see {log}")
+    for line in log.read_text().splitlines():
+        if line.startswith("RESULT class_margin"):
+            print(line)
+    return status
 
 
 def read_table(path):
@@ -73,6 +80,8 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/worst_paths"))
     parser.add_argument("--output", help="default WORK/worst_paths.rst")
     parser.add_argument("--reuse", action="store_true", help="write the table from the session files already in WORK")
+    parser.add_argument("--class-min", action="append", default=[], metavar="CLASS=PS",
+                        help="least setup slack of a class at SS in func, e.g. 'SRAM read into C1=40'")
     parser.add_argument("--setup-corners", default="SS",
                         help="corners whose func session also reports setup by class, comma-separated (default SS)")
     args = parser.parse_args()
@@ -91,10 +100,12 @@ def main():
     # SESSIONS
     # One corner and one mode per session, because with several corners
     # loaded the timer mixes them.
+    failed_sessions = []
     if not args.reuse:
         for corner, mode, setup in sessions:
             (work / f"{corner}_{mode}.tsv").unlink(missing_ok=True)
-            run_session(args, corner, mode, setup, work)
+            if run_session(args, corner, mode, setup, work) != 0:
+                failed_sessions.append(f"{corner} {mode}")
 
     # COLLECT
     problems = []
@@ -155,6 +166,9 @@ def main():
                         [row[:3] + [literal(row[3]), literal(row[4])] + row[5:8] + row[9:] for row in hold_rows])
     output.write_text("\n".join(lines))
     print(f"worst paths: {output}")
+    if failed_sessions:
+        print(f"worst paths: sessions failed or left a class short: {', '.join(failed_sessions)}")
+        return 1
     return 0
 
 

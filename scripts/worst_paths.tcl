@@ -10,6 +10,7 @@ set setup 0
 set table_file ""
 set estimate ""
 set ideal 0
+set class_minimums {}
 set constraints [file join [file dirname [file dirname [file normalize [info script]]]] constraints]
 set arguments {}
 set words [split [string trim $::env(OWN_ARGS)] "\n"]
@@ -23,6 +24,7 @@ for {set index 0} {$index < [llength $words]} {incr index} {
     --constraints { set constraints [lindex $words [incr index]] }
     --estimate { set estimate [lindex $words [incr index]] }
     --ideal    { set ideal 1 }
+    --class-min { lappend class_minimums {*}[split [lindex $words [incr index]] =] }
     default  { lappend arguments $word }
   }
 }
@@ -343,6 +345,27 @@ if {$table_file ne ""} {
 
 if {[llength $missing] > 0} {
   puts "RESULT worst_paths$tag FAIL no path for [join $missing {, }]"
+  exit 1
+}
+
+# CLASS MARGINS
+# A class named with --class-min must keep at least that setup slack.
+set short_classes 0
+foreach {name minimum} $class_minimums {
+  set found [lsearch -inline -exact -index 1 $rows $name]
+  if {$found eq ""} {
+    puts "RESULT class_margin$tag FAIL no setup path for $name"
+    incr short_classes
+    continue
+  }
+  set slack [lindex $found 2]
+  set verdict [expr {$slack >= $minimum ? "PASS" : "FAIL"}]
+  puts [format "RESULT class_margin$tag %s %s %+.1f ps (at least %+.1f)" $verdict $name $slack $minimum]
+  if {$verdict eq "FAIL"} {
+    incr short_classes
+  }
+}
+if {$short_classes > 0} {
   exit 1
 }
 puts "RESULT worst_paths$tag PASS [llength $rows] [expr {[llength $rows] == 1 ? "path" : "paths"}] reported"

@@ -29,3 +29,9 @@ vars = { CLK_IC_PERIOD_PS = "1176" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_IC_PERIOD_PS = "1176" }
+
+# POWER
+# Release 2.0's power target at this grade's workload.
+[[goal]]
+figure = "power_mw"
+max = 55.0

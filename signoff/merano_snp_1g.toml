@@ -34,3 +34,9 @@ vars = { CLK_IC_PERIOD_PS = "1000" }
 [[goal]]
 figure = "period_ns"
 max = 1.000
+
+# POWER
+# Release 2.0's power target at this grade's workload.
+[[goal]]
+figure = "power_mw"
+max = 65.0
