@@ -53,3 +53,5 @@ Records, one per run that decided something, beside this table:
   set the margins, the before-and-after table and the setup loss by class.
 - r09: release 1.2 by make signoff from a fresh clone with an empty build,
   with the --release run and the views, the same figures as r08.
+- r10: release 1.2's databases of r08 timed at 1.000 ns by class, at every
+  stage and corner, before any change for release 2.0 (no flow run).
