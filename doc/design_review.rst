@@ -559,3 +559,90 @@ plan and in the flow as built.
        any class explained in the run record.
      - sign-off timing, and the worst paths by class before and after
 
+
+Rows G1 to G5 come from a review of the plan for release 2.0 (section
+Release 2.0: 1 GHz speed grade), made before any work on it, with the
+requirements, the plan, the locked limits and bench, and the 1.2 project as
+input. Each is fixed in the plan and in the project as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The grade kept every target of 1.2, among them less power than
+       53.9 mW and at most 66,000 cells with no logic added. The grade's
+       sign-off runs the workload at 1.000 ns and the SRAMs' power is per
+       edge, so r08's split scaled by 1,176/1,000 gives about 62.7 mW
+       (SRAMs alone 40.4 mW), and the RTL changes add logic.
+     - 2.0 has its own cell target (at most 70,000, every RTL change named)
+       and power targets (at most 55 mW at 850 MHz and 65 mW at 1 GHz,
+       split by group), and IR is judged at the 1 GHz power, with each
+       grade's figure in the integration notes.
+     - the power goals of both configurations, sign-off's power and IR in
+       both, the run record's before-and-after table
+   * - G2
+     - medium
+     - The grade read "both modes' constraints with clk_ic at 1,000 ps",
+       but the shift constraints put a fixed 2,000 ps budget on every clk_ic
+       port, which misses setup by more than 1 ns at that period. A period
+       variable with no default also stops the main configuration, CI's
+       early run and the flow, and a grade using ``design.json`` runs the
+       bench at 1.176 ns.
+     - The variable sets ``func``'s clk_ic period and the crossings' bound;
+       ``shift`` keeps 10 ns in both configurations; each configuration's
+       modes set the variable, and make passes it to the flow and the own
+       scripts; the grade has its own design file that differs only in
+       clk_ic's period and target.
+     - ``signoff validate`` and sign-off of both configurations in both
+       modes, ``make check-grades`` with its two bad copies, CI's early run
+       of both configurations
+   * - G3
+     - medium
+     - Detailed routing was to start with setup at SS within 5% of the
+       period (-50 ps). Nothing repairs setup after global route (the
+       setup repair margin was 0, and the ECO stage fixes slew and hold
+       only), so such a run lands near -70 ps and costs a long route and
+       one of the three attempts.
+     - Route only when setup at SS at global route covers the measured
+       loss from global route to sign-off, measured by class, and set the
+       setup repair margin from that gap (run r10: the flow's own slack
+       read 32 ps high because hold-margin pins had lost their setup
+       uncertainty, fixed in ``flow/hold_margins.tcl``; read one corner at a
+       time the largest class gap is 5.5 ps, and the margin is 10 ps).
+     - the run records' table of setup at placement, tree, global route and
+       sign-off by class
+   * - G4
+     - medium
+     - The plan gave SNP out and RSP in 360 ps inside the block; the
+       specification's rule gives 325 ps. Its remedy, port registers with
+       nothing between them and the pin, would delete the AND that gates
+       ``snp_out_flitv`` with the synchronized reset, so a valid, credit or
+       ready would stay asserted until the first clk_ic edge after
+       ``rst_ic_n`` asserts, and logic in reset could take a transfer. The
+       locked bench ignores the first two cycles after a reset.
+     - 325 ps stated. The gating stays but leaves the data path: a local
+       copy of the reset synchronizer's last stage beside each port group,
+       with its own asynchronous clear, released on the same edge. A
+       directed test outside the locked bench checks the outputs on the
+       first edges after assertion, seen failing on a copy without the
+       gating.
+     - the reset-gating test and its bad copy, and the port classes of the
+       worst-path table
+   * - G5
+     - minor
+     - SRAM read into C1 was put at about +30 ps at 1 GHz, on the macro's
+       typical-only view (218 ps clock to output, 240 ps with the 10%
+       derate). A macro slowing as much as the cells from TT to SS (1.27)
+       would take 277 ps and put the class near -7 ps.
+     - The macro read paths keep at least +40 ps at SS at 1.000 ns, and the
+       README and integration notes state that the grade's SRAM paths rest
+       on an estimated view.
+     - ``make worst-paths`` with ``--class-min`` on the SRAM class at SS in
+       the 1 GHz grade (r08's database fails it at +30.1 ps)

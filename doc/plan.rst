@@ -430,6 +430,76 @@ hold and setup at or above 0 at every corner in both modes, less power at
 the sign-off workload than 1.1's 53.9 mW, and the outline and pins of 1.1's
 abstract.
 
+Release 2.0: 1 GHz speed grade
+------------------------------
+
+Release 1.2 is signed off at 850 MHz. The application processor's
+high-performance part runs the interconnect at 1 GHz, so release 2.0 is a
+faster speed grade of the same block: one database, implemented at a clk_ic
+period of 1.000 ns in ``func`` and signed off both at 1.000 ns and at the
+specification's 1.176 ns. Function, cycle for cycle at the ports, ports, pin
+order, outline and abstract stay those of 1.1 and 1.2, so the top can take
+either grade from the same macro.
+
+What stays:
+
+- The locked testbench runs unchanged and passes at both periods: lookup
+  latency 7 cycles, one snoop per clock and one update every two clocks.
+- The port budgets stay absolute (SNP in and RSP out 470 ps, update 530 ps,
+  SNP out and RSP in 640 ps outside the block), so SNP out and RSP in leave
+  325 ps inside the block at 1.000 ns (period less outside delay less
+  35 ps), against 501 ps at 1.176 ns. Uncertainties, OCV and the SRAMs'
+  10% derate stay as they are.
+- ``shift`` keeps its 10 ns clocks and 2,000 ps port budgets in both grades.
+- No port accepts a transfer while the logic behind it is in reset: every
+  valid, credit and ready output stays gated by the synchronized
+  ``rst_ic_n``, which asserts at once.
+
+Sign-off of the grade. ``signoff/merano_snp_1g.toml`` (name
+``merano_snp_1g``) includes the same limits, whose clk_ic period of 1.176 ns
+is the longest allowed, and adds a goal of ``period_ns`` at most 1.000. Its
+design file ``design_1g.json`` differs from ``design.json`` only in clk_ic's
+period and target, so that the bench runs at 1.000 ns. Both configurations
+read the same SDC files, whose clk_ic period in ``func`` and crossing bound
+of one clk_ic period come from ``CLK_IC_PERIOD_PS``, with no default: each
+configuration's modes set it (1176 and 1000), and make passes 1000 to the
+flow and each grade's value to the own timing scripts and views.
+``make signoff`` builds the database once and signs it off in both
+configurations, each with its own record rows.
+
+Work, in order, each step proven from the reports before the run that uses
+it (measurement in run r10):
+
+1. Release 1.2's databases timed at 1.000 ns with sign-off's parasitics,
+   and at each stage with the flow's estimates, by class.
+2. RTL at the cause, cycle for cycle at the ports, only where sizing and
+   placement cannot close a path: precomputed enables and registered
+   fan-out behind the port valids, flags a stage early in the banks, and
+   the reset gating of the port outputs off the reset net's buffers, with
+   a directed test of the outputs on the first edges after ``rst_ic_n``
+   asserts. Where a register's cycle moves, the pipeline model follows.
+3. Flow at 1.000 ns: synthesis and repair at 1,000 ps, a setup repair
+   margin above the measured gap between global route and sign-off, and
+   detailed routing only when setup at global route covers that gap. The
+   balance step of the tree takes measured offsets between its estimate
+   and the routed arrivals, so that the regions' means land within 10 ps.
+4. Hold keeps the margins by class, measured again on the first routed
+   database at 1.000 ns; a last miss is fixed by the ECO stage.
+5. Power at both workloads, split by group, and IR at the 1 GHz power.
+
+Targets of release 2.0, which replace 1.2's cell and power targets and keep
+every other target of 1.2: SIGNOFF PASS in both configurations from one
+``make signoff``; SRAM read into C1 at least +40 ps at SS at 1.000 ns; at
+most 70,000 cells, 2,000 hold buffers and 35% SLVT; at most 55 mW at the
+850 MHz workload and 65 mW at the 1 GHz workload; clk_ic insertion at most
+350 ps, skew at most 80 ps, regional gate clock pins within 30 ps and the
+six regions' mean arrivals within 10 ps at SS on the routed database;
+latency 7 cycles and throughput 1000 and 500 per mille at both periods; and
+the outline and pins of 1.1's abstract. A target missed by three
+different, well-founded attempts stays on the pending list with its best
+figure and cause, and 2.0 then states the period it closes at, with 1.2 as
+the 850 MHz release.
+
 Verification
 ------------
 
