@@ -349,8 +349,18 @@ for {set round 0} {$round < 8} {incr round} {
       insert_buffer -buffer_cell $::env(CLOCK_TAP_CELL) -net [$root getName] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clk_delay_${region}_$round
-      dict set pads $region clk_delay_${region}_$round
       incr padded
+
+      # The tool appends a number to the name, so the new buffer is found
+      # among the root net's loads.
+      foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && [string match clk_delay_${region}_${round}* [[$iterm getInst] getName]]} {
+          dict set pads $region [$iterm getInst]
+        }
+      }
+      if {![dict exists $pads $region] || ![string match clk_delay_${region}_${round}* [[dict get $pads $region] getName]]} {
+        utl::error FLW 951 "The pad buffer of round $round below region $region was not found."
+      }
     }
   }
   if {$padded == 0} {
@@ -362,8 +372,7 @@ for {set round 0} {$round < 8} {incr round} {
 # The last pad of each region is sized to bring the region's mean closest to
 # the target, since one pad step is larger than the balance step.
 set pad_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-dict for {region pad_name} $pads {
-  set pad [$block findInst $pad_name]
+dict for {region pad} $pads {
   set best_size ""
   set best_error 1e9
   foreach size $pad_sizes {
