@@ -159,6 +159,20 @@ model:
 	python3 -c 'import pytest' 2> /dev/null || python3 -m pip install -q pytest
 	bash model/run_models.sh
 
+# RESET GATING
+# The valid, credit and ready outputs must be low from the moment rst_ic_n
+# asserts, at both grades' periods, and a copy of the RTL without the
+# gating must fail.
+.PHONY: reset-gating
+
+reset-gating:
+	tests/reset_gating/run.sh --period-ns 1.0 --work build/own/reset_gating_1.0
+	tests/reset_gating/run.sh --period-ns 1.176 --work build/own/reset_gating_1.176
+	@echo "reset-gating: the copy without the gating must fail"
+	tests/reset_gating/run.sh --patch tests/cases/own/reset_gating_ungated.patch --work build/own/reset_gating_ungated \
+	  > build/own/reset_gating_ungated.log 2>&1; status=$$?; tail -n 1 build/own/reset_gating_ungated.log; \
+	  test $$status -ne 0 && grep -q 'before any edge after rst_ic_n asserted' build/own/reset_gating_ungated.log
+
 # SPEED GRADES
 # The 1 GHz grade's design file and configuration must differ from the
 # 850 MHz grade's only in clk_ic's period. The check must reject a design
@@ -186,7 +200,7 @@ check-grades:
 
 # CI
 # Every step runs even after a failure, so that one run shows them all.
-CI_STEPS = check-grades bench global-place ci-checks early early-1g check-floorplan
+CI_STEPS = check-grades reset-gating bench global-place ci-checks early early-1g check-floorplan
 
 ci:
 	@passed=0; failed=""; \

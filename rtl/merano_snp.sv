@@ -62,14 +62,21 @@ module merano_snp #(
 );
 
   // RESETS
+  // The valid, credit and ready outputs of each port group are gated by a
+  // copy of clk_ic's synchronized reset of their own.
   logic ic_rst_n;
+  logic snp_in_rst_n;
+  logic rsp_out_rst_n;
+  logic upd_rst_n;
+  logic snp_out_rst_n;
+  logic rsp_in_rst_n;
   logic h_rst_n;
   logic aon_rst_n;
 
-  snp_rst_sync u_rst_ic (
+  snp_rst_sync #(.WIDTH(6)) u_rst_ic (
     .clk       (clk_ic),
     .rst_n_in  (rst_ic_n),
-    .rst_n_out (ic_rst_n)
+    .rst_n_out ({rsp_in_rst_n, snp_out_rst_n, upd_rst_n, rsp_out_rst_n, snp_in_rst_n, ic_rst_n})
   );
 
   snp_rst_sync u_rst_h (
@@ -205,6 +212,9 @@ module merano_snp #(
   logic                 rsp_in_primed;
   logic                 replay_busy;
   logic                 response_busy;
+  logic                 snoop_arrived;
+  logic                 update_arrived;
+  logic                 response_arrived;
 
   logic                 need_cluster;
   logic                 queue_full;
@@ -246,6 +256,7 @@ module merano_snp #(
     .clk               (clk_ic),
     .gclk              (north_clk),
     .rst_n             (ic_rst_n),
+    .port_rst_n        (snp_in_rst_n),
     .init_done         (init_done),
     .snp_in_flitv      (snp_in_flitv),
     .snp_in_flit       (snp_in_flit),
@@ -261,6 +272,7 @@ module merano_snp #(
     .fifo_freed        (snoop_freed),
     .update_next_valid (update_next_valid),
     .update_freed      (update_freed),
+    .arrived           (snoop_arrived),
     .busy              (snoop_busy)
   );
 
@@ -268,6 +280,7 @@ module merano_snp #(
     .clk              (clk_ic),
     .gclk             (north_clk),
     .rst_n            (ic_rst_n),
+    .port_rst_n       (upd_rst_n),
     .init_done        (init_done),
     .upd_valid        (upd_valid),
     .upd_ready        (upd_ready),
@@ -284,6 +297,7 @@ module merano_snp #(
     .fifo_freed       (update_freed),
     .snoop_next_valid (snoop_next_valid),
     .snoop_freed      (snoop_freed),
+    .arrived          (update_arrived),
     .busy             (update_busy)
   );
 
@@ -347,6 +361,7 @@ module merano_snp #(
     .update_busy       (update_busy),
     .replay_busy       (replay_busy),
     .response_busy     (response_busy),
+    .arrived           ({response_arrived, update_arrived, snoop_arrived}),
     .bank_enable       (bank_enable),
     .north_enable      (north_enable)
   );
@@ -505,6 +520,7 @@ module merano_snp #(
     .clk           (clk_ic),
     .gclk          (north_clk),
     .rst_n         (ic_rst_n),
+    .port_rst_n    (snp_out_rst_n),
     .ahead_line       (ahead_line),
     .ahead_opcode     (ahead_opcode),
     .ahead_ret_to_src (ahead_ret_to_src),
@@ -551,6 +567,8 @@ module merano_snp #(
     .clk           (clk_ic),
     .gclk          (north_clk),
     .rst_n         (ic_rst_n),
+    .rsp_out_rst_n (rsp_out_rst_n),
+    .rsp_in_rst_n  (rsp_in_rst_n),
     .init_done     (init_done),
     .send_ok       (send_ok),
     .session_end   (session_end),
@@ -566,6 +584,7 @@ module merano_snp #(
     .rsp_in_lcrdv  (rsp_in_lcrdv),
     .rsp_in_primed (rsp_in_primed),
     .inval_done    (inval_done),
+    .arrived       (response_arrived),
     .busy          (response_busy)
   );
 

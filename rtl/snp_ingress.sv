@@ -3,6 +3,7 @@ module snp_ingress (
   input  logic            clk,
   input  logic            gclk,
   input  logic            rst_n,
+  input  logic            port_rst_n,    // copy of rst_n for snp_in_lcrdv
   input  logic            init_done,
 
   // SNP IN
@@ -25,12 +26,15 @@ module snp_ingress (
   input  logic [3:0]      update_next_valid,
   input  logic [3:0]      update_freed,
 
+  output logic            arrived,       // a flit was captured on the last edge
   output logic            busy
 );
 
   // CAPTURE
   // The capture register holds a flit for one cycle. It issues from there
-  // when the FIFO is empty, else it moves into the FIFO.
+  // when the FIFO is empty, else it moves into the FIFO. It loads on every
+  // edge, so that snp_in_flitv drives no enable across the flit, and every
+  // reader qualifies it with capture_valid_q.
   logic        capture_valid_q;
   logic [62:0] capture_entry_q;
   logic [3:0]  capture_older_q;
@@ -57,10 +61,8 @@ module snp_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (snp_in_flitv) begin
-      capture_entry_q <= flit_entry;
-      capture_older_q <= update_next_valid;
-    end
+    capture_entry_q <= flit_entry;
+    capture_older_q <= update_next_valid;
   end
 
   // FIFO
@@ -188,22 +190,26 @@ module snp_ingress (
   logic       credit_q;
   logic [2:0] held;
   logic       grant;
+  logic [2:0] outstanding_kept;
 
   assign held  = outstanding_q + 3'(capture_valid_q) + 3'(valid_q[0]) + 3'(valid_q[1]) + 3'(valid_q[2]) + 3'(valid_q[3]);
   assign grant = init_done && (held < 3'd4);
+
+  assign outstanding_kept = outstanding_q + 3'(grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= '0;
       credit_q      <= 1'b0;
     end else begin
-      outstanding_q <= outstanding_q + 3'(grant) - 3'(snp_in_flitv);
+      outstanding_q <= snp_in_flitv ? outstanding_kept - 3'd1 : outstanding_kept;
       credit_q      <= grant;
     end
   end
 
-  assign snp_in_lcrdv = credit_q && rst_n;
+  assign snp_in_lcrdv = credit_q && port_rst_n;
 
-  assign busy = snp_in_flitv || capture_valid_q || stored;
+  assign arrived = capture_valid_q;
+  assign busy    = capture_valid_q || stored;
 
 endmodule

@@ -7,6 +7,7 @@ module snp_replay #(
   input  logic            clk,
   input  logic            gclk,
   input  logic            rst_n,
+  input  logic            port_rst_n,     // copy of rst_n for snp_out_flitv
 
   // SNOOPS FROM THE TRACKER
   input  logic [33:0]     ahead_line,     // the snoop in R
@@ -245,7 +246,7 @@ module snp_replay #(
     end
   end
 
-  assign snp_out_flitv = flitv_q && rst_n;
+  assign snp_out_flitv = flitv_q && port_rst_n;
   assign snp_out_flit  = flit_q;
 
   // SNP-OUT CREDITS

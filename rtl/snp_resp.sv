@@ -6,6 +6,8 @@ module snp_resp #(
   input  logic        clk,
   input  logic        gclk,
   input  logic        rst_n,
+  input  logic        rsp_out_rst_n,     // copy of rst_n for rsp_out_flitv
+  input  logic        rsp_in_rst_n,      // copy of rst_n for rsp_in_lcrdv
   input  logic        init_done,
   input  logic        send_ok,
   input  logic        session_end,
@@ -28,6 +30,7 @@ module snp_resp #(
 
   output logic        rsp_in_primed,     // SNP out may send
   output logic        inval_done,
+  output logic        arrived,           // a flit was captured on the last edge
   output logic        busy
 );
 
@@ -45,7 +48,9 @@ module snp_resp #(
   endfunction
 
   // RSP IN CAPTURE
-  // Responses to the block's own invalidations are absorbed here.
+  // Responses to the block's own invalidations are absorbed here. The flit
+  // register loads on every edge, so that rsp_in_flitv drives no enable
+  // across the bus. Every reader qualifies it with capture_valid_q.
   logic        capture_valid_q;
   logic [55:0] capture_flit_q;
   logic        absorb;
@@ -60,9 +65,7 @@ module snp_resp #(
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_in_flitv) begin
-      capture_flit_q <= rsp_in_flit;
-    end
+    capture_flit_q <= rsp_in_flit;
   end
 
   assign absorb     = capture_valid_q && (capture_flit_q[10:4] == PROXY_NID);
@@ -213,7 +216,7 @@ module snp_resp #(
     end
   end
 
-  assign rsp_out_flitv = flitv_q && rst_n;
+  assign rsp_out_flitv = flitv_q && rsp_out_rst_n;
   assign rsp_out_flit  = flit_q;
 
   always_ff @(posedge clk) begin
@@ -236,6 +239,8 @@ module snp_resp #(
   logic       primed_q;
   logic [2:0] held;
   logic       grant_credit;
+  logic [2:0] outstanding_kept;
+  logic [2:0] outstanding_used;
 
   always_comb begin
     held = outstanding_q + 3'(capture_valid_q);
@@ -245,6 +250,10 @@ module snp_resp #(
   end
 
   assign grant_credit = init_done && session_q && !session_end && (held < 3'd4);
+
+  // Both counts are ready before rsp_in_flitv, which only picks one.
+  assign outstanding_kept = outstanding_q + 3'(grant_credit);
+  assign outstanding_used = outstanding_kept - 3'(outstanding_q != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,15 +268,16 @@ module snp_resp #(
       if (session_end) begin
         outstanding_q <= '0;
       end else begin
-        outstanding_q <= outstanding_q + 3'(grant_credit) - 3'(rsp_in_flitv && (outstanding_q != 3'd0));
+        outstanding_q <= rsp_in_flitv ? outstanding_used : outstanding_kept;
       end
     end
   end
 
   assign rsp_in_primed = primed_q;
 
-  assign rsp_in_lcrdv = credit_q && rst_n;
+  assign rsp_in_lcrdv = credit_q && rsp_in_rst_n;
 
-  assign busy = rsp_in_flitv || capture_valid_q || in_stored || own_stored;
+  assign arrived = capture_valid_q;
+  assign busy    = capture_valid_q || in_stored || own_stored;
 
 endmodule

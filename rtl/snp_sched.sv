@@ -78,6 +78,7 @@ module snp_sched (
   input  logic                 update_busy,
   input  logic                 replay_busy,
   input  logic                 response_busy,
+  input  logic [2:0]           arrived,         // capture registers of SNP in, update and RSP in
   output logic [3:0]           bank_enable,
   output logic                 north_enable
 );
@@ -314,6 +315,7 @@ module snp_sched (
   // Gates stay open through reset so that gated flops see their synchronous reset.
   logic [3:0] bank_wanted;
   logic       north_wanted;
+  logic       north_enable_q;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_wanted
     assign bank_wanted[bank] = init_busy_q || bank_busy[bank] || look_valid[bank] || rmw_valid[bank] ||
@@ -328,12 +330,18 @@ module snp_sched (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_enable  <= '1;
-      north_enable <= 1'b1;
+      bank_enable    <= '1;
+      north_enable_q <= 1'b1;
     end else begin
-      bank_enable  <= bank_wanted;
-      north_enable <= north_wanted;
+      bank_enable    <= bank_wanted;
+      north_enable_q <= north_wanted;
     end
   end
+
+  // A transfer at a port opens the north gate for the next edge. The capture
+  // registers already hold that transfer's valid, so the port valids join
+  // here, after their flops, and not in front of north_enable_q. Both are
+  // registers, so the enable is still ready early in the cycle.
+  assign north_enable = north_enable_q || (|arrived);
 
 endmodule

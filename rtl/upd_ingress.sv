@@ -3,6 +3,7 @@ module upd_ingress (
   input  logic            clk,
   input  logic            gclk,
   input  logic            rst_n,
+  input  logic            port_rst_n,    // copy of rst_n for upd_ready
   input  logic            init_done,
 
   // UPDATE PORT
@@ -26,6 +27,7 @@ module upd_ingress (
   input  logic [3:0]      snoop_next_valid,
   input  logic [3:0]      snoop_freed,
 
+  output logic            arrived,       // an update was accepted on the last edge
   output logic            busy
 );
 
@@ -46,11 +48,11 @@ module upd_ingress (
     end
   end
 
+  // The data register loads on every edge, so that upd_valid drives no
+  // enable across the bus. Every reader qualifies it with capture_valid_q.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      capture_entry_q <= upd_data[40:0];
-      capture_older_q <= snoop_next_valid;
-    end
+    capture_entry_q <= upd_data[40:0];
+    capture_older_q <= snoop_next_valid;
   end
 
   // FIFO
@@ -183,20 +185,27 @@ module upd_ingress (
   // READY
   // Ready is a register, so it must leave a place for an update accepted
   // in the cycle in which it is computed.
+  // The places held before this cycle's transfer are counted first, so
+  // that upd_valid only picks between two ready results.
   logic [2:0] held;
+  logic       room_kept;
+  logic       room_used;
 
-  assign held = 3'(capture_valid_q) + 3'(valid_q[0]) + 3'(valid_q[1]) + 3'(valid_q[2]) + 3'(valid_q[3]) + 3'(accept);
+  assign held      = 3'(capture_valid_q) + 3'(valid_q[0]) + 3'(valid_q[1]) + 3'(valid_q[2]) + 3'(valid_q[3]);
+  assign room_kept = init_done && (held < 3'd4);
+  assign room_used = init_done && (held < 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= init_done && (held < 3'd4);
+      ready_q <= accept ? room_used : room_kept;
     end
   end
 
-  assign upd_ready = ready_q && rst_n;
+  assign upd_ready = ready_q && port_rst_n;
 
-  assign busy = accept || capture_valid_q || stored;
+  assign arrived = capture_valid_q;
+  assign busy    = capture_valid_q || stored;
 
 endmodule

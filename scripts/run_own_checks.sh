@@ -64,6 +64,12 @@ design=${OWN_CHECKS_DESIGN:-design.json}
 run xcheck_icarus "RTL of $design" scripts/xcheck/run_xcheck.sh --design "$design" --frontend icarus --work "$logs/xcheck_icarus"
 run xcheck_yosys "RTL of $design" scripts/xcheck/run_xcheck.sh --design "$design" --frontend yosys --work "$logs/xcheck_yosys"
 
+# RESET GATING OF THE PORT OUTPUTS
+for period in 1.0 1.176; do
+  run reset_gating_$period "RTL of $design at $period ns" \
+    tests/reset_gating/run.sh --design "$design" --period-ns $period --work "$logs/reset_gating_$period"
+done
+
 # SCAN SHIFT
 run scan_shift "$(basename "$netlist")" scripts/scan_shift/run_scan_shift.sh --self-test --work "$logs/scan_shift" "$netlist"
 
