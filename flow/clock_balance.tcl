@@ -351,16 +351,12 @@ for {set round 0} {$round < 8} {incr round} {
         -buffer_name clk_delay_${region}_$round
       incr padded
 
-      # The tool appends a number to the name, so the new buffer is found
-      # among the root net's loads.
-      foreach iterm [$root getITerms] {
-        if {[$iterm isInputSignal] && [string match clk_delay_${region}_${round}* [[$iterm getInst] getName]]} {
-          dict set pads $region [$iterm getInst]
-        }
-      }
-      if {![dict exists $pads $region] || ![string match clk_delay_${region}_${round}* [[dict get $pads $region] getName]]} {
+      # The tool appends a number to the name that it is given.
+      set found [get_cells -quiet clk_delay_${region}_${round}*]
+      if {[llength $found] != 1} {
         utl::error FLW 951 "The pad buffer of round $round below region $region was not found."
       }
+      dict set pads $region [sta::sta_to_db_inst $found]
     }
   }
   if {$padded == 0} {
