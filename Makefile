@@ -149,6 +149,20 @@ check-chains-selftest:
 	  test $$status -ne 0 && grep -q "^RESULT $$rule FAIL" $(CHECK_DIR)/check_chains_$$case.log || exit 1; \
 	done
 
+# PORT VALID FAN-OUT
+# No port valid or credit may reach its logic through a small buffer with
+# many loads. The rule must fail the same database with no load allowed.
+.PHONY: port-fanout port-fanout-selftest
+
+port-fanout:
+	openroad -no_init -no_splash -exit -python scripts/port_fanout.py --db $(CHAINS_DB)
+
+port-fanout-selftest:
+	mkdir -p build/own
+	openroad -no_init -no_splash -exit -python scripts/port_fanout.py --db $(CHAINS_DB) --max-small-loads 0 \
+	  > build/own/port_fanout_selftest.log 2>&1; status=$$?; tail -n 1 build/own/port_fanout_selftest.log; \
+	  test $$status -ne 0 && grep -q '^RESULT port_fanout FAIL .* drives [0-9]* loads' build/own/port_fanout_selftest.log
+
 # VERIFICATION
 bench:
 	signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
@@ -538,6 +552,7 @@ signoff: final
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory check-chains CHAINS_DB=$(RESULTS)/4_cts.odb || status=1; \
 	$(MAKE) --no-print-directory check-chains-selftest || status=1; \
+	$(MAKE) --no-print-directory port-fanout-selftest || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	exit $$status
 

@@ -76,4 +76,7 @@ run scan_shift "$(basename "$netlist")" scripts/scan_shift/run_scan_shift.sh --s
 # SCAN CHAINS
 run chains "$(basename "$database")" openroad -no_init -no_splash -exit -python scripts/check_chains.py --db "$database"
 
+# PORT VALID FAN-OUT
+run port_fanout "$(basename "$database")" openroad -no_init -no_splash -exit -python scripts/port_fanout.py --db "$database"
+
 exit $failed
