@@ -132,16 +132,26 @@ module snp_bank #(
   logic        c1_macro_q;
   logic [7:0]  c1_row_q;
   logic [23:0] c1_tag_q;
-  logic [1:0]  c1_lane_q;
-  logic [1:0]  c1_op_q;
+  logic        c1_fill_q;
+  logic [1:0][3:0] c1_named_q;             // RMW of this macro and lane
   logic [31:0] c1_new_word_q;
   logic [5:0]  c1_new_syndrome_q;
+
+  logic [1:0][3:0] read_named;
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_read_named
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign read_named[macro][lane] = read_valid_q && !read_lookup_q && (read_macro_q == macro) && (read_lane_q == lane);
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       c1_valid_q <= 1'b0;
+      c1_named_q <= '0;
     end else begin
       c1_valid_q <= read_valid_q;
+      c1_named_q <= read_named;
     end
   end
 
@@ -150,8 +160,7 @@ module snp_bank #(
     c1_macro_q        <= read_macro_q;
     c1_row_q          <= read_row_q;
     c1_tag_q          <= read_tag_q;
-    c1_lane_q         <= read_lane_q;
-    c1_op_q           <= read_op_q;
+    c1_fill_q         <= (read_op_q == OP_FILL);
     c1_new_word_q     <= new_word;
     c1_new_syndrome_q <= new_syndrome;
   end
@@ -163,7 +172,7 @@ module snp_bank #(
   logic [1:0][127:0]    macro_wdata;
   logic [1:0][127:0]    macro_rdata;
   logic [1:0]           write_valid_q;     // write register
-  logic [1:0]           write_scrub_q;
+  logic [1:0]           scrub_fresh_q;     // write register holds a scrub
   logic [1:0][7:0]      write_row_q;
   logic [1:0][ROW-1:0]  write_data_q;
   logic [1:0][1:0]      buffer_valid_q;    // write buffer, place 0 leaves first
@@ -178,7 +187,7 @@ module snp_bank #(
   logic [1:0]           ce_found;
   logic [7:0]           way_ce;
   logic [7:0]           way_ue;
-  logic                 named_modify;
+  logic [7:0]           way_holds;
 
   snp_sram u_sram0 (
     .clk   (gclk),
@@ -232,6 +241,8 @@ module snp_bank #(
     // taken here, newest first. The only row that can change later is the
     // result of the operation one ahead, which C2 takes from the write register.
     logic [ROW-1:0] decoded;
+    logic           forward_hit;
+    logic [ROW-1:0] forward_value;
     logic [ROW-1:0] forward_data;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_read_lane
@@ -242,18 +253,26 @@ module snp_bank #(
       );
     end
 
+    // Select and data are built from registers alone to leave the macro read
+    // one mux before C1.
     always_comb begin
-      forward_data = decoded;
+      forward_hit   = 1'b0;
+      forward_value = buffer_data_q[0];
       if (buffer_valid_q[macro][0] && (buffer_row_q[0] == read_row_q)) begin
-        forward_data = buffer_data_q[0];
+        forward_hit   = 1'b1;
+        forward_value = buffer_data_q[0];
       end
       if (buffer_valid_q[macro][1] && (buffer_row_q[1] == read_row_q)) begin
-        forward_data = buffer_data_q[1];
+        forward_hit   = 1'b1;
+        forward_value = buffer_data_q[1];
       end
       if (write_valid_q[macro] && (write_row_q[macro] == read_row_q)) begin
-        forward_data = write_data_q[macro];
+        forward_hit   = 1'b1;
+        forward_value = write_data_q[macro];
       end
     end
+
+    assign forward_data = forward_hit ? forward_value : decoded;
 
     always_ff @(posedge gclk) begin
       c1_data_q[macro] <= forward_data;
@@ -282,7 +301,7 @@ module snp_bank #(
     for (genvar lane = 0; lane < 4; lane++) begin : g_merge_lane
       logic named;
 
-      assign named = rmw_take[macro] && named_modify && (c1_lane_q == lane);
+      assign named = c1_named_q[macro][lane] && (c1_fill_q || way_holds[4*macro + lane]);
 
       // A lane written back keeps only an uncorrectable syndrome. A lookup
       // that takes no scrub keeps every syndrome, because the late forward
@@ -298,12 +317,12 @@ module snp_bank #(
     always_ff @(posedge gclk) begin
       if (!rst_n) begin
         write_valid_q[macro]  <= 1'b0;
-        write_scrub_q[macro]  <= 1'b0;
+        scrub_fresh_q[macro]  <= 1'b0;
         buffer_valid_q[macro] <= '0;
         wrote_q[macro]        <= 1'b0;
       end else begin
         write_valid_q[macro] <= rmw_take[macro] || scrub_take[macro];
-        write_scrub_q[macro] <= !rmw_take[macro];
+        scrub_fresh_q[macro] <= scrub_take[macro];
         wrote_q[macro]       <= write_now[macro];
         if (write_from_buffer && !buffer_push) begin
           buffer_valid_q[macro] <= {1'b0, buffer_valid_q[macro][1]};
@@ -332,27 +351,10 @@ module snp_bank #(
   end
 
   // C2 CHECK AND COMPARE
-  logic [7:0]      way_error;
-  logic [7:0]      way_holds;
-  logic [7:0][1:0] way_state;
-  logic [7:0][5:0] way_syndrome;
-
-  for (genvar way = 0; way < 8; way++) begin : g_way
-    logic [25:0] data_bits;
-
-    assign data_bits         = row_data[way / 4][32*(way % 4) +: 26];
-    assign way_syndrome[way] = row_data[way / 4][128 + 6*(way % 4) +: 6];
-    assign way_state[way]    = data_bits[25:24];
-    assign way_ce[way]       = way_syndrome[way][5];
-    assign way_ue[way]       = !way_syndrome[way][5] && (way_syndrome[way][4:0] != 5'd0);
-    assign way_error[way]    = way_ce[way] || way_ue[way];
-    assign way_holds[way]    = !way_ue[way] && (way_state[way] != 2'd0) && (data_bits[23:0] == c1_tag_q);
-  end
-
-  // C2 NAMED LANE
-  // An RMW compares its named lane in both macros and on both sources in
-  // parallel, so the merge does not wait for the late forward mux.
-  function automatic logic lane_holds(input logic [ROW-1:0] row, input logic [1:0] lane, input logic [23:0] tag);
+  // Every way is compared on both sources and the late forward picks the
+  // result. This keeps the row mux off the compare and off the merge of the
+  // named lane.
+  function automatic logic lane_holds(input logic [ROW-1:0] row, input int lane, input logic [23:0] tag);
     logic [25:0] word;
     logic [5:0]  syndrome;
     word       = row[32*lane +: 26];
@@ -360,14 +362,23 @@ module snp_bank #(
     lane_holds = (syndrome[5] || (syndrome[4:0] == 5'd0)) && (word[25:24] != 2'd0) && (word[23:0] == tag);
   endfunction
 
-  logic [1:0] named_holds;
+  logic [7:0]      way_error;
+  logic [7:0][1:0] way_state;
+  logic [7:0][5:0] way_syndrome;
 
-  for (genvar macro = 0; macro < 2; macro++) begin : g_named
-    assign named_holds[macro] = late_match_q[macro] ? lane_holds(write_data_q[macro], c1_lane_q, c1_tag_q)
-                                                    : lane_holds(c1_data_q[macro], c1_lane_q, c1_tag_q);
+  for (genvar way = 0; way < 8; way++) begin : g_way
+    logic read_holds;
+    logic late_holds;
+
+    assign way_syndrome[way] = row_data[way / 4][128 + 6*(way % 4) +: 6];
+    assign way_state[way]    = row_data[way / 4][32*(way % 4) + 24 +: 2];
+    assign way_ce[way]       = way_syndrome[way][5];
+    assign way_ue[way]       = !way_syndrome[way][5] && (way_syndrome[way][4:0] != 5'd0);
+    assign way_error[way]    = way_ce[way] || way_ue[way];
+    assign read_holds        = lane_holds(c1_data_q[way / 4], way % 4, c1_tag_q);
+    assign late_holds        = lane_holds(write_data_q[way / 4], way % 4, c1_tag_q);
+    assign way_holds[way]    = late_match_q[way / 4] ? late_holds : read_holds;
   end
-
-  assign named_modify = (c1_op_q == OP_FILL) || named_holds[c1_macro_q];
 
   // LOOKUP OUTCOME
   logic       any_hit;
@@ -451,7 +462,7 @@ module snp_bank #(
   end
 
   // SCHEDULER FEEDBACK
-  assign scrub_fresh = write_valid_q & write_scrub_q;
+  assign scrub_fresh = scrub_fresh_q;
   assign wrote       = wrote_q;
 
   assign busy = read_valid_q || c1_valid_q || result_valid || ecc_valid || scrub_drop ||
