@@ -22,6 +22,7 @@ and total negative slack are counted per class, each endpoint once::
   C2 ECC and merge               -139.3      444   -17,529
   replay CAM and allocation      +260.4        0         0
   regional gate enables          +502.9        0         0
+  bank feedback to S1             -44.4       58      -874
   ports, SNP in                    +0.7        0         0
   ports, RSP out                  +54.1        0         0
   ports, update                   -13.3       10      -110
@@ -31,7 +32,10 @@ and total negative slack are counted per class, each endpoint once::
   bounded crossings              +474.7        0         0
   all endpoints                               561   -22,449
 
-The classes hold 504 of the 561 failing endpoints. At TT only RSP in fails
+The class "bank feedback to S1" (from a bank register into the
+scheduler, the update ingress, the snoop ingress or the queue) was added to
+the table after a first reading left 58 failing endpoints outside the
+classes; one endpoint falls in two classes. At TT only RSP in fails
 (-22.3 ps, 16 endpoints), because the outside budget of 640 ps does not
 shrink with the cells, and at FF nothing fails. Hold does not depend on the
 period and stays at +27.0, +14.9 and +5.9 ps at SS, TT and FF.
@@ -47,6 +51,7 @@ at the register clock pins)::
   SNP in            753 (input)         8 cells, 389     49     INVx1 79, AND5x1 66, AND4x1 62    242
   SRAM read into C1 259 + 240 (macro)   13 cells, 641    12     INVx1 77, NAND2x1 71, XOR2x2 68   226
   C2 compare        289 + 98 (SDFHx1)   12 cells, 719    86     OR4x1 93, BUFx2 93, BUFx3 77      245
+  bank feedback     285 + 127 (SDFHx1)  15 cells, 791    27     OA21x2 123, BUFx3 88, OAI21x1 81  238
 
 - C2 ECC and merge runs from ``u_bank0.c1_lane_q[1]`` to
   ``u_bank0.write_data_q[31]``: the named lane's select, the late forward
@@ -64,6 +69,10 @@ at the register clock pins)::
 - SNP in runs from ``snp_in_flitv`` to ``u_sched.north_enable``.
 - SRAM read into C1 keeps +30.1 ps, short of the +40 ps that the grade's
   SRAM paths must keep on an estimated macro view.
+- Bank feedback runs from ``u_bank3.write_valid_q[0]`` (its QN with a
+  fan-out of nine) through the scrub qualifier and S1's issue logic into
+  ``u_sched.pending[9]``, launched 47 ps later than it is captured, since
+  bank 3's clock arrives that much after the north region's.
 
 Setup by stage and class
 ------------------------
@@ -136,8 +145,6 @@ What follows
   the north gate enable, and the reset gating of the valid, credit and
   ready outputs, which must leave the reset net's buffers. SRAM read into
   C1 and C2 compare need margin too.
-- 57 failing endpoints lie outside the classes and are named with the RTL
-  changes.
 
 Not run: the shift mode at 1.000 ns (its clocks stay at 10 ns in both
 grades), and hold by class, which does not depend on the period.

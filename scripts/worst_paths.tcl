@@ -261,6 +261,8 @@ if {$setup} {
       [list -to [find_cells u_replay.match_q*]] \
       [list -from [find_cells {u_replay.match_q* u_replay.written_q* u_replay.same_line_q* u_replay.r_clean_q* u_replay.r_cluster_q*}]]] \
     "regional gate enables" [list [list -to [get_pins -quiet u_icg_*.u_icg/ENA]]] \
+    "bank feedback to S1" [list [list -from [find_cells u_bank*.*] \
+      -to [find_cells {u_sched.* u_upd_ingress.* u_snp_ingress.* u_replay.*}]]] \
   ]
 
   set port_groups {
