@@ -332,6 +332,17 @@ session may go on, and are dropped when the session ends (``wake_ack`` seen
 low). RSP-in credits are counted as returned at the same point, and flits on
 RSP in are accepted until then.
 
+The grant rises at the third ``clk_aon`` edge after ``wake_ack`` rises (two
+synchronizer stages and the grant register) and reaches clk_ic through two
+more stages. The block then opens its session, grants all four RSP-in
+credits one per cycle and sends its first SNP-out flit about eleven
+clk_ic edges after the grant's edge, if it holds an SNP-out credit. Both
+counts are fixed, so the wait from ``wake_ack`` to the first flit is about
+two to three ``clk_aon`` periods plus eleven clk_ic cycles at either clock grade,
+and longer in clk_ic cycles at 1 GHz than at 850 MHz. RSP-in credits
+granted after ``wake_ack`` falls and before the block sees it low belong
+to the ended session, and the cluster drops them.
+
 ``wake_drained`` is high while the block sees the cluster online, no logged
 invalidation is queued or outstanding, and ``STATUS.SHADOW_LOST`` is clear.
 After ``rst_ic_n`` it stays low until the block has seen ``wake_ack`` low, as
