@@ -238,17 +238,22 @@ cts: place
 	  sh -c "$(ORFS) clean_cts clean_route clean_finish && $(ORFS) do-cts"
 
 # ROUTING
-# Global route stops the stage on overflow, before detailed routing.
-route: cts
-	$(STAGE) route $(RESULTS)/5_route.odb build/flow/stamps/cts.sha256 flow/route.mk flow/route.tcl -- \
-	  sh -c "$(ORFS) clean_route clean_finish && $(ORFS) do-route"
+# Global route is a stage of its own, where ideas are judged before a
+# detailed route is started. It stops on overflow.
+groute: cts
+	$(STAGE) groute $(RESULTS)/5_1_grt.odb build/flow/stamps/cts.sha256 flow/route.mk flow/route.tcl -- \
+	  sh -c "$(ORFS) clean_route clean_finish && $(ORFS) do-5_1_grt"
+
+route: groute
+	$(STAGE) route $(RESULTS)/5_route.odb build/flow/stamps/groute.sha256 -- \
+	  sh -c "$(ORFS) clean_finish && $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # FINAL
 final: route
 	$(STAGE) final $(RESULTS)/6_final.gds build/flow/stamps/route.sha256 flow/final_report.tcl -- \
 	  sh -c "$(ORFS) clean_finish && $(ORFS) do-finish do-gds"
 
-.PHONY: cts route final
+.PHONY: cts groute route final
 
 
 # VIEWS
