@@ -97,18 +97,22 @@ foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_c
   }
 }
 
+# Each new uncertainty invalidates the arrivals, so every pin's clock is
+# read before the first one is set.
+set pin_setup [dict create]
 foreach {pin class} $pin_class {
-  set clock_pin [get_pins $pin]
-  set pin_clocks [get_property $clock_pin clocks]
+  set pin_clocks [get_property [get_pins $pin] clocks]
   if {[llength $pin_clocks] == 0} {
     utl::error FLW 944 "No clock reaches $pin, which takes a hold margin."
   }
-  set pin_setup 0.0
+  dict set pin_setup $pin 0.0
   foreach clock $pin_clocks {
-    set pin_setup [expr {max($pin_setup, $setup_uncertainty([get_full_name $clock]))}]
+    dict set pin_setup $pin [expr {max([dict get $pin_setup $pin], $setup_uncertainty([get_full_name $clock]))}]
   }
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra($class)}] $clock_pin
-  set_clock_uncertainty -setup $pin_setup $clock_pin
+}
+foreach {pin class} $pin_class {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra($class)}] [get_pins $pin]
+  set_clock_uncertainty -setup [dict get $pin_setup $pin] [get_pins $pin]
 }
 utl::report [format "Hold margins: %d same-leaf, %d cross-leaf and %d port scan hops, %d port data endpoints;\
   margin %s ps, cross-leaf %s ps, ports %s ps" $class_count(same_leaf) $class_count(cross_leaf) $class_count(port) \
