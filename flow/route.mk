@@ -20,15 +20,18 @@ export CTS_SDC_FILE           = $(FLOW_DIR)/flow.sdc
 export CLOCK_TRUNK_CELL         = BUFx12f_ASAP7_75t_SL
 export CLOCK_TAP_CELL           = BUFx4f_ASAP7_75t_SL
 export CLOCK_GATE_BALANCE_PS    = 15
-export CLOCK_REGION_BALANCE_PS  = 10
+export CLOCK_REGION_BALANCE_PS  = 5
 
 # Offsets added to each region's estimated mean flop arrival before the
 # regions are balanced. Each is the region's routed mean at SS (own clock
 # report on the final database with its SPEF) less the balance step's last
 # estimate, less the mean of those gaps over the regions. Measured on run
-# r08, whose regions were balanced within 10 ps by estimate and came out
-# 24.4 ps apart when routed, bank 3 earliest.
-export CLOCK_REGION_OFFSETS_PS  = bank0 7.0 bank1 6.6 bank2 2.1 bank3 -13.7 north -0.8 ungated_west -1.5 ungated_east -1.5
+# r11, the first routed database at 1.000 ns, whose regions were balanced
+# within 6.2 ps on offsets from r08 and came out 12.5 ps apart, bank 1
+# earliest and bank 3 latest. The regions within 10 ps of the latest were
+# left unpadded there, so the step is 5 ps, and the last pad's size sets
+# the finer step.
+export CLOCK_REGION_OFFSETS_PS  = bank0 1.7 bank1 3.4 bank2 1.2 bank3 -6.1 north -1.8 ungated_west 1.6 ungated_east 1.6
 export CLOCK_SRAM_LEAD_PS       = 20
 export CTS_BUF_LIST             = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF             = BUFx12f_ASAP7_75t_SL
