@@ -342,17 +342,24 @@ dict for {root chains} $root_chains {
 
   # CHAIN ENDS
   # The allowed flop of the chain's last leaf nearest to scan_out moves to
-  # the end, so the leaf is still left once.
+  # the end, so the leaf is still left once. Where the last leaf has no
+  # allowed flop, the whole leaf that holds the allowed flop nearest to
+  # scan_out moves to the end of the chain, which keeps every leaf in one
+  # run.
   foreach flops $best_parts chain $chains {
     set end [lindex [dict get $pins $chain] 1]
     set last_leaf [lindex $flops end 3]
     set allowed [reorder_end_flops [lsearch -all -inline -exact -index 3 $flops $last_leaf] $crossing_patterns]
     if {[llength $allowed] == 0} {
-      utl::warn FLW 935 "Scan chain $chain: no flop of its last leaf $last_leaf may end it, the nearest allowed flop does."
-      set allowed [reorder_end_flops $flops $crossing_patterns]
-    }
-    if {[llength $allowed] == 0} {
-      utl::error FLW 936 "Scan chain $chain has no flop that may end it."
+      set candidates [reorder_end_flops $flops $crossing_patterns]
+      if {[llength $candidates] == 0} {
+        utl::error FLW 936 "Scan chain $chain has no flop that may end it."
+      }
+      set moved_leaf [lindex [reorder_path $candidates $end] 0 3]
+      utl::warn FLW 935 "Scan chain $chain: no flop of its last leaf $last_leaf may end it, so leaf $moved_leaf moves to the end."
+      set flops [concat [lsearch -all -inline -not -exact -index 3 $flops $moved_leaf] \
+        [lsearch -all -inline -exact -index 3 $flops $moved_leaf]]
+      set allowed [reorder_end_flops [lsearch -all -inline -exact -index 3 $flops $moved_leaf] $crossing_patterns]
     }
     set last [lindex [reorder_path $allowed $end] 0]
     set index [lsearch -exact $flops $last]
