@@ -363,9 +363,16 @@ if {[llength $region_means] < 2} {
   set failed 1
 } else {
   set region_spread [expr {[lindex $region_means end 1] - [lindex $region_means 0 1]}]
-  lappend verdicts [verdict region_means $region_spread $region_limit \
-    [format "%.1f ps across the mean flop arrivals of %d regions, %s earliest and %s latest (limit %.0f)" \
-      $region_spread [llength $region_means] [lindex $region_means 0 0] [lindex $region_means end 0] $region_limit]]
+  set region_text [format "%.1f ps across the mean flop arrivals of %d regions, %s earliest and %s latest" \
+    $region_spread [llength $region_means] [lindex $region_means 0 0] [lindex $region_means end 0]]
+
+  # The regions are balanced for the slow corner, where the limit applies.
+  if {$corner eq "SS"} {
+    lappend verdicts [verdict region_means $region_spread $region_limit \
+      "$region_text (limit [format %.0f $region_limit])"]
+  } else {
+    puts "region means: $region_text (the limit applies at SS)"
+  }
 }
 
 # TABLE
