@@ -6,7 +6,8 @@ One row per flow run that decided something. Slack is at the slow corner
 5% OCV and the clock uncertainty of the limits. Before the clock tree is
 built, clocks are ideal and parasitics are placement estimates. From r02 on,
 slack is sign-off's, with extracted parasitics, and hold is the worst of
-the three corners (SS in r02, FF in r03 and r04). The RTL column gives the
+the three corners (SS in r02, FF in r03 and r04). From r11 the slack is the
+1 GHz grade's, at 1.000 ns. The RTL column gives the
 queue depth or the frozen commit; r06 is the patched copy of release 1.1,
 and from r08 the RTL is 1.1's, folded in at ec5f07d. Instances count
 placed cells, taps and macros besides fill, and from r08 the cells alone.
@@ -25,6 +26,7 @@ r06 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.047 0.000 +0.011 0        0   272.
 r07 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.048 0.000 +0.011 0        0   272.6x136.1 78,248 placed
 r08 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.6x136.1 63,161 cells
 r09 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.6x136.1 63,161 cells
+r11 2026-12-23 2534021  GDS, sign-off      +0.022 0.000 +0.008 0        0   272.6x136.1 59,728 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -55,3 +57,6 @@ Records, one per run that decided something, beside this table:
   with the --release run and the views, the same figures as r08.
 - r10: release 1.2's databases of r08 timed at 1.000 ns by class, at every
   stage and corner, before any change for release 2.0 (no flow run).
+- r11: first implementation at 1.000 ns, with the port and bank RTL changes
+  and the flow's fixes; setup closed at both periods, sign-off failed on the
+  reset copies' shared first stage, and one chain re-entered a leaf.
