@@ -26,26 +26,11 @@ fail() {
 }
 
 # RTL FILE LIST
-[ -r "$design" ] || fail "cannot read $design"
-mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
-[ ${#sources[@]} -gt 0 ] || fail "no RTL files in $design"
-top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
-
+source scripts/rtl_sources.sh
 mkdir -p "$work"
-rm -rf "$work/src" "$work/xcheck.vvp" "$work/sim.log"
-
-# A patch is applied to copies under the work folder, never to rtl/.
-if [ -n "$patch_file" ]; then
-  [ -r "$patch_file" ] || fail "cannot read $patch_file"
-  mkdir -p "$work/src"
-  for source in "${sources[@]}"; do
-    mkdir -p "$work/src/$(dirname "$source")"
-    cp "$source" "$work/src/$source" || fail "missing $source"
-  done
-  patch -s -p1 -d "$work/src" < "$patch_file" > "$work/patch.log" 2>&1 \
-    || fail "$patch_file does not apply: $(head -1 "$work/patch.log")"
-  sources=("${sources[@]/#/$work/src/}")
-fi
+rm -rf "$work/xcheck.vvp" "$work/sim.log"
+rtl_sources "$design" "$work" "$patch_file"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
 
 # ELABORATION
 # The yosys route simulates the design as read_slang elaborates it, for RTL
