@@ -66,45 +66,10 @@ module reset_gating_tb;
   logic [9:0]  scan_in       = '0;
   logic [9:0]  scan_out;
 
+  // Every port connects by name, but the bus ready follows the block's own.
   merano_snp dut (
-    .clk_ic        (clk_ic),
-    .rst_ic_n      (rst_ic_n),
-    .hclk          (hclk),
-    .hresetn       (hresetn),
-    .clk_aon       (clk_aon),
-    .rst_aon_n     (rst_aon_n),
-    .snp_in_flitv  (snp_in_flitv),
-    .snp_in_flit   (snp_in_flit),
-    .snp_in_lcrdv  (snp_in_lcrdv),
-    .rsp_out_flitv (rsp_out_flitv),
-    .rsp_out_flit  (rsp_out_flit),
-    .rsp_out_lcrdv (rsp_out_lcrdv),
-    .upd_valid     (upd_valid),
-    .upd_ready     (upd_ready),
-    .upd_data      (upd_data),
-    .snp_out_flitv (snp_out_flitv),
-    .snp_out_flit  (snp_out_flit),
-    .snp_out_lcrdv (snp_out_lcrdv),
-    .rsp_in_flitv  (rsp_in_flitv),
-    .rsp_in_flit   (rsp_in_flit),
-    .rsp_in_lcrdv  (rsp_in_lcrdv),
-    .hsel          (hsel),
-    .haddr         (haddr),
-    .htrans        (htrans),
-    .hwrite        (hwrite),
-    .hsize         (hsize),
-    .hwdata        (hwdata),
-    .hready        (hreadyout),
-    .hreadyout     (hreadyout),
-    .hrdata        (hrdata),
-    .hresp         (hresp),
-    .wake_req      (wake_req),
-    .wake_ack      (wake_ack),
-    .cluster_live  (cluster_live),
-    .wake_drained  (wake_drained),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    .hready (hreadyout),
+    .*
   );
 
   logic [4:0] gated;
