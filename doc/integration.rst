@@ -10,7 +10,8 @@ correct only if the interconnect, the cluster and the power controller keep
 the rules below.
 
 Figures in these notes come from run r08, the first implementation of
-release 1.2, and each one names its source. Release 1.2 has the logic of
+release 1.2, and each one names its source, except in the section Speed
+grades, which gives run r12's figures of the 1 GHz grade's database. Release 1.2 has the logic of
 release 1.1, with the power-on change of the wake unit in the RTL, laid out
 again with far fewer hold buffers. Its pins, outline and ports are those of
 1.1. Release 1.1's figures are in its run records (runs r04 and r06).
@@ -119,6 +120,75 @@ To recover, software must:
 Until step 3, every snoop is forwarded to the cluster, which keeps the
 system correct at the cost of wakes. The registers are listed in the
 interface specification, section Registers.
+
+Speed grades
+------------
+
+From release 2.0 one database serves two speed grades of ``clk_ic``. The
+function is the same at both, cycle for cycle at the ports, as are the pins,
+outline and abstract, so the top takes either grade from the same macro and
+chooses it by its own clock and constraints.
+
+=========================== ============================ ============================
+                            850 MHz grade                1 GHz grade
+=========================== ============================ ============================
+``clk_ic`` period, ``func`` 1,176 ps                     1,000 ps
+crossing bound              1,176 ps                     1,000 ps
+SDC views                   ``merano_snp_func.sdc``,     ``merano_snp_1g_func.sdc``,
+                            ``merano_snp_shift.sdc``     ``merano_snp_1g_shift.sdc``
+sign-off configuration      ``merano_snp``               ``merano_snp_1g``
+=========================== ============================ ============================
+
+The outside budgets of the ports are absolute and the same at both grades,
+so the block keeps less of the cycle at 1 GHz:
+
+========================= ============ ================= ===============
+group                     outside (ps) inside, 850 MHz   inside, 1 GHz
+========================= ============ ================= ===============
+SNP in, RSP out           470          671               495
+update                    530          611               435
+SNP out, RSP in           640          501               325
+scan, chains 0 to 7       a fifth      905.8 (235.2 out) 765 (200 out)
+========================= ============ ================= ===============
+
+AHB, the scan chains of ``hclk`` and ``clk_aon`` and the ``shift`` mode are
+the same at both grades. The grade's figures, from run r12, are in this
+section. The rest of these notes gives release 1.2's unless it says
+otherwise.
+
+================================= ============================ ============================
+figure, run r12                   850 MHz grade                1 GHz grade
+================================= ============================ ============================
+setup at SS, ``func``             +212.8 ps                    +36.8 ps
+setup at SS, ``shift``            +641.1 ps                    +465.1 ps
+hold at SS, TT, FF                +35.1, +19.9, +8.0 ps        the same
+power, sign-off workload          52.55 mW                     56.33 mW
+power split (see below)           34.45, 4.59, 9.05, 4.47 mW   36.03, 5.19, 10.18, 4.93 mW
+static IR drop, worst rail        0.66% (4.6 mV)               0.73% (5.1 mV)
+clk_ic insertion, SS (own report) 282.5 ps                     the same
+skew, SS (own report)             67.7 ps                      the same
+================================= ============================ ============================
+
+The power split gives the SRAMs, the clock tree, the other sequential
+cells and the combinational cells, in that order. The workload is the same
+number of transfers at each grade, so the 1 GHz
+figure is the higher power of a shorter run. The IR figures assume each
+SRAM at 2.5 mW, as the specification's limits set, and the top's own drop
+to the M9 pins adds to them. At 1 GHz the sign-off gives SIGNOFF OPEN: the
+locked bench's credits run fails on a limit counted in clk_ic cycles
+(below), and every other check passes.
+
+- The wait from ``wake_ack`` to the first SNP-out flit of a session is fixed
+  in edges of each clock (interface specification, section Wake handshake),
+  so at 1 GHz it is 16 clk_ic cycles longer, about 113 against 97 from the
+  SNP-out credits. A cluster or bench that bounds it in clk_ic cycles must
+  allow for that.
+- Every SRAM figure at either grade rests on the macro's typical-only
+  Liberty view and is an estimate. The 1 GHz grade keeps its SRAM read
+  paths at least 40 ps inside the cycle at SS for that reason.
+- The valid, credit and ready outputs are gated by five copies of the
+  ``rst_ic_n`` synchronizer, one per port group, so they fall at once when
+  ``rst_ic_n`` asserts, as before.
 
 Clocks
 ------

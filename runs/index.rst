@@ -27,6 +27,7 @@ r07 2026-12-22 1.1 ECO  ECO GDS, sign-off  +0.048 0.000 +0.011 0        0   272.
 r08 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.6x136.1 63,161 cells
 r09 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.6x136.1 63,161 cells
 r11 2026-12-23 2534021  GDS, sign-off      +0.022 0.000 +0.008 0        0   272.6x136.1 59,728 cells
+r12 2026-12-23 3b7bad9  GDS, sign-off      +0.037 0.000 +0.008 0        0   272.6x136.1 60,020 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -60,3 +61,7 @@ Records, one per run that decided something, beside this table:
 - r11: first implementation at 1.000 ns, with the port and bank RTL changes
   and the flow's fixes; setup closed at both periods, sign-off failed on the
   reset copies' shared first stage, and one chain re-entered a leaf.
+- r12: release 2.0 candidate at 3b7bad9 in a build of its own, with the
+  reset copies as whole synchronizers, the leaf-preserving chain end and
+  r11's region offsets; SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz
+  (the locked bench's credits run), the regions' spread failing.

@@ -123,7 +123,7 @@ the hold-buffer count::
   scan_shift       PASS 10 chains, 9427 flops [6_final.v]
   RESULT hold_buffers PASS 668 hold buffers of 63161 cells
 
-.. image:: ../doc/images/routed.png
+.. image:: ../doc/images/routed_r08.png
    :alt: r08's routed layout, written by make final-image
 
 Against 1.1

@@ -5,30 +5,32 @@ power-collapsed. It keeps an exact, inclusive shadow of the cluster's L2 tags
 (1,024 sets of 8 ways in eight 256 x 128 SRAMs, SEC-DED protected), answers
 misses and clean hits itself in 7 cycles, and queues what only the cluster can
 answer until a four-phase wake handshake with the power controller brings the
-cluster up. It runs at 850 MHz in ASAP7 as one flat block in the
-interconnect's always-on domain.
+cluster up. It runs in ASAP7 as one flat block in the interconnect's
+always-on domain, at 850 MHz and, from release 2.0, at 1 GHz from the same
+macro.
 
-![Routed design, release 1.2, run r08](doc/images/routed.png)
+![Routed design, release 2.0 candidate, run r12](doc/images/routed.png)
 
-The picture is the routed layout of release 1.2 from run r08, final stage
-(four bank tiles along the south edge, the west macro of each mirrored, the
-north band under the pins, M8 and M9 hidden). It is written by `make
-final-image` from the flow's final database and reduced to 800 pixels wide.
+The picture is the routed layout of run r12, final stage (four bank
+tiles along the south edge, the west macro of each mirrored, the north band
+under the pins, M8 and M9 hidden). It is written by `make final-image` from
+the flow's final database and reduced to 800 pixels wide.
 
-**Status: release 1.2, signed off in run r09 at commit 3ab08ea from a fresh
-clone, views built and checked.** Release 1.2 is release 1.1's logic,
-implemented again from the RTL with the hold strategy fixed at its cause:
-668 hold buffers against 8,912, 63,161 cells against 71,822, 53.53 mW
-against 53.90, with 1.1's ports, pin order and outline. Run r09 ran `make
-signoff SIGNOFF_FLAGS=--record` at 3ab08ea in a fresh clone with an empty
-`build/` (89 minutes on 8 threads): SIGNOFF PASS (28 checks), every own
-check passing. With its recorded figures committed (e7759b9), `signoff run
-signoff/merano_snp.toml --release` gave SIGNOFF PASS with 29 checks, lock
-and record included, and `make views` built every view with the views
-check and the comparison with 1.1's abstract passing. Run r08, the first
-implementation, built by the same flow before its last commit changed only
-message numbers, gave the same figures, and the figures below are r08's and
-r09's alike.
+**Status: release 1.2 stays the 850 MHz release; release 2.0 is not
+declared.** Run r12 (commit 3b7bad9, RTL frozen at d5d4877) implemented
+the 1 GHz grade: one database, signed off in both configurations by `make
+signoff` in a build of its own. At 850 MHz it is SIGNOFF PASS (28 checks)
+with +212.8 ps of setup at SS (1.2: +4.6 ps). At 1 GHz it is SIGNOFF OPEN:
+setup +36.8 ps at SS, hold +8.0 ps at FF, 56.33 mW, and every check passes
+but the locked bench's credits run and the coverage, mutant and netlist runs
+behind it, because that run allows 100 clk_ic cycles for a wait fixed in
+clk_aon edges (113 cycles at 1.000 ns), which no RTL that keeps 1.2's
+cycles at the ports can meet (pending list). Of the own checks, only the
+clk_ic regions' spread fails (15.2 ps at SS against 10; 12.5 ps in r11),
+after two attempts. 2.0 has not been built from a fresh clone, its
+`--release` runs have not been made, and its views have VIEWS12. The
+figures below are r12's from its build; the README's other text and the
+commits it names are at the commit that carries this line.
 
 ## Releases
 
@@ -36,7 +38,8 @@ r09's alike.
 |---|---|---|---|
 | 1.0 | 6144028 (RTL eacd83f) | r04, built again in r05 | first hand-off |
 | 1.1 | 325f176 | r06, built again from a fresh clone in r07 | 1.0's database with the power-on ECO |
-| 1.2 | 3ab08ea | r09 from a fresh clone, first built in r08 | 1.1's logic implemented again, hold-buffer recovery |
+| 1.2 | 3ab08ea | r09 from a fresh clone, first built in r08 | 1.1's logic implemented again, hold-buffer recovery; the 850 MHz release |
+| 2.0 | not declared | r12 implemented it at 3b7bad9; 850 MHz SIGNOFF PASS, 1 GHz SIGNOFF OPEN | 1 GHz speed grade of the same function, ports and outline |
 
 Release 1.2 is built from a clone at its commit with an empty `build/`, by
 `make signoff` and then `make views`, with the specification's full lock
@@ -47,42 +50,121 @@ locked limits of that release. The lock now also holds release 1.1's
 testbench, which the bench of 1.0 and the 1.0 text of `tb/` at 325f176
 differ from, so a full lock fails their lock check. In 1.0's and 1.1's
 commits `make signoff` signs off 1.0's database, and in 1.1's it then runs
-the ECO stage and signs off 1.1's (`signoff/merano_snp_eco.toml`).
+the ECO stage and signs off 1.1's (`signoff/merano_snp_eco.toml`). Release
+1.2's commit builds beside the same lock as the mainline, which release 2.0
+did not change.
 
-## Targets
+## Targets of release 2.0
 
-Release 1.2, runs r08 and r09, against release 1.1 (r07's ECO sign-off, and a fresh
-build of 1.1 for the hold buffers). Sign-off figures are `signoff run`'s;
-hold buffers are counted by `scripts/hold_buffers.py`.
+Release 2.0 replaces 1.2's cell and power targets and keeps every other
+target of 1.2 (plan, section Release 2.0). Figures are run r12's (commit
+3b7bad9), sign-off's where the target is a sign-off figure and the own
+checks' otherwise; 1.2's are r08's.
 
-| target | limit | 1.2 (r08, r09) | 1.1 | status |
-|---|---|---|---|---|
-| hold buffers, final database | <= 2,000 | 668 | 8,912 | met |
-| cells | <= 66,000, no logic added or removed | 63,161 | 71,822 | met |
-| setup slack, SS 0.63 V 100 C, OCV | >= 0 in both modes | +4.6 ps func, +650.7 ps shift | +48.0, +532.5 ps | met, see Release 1.2 |
-| hold slack, SS, TT and FF | >= 0 in both modes | +27.0, +14.9, +5.9 ps | +24.8, +19.1, +10.8 ps | met |
-| power, workload at 850 MHz | below 1.1's 53.9 mW | 53.53 mW (SRAMs 34.36, clock 4.66, sequential 9.04, combinational 5.47) | 53.90 mW (34.36, 4.69, 8.98, 5.87) | met |
-| LEF outline and pins | equal to 1.1's | outline and 481 pins equal (r09 views) | | met |
-| insertion delay, clk_ic flops and SRAM pins | <= 350 ps | 292.7 (SS), 229.8 (TT), 196.3 (FF) ps | 260.9, 203.3, 173.7 ps | met |
-| skew within clk_ic | <= 80 ps | 61.7 (SS), 51.0 (TT), 48.0 (FF) ps | 57.5, 45.8, 41.3 ps | met |
-| regional gate clock pins | within 30 ps | 17.3 (SS), 19.6 (TT), 21.2 (FF) ps | 15.7, 18.8, 20.7 ps | met |
-| clock slew at flop pins, TT | <= 60 ps (sign-off) | 32.6 ps | 31.8 ps | met |
-| signal slew, every corner | <= 320 ps | within the limit (electrical, 13 of 13) | the same | met |
-| clk_ic flops behind a regional gate | >= 92% | 92.7% (8,546 of 9,221) | 92.7% | met |
-| SLVT share of cells | <= 35% | 8.5% (5,398 of 63,161) | 7.8% | met |
-| outline | fixed at RTL freeze | die 276.983 x 140.652 um (38,958.2 um2) | the same | met |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, none above | the same | met |
-| static IR drop per rail | <= 3% | 0.56% | 0.56% | met |
-| snoop-in to response-out latency | <= 8 cycles | 7 cycles | 7 | met |
-| throughput | 1 snoop per clock, 1 update per 2 | 1000 and 500 per mille | the same | met |
-| size | about 50,000 placed instances | 63,161 cells and 8 macros, besides taps and fill | 71,822 cells and 8 macros | over the estimate, see below |
+| target | limit | 850 MHz grade (r12) | 1 GHz grade (r12) | 1.2 (r08) | status |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks | SIGNOFF OPEN: bench, coverage, mutants and gatesim on the credits run | PASS at 850 MHz | open at 1 GHz (pending list, bench limit) |
+| setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +212.8 ps func, +641.1 ps shift | +36.8 ps func, +465.1 ps shift | +4.6, +650.7 ps | met |
+| hold, SS, TT and FF | >= 0 in both modes | +35.1, +19.9, +8.0 ps | the same | +27.0, +14.9, +5.9 ps | met |
+| SRAM read into C1, SS | >= +40 ps at 1.000 ns | +246.0 ps | +70.0 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
+| cells | <= 70,000, every RTL change named | 60,020 | the same database | 63,161 | met |
+| hold buffers | <= 2,000 | 725 | the same | 668 | met |
+| SLVT share of cells | <= 35% | 5.1% (3,048) | the same | 8.5% | met |
+| power, workload | <= 55 mW at 850 MHz, <= 65 mW at 1 GHz | 52.55 mW (SRAMs 34.45, clock 4.59, sequential 9.05, combinational 4.47) | 56.33 mW (36.03, 5.19, 10.18, 4.93) | 53.53 mW | met |
+| static IR drop per rail | <= 3% at the 1 GHz power | 0.66% | 0.73% | 0.56% | met |
+| clk_ic insertion, SS | <= 350 ps | 282.5 ps | the same | 292.7 ps | met |
+| skew within clk_ic, SS | <= 80 ps | 67.7 ps | the same | 61.7 ps | met |
+| regional gate clock pins, SS | within 30 ps | 15.1 ps | the same | 17.3 ps | met |
+| six regions' mean arrivals, SS | within 10 ps | 15.2 ps (r11: 12.5 ps) | the same | 24.4 ps | missed, two attempts |
+| latency | 7 cycles | 7 cycles | 7 cycles | 7 | met |
+| throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | met |
+| LEF outline and pins | equal to 1.1's table | VIEWS12LEF | the same | equal (r09) | VIEWS12ST |
+| clock slew at flop pins, TT | <= 60 ps (sign-off) | 37.1 ps | the same | 32.6 ps | met |
+| outline | fixed at RTL freeze | die 276.983 x 140.652 um | the same | the same | met |
+| size | about 50,000 placed instances | 60,020 cells and 8 macros, besides taps and fill | the same | 63,161 | over the estimate, see below |
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design
 placed 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan
-chains were stitched. Release 1.2 ends with 63,161 cells, of which 668 are
-hold buffers. The banks, not the queue, hold most of the logic, and no
-logic was added or removed to move the count.
+chains were stitched. Run r12 ends with 60,020 cells. The banks, not the
+queue, hold most of the logic, and no logic was added or removed to move
+the count.
+
+## Release 2.0
+
+Release 2.0 is the 1 GHz speed grade: one database, implemented at a clk_ic
+period of 1.000 ns in `func`, signed off at 1.000 ns by
+`signoff/merano_snp_1g.toml` and at the specification's 1.176 ns by
+`signoff/merano_snp.toml`. Function, cycle for cycle at the ports, ports,
+pin order, outline and abstract are those of 1.1 and 1.2, so the top takes
+either grade from the same macro (plan, section Release 2.0; design review
+rows G1 to G5). Run r10 timed release 1.2's databases at 1.000 ns first:
+561 failing endpoints at SS, C2 ECC and merge at -139.3 ps, RSP in at
+-171.4 ps, bank feedback into S1 at -44.4 ps, update at -13.3 ps and SNP
+out at -3.1 ps. Each change below names a line of that record.
+
+- Speed grades: the constraints take clk_ic's `func` period and the
+  crossings' bound of one clk_ic period from `CLK_IC_PERIOD_PS`, with no
+  default. Each configuration's modes set it (1176 and 1000), make passes
+  1000 to the flow and each grade's value to the own timing scripts and
+  views, and `shift` keeps its 10 ns clocks and 2,000 ps budgets in both.
+  `design_1g.json` differs from `design.json` only in clk_ic's period and
+  target, so the locked bench runs at 1.000 ns there; `make check-grades`
+  holds the two pairs of files to that and rejects two bad copies. Each
+  configuration has a power goal (55 mW and 65 mW), and the 1 GHz one a goal
+  of `period_ns` at most 1.000.
+- RTL at the cause, with no register's cycle moved: the capture registers
+  behind `rsp_in_flitv`, `snp_in_flitv` and `upd_valid` load on every edge
+  and the counts behind those valids are formed ahead of them; the north
+  gate enable takes the capture-valid registers in place of the port
+  valids; in the banks the named lane is decoded a stage early, the early
+  forward is made from registers, every way is compared on both rows, and
+  `scrub_fresh` is a register. Cells fell (synthesis at 1,000 ps), and the
+  bench, coverage and mutants pass at 1.176 ns.
+- The valid, credit and ready outputs stay gated by the synchronized
+  `rst_ic_n`, now through five copies of the reset synchronizer, one per
+  port group, off the reset net's buffers. `tests/reset_gating` checks the
+  five outputs right after `rst_ic_n` asserts and on the next edges at both
+  periods, and fails on a copy without the gating (`make reset-gating`, CI
+  and the own checks).
+- The flow's hold margins by class had cost each pin that took one its
+  setup uncertainty (a pin's uncertainty replaces its clock's), so since
+  1.2 the flow timed 715 port and cross-leaf endpoints 35 ps too well and
+  never repaired RSP in. Those pins now keep their clock's setup figure,
+  and setup is repaired with a 10 ps margin, above the largest gap between
+  global route and sign-off that r10 measured by class (5.5 ps).
+- The region balance of the clock tree adds to each region's placement
+  estimate an offset measured against the routed database of an earlier
+  run, sizes each region's last pad, and pads any region more than 5 ps
+  below the latest. The own clock report judges the regions' spread at SS
+  (limit 10 ps), and the trunk report gives the measured spread.
+- Own checks added: the port valids' fan-out trees (no buffer of drive x3
+  or less with more than 16 loads; 1.2's database fails it), the SRAM read
+  class held to +40 ps at SS at 1.000 ns in `make worst-paths` (1.2's
+  database fails it at +30.1 ps), and the reset-gating test.
+- The locked bench fails its credits run at 1.000 ns on every RTL that keeps
+  1.2's cycles: `request_pulse` allows 100 clk_ic cycles for a wait of two
+  clk_aon periods plus 11 clk_ic cycles (113 at 1.000 ns, 97 at 1.176 ns).
+  The bench passes at 1.150 ns and above. This and coverage, mutants and
+  the netlist runs behind it are on the pending list of the 1 GHz
+  configuration, and the interface specification now states the grant's
+  latency in each clock's edges (section Wake handshake).
+
+## Speed grades
+
+| | 850 MHz grade | 1 GHz grade |
+|---|---|---|
+| configuration | `signoff/merano_snp.toml` (`merano_snp`) | `signoff/merano_snp_1g.toml` (`merano_snp_1g`) |
+| design file | `design.json` | `design_1g.json` |
+| clk_ic in `func` | 1.176 ns | 1.000 ns |
+| crossings' bound | 1,176 ps | 1,000 ps |
+| `shift` | 10 ns clocks, 2,000 ps budgets | the same |
+| SDC views | `merano_snp_func.sdc`, `merano_snp_shift.sdc` | `merano_snp_1g_func.sdc`, `merano_snp_1g_shift.sdc` |
+| records in `runs/signoff.csv` | rows `merano_snp` | rows `merano_snp_1g` |
+
+`make signoff` builds the database once, at 1.000 ns, and runs both
+configurations one after the other, since both write `runs/signoff.csv`,
+then the own checks and both grades' worst-path tables.
 
 ## Release 1.2
 
@@ -161,8 +243,17 @@ could be released onto stale lines. The clear now names the LOSS_SEQ value
 that software read before its clean, and clk_aon counts every loss
 (interface specification, section Resets, subsection Clearing SHADOW_LOST;
 design review rows R3-1 to R3-23). The change adds 85 flops (9,428 against 9,343 in the synthesized netlist). Release
-1.1's power-on change, folded into `rtl/` at commit ec5f07d, is the only
-change since.
+1.1's power-on change, folded into `rtl/` at commit ec5f07d, was the only
+change until release 2.0.
+
+For release 2.0 the RTL is frozen again at commit d5d4877, and run r12
+starts from it. The changes since 1.2 are those of the port units
+(b5b8edb), the banks (29aad11) and the reset copies as whole synchronizers
+(d5d4877), each named with its path in its commit and in the run records
+r10 and r11. No register's cycle moved, so the pipeline models are
+unchanged and were not run again. The bench, mutants, coverage and the
+four-state check pass at 1.176 ns, and at 1.000 ns every bench run but
+the credits run (pending list).
 
 The outline stays the one fixed at the first freeze, from the netlist of
 36d2687 at 52% starting utilization and a 2:1 rectangle with the long side
@@ -192,13 +283,45 @@ reset, time and feed the block.
 | timing models, SS, TT and FF | `merano_snp_SS.lib`, `_TT.lib`, `_FF.lib` | `views-lib` |
 | netlist | `merano_snp.v` | `views-netlist` |
 | parasitics, one file a corner | `merano_snp_SS.spef`, `_TT.spef`, `_FF.spef` | `views-spef` |
-| constraints, `func` and `shift` | `merano_snp_func.sdc`, `_shift.sdc` | `views-sdc` |
+| constraints, `func` and `shift`, 850 MHz | `merano_snp_func.sdc`, `_shift.sdc` | `views-sdc` |
+| constraints, `func` and `shift`, 1 GHz | `merano_snp_1g_func.sdc`, `_1g_shift.sdc` | `views-sdc` |
 | pin order | `flow/pin_order.cfg` | committed |
 | clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r08` |
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 2.0's work (runs r10 to r12):
+
+- The measurement before any change (run record r10): release 1.2's
+  databases timed at 1.000 ns at SS, TT and FF and at every stage, by
+  class, with failing endpoints and total negative slack, and the cause of
+  1.2's setup loss (hold-margin pins without their setup uncertainty).
+- Both grades' configurations from one set of SDC files and one variable
+  with no default, checked by `make check-grades` (two bad copies) and by
+  CI's early run of both; `signoff validate` passes on both.
+- RTL at the cause, cycle for cycle at the ports, with no register's cycle
+  moved (commits b5b8edb, 29aad11, d5d4877), and the RTL frozen again at
+  d5d4877. At 1.176 ns the bench (12 runs), coverage (100% of lines and
+  branches), mutants (29 of 30, control 20 of 20), the four-state check and
+  sign-off's equivalence pass; at 1.000 ns every bench run but credits
+  passes on the RTL and on both netlists.
+- The reset gating of the five valid, credit and ready outputs off the reset
+  net, through copies of the synchronizer, with a directed test outside
+  the bench at both periods that fails on a copy without the gating.
+- Setup closed at both periods from one database (r12: +36.8 ps at
+  1.000 ns, +212.8 ps at 1.176 ns), with the flow's own slack now within
+  2 ps of sign-off's; hold at every corner in both modes with the margins
+  by class; power and IR within their targets at both workloads; the SRAM
+  read class at +70.0 ps at 1.000 ns against +40.
+- Release 2.0's 850 MHz grade: SIGNOFF PASS in r12.
+- Own checks added and each seen failing on a bad input: the port valids'
+  fan-out (1.2's database), the SRAM read margin (1.2's database at
+  1.000 ns), the regions' spread (its self-test, and r08, r11 and r12), the
+  grades check and the reset-gating test.
+- CI from a fresh clone with an empty HOME at 2534021: 8 passed
+  (17 minutes on 4 threads beside a detailed route). CILINE
+
+Closed in earlier releases:
 
 - Interface specification, plan, integration notes and the design-review
   table (`doc/`). The rule for clearing SHADOW_LOST was read three times
@@ -259,22 +382,46 @@ Closed:
 
 Open:
 
-- Setup at SS is +4.6 ps in 1.2 against +48.0 in 1.1. Five classes lost
-  more than 10 ps; the run record r08 gives their causes (a taller clk_ic
-  tree after balancing, and on the binding RSP in path a BUFx2 from
-  placement repair driving 35 loads). The limit is met.
-- The ECO stage's rounds after a detailed route have not run: the full
-  flow left no hold miss, so it had nothing to fix, and its trials stopped
-  before routing.
+- Release 2.0 is not declared. Its 1 GHz configuration is SIGNOFF OPEN:
+  the locked bench's credits run (`request_pulse`) allows 100 clk_ic cycles
+  for the first SNP-out flit after the SNP-out credits, and the block needs
+  two clk_aon periods plus 11 clk_ic cycles, fixed in each clock's edges by
+  the interface specification: 113 cycles at 1.000 ns, 97 at 1.176 ns. The
+  bench passes at 1.150 ns and above. The limit misstates the requirement
+  for the 1 GHz grade, and neither the bench nor the ports' cycles may
+  change, so the run and the coverage, mutant and netlist checks behind it
+  are on the pending list. 1.2 stays the release for 850 MHz, and r12's
+  database signs off at 850 MHz.
+- The six clk_ic regions' mean arrivals at SS are 15.2 ps apart in r12 and
+  12.5 ps in r11, against 10 ps, after two attempts (offsets from r08 with
+  a 10 ps step, offsets from r11 with a 5 ps step). The offsets move by 3
+  to 4 ps from run to run and one pad is a 15 ps step (run record r12,
+  section Clock regions). Skew and gate spread meet their limits.
+- 2.0 has not been built from a fresh clone, and `signoff run --release`
+  has not been run on it. VIEWSOPEN
 - Every figure that touches the SRAMs rests on their typical-only Liberty
-  view and is an estimate, and the three corners' SPEF hold the same RC,
-  because the kit has one set of extraction rules.
+  view and is an estimate, at both grades, and the three corners' SPEF hold
+  the same RC, because the kit has one set of extraction rules.
 - Sign-off's DRC ran its deck on 84 of the die's 420 windows, as its note
   says, and its equivalence of the RTL and the final netlist rests on
   random cycles for about 1,200 of its compare points.
+- The ECO stage's rounds after a detailed route have not run: no run since
+  1.0 left a hold miss for it.
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
+- The reset copies can release one edge apart after a metastable first
+  stage. The outputs they gate come from registers held clear by the
+  logic's own reset, so no port shows it, and the reset-gating test checks
+  assertion, not release.
+- The capture registers of RSP in, SNP in and update load on every edge,
+  so a crossbar or cluster that changes idle flit data costs power that
+  the bench's workload, which holds idle buses, does not show.
+- The credits run's margin at 1.176 ns is 3 clk_ic cycles (97 of 100), so
+  an added edge anywhere on the wake path would also fail the 850 MHz
+  grade.
+- The reset-gating bench declares the top's ports as the locked bench
+  does (the `duplicates` tool finds the shared lines).
 - Release 1.1 and 1.2 leave open, by their specification, whether an
   overlap of the three resets between 153.7 ns and 5 clk_aon periods is
   power-on, so the system must not give one outside power-on. That band is
@@ -290,8 +437,9 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 - The one surviving mutant holds the north clock gate open (the enable pin of
   the north gate stuck at 1). The rule for that enable is in the plan,
   section Clock plan, and no rule of the interface specification depends on
-  it. Its enable is registered and covers every valid ingress, queue and
-  operation in flight, so on each edge that the gate skips the control
+  it. Its enable is an OR of registers (from 2.0 the north enable register
+  and the three ingress capture-valid registers) and covers every valid
+  ingress, queue and operation in flight, so on each edge that the gate skips the control
   registers behind it would reload their own value, and their data
   registers are loaded again before any valid uses them. The effect is clock
   power only, so no port-level check sees it (29 of 30 caught, bar 26). With
@@ -305,13 +453,7 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   arrivals are not held to the ungated branch.
 - The hold margins are by class, not by corner: the flow repairs its slow
   and fast corners in one session with one margin, so each class takes its
-  largest gap, and TT is not in the flow. The port class keeps 25 ps, and
-  its two hold buffers sit on the binding RSP in path.
-- On r08's routed database the six clk_ic regions' mean arrivals spread
-  over 24.4 ps at SS (6.8 ps in r04), wider than the 10 ps that the balance
-  step aims for from its placement estimate, and the clock trunk report's
-  fixed text still says that every region lands within 10 ps. Skew stays
-  within its limit (61.7 ps against 80).
+  largest gap, and TT is not in the flow. The port class keeps 25 ps.
 - The ECO stage routes again about 530 nets whose old wires cross a gcell
   line on their own pins, spread over the block, because the router stops
   with DRT-1231 without them.
@@ -338,22 +480,26 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early`, and the floorplan and chain check |
+| `make ci` | the grades check, the reset-gating test, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
 | `make bench` | `signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
-| `make final` | clock trunk and trees, routing, fill and GDS |
+| `make groute` | clock trunk and trees, and global route, where ideas are judged before a detailed route |
+| `make final` | the detailed route, fill and GDS after `make groute` |
 | `make eco` | the timing ECO stage on the routed database, with its own final report and GDS |
 | `make signoff-eco` | `make eco`, then `signoff run -D layout=eco` on its database and the own checks on it |
-| `make signoff` | the flow to `make final`, `signoff run` in both modes, the own checks, the chain check on the tree stage's database with its bad copies, and the hold-buffer count |
+| `make signoff` | the flow to `make final`, `signoff run` of both configurations in both modes, the own checks, both grades' worst-path tables, the chain check on the tree stage's database with its bad copies, the port fan-out check's self-test and the hold-buffer count |
 | `make check-chains` | the chain check on `CHAINS_DB` (the final database by default); `check-chains-selftest` runs its bad copies |
 | `make hold-buffers` | hold buffers by sink class on `HOLD_DB`, against the 2,000 limit |
 | `make hold-classes` | worst hold by path class at SS, TT and FF, at the tree stage and on the routed database; `hold-selftest` runs its bad inputs |
-| `make own-checks` | insertion, skew and gate arrival at SS, TT and FF, gating share, Vt mix, the four-state check, the scan shift simulation and the chain check |
-| `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
+| `make own-checks` | insertion, skew, gate arrival and the regions' spread at SS, TT and FF, gating share, Vt mix, the four-state check, the reset-gating test at both periods, the scan shift simulation, the chain check and the port fan-out check |
+| `make check-grades` | the 1 GHz design file and configuration against the 850 MHz ones, and two bad copies |
+| `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
+| `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
+| `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
 | `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
 | `make trunk-report TRUNK_RUN=rNN` | the trunk report page from the final database |
-| `make worst-paths` | worst setup path by class at SS and worst hold at each corner in both modes, from sign-off's parasitics |
+| `make worst-paths` | for each grade, worst setup path by class (at SS, and at TT and FF at 1 GHz) with failing endpoints and total negative slack, and worst hold at each corner in both modes, from sign-off's parasitics; the SRAM read class must keep +40 ps at 1 GHz |
 | `make final-image` | the picture of the final layout |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
@@ -365,13 +511,14 @@ is not committed; keep it as a link to a folder outside the checkout.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (release 1.1's logic) |
+| `rtl/` | SystemVerilog, one module per file (release 1.1's function, restructured for 1 GHz) |
 | `tb/` | the testbench (release 1.1's) |
 | `model/` | Murphi models, reference model, their runner |
 | `doc/` | interface specification, plan, integration notes, design review, models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and hook scripts, pin order |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, its shared part, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both grades, their shared part, the locked limits and the pending list |
 | `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
+| `tests/reset_gating/` | the directed test of the gated port outputs after `rst_ic_n` asserts |
