@@ -3,7 +3,9 @@ r12: release 2.0 candidate, both grades
 
 Run r12 implements release 2.0 at commit 3b7bad9 (RTL frozen at d5d4877)
 in a build of its own on 8 threads, by ``make groute``, ``make final`` and
-``make signoff SIGNOFF_FLAGS=--record``. It takes r11's flow with three
+``make signoff SIGNOFF_FLAGS=--record``; the last ran at 99dd8f2, whose
+changes after 3b7bad9 are the clock report's judging of the regions at SS
+alone and records, so no stage ran again. It takes r11's flow with three
 fixes: each reset copy is a whole synchronizer, the chain reorder moves a
 whole leaf to a chain's end where its last leaf may not end it, and the
 region balance takes r11's measured offsets and a 5 ps step. The 850 MHz
@@ -99,6 +101,19 @@ Other checks
 - Port fan-out, Vt mix (SLVT 5.1%), gating share, the four-state check, the
   reset-gating test at both periods and the scan shift of all ten chains
   pass.
+
+With r12's figures in ``runs/signoff.csv``, ``signoff run
+signoff/merano_snp.toml --release`` gave SIGNOFF PASS with 29 checks, lock
+and record included (13 minutes). The 1 GHz configuration's ``--release``
+run was not made, since its open rows cannot pass the release bars. ``make
+views -j3`` (8 minutes) wrote every view from r12's database, the SDC of
+both grades among them, and the views check passed its 39 items, with
+each model arc within 2 ps of sign-off's port timing, both ``func`` SDC at
+their grade's period, and the abstract's outline and 481 pins equal to
+1.1's table; its self-test rejected the three bad copies.
+
+CI from a fresh clone at e51069c with an empty HOME passed its 8 steps in
+14 minutes on 8 threads.
 
 Wall time on 8 threads: synthesis to placement 11 minutes, the tree 11,
 global route 5, detailed route 35, final report and GDS 5, and ``make

@@ -20,17 +20,19 @@ the flow's final database and reduced to 800 pixels wide.
 declared.** Run r12 (commit 3b7bad9, RTL frozen at d5d4877) implemented
 the 1 GHz grade: one database, signed off in both configurations by `make
 signoff` in a build of its own. At 850 MHz it is SIGNOFF PASS (28 checks)
-with +212.8 ps of setup at SS (1.2: +4.6 ps). At 1 GHz it is SIGNOFF OPEN:
-setup +36.8 ps at SS, hold +8.0 ps at FF, 56.33 mW, and every check passes
-but the locked bench's credits run and the coverage, mutant and netlist runs
-behind it, because that run allows 100 clk_ic cycles for a wait fixed in
-clk_aon edges (113 cycles at 1.000 ns), which no RTL that keeps 1.2's
-cycles at the ports can meet (pending list). Of the own checks, only the
-clk_ic regions' spread fails (15.2 ps at SS against 10; 12.5 ps in r11),
-after two attempts. 2.0 has not been built from a fresh clone, its
-`--release` runs have not been made, and its views have VIEWS12. The
-figures below are r12's from its build; the README's other text and the
-commits it names are at the commit that carries this line.
+with +212.8 ps of setup at SS (1.2: +4.6 ps), and `signoff run
+signoff/merano_snp.toml --release` on it gave SIGNOFF PASS with 29 checks,
+lock and record included. At 1 GHz it is SIGNOFF OPEN: setup +36.8 ps at
+SS, hold +8.0 ps at FF, 56.33 mW, and every check passes but the locked
+bench's credits run and the coverage, mutant and netlist runs behind it.
+That run allows 100 clk_ic cycles for a wait fixed in clk_aon edges (113
+cycles at 1.000 ns), which no RTL that keeps 1.2's cycles at the ports can
+meet (pending list). Of the own checks only the clk_ic regions' spread
+fails, at 15.2 ps against 10 (12.5 ps in r11), after two attempts. `make
+views -j3` on r12's database built every view, the SDC of both grades
+included, with the views check (39 items) and the comparison with 1.1's
+abstract passing. 2.0 has not been built from a fresh clone. The figures
+below are run r12's.
 
 ## Releases
 
@@ -78,7 +80,7 @@ checks' otherwise; 1.2's are r08's.
 | six regions' mean arrivals, SS | within 10 ps | 15.2 ps (r11: 12.5 ps) | the same | 24.4 ps | missed, two attempts |
 | latency | 7 cycles | 7 cycles | 7 cycles | 7 | met |
 | throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | met |
-| LEF outline and pins | equal to 1.1's table | VIEWS12LEF | the same | equal (r09) | VIEWS12ST |
+| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r12 views) | the same | equal (r09) | met |
 | clock slew at flop pins, TT | <= 60 ps (sign-off) | 37.1 ps | the same | 32.6 ps | met |
 | outline | fixed at RTL freeze | die 276.983 x 140.652 um | the same | the same | met |
 | size | about 50,000 placed instances | 60,020 cells and 8 macros, besides taps and fill | the same | 63,161 | over the estimate, see below |
@@ -270,7 +272,10 @@ later netlist moves it, and the floorplan check holds the database to it.
 The interconnect top takes the block as a hard macro. `make views` builds
 the views from the final database into `build/views/`, and none of them is
 committed. Release 1.2's views were built so in r09 and passed their check
-(37 items), each arc within 0.1 ps of sign-off's port timing. It also checks that the abstract keeps the outline and pins of
+(37 items), each arc within 0.1 ps of sign-off's port timing. Run r12's
+views, from the 2.0 candidate's database, add the SDC of the 1 GHz grade and
+passed the check with 39 items, the period of each grade's `func` SDC
+among them. It also checks that the abstract keeps the outline and pins of
 release 1.1, whose table (`flow/views/merano_snp_1_1_lef.tsv`) is written
 from 1.1's own abstract. Release 1.1's views are built from its commit (see
 Releases). The integration notes (in `doc/`) say how to place, clock,
@@ -313,13 +318,15 @@ Closed in release 2.0's work (runs r10 to r12):
   2 ps of sign-off's; hold at every corner in both modes with the margins
   by class; power and IR within their targets at both workloads; the SRAM
   read class at +70.0 ps at 1.000 ns against +40.
-- Release 2.0's 850 MHz grade: SIGNOFF PASS in r12.
+- Release 2.0's 850 MHz grade: SIGNOFF PASS in r12, and with `--release`
+  (29 checks, lock and record included); r12's views with their check.
 - Own checks added and each seen failing on a bad input: the port valids'
   fan-out (1.2's database), the SRAM read margin (1.2's database at
   1.000 ns), the regions' spread (its self-test, and r08, r11 and r12), the
   grades check and the reset-gating test.
 - CI from a fresh clone with an empty HOME at 2534021: 8 passed
-  (17 minutes on 4 threads beside a detailed route). CILINE
+  (17 minutes on 4 threads beside a detailed route), and at e51069c, whose
+  code this README's commit keeps: 8 passed (14 minutes on 8 threads).
 
 Closed in earlier releases:
 
@@ -397,8 +404,8 @@ Open:
   a 10 ps step, offsets from r11 with a 5 ps step). The offsets move by 3
   to 4 ps from run to run and one pad is a 15 ps step (run record r12,
   section Clock regions). Skew and gate spread meet their limits.
-- 2.0 has not been built from a fresh clone, and `signoff run --release`
-  has not been run on it. VIEWSOPEN
+- 2.0 has not been built from a fresh clone with an empty `build/`; r12
+  ran in a worktree's build of its own, from an empty folder.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, at both grades, and the three corners' SPEF hold
   the same RC, because the kit has one set of extraction rules.
