@@ -627,9 +627,12 @@ input. Each is fixed in the plan and in the project as built.
        ready would stay asserted until the first clk_ic edge after
        ``rst_ic_n`` asserts, and logic in reset could take a transfer. The
        locked bench ignores the first two cycles after a reset.
-     - 325 ps stated. The gating stays but leaves the data path: a local
-       copy of the reset synchronizer's last stage beside each port group,
-       with its own asynchronous clear, released on the same edge. A
+     - 325 ps stated. The gating stays but leaves the data path: a copy of
+       the reset synchronizer beside each port group, with its own
+       asynchronous clear. A shared first stage feeding five second stages
+       failed sign-off's crossings check in run r11, so each copy is a
+       whole synchronizer, and copies may release an edge apart, which the
+       gated registers, held clear by the logic's reset, do not show. A
        directed test outside the locked bench checks the outputs on the
        first edges after assertion, seen failing on a copy without the
        gating.

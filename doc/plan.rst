@@ -475,7 +475,8 @@ it (measurement in run r10):
 2. RTL at the cause, cycle for cycle at the ports, only where sizing and
    placement cannot close a path: precomputed enables and registered
    fan-out behind the port valids, flags a stage early in the banks, and
-   the reset gating of the port outputs off the reset net's buffers, with
+   the reset gating of the port outputs off the reset net's buffers
+   (a synchronizer copy per port group), with
    a directed test of the outputs on the first edges after ``rst_ic_n``
    asserts. Where a register's cycle moves, the pipeline model follows.
 3. Flow at 1.000 ns: synthesis and repair at 1,000 ps, a setup repair
