@@ -512,7 +512,8 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 Each flow stage reruns only when the content of its inputs changes. `build/`
 is not committed; keep it as a link to a folder outside the checkout.
 `make signoff` took 89 minutes on 8 threads in r09, with up to 26 GB, and
-`make views -j3` 8 minutes.
+`make views -j3` 8 minutes. In r12 the stages took about 66 minutes and
+the sign-off of both grades with the own checks 33 more.
 
 ## Layout of the repository
 
