@@ -158,8 +158,10 @@ foreach name [lsort [dict keys $cell_region]] {
   }
 }
 
-# A region keeps its five knobs that clock the most flops, nearest the gate
-# first, so that it has at most 243 options.
+# A region keeps the five knobs that clock the most flops, in name order
+# where counts are equal, so that it has at most 243 options. The ungated
+# region has no cell above all its flops, so its knobs lie below one tap
+# or both.
 dict for {region found} $knobs {
   set found [lsort -integer -decreasing -index 1 [lsort -index 0 $found]]
   dict set knobs $region [lmap knob [lrange $found 0 4] {lindex $knob 0}]
@@ -179,8 +181,10 @@ say [format "before, at SS: %s, spread %.1f ps" \
 
 # Each knob's effect on its region's mean is timed for each flavour, one at
 # a time, and the regions' options are the sums over their knobs' flavours.
-# The effects add to within a few tenths of a picosecond, since a flavour
-# changes a cell's delay and its output slew but not its load.
+# The effects do not add exactly, since a flavour also changes the cell's
+# output slew and input load (1.5 ps apart in the first round on r12's
+# database), so the chosen swaps are timed, and a second round starts from
+# the timed means where they miss the prediction by more than 0.5 ps.
 proc region_options {region knob_names base} {
   set effects [dict create]
   foreach name $knob_names {

@@ -108,9 +108,11 @@ Trunk
 - The ungated flops are spread over the whole north band, so they are split
   at their median x between a west and an east tap.
 - Trunk and tap buffers are BUFx12f and BUFx4f, and the local trees use
-  BUFx4f to BUFx12f, all SLVT. With LVT buffers the trial on the p02
-  placement put the mean flop arrival at about 320 ps, which left no room
-  under the 350 ps limit for the spread inside a region.
+  BUFx4f to BUFx12f, all SLVT as the tree stage builds them. With LVT
+  buffers the trial on the p02 placement put the mean flop arrival at about
+  320 ps, which left no room under the 350 ps limit for the spread inside a
+  region. The final stage then gives a few cells at the top of each region
+  another flavour (below).
 - The north gate is much closer to the pin than the bank gates. The tree
   stage puts buffers ahead of its clock pin until, at placement, it is
   within 15 ps of the latest gate. The rest of the gap is left in place,
@@ -128,9 +130,21 @@ sized so that the region lands closest to the target. The stage compares
 placement estimates, which miss the routed arrivals by an amount that
 differs by region, so each region's estimate first takes an offset measured
 on an earlier run between that estimate and its routed mean at SS
-(``CLOCK_REGION_OFFSETS_PS``). How far apart the regions' means come out
-after routing is measured below, in the figure "spread of the regions'
-mean flop arrivals".
+(``CLOCK_REGION_OFFSETS_PS``).
+
+Those offsets move by 3 to 4 ps from run to run and a pad is a step of
+about 15 ps, so in runs r11 and r12 the routed regions came out 12.5 and
+15.2 ps apart. The final stage therefore balances the regions again on the
+routed database (``flow/region_balance.tcl``). It extracts the database as
+the final report does, times each region's mean flop arrival at SS as the
+clock report does, and swaps the threshold-voltage flavour (SLVT, LVT or
+RVT) of the regional gate, the pads below it and the first tree buffers,
+the cells that clock at least 40% of one region's flops. The flavours share
+one footprint and the same pins, so no wire and no cell moves. The chosen
+swaps are timed again, and the stage's report
+(``6_1_balance.rpt``) lists each one. How far apart the regions' means come
+out is measured below, in the figure "spread of the regions' mean flop
+arrivals".
 
 Each SRAM clock pin is driven by a buffer of its own, 2 um into the channel
 from the pin, so that the macro's pin load stays off the bank's tree. The
