@@ -252,7 +252,9 @@ route: groute
 # The regions' clock arrivals are balanced on the routed database, between
 # the stock fill step, which copies 5_route.odb to 6_1_fill.odb, and the
 # final report, which writes 6_final.odb and its parasitics from it.
-# 5_route.odb keeps the tree as routed.
+# 5_route.odb keeps the tree as routed. The parasitics are extracted in a
+# session of their own, which writes no database, since the extractor
+# rewrites the wires of the database that it reads (run r13).
 LOGS = build/flow/logs/asap7/merano_snp/base
 
 # The views' folder is set here, since its platform file serves this stage.
@@ -261,12 +263,15 @@ VIEW_WORK        = $(VIEW_DIR)/work
 
 final: route $(VIEW_WORK)/platform.tcl
 	$(STAGE) final $(RESULTS)/6_final.gds build/flow/stamps/route.sha256 flow/final_report.tcl \
-	  flow/region_balance.tcl $(VIEW_WORK)/platform.tcl -- \
+	  flow/region_extract.tcl flow/region_balance.tcl $(VIEW_WORK)/platform.tcl -- \
 	  sh -c "$(ORFS) clean_finish && $(ORFS) do-6_1_fill do-6_1_fill.sdc && \
-	    BALANCE_PLATFORM=$(VIEW_WORK)/platform.tcl BALANCE_DB=$(RESULTS)/6_1_fill.odb \
-	    BALANCE_SPEF=$(RESULTS)/6_1_balance.spef BALANCE_REPORT=$(REPORTS)/6_1_balance.rpt \
-	    CLK_IC_PERIOD_PS=$(PERIOD_PS_1G) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-	      flow/region_balance.tcl > $(LOGS)/6_1_balance.log 2>&1 && \
+	    export BALANCE_PLATFORM=$(VIEW_WORK)/platform.tcl BALANCE_DB=$(RESULTS)/6_1_fill.odb \
+	      BALANCE_SPEF=$(RESULTS)/6_1_balance.spef BALANCE_REPORT=$(REPORTS)/6_1_balance.rpt \
+	      CLK_IC_PERIOD_PS=$(PERIOD_PS_1G) && \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/region_extract.tcl \
+	      > $(LOGS)/6_1_extract.log 2>&1 && \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/region_balance.tcl \
+	      > $(LOGS)/6_1_balance.log 2>&1 && \
 	    $(ORFS) do-6_final.sdc do-6_report elapsed do-gds"
 
 .PHONY: cts groute route final

@@ -11,10 +11,15 @@
 # pins, and differ only in their implant layers, so no wire and no cell
 # moves. The chosen swaps are timed again before the database is written.
 #
+# The parasitics come from flow/region_extract.tcl, run on the same
+# database in a session of its own: the extractor rewrites the encoding of
+# every net's wires in the database it reads, and a database written after
+# it lost wires and broke spacing rules at sign-off (run r13, first final
+# stage), so this session never extracts.
+#
 # Environment: BALANCE_PLATFORM (the views' platform file, for the SS
-# Liberty list and the extraction rules), BALANCE_DB (read, and written
-# back), BALANCE_SPEF (the extracted parasitics, written), BALANCE_REPORT
-# (the table), CLK_IC_PERIOD_PS.
+# Liberty list), BALANCE_DB (read, and written back), BALANCE_SPEF (the
+# extracted parasitics, read), BALANCE_REPORT (the table), CLK_IC_PERIOD_PS.
 
 foreach name {BALANCE_PLATFORM BALANCE_DB BALANCE_SPEF BALANCE_REPORT CLK_IC_PERIOD_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -30,9 +35,6 @@ foreach library $liberty_files(SS) {
 read_db $::env(BALANCE_DB)
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $::env(BALANCE_SPEF)
 read_spef $::env(BALANCE_SPEF)
 
 create_clock -name clk_ic -period $::env(CLK_IC_PERIOD_PS) [get_ports clk_ic]
