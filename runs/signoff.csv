@@ -9,11 +9,11 @@ merano_snp,core_area_um2,37101.7
 merano_snp,die_area_um2,38958.2
 merano_snp,excepted_endpoints,1320
 merano_snp,exceptions,26
-merano_snp,hold_slack_ns,0.007953
+merano_snp,hold_slack_ns,0.010532
 merano_snp,max_delays_ns,1.176
 merano_snp,period_ns,1.176
-merano_snp,power_mw,52.5515
-merano_snp,setup_slack_ns,0.212802
+merano_snp,power_mw,52.5499
+merano_snp,setup_slack_ns,0.218383
 merano_snp,synth_cells,60983
 merano_snp,timed_endpoints,40398
 merano_snp,wire_length_um,398726
@@ -27,11 +27,11 @@ merano_snp_1g,core_area_um2,37101.7
 merano_snp_1g,die_area_um2,38958.2
 merano_snp_1g,excepted_endpoints,1320
 merano_snp_1g,exceptions,26
-merano_snp_1g,hold_slack_ns,0.007953
+merano_snp_1g,hold_slack_ns,0.010532
 merano_snp_1g,max_delays_ns,1
 merano_snp_1g,period_ns,1
-merano_snp_1g,power_mw,56.3319
-merano_snp_1g,setup_slack_ns,0.036802
+merano_snp_1g,power_mw,56.3301
+merano_snp_1g,setup_slack_ns,0.042383
 merano_snp_1g,synth_cells,60983
 merano_snp_1g,timed_endpoints,40398
 merano_snp_1g,wire_length_um,398726
