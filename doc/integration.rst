@@ -11,7 +11,7 @@ the rules below.
 
 Figures in these notes come from run r08, the first implementation of
 release 1.2, and each one names its source, except in the section Speed
-grades, which gives run r12's figures of the 1 GHz grade's database. Release 1.2 has the logic of
+grades, which gives run r13's figures of release 2.0's database. Release 1.2 has the logic of
 release 1.1, with the power-on change of the wake unit in the RTL, laid out
 again with far fewer hold buffers. Its pins, outline and ports are those of
 1.1. Release 1.1's figures are in its run records (runs r04 and r06).
@@ -152,21 +152,22 @@ scan, chains 0 to 7       a fifth      905.8 (235.2 out) 765 (200 out)
 ========================= ============ ================= ===============
 
 AHB, the scan chains of ``hclk`` and ``clk_aon`` and the ``shift`` mode are
-the same at both grades. The grade's figures, from run r12, are in this
+the same at both grades. The grade's figures, from run r13, are in this
 section. The rest of these notes gives release 1.2's unless it says
 otherwise.
 
 ================================= ============================ ============================
-figure, run r12                   850 MHz grade                1 GHz grade
+figure, run r13                   850 MHz grade                1 GHz grade
 ================================= ============================ ============================
-setup at SS, ``func``             +212.8 ps                    +36.8 ps
+setup at SS, ``func``             +218.4 ps                    +42.4 ps
 setup at SS, ``shift``            +641.1 ps                    +465.1 ps
-hold at SS, TT, FF                +35.1, +19.9, +8.0 ps        the same
+hold at SS, TT, FF                +35.1, +19.7, +10.5 ps       the same
 power, sign-off workload          52.55 mW                     56.33 mW
-power split (see below)           34.45, 4.59, 9.05, 4.47 mW   36.03, 5.19, 10.18, 4.93 mW
-static IR drop, worst rail        0.66% (4.6 mV)               0.73% (5.1 mV)
-clk_ic insertion, SS (own report) 282.5 ps                     the same
-skew, SS (own report)             67.7 ps                      the same
+power split (see below)           34.45, 4.59, 9.05, 4.47 mW   36.03, 5.18, 10.18, 4.93 mW
+static IR drop, worst rail        0.66% (4.6 mV)               0.74% (5.2 mV)
+clk_ic insertion, SS (own report) 280.8 ps                     the same
+skew, SS (own report)             63.0 ps                      the same
+regions' mean arrivals, SS        within 1.5 ps                the same
 ================================= ============================ ============================
 
 The power split gives the SRAMs, the clock tree, the other sequential
@@ -186,6 +187,13 @@ locked bench's credits run fails on a limit counted in clk_ic cycles
 - Every SRAM figure at either grade rests on the macro's typical-only
   Liberty view and is an estimate. The 1 GHz grade keeps its SRAM read
   paths at least 40 ps inside the cycle at SS for that reason.
+- Hold inside the block is at least +10.5 ps at FF at sign-off. Timed
+  flat at a top, hold inside a block has read 4 to 6 ps worse than alone
+  (the sign-off tool's closing notes, section asap7 at 20,000 cells and
+  more), which this margin covers.
+- A few clock cells at the top of each clk_ic region are LVT or RVT in
+  place of SLVT, chosen on the routed database to balance the regions
+  (trunk report, section Regions); the views carry the result.
 - The valid, credit and ready outputs are gated by five copies of the
   ``rst_ic_n`` synchronizer, one per port group, so they fall at once when
   ``rst_ic_n`` asserts, as before.

@@ -483,7 +483,14 @@ it (measurement in run r10):
    margin above the measured gap between global route and sign-off, and
    detailed routing only when setup at global route covers that gap. The
    balance step of the tree takes measured offsets between its estimate
-   and the routed arrivals, so that the regions' means land within 10 ps.
+   and the routed arrivals. Those offsets move by 3 to 4 ps from run to
+   run and a pad is a 15 ps step, so the regions came out 12.5 and 15.2 ps
+   apart in r11 and r12. The final stage therefore measures the regions on
+   the routed database, with the final report's extraction, and moves each
+   region's mean by giving the cells at the top of its subtree (regional
+   gate, pads, first tree buffers) another threshold-voltage flavour. The
+   flavours share one footprint and the same pins, so no wire moves and
+   the timing after the swap is exact, not estimated.
 4. Hold keeps the margins by class, measured again on the first routed
    database at 1.000 ns; a last miss is fixed by the ECO stage.
 5. Power at both workloads, split by group, and IR at the 1 GHz power.

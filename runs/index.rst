@@ -28,6 +28,7 @@ r08 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.
 r09 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.6x136.1 63,161 cells
 r11 2026-12-23 2534021  GDS, sign-off      +0.022 0.000 +0.008 0        0   272.6x136.1 59,728 cells
 r12 2026-12-23 3b7bad9  GDS, sign-off      +0.037 0.000 +0.008 0        0   272.6x136.1 60,020 cells
+r13 2026-12-23 d037a65  GDS, sign-off      +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -65,3 +66,8 @@ Records, one per run that decided something, beside this table:
   reset copies as whole synchronizers, the leaf-preserving chain end and
   r11's region offsets; SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz
   (the locked bench's credits run), the regions' spread failing.
+- r13: release 2.0 by make signoff from a fresh clone with an empty build,
+  the regions balanced on the routed database by threshold-voltage swaps
+  (1.5 ps, the third attempt); a first final stage that wrote the database
+  after extraction failed routing, DRC and LVS; SIGNOFF PASS at 850 MHz,
+  with --release, and SIGNOFF OPEN at 1 GHz on the pending rows alone.

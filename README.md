@@ -9,30 +9,31 @@ cluster up. It runs in ASAP7 as one flat block in the interconnect's
 always-on domain, at 850 MHz and, from release 2.0, at 1 GHz from the same
 macro.
 
-![Routed design, release 2.0 candidate, run r12](doc/images/routed.png)
+![Routed design, release 2.0, run r13](doc/images/routed.png)
 
-The picture is the routed layout of run r12, final stage (four bank
+The picture is the routed layout of run r13, final stage (four bank
 tiles along the south edge, the west macro of each mirrored, the north band
 under the pins, M8 and M9 hidden). It is written by `make final-image` from
 the flow's final database and reduced to 800 pixels wide.
 
-**Status: release 1.2 stays the 850 MHz release; release 2.0 is not
-declared.** Run r12 (commit 3b7bad9, RTL frozen at d5d4877) implemented
-the 1 GHz grade: one database, signed off in both configurations by `make
-signoff` in a build of its own. At 850 MHz it is SIGNOFF PASS (28 checks)
-with +212.8 ps of setup at SS (1.2: +4.6 ps), and `signoff run
-signoff/merano_snp.toml --release` on it gave SIGNOFF PASS with 29 checks,
-lock and record included. At 1 GHz it is SIGNOFF OPEN: setup +36.8 ps at
-SS, hold +8.0 ps at FF, 56.33 mW, and every check passes but the locked
-bench's credits run and the coverage, mutant and netlist runs behind it.
-That run allows 100 clk_ic cycles for a wait fixed in clk_aon edges (113
-cycles at 1.000 ns), which no RTL that keeps 1.2's cycles at the ports can
-meet (pending list). Of the own checks only the clk_ic regions' spread
-fails, at 15.2 ps against 10 (12.5 ps in r11), after two attempts. `make
-views -j3` on r12's database built every view, the SDC of both grades
-included, with the views check (39 items) and the comparison with 1.1's
-abstract passing. 2.0 has not been built from a fresh clone. The figures
-below are run r12's.
+**Status: release 2.0 is declared, signed off at the 850 MHz grade
+(clk_ic at 1.176 ns) only; its 1 GHz grade is open, and release 1.2
+remains the 850 MHz release that integration already holds.** Run r13
+built 2.0 from a fresh clone with an empty `build/` by `make signoff`
+(code at d037a65; records at f424ce5): SIGNOFF PASS at 850 MHz (28
+checks), and `signoff run signoff/merano_snp.toml --release` SIGNOFF PASS
+with 29 checks, lock and record included. At 1 GHz the same database is
+SIGNOFF OPEN: setup +42.4 ps at SS at 1.000 ns, hold +10.5 ps at FF,
+56.33 mW, and every check passes but the locked bench's credits run and
+the coverage, mutant and netlist runs behind it. That run allows 100
+clk_ic cycles for a wait fixed in clk_aon edges (113 cycles at 1.000 ns),
+which no RTL that keeps 1.2's cycles at the ports can meet; the bench
+passes at 1.150 ns and above (pending list). Every own check passes,
+the six clk_ic regions now 1.5 ps apart at SS (limit 10), after a third
+attempt that balances them on the routed database. `make views -j3` on
+r13's database built every view, the SDC of both grades included, with
+the views check and the comparison with 1.1's abstract passing. The
+figures below are run r13's.
 
 ## Releases
 
@@ -41,7 +42,7 @@ below are run r12's.
 | 1.0 | 6144028 (RTL eacd83f) | r04, built again in r05 | first hand-off |
 | 1.1 | 325f176 | r06, built again from a fresh clone in r07 | 1.0's database with the power-on ECO |
 | 1.2 | 3ab08ea | r09 from a fresh clone, first built in r08 | 1.1's logic implemented again, hold-buffer recovery; the 850 MHz release |
-| 2.0 | not declared | r12 implemented it at 3b7bad9; 850 MHz SIGNOFF PASS, 1 GHz SIGNOFF OPEN | 1 GHz speed grade of the same function, ports and outline |
+| 2.0 | d037a65 (records f424ce5) | r13 from a fresh clone, first built in r12; SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz (pending list) | 1 GHz speed grade of the same function, ports and outline, signed off at 1.176 ns only |
 
 Release 1.2 is built from a clone at its commit with an empty `build/`, by
 `make signoff` and then `make views`, with the specification's full lock
@@ -59,28 +60,28 @@ did not change.
 ## Targets of release 2.0
 
 Release 2.0 replaces 1.2's cell and power targets and keeps every other
-target of 1.2 (plan, section Release 2.0). Figures are run r12's (commit
-3b7bad9), sign-off's where the target is a sign-off figure and the own
-checks' otherwise; 1.2's are r08's.
+target of 1.2 (plan, section Release 2.0). Figures are run r13's (commit
+d037a65, from a fresh clone), sign-off's where the target is a sign-off
+figure and the own checks' otherwise; 1.2's are r08's.
 
-| target | limit | 850 MHz grade (r12) | 1 GHz grade (r12) | 1.2 (r08) | status |
+| target | limit | 850 MHz grade (r13) | 1 GHz grade (r13) | 1.2 (r08) | status |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks | SIGNOFF OPEN: bench, coverage, mutants and gatesim on the credits run | PASS at 850 MHz | open at 1 GHz (pending list, bench limit) |
-| setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +212.8 ps func, +641.1 ps shift | +36.8 ps func, +465.1 ps shift | +4.6, +650.7 ps | met |
-| hold, SS, TT and FF | >= 0 in both modes | +35.1, +19.9, +8.0 ps | the same | +27.0, +14.9, +5.9 ps | met |
-| SRAM read into C1, SS | >= +40 ps at 1.000 ns | +246.0 ps | +70.0 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
+| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks; `--release` PASS, 29 | SIGNOFF OPEN: bench, coverage, mutants and gatesim on the credits run | PASS at 850 MHz | open at 1 GHz (pending list, bench limit) |
+| setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +218.4 ps func, +641.1 ps shift | +42.4 ps func, +465.1 ps shift | +4.6, +650.7 ps | met |
+| hold, SS, TT and FF | >= 0 in both modes | +35.1, +19.7, +10.5 ps | the same | +27.0, +14.9, +5.9 ps | met |
+| SRAM read into C1, SS | >= +40 ps at 1.000 ns | +245.8 ps | +69.8 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
 | cells | <= 70,000, every RTL change named | 60,020 | the same database | 63,161 | met |
 | hold buffers | <= 2,000 | 725 | the same | 668 | met |
-| SLVT share of cells | <= 35% | 5.1% (3,048) | the same | 8.5% | met |
-| power, workload | <= 55 mW at 850 MHz, <= 65 mW at 1 GHz | 52.55 mW (SRAMs 34.45, clock 4.59, sequential 9.05, combinational 4.47) | 56.33 mW (36.03, 5.19, 10.18, 4.93) | 53.53 mW | met |
-| static IR drop per rail | <= 3% at the 1 GHz power | 0.66% | 0.73% | 0.56% | met |
-| clk_ic insertion, SS | <= 350 ps | 282.5 ps | the same | 292.7 ps | met |
-| skew within clk_ic, SS | <= 80 ps | 67.7 ps | the same | 61.7 ps | met |
-| regional gate clock pins, SS | within 30 ps | 15.1 ps | the same | 17.3 ps | met |
-| six regions' mean arrivals, SS | within 10 ps | 15.2 ps (r11: 12.5 ps) | the same | 24.4 ps | missed, two attempts |
+| SLVT share of cells | <= 35% | 5.1% (3,045) | the same | 8.5% | met |
+| power, workload | <= 55 mW at 850 MHz, <= 65 mW at 1 GHz | 52.55 mW (SRAMs 34.45, clock 4.59, sequential 9.05, combinational 4.47) | 56.33 mW (36.03, 5.18, 10.18, 4.93) | 53.53 mW | met |
+| static IR drop per rail | <= 3% at the 1 GHz power | 0.66% | 0.74% | 0.56% | met |
+| clk_ic insertion, SS | <= 350 ps | 280.8 ps | the same | 292.7 ps | met |
+| skew within clk_ic, SS | <= 80 ps | 63.0 ps | the same | 61.7 ps | met |
+| regional gate clock pins, SS | within 30 ps | 19.0 ps | the same | 17.3 ps | met |
+| six regions' mean arrivals, SS | within 10 ps | 1.5 ps (r11: 12.5, r12: 15.2) | the same | 24.4 ps | met at the third attempt |
 | latency | 7 cycles | 7 cycles | 7 cycles | 7 | met |
 | throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | met |
-| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r12 views) | the same | equal (r09) | met |
+| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r13 views) | the same | equal (r09) | met |
 | clock slew at flop pins, TT | <= 60 ps (sign-off) | 37.1 ps | the same | 32.6 ps | met |
 | outline | fixed at RTL freeze | die 276.983 x 140.652 um | the same | the same | met |
 | size | about 50,000 placed instances | 60,020 cells and 8 macros, besides taps and fill | the same | 63,161 | over the estimate, see below |
@@ -88,7 +89,7 @@ checks' otherwise; 1.2's are r08's.
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design
 placed 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan
-chains were stitched. Run r12 ends with 60,020 cells. The banks, not the
+chains were stitched. Run r13 ends with 60,020 cells. The banks, not the
 queue, hold most of the logic, and no logic was added or removed to move
 the count.
 
@@ -138,8 +139,18 @@ out at -3.1 ps. Each change below names a line of that record.
 - The region balance of the clock tree adds to each region's placement
   estimate an offset measured against the routed database of an earlier
   run, sizes each region's last pad, and pads any region more than 5 ps
-  below the latest. The own clock report judges the regions' spread at SS
-  (limit 10 ps), and the trunk report gives the measured spread.
+  below the latest. That left the regions 12.5 ps (r11) and 15.2 ps (r12)
+  apart, since the offsets move by 3 to 4 ps from run to run and a pad is
+  a 15 ps step. The final stage now balances them again on the routed
+  database (`flow/region_balance.tcl`): it times each region's mean flop
+  arrival at SS with the final report's extraction, as the clock report
+  does, and gives the regional gate, its pads or the first tree buffer
+  another threshold-voltage flavour. The flavours share one footprint and
+  the same pins, so no wire moves. In r13 fourteen swaps over two rounds
+  took the regions from 15.2 to 1.5 ps apart, and setup at 1.000 ns from
+  +36.8 to +42.4 ps (run record r13). The own clock report judges the
+  regions' spread at SS (limit 10 ps), and the trunk report gives the
+  measured spread.
 - Own checks added: the port valids' fan-out trees (no buffer of drive x3
   or less with more than 16 loads; 1.2's database fails it), the SRAM read
   class held to +40 ps at SS at 1.000 ns in `make worst-paths` (1.2's
@@ -248,8 +259,8 @@ design review rows R3-1 to R3-23). The change adds 85 flops (9,428 against 9,343
 1.1's power-on change, folded into `rtl/` at commit ec5f07d, was the only
 change until release 2.0.
 
-For release 2.0 the RTL is frozen again at commit d5d4877, and run r12
-starts from it. The changes since 1.2 are those of the port units
+For release 2.0 the RTL is frozen again at commit d5d4877, and runs r12
+and r13 start from it. The changes since 1.2 are those of the port units
 (b5b8edb), the banks (29aad11) and the reset copies as whole synchronizers
 (d5d4877), each named with its path in its commit and in the run records
 r10 and r11. No register's cycle moved, so the pipeline models are
@@ -272,10 +283,14 @@ later netlist moves it, and the floorplan check holds the database to it.
 The interconnect top takes the block as a hard macro. `make views` builds
 the views from the final database into `build/views/`, and none of them is
 committed. Release 1.2's views were built so in r09 and passed their check
-(37 items), each arc within 0.1 ps of sign-off's port timing. Run r12's
-views, from the 2.0 candidate's database, add the SDC of the 1 GHz grade and
-passed the check with 39 items, the period of each grade's `func` SDC
-among them. It also checks that the abstract keeps the outline and pins of
+(37 items), each arc within 0.1 ps of sign-off's port timing. Release 2.0's
+views, built by `make views -j3` from r13's database in the fresh clone,
+add the SDC of the 1 GHz grade and passed the check with 39 items, each
+arc within 0.1 ps of sign-off's port timing and the period of each grade's
+`func` SDC among them; the check's own test rejected its three bad copies.
+Each Liberty view and each SPEF is written in an openroad session of its
+own at its corner, and the models leave the clock pin undriven, so the
+fast view carries no slow delay and no driver's delay on the clock. It also checks that the abstract keeps the outline and pins of
 release 1.1, whose table (`flow/views/merano_snp_1_1_lef.tsv`) is written
 from 1.1's own abstract. Release 1.1's views are built from its commit (see
 Releases). The integration notes (in `doc/`) say how to place, clock,
@@ -295,7 +310,7 @@ reset, time and feed the block.
 
 ## What is closed and what is open
 
-Closed in release 2.0's work (runs r10 to r12):
+Closed in release 2.0's work (runs r10 to r13):
 
 - The measurement before any change (run record r10): release 1.2's
   databases timed at 1.000 ns at SS, TT and FF and at every stage, by
@@ -313,20 +328,27 @@ Closed in release 2.0's work (runs r10 to r12):
 - The reset gating of the five valid, credit and ready outputs off the reset
   net, through copies of the synchronizer, with a directed test outside
   the bench at both periods that fails on a copy without the gating.
-- Setup closed at both periods from one database (r12: +36.8 ps at
-  1.000 ns, +212.8 ps at 1.176 ns), with the flow's own slack now within
-  2 ps of sign-off's; hold at every corner in both modes with the margins
-  by class; power and IR within their targets at both workloads; the SRAM
-  read class at +70.0 ps at 1.000 ns against +40.
-- Release 2.0's 850 MHz grade: SIGNOFF PASS in r12, and with `--release`
-  (29 checks, lock and record included); r12's views with their check.
+- Setup closed at both periods from one database (r13: +42.4 ps at
+  1.000 ns, +218.4 ps at 1.176 ns); hold at every corner in both modes
+  with the margins by class (+10.5 ps at FF); power and IR within their
+  targets at both workloads; the SRAM read class at +69.8 ps at 1.000 ns
+  against +40.
+- The six clk_ic regions' mean arrivals within 10 ps at SS: 1.5 ps in r13,
+  at the third attempt, by threshold-voltage swaps on the routed database
+  (run record r13), after 12.5 ps (r11) and 15.2 ps (r12) from the tree
+  stage's estimates.
+- Release 2.0 built from a fresh clone with an empty `build/` (r13):
+  `make signoff` gave SIGNOFF PASS at 850 MHz and SIGNOFF OPEN at 1 GHz on
+  the pending rows alone, with every own check passing; `signoff run
+  signoff/merano_snp.toml --release` PASS; `make views -j3` with its check.
 - Own checks added and each seen failing on a bad input: the port valids'
   fan-out (1.2's database), the SRAM read margin (1.2's database at
   1.000 ns), the regions' spread (its self-test, and r08, r11 and r12), the
   grades check and the reset-gating test.
 - CI from a fresh clone with an empty HOME at 2534021: 8 passed
-  (17 minutes on 4 threads beside a detailed route), and at e51069c, whose
-  code this README's commit keeps: 8 passed (14 minutes on 8 threads).
+  (17 minutes on 4 threads beside a detailed route), at e51069c: 8 passed
+  (14 minutes on 8 threads), and at 3479270: 8 passed (13 minutes on 8
+  threads beside placement). CI_RUN_FINAL
 
 Closed in earlier releases:
 
@@ -389,23 +411,18 @@ Closed in earlier releases:
 
 Open:
 
-- Release 2.0 is not declared. Its 1 GHz configuration is SIGNOFF OPEN:
-  the locked bench's credits run (`request_pulse`) allows 100 clk_ic cycles
-  for the first SNP-out flit after the SNP-out credits, and the block needs
-  two clk_aon periods plus 11 clk_ic cycles, fixed in each clock's edges by
-  the interface specification: 113 cycles at 1.000 ns, 97 at 1.176 ns. The
-  bench passes at 1.150 ns and above. The limit misstates the requirement
-  for the 1 GHz grade, and neither the bench nor the ports' cycles may
-  change, so the run and the coverage, mutant and netlist checks behind it
-  are on the pending list. 1.2 stays the release for 850 MHz, and r12's
-  database signs off at 850 MHz.
-- The six clk_ic regions' mean arrivals at SS are 15.2 ps apart in r12 and
-  12.5 ps in r11, against 10 ps, after two attempts (offsets from r08 with
-  a 10 ps step, offsets from r11 with a 5 ps step). The offsets move by 3
-  to 4 ps from run to run and one pad is a 15 ps step (run record r12,
-  section Clock regions). Skew and gate spread meet their limits.
-- 2.0 has not been built from a fresh clone with an empty `build/`; r12
-  ran in a worktree's build of its own, from an empty folder.
+- Release 2.0's 1 GHz grade is SIGNOFF OPEN: the locked bench's credits
+  run (`request_pulse`) allows 100 clk_ic cycles for the first SNP-out
+  flit after the SNP-out credits, and the block needs two clk_aon periods
+  plus 11 clk_ic cycles, fixed in each clock's edges by the interface
+  specification: 113 cycles at 1.000 ns, 97 at 1.176 ns. The bench passes
+  at 1.150 ns and above. The limit misstates the requirement for the 1 GHz
+  grade, and neither the bench nor the ports' cycles may change, so the run
+  and the coverage, mutant and netlist checks behind it are on the pending
+  list. 2.0 is therefore signed off at 1.176 ns only, its timing closes at
+  1.000 ns, and 1.2 stays the release for 850 MHz. The 1 GHz
+  configuration's `--release` run was not made, since its open rows
+  cannot pass the release bars.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, at both grades, and the three corners' SPEF hold
   the same RC, because the kit has one set of extraction rules.
@@ -416,6 +433,16 @@ Open:
   1.0 left a hold miss for it.
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
+
+- The regions' balance on the routed database times the flow's extraction,
+  as the own clock report does, not sign-off's. Nothing in the flow
+  compares the balanced database's wires with the routed one's: the first
+  final stage of r13, which wrote the database after extracting in the
+  same session, lost wires, and only sign-off's routing, DRC and LVS
+  checks found it.
+- The balance keeps at most five knobs a region, the cells that clock the
+  most of its flops. The ungated region has no cell above all its flops,
+  and in r13 its one swap moved only its east tap's half.
 
 - The reset copies can release one edge apart after a metastable first
   stage. The outputs they gate come from registers held clear by the
@@ -492,7 +519,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
 | `make groute` | clock trunk and trees, and global route, where ideas are judged before a detailed route |
-| `make final` | the detailed route, fill and GDS after `make groute` |
+| `make final` | the detailed route and fill after `make groute`, then the regions' balance on the routed database, the final report and GDS |
 | `make eco` | the timing ECO stage on the routed database, with its own final report and GDS |
 | `make signoff-eco` | `make eco`, then `signoff run -D layout=eco` on its database and the own checks on it |
 | `make signoff` | the flow to `make final`, `signoff run` of both configurations in both modes, the own checks, both grades' worst-path tables, the chain check on the tree stage's database with its bad copies, the port fan-out check's self-test and the hold-buffer count |
@@ -512,8 +539,10 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 Each flow stage reruns only when the content of its inputs changes. `build/`
 is not committed; keep it as a link to a folder outside the checkout.
 `make signoff` took 89 minutes on 8 threads in r09, with up to 26 GB, and
-`make views -j3` 8 minutes. In r12 the stages took about 66 minutes and
-the sign-off of both grades with the own checks 33 more.
+`make views -j3` 8 minutes. In r13, from a fresh clone, the stages took
+about 67 minutes (the final stage with the balance 4) and the sign-off of
+both grades with the own checks 30 more; `make views -j3` took 10 minutes
+beside the `--release` run.
 
 ## Layout of the repository
 
