@@ -19,8 +19,10 @@ the flow's final database and reduced to 800 pixels wide.
 **Status: release 2.0 is declared, signed off at the 850 MHz grade
 (clk_ic at 1.176 ns) only; its 1 GHz grade is open, and release 1.2
 remains the 850 MHz release that integration already holds.** Run r13
-built 2.0 from a fresh clone with an empty `build/` by `make signoff`
-(code at d037a65; records at f424ce5): SIGNOFF PASS at 850 MHz (28
+built 2.0 from a fresh clone with an empty `build/` by `make signoff`,
+first at 2b8f595, whose final stage wrote a database with lost wires
+(routing, DRC and LVS failed), and again at d037a65 in the same clone,
+which rebuilt the final stage alone (records at f424ce5): SIGNOFF PASS at 850 MHz (28
 checks), and `signoff run signoff/merano_snp.toml --release` SIGNOFF PASS
 with 29 checks, lock and record included. At 1 GHz the same database is
 SIGNOFF OPEN: setup +42.4 ps at SS at 1.000 ns, hold +10.5 ps at FF,
@@ -42,11 +44,11 @@ figures below are run r13's.
 | 1.0 | 6144028 (RTL eacd83f) | r04, built again in r05 | first hand-off |
 | 1.1 | 325f176 | r06, built again from a fresh clone in r07 | 1.0's database with the power-on ECO |
 | 1.2 | 3ab08ea | r09 from a fresh clone, first built in r08 | 1.1's logic implemented again, hold-buffer recovery; the 850 MHz release |
-| 2.0 | d037a65 (records f424ce5) | r13 from a fresh clone, first built in r12; SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz (pending list) | 1 GHz speed grade of the same function, ports and outline, signed off at 1.176 ns only |
+| 2.0 | d037a65 (records f424ce5) | r13 from a fresh clone (r12 built the same database up to detailed route); SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz (pending list) | 1 GHz speed grade of the same function, ports and outline, signed off at 1.176 ns only |
 
-Release 1.2 is built from a clone at its commit with an empty `build/`, by
-`make signoff` and then `make views`, with the specification's full lock
-beside it. An older release is built again the same way from its own
+Releases 1.2 and 2.0 are built from a clone at their commit with an empty
+`build/`, by `make signoff` and then `make views`, with the specification's
+full lock beside it. An older release is built again the same way from its own
 commit. The specification's lock
 beside the clone, where `signoff lock` looks for it, must then hold only the
 locked limits of that release. The lock now also holds release 1.1's
@@ -348,7 +350,8 @@ Closed in release 2.0's work (runs r10 to r13):
 - CI from a fresh clone with an empty HOME at 2534021: 8 passed
   (17 minutes on 4 threads beside a detailed route), at e51069c: 8 passed
   (14 minutes on 8 threads), and at 3479270: 8 passed (13 minutes on 8
-  threads beside placement). CI_RUN_FINAL
+  threads beside placement), and at c078760, whose code this README's
+commit keeps: 8 passed (12 minutes on 8 threads).
 
 Closed in earlier releases:
 
