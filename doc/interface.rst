@@ -333,15 +333,44 @@ low). RSP-in credits are counted as returned at the same point, and flits on
 RSP in are accepted until then.
 
 The grant rises at the third ``clk_aon`` edge after ``wake_ack`` rises (two
-synchronizer stages and the grant register) and reaches clk_ic through two
-more stages. The block then opens its session, grants all four RSP-in
-credits one per cycle and sends its first SNP-out flit about eleven
-clk_ic edges after the grant's edge, if it holds an SNP-out credit. Both
-counts are fixed, so the wait from ``wake_ack`` to the first flit is about
-two to three ``clk_aon`` periods plus eleven clk_ic cycles at either clock grade,
-and longer in clk_ic cycles at 1 GHz than at 850 MHz. RSP-in credits
-granted after ``wake_ack`` falls and before the block sees it low belong
-to the ended session, and the cluster drops them.
+synchronizer stages and the grant register). When ``wake_ack`` is driven from
+a ``clk_aon`` edge, the grant rises three edges after that one. The grant
+reaches clk_ic through two more stages. With the request high and an
+SNP-out credit held, the block then counts clk_ic edges after the grant's
+``clk_aon`` edge as follows.
+
+============ ===========================================================
+clk_ic edge  event
+============ ===========================================================
+1            the first synchronizer stage takes the grant
+2            the grant arrives at the second stage
+3            sending is allowed, gated by the request
+4            the block opens its session
+5 to 8       ``rsp_in_lcrdv`` is high for one cycle at each of these edges
+9            all four RSP-in places have been offered
+10           ``snp_out_flitv`` rises with the first flit
+============ ===========================================================
+
+A synchronizer may take its input one edge late when the input changes too
+close to the edge. The first flit is therefore on SNP out at the tenth or
+the eleventh clk_ic edge after the grant's edge, and the cluster takes it at
+the next edge. An asynchronous ``wake_ack`` can likewise move the grant by
+one ``clk_aon`` edge. With ``wake_ack`` driven from a ``clk_aon`` edge, the wait
+from that edge to the first flit is fixed in each clock's own edges, and
+its length in clk_ic cycles follows from the two periods.
+
+============================================ ========= =========
+wait, ``wake_ack`` driven at a clk_aon edge  850 MHz   1 GHz
+============================================ ========= =========
+clk_ic period                                1.176 ns  1.000 ns
+``wake_ack`` to the grant's edge             156.25 ns 156.25 ns
+grant's edge to ``snp_out_flitv``, at most   12.94 ns  11.00 ns
+``wake_ack`` to the first flit, at most      169.19 ns 167.25 ns
+same in clk_ic cycles, at most               143.9     167.3
+============================================ ========= =========
+
+RSP-in credits granted after ``wake_ack`` falls and before the block sees it
+low belong to the ended session, and the cluster drops them.
 
 ``wake_drained`` is high while the block sees the cluster online, no logged
 invalidation is queued or outstanding, and ``STATUS.SHADOW_LOST`` is clear.
