@@ -187,6 +187,28 @@ reset-gating:
 	  > build/own/reset_gating_ungated.log 2>&1; status=$$?; tail -n 1 build/own/reset_gating_ungated.log; \
 	  test $$status -ne 0 && grep -q 'before any edge after rst_ic_n asserted' build/own/reset_gating_ungated.log
 
+# WAKE GRANT BOUND
+# The credits run must pass at both grades' periods on the RTL, and fail in
+# request_pulse at both on a copy whose grant rises one clk_aon edge late
+# and on a copy that drops the SNP-out credit kept while the request is low.
+BENCH_COPY_WORK = build/own/bench_copy
+
+.PHONY: grant-bound
+
+grant-bound:
+	mkdir -p $(BENCH_COPY_WORK)
+	tests/bench_copy/run.sh --work $(BENCH_COPY_WORK)/rtl
+	@echo "grant-bound: the copy whose grant rises one clk_aon edge late must fail"
+	tests/bench_copy/run.sh --patch tests/cases/own/grant_late_edge.patch --work $(BENCH_COPY_WORK)/grant_late \
+	  > $(BENCH_COPY_WORK)/grant_late.log 2>&1; status=$$?; cat $(BENCH_COPY_WORK)/grant_late.log; \
+	  test $$status -eq 1 && test $$(grep -c '^RESULT bench_copy FAIL test credits at .* subtest request_pulse: BENCH FAIL: first snoop not sent on its credit by clk_ic edge 11 ' \
+	    $(BENCH_COPY_WORK)/grant_late.log) -eq 2
+	@echo "grant-bound: the copy that drops the credit kept while the request is low must fail"
+	tests/bench_copy/run.sh --patch tests/cases/own/credit_dropped_request_low.patch --work $(BENCH_COPY_WORK)/credit_dropped \
+	  > $(BENCH_COPY_WORK)/credit_dropped.log 2>&1; status=$$?; cat $(BENCH_COPY_WORK)/credit_dropped.log; \
+	  test $$status -eq 1 && test $$(grep -c '^RESULT bench_copy FAIL test credits at .* subtest request_pulse: ERROR .*not sent on the credit the block kept$$' \
+	    $(BENCH_COPY_WORK)/credit_dropped.log) -eq 2
+
 # SPEED GRADES
 # The 1 GHz grade's design file and configuration must differ from the
 # 850 MHz grade's only in clk_ic's period. The check must reject a design
@@ -214,7 +236,7 @@ check-grades:
 
 # CI
 # Every step runs even after a failure, so that one run shows them all.
-CI_STEPS = check-grades reset-gating bench global-place ci-checks early early-1g check-floorplan
+CI_STEPS = check-grades reset-gating grant-bound bench global-place ci-checks early early-1g check-floorplan
 
 ci:
 	@passed=0; failed=""; \

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+design=design.json
+patch_file=""
+work=build/own/bench_copy
+test_name=credits
+periods="1.0 1.176"
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --design)  design=$2; shift 2 ;;
+    --patch)   patch_file=$2; shift 2 ;;
+    --work)    work=$2; shift 2 ;;
+    --test)    test_name=$2; shift 2 ;;
+    --periods) periods=$2; shift 2 ;;
+    *) echo "usage: tests/bench_copy/run.sh [--design FILE] [--patch FILE] [--work DIR] [--test NAME] [--periods 'NS ...']"
+       echo "RESULT bench_copy FAIL bad argument $1"
+       exit 2 ;;
+  esac
+done
+
+fail() {
+  echo "RESULT bench_copy FAIL $*"
+  exit 2
+}
+
+# RTL FILE LIST
+source scripts/rtl_sources.sh
+mkdir -p "$work"
+rm -rf "$work/obj" "$work"/run_*.log
+rtl_sources "$design" "$work" "$patch_file"
+
+# COMPILE
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir "$work/obj" --top-module merano_snp_tb -o bench -Itb \
+  scripts/xcheck/fakeram_256x128.v scripts/xcheck/ICGx2_ASAP7_75t_R.v "${sources[@]}" tb/merano_snp_tb.sv \
+  > "$work/compile.log" 2>&1 \
+  || fail "verilator stopped with $(grep -c "%Error" "$work/compile.log") errors (see $work/compile.log)"
+
+# RUNS
+# Each period prints one line: PASS, or FAIL with the subtest that was running and the bench's first complaint.
+status=0
+for period_ns in $periods; do
+  log="$work/run_${test_name}_${period_ns}.log"
+  timeout 600 "$work/obj/bench" "+test=$test_name" "+period_ns=$period_ns" > "$log" 2>&1
+  code=$?
+  if grep -q '^BENCH PASS' "$log" && [ $code -eq 0 ]; then
+    echo "RESULT bench_copy PASS test $test_name at $period_ns ns"
+    continue
+  fi
+  status=1
+  verdict=$(grep -m 1 -E '^(ERROR|BENCH FAIL)' "$log")
+  [ -n "$verdict" ] || verdict="no verdict, exit $code (see $log)"
+  line=$(grep -n -m 1 -E '^(ERROR|BENCH FAIL)' "$log" | cut -d: -f1)
+  subtest=""
+  [ -n "$line" ] && subtest=$(head -n "$line" "$log" | grep -E "^$test_name: " | grep -v ': ok$' | tail -n 1)
+  echo "RESULT bench_copy FAIL test $test_name at $period_ns ns, subtest ${subtest#"$test_name: "}: $verdict"
+done
+exit $status
