@@ -649,3 +649,45 @@ input. Each is fixed in the plan and in the project as built.
        on an estimated view.
      - ``make worst-paths`` with ``--class-min`` on the SRAM class at SS in
        the 1 GHz grade (r08's database fails it at +30.1 ps)
+
+
+Release 2.1: wake grant bound
+-----------------------------
+
+Row W1 comes from a failing run, not from a reading of the plan: the
+locked testbench's credits run failed at 1.000 ns on every RTL that keeps
+the cycles of release 1.2 at the ports (run r11). It is a fault of the
+testbench, and neither the RTL's cycles nor its synchronizers changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - high
+     - The ``request_pulse`` case of the credits run allowed 100 clk_ic
+       cycles from the SNP-out credits to the first SNP-out flit. That wait
+       holds the grant's crossing, which the interface specification fixes
+       in clk_aon edges, so the flit came 97 cycles after the credits at
+       1.176 ns and 113 at 1.000 ns. The case failed at every period below
+       about 1.145 ns on RTL that meets the specification, and at 1.176 ns
+       it held by three cycles.
+     - The specification gives the wait edge by edge (section Wake
+       handshake): the grant at the third clk_aon edge after ``wake_ack``,
+       ``snp_out_flitv`` at the tenth clk_ic edge after the grant's edge,
+       or the eleventh when the synchronizer misses. The case counts the
+       clk_aon edges on clk_aon and allows the flit by the eleventh clk_ic
+       edge, which is 98 cycles after the credits at 1.176 ns and 114 at
+       1.000 ns. Every other bound of the testbench that counts clk_ic
+       cycles across a clk_aon or hclk wait was checked against the
+       specification at both periods and kept (run record r14).
+     - the credits run at both periods, ``make grant-bound`` with a copy
+       whose grant rises one clk_aon edge late and a copy that drops the
+       SNP-out credit kept while the request is low (both fail
+       ``request_pulse`` at both periods), sign-off of both configurations
+       in run r14

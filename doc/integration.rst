@@ -175,15 +175,20 @@ cells and the combinational cells, in that order. The workload is the same
 number of transfers at each grade, so the 1 GHz
 figure is the higher power of a shorter run. The IR figures assume each
 SRAM at 2.5 mW, as the specification's limits set, and the top's own drop
-to the M9 pins adds to them. At 1 GHz the sign-off gives SIGNOFF OPEN: the
-locked bench's credits run fails on a limit counted in clk_ic cycles
-(below), and every other check passes.
+to the M9 pins adds to them. Release 2.0's sign-off at 1 GHz (run r13)
+was open on one bound of the locked testbench, counted in clk_ic cycles
+(below). The testbench now bounds that wait in each clock's edges, and in
+run r14 every check of both grades passes on the same database except the
+lock check, which fails on the corrected ``tb/`` until the locked copy is
+renewed. The figures in the table are run r13's, and r14 reproduced them.
 
 - The wait from ``wake_ack`` to the first SNP-out flit of a session is fixed
-  in edges of each clock (interface specification, section Wake handshake),
-  so at 1 GHz it is 16 clk_ic cycles longer, about 113 against 97 from the
-  SNP-out credits. A cluster or bench that bounds it in clk_ic cycles must
-  allow for that.
+  in edges of each clock (interface specification, section Wake handshake):
+  the grant at the third ``clk_aon`` edge, and ``snp_out_flitv`` at the
+  tenth or eleventh clk_ic edge after it. From a ``wake_ack`` driven at a
+  ``clk_aon`` edge that is at most 169.2 ns (143.9 clk_ic cycles) at 850 MHz
+  and 167.3 ns (167.3 cycles) at 1 GHz. A cluster or power controller that bounds it in clk_ic
+  cycles must allow for the longer count at 1 GHz.
 - Every SRAM figure at either grade rests on the macro's typical-only
   Liberty view and is an estimate. The 1 GHz grade keeps its SRAM read
   paths at least 40 ps inside the cycle at SS for that reason.

@@ -29,6 +29,7 @@ r09 2026-12-22 ec5f07d  GDS, sign-off      +0.005 0.000 +0.006 0        0   272.
 r11 2026-12-23 2534021  GDS, sign-off      +0.022 0.000 +0.008 0        0   272.6x136.1 59,728 cells
 r12 2026-12-23 3b7bad9  GDS, sign-off      +0.037 0.000 +0.008 0        0   272.6x136.1 60,020 cells
 r13 2026-12-23 d037a65  GDS, sign-off      +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
+r14 2026-12-23 fca640b  sign-off (r13 DB)  +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -71,3 +72,8 @@ Records, one per run that decided something, beside this table:
   (1.5 ps, the third attempt); a first final stage that wrote the database
   after extraction failed routing, DRC and LVS; SIGNOFF PASS at 850 MHz,
   with --release, and SIGNOFF OPEN at 1 GHz on the pending rows alone.
+- r14: the credits run's ``request_pulse`` bound counted in clk_aon and
+  clk_ic edges, with two bad copies and an audit of the bench's other
+  bounds; r13's database signed off again in both configurations, every
+  check passing but the lock, which fails on the corrected ``tb/`` until
+  the locked copy is renewed.

@@ -17,25 +17,34 @@ under the pins, M8 and M9 hidden). It is written by `make final-image` from
 the flow's final database and reduced to 800 pixels wide.
 
 **Status: release 2.0 is declared, signed off at the 850 MHz grade
-(clk_ic at 1.176 ns) only; its 1 GHz grade is open, and release 1.2
-remains the 850 MHz release that integration already holds.** Run r13
-built 2.0 from a fresh clone with an empty `build/` by `make signoff`,
-first at 2b8f595, whose final stage wrote a database with lost wires
-(routing, DRC and LVS failed), and again at d037a65 in the same clone,
-which rebuilt the final stage alone (records at f424ce5): SIGNOFF PASS at 850 MHz (28
+(clk_ic at 1.176 ns) only, and release 1.2 remains the 850 MHz release
+that integration already holds. The testbench is corrected for the 1 GHz
+grade, and both grades now fail the lock check alone until the locked
+copy of the testbench takes `tb/` from commit 5dcfdbc.** Run r13 built 2.0
+from a fresh clone with an empty `build/` by `make signoff`, first at
+2b8f595, whose final stage wrote a database with lost wires (routing, DRC
+and LVS failed), and again at d037a65 in the same clone, which rebuilt the
+final stage alone (records at f424ce5): SIGNOFF PASS at 850 MHz (28
 checks), and `signoff run signoff/merano_snp.toml --release` SIGNOFF PASS
-with 29 checks, lock and record included. At 1 GHz the same database is
-SIGNOFF OPEN: setup +42.4 ps at SS at 1.000 ns, hold +10.5 ps at FF,
-56.33 mW, and every check passes but the locked bench's credits run and
-the coverage, mutant and netlist runs behind it. That run allows 100
+with 29 checks, lock and record included. At 1 GHz it was SIGNOFF OPEN on
+the locked bench's credits run, whose `request_pulse` case allowed 100
 clk_ic cycles for a wait fixed in clk_aon edges (113 cycles at 1.000 ns),
-which no RTL that keeps 1.2's cycles at the ports can meet; the bench
-passes at 1.150 ns and above (pending list). Every own check passes,
-the six clk_ic regions now 1.5 ps apart at SS (limit 10), after a third
-attempt that balances them on the routed database. `make views -j3` on
-r13's database built every view, the SDC of both grades included, with
-the views check and the comparison with 1.1's abstract passing. The
-figures below are run r13's.
+and on the coverage, mutant and netlist runs behind it. That bound is a
+fault of the bench (design review, row W1). The interface specification
+now gives the wait edge by edge (section Wake handshake), the case counts
+clk_aon edges on clk_aon and clk_ic edges on clk_ic, and two bad copies of
+the RTL fail it at both periods (`make grant-bound`). Run r14 signed off
+r13's database again at fca640b in both configurations: every check
+passes, at 1 GHz the bench's 12 runs, coverage, mutants and the 24 netlist
+runs included, except the lock, whose `files` item fails on
+`tb/snp_tb_tests.svh`. `signoff` refuses a pending row on the lock ("the
+lock can't be left open"), so both verdicts are SIGNOFF FAIL on that item
+alone, not OPEN, and the pending list is empty. The renewal of the lock,
+the `--release` runs of both grades and the declaration of 2.1 come next.
+Every own check passes, the six clk_ic regions 1.5 ps apart at SS (limit
+10). `make views -j3` on r13's database built every view, the SDC of both
+grades included, with the views check and the comparison with 1.1's
+abstract passing. The figures below are run r13's, and r14 reproduced them.
 
 ## Releases
 
@@ -68,7 +77,7 @@ figure and the own checks' otherwise; 1.2's are r08's.
 
 | target | limit | 850 MHz grade (r13) | 1 GHz grade (r13) | 1.2 (r08) | status |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks; `--release` PASS, 29 | SIGNOFF OPEN: bench, coverage, mutants and gatesim on the credits run | PASS at 850 MHz | open at 1 GHz (pending list, bench limit) |
+| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks; `--release` PASS, 29; r14 with the corrected bench: 28 pass, lock fails | r13 SIGNOFF OPEN on the credits run; r14 with the corrected bench: 28 pass, lock fails | PASS at 850 MHz | open at 1 GHz until the locked bench is renewed |
 | setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +218.4 ps func, +641.1 ps shift | +42.4 ps func, +465.1 ps shift | +4.6, +650.7 ps | met |
 | hold, SS, TT and FF | >= 0 in both modes | +35.1, +19.7, +10.5 ps | the same | +27.0, +14.9, +5.9 ps | met |
 | SRAM read into C1, SS | >= +40 ps at 1.000 ns | +245.8 ps | +69.8 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
@@ -160,10 +169,37 @@ out at -3.1 ps. Each change below names a line of that record.
 - The locked bench fails its credits run at 1.000 ns on every RTL that keeps
   1.2's cycles: `request_pulse` allows 100 clk_ic cycles for a wait of two
   clk_aon periods plus 11 clk_ic cycles (113 at 1.000 ns, 97 at 1.176 ns).
-  The bench passes at 1.150 ns and above. This and coverage, mutants and
-  the netlist runs behind it are on the pending list of the 1 GHz
-  configuration, and the interface specification now states the grant's
-  latency in each clock's edges (section Wake handshake).
+  The bench passes at 1.150 ns and above. In 2.0 this and coverage,
+  mutants and the netlist runs behind it were on the pending list of the
+  1 GHz configuration. Since 2.0 the bound is corrected in `tb/` (next
+  section).
+
+## Wake grant bound
+
+The `request_pulse` case of the credits run checks that an SNP-out credit
+kept while the request is low is used in the same session. Its bound on
+the first flit is now taken from the interface specification (section Wake
+handshake): the grant at the third clk_aon edge after `wake_ack`, counted
+on clk_aon, and `snp_out_flitv` by the eleventh clk_ic edge after the
+grant's edge, counted on clk_ic (the tenth, and one for the synchronizer).
+The diff of `tb/` at 5dcfdbc is that bound and the figures it prints.
+
+| | 1.176 ns | 1.000 ns |
+|---|---|---|
+| old bound, from the credits | 100 cycles | 100 cycles |
+| new bound, equivalent from the credits | 98 cycles | 114 cycles |
+| first flit measured, from the credits | 97 cycles | 113 cycles |
+| first flit, clk_ic edge after the grant's edge | 10 | 10 |
+
+Every other bound of the bench that counts clk_ic cycles across a clk_aon
+or hclk wait was checked against the specification at both periods and
+measured in all 12 runs. None is contradicted between 1.000 and 1.176 ns,
+and none changed. The tightest, the 300-cycle margins on `wake_drained`,
+keep 48% at 1.000 ns (run record r14). `make grant-bound`, a CI step, runs
+the credits run at both periods on the RTL and on two copies in
+`tests/cases/own`: a grant one clk_aon edge late fails on the flit bound,
+and a copy that drops the kept SNP-out credit fails on the kept credit,
+both in `request_pulse` at both periods.
 
 ## Speed grades
 
@@ -268,7 +304,8 @@ and r13 start from it. The changes since 1.2 are those of the port units
 r10 and r11. No register's cycle moved, so the pipeline models are
 unchanged and were not run again. The bench, mutants, coverage and the
 four-state check pass at 1.176 ns, and at 1.000 ns every bench run but
-the credits run (pending list).
+the credits run passed with the locked bench. With the corrected bound
+(5dcfdbc) all of them pass at both periods (run r14).
 
 The outline stays the one fixed at the first freeze, from the netlist of
 36d2687 at 52% starting utilization and a 2:1 rectangle with the long side
@@ -308,9 +345,24 @@ reset, time and feed the block.
 | constraints, `func` and `shift`, 850 MHz | `merano_snp_func.sdc`, `_shift.sdc` | `views-sdc` |
 | constraints, `func` and `shift`, 1 GHz | `merano_snp_1g_func.sdc`, `_1g_shift.sdc` | `views-sdc` |
 | pin order | `flow/pin_order.cfg` | committed |
-| clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r08` |
+| clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r13` |
 
 ## What is closed and what is open
+
+Closed since release 2.0 (run r14):
+
+- The interface specification gives the wait from `wake_ack` to the first
+  SNP-out flit edge by edge, read from the RTL, with its length at both
+  grades (section Wake handshake).
+- The credits run's `request_pulse` bound counts clk_aon and clk_ic edges
+  (5dcfdbc), seen failing at both periods on two bad copies (`make
+  grant-bound`, in CI), and every other such bound of the bench audited
+  against the specification at both periods (run record r14).
+- r13's database signed off again in both configurations at fca640b: at
+  1 GHz the bench (12 runs), coverage (100% of lines and branches), mutants
+  (29 of 30, control 20 of 20) and the netlist runs (24) pass, as at
+  850 MHz, with timing, power and the record as in r13. Every own check
+  passes.
 
 Closed in release 2.0's work (runs r10 to r13):
 
@@ -366,7 +418,7 @@ Closed in earlier releases:
   clear through its crossings with every reset at any point of it (4.35 M
   states), and a copy with the old clear fails its new invariant.
 - Full RTL (`rtl/`, release 1.1's logic) and a self-checking testbench
-  (`tb/`, equal to the locked bench) of twelve runs, all passing on the RTL
+  (`tb/`, equal to the locked bench until 5dcfdbc corrected one bound) of twelve runs, all passing on the RTL
   and, in sign-off, on the synthesized and final netlists. Lines and
   branches are 100% covered. The mutant check catches 29 of 30 over all
   modules (bar 26) and 20 of 20 in control logic (bar 14).
@@ -414,18 +466,16 @@ Closed in earlier releases:
 
 Open:
 
-- Release 2.0's 1 GHz grade is SIGNOFF OPEN: the locked bench's credits
-  run (`request_pulse`) allows 100 clk_ic cycles for the first SNP-out
-  flit after the SNP-out credits, and the block needs two clk_aon periods
-  plus 11 clk_ic cycles, fixed in each clock's edges by the interface
-  specification: 113 cycles at 1.000 ns, 97 at 1.176 ns. The bench passes
-  at 1.150 ns and above. The limit misstates the requirement for the 1 GHz
-  grade, and neither the bench nor the ports' cycles may change, so the run
-  and the coverage, mutant and netlist checks behind it are on the pending
-  list. 2.0 is therefore signed off at 1.176 ns only, its timing closes at
-  1.000 ns, and 1.2 stays the release for 850 MHz. The 1 GHz
-  configuration's `--release` run was not made, since its open rows
-  cannot pass the release bars.
+- The lock check fails in both configurations on `tb/snp_tb_tests.svh`,
+  which holds the corrected `request_pulse` bound, until the locked copy
+  of the testbench takes `tb/` from 5dcfdbc. `signoff` refuses the lock on
+  the pending list ("the lock can't be left open"), so both grades are
+  SIGNOFF FAIL on that item alone (run r14) and no `--release` run was
+  made. CI, which runs without the locked copy, does not see it. Release
+  2.0 at d037a65 keeps its 850 MHz SIGNOFF PASS against the present lock,
+  and its 1 GHz grade stays open there. The renewal, both grades'
+  `--release` runs from a fresh clone and the declaration of 2.1 are the
+  next step.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, at both grades, and the three corners' SPEF hold
   the same RC, because the kit has one set of extraction rules.
@@ -454,9 +504,18 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 - The capture registers of RSP in, SNP in and update load on every edge,
   so a crossbar or cluster that changes idle flit data costs power that
   the bench's workload, which holds idle buses, does not show.
-- The credits run's margin at 1.176 ns is 3 clk_ic cycles (97 of 100), so
-  an added edge anywhere on the wake path would also fail the 850 MHz
-  grade.
+- The corrected `request_pulse` bound allows the flit one clk_ic edge
+  after the specification's tenth, for a late synchronizer, so an RTL one
+  edge slower on the clk_ic side of the wake path passes it. It is an
+  upper bound only, so a flit sent too early would pass it too, though
+  the cluster model's credit and session checks still apply. The bad copy
+  that drops the kept credit clears it whenever the queue is empty, which
+  stands in for the request being low.
+- The audit of the bench's bounds measured the waits in a zero-delay
+  simulation with no metastability, with the power controller and cluster
+  of the bench's own models, and left the filter windows, the
+  `cluster_live` window, the injection waits and the poll counts to
+  reading and estimate (run record r14).
 - The reset-gating bench declares the top's ports as the locked bench
   does (the `duplicates` tool finds the shared lines).
 - Release 1.1 and 1.2 leave open, by their specification, whether an
@@ -517,7 +576,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | the grades check, the reset-gating test, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
+| `make ci` | the grades check, the reset-gating test, the wake grant bound's copies, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
 | `make bench` | `signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
@@ -531,6 +590,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make hold-classes` | worst hold by path class at SS, TT and FF, at the tree stage and on the routed database; `hold-selftest` runs its bad inputs |
 | `make own-checks` | insertion, skew, gate arrival and the regions' spread at SS, TT and FF, gating share, Vt mix, the four-state check, the reset-gating test at both periods, the scan shift simulation, the chain check and the port fan-out check |
 | `make check-grades` | the 1 GHz design file and configuration against the 850 MHz ones, and two bad copies |
+| `make grant-bound` | the credits run at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
 | `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
 | `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
@@ -552,7 +612,7 @@ beside the `--release` run.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.1's function, restructured for 1 GHz) |
-| `tb/` | the testbench (release 1.1's) |
+| `tb/` | the testbench (release 1.1's, with the `request_pulse` bound corrected) |
 | `model/` | Murphi models, reference model, their runner |
 | `doc/` | interface specification, plan, integration notes, design review, models |
 | `constraints/` | SDC for the `func` and `shift` modes |
