@@ -363,6 +363,9 @@ Closed since release 2.0 (run r14):
   (29 of 30, control 20 of 20) and the netlist runs (24) pass, as at
   850 MHz, with timing, power and the record as in r13. Every own check
   passes.
+- CI from a fresh clone with an empty HOME at fca640b, whose code this
+  README's commit keeps: 9 passed, `grant-bound` among them (17 minutes on
+  8 threads). Its lock check has no locked copy to compare and is N/A.
 
 Closed in release 2.0's work (runs r10 to r13):
 
@@ -402,8 +405,8 @@ Closed in release 2.0's work (runs r10 to r13):
 - CI from a fresh clone with an empty HOME at 2534021: 8 passed
   (17 minutes on 4 threads beside a detailed route), at e51069c: 8 passed
   (14 minutes on 8 threads), and at 3479270: 8 passed (13 minutes on 8
-  threads beside placement), and at c078760, whose code this README's
-commit keeps: 8 passed (12 minutes on 8 threads).
+  threads beside placement), and at c078760: 8 passed (12 minutes on 8
+  threads).
 
 Closed in earlier releases:
 
