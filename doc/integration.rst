@@ -177,10 +177,12 @@ figure is the higher power of a shorter run. The IR figures assume each
 SRAM at 2.5 mW, as the specification's limits set, and the top's own drop
 to the M9 pins adds to them. Release 2.0's sign-off at 1 GHz (run r13)
 was open on one bound of the locked testbench, counted in clk_ic cycles
-(below). The testbench now bounds that wait in each clock's edges, and in
-run r14 every check of both grades passes on the same database except the
-lock check, which fails on the corrected ``tb/`` until the locked copy is
-renewed. The figures in the table are run r13's, and r14 reproduced them.
+(below), and it still is (run r15), while the correction, which bounds
+that wait in each clock's edges, waits for the locked copy of the
+testbench to take it. With the correction applied, run r14 passed every
+check of both grades on the same database but the lock. The 850 MHz grade
+is signed off (r13, and again in r15 with ``--release``). The figures in
+the table are run r13's, and r14 and r15 reproduced them.
 
 - The wait from ``wake_ack`` to the first SNP-out flit of a session is fixed
   in edges of each clock (interface specification, section Wake handshake):

@@ -30,6 +30,7 @@ r11 2026-12-23 2534021  GDS, sign-off      +0.022 0.000 +0.008 0        0   272.
 r12 2026-12-23 3b7bad9  GDS, sign-off      +0.037 0.000 +0.008 0        0   272.6x136.1 60,020 cells
 r13 2026-12-23 d037a65  GDS, sign-off      +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 r14 2026-12-23 fca640b  sign-off (r13 DB)  +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
+r15 2026-12-23 7d7308f  sign-off (r13 DB)  +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -77,3 +78,8 @@ Records, one per run that decided something, beside this table:
   bounds; r13's database signed off again in both configurations, every
   check passing but the lock, which fails on the corrected ``tb/`` until
   the locked copy is renewed.
+- r15: ``tb/`` given back the locked text, since CI compares the lock, and
+  the correction kept as a patch run on copies of the bench (make
+  bench-next, grant-bound); r13's database signed off again: SIGNOFF PASS
+  at 850 MHz, with --release, and SIGNOFF OPEN at 1 GHz on the pending
+  rows of the locked bench's credits run.

@@ -165,3 +165,14 @@ at +69.8 ps at 1.000 ns, 725 hold buffers, the chain checks, the scan
 shift simulation, the four-state check and the reset-gating test. The
 ``--release`` runs were not made, since the lock fails. Both follow the
 renewal of the locked copy.
+
+Correction
+----------
+
+The sentence above on CI is wrong. The project's CI compares the locked
+copy: on the commits of this run its bench step and both early runs
+failed on ``lock:files`` (``tb/snp_tb_tests.svh``), and the clones from
+which this run's CI passed had no locked copy beside them. ``tb/`` took
+the locked text back at 7d7308f, the correction became
+``patches/tb_grant_bound.patch``, and run r15 signed off the database
+again from there.

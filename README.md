@@ -18,33 +18,40 @@ the flow's final database and reduced to 800 pixels wide.
 
 **Status: release 2.0 is declared, signed off at the 850 MHz grade
 (clk_ic at 1.176 ns) only, and release 1.2 remains the 850 MHz release
-that integration already holds. The testbench is corrected for the 1 GHz
-grade, and both grades now fail the lock check alone until the locked
-copy of the testbench takes `tb/` from commit 5dcfdbc.** Run r13 built 2.0
-from a fresh clone with an empty `build/` by `make signoff`, first at
-2b8f595, whose final stage wrote a database with lost wires (routing, DRC
-and LVS failed), and again at d037a65 in the same clone, which rebuilt the
-final stage alone (records at f424ce5): SIGNOFF PASS at 850 MHz (28
-checks), and `signoff run signoff/merano_snp.toml --release` SIGNOFF PASS
-with 29 checks, lock and record included. At 1 GHz it was SIGNOFF OPEN on
-the locked bench's credits run, whose `request_pulse` case allowed 100
-clk_ic cycles for a wait fixed in clk_aon edges (113 cycles at 1.000 ns),
-and on the coverage, mutant and netlist runs behind it. That bound is a
-fault of the bench (design review, row W1). The interface specification
-now gives the wait edge by edge (section Wake handshake), the case counts
-clk_aon edges on clk_aon and clk_ic edges on clk_ic, and two bad copies of
-the RTL fail it at both periods (`make grant-bound`). Run r14 signed off
-r13's database again at fca640b in both configurations: every check
-passes, at 1 GHz the bench's 12 runs, coverage, mutants and the 24 netlist
-runs included, except the lock, whose `files` item fails on
-`tb/snp_tb_tests.svh`. `signoff` refuses a pending row on the lock ("the
-lock can't be left open"), so both verdicts are SIGNOFF FAIL on that item
-alone, not OPEN, and the pending list is empty. The renewal of the lock,
-the `--release` runs of both grades and the declaration of 2.1 come next.
-Every own check passes, the six clk_ic regions 1.5 ps apart at SS (limit
-10). `make views -j3` on r13's database built every view, the SDC of both
-grades included, with the views check and the comparison with 1.1's
-abstract passing. The figures below are run r13's, and r14 reproduced them.
+that integration already holds. The correction of the testbench for the
+1 GHz grade waits as a patch, `patches/tb_grant_bound.patch`, for the
+locked copy of the testbench to take it; `tb/` keeps the locked text, so
+the 850 MHz grade stays signed off and the 1 GHz grade stays open on the
+locked bench's credits run, as in 2.0.** Run r13 built 2.0 from a fresh
+clone with an empty `build/` by `make signoff`, first at 2b8f595, whose
+final stage wrote a database with lost wires (routing, DRC and LVS
+failed), and again at d037a65 in the same clone, which rebuilt the final
+stage alone (records at f424ce5): SIGNOFF PASS at 850 MHz (28 checks), and
+`signoff run signoff/merano_snp.toml --release` SIGNOFF PASS with 29
+checks, lock and record included. At 1 GHz it was SIGNOFF OPEN on the
+locked bench's credits run, whose `request_pulse` case allows 100 clk_ic
+cycles for a wait fixed in clk_aon edges (113 cycles at 1.000 ns), and on
+the coverage, mutant and netlist runs behind it. That bound is a fault of
+the bench (design review, row W1). The interface specification now gives
+the wait edge by edge (section Wake handshake), and the patch makes the
+case count clk_aon edges on clk_aon and clk_ic edges on clk_ic. With the
+patch, two bad copies of the RTL fail the case at both periods (`make
+grant-bound`) and all twelve runs pass at both (`make bench-next`). Run r14
+signed off r13's database with the patch applied in `tb/`: every check of
+both grades passed, at 1 GHz the bench's 12 runs, coverage, mutants and
+the 24 netlist runs included, except the lock, whose `files` item failed
+on `tb/snp_tb_tests.svh`. `signoff` refuses a pending row on the lock
+("the lock can't be left open"), and CI, which compares the lock, failed
+on it, so `tb/` took the locked text back at 7d7308f. Run r15 signed off
+the same database there: SIGNOFF PASS at 850 MHz (29 checks) and with
+`--release`, and SIGNOFF OPEN at 1 GHz on the four pending rows of the
+locked bench's credits run alone, as in 2.0 (run record r15). The
+renewal of the lock from the patch, the 1 GHz grade's sign-off and
+`--release` run and the declaration of 2.1 come next. Every own check passes, the six clk_ic regions 1.5 ps
+apart at SS (limit 10). `make views -j3` on r13's database built every
+view, the SDC of both grades included, with the views check and the
+comparison with 1.1's abstract passing. The figures below are run r13's,
+and r14 and r15 reproduced them.
 
 ## Releases
 
@@ -77,7 +84,7 @@ figure and the own checks' otherwise; 1.2's are r08's.
 
 | target | limit | 850 MHz grade (r13) | 1 GHz grade (r13) | 1.2 (r08) | status |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks; `--release` PASS, 29; r14 with the corrected bench: 28 pass, lock fails | r13 SIGNOFF OPEN on the credits run; r14 with the corrected bench: 28 pass, lock fails | PASS at 850 MHz | open at 1 GHz until the locked bench is renewed |
+| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks (r13), 29 (r15); `--release` PASS, 29 (r13, r15); r14 with the patched bench: 28 pass, lock fails | SIGNOFF OPEN on the locked bench's credits run (r13, r15); r14 with the patched bench: 28 pass, lock fails | PASS at 850 MHz | open at 1 GHz until the locked bench takes the patch |
 | setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +218.4 ps func, +641.1 ps shift | +42.4 ps func, +465.1 ps shift | +4.6, +650.7 ps | met |
 | hold, SS, TT and FF | >= 0 in both modes | +35.1, +19.7, +10.5 ps | the same | +27.0, +14.9, +5.9 ps | met |
 | SRAM read into C1, SS | >= +40 ps at 1.000 ns | +245.8 ps | +69.8 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
@@ -169,20 +176,24 @@ out at -3.1 ps. Each change below names a line of that record.
 - The locked bench fails its credits run at 1.000 ns on every RTL that keeps
   1.2's cycles: `request_pulse` allows 100 clk_ic cycles for a wait of two
   clk_aon periods plus 11 clk_ic cycles (113 at 1.000 ns, 97 at 1.176 ns).
-  The bench passes at 1.150 ns and above. In 2.0 this and coverage,
-  mutants and the netlist runs behind it were on the pending list of the
-  1 GHz configuration. Since 2.0 the bound is corrected in `tb/` (next
+  The bench passes at 1.150 ns and above. This and coverage, mutants and
+  the netlist runs behind it are on the pending list of the 1 GHz
+  configuration. Since 2.0 the correction waits as a patch of `tb/` (next
   section).
 
 ## Wake grant bound
 
 The `request_pulse` case of the credits run checks that an SNP-out credit
-kept while the request is low is used in the same session. Its bound on
-the first flit is now taken from the interface specification (section Wake
-handshake): the grant at the third clk_aon edge after `wake_ack`, counted
-on clk_aon, and `snp_out_flitv` by the eleventh clk_ic edge after the
-grant's edge, counted on clk_ic (the tenth, and one for the synchronizer).
-The diff of `tb/` at 5dcfdbc is that bound and the figures it prints.
+kept while the request is low is used in the same session. The
+correction, `patches/tb_grant_bound.patch`, takes its bound on the first
+flit from the interface specification (section Wake handshake): the grant
+at the third clk_aon edge after `wake_ack`, counted on clk_aon, and
+`snp_out_flitv` by the eleventh clk_ic edge after the grant's edge, counted
+on clk_ic (the tenth, and one for the synchronizer). The patch is that
+bound and the figures it prints, the diff of commit 5dcfdbc, written by
+`git diff`. `tb/` keeps the locked text, which the lock check compares and
+which cannot stand on the pending list, until the locked copy takes the
+patch; the rows of the 1 GHz configuration's pending list name it.
 
 | | 1.176 ns | 1.000 ns |
 |---|---|---|
@@ -195,11 +206,15 @@ Every other bound of the bench that counts clk_ic cycles across a clk_aon
 or hclk wait was checked against the specification at both periods and
 measured in all 12 runs. None is contradicted between 1.000 and 1.176 ns,
 and none changed. The tightest, the 300-cycle margins on `wake_drained`,
-keep 48% at 1.000 ns (run record r14). `make grant-bound`, a CI step, runs
+keep 48% at 1.000 ns (run record r14). Two CI steps run the patched bench
+on copies of `tb/` (`tests/bench_copy/run.sh`). `make grant-bound` runs
 the credits run at both periods on the RTL and on two copies in
 `tests/cases/own`: a grant one clk_aon edge late fails on the flit bound,
 and a copy that drops the kept SNP-out credit fails on the kept credit,
-both in `request_pulse` at both periods.
+both in `request_pulse` at both periods. `make bench-next` runs all twelve
+runs of the patched bench at both periods on the RTL (24 of 24 pass), and
+requires the locked bench's credits run to fail at 1.000 ns on its
+100-cycle bound.
 
 ## Speed grades
 
@@ -305,7 +320,8 @@ r10 and r11. No register's cycle moved, so the pipeline models are
 unchanged and were not run again. The bench, mutants, coverage and the
 four-state check pass at 1.176 ns, and at 1.000 ns every bench run but
 the credits run passed with the locked bench. With the corrected bound
-(5dcfdbc) all of them pass at both periods (run r14).
+(`patches/tb_grant_bound.patch`) all of them pass at both periods (run
+r14, and `make bench-next`).
 
 The outline stays the one fixed at the first freeze, from the netlist of
 36d2687 at 52% starting utilization and a 2:1 rectangle with the long side
@@ -349,23 +365,32 @@ reset, time and feed the block.
 
 ## What is closed and what is open
 
-Closed since release 2.0 (run r14):
+Closed since release 2.0 (runs r14 and r15):
 
 - The interface specification gives the wait from `wake_ack` to the first
   SNP-out flit edge by edge, read from the RTL, with its length at both
   grades (section Wake handshake).
-- The credits run's `request_pulse` bound counts clk_aon and clk_ic edges
-  (5dcfdbc), seen failing at both periods on two bad copies (`make
-  grant-bound`, in CI), and every other such bound of the bench audited
-  against the specification at both periods (run record r14).
-- r13's database signed off again in both configurations at fca640b: at
-  1 GHz the bench (12 runs), coverage (100% of lines and branches), mutants
-  (29 of 30, control 20 of 20) and the netlist runs (24) pass, as at
-  850 MHz, with timing, power and the record as in r13. Every own check
-  passes.
-- CI from a fresh clone with an empty HOME at fca640b, whose code this
-  README's commit keeps: 9 passed, `grant-bound` among them (17 minutes on
-  8 threads). Its lock check has no locked copy to compare and is N/A.
+- The correction of the credits run's `request_pulse` bound, which counts
+  clk_aon and clk_ic edges (`patches/tb_grant_bound.patch`, the diff of
+  5dcfdbc), seen failing at both periods on two bad copies (`make
+  grant-bound`, in CI), with all twelve runs of the patched bench passing
+  at both periods (`make bench-next`, in CI), and every other such bound
+  of the bench audited against the specification at both periods (run
+  record r14).
+- r13's database signed off with the patch applied in `tb/` at fca640b
+  (r14): at 1 GHz the bench (12 runs), coverage (100% of lines and
+  branches), mutants (29 of 30, control 20 of 20) and the netlist runs
+  (24) pass, as at 850 MHz, with timing, power and the record as in r13,
+  and only the lock failing.
+- The same database signed off with the locked bench at 7d7308f (r15):
+  SIGNOFF PASS at 850 MHz, and with `--release`; SIGNOFF OPEN at 1 GHz on
+  the pending rows alone. Every own check, the worst-path tables, the
+  chain checks and the hold-buffer count pass.
+- CI from a fresh clone of 7d7308f beside the locked copy, with an empty
+  HOME: 10 passed, `grant-bound` and `bench-next` among them, and the lock
+  check passing (27 minutes on 4 threads beside sign-off). The CI runs of
+  r14 passed only because their clones had no locked copy beside them; the
+  project's CI, which has one, failed on the lock at ebfae98.
 
 Closed in release 2.0's work (runs r10 to r13):
 
@@ -421,7 +446,7 @@ Closed in earlier releases:
   clear through its crossings with every reset at any point of it (4.35 M
   states), and a copy with the old clear fails its new invariant.
 - Full RTL (`rtl/`, release 1.1's logic) and a self-checking testbench
-  (`tb/`, equal to the locked bench until 5dcfdbc corrected one bound) of twelve runs, all passing on the RTL
+  (`tb/`, equal to the locked bench) of twelve runs, all passing on the RTL
   and, in sign-off, on the synthesized and final netlists. Lines and
   branches are 100% covered. The mutant check catches 29 of 30 over all
   modules (bar 26) and 20 of 20 in control logic (bar 14).
@@ -469,16 +494,13 @@ Closed in earlier releases:
 
 Open:
 
-- The lock check fails in both configurations on `tb/snp_tb_tests.svh`,
-  which holds the corrected `request_pulse` bound, until the locked copy
-  of the testbench takes `tb/` from 5dcfdbc. `signoff` refuses the lock on
-  the pending list ("the lock can't be left open"), so both grades are
-  SIGNOFF FAIL on that item alone (run r14) and no `--release` run was
-  made. CI, which runs without the locked copy, does not see it. Release
-  2.0 at d037a65 keeps its 850 MHz SIGNOFF PASS against the present lock,
-  and its 1 GHz grade stays open there. The renewal, both grades'
-  `--release` runs from a fresh clone and the declaration of 2.1 are the
-  next step.
+- The 1 GHz grade is SIGNOFF OPEN on the locked bench's credits run and on
+  coverage, mutants and the netlist runs behind it (four pending rows),
+  until the locked copy of the testbench takes
+  `patches/tb_grant_bound.patch`. `tb/` cannot hold the correction before
+  that: `signoff` refuses a pending row on the lock ("the lock can't be
+  left open"), and CI compares the lock. The 1 GHz grade's `--release` run
+  and the declaration of 2.1 follow the renewal.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, at both grades, and the three corners' SPEF hold
   the same RC, because the kit has one set of extraction rules.
@@ -514,6 +536,10 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   the cluster model's credit and session checks still apply. The bad copy
   that drops the kept credit clears it whenever the queue is empty, which
   stands in for the request being low.
+- Until the lock is renewed, the patched bench runs in CI on copies in
+  Verilator (`make bench-next`, `make grant-bound`), not in `signoff`'s
+  bench, coverage, mutant and netlist runs; those passed with it only in
+  run r14, on r13's database.
 - The audit of the bench's bounds measured the waits in a zero-delay
   simulation with no metastability, with the power controller and cluster
   of the bench's own models, and left the filter windows, the
@@ -579,7 +605,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | the grades check, the reset-gating test, the wake grant bound's copies, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
+| `make ci` | the grades check, the reset-gating test, the wake grant bound's copies, the patched bench's runs, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
 | `make bench` | `signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
@@ -593,7 +619,8 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make hold-classes` | worst hold by path class at SS, TT and FF, at the tree stage and on the routed database; `hold-selftest` runs its bad inputs |
 | `make own-checks` | insertion, skew, gate arrival and the regions' spread at SS, TT and FF, gating share, Vt mix, the four-state check, the reset-gating test at both periods, the scan shift simulation, the chain check and the port fan-out check |
 | `make check-grades` | the 1 GHz design file and configuration against the 850 MHz ones, and two bad copies |
-| `make grant-bound` | the credits run at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
+| `make grant-bound` | the credits run of the patched bench at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
+| `make bench-next` | every run of the patched bench at both periods on the RTL, and the locked bench's credits run, which must fail at 1.000 ns |
 | `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
 | `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
@@ -615,7 +642,8 @@ beside the `--release` run.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.1's function, restructured for 1 GHz) |
-| `tb/` | the testbench (release 1.1's, with the `request_pulse` bound corrected) |
+| `tb/` | the testbench, equal to the locked copy (release 1.1's) |
+| `patches/` | the correction of the testbench's `request_pulse` bound, for the locked copy's renewal |
 | `model/` | Murphi models, reference model, their runner |
 | `doc/` | interface specification, plan, integration notes, design review, models |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -625,3 +653,4 @@ beside the `--release` run.
 | `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
 | `tests/reset_gating/` | the directed test of the gated port outputs after `rst_ic_n` asserts |
+| `tests/bench_copy/` | the testbench on copies, with a patch of the RTL or of `tb/` |
