@@ -386,9 +386,11 @@ Closed since release 2.0 (runs r14 and r15):
   SIGNOFF PASS at 850 MHz, and with `--release`; SIGNOFF OPEN at 1 GHz on
   the pending rows alone. Every own check, the worst-path tables, the
   chain checks and the hold-buffer count pass.
-- CI from a fresh clone of 7d7308f beside the locked copy, with an empty
-  HOME: 10 passed, `grant-bound` and `bench-next` among them, and the lock
-  check passing (27 minutes on 4 threads beside sign-off). The CI runs of
+- CI from a fresh clone beside the locked copy, with an empty HOME: at
+  7d7308f 10 passed, `grant-bound` and `bench-next` among them, and the
+  lock check passing (27 minutes on 4 threads beside sign-off), and at
+  e4fae3a, whose code this README's commit keeps, 10 passed (23 minutes
+  on 8 threads). The CI runs of
   r14 passed only because their clones had no locked copy beside them; the
   project's CI, which has one, failed on the lock at ebfae98.
 
