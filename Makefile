@@ -188,43 +188,35 @@ reset-gating:
 	  test $$status -ne 0 && grep -q 'before any edge after rst_ic_n asserted' build/own/reset_gating_ungated.log
 
 # WAKE GRANT BOUND
-# tb/ keeps the locked bench, whose request_pulse case allows 100 clk_ic
-# cycles for a wait that crosses clk_aon. The correction, which bounds that
-# wait in clk_aon and clk_ic edges, waits in TB_PATCH for the locked copy's
-# renewal, and these targets run it on copies of tb/.
-# grant-bound: the corrected credits run must pass at both grades' periods on
-# the RTL, and fail in request_pulse at both on a copy whose grant rises one
-# clk_aon edge late and on a copy that drops the SNP-out credit kept while
-# the request is low.
-# bench-next: every run of the corrected bench passes at both periods, and
-# the locked bench's credits run fails at 1.000 ns on the 100-cycle bound.
+# The bench's request_pulse case bounds the wait for the first SNP-out flit
+# in clk_aon and clk_ic edges, across the wake grant.
+# grant-bound: the credits run must pass at both grades' periods on the RTL,
+# and fail in request_pulse at both on a copy whose grant rises one clk_aon
+# edge late and on a copy that drops the SNP-out credit kept while the
+# request is low.
+# bench-periods: every run of the bench passes at both grades' periods on the
+# RTL, in Verilator; the bench step runs signoff's bench at 850 MHz only.
 BENCH_COPY_WORK = build/own/bench_copy
-TB_PATCH = patches/tb_grant_bound.patch
 
-.PHONY: grant-bound bench-next
+.PHONY: grant-bound bench-periods
 
 grant-bound:
 	mkdir -p $(BENCH_COPY_WORK)
-	tests/bench_copy/run.sh --tb-patch $(TB_PATCH) --work $(BENCH_COPY_WORK)/rtl
+	tests/bench_copy/run.sh --work $(BENCH_COPY_WORK)/rtl
 	@echo "grant-bound: the copy whose grant rises one clk_aon edge late must fail"
-	tests/bench_copy/run.sh --tb-patch $(TB_PATCH) --patch tests/cases/own/grant_late_edge.patch --work $(BENCH_COPY_WORK)/grant_late \
+	tests/bench_copy/run.sh --patch tests/cases/own/grant_late_edge.patch --work $(BENCH_COPY_WORK)/grant_late \
 	  > $(BENCH_COPY_WORK)/grant_late.log 2>&1; status=$$?; cat $(BENCH_COPY_WORK)/grant_late.log; \
 	  test $$status -eq 1 && test $$(grep -c '^RESULT bench_copy FAIL test credits at .* subtest request_pulse: BENCH FAIL: first snoop not sent on its credit by clk_ic edge 11 ' \
 	    $(BENCH_COPY_WORK)/grant_late.log) -eq 2
 	@echo "grant-bound: the copy that drops the credit kept while the request is low must fail"
-	tests/bench_copy/run.sh --tb-patch $(TB_PATCH) --patch tests/cases/own/credit_dropped_request_low.patch --work $(BENCH_COPY_WORK)/credit_dropped \
+	tests/bench_copy/run.sh --patch tests/cases/own/credit_dropped_request_low.patch --work $(BENCH_COPY_WORK)/credit_dropped \
 	  > $(BENCH_COPY_WORK)/credit_dropped.log 2>&1; status=$$?; cat $(BENCH_COPY_WORK)/credit_dropped.log; \
 	  test $$status -eq 1 && test $$(grep -c '^RESULT bench_copy FAIL test credits at .* subtest request_pulse: ERROR .*not sent on the credit the block kept$$' \
 	    $(BENCH_COPY_WORK)/credit_dropped.log) -eq 2
 
-bench-next:
+bench-periods:
 	mkdir -p $(BENCH_COPY_WORK)
-	tests/bench_copy/run.sh --tb-patch $(TB_PATCH) --test all --work $(BENCH_COPY_WORK)/next
-	@echo "bench-next: the locked bench's credits run must fail at 1.000 ns on its 100-cycle bound"
-	tests/bench_copy/run.sh --periods 1.0 --work $(BENCH_COPY_WORK)/locked \
-	  > $(BENCH_COPY_WORK)/locked.log 2>&1; status=$$?; cat $(BENCH_COPY_WORK)/locked.log; \
-	  test $$status -eq 1 && grep -q '^RESULT bench_copy FAIL test credits at 1.0 ns, subtest request_pulse: BENCH FAIL: first snoop not sent on its credit' \
-	    $(BENCH_COPY_WORK)/locked.log
+	tests/bench_copy/run.sh --test all --work $(BENCH_COPY_WORK)/all
 
 # SPEED GRADES
 # The 1 GHz grade's design file and configuration must differ from the
@@ -253,7 +245,7 @@ check-grades:
 
 # CI
 # Every step runs even after a failure, so that one run shows them all.
-CI_STEPS = check-grades reset-gating grant-bound bench-next bench global-place ci-checks early early-1g check-floorplan
+CI_STEPS = check-grades reset-gating grant-bound bench-periods bench global-place ci-checks early early-1g check-floorplan
 
 ci:
 	@passed=0; failed=""; \

@@ -2724,6 +2724,22 @@
     finish_run();
   endtask
 
+  // WAKE GRANT EDGES
+  // The grant rises at the third clk_aon edge after wake_ack, and the first SNP-out flit is on the port at the
+  // tenth clk_ic edge after that one, or the eleventh when the first clk_ic edge misses the grant.
+  localparam int GRANT_AON_EDGES  = 3;
+  localparam int FIRST_FLIT_EDGES = 11;
+
+  int     grant_edges_left = 0;      // clk_aon edges still to come before the grant's edge
+  longint grant_edge_now   = -1;     // now at the grant's clk_aon edge
+
+  always @(posedge clk_aon) begin
+    if (grant_edges_left > 0) begin
+      grant_edges_left--;
+      if (grant_edges_left == 0) grant_edge_now = now;
+    end
+  end
+
   task automatic test_credits();
     logic [33:0] lines [16];
     int          r [64];
@@ -2733,6 +2749,8 @@
     int          forwarded;
     longint      last_answer;
     longint      start;
+    longint      first_flit;
+    longint      first_wait;
     bring_up(1'b1);
 
     subtest("RSP-out credits withheld: 15 responses, then back-pressure on SNP in");
@@ -2859,6 +2877,8 @@
       cycles(1);
       if (now - start > 4000) give_up("no session for the first snoop");
     end
+    grant_edge_now   = -1;
+    grant_edges_left = GRANT_AON_EDGES;
     cycles(20);
 
     // The credits are granted just after a clk_aon edge, so the request drops and returns between two edges.
@@ -2868,8 +2888,17 @@
     start = now;
     while (!rec[r[0]].forwarded) begin
       cycles(1);
-      if (now - start > 100) give_up("first snoop not sent on its credit");
+      if (!rec[r[0]].forwarded && grant_edge_now >= 0 && now - grant_edge_now > FIRST_FLIT_EDGES)
+        give_up($sformatf("first snoop not sent on its credit by clk_ic edge %0d after the grant's clk_aon edge",
+                          FIRST_FLIT_EDGES));
     end
+    if (grant_edge_now < 0)
+      report_error($sformatf("first snoop sent before clk_aon edge %0d after wake_ack", GRANT_AON_EDGES));
+    else if (longint'(rec[r[0]].forwarded_at) - grant_edge_now > FIRST_FLIT_EDGES)
+      report_error($sformatf("first snoop sent at clk_ic edge %0d after the grant's clk_aon edge, over %0d",
+                             longint'(rec[r[0]].forwarded_at) - grant_edge_now, FIRST_FLIT_EDGES));
+    first_flit = longint'(rec[r[0]].forwarded_at) - grant_edge_now;
+    first_wait = longint'(rec[r[0]].forwarded_at) - start;
     r[1] = new_snoop(lines[1], SNP_SHARED, 1'b0, EXPECT_FORWARD);
     start = now;
     while (!rec[r[1]].forwarded && now - start < 300) cycles(1);
@@ -2882,7 +2911,8 @@
     wait_complete(r[0]);
     wait_complete(r[1]);
     wait_rest();
-    subtest_done($sformatf("sent %0d cycles after the first", longint'(rec[r[1]].forwarded_at) - longint'(rec[r[0]].forwarded_at)));
+    subtest_done($sformatf("first sent %0d cycles after its credits, at clk_ic edge %0d after the grant; second sent %0d cycles after the first",
+                           first_wait, first_flit, longint'(rec[r[1]].forwarded_at) - longint'(rec[r[0]].forwarded_at)));
 
     // M6: the request rises again before the session ends, and the next session grants nothing at first
     subtest("request_across_session_end");

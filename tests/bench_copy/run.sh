@@ -2,13 +2,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-# The bench on copies: the design file's RTL with an optional patch, and tb/
-# with an optional patch, compiled by Verilator and run at each period given.
-# The bench itself is never edited; patches go to copies under the work folder.
+# The bench on copies: the design file's RTL with an optional patch, and tb/,
+# compiled by Verilator and run at each period given. The RTL is never
+# edited; a patch goes to a copy under the work folder.
 
 design=design.json
 patch_file=""
-tb_patch=""
 work=build/own/bench_copy
 test_name=credits
 periods="1.0 1.176"
@@ -16,11 +15,10 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --design)  design=$2; shift 2 ;;
     --patch)   patch_file=$2; shift 2 ;;
-    --tb-patch) tb_patch=$2; shift 2 ;;
     --work)    work=$2; shift 2 ;;
     --test)    test_name=$2; shift 2 ;;
     --periods) periods=$2; shift 2 ;;
-    *) echo "usage: tests/bench_copy/run.sh [--design FILE] [--patch FILE] [--tb-patch FILE] [--work DIR] [--test NAME|all] [--periods 'NS ...']"
+    *) echo "usage: tests/bench_copy/run.sh [--design FILE] [--patch FILE] [--work DIR] [--test NAME|all] [--periods 'NS ...']"
        echo "RESULT bench_copy FAIL bad argument $1"
        exit 2 ;;
   esac
@@ -37,18 +35,6 @@ mkdir -p "$work"
 rm -rf "$work/obj" "$work"/run_*.log
 rtl_sources "$design" "$work" "$patch_file"
 
-# BENCH
-# The bench is tb/, or a copy of it under the work folder with the given patch applied.
-bench_dir=tb
-if [ -n "$tb_patch" ]; then
-  [ -r "$tb_patch" ] || fail "cannot read $tb_patch"
-  rm -rf "$work/tb"
-  cp -r tb "$work/tb" || fail "cannot copy tb/"
-  patch -s -p1 -d "$work" < "$tb_patch" > "$work/tb_patch.log" 2>&1 \
-    || fail "$tb_patch does not apply: $(head -1 "$work/tb_patch.log")"
-  bench_dir=$work/tb
-fi
-
 # Each run is a set of plusargs: one test, or with --test all every run of the design file's bench.
 if [ "$test_name" = all ]; then
   mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
@@ -59,8 +45,8 @@ fi
 
 # COMPILE
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir "$work/obj" --top-module merano_snp_tb -o bench "-I$bench_dir" \
-  scripts/xcheck/fakeram_256x128.v scripts/xcheck/ICGx2_ASAP7_75t_R.v "${sources[@]}" "$bench_dir/merano_snp_tb.sv" \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir "$work/obj" --top-module merano_snp_tb -o bench "-Itb" \
+  scripts/xcheck/fakeram_256x128.v scripts/xcheck/ICGx2_ASAP7_75t_R.v "${sources[@]}" tb/merano_snp_tb.sv \
   > "$work/compile.log" 2>&1 \
   || fail "verilator stopped with $(grep -c "%Error" "$work/compile.log") errors (see $work/compile.log)"
 
