@@ -39,7 +39,7 @@ CTS_SCRIPTS       = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flo
 
 PLACED_DB ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
 
-.PHONY: all synth floorplan global-place place place-image final-image ci-checks early early-1g \
+.PHONY: all synth floorplan global-place place place-image final-image doc-image ci-checks early early-1g \
         check-floorplan bench bench-poweron model ci clean-flow
 
 all: place
@@ -73,6 +73,11 @@ place-image final-image: %-image:
 	IMAGE_DB=$(CURDIR)/$(RESULTS)/$(IMAGE_STAGE_$*).odb IMAGE_FILE=$(CURDIR)/$(REPORTS)/$(IMAGE_STAGE_$*).png \
 	  xvfb-run -a openroad -no_init -no_splash -gui flow/save_image.tcl
 	test -s $(REPORTS)/$(IMAGE_STAGE_$*).png
+
+# The README's picture: the final layout's picture reduced to 800 pixels wide
+# by ImageMagick, with no time stamps, so the same layout gives the same file.
+doc-image: final-image
+	magick $(REPORTS)/6_final.png -resize 800x -strip doc/images/routed.png
 
 # CHECKS
 # The flow's own reports, read after global placement: unconstrained

@@ -658,10 +658,10 @@ Row W1 comes from a failing run, not from a reading of the plan: the
 locked testbench's credits run failed at 1.000 ns on every RTL that keeps
 the cycles of release 1.2 at the ports (run r11). It is a fault of the
 testbench, and neither the RTL's cycles nor its synchronizers changed.
-The testbench in ``tb/`` keeps the locked text, since the lock check
-compares it and cannot be left open; the fix is held as a patch of it,
-``patches/tb_grant_bound.patch``, for the locked copy to take at its
-renewal.
+The fix is the diff of commit 5dcfdbc. Since the lock check compares
+``tb/`` with the locked copy and cannot be left open, it was held as a
+patch until the locked copy took it; from release 2.1 it is the text of
+the locked copy and of ``tb/``. The row is closed by run r16.
 
 .. list-table::
    :header-rows: 1
@@ -687,13 +687,13 @@ renewal.
        or the eleventh when the synchronizer misses. The case counts the
        clk_aon edges on clk_aon and allows the flit by the eleventh clk_ic
        edge, which is 98 cycles after the credits at 1.176 ns and 114 at
-       1.000 ns (``patches/tb_grant_bound.patch``). Every other bound of the testbench that counts clk_ic
+       1.000 ns (the diff of 5dcfdbc). Every other bound of the testbench that counts clk_ic
        cycles across a clk_aon or hclk wait was checked against the
        specification at both periods and kept (run record r14).
-     - the patched credits run at both periods, ``make grant-bound`` with a
+     - closed: the credits run at both periods, ``make grant-bound`` with a
        copy whose grant rises one clk_aon edge late and a copy that drops
        the SNP-out credit kept while the request is low (both fail
-       ``request_pulse`` at both periods), ``make bench-next`` (all twelve
-       runs of the patched testbench at both periods, and the locked
-       credits run failing at 1.000 ns), sign-off of both configurations
-       with the fix in ``tb/`` in run r14
+       ``request_pulse`` at both periods), ``make bench-periods`` (all
+       twelve runs at both periods), and sign-off of both configurations
+       with the fix in ``tb/``: run r14 before the lock took it, and run
+       r16, the fresh build of release 2.1, with SIGNOFF PASS in both

@@ -11,7 +11,8 @@ the rules below.
 
 Figures in these notes come from run r08, the first implementation of
 release 1.2, and each one names its source, except in the section Speed
-grades, which gives run r13's figures of release 2.0's database. Release 1.2 has the logic of
+grades, which gives run r16's figures of release 2.1's database (equal to
+run r13's of release 2.0). Release 1.2 has the logic of
 release 1.1, with the power-on change of the wake unit in the RTL, laid out
 again with far fewer hold buffers. Its pins, outline and ports are those of
 1.1. Release 1.1's figures are in its run records (runs r04 and r06).
@@ -152,12 +153,12 @@ scan, chains 0 to 7       a fifth      905.8 (235.2 out) 765 (200 out)
 ========================= ============ ================= ===============
 
 AHB, the scan chains of ``hclk`` and ``clk_aon`` and the ``shift`` mode are
-the same at both grades. The grade's figures, from run r13, are in this
-section. The rest of these notes gives release 1.2's unless it says
+the same at both grades. The grade's figures, from run r16 (release 2.1,
+equal to r13's), are in this section. The rest of these notes gives release 1.2's unless it says
 otherwise.
 
 ================================= ============================ ============================
-figure, run r13                   850 MHz grade                1 GHz grade
+figure, run r16                   850 MHz grade                1 GHz grade
 ================================= ============================ ============================
 setup at SS, ``func``             +218.4 ps                    +42.4 ps
 setup at SS, ``shift``            +641.1 ps                    +465.1 ps
@@ -175,14 +176,13 @@ cells and the combinational cells, in that order. The workload is the same
 number of transfers at each grade, so the 1 GHz
 figure is the higher power of a shorter run. The IR figures assume each
 SRAM at 2.5 mW, as the specification's limits set, and the top's own drop
-to the M9 pins adds to them. Release 2.0's sign-off at 1 GHz (run r13)
-was open on one bound of the locked testbench, counted in clk_ic cycles
-(below), and it still is (run r15), while the correction, which bounds
-that wait in each clock's edges, waits for the locked copy of the
-testbench to take it. With the correction applied, run r14 passed every
-check of both grades on the same database but the lock. The 850 MHz grade
-is signed off (r13, and again in r15 with ``--release``). The figures in
-the table are run r13's, and r14 and r15 reproduced them.
+to the M9 pins adds to them. Both grades are signed off in release 2.1
+(run r16, a fresh build of commit 33f086e, with ``--release`` in both
+configurations). Release 2.0's 1 GHz grade was open on one bound of the
+testbench, counted in clk_ic cycles across a wait fixed in clk_aon edges
+(below); from 2.1 the testbench counts that wait in each clock's edges,
+and the block's cycles did not change. The figures in the table are run
+r16's, and equal run r13's.
 
 - The wait from ``wake_ack`` to the first SNP-out flit of a session is fixed
   in edges of each clock (interface specification, section Wake handshake):

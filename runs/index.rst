@@ -31,6 +31,7 @@ r12 2026-12-23 3b7bad9  GDS, sign-off      +0.037 0.000 +0.008 0        0   272.
 r13 2026-12-23 d037a65  GDS, sign-off      +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 r14 2026-12-23 fca640b  sign-off (r13 DB)  +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 r15 2026-12-23 7d7308f  sign-off (r13 DB)  +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
+r16 2026-12-23 33f086e  GDS, sign-off      +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -83,3 +84,7 @@ Records, one per run that decided something, beside this table:
   bench-next, grant-bound); r13's database signed off again: SIGNOFF PASS
   at 850 MHz, with --release, and SIGNOFF OPEN at 1 GHz on the pending
   rows of the locked bench's credits run.
+- r16: release 2.1 by make signoff from a fresh clone with an empty build,
+  after the locked copy took the corrected ``request_pulse`` bound:
+  SIGNOFF PASS in both configurations and with --release in both, every
+  figure equal to r13's, and the views with their check.

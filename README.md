@@ -9,49 +9,29 @@ cluster up. It runs in ASAP7 as one flat block in the interconnect's
 always-on domain, at 850 MHz and, from release 2.0, at 1 GHz from the same
 macro.
 
-![Routed design, release 2.0, run r13](doc/images/routed.png)
+![Routed design, release 2.1, run r16](doc/images/routed.png)
 
-The picture is the routed layout of run r13, final stage (four bank
+The picture is the routed layout of run r16, final stage (four bank
 tiles along the south edge, the west macro of each mirrored, the north band
-under the pins, M8 and M9 hidden). It is written by `make final-image` from
-the flow's final database and reduced to 800 pixels wide.
+under the pins, M8 and M9 hidden). It is written by `make doc-image`: `make
+final-image` from the flow's final database, reduced to 800 pixels wide by
+ImageMagick. Its pixels equal those of run r13's picture.
 
-**Status: release 2.0 is declared, signed off at the 850 MHz grade
-(clk_ic at 1.176 ns) only, and release 1.2 remains the 850 MHz release
-that integration already holds. The correction of the testbench for the
-1 GHz grade waits as a patch, `patches/tb_grant_bound.patch`, for the
-locked copy of the testbench to take it; `tb/` keeps the locked text, so
-the 850 MHz grade stays signed off and the 1 GHz grade stays open on the
-locked bench's credits run, as in 2.0.** Run r13 built 2.0 from a fresh
-clone with an empty `build/` by `make signoff`, first at 2b8f595, whose
-final stage wrote a database with lost wires (routing, DRC and LVS
-failed), and again at d037a65 in the same clone, which rebuilt the final
-stage alone (records at f424ce5): SIGNOFF PASS at 850 MHz (28 checks), and
-`signoff run signoff/merano_snp.toml --release` SIGNOFF PASS with 29
-checks, lock and record included. At 1 GHz it was SIGNOFF OPEN on the
-locked bench's credits run, whose `request_pulse` case allows 100 clk_ic
-cycles for a wait fixed in clk_aon edges (113 cycles at 1.000 ns), and on
-the coverage, mutant and netlist runs behind it. That bound is a fault of
-the bench (design review, row W1). The interface specification now gives
-the wait edge by edge (section Wake handshake), and the patch makes the
-case count clk_aon edges on clk_aon and clk_ic edges on clk_ic. With the
-patch, two bad copies of the RTL fail the case at both periods (`make
-grant-bound`) and all twelve runs pass at both (`make bench-next`). Run r14
-signed off r13's database with the patch applied in `tb/`: every check of
-both grades passed, at 1 GHz the bench's 12 runs, coverage, mutants and
-the 24 netlist runs included, except the lock, whose `files` item failed
-on `tb/snp_tb_tests.svh`. `signoff` refuses a pending row on the lock
-("the lock can't be left open"), and CI, which compares the lock, failed
-on it, so `tb/` took the locked text back at 7d7308f. Run r15 signed off
-the same database there: SIGNOFF PASS at 850 MHz (29 checks) and with
-`--release`, and SIGNOFF OPEN at 1 GHz on the four pending rows of the
-locked bench's credits run alone, as in 2.0 (run record r15). The
-renewal of the lock from the patch, the 1 GHz grade's sign-off and
-`--release` run and the declaration of 2.1 come next. Every own check passes, the six clk_ic regions 1.5 ps
-apart at SS (limit 10). `make views -j3` on r13's database built every
-view, the SDC of both grades included, with the views check and the
-comparison with 1.1's abstract passing. The figures below are run r13's,
-and r14 and r15 reproduced them.
+**Status: release 2.1 is declared at commit 33f086e, with both speed
+grades signed off.** Run r16 built it from a fresh clone with an empty
+`build/` by `make signoff` (1 h 54 min on 8 threads): SIGNOFF PASS at
+850 MHz (clk_ic at 1.176 ns) and at 1 GHz (1.000 ns), 29 checks each, and
+`signoff run ... --release` SIGNOFF PASS in both configurations, 29
+checks each. `make views` passed its check in the same clone. Release 2.1
+is release 2.0's RTL, constraints and flow, with the locked testbench's
+wake grant bound counted in each clock's edges (design review, row W1),
+and every figure of r16 equals run r13's. It replaces 2.0, whose 1 GHz
+grade was open; release 1.2 is still the 850 MHz release that integration
+already holds. Open: every SRAM figure rests on the macro's typical-only
+view, sign-off's DRC ran on 84 of 420 windows and its equivalence leaves
+1,213 points to random cycles, and the ECO stage's rounds after a
+detailed route have not run (What is closed and what is open). The
+figures below are run r16's.
 
 ## Releases
 
@@ -60,31 +40,37 @@ and r14 and r15 reproduced them.
 | 1.0 | 6144028 (RTL eacd83f) | r04, built again in r05 | first hand-off |
 | 1.1 | 325f176 | r06, built again from a fresh clone in r07 | 1.0's database with the power-on ECO |
 | 1.2 | 3ab08ea | r09 from a fresh clone, first built in r08 | 1.1's logic implemented again, hold-buffer recovery; the 850 MHz release |
-| 2.0 | d037a65 (records f424ce5) | r13 from a fresh clone (r12 built the same database up to detailed route); SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz (pending list) | 1 GHz speed grade of the same function, ports and outline, signed off at 1.176 ns only |
+| 2.0 | d037a65 (records f424ce5) | r13 from a fresh clone (r12 built the same database up to detailed route); SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz (pending list), which 2.1 closes | 1 GHz speed grade of the same function, ports and outline, signed off at 1.176 ns only |
+| 2.1 | 33f086e | r16 from a fresh clone; SIGNOFF PASS at 850 MHz and at 1 GHz, and with `--release` in both | 2.0's design and database with the testbench's wake grant bound corrected; both grades signed off |
 
-Releases 1.2 and 2.0 are built from a clone at their commit with an empty
-`build/`, by `make signoff` and then `make views`, with the specification's
-full lock beside it. An older release is built again the same way from its own
-commit. The specification's lock
-beside the clone, where `signoff lock` looks for it, must then hold only the
-locked limits of that release. The lock now also holds release 1.1's
-testbench, which the bench of 1.0 and the 1.0 text of `tb/` at 325f176
-differ from, so a full lock fails their lock check. In 1.0's and 1.1's
-commits `make signoff` signs off 1.0's database, and in 1.1's it then runs
-the ECO stage and signs off 1.1's (`signoff/merano_snp_eco.toml`). Release
-1.2's commit builds beside the same lock as the mainline, which release 2.0
-did not change.
+Releases 1.2, 2.0 and 2.1 are built from a clone at their commit with an
+empty `build/`, by `make signoff` and then `make views`, with the
+specification's lock beside it, where `signoff lock` looks for it. An
+older release is built again the same way from its own commit, beside the
+lock of its time. The lock's testbench is release 1.1's up to 2.0, and
+from 2.1 that of commit 5dcfdbc:
 
-## Targets of release 2.0
+- 1.0 and 1.1: a lock with the locked limits alone, since the bench of 1.0
+  and the 1.0 text of `tb/` at 325f176 differ from 1.1's. In 1.0's and
+  1.1's commits `make signoff` signs off 1.0's database, and in 1.1's it
+  then runs the ECO stage and signs off 1.1's
+  (`signoff/merano_snp_eco.toml`).
+- 1.2 and 2.0: the lock that held 1.1's bench, as in runs r09 and r13;
+  beside the current lock `signoff lock` fails at 3ab08ea and at d037a65
+  on `tb/snp_tb_tests.svh` (run record r16).
+- 2.1: the current lock.
+
+## Targets of releases 2.0 and 2.1
 
 Release 2.0 replaces 1.2's cell and power targets and keeps every other
-target of 1.2 (plan, section Release 2.0). Figures are run r13's (commit
-d037a65, from a fresh clone), sign-off's where the target is a sign-off
-figure and the own checks' otherwise; 1.2's are r08's.
+target of 1.2 (plan, section Release 2.0), and 2.1 keeps 2.0's. Figures
+are run r16's (commit 33f086e, from a fresh clone), sign-off's where the
+target is a sign-off figure and the own checks' otherwise, and each
+equals run r13's (release 2.0); 1.2's are r08's.
 
-| target | limit | 850 MHz grade (r13) | 1 GHz grade (r13) | 1.2 (r08) | status |
+| target | limit | 850 MHz grade (r16) | 1 GHz grade (r16) | 1.2 (r08) | status |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks (r13), 29 (r15); `--release` PASS, 29 (r13, r15); r14 with the patched bench: 28 pass, lock fails | SIGNOFF OPEN on the locked bench's credits run (r13, r15); r14 with the patched bench: 28 pass, lock fails | PASS at 850 MHz | open at 1 GHz until the locked bench takes the patch |
+| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 29 checks; `--release` PASS, 29 | SIGNOFF PASS, 29 checks; `--release` PASS, 29 (r13 and r15: OPEN on the old bench bound) | PASS at 850 MHz | met in 2.1 |
 | setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +218.4 ps func, +641.1 ps shift | +42.4 ps func, +465.1 ps shift | +4.6, +650.7 ps | met |
 | hold, SS, TT and FF | >= 0 in both modes | +35.1, +19.7, +10.5 ps | the same | +27.0, +14.9, +5.9 ps | met |
 | SRAM read into C1, SS | >= +40 ps at 1.000 ns | +245.8 ps | +69.8 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
@@ -96,10 +82,10 @@ figure and the own checks' otherwise; 1.2's are r08's.
 | clk_ic insertion, SS | <= 350 ps | 280.8 ps | the same | 292.7 ps | met |
 | skew within clk_ic, SS | <= 80 ps | 63.0 ps | the same | 61.7 ps | met |
 | regional gate clock pins, SS | within 30 ps | 19.0 ps | the same | 17.3 ps | met |
-| six regions' mean arrivals, SS | within 10 ps | 1.5 ps (r11: 12.5, r12: 15.2) | the same | 24.4 ps | met at the third attempt |
+| six regions' mean arrivals, SS | within 10 ps | 1.5 ps (r11: 12.5, r12: 15.2, r13: 1.5) | the same | 24.4 ps | met at the third attempt |
 | latency | 7 cycles | 7 cycles | 7 cycles | 7 | met |
 | throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | met |
-| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r13 views) | the same | equal (r09) | met |
+| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r16 views) | the same | equal (r09) | met |
 | clock slew at flop pins, TT | <= 60 ps (sign-off) | 37.1 ps | the same | 32.6 ps | met |
 | outline | fixed at RTL freeze | die 276.983 x 140.652 um | the same | the same | met |
 | size | about 50,000 placed instances | 60,020 cells and 8 macros, besides taps and fill | the same | 63,161 | over the estimate, see below |
@@ -107,7 +93,7 @@ figure and the own checks' otherwise; 1.2's are r08's.
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design
 placed 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan
-chains were stitched. Run r13 ends with 60,020 cells. The banks, not the
+chains were stitched. Runs r13 and r16 end with 60,020 cells. The banks, not the
 queue, hold most of the logic, and no logic was added or removed to move
 the count.
 
@@ -178,22 +164,21 @@ out at -3.1 ps. Each change below names a line of that record.
   clk_aon periods plus 11 clk_ic cycles (113 at 1.000 ns, 97 at 1.176 ns).
   The bench passes at 1.150 ns and above. This and coverage, mutants and
   the netlist runs behind it are on the pending list of the 1 GHz
-  configuration. Since 2.0 the correction waits as a patch of `tb/` (next
-  section).
+  configuration. Release 2.1 closes them: the locked bench now counts
+  that wait in clk_aon and clk_ic edges (next section).
 
 ## Wake grant bound
 
 The `request_pulse` case of the credits run checks that an SNP-out credit
-kept while the request is low is used in the same session. The
-correction, `patches/tb_grant_bound.patch`, takes its bound on the first
-flit from the interface specification (section Wake handshake): the grant
-at the third clk_aon edge after `wake_ack`, counted on clk_aon, and
-`snp_out_flitv` by the eleventh clk_ic edge after the grant's edge, counted
-on clk_ic (the tenth, and one for the synchronizer). The patch is that
-bound and the figures it prints, the diff of commit 5dcfdbc, written by
-`git diff`. `tb/` keeps the locked text, which the lock check compares and
-which cannot stand on the pending list, until the locked copy takes the
-patch; the rows of the 1 GHz configuration's pending list name it.
+kept while the request is low is used in the same session. Up to release
+2.0 the locked bench allowed 100 clk_ic cycles from the credits to the
+first flit, a wait that crosses the wake grant in clk_aon. From release
+2.1 the locked bench, and `tb/` with it, takes its bound from the
+interface specification (section Wake handshake): the grant at the third
+clk_aon edge after `wake_ack`, counted on clk_aon, and `snp_out_flitv` by
+the eleventh clk_ic edge after the grant's edge, counted on clk_ic (the
+tenth, and one for the synchronizer). The change to `tb/` is the diff of
+commit 5dcfdbc: that bound and the figures it prints.
 
 | | 1.176 ns | 1.000 ns |
 |---|---|---|
@@ -206,15 +191,14 @@ Every other bound of the bench that counts clk_ic cycles across a clk_aon
 or hclk wait was checked against the specification at both periods and
 measured in all 12 runs. None is contradicted between 1.000 and 1.176 ns,
 and none changed. The tightest, the 300-cycle margins on `wake_drained`,
-keep 48% at 1.000 ns (run record r14). Two CI steps run the patched bench
-on copies of `tb/` (`tests/bench_copy/run.sh`). `make grant-bound` runs
-the credits run at both periods on the RTL and on two copies in
+keep 48% at 1.000 ns (run record r14). Two CI steps run the bench in
+Verilator beside `signoff` (`tests/bench_copy/run.sh`). `make grant-bound`
+runs the credits run at both periods on the RTL and on two copies in
 `tests/cases/own`: a grant one clk_aon edge late fails on the flit bound,
 and a copy that drops the kept SNP-out credit fails on the kept credit,
-both in `request_pulse` at both periods. `make bench-next` runs all twelve
-runs of the patched bench at both periods on the RTL (24 of 24 pass), and
-requires the locked bench's credits run to fail at 1.000 ns on its
-100-cycle bound.
+both in `request_pulse` at both periods. `make bench-periods` runs all
+twelve runs at both periods on the RTL (24 of 24 pass), since CI's bench
+step runs `signoff`'s bench at 1.176 ns only.
 
 ## Speed grades
 
@@ -319,9 +303,8 @@ and r13 start from it. The changes since 1.2 are those of the port units
 r10 and r11. No register's cycle moved, so the pipeline models are
 unchanged and were not run again. The bench, mutants, coverage and the
 four-state check pass at 1.176 ns, and at 1.000 ns every bench run but
-the credits run passed with the locked bench. With the corrected bound
-(`patches/tb_grant_bound.patch`) all of them pass at both periods (run
-r14, and `make bench-next`).
+the credits run passed with release 2.0's locked bench. With the bench of
+release 2.1 all of them pass at both periods (runs r14 and r16).
 
 The outline stays the one fixed at the first freeze, from the netlist of
 36d2687 at 52% starting utilization and a 2:1 rectangle with the long side
@@ -343,6 +326,13 @@ views, built by `make views -j3` from r13's database in the fresh clone,
 add the SDC of the 1 GHz grade and passed the check with 39 items, each
 arc within 0.1 ps of sign-off's port timing and the period of each grade's
 `func` SDC among them; the check's own test rejected its three bad copies.
+Release 2.1's views, built by `make views -j3` from r16's database in its
+fresh clone (7 minutes), passed the same check with 39 items, each arc
+within 0.1 ps of sign-off's port timing and each grade's `func` SDC at its
+period, the abstract's outline and 481 pins equal to 1.1's table, and the
+check's own test rejected its four bad copies (two pins swapped in the
+LEF, for the check and for the comparison with 1.1, an edited arc in the
+TT model, and the 1 GHz `func` SDC at the 850 MHz period).
 Each Liberty view and each SPEF is written in an openroad session of its
 own at its corner, and the models leave the clock pin undriven, so the
 fast view carries no slow delay and no driver's delay on the clock. It also checks that the abstract keeps the outline and pins of
@@ -360,37 +350,44 @@ reset, time and feed the block.
 | parasitics, one file a corner | `merano_snp_SS.spef`, `_TT.spef`, `_FF.spef` | `views-spef` |
 | constraints, `func` and `shift`, 850 MHz | `merano_snp_func.sdc`, `_shift.sdc` | `views-sdc` |
 | constraints, `func` and `shift`, 1 GHz | `merano_snp_1g_func.sdc`, `_1g_shift.sdc` | `views-sdc` |
+| sign-off limits, 850 MHz | `signoff/merano_snp.toml`: the specification's limits (`signoff/merano_snp.limits.toml`, through `signoff/merano_snp_common.toml`), clk_ic at 1.176 ns, power goal 55 mW | committed |
+| sign-off limits, 1 GHz | `signoff/merano_snp_1g.toml`: the same limits, clk_ic at 1.000 ns, goals of `period_ns` at most 1.000 and power 65 mW | committed |
 | pin order | `flow/pin_order.cfg` | committed |
 | clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r13` |
 
 ## What is closed and what is open
 
-Closed since release 2.0 (runs r14 and r15):
+Closed in release 2.1 (runs r14 to r16):
 
 - The interface specification gives the wait from `wake_ack` to the first
   SNP-out flit edge by edge, read from the RTL, with its length at both
   grades (section Wake handshake).
-- The correction of the credits run's `request_pulse` bound, which counts
-  clk_aon and clk_ic edges (`patches/tb_grant_bound.patch`, the diff of
-  5dcfdbc), seen failing at both periods on two bad copies (`make
-  grant-bound`, in CI), with all twelve runs of the patched bench passing
-  at both periods (`make bench-next`, in CI), and every other such bound
-  of the bench audited against the specification at both periods (run
-  record r14).
-- r13's database signed off with the patch applied in `tb/` at fca640b
-  (r14): at 1 GHz the bench (12 runs), coverage (100% of lines and
-  branches), mutants (29 of 30, control 20 of 20) and the netlist runs
-  (24) pass, as at 850 MHz, with timing, power and the record as in r13,
-  and only the lock failing.
-- The same database signed off with the locked bench at 7d7308f (r15):
-  SIGNOFF PASS at 850 MHz, and with `--release`; SIGNOFF OPEN at 1 GHz on
-  the pending rows alone. Every own check, the worst-path tables, the
-  chain checks and the hold-buffer count pass.
-- CI from a fresh clone beside the locked copy, with an empty HOME: at
-  7d7308f 10 passed, `grant-bound` and `bench-next` among them, and the
-  lock check passing (27 minutes on 4 threads beside sign-off), and at
-  e4fae3a, whose code this README's commit keeps, 10 passed (23 minutes
-  on 8 threads). The CI runs of
+- The testbench's `request_pulse` bound counts clk_aon and clk_ic edges
+  (the diff of 5dcfdbc), and the locked copy and `tb/` hold it; every
+  other such bound of the bench was audited against the specification at
+  both periods (run record r14). Two bad copies fail it at both periods
+  (`make grant-bound`, in CI), and all twelve runs pass at both periods
+  in Verilator (`make bench-periods`, in CI). The 1 GHz grade's four
+  pending rows are gone, and the pending list is empty.
+- Release 2.1 from a fresh clone with an empty `build/` at 33f086e (r16):
+  `make signoff` gave SIGNOFF PASS in both configurations, 29 checks each,
+  at 1 GHz the bench (17 items, the credits run's first flit at clk_ic
+  edge 10 after the grant), coverage (100% of lines and branches), mutants
+  (29 of 30, control 20 of 20) and the 24 netlist runs included; every
+  own check, both grades' worst-path tables (SRAM read +69.8 ps at
+  1.000 ns against +40), the chain check with its bad copies, the port
+  fan-out self-test and the hold-buffer count (725) passed. `signoff run
+  ... --release` gave SIGNOFF PASS in both configurations, 29 checks each,
+  `make views -j3` in the same clone passed its check (39 items, with the
+  abstract equal to 1.1's table) and its self-test. Every figure equals
+  run r13's, so `runs/signoff.csv` is unchanged.
+- CI from a fresh clone of 33f086e beside the locked copy, with an empty
+  HOME: 10 passed, 0 failed (23 minutes on 4 threads, beside the build),
+  the lock check passing in the bench step and both early runs.
+- Before the renewal (r14, r15): r13's database signed off with the
+  correction in `tb/` (every check of both grades but the lock), and with
+  the locked bench (SIGNOFF PASS at 850 MHz, OPEN at 1 GHz on the pending
+  rows alone), while the correction was held as a patch. The CI runs of
   r14 passed only because their clones had no locked copy beside them; the
   project's CI, which has one, failed on the lock at ebfae98.
 
@@ -496,13 +493,6 @@ Closed in earlier releases:
 
 Open:
 
-- The 1 GHz grade is SIGNOFF OPEN on the locked bench's credits run and on
-  coverage, mutants and the netlist runs behind it (four pending rows),
-  until the locked copy of the testbench takes
-  `patches/tb_grant_bound.patch`. `tb/` cannot hold the correction before
-  that: `signoff` refuses a pending row on the lock ("the lock can't be
-  left open"), and CI compares the lock. The 1 GHz grade's `--release` run
-  and the declaration of 2.1 follow the renewal.
 - Every figure that touches the SRAMs rests on their typical-only Liberty
   view and is an estimate, at both grades, and the three corners' SPEF hold
   the same RC, because the kit has one set of extraction rules.
@@ -538,10 +528,6 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   the cluster model's credit and session checks still apply. The bad copy
   that drops the kept credit clears it whenever the queue is empty, which
   stands in for the request being low.
-- Until the lock is renewed, the patched bench runs in CI on copies in
-  Verilator (`make bench-next`, `make grant-bound`), not in `signoff`'s
-  bench, coverage, mutant and netlist runs; those passed with it only in
-  run r14, on r13's database.
 - The audit of the bench's bounds measured the waits in a zero-delay
   simulation with no metastability, with the power controller and cluster
   of the bench's own models, and left the filter windows, the
@@ -597,7 +583,8 @@ command, version 1.6d), OpenROAD-flow-scripts with the asap7 platform in
 `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
 KLayout, Python 3, GNU make, `patch` (the four-state check's self-test),
 `xvfb-run` (Debian's xvfb package, for the layout pictures that `make place`
-and `make final-image` save through OpenROAD's GUI), the
+and `make final-image` save through OpenROAD's GUI), ImageMagick's `magick`
+(`make doc-image`), the
 coreutils `sha256sum`, and rumur for the Murphi models (`make model`,
 outside CI). `.ci/run` installs make, patch and xvfb where they are
 missing. Only SIGNOFF PASS from `signoff` counts as signed off.
@@ -607,7 +594,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | the grades check, the reset-gating test, the wake grant bound's copies, the patched bench's runs, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
+| `make ci` | the grades check, the reset-gating test, the wake grant bound's copies, every bench run at both periods in Verilator, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
 | `make bench` | `signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
@@ -621,8 +608,8 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make hold-classes` | worst hold by path class at SS, TT and FF, at the tree stage and on the routed database; `hold-selftest` runs its bad inputs |
 | `make own-checks` | insertion, skew, gate arrival and the regions' spread at SS, TT and FF, gating share, Vt mix, the four-state check, the reset-gating test at both periods, the scan shift simulation, the chain check and the port fan-out check |
 | `make check-grades` | the 1 GHz design file and configuration against the 850 MHz ones, and two bad copies |
-| `make grant-bound` | the credits run of the patched bench at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
-| `make bench-next` | every run of the patched bench at both periods on the RTL, and the locked bench's credits run, which must fail at 1.000 ns |
+| `make grant-bound` | the bench's credits run in Verilator at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
+| `make bench-periods` | every run of the bench in Verilator at both periods on the RTL |
 | `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
 | `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
@@ -630,6 +617,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make trunk-report TRUNK_RUN=rNN` | the trunk report page from the final database |
 | `make worst-paths` | for each grade, worst setup path by class (at SS, and at TT and FF at 1 GHz) with failing endpoints and total negative slack, and worst hold at each corner in both modes, from sign-off's parasitics; the SRAM read class must keep +40 ps at 1 GHz |
 | `make final-image` | the picture of the final layout |
+| `make doc-image` | that picture reduced to 800 pixels wide, as `doc/images/routed.png` |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 is not committed; keep it as a link to a folder outside the checkout.
@@ -637,15 +625,16 @@ is not committed; keep it as a link to a folder outside the checkout.
 `make views -j3` 8 minutes. In r13, from a fresh clone, the stages took
 about 67 minutes (the final stage with the balance 4) and the sign-off of
 both grades with the own checks 30 more; `make views -j3` took 10 minutes
-beside the `--release` run.
+beside the `--release` run. In r16, from a fresh clone, `make signoff`
+took 1 h 54 min with a peak of 24.2 GB: the stages 78 minutes (detailed
+route 40), and the sign-off of both grades with the own checks 36.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.1's function, restructured for 1 GHz) |
-| `tb/` | the testbench, equal to the locked copy (release 1.1's) |
-| `patches/` | the correction of the testbench's `request_pulse` bound, for the locked copy's renewal |
+| `tb/` | the testbench, equal to the locked copy (release 1.1's, with 5dcfdbc's `request_pulse` bound from 2.1) |
 | `model/` | Murphi models, reference model, their runner |
 | `doc/` | interface specification, plan, integration notes, design review, models |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -655,4 +644,4 @@ beside the `--release` run.
 | `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
 | `tests/reset_gating/` | the directed test of the gated port outputs after `rst_ic_n` asserts |
-| `tests/bench_copy/` | the testbench on copies, with a patch of the RTL or of `tb/` |
+| `tests/bench_copy/` | the testbench in Verilator, on the RTL or on a patched copy of it |
