@@ -381,9 +381,11 @@ Closed in release 2.1 (runs r14 to r16):
   `make views -j3` in the same clone passed its check (39 items, with the
   abstract equal to 1.1's table) and its self-test. Every figure equals
   run r13's, so `runs/signoff.csv` is unchanged.
-- CI from a fresh clone of 33f086e beside the locked copy, with an empty
-  HOME: 10 passed, 0 failed (23 minutes on 4 threads, beside the build),
-  the lock check passing in the bench step and both early runs.
+- CI from a fresh clone beside the locked copy, with an empty HOME: at
+  33f086e 10 passed, 0 failed (23 minutes on 4 threads, beside the
+  build), and at c362450, whose code this README's commit keeps, 10
+  passed, 0 failed (20 minutes on 8 threads), the lock check passing in
+  the bench step and both early runs.
 - Before the renewal (r14, r15): r13's database signed off with the
   correction in `tb/` (every check of both grades but the lock), and with
   the locked bench (SIGNOFF PASS at 850 MHz, OPEN at 1 GHz on the pending
