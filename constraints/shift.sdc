@@ -120,8 +120,8 @@ set_false_path -hold -from [get_clocks {hclk clk_aon}] -to $clk_ic_capture
 
 # Into hclk
 # Synchronizers for the status mirror, shadow lost, loss sequence, clear
-# acknowledge, injection done and snapshot acknowledge, and hrdata, which
-# loads a held snapshot word.
+# acknowledge, injection acknowledge and done, snapshot acknowledge, and
+# hrdata, which loads a held snapshot word.
 set hclk_capture [get_cells {u_regs.u_status_sync.meta_q* u_regs.u_lost_sync.meta_q* u_regs.u_seq_sync.meta_q*
     u_regs.u_clear_ack_sync.meta_q* u_regs.u_inj_sync.meta_q* u_regs.u_snap_sync.meta_q* u_regs.hrdata*}]
 

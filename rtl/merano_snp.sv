@@ -182,6 +182,7 @@ module merano_snp #(
   logic                 rmw_inject;
   logic [31:0]          inject_residual;
   logic [5:0]           inject_syndrome;
+  logic [3:0]           inj_took;
   logic [3:0][1:0][1:0] pending;
   logic [3:0][1:0]      scrub_fresh;
   logic [3:0][1:0]      wrote;
@@ -244,6 +245,7 @@ module merano_snp #(
   logic                 inj_armed;
   logic                 inj_used;
   logic                 inj_done_toggle;
+  logic                 inj_ack;
   logic                 snap_toggle_h;
   logic                 snap_clear_log_h;
   logic                 snap_ack_toggle;
@@ -331,7 +333,6 @@ module merano_snp #(
     .clear_free        (clear_free),
     .inj_armed         (inj_armed),
     .inj_mask          (inj_mask),
-    .inj_used          (inj_used),
     .look_valid        (look_valid),
     .look_row          (look_row),
     .look_tag          (look_tag),
@@ -400,6 +401,9 @@ module merano_snp #(
     .ecc_way         (ecc_way[0]),
     .ecc_syndrome    (ecc_syndrome[0]),
     .scrub_drop      (scrub_drop[0]),
+    .inj_armed       (inj_armed),
+    .inj_taken       (inj_used),
+    .inj_took        (inj_took[0]),
     .busy            (bank_busy[0])
   );
 
@@ -436,6 +440,9 @@ module merano_snp #(
     .ecc_way         (ecc_way[1]),
     .ecc_syndrome    (ecc_syndrome[1]),
     .scrub_drop      (scrub_drop[1]),
+    .inj_armed       (inj_armed),
+    .inj_taken       (inj_used),
+    .inj_took        (inj_took[1]),
     .busy            (bank_busy[1])
   );
 
@@ -472,6 +479,9 @@ module merano_snp #(
     .ecc_way         (ecc_way[2]),
     .ecc_syndrome    (ecc_syndrome[2]),
     .scrub_drop      (scrub_drop[2]),
+    .inj_armed       (inj_armed),
+    .inj_taken       (inj_used),
+    .inj_took        (inj_took[2]),
     .busy            (bank_busy[2])
   );
 
@@ -508,8 +518,13 @@ module merano_snp #(
     .ecc_way         (ecc_way[3]),
     .ecc_syndrome    (ecc_syndrome[3]),
     .scrub_drop      (scrub_drop[3]),
+    .inj_armed       (inj_armed),
+    .inj_taken       (inj_used),
+    .inj_took        (inj_took[3]),
     .busy            (bank_busy[3])
   );
+
+  assign inj_used = |inj_took;
 
   // Q AND REPLAY QUEUE
   snp_replay #(
@@ -653,6 +668,7 @@ module merano_snp #(
     .inj_armed        (inj_armed),
     .inj_used         (inj_used),
     .inj_done_toggle  (inj_done_toggle),
+    .inj_ack          (inj_ack),
     .snap_toggle_h    (snap_toggle_h),
     .snap_clear_log_h (snap_clear_log_h),
     .snap_ack_toggle  (snap_ack_toggle),
@@ -687,6 +703,7 @@ module merano_snp #(
     .inj_mask           (inj_mask_h),
     .inj_toggle         (inj_toggle_h),
     .inj_done_toggle_ic (inj_done_toggle),
+    .inj_ack_ic         (inj_ack),
     .snap_toggle        (snap_toggle_h),
     .snap_clear_log     (snap_clear_log_h),
     .snap_ack_toggle_ic (snap_ack_toggle),

@@ -20,9 +20,12 @@ module snp_bank #(
   input  logic [1:0]      rmw_lane,
   input  logic [1:0]      rmw_op,        // 0 fill, 1 upgrade, 2 downgrade, 3 eviction or clear
   input  logic [1:0]      rmw_state,
-  input  logic            rmw_inject,
+  input  logic            rmw_inject,    // candidate for the armed mask
   input  logic [31:0]     inject_residual,
   input  logic [5:0]      inject_syndrome,
+  input  logic            inj_armed,
+  input  logic            inj_taken,     // a bank took the mask on the last edge
+  output logic            inj_took,
 
   // WRITE PLACES
   input  logic [1:0][1:0] pending,       // per macro, as counted at S1
@@ -113,18 +116,16 @@ module snp_bank #(
     read_inject_q <= rmw_inject;
   end
 
-  // New word of the named way, with any injected error already decoded.
+  // New word of the named way
   logic [31:0] new_codeword;
   logic [31:0] new_word;
-  logic [5:0]  new_syndrome;
 
   snp_ecc_enc u_enc (
     .data     ({read_state_q, read_tag_q}),
     .codeword (new_codeword)
   );
 
-  assign new_word     = ((read_op_q == OP_EVICT) ? 32'd0 : new_codeword) ^ (read_inject_q ? inject_residual : 32'd0);
-  assign new_syndrome = read_inject_q ? inject_syndrome : 6'd0;
+  assign new_word = (read_op_q == OP_EVICT) ? 32'd0 : new_codeword;
 
   // C1
   logic        c1_valid_q;
@@ -135,7 +136,7 @@ module snp_bank #(
   logic        c1_fill_q;
   logic [1:0][3:0] c1_named_q;             // RMW of this macro and lane
   logic [31:0] c1_new_word_q;
-  logic [5:0]  c1_new_syndrome_q;
+  logic        c1_inject_q;
 
   logic [1:0][3:0] read_named;
 
@@ -162,8 +163,32 @@ module snp_bank #(
     c1_tag_q          <= read_tag_q;
     c1_fill_q         <= (read_op_q == OP_FILL);
     c1_new_word_q     <= new_word;
-    c1_new_syndrome_q <= new_syndrome;
+    c1_inject_q       <= read_inject_q;
   end
+
+  // INJECTION AT C2
+  // The candidate takes the mask only if it writes its way, with the mask
+  // still armed and not taken by the update one ahead. The named word is
+  // kept decoded, so the residual and syndrome of the mask are merged.
+  logic        inject_ok;
+  logic [31:0] named_word;
+  logic [5:0]  named_syndrome;
+  logic [7:0]  lane_named;
+  logic        inj_took_q;
+
+  assign inject_ok      = c1_inject_q && inj_armed && !inj_taken;
+  assign named_word     = c1_new_word_q ^ (inject_ok ? inject_residual : 32'd0);
+  assign named_syndrome = inject_ok ? inject_syndrome : 6'd0;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      inj_took_q <= 1'b0;
+    end else begin
+      inj_took_q <= inject_ok && (|lane_named);
+    end
+  end
+
+  assign inj_took = inj_took_q;
 
   // PER-MACRO SIGNALS
   logic [1:0]           macro_ce;
@@ -302,12 +327,13 @@ module snp_bank #(
       logic named;
 
       assign named = c1_named_q[macro][lane] && (c1_fill_q || way_holds[4*macro + lane]);
+      assign lane_named[4*macro + lane] = named;
 
       // A lane written back keeps only an uncorrectable syndrome. A lookup
       // that takes no scrub keeps every syndrome, because the late forward
       // of the next operation still reads its row.
-      assign merged_data[32*lane +: 32] = named ? c1_new_word_q : row_data[macro][32*lane +: 32];
-      assign merged_data[128 + 6*lane +: 6] = named ? c1_new_syndrome_q :
+      assign merged_data[32*lane +: 32] = named ? named_word : row_data[macro][32*lane +: 32];
+      assign merged_data[128 + 6*lane +: 6] = named ? named_syndrome :
         ((way_ue[4*macro + lane] || !(rmw_take[macro] || scrub_take[macro])) ? row_data[macro][128 + 6*lane +: 6] : 6'd0);
     end
 
@@ -465,7 +491,7 @@ module snp_bank #(
   assign scrub_fresh = scrub_fresh_q;
   assign wrote       = wrote_q;
 
-  assign busy = read_valid_q || c1_valid_q || result_valid || ecc_valid || scrub_drop ||
+  assign busy = read_valid_q || c1_valid_q || result_valid || ecc_valid || scrub_drop || inj_took_q ||
                 (|write_valid_q) || (|buffer_valid_q) || (|wrote_q);
 
 endmodule

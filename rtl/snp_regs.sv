@@ -29,6 +29,7 @@ module snp_regs (
   output logic [31:0] inj_mask,
   output logic        inj_toggle,
   input  logic        inj_done_toggle_ic, // asynchronous
+  input  logic        inj_ack_ic,         // asynchronous
 
   output logic        snap_toggle,
   output logic        snap_clear_log,
@@ -63,6 +64,7 @@ module snp_regs (
   logic [15:0] loss_seq;
   logic        clear_ack;
   logic       inj_done;
+  logic       inj_ack;
   logic       snap_ack;
 
   // The status levels keep sampling through hresetn, so they are valid on
@@ -98,11 +100,13 @@ module snp_regs (
     .q     (clear_ack)
   );
 
-  snp_sync u_inj_sync (
+  // The injection acknowledges keep sampling through hresetn, so that no
+  // new request starts before clk_ic has let go of the one that it cut.
+  snp_sync #(.WIDTH(2)) u_inj_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
-    .d     (inj_done_toggle_ic),
-    .q     (inj_done)
+    .rst_n (1'b1),
+    .d     ({inj_ack_ic, inj_done_toggle_ic}),
+    .q     ({inj_ack, inj_done})
   );
 
   snp_sync u_snap_sync (
@@ -155,30 +159,55 @@ module snp_regs (
   // CONTROL REGISTERS
   logic        filter_en_q;
   logic        filter_en_next;
-  logic        inj_request_q;
-  logic        inj_request_next;
-  logic [31:0] inj_mask_q;
-  logic [31:0] inj_mask_next;
-  logic        inj_busy_next;
-  logic        inj_start;
 
   assign filter_en_next  = write_ctrl ? (hwdata[0] && !shadow_lost) : filter_en_q;
 
-  // Injection request, four-phase
-  assign inj_start        = write_inj && hwdata != '0 && !inj_request_q && !inj_done;
-  assign inj_request_next = inj_start || (inj_request_q && !inj_done);
-  assign inj_mask_next    = inj_start ? hwdata : (inj_request_next ? inj_mask_q : '0);
-  assign inj_busy_next    = inj_request_next || inj_done;
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      filter_en_q <= 1'b0;
+    end else begin
+      filter_en_q <= filter_en_next;
+    end
+  end
+
+  // ERROR INJECTION
+  // ECC_INJ holds the last value written until an update uses it. A
+  // four-phase request carries a held copy to clk_ic. A write while the
+  // request is out makes the copy stale, and the request is dropped once
+  // clk_ic has taken it and raised again with the new value.
+  logic        inj_request_q;
+  logic        inj_request_next;
+  logic        inj_stale_q;
+  logic [31:0] inj_value_q;
+  logic [31:0] inj_value_next;
+  logic [31:0] inj_mask_q;
+  logic        inj_used;
+  logic        inj_drop;
+  logic        inj_start;
+
+  assign inj_used         = inj_request_q && inj_done && !inj_stale_q;
+  assign inj_drop         = inj_request_q && inj_ack && (inj_done || inj_stale_q || write_inj);
+  assign inj_start        = !inj_request_q && !inj_ack && !inj_done && (inj_value_q != '0);
+  assign inj_request_next = inj_start || (inj_request_q && !inj_drop);
+  assign inj_value_next   = write_inj ? hwdata : (inj_used ? '0 : inj_value_q);
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      filter_en_q   <= 1'b0;
       inj_request_q <= 1'b0;
-      inj_mask_q    <= '0;
+      inj_stale_q   <= 1'b0;
+      inj_value_q   <= '0;
     end else begin
-      filter_en_q   <= filter_en_next;
       inj_request_q <= inj_request_next;
-      inj_mask_q    <= inj_mask_next;
+      inj_stale_q   <= inj_request_next && (inj_stale_q || write_inj);
+      inj_value_q   <= inj_value_next;
+    end
+  end
+
+  // The held copy has no reset, because clk_ic can still load it for a few
+  // cycles after hresetn drops the request.
+  always_ff @(posedge hclk) begin
+    if (inj_start) begin
+      inj_mask_q <= inj_value_q;
     end
   end
 
@@ -227,11 +256,11 @@ module snp_regs (
     case (word)
       CTRL:    local_data[0] = filter_en_next;
       STATUS: begin
-        local_data[7:0]   = {clear_busy_next, inj_busy_next, live, wake_ack_seen, wake_req_seen, ic_ready, shadow_lost,
-                             filter_on};
+        local_data[7:0]   = {clear_busy_next, inj_value_next != '0, live, wake_ack_seen, wake_req_seen, ic_ready,
+                             shadow_lost, filter_on};
         local_data[31:16] = loss_seq;
       end
-      ECC_INJ: local_data = inj_mask_next;
+      ECC_INJ: local_data = inj_value_next;
       default: local_data = '0;
     endcase
   end

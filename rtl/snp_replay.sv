@@ -211,7 +211,13 @@ module snp_replay #(
     end
   end
 
-  assign inval_idle = !(|(entry_valid_q & entry_kind_q)) && (inval_open_q == 8'd0);
+  // The snoop in Q took its outcome with the online state of a cycle ago, so
+  // an invalidation that it may log counts already. So does a clear still
+  // waiting, which must not meet a refill of its line.
+  logic log_pending;
+
+  assign log_pending = track_valid && r_clean_q && !r_cluster_q;
+  assign inval_idle  = !(|(entry_valid_q & entry_kind_q)) && (inval_open_q == 8'd0) && !log_pending && !clear_valid;
 
   // SNP OUT
   logic        flitv_q;

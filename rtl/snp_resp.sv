@@ -68,8 +68,12 @@ module snp_resp #(
     capture_flit_q <= rsp_in_flit;
   end
 
+  // A flit that finds every place taken is dropped. Only credits that the
+  // cluster kept across rst_ic_n can bring one.
+  logic in_full;
+
   assign absorb     = capture_valid_q && (capture_flit_q[10:4] == PROXY_NID);
-  assign in_push    = capture_valid_q && !absorb;
+  assign in_push    = capture_valid_q && !absorb && !in_full;
   assign inval_done = absorb;
 
   // ARBITRATION
@@ -99,6 +103,7 @@ module snp_resp #(
 
   assign own_stored  = |own_valid_q;
   assign in_stored   = |in_valid_q;
+  assign in_full     = &in_valid_q;
   assign credit_ok   = credits_q != 4'd0;
   assign own_request = own_stored || answer_slot;
   assign grant_own   = credit_ok && own_request && (!in_stored || !prefer_in_q);
@@ -230,7 +235,8 @@ module snp_resp #(
   // RSP-IN CREDITS
   // Credits go out only while the block sees a session open, from the first
   // send_ok until session_end, because credits sent before the cluster opens
-  // its session are lost. A session still open across rst_ic_n gets none.
+  // its session are lost. The session flag resets set, so that a session open
+  // across rst_ic_n gets credits for the answers it still owes and can end.
   // SNP out waits until every free place has been offered once, so that the
   // cluster holds credits for its answers before it takes a snoop.
   logic [2:0] outstanding_q;
@@ -259,7 +265,7 @@ module snp_resp #(
     if (!rst_n) begin
       outstanding_q <= '0;
       credit_q      <= 1'b0;
-      session_q     <= 1'b0;
+      session_q     <= 1'b1;
       primed_q      <= 1'b0;
     end else begin
       credit_q  <= grant_credit;

@@ -38,7 +38,6 @@ module snp_sched (
   // ERROR INJECTION
   input  logic                 inj_armed,
   input  logic [31:0]          inj_mask,
-  output logic                 inj_used,
 
   // ISSUE REGISTERS (C0)
   output logic [3:0]           look_valid,
@@ -141,6 +140,24 @@ module snp_sched (
 
   assign places_free = queue_room && (response_free > 4'(in_flight)) && (clear_free > 4'(in_flight));
 
+  // CLEAR WAIT
+  // A clear that has waited 16 cycles is due and takes its bank ahead of
+  // the snoop, so that its wait is bounded under any snoop stream.
+  logic [4:0] clear_wait_q;
+  logic       clear_due;
+
+  assign clear_due = clear_wait_q[4];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      clear_wait_q <= '0;
+    end else if (clear_issue || !clear_valid) begin
+      clear_wait_q <= '0;
+    end else if (!clear_due) begin
+      clear_wait_q <= clear_wait_q + 5'd1;
+    end
+  end
+
   // ARBITRATION
   logic update_waited_q;
   logic prefer_clear_q;
@@ -157,22 +174,22 @@ module snp_sched (
   logic same_bank;
 
   assign update_ready = update_valid && !update_behind_snoop && !macro_full[{update_bank, update_macro}];
-  // A clear goes only where no snoop reads this cycle, so it never costs an
-  // update its slot for nothing. Updates go first until half the clear FIFO
-  // is taken, which keeps a macro that takes one update every two cycles
-  // at full rate, and the two then alternate so that clears cannot starve.
+  // A clear goes only where no snoop reads this cycle, until it is due, so it
+  // rarely costs an update or a snoop its slot. Updates go first until half
+  // the clear FIFO is taken, which keeps a macro that takes one update every
+  // two cycles at full rate, and the two then alternate so that clears
+  // cannot starve.
   assign clear_ready   = clear_valid && !macro_full[{clear_bank, clear_macro}] &&
-                         !(snoop_ready && (clear_bank == snoop_bank));
+                         (clear_due || !(snoop_ready && (clear_bank == snoop_bank)));
   assign clear_backlog = clear_free <= 4'd4;
-  assign pick_clear    = clear_ready && (!update_ready || (prefer_clear_q && clear_backlog));
+  assign pick_clear    = clear_ready && (!update_ready || clear_due || (prefer_clear_q && clear_backlog));
   assign rmw_ready    = update_ready || clear_ready;
   assign rmw_bank     = pick_clear ? clear_bank : update_bank;
-  assign rmw_waited   = !pick_clear && update_waited_q;
+  assign rmw_waited   = pick_clear ? clear_due : update_waited_q;
   assign rmw_macro_next = pick_clear ? clear_macro : update_macro;
 
-  // An update that has waited a cycle takes its bank ahead of the snoop. A
-  // clear never does, so that it costs no snoop slot. If clears pile up,
-  // their reservation stops snoops and they go.
+  // An update that has waited a cycle, or a due clear, takes its bank ahead
+  // of the snoop.
   assign snoop_ready = snoop_valid && !snoop_behind_update && bank_readable[snoop_bank] && places_free;
   assign same_bank   = rmw_bank == snoop_bank;
   assign snoop_issue = snoop_ready && !(rmw_ready && rmw_waited && same_bank);
@@ -193,27 +210,17 @@ module snp_sched (
   end
 
   // ERROR INJECTION
-  // inj_used is registered, so the armed flag is masked for the cycle in
-  // which snp_status has not yet seen it.
-  logic        inj_used_q;
+  // Every update issued while the mask is armed carries it as a candidate.
+  // The bank decides at C2, where the tag is compared, whether the update
+  // writes its way and takes the mask.
   logic        inject_now;
   logic [31:0] mask_residual;
   logic [5:0]  mask_syndrome;
 
-  assign inject_now = update_issue && inj_armed && !inj_used_q;
+  assign inject_now = update_issue && inj_armed;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inj_used_q <= 1'b0;
-    end else begin
-      inj_used_q <= inject_now;
-    end
-  end
-
-  assign inj_used = inj_used_q;
-
-  // What a read of the injected word decodes to. The copy follows the mask
-  // while it is armed and holds once it is taken, until that update reaches C2.
+  // What a read of the injected word decodes to. The mask holds while it is
+  // armed, and the copy holds after it.
   snp_ecc_dec u_mask_dec (
     .codeword  (inj_mask),
     .corrected (mask_residual),
@@ -221,7 +228,7 @@ module snp_sched (
   );
 
   always_ff @(posedge gclk) begin
-    if (inj_armed && !inj_used_q) begin
+    if (inj_armed) begin
       inject_residual <= mask_residual;
       inject_syndrome <= mask_syndrome;
     end

@@ -21,8 +21,9 @@ module snp_status (
   input  logic        inj_toggle_h,      // hclk, asynchronous
   output logic [31:0] inj_mask,
   output logic        inj_armed,
-  input  logic        inj_used,          // an update took the mask this cycle
+  input  logic        inj_used,          // an update took the mask on the last edge
   output logic        inj_done_toggle,   // to hclk
+  output logic        inj_ack,           // to hclk, the request is taken
 
   input  logic        snap_toggle_h,     // hclk request, asynchronous
   input  logic        snap_clear_log_h,  // hclk, held with the request
@@ -202,7 +203,8 @@ module snp_status (
   // SNAPSHOT RESPONDER
   // Until initialization ends the seen and acknowledge toggles follow the
   // request, so that toggle parity left over from before rst_ic_n starts no
-  // copy.
+  // copy. The words have no reset, because hclk can still take them for a
+  // few cycles after rst_ic_n asserts.
   logic [5:0][31:0] snap_data_q;
   logic             snap_ack_q;
 
@@ -210,37 +212,41 @@ module snp_status (
     if (!rst_n) begin
       snap_seen_q <= 1'b0;
       snap_ack_q  <= 1'b0;
-      snap_data_q <= '0;
-    end else if (!ready_q) begin
+    end else if (!ready_q || snap_request) begin
       snap_seen_q <= snap_toggle;
       snap_ack_q  <= snap_toggle;
-    end else if (snap_request) begin
-      snap_seen_q <= snap_toggle;
-      snap_ack_q  <= snap_toggle;
-      if (!snap_clear_log_h) begin
-        snap_data_q <= {drop_count_q, wake_count_q, filtered_count_q,
-                        uncorrectable_count_q, corrected_count_q, log_word};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_request && !snap_clear_log_h) begin
+      snap_data_q <= {drop_count_q, wake_count_q, filtered_count_q,
+                      uncorrectable_count_q, corrected_count_q, log_word};
     end
   end
 
   // ERROR INJECTION
-  // inj_toggle_h and inj_done_toggle carry a four-phase request and done,
-  // not toggles, so that hresetn dropping the request cancels an armed mask.
+  // inj_toggle_h is a four-phase request, acknowledged when it is taken and
+  // again when the mask is used, not a toggle, so that hclk dropping the
+  // request cancels an armed mask. The mask is loaded once, at the take.
+  logic        inj_ack_q;
   logic        inj_done_q;
   logic        inj_armed_q;
   logic [31:0] inj_mask_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      inj_ack_q   <= 1'b0;
       inj_done_q  <= 1'b0;
       inj_armed_q <= 1'b0;
       inj_mask_q  <= '0;
-    end else if (!ready_q || !inj_request) begin
+    end else if (!inj_request) begin
+      inj_ack_q   <= 1'b0;
       inj_done_q  <= 1'b0;
       inj_armed_q <= 1'b0;
       inj_mask_q  <= '0;
-    end else if (!inj_armed_q && !inj_done_q) begin
+    end else if (ready_q && !inj_ack_q) begin
+      inj_ack_q   <= 1'b1;
       inj_armed_q <= 1'b1;
       inj_mask_q  <= inj_mask_h;
     end else if (inj_armed_q && inj_used) begin
@@ -255,6 +261,7 @@ module snp_status (
   assign inj_mask        = inj_mask_q;
   assign inj_armed       = inj_armed_q;
   assign inj_done_toggle = inj_done_q;
+  assign inj_ack         = inj_ack_q;
   assign snap_ack_toggle = snap_ack_q;
   assign snap_data       = snap_data_q;
   assign ic_ready        = ready_q;

@@ -39,13 +39,13 @@ reason = "grant, idle session, shadow lost and the loss input from clk_aon, and 
 scheme = "synchroniser"
 from = ["u_wake_aon.*", "u_status.*"]
 to = ["u_regs.u_status_sync.meta_q", "u_regs.u_lost_sync.meta_q", "u_regs.u_seq_sync.meta_q", "u_regs.u_clear_ack_sync.meta_q", "u_regs.u_inj_sync.meta_q", "u_regs.u_snap_sync.meta_q"]
-reason = "status mirror, shadow lost, the 16-bit Gray loss count (one bit changes a step), clear acknowledge, injection done and snapshot acknowledge into the hclk register file"
+reason = "status mirror, shadow lost, the 16-bit Gray loss count (one bit changes a step), clear acknowledge, injection acknowledge and done, and snapshot acknowledge into the hclk register file"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.inj_mask*", "u_regs.snap_clear_log*"]
 to = ["u_status.inj_mask*", "u_status.log_*", "u_status.snap_data*"]
-reason = "the injection mask and the log-clear flag stay fixed in hclk while their request is up, and clk_ic loads from them only on the synchronized request"
+reason = "the log-clear flag stays fixed in hclk while its request is up. The injection mask has no reset and changes only when a request starts, once hclk has seen clk_ic's acknowledge of the last one fall. clk_ic loads from them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -57,7 +57,7 @@ reason = "the clear value changes in hclk only when a clear starts, stays fixed 
 scheme = "qualified"
 from = ["u_status.snap_data*"]
 to = ["u_regs.hrdata*"]
-reason = "the snapshot words stay fixed in clk_ic after the acknowledge, and hclk copies one into hrdata only once it has seen the acknowledge through its synchronizer"
+reason = "the snapshot words have no reset and stay fixed in clk_ic after the acknowledge, and hclk copies one into hrdata only once it has seen the acknowledge through its synchronizer"
 
 # RESET CROSSINGS
 # The samplers' entry comes first, so that the reset entry does not take
