@@ -223,6 +223,74 @@ bench-periods:
 	mkdir -p $(BENCH_COPY_WORK)
 	tests/bench_copy/run.sh --test all --work $(BENCH_COPY_WORK)/all
 
+# DIRECTED TESTS
+# Each case passes at both grades' periods on the RTL and fails on a copy
+# without its mend (tests/cases/own/unmended_CASE.patch), with the message
+# that names the fault. The cases run three at a time.
+DIRECTED_WORK  = build/own/directed
+DIRECTED_CASES = reset_session clear_wait drained_race inj_rewrite inj_no_write crossing_hold
+
+SUITE_reset_session = cluster_cases
+SUITE_clear_wait    = cluster_cases
+SUITE_drained_race  = cluster_cases
+SUITE_inj_rewrite   = register_cases
+SUITE_inj_no_write  = register_cases
+SUITE_crossing_hold = register_cases
+
+UNMENDED_reset_session = session open across rst_ic_n never ended
+UNMENDED_clear_wait    = SnpShared to the refilled line was answered by the block with the cluster online
+UNMENDED_drained_race  = wake_drained rose before the logged invalidation was answered
+UNMENDED_inj_rewrite   = ECC_INJ after writes of 00000010 and 00000000 reads 00000010, expected 00000000
+UNMENDED_inj_no_write  = ECC_INJ after an upgrade of the way whose tag does not match reads 00000000, expected 00000008
+UNMENDED_crossing_hold = snapshot words changed before hclk took them (.*), and injection mask changed while clk_ic could load it
+
+.PHONY: directed $(DIRECTED_CASES:%=directed-%)
+
+directed:
+	mkdir -p $(DIRECTED_WORK)
+	$(MAKE) --no-print-directory -j3 $(DIRECTED_CASES:%=directed-%)
+
+$(DIRECTED_CASES:%=directed-%): directed-%:
+	tests/$(SUITE_$*)/run.sh --case $* --period-ns 1.0 --work $(DIRECTED_WORK)/$*_1.0 > $(DIRECTED_WORK)/$*_1.0.log 2>&1; \
+	  status=$$?; tail -n 1 $(DIRECTED_WORK)/$*_1.0.log; test $$status -eq 0
+	tests/$(SUITE_$*)/run.sh --case $* --period-ns 1.176 --work $(DIRECTED_WORK)/$*_1.176 > $(DIRECTED_WORK)/$*_1.176.log 2>&1; \
+	  status=$$?; tail -n 1 $(DIRECTED_WORK)/$*_1.176.log; test $$status -eq 0
+	tests/$(SUITE_$*)/run.sh --case $* --patch tests/cases/own/unmended_$*.patch --work $(DIRECTED_WORK)/$*_unmended \
+	  > $(DIRECTED_WORK)/$*_unmended.log 2>&1; status=$$?; tail -n 1 $(DIRECTED_WORK)/$*_unmended.log; \
+	  test $$status -eq 1 && grep -q '^RESULT $* FAIL .*$(UNMENDED_$*)' $(DIRECTED_WORK)/$*_unmended.log
+
+# READ-MODIFY-WRITE ORDER
+# Directed tests for three mutants that the locked testbench lets through.
+# update_rate_sparse and clear_inject pass at both periods on the RTL, and
+# each fails on its mutant copy. update-rate-full runs the update stream
+# against a clear on every snoop, which the RTL misses (497 per mille), so
+# it stays out of CI.
+RMW_WORK = build/own/rmw_order
+
+.PHONY: rmw-order update-rate-full
+
+rmw-order:
+	mkdir -p $(RMW_WORK)
+	for case in update_rate_sparse clear_inject; do \
+	  for period in 1.0 1.176; do \
+	    tests/rmw_order/run.sh --case $$case --period-ns $$period --work $(RMW_WORK)/$${case}_$$period || exit 1; \
+	  done; \
+	done
+	@echo "rmw-order: the mutant copies must fail"
+	tests/rmw_order/run.sh --case update_rate_sparse --patch tests/cases/own/mutant_clear_backlog.patch \
+	  --work $(RMW_WORK)/mutant_clear_backlog > $(RMW_WORK)/mutant_clear_backlog.log 2>&1; status=$$?; \
+	  tail -n 1 $(RMW_WORK)/mutant_clear_backlog.log; \
+	  test $$status -eq 1 && grep -q '^RESULT update_rate_sparse FAIL .*update stream starved' $(RMW_WORK)/mutant_clear_backlog.log
+	tests/rmw_order/run.sh --case clear_inject --patch tests/cases/own/mutant_inject_stuck.patch \
+	  --work $(RMW_WORK)/mutant_inject_stuck > $(RMW_WORK)/mutant_inject_stuck.log 2>&1; status=$$?; \
+	  tail -n 1 $(RMW_WORK)/mutant_inject_stuck.log; \
+	  test $$status -eq 1 && grep -q '^RESULT clear_inject FAIL .*a clear took the armed mask' $(RMW_WORK)/mutant_inject_stuck.log
+
+update-rate-full:
+	mkdir -p $(RMW_WORK)
+	tests/rmw_order/run.sh --case update_rate --period-ns 1.176 --work $(RMW_WORK)/update_rate_1.176
+	tests/rmw_order/run.sh --case update_rate --period-ns 1.0 --work $(RMW_WORK)/update_rate_1.0
+
 # SPEED GRADES
 # The 1 GHz grade's design file and configuration must differ from the
 # 850 MHz grade's only in clk_ic's period. The check must reject a design
@@ -250,7 +318,8 @@ check-grades:
 
 # CI
 # Every step runs even after a failure, so that one run shows them all.
-CI_STEPS = check-grades reset-gating grant-bound bench-periods bench global-place ci-checks early early-1g check-floorplan
+CI_STEPS = check-grades reset-gating directed rmw-order grant-bound bench-periods bench global-place ci-checks early early-1g \
+  check-floorplan
 
 ci:
 	@passed=0; failed=""; \

@@ -319,14 +319,16 @@ class ReferenceModel:
             word = decode(self.store.word(set_index, way))
             new = word.codeword if word.uncorrectable else word.corrected
             if way == upd["way"]:
+                writes = upd["op"] == UpdateOp.FILL or self.store.holds(word, tag)
                 if upd["op"] == UpdateOp.FILL:
                     new = encode(tag, upd["state"])
-                elif self.store.holds(word, tag):
+                elif writes:
                     state = State.INVALID if upd["op"] == UpdateOp.EVICTION else upd["state"]
                     new = encode(tag, state)
-                new ^= self.inject_mask
+                if writes:
+                    new ^= self.inject_mask
+                    self.inject_mask = 0
             self.store.write(set_index, way, new)
-        self.inject_mask = 0
 
     # Replay queue
 

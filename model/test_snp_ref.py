@@ -135,6 +135,18 @@ def test_upgrade_and_eviction_need_the_tag():
     assert model.snoop(snoop_flit(PA)).outcome == Outcome.ANSWERED
 
 
+def test_injection_waits_for_an_update_that_writes_its_way():
+    model = filtering_model()
+    fill(model, PA, 3, State.UNIQUE)
+    model.inject_mask = 1 << 4
+    model.update(update_data(PA ^ (1 << 20), 3, UpdateOp.DOWNGRADE, State.SHARED_CLEAN))
+    assert model.inject_mask == 1 << 4
+    model.update(update_data(PA, 3, UpdateOp.DOWNGRADE, State.SHARED_CLEAN))
+    assert model.inject_mask == 0
+    assert model.snoop(snoop_flit(PA)).outcome == Outcome.LOGGED
+    assert model.ecc.corrected == 1
+
+
 # REPLAY QUEUE AND FLITS
 
 def test_queue_depth_and_drain_order():

@@ -1,0 +1,818 @@
+`timescale 1ns/1ps
+
+module cluster_cases_tb #(
+  parameter int REPLAY_DEPTH = 16
+);
+
+  localparam logic [6:0]  CLUSTER_NID      = 7'h20;
+  localparam logic [6:0]  PROXY_NID        = 7'h21;
+  localparam logic [6:0]  OLD_SOURCE       = 7'h10;   // snoops sent before rst_ic_n
+  localparam logic [6:0]  NEW_SOURCE       = 7'h11;   // snoops sent after it
+  localparam logic [6:0]  PROBE_SOURCE     = 7'h12;
+  localparam logic [6:0]  STREAM_SOURCE    = 7'h13;
+  localparam logic [4:0]  SNP_SHARED       = 5'h01;
+  localparam logic [4:0]  SNP_MAKE_INVALID = 5'h0A;
+  localparam logic [4:0]  SNP_RESP         = 5'h01;
+  localparam logic [7:0]  CLUSTER_DBID     = 8'hC5;   // own responses carry DBID 0
+  localparam logic [1:0]  SHARED_CLEAN     = 2'd1;
+  localparam logic [1:0]  OP_FILL          = 2'd0;
+  localparam logic [1:0]  OP_EVICT         = 2'd3;
+  localparam logic [11:0] REG_CTRL         = 12'h000;
+  localparam logic [11:0] REG_STATUS       = 12'h004;
+  localparam int          INIT_CYCLES      = 256;
+  localparam int          CLUSTER_BUFFER   = 15;
+  localparam int          ANSWER_DELAY_MIN = 4;
+  localparam int          ANSWER_DELAY_MAX = 8;
+  localparam int          RESPONSE_CREDITS = 15;
+  localparam int          EVENT_LIMIT      = 20_000;  // clk_ic cycles for any awaited event
+  localparam real         AON_PERIOD_NS    = 52.083;
+
+  // CLOCKS AND RESETS
+  logic clk_ic    = 1'b0;
+  logic hclk      = 1'b0;
+  logic clk_aon   = 1'b0;
+  logic rst_ic_n  = 1'b0;
+  logic hresetn   = 1'b0;
+  logic rst_aon_n = 1'b0;
+
+  real period_ns = 1.176;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #0.25;
+    forever #(period_ns / 2.0) clk_ic = ~clk_ic;
+  end
+
+  initial begin
+    #1.1;
+    forever #2.5 hclk = ~hclk;
+  end
+
+  initial begin
+    #7.3;
+    forever #26.0415 clk_aon = ~clk_aon;
+  end
+
+  // PORTS
+  logic        snp_in_flitv  = 1'b0;
+  logic [95:0] snp_in_flit   = '0;
+  logic        snp_in_lcrdv;
+  logic        rsp_out_flitv;
+  logic [55:0] rsp_out_flit;
+  logic        rsp_out_lcrdv = 1'b0;
+  logic        upd_valid     = 1'b0;
+  logic        upd_ready;
+  logic [47:0] upd_data      = '0;
+  logic        snp_out_flitv;
+  logic [95:0] snp_out_flit;
+  logic        snp_out_lcrdv = 1'b0;
+  logic        rsp_in_flitv  = 1'b0;
+  logic [55:0] rsp_in_flit   = '0;
+  logic        rsp_in_lcrdv;
+  logic        hsel          = 1'b0;
+  logic [11:0] haddr         = '0;
+  logic [1:0]  htrans        = '0;
+  logic        hwrite        = 1'b0;
+  logic [2:0]  hsize         = '0;
+  logic [31:0] hwdata        = '0;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+  logic        wake_req;
+  logic        wake_ack      = 1'b0;
+  logic        cluster_live  = 1'b0;
+  logic        wake_drained;
+  logic        scan_en       = 1'b0;
+  logic [9:0]  scan_in       = '0;
+  logic [9:0]  scan_out;
+
+  // The bus ready follows the block's own, since it is the only slave.
+  merano_snp #(
+    .REPLAY_DEPTH (REPLAY_DEPTH)
+  ) dut (
+    .hready (hreadyout),
+    .*
+  );
+
+  // VERDICT
+  bit finished = 1'b0;
+
+  function automatic void fail(string reason);
+    if (!finished) $display("CLUSTER_CASES FAIL %s", reason);
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void pass(string figures);
+    if (!finished) $display("CLUSTER_CASES PASS %s", figures);
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  // RANDOM NUMBERS
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // FLITS
+  function automatic logic [95:0] snoop_flit(logic [4:0] opcode, logic [6:0] source, logic [7:0] txn,
+                                             logic [33:0] line);
+    snoop_flit = '0;
+    snoop_flit[17:11] = source;
+    snoop_flit[25:18] = txn;
+    snoop_flit[30:26] = opcode;
+    snoop_flit[66:33] = line;
+  endfunction
+
+  function automatic logic [47:0] update_word(logic [1:0] op, logic [33:0] line, logic [2:0] way);
+    update_word = '0;
+    update_word[33:0]  = line;
+    update_word[36:34] = way;
+    update_word[38:37] = SHARED_CLEAN;
+    update_word[40:39] = op;
+  endfunction
+
+  function automatic logic [55:0] cluster_answer(logic [95:0] snoop);
+    cluster_answer = '0;
+    cluster_answer[3:0]   = snoop[3:0];
+    cluster_answer[10:4]  = snoop[17:11];
+    cluster_answer[17:11] = CLUSTER_NID;
+    cluster_answer[25:18] = snoop[25:18];
+    cluster_answer[30:26] = SNP_RESP;
+    cluster_answer[35:33] = snoop[30:26] == SNP_MAKE_INVALID ? 3'b000 : 3'b001;
+    cluster_answer[46:39] = CLUSTER_DBID;
+  endfunction
+
+  function automatic int key(logic [6:0] node, logic [7:0] txn);
+    return int'({node, txn});
+  endfunction
+
+  // CROSSBAR, UPDATE SOURCE AND CLUSTER PORT
+  longint cycle         = 0;
+  real    posedge_time  = 0.0;
+
+  // crossbar
+  int          snoop_credits        = 0;
+  int          response_credits_out = 0;
+  int          response_budget      = -1;    // -1 grants freely
+  bit          block_ready          = 1'b0;  // SNP-in credit seen since the release
+  logic [95:0] snoop_tx [$];
+  int          snoops_sent          = 0;
+  bit          stream_on            = 1'b0;
+  logic [1:0]  stream_bank          = '0;
+  logic [33:0] stream_avoid         = '0;
+  logic [7:0]  stream_txn           = '0;
+  bit          timed_pending        = 1'b0;
+  longint      timed_cycle          = 0;
+  logic [95:0] timed_flit           = '0;
+
+  // update source
+  logic [47:0] update_tx [$];
+  int          updates_accepted     = 0;
+
+  // cluster
+  bit          session_open         = 1'b0;
+  int          session_index        = 0;
+  int          cluster_snoop_credits = 0;    // SNP-out credits granted and not used
+  int          cluster_response_credits = 0; // RSP-in credits held
+  logic [95:0] held_flit [$];
+  longint      held_due  [$];
+  int          answers_sent         = 0;
+
+  always @(posedge clk_ic) begin
+    logic [95:0] flit;
+    logic [9:0]  set;
+
+    cycle++;
+    posedge_time = $realtime;
+
+    // crossbar side, reset with rst_ic_n
+    if (!rst_ic_n) begin
+      snoop_credits        = 0;
+      response_credits_out = 0;
+      block_ready          = 1'b0;
+      snp_in_flitv  <= 1'b0;
+      rsp_out_lcrdv <= 1'b0;
+      upd_valid     <= 1'b0;
+    end else begin
+      if (snp_in_lcrdv) begin
+        snoop_credits++;
+        block_ready = 1'b1;
+      end
+
+      snp_in_flitv <= 1'b0;
+      if (timed_pending && cycle == timed_cycle) begin
+        if (snoop_credits == 0) fail("setup: no SNP-in credit for the timed snoop");
+        snp_in_flitv <= 1'b1;
+        snp_in_flit  <= timed_flit;
+        snoop_credits--;
+        snoops_sent++;
+        timed_pending = 1'b0;
+      end else if (snoop_credits > 0 && (snoop_tx.size() > 0 || stream_on)) begin
+        if (snoop_tx.size() > 0) begin
+          flit = snoop_tx.pop_front();
+        end else begin
+          set  = {8'(random32()), stream_bank};
+          flit = snoop_flit(SNP_SHARED, STREAM_SOURCE, stream_txn, {24'(random32()), set});
+          if (flit[66:33] == stream_avoid) flit[66:43] = ~flit[66:43];
+          stream_txn++;
+        end
+        snp_in_flitv <= 1'b1;
+        snp_in_flit  <= flit;
+        snoop_credits--;
+        snoops_sent++;
+      end
+
+      if (rsp_out_flitv) begin
+        if (response_credits_out == 0) fail("RSP-out flit sent without a credit");
+        response_credits_out--;
+      end
+      rsp_out_lcrdv <= 1'b0;
+      if (block_ready && response_credits_out < RESPONSE_CREDITS && response_budget != 0) begin
+        rsp_out_lcrdv <= 1'b1;
+        response_credits_out++;
+        if (response_budget > 0) response_budget--;
+      end
+
+      if (upd_valid && upd_ready) begin
+        void'(update_tx.pop_front());
+        updates_accepted++;
+      end
+      upd_valid <= block_ready && update_tx.size() > 0;
+      if (update_tx.size() > 0) upd_data <= update_tx[0];
+    end
+
+    // The cluster port does not see rst_ic_n. It takes snoops only on credits
+    // it granted and answers in order, each on an RSP-in credit it holds.
+    if (snp_out_flitv) begin
+      if (!session_open || cluster_snoop_credits == 0) fail("SNP-out flit sent without a credit");
+      cluster_snoop_credits--;
+      held_flit.push_back(snp_out_flit);
+      held_due.push_back(cycle + ANSWER_DELAY_MIN + below(ANSWER_DELAY_MAX - ANSWER_DELAY_MIN + 1));
+    end
+    // Credits granted outside a session are dropped
+    if (rsp_in_lcrdv && session_open) cluster_response_credits++;
+
+    rsp_in_flitv <= 1'b0;
+    if (session_open && held_flit.size() > 0 && held_due[0] <= cycle && cluster_response_credits > 0) begin
+      rsp_in_flitv <= 1'b1;
+      rsp_in_flit  <= cluster_answer(held_flit.pop_front());
+      void'(held_due.pop_front());
+      cluster_response_credits--;
+      answers_sent++;
+    end
+
+    snp_out_lcrdv <= 1'b0;
+    if (session_open && wake_ack && held_flit.size() + cluster_snoop_credits < CLUSTER_BUFFER) begin
+      snp_out_lcrdv <= 1'b1;
+      cluster_snoop_credits++;
+    end
+  end
+
+  // POWER CONTROLLER
+  // A wake powers the cluster, opens a session with no credits and raises
+  // wake_ack. wake_ack falls only with wake_req low and every accepted snoop
+  // answered, and the session ends with it.
+  localparam int PC_ASLEEP    = 0;
+  localparam int PC_POWERING  = 1;
+  localparam int PC_GRANTED   = 2;
+  localparam int PC_RELEASING = 3;
+
+  int     pc_state       = PC_ASLEEP;
+  int     pc_timer       = 0;
+  real    ack_fell_at    = 0.0;
+
+  always @(posedge clk_aon) begin
+    case (pc_state)
+      PC_ASLEEP: begin
+        if (wake_req) begin
+          cluster_live <= 1'b1;
+          pc_timer = 2;
+          pc_state = PC_POWERING;
+        end
+      end
+      PC_POWERING: begin
+        if (pc_timer > 0) begin
+          pc_timer--;
+        end else begin
+          session_open             = 1'b1;
+          session_index++;
+          cluster_snoop_credits    = 0;
+          cluster_response_credits = 0;
+          wake_ack <= 1'b1;
+          pc_state = PC_GRANTED;
+        end
+      end
+      PC_GRANTED: begin
+        if (!wake_req) pc_state = PC_RELEASING;
+      end
+      default: begin
+        if (!wake_req && held_flit.size() == 0) begin
+          session_open             = 1'b0;
+          cluster_snoop_credits    = 0;
+          cluster_response_credits = 0;
+          wake_ack <= 1'b0;
+          ack_fell_at = $realtime;
+          pc_state = PC_ASLEEP;
+        end
+      end
+    endcase
+  end
+
+  function automatic bit handshake_idle();
+    return pc_state == PC_ASLEEP && !wake_req && !wake_ack;
+  endfunction
+
+  // MONITORS
+  // Responses on RSP out are told apart by DBID, which is 0 in the block's own.
+  longint own_cycle [int];
+  longint passed_cycle [int];
+  longint forward_cycle [int];
+  int     forward_session [int];
+  int     old_passed          = 0;   // answers to OLD_SOURCE on RSP out
+  int     reset_snoops        = 0;   // SNP-out flits after rst_ic_n in the session open across it
+  bit     watch_reset_session = 1'b0;
+  int     reset_session_index = 0;
+
+  // logged invalidation of the watched line, and the drained_race window
+  bit          window_open      = 1'b0;
+  bit          watch_on         = 1'b0;
+  logic [7:0]  watch_txn        = '0;
+  logic [33:0] watch_line       = '0;
+  bit          watch_inval_seen = 1'b0;
+  logic [7:0]  watch_inval_txn  = '0;
+  bit          watch_inval_taken = 1'b0;
+  string       trial_label      = "";
+
+  always @(posedge clk_ic) begin
+    logic [55:0] flit;
+
+    if (rsp_out_flitv) begin
+      flit = rsp_out_flit;
+      if (flit[46:39] == 8'h00) begin
+        own_cycle[key(flit[10:4], flit[25:18])] = cycle;
+        if (watch_on && flit[10:4] == PROBE_SOURCE && flit[25:18] == watch_txn) begin
+          window_open = 1'b1;
+          if (wake_drained) fail($sformatf("wake_drained rose before the logged invalidation was answered: high at the answer, %s",
+                                           trial_label));
+        end
+      end else begin
+        if (flit[10:4] == PROXY_NID) fail("a response to an own invalidation reached RSP out");
+        passed_cycle[key(flit[10:4], flit[25:18])] = cycle;
+        if (flit[10:4] == OLD_SOURCE) old_passed++;
+      end
+    end
+
+    if (snp_out_flitv) begin
+      forward_cycle[key(snp_out_flit[17:11], snp_out_flit[25:18])]   = cycle;
+      forward_session[key(snp_out_flit[17:11], snp_out_flit[25:18])] = session_index;
+      if (watch_reset_session && session_index == reset_session_index) reset_snoops++;
+      if (snp_out_flit[30:26] == SNP_MAKE_INVALID && snp_out_flit[66:33] == watch_line) begin
+        if (snp_out_flit[17:11] != PROXY_NID || snp_out_flit[32:31] != 2'b00)
+          fail("the logged invalidation left with wrong fields");
+        watch_inval_seen = 1'b1;
+        watch_inval_txn  = snp_out_flit[25:18];
+      end
+    end
+
+    if (rsp_in_flitv && rsp_in_flit[10:4] == PROXY_NID && watch_inval_seen && rsp_in_flit[25:18] == watch_inval_txn) begin
+      window_open       = 1'b0;
+      watch_inval_taken = 1'b1;
+    end
+  end
+
+  always @(posedge wake_drained) begin
+    if (window_open) fail($sformatf("wake_drained rose before the logged invalidation was answered, %s", trial_label));
+  end
+
+  // AHB-LITE MASTER
+  task automatic reg_access(input logic [11:0] address, input logic write, input logic [31:0] data,
+                            output logic [31:0] value);
+    @(posedge hclk);
+    hsel   <= 1'b1;
+    haddr  <= address;
+    htrans <= 2'b10;
+    hwrite <= write;
+    hsize  <= 3'b010;
+    do @(posedge hclk); while (!hreadyout);
+    hsel   <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    hwdata <= data;
+    do @(posedge hclk); while (!hreadyout);
+    value = hrdata;
+  endtask
+
+  // COMMON STEPS
+  function automatic void forget(logic [7:0] txn);
+    own_cycle.delete(key(PROBE_SOURCE, txn));
+    passed_cycle.delete(key(PROBE_SOURCE, txn));
+    forward_cycle.delete(key(PROBE_SOURCE, txn));
+    forward_session.delete(key(PROBE_SOURCE, txn));
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_ic);
+  endtask
+
+  // All three resets together for 400 ns, over seven clk_aon periods, so
+  // that power-on is recognized.
+  task automatic power_on();
+    #400;
+    hresetn   = 1'b1;
+    rst_aon_n = 1'b1;
+    #3.1;
+    rst_ic_n  = 1'b1;
+    for (int waited = 0; !block_ready; waited++) begin
+      if (waited > INIT_CYCLES + 64) fail("setup: no SNP-in credit after power-on");
+      @(posedge clk_ic);
+    end
+  endtask
+
+  // SHADOW_LOST is cleared with the LOSS_SEQ read before, then FILTER_EN is
+  // written 0 and 1.
+  task automatic filter_on();
+    logic [31:0] status;
+    int          attempts;
+
+    attempts = 0;
+    forever begin
+      do reg_access(REG_STATUS, 1'b0, '0, status); while (status[7]);
+      if (!status[1] || attempts == 8) break;
+      reg_access(REG_STATUS, 1'b1, {status[31:16], 16'h0002}, status);
+      attempts++;
+    end
+    if (status[1]) fail("setup: SHADOW_LOST did not clear");
+
+    attempts = 0;
+    do begin
+      reg_access(REG_CTRL, 1'b1, 32'h0, status);
+      reg_access(REG_CTRL, 1'b1, 32'h1, status);
+      repeat (40) @(posedge hclk);
+      reg_access(REG_STATUS, 1'b0, '0, status);
+      attempts++;
+    end while (!status[0] && attempts < 4);
+    if (!status[0]) fail("setup: FILTER_ON did not rise");
+  endtask
+
+  task automatic send_update(input logic [47:0] word);
+    int target;
+    target = updates_accepted + update_tx.size() + 1;
+    update_tx.push_back(word);
+    for (int waited = 0; updates_accepted < target; waited++) begin
+      if (waited > EVENT_LIMIT) fail("setup: an update was not accepted");
+      @(posedge clk_ic);
+    end
+  endtask
+
+  // Ends a trial: the handshake returns to rest, the cluster powers down and
+  // wake_drained is seen low before cluster_live may rise again.
+  task automatic power_down();
+    for (int waited = 0; !handshake_idle(); waited++) begin
+      if (waited > EVENT_LIMIT) fail("the wake handshake did not return to rest");
+      @(posedge clk_ic);
+    end
+    cluster_live = 1'b0;
+    for (int waited = 0; wake_drained; waited++) begin
+      if (waited > EVENT_LIMIT) fail("wake_drained stayed high with the cluster offline");
+      @(posedge clk_ic);
+    end
+    wait_cycles(100);
+  endtask
+
+  // RESET_SESSION
+  // The old session must end within BOUND_CYCLES of clk_ic and two clk_aon
+  // periods after the release of rst_ic_n. The cycles cover the reset
+  // synchronizer and initialization, then at most CLUSTER_BUFFER answers
+  // through four RSP-in places, a round of four taking at most the answer
+  // delay and a credit loop of 12 cycles. The clk_aon periods let the power
+  // controller see the idle port and lower wake_ack.
+  localparam int OLD_SNOOPS   = 30;
+  localparam int NEW_SNOOPS   = 8;
+  localparam int CREDIT_LOOP  = 12;
+  localparam int BOUND_CYCLES = 3 + INIT_CYCLES + (CLUSTER_BUFFER + 3) / 4 * (ANSWER_DELAY_MAX + CREDIT_LOOP);
+
+  task automatic run_reset_session();
+    int  quiet;
+    int  unanswered;
+    int  sent_before;
+    int  passed_before;
+    int  answers_after;
+    int  new_session;
+    real released_at;
+    real bound_ns;
+    real ended_ns;
+
+    // Two RSP-out credits, then none, so that answers fill the RSP-in places
+    response_budget = 2;
+    power_on();
+
+    for (int index = 0; index < OLD_SNOOPS; index++) begin
+      snoop_tx.push_back(snoop_flit(SNP_SHARED, OLD_SOURCE, 8'(index), {24'(random32()), 10'(random32())}));
+    end
+
+    // Settled once the session is open and no flit has moved for 300 cycles
+    quiet = 0;
+    for (int waited = 0; quiet < 300; waited++) begin
+      if (waited > EVENT_LIMIT) fail("setup: traffic before rst_ic_n did not settle");
+      @(posedge clk_ic);
+      quiet = (!wake_ack || snp_out_flitv || rsp_in_flitv || snp_in_flitv) ? 0 : quiet + 1;
+    end
+    unanswered = held_flit.size();
+    if (!wake_ack || unanswered <= cluster_response_credits || unanswered < 5)
+      fail($sformatf("setup: before rst_ic_n the cluster holds %0d unanswered snoops and %0d RSP-in credits",
+                     unanswered, cluster_response_credits));
+    $display("SETUP %0d snoops sent, %0d forwarded, %0d answered (%0d on RSP out), %0d unanswered, %0d RSP-in credits held",
+             snoops_sent, answers_sent + unanswered, answers_sent, old_passed, unanswered, cluster_response_credits);
+
+    // rst_ic_n alone for 50 ns, at a random point of the cycle
+    reset_session_index = session_index;
+    @(negedge clk_ic);
+    #(period_ns * below(1000) / 2000.0);
+    rst_ic_n            = 1'b0;
+    watch_reset_session = 1'b1;
+    sent_before         = answers_sent;
+    passed_before       = old_passed;
+    #50;
+    rst_ic_n    = 1'b1;
+    released_at = $realtime;
+    response_budget = -1;
+
+    for (int waited = 0; !block_ready; waited++) begin
+      if (waited > INIT_CYCLES + 64) fail("no SNP-in credit after rst_ic_n");
+      @(posedge clk_ic);
+    end
+    for (int index = 0; index < NEW_SNOOPS; index++) begin
+      snoop_tx.push_back(snoop_flit(SNP_SHARED, NEW_SOURCE, 8'(8'h40 + index), {24'(random32()), 10'(random32())}));
+    end
+
+    // The old session must end
+    bound_ns = BOUND_CYCLES * period_ns + 2.0 * AON_PERIOD_NS;
+    for (int waited = 0; wake_ack; waited++) begin
+      if (waited > 5 * EVENT_LIMIT)
+        fail($sformatf("session open across rst_ic_n never ended: wake_ack high %0d cycles after the release, %0d snoops unanswered, %0d RSP-in credits held",
+                       waited, held_flit.size(), cluster_response_credits));
+      @(posedge clk_ic);
+    end
+    ended_ns = ack_fell_at - released_at;
+    watch_reset_session = 1'b0;
+    if (ended_ns > bound_ns)
+      fail($sformatf("session open across rst_ic_n ended late, %.1f ns after the release against a bound of %.1f ns",
+                     ended_ns, bound_ns));
+    if (reset_snoops != 0)
+      fail($sformatf("%0d snoops sent in the session open across rst_ic_n", reset_snoops));
+    answers_after = answers_sent - sent_before;
+
+    // Snoops sent after the reset go to the cluster in a new session
+    for (int waited = 0; ; waited++) begin
+      int answered;
+      answered = 0;
+      for (int index = 0; index < NEW_SNOOPS; index++) begin
+        answered += passed_cycle.exists(key(NEW_SOURCE, 8'(8'h40 + index)));
+      end
+      if (answered == NEW_SNOOPS) break;
+      if (waited > EVENT_LIMIT)
+        fail($sformatf("snoops sent after rst_ic_n not answered: %0d of %0d on RSP out", answered, NEW_SNOOPS));
+      @(posedge clk_ic);
+    end
+    new_session = 0;
+    for (int index = 0; index < NEW_SNOOPS; index++) begin
+      if (forward_session[key(NEW_SOURCE, 8'(8'h40 + index))] <= reset_session_index)
+        fail("a snoop sent after rst_ic_n was forwarded in the session open across it");
+      new_session = forward_session[key(NEW_SOURCE, 8'(8'h40 + index))];
+    end
+
+    // Every answer sent on a credit granted after the reset reaches RSP out
+    wait_cycles(200);
+    if (old_passed - passed_before != answers_after)
+      fail($sformatf("answers lost after rst_ic_n: %0d sent on credits granted after the reset, %0d on RSP out",
+                     answers_after, old_passed - passed_before));
+
+    pass($sformatf("old session ended %.1f ns after the release (bound %.1f ns), %0d old answers and %0d new snoops of session %0d on RSP out",
+                   ended_ns, bound_ns, answers_after, NEW_SNOOPS, new_session));
+  endtask
+
+  // CLEAR_WAIT
+  localparam int CLEAR_TRIALS = 8;
+
+  int longest_stream = 0;
+  int lowest_rate    = 1000;   // snoops per 1000 cycles of a stream
+
+  task automatic clear_wait_trial(input int trial, input bit evict);
+    logic [9:0]  set;
+    logic [23:0] tag;
+    logic [2:0]  way;
+    logic [33:0] line;
+    logic [7:0]  first_txn;
+    logic [7:0]  last_txn;
+    longint      stream_start;
+    int          stream_cycles;
+    int          stream_snoops;
+    int          rate;
+    string       label;
+    string       updates;
+
+    updates   = evict ? "eviction and fill" : "fill";
+    set       = {8'(random32()), 2'(trial)};
+    tag       = 24'(random32());
+    way       = 3'(random32());
+    line      = {tag, set};
+    first_txn = 8'(2 * trial);
+    last_txn  = 8'(2 * trial + 1);
+    forget(first_txn);
+    forget(last_txn);
+    watch_line        = line;
+    watch_inval_seen  = 1'b0;
+    watch_inval_taken = 1'b0;
+
+    // Fill, then a snoop to the bank in every cycle
+    send_update(update_word(OP_FILL, line, way));
+    stream_bank   = set[1:0];
+    stream_avoid  = line;
+    stream_on     = 1'b1;
+    stream_start  = cycle;
+    stream_snoops = snoops_sent;
+
+    // SnpShared to the line, answered offline with a logged invalidation
+    wait_cycles(5 + below(30));
+    snoop_tx.push_back(snoop_flit(SNP_SHARED, PROBE_SOURCE, first_txn, line));
+    for (int waited = 0; !own_cycle.exists(key(PROBE_SOURCE, first_txn)); waited++) begin
+      if (waited > 100 || forward_cycle.exists(key(PROBE_SOURCE, first_txn)))
+        fail("setup: the first SnpShared was not answered offline");
+      @(posedge clk_ic);
+    end
+
+    // The cluster comes online, the invalidation is replayed and answered
+    wait_cycles(20 + below(80));
+    cluster_live = 1'b1;
+    for (int waited = 0; !wake_drained; waited++) begin
+      if (waited > EVENT_LIMIT) fail("wake_drained did not rise after the cluster came online");
+      @(posedge clk_ic);
+    end
+    if (!watch_inval_taken) fail("setup: wake_drained rose before the logged invalidation was replayed and answered");
+
+    // Eviction and refill of the same line, then the stream stops
+    wait_cycles(below(30));
+    if (evict) send_update(update_word(OP_EVICT, line, way));
+    send_update(update_word(OP_FILL, line, way));
+    wait_cycles(3 + below(8));
+    stream_on     = 1'b0;
+    stream_cycles = int'(cycle - stream_start);
+    rate          = (snoops_sent - stream_snoops) * 1000 / stream_cycles;
+    if (stream_cycles > longest_stream) longest_stream = stream_cycles;
+    if (rate < lowest_rate) lowest_rate = rate;
+
+    // SnpShared to the line with the cluster online
+    wait_cycles(40 + below(40));
+    label = $sformatf("trial %0d, set %03h, way %0d, %0s, stream %0d cycles", trial, set, way, updates, stream_cycles);
+    snoop_tx.push_back(snoop_flit(SNP_SHARED, PROBE_SOURCE, last_txn, line));
+    for (int waited = 0; !forward_cycle.exists(key(PROBE_SOURCE, last_txn)); waited++) begin
+      if (own_cycle.exists(key(PROBE_SOURCE, last_txn)))
+        fail($sformatf("SnpShared to the refilled line was answered by the block with the cluster online (%s)", label));
+      if (waited > EVENT_LIMIT) fail($sformatf("SnpShared to the refilled line was neither answered nor forwarded (%s)", label));
+      @(posedge clk_ic);
+    end
+    for (int waited = 0; !passed_cycle.exists(key(PROBE_SOURCE, last_txn)); waited++) begin
+      if (own_cycle.exists(key(PROBE_SOURCE, last_txn)))
+        fail($sformatf("SnpShared to the refilled line was answered by the block with the cluster online (%s)", label));
+      if (waited > EVENT_LIMIT) fail($sformatf("the cluster's answer to the last SnpShared did not reach RSP out (%s)", label));
+      @(posedge clk_ic);
+    end
+    $display("TRIAL %s: forwarded, answered by the cluster", label);
+
+    power_down();
+  endtask
+
+  task automatic run_clear_wait();
+    power_on();
+    filter_on();
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      clear_wait_trial(trial, trial % 2 == 1);
+    end
+    pass($sformatf("%0d trials (%0d with eviction), streams up to %0d cycles at %0d per mille or more, every last SnpShared forwarded",
+                   CLEAR_TRIALS, CLEAR_TRIALS / 2, longest_stream, lowest_rate));
+  endtask
+
+  // DRAINED_RACE
+  // cluster_live rises `delay` cycles after the cycle of the snoop's flit and
+  // `phase` ns before a clk_aon edge.
+  localparam int DELAY_FIRST = 1;
+  localparam int DELAY_LAST  = 6;
+  localparam int PHASE_STEPS = 48;   // 0.3 to 5.0 ns in 0.1 ns steps
+
+  int race_trials  = 0;
+  int race_offline = 0;
+
+  task automatic drained_race_trial(input int delay, input real phase, input logic [7:0] txn);
+    logic [9:0]  set;
+    logic [33:0] line;
+    real         now_ns;
+    real         aon_last;
+    real         aon_edge;
+    real         live_at;
+    longint      steps;
+
+    set  = 10'(random32());
+    line = {24'(random32()), set};
+    forget(txn);
+    send_update(update_word(OP_FILL, line, 3'(random32())));
+    wait_cycles(10);
+
+    // The clk_ic edge that starts cycle 0, found from the last edge's time.
+    // $realtime is copied before any arithmetic, because Verilator 5.046
+    // reads it as whole nanoseconds inside a product.
+    @(posedge clk_aon);
+    aon_last = $realtime;
+    @(posedge clk_aon);
+    aon_edge = $realtime;
+    aon_edge = aon_edge + (aon_edge - aon_last);
+    live_at  = aon_edge - phase;
+    @(negedge clk_ic);
+    steps = longint'($floor((live_at - delay * period_ns - posedge_time) / period_ns + 1.0e-6));
+    watch_on          = 1'b1;
+    watch_txn         = txn;
+    watch_line        = line;
+    watch_inval_seen  = 1'b0;
+    watch_inval_taken = 1'b0;
+    trial_label       = $sformatf("delay %0d cycles, cluster_live %.1f ns before a clk_aon edge, set %03h", delay, phase, set);
+    timed_flit        = snoop_flit(SNP_SHARED, PROBE_SOURCE, txn, line);
+    timed_cycle       = cycle + steps;
+    timed_pending     = 1'b1;
+    now_ns            = $realtime;
+    #(live_at - now_ns);
+    cluster_live = 1'b1;
+
+    for (int waited = 0; ; waited++) begin
+      if (own_cycle.exists(key(PROBE_SOURCE, txn))) begin
+        race_offline++;
+        for (int more = 0; !watch_inval_taken; more++) begin
+          if (more > EVENT_LIMIT) fail($sformatf("the logged invalidation was not answered, %s", trial_label));
+          @(posedge clk_ic);
+        end
+        break;
+      end
+      if (forward_cycle.exists(key(PROBE_SOURCE, txn))) break;
+      if (waited > EVENT_LIMIT) fail($sformatf("setup: the snoop was neither answered nor forwarded, %s", trial_label));
+      @(posedge clk_ic);
+    end
+
+    for (int waited = 0; !wake_drained; waited++) begin
+      if (waited > EVENT_LIMIT) fail($sformatf("wake_drained did not rise with the cluster online, %s", trial_label));
+      @(posedge clk_ic);
+    end
+    watch_on = 1'b0;
+    race_trials++;
+    power_down();
+  endtask
+
+  task automatic run_drained_race();
+    power_on();
+    filter_on();
+    for (int delay = DELAY_FIRST; delay <= DELAY_LAST; delay++) begin
+      int offline_before;
+      offline_before = race_offline;
+      for (int step = 0; step < PHASE_STEPS; step++) begin
+        drained_race_trial(delay, 0.3 + 0.1 * step, 8'(race_trials));
+      end
+      $display("TRIAL delay %0d cycles: %0d phases, %0d answered offline, %0d queued", delay, PHASE_STEPS,
+               race_offline - offline_before, PHASE_STEPS - (race_offline - offline_before));
+    end
+    if (race_offline == 0) fail("setup: no trial answered the snoop offline");
+    pass($sformatf("%0d trials (delays %0d to %0d cycles, phases 0.3 to 5.0 ns), %0d answered offline, wake_drained low in every window",
+                   race_trials, DELAY_FIRST, DELAY_LAST, race_offline));
+  endtask
+
+  // SEQUENCE
+  initial begin
+    string case_name;
+    int    seed;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 1;
+    if (!$value$plusargs("case=%s", case_name)) fail("no +case given");
+
+    case (case_name)
+      "reset_session": run_reset_session();
+      "clear_wait":    run_clear_wait();
+      "drained_race":  run_drained_race();
+      default:         fail($sformatf("unknown case %s", case_name));
+    endcase
+  end
+
+  initial begin
+    #(5_000_000);
+    fail("the sequence did not finish in 5 ms");
+  end
+
+endmodule
