@@ -24,9 +24,10 @@ Instances and node IDs
 
 Each instance answers with ``CLUSTER_NID`` as SrcID and sends its replayed
 invalidations with SrcID ``PROXY_NID``. Both are parameters fixed at
-synthesis, and the hand-off views are built with the defaults (7'h20 and
-7'h21). A cluster with other node IDs needs a separate build with the
-parameters set.
+synthesis, as is ``REPLAY_DEPTH``, and the hand-off views are built with the
+defaults: 7'h20, 7'h21 and a replay depth of 16, usable 11 (interface
+specification, section Replay queue). A cluster with other node IDs needs a
+separate build with the parameters set.
 
 - ``PROXY_NID`` must differ from the node ID of every home node that snoops
   the cluster, because the block absorbs each RSP-in response whose TgtID is
@@ -76,6 +77,11 @@ Cluster snoop port
   ``PROXY_NID``, like any other snoop.
 - A dirty line is returned on the cluster's data channel. The block does not
   see that channel and does not wait for it.
+- While the cluster's snoop port is unpowered, ``rsp_in_flitv``,
+  ``rsp_in_flit`` and ``snp_out_lcrdv`` must be isolated to 0. The block
+  takes ``rsp_in_flitv`` on every edge, so a floating or high clamp passes
+  invented responses to RSP out, and one that looks like an answer to an own
+  invalidation lets ``wake_drained`` rise early.
 
 Power controller
 ----------------
@@ -111,7 +117,7 @@ specification, section Resets, subsection Clearing SHADOW_LOST, describes.
 
 A reset of ``rst_ic_n`` alone loses the shadow and the logged invalidations
 while the cluster's L2 keeps its lines. ``STATUS.SHADOW_LOST`` is then set,
-``wake_drained`` is held low, and a write that sets ``FILTER_EN`` is refused.
+``wake_drained`` is held low, and a write of 1 to ``FILTER_EN`` writes 0.
 To recover, software must:
 
 1. clean and invalidate the cluster's L2
@@ -253,7 +259,10 @@ Resets
 ``rst_ic_n``, ``hresetn`` and ``rst_aon_n`` are active low. Each is asserted
 asynchronously and released through a reset synchronizer in its own clock
 domain, whose logic acts from the third edge of that clock after the release.
-Each pin needs its clock running for the release to take effect.
+Each clock must run for at least four of its edges while its reset is
+asserted, at power-on as at any other time, and keep running after the
+release, ``clk_ic`` for at least six ``clk_aon`` periods after the release of
+``rst_ic_n``.
 
 At power-on all three are asserted together. Their releases need no order,
 because every port refuses transfers until the logic behind it runs, and the
@@ -266,7 +275,10 @@ reset alone   effect seen at the top
 ``rst_ic_n``  The shadow, queue, counters and log are lost. Credits and
               ``upd_ready`` return 256 cycles after the release.
               ``SHADOW_LOST`` is set and filtering stays off until software
-              recovers as above.
+              recovers as above. A cluster session open at the reset gets
+              RSP-in credits again, so that the cluster can answer what it
+              owes and the power controller can end it, and later snoops
+              go out in a new session.
 ``hresetn``   The registers are cleared, so filtering turns off. An AHB
               transfer in progress is dropped. Counters are kept.
 ``rst_aon_n`` The handshake restarts with ``wake_req`` and ``wake_drained``
@@ -371,9 +383,10 @@ chain     clock      region           flops         ports
 9         clk_aon    wake             45 (1.0: 36)  ``scan_in[9]``, ``scan_out[9]``
 ========= ========== ================ ============= =====================================
 
-Every flop is on a chain except those of the reset synchronizers: eight of
-four from release 1.1 on (ten of five in release 1.0), since the power-on
-samplers and filter are scan flops on chain 9.
+Every flop is on a chain except the 18 of the nine reset synchronizers: six
+copies for ``rst_ic_n``, one each for ``hresetn`` and ``rst_aon_n``, and the
+``clk_aon`` copy of ``rst_ic_n``. The power-on samplers and filter are scan
+flops on chain 9.
 
 - In ``shift`` every clocked port, scan ports included, has 2,000 ps of the
   10 ns period on each side, counted as in functional mode. The crossings

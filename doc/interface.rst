@@ -87,7 +87,7 @@ parameter           default use
 =================== ======= ====================================================
 ``CLUSTER_NID``     7'h20   SrcID of every response the block gives, TgtID of SNP out
 ``PROXY_NID``       7'h21   SrcID of the block's own replayed invalidations
-``REPLAY_DEPTH``    24      replay queue entries, 16 to 28
+``REPLAY_DEPTH``    16      replay queue entries, 16 to 28
 =================== ======= ====================================================
 
 Snoop flit
@@ -115,9 +115,9 @@ bits      field          notes
 Opcodes 5'h01 to 5'h0C (SnpShared to SnpStashShared) are data snoops and can
 be filtered. SnpDVMOp (5'h0D) and every other code are always queued for the
 cluster. The block sends its own invalidations as SnpMakeInvalid (5'h0A) with
-SrcID ``PROXY_NID``, TxnID the low eight bits of a count of such snoops sent
-since reset, Addr[1:0] (PA[5:4]) zero, the QoS and NS of the snoop that was
-answered, and DoNotGoToSD and RetToSrc 0.
+SrcID ``PROXY_NID``, TxnID the low eight bits of a count of such snoops sent,
+starting at 0 after ``rst_ic_n``, Addr[1:0] (PA[5:4]) zero, the QoS and NS of
+the snoop that was answered, and DoNotGoToSD and RetToSrc 0.
 
 A snoop replayed from the queue to the cluster keeps QoS, SrcID, TxnID,
 Opcode, Addr, NS, DoNotGoToSD and RetToSrc. TgtID becomes ``CLUSTER_NID`` and
@@ -186,10 +186,11 @@ codeword (Invalid with a zero tag), since the tag of an Invalid way is never
 compared.
 
 Every update is a read-modify-write of one macro row, because the macros have
-no write mask. Ways of the row that the update does not name are written back
-corrected, or verbatim if they hold an uncorrectable error. Errors that a
-read-modify-write finds are corrected in this way but not logged or counted.
-Only lookups log and count errors.
+no write mask. Ways of the row that the update does not name, and the named
+way when the update changes nothing, are written back corrected, or verbatim
+if they hold an uncorrectable error. Errors that a read-modify-write finds are
+corrected in this way but not logged or counted. Only lookups log and count
+errors.
 
 An update is accepted in a cycle in which ``upd_valid`` and ``upd_ready`` are
 both high. ``upd_data`` must stay stable while ``upd_valid`` is high and
@@ -287,13 +288,12 @@ bits      field          notes
 [63]      kind           0 snoop for the cluster, 1 logged invalidation
 ========= ============== =========================================================
 
-Entries leave in the order in which they were entered. Up to five snoops can
-be in flight between scheduling and the queue, and the scheduler reserves a
-place for each of them. A snoop is therefore issued only when the queue has
-more free places than snoops in flight. The usable depth for new entries is
-``REPLAY_DEPTH`` less five (19 at the planned depth), and the queue is full
-when no free place is left beyond the reservations. A full queue holds new
-snoops at the scheduler and requests wake.
+Entries leave in the order in which they were entered. A snoop is issued only
+while fewer than ``REPLAY_DEPTH`` - 5 entries are queued (11 at the default
+depth). From that count the queue is full: it holds new snoops at the
+scheduler and requests wake. Up to five snoops can be in flight between
+scheduling and the queue, and they still enter, so the queue holds up to
+``REPLAY_DEPTH`` entries.
 
 Entries drain to SNP out while the wake is granted (below) and an SNP-out
 credit is held, one per cycle at most. A forwarded snoop needs no answer from
@@ -315,14 +315,27 @@ Wake handshake
 4. The power controller lowers ``wake_ack`` only after the cluster's snoop port
    has answered every snoop it accepted, and ends the link session.
 
+``rst_aon_n`` can lower ``wake_req`` before ``wake_ack`` has risen. The power
+controller answers as for any request: it may still raise ``wake_ack``, keeps
+it high while ``wake_req`` is high, and lowers it when ``wake_req`` is low and
+the port has answered every snoop it accepted.
+
 ``wake_ack`` answers ``wake_req`` alone. A wake that the power controller
 starts for another reason shows only on ``cluster_live``, which must be high
 before the cores run and may fall only after they have stopped.
 
 The block's request (in clk_ic) is high while a snoop is queued for the
 cluster, while the queue is full, or while the cluster is online and any entry
-is queued. After ``rst_ic_n`` the request stays low until the block has seen
-``wake_ack`` low, so that the session of the earlier credits ends first.
+is queued. After ``rst_ic_n`` the request stays low until clk_ic, after the
+release, sees that ``wake_req`` and ``wake_ack`` were both low at the latest
+clk_aon edge. A session that was open at the reset, or requested before it
+and granted after it, therefore runs to its end first. In that session the
+block sends no snoop, and it grants RSP-in credits as in any session, from
+the end of initialization and up to four outstanding counted from the
+reset, so that the cluster can answer every snoop it accepted and the power
+controller can end the session. The cluster may still hold credits of
+before the reset, so a flit on RSP in that finds all four places taken is
+lost, like those at the reset.
 
 The wake is granted while ``wake_req`` and the synchronized ``wake_ack`` are
 both high. The grant reaches clk_ic through a synchronizer and is also gated
@@ -369,22 +382,33 @@ grant's edge to ``snp_out_flitv``, at most   12.94 ns  11.00 ns
 same in clk_ic cycles, at most               143.9     167.3
 ============================================ ========= =========
 
-RSP-in credits granted after ``wake_ack`` falls and before the block sees it
-low belong to the ended session, and the cluster drops them.
+The block sees ``wake_ack`` low at the third ``clk_aon`` edge after it falls
+(one later where a synchronizer resolves late), and clk_ic ends the session
+two clk_ic edges after that. RSP-in credits can be granted until then. Those
+granted after ``wake_ack`` falls belong to the ended session, and the cluster
+drops them.
 
 ``wake_drained`` is high while the block sees the cluster online, no logged
-invalidation is queued or outstanding, and ``STATUS.SHADOW_LOST`` is clear.
-After ``rst_ic_n`` it stays low until the block has seen ``wake_ack`` low, as
-the request does, because an own invalidation sent before the reset may still
-wait in the cluster's snoop buffer, and until the clk_ic domain has seen the
+invalidation is queued or outstanding, no clear waits, and
+``STATUS.SHADOW_LOST`` is clear. A snoop whose outcome was taken with the
+cluster offline counts as a logged invalidation from that cycle on, so a
+rise of ``cluster_live`` during its lookup cannot raise the drained state
+before its invalidation has been answered.
+After ``rst_ic_n`` it is held low as the request is (above), because an own
+invalidation sent before the reset may still wait in the cluster's snoop
+buffer, and until the clk_ic domain has seen the
 loss settle (subsection Clearing SHADOW_LOST, section Resets). Clearing SHADOW_LOST also clears the
 clk_aon copy of the drained state, so ``wake_drained`` waits for a fresh one.
 After any wake from a collapsed state, the power controller releases the
 cores only once ``wake_drained`` is high. A cold start, in which the cluster's
-L2 starts empty, does not wait for it. ``wake_drained`` follows
-``cluster_live`` through two synchronizers, so after lowering ``cluster_live``
-the power controller must see ``wake_drained`` low before it raises
-``cluster_live`` again.
+L2 starts empty, does not wait for it.
+
+The clk_ic drained state follows its conditions one cycle later, and
+``cluster_live`` through its synchronizer three cycles later.
+``wake_drained`` follows that state at the third ``clk_aon`` edge after it
+changes, and falls at the ``clk_aon`` edge at which SHADOW_LOST is set. After
+lowering ``cluster_live`` the power controller must therefore see
+``wake_drained`` low before it raises ``cluster_live`` again.
 
 Registers
 ---------
@@ -399,42 +423,54 @@ offset name         access fields
 ====== ============ ====== =========================================================
 0x000  CTRL         rw     [0] FILTER_EN
 0x004  STATUS       ro/w1c [0] FILTER_ON, [1] SHADOW_LOST (w1c with LOSS_SEQ),
-                           [2] INIT_DONE, [3] WAKE_REQ, [4] WAKE_ACK,
-                           [5] CLUSTER_LIVE, [6] INJ_PENDING, [7] CLEAR_BUSY,
-                           [31:16] LOSS_SEQ
+                           [2] INIT_DONE, [3] WAKE_REQ (the ``wake_req`` port),
+                           [4] WAKE_ACK, [5] CLUSTER_LIVE, [6] INJ_PENDING,
+                           [7] CLEAR_BUSY, [31:16] LOSS_SEQ
 0x008  ECC_INJ      rw     [31:0] mask
 0x010  ECC_LOG      ro/wc  [0] valid, [1] uncorrectable, [2] overflow, [5:3] way,
                            [15:6] set, [21:16] syndrome; any write clears it
 0x014  ECC_CE_CNT   ro     corrected errors
 0x018  ECC_UE_CNT   ro     uncorrectable errors
 0x01C  FILT_CNT     ro     snoops answered by the block
-0x020  WAKE_CNT     ro     rising edges of the block's wake request
+0x020  WAKE_CNT     ro     rising edges of the block's request in clk_ic (a rise
+                           of ``wake_req`` again after ``rst_aon_n`` for the
+                           same request is not counted)
 0x024  SCRUB_DROP   ro     scrubs dropped for want of a write place
 ====== ============ ====== =========================================================
 
-Counters are 32 bits and wrap. STATUS bits are read through synchronizers
-and may lag by a few cycles of their own clock. SHADOW_LOST is cleared by
-the procedure of the subsection Clearing SHADOW_LOST (section Resets).
+Bits without a field read 0. Counters are 32 bits and wrap. STATUS bits are
+read through synchronizers and may lag by a few cycles of their own clock.
+SHADOW_LOST is cleared by the procedure of the subsection Clearing
+SHADOW_LOST (section Resets).
 
 The registers from 0x010 to 0x024 live in the clk_ic domain. A read of one of
 them holds ``hreadyout`` low while a request crosses to clk_ic, all of them are
 copied into a held snapshot, and the copy returns. A write to ECC_LOG clears it
-the same way. While clk_ic is in reset or initializing, or if the copy has not returned
-after 12 wait states, such a read returns 0 and such a write does nothing.
+the same way. While clk_ic is in reset or initializing, or if the copy has not
+returned after 13 wait states, such a read returns 0 and such a write does
+nothing. The held snapshot has no reset, so a read whose copy returned just
+before ``rst_ic_n`` asserted returns that copy intact or 0.
 
-FILTER_EN. A write that sets FILTER_EN while SHADOW_LOST is set is refused and
-leaves it 0. The clk_ic domain turns filtering on when it sees a 0 to 1 change
-of FILTER_EN, and off when it sees FILTER_EN clear. FILTER_ON shows the clk_ic
-state.
+FILTER_EN. A write of 1 while SHADOW_LOST is set writes 0, also where
+FILTER_EN was 1, so filtering turns off. The clk_ic domain turns filtering on
+when it sees a 0 to 1 change of FILTER_EN, and off when it sees FILTER_EN
+clear. FILTER_ON shows the clk_ic state.
 
-ECC_INJ. A nonzero write arms a one-shot injection, shown by INJ_PENDING. The
-next update scheduled after the clk_ic domain has seen it, and that writes its
-way (a fill, or an upgrade, downgrade or eviction whose tag matches), writes
-that way with the mask XORed into its 32-bit codeword, and the mask returns
-to 0. A mask
-with one bit set gives a correctable error, two bits an uncorrectable one.
+ECC_INJ. A nonzero write arms a one-shot injection. ECC_INJ reads back the
+last value written, and INJ_PENDING is 1 while it is nonzero. The first
+update scheduled after the clk_ic domain has taken the mask that writes its
+way (a fill, or an upgrade, downgrade or eviction whose tag matches, as
+found when the tag is compared) writes that way with the mask XORed into its
+32-bit codeword, and ECC_INJ returns to 0. An update that does not write its
+way leaves the mask armed. A later write replaces an armed mask, and a write
+of 0 withdraws it. Either takes effect in clk_ic a few cycles of each clock
+later, and an update scheduled before that can still take the earlier mask.
+A mask with one bit set gives a correctable error, two bits an uncorrectable
+one.
 
 ECC_LOG holds the first error since it was cleared. Later errors set overflow.
+A lookup counts and logs one error, that of its lowest erroneous way. Errors
+in its other ways are not counted and do not set overflow.
 
 SEC-DED code
 ------------
@@ -478,10 +514,15 @@ Ordering at shared resources
   counted in SCRUB_DROP. A scrub writes the corrected row that its lookup
   used.
 - Clear and snoops: a clear waits in the clear FIFO (eight places) for a
-  cycle in which no snoop reads its bank. Later snoops to the logged line are
-  queued behind its logged invalidation, so the delay is not seen.
+  cycle in which no snoop reads its bank. Once it has waited 16 cycles it is
+  due, and it takes its bank ahead of the snoop in the next cycle in which
+  it can write. Later snoops to the logged line are queued behind its logged
+  invalidation, and the drained state stays low while a clear waits, so the
+  cores cannot refill the line before its clear has run and the delay is
+  not seen.
 - Clear and update: updates take the read-modify-write slot ahead of clears
-  until four clears wait, and the two then alternate. An update stream of one
+  until four clears wait, and the two then alternate. A due clear goes ahead
+  of updates too. An update stream of one
   every two cycles to one macro therefore keeps its full rate while snoops to
   other banks hit SharedClean lines.
 
@@ -493,9 +534,10 @@ each update goes to a bank that no snoop of its cycle reads. A macro serves
 one access per cycle, so a pattern that needs more than that is slowed, never
 lost. The scheduler issues one read-modify-write per cycle, an update or a
 clear. A clear therefore needs a cycle in which no update issues and no snoop
-reads its bank. Where the traffic leaves no such cycle, as with snoops to the
-clear's bank every other cycle and updates in every cycle between, each clear
-costs one snoop cycle.
+reads its bank. Where the traffic leaves no such cycle, as with a snoop to
+the clear's bank in every cycle, or snoops to it every other cycle and
+updates in every cycle between, the clear is due after 16 cycles and costs
+one snoop cycle.
 
 Resets
 ------
@@ -508,28 +550,39 @@ reset alone          effect
                      ``upd_ready`` return. SHADOW_LOST is set, filtering is off
                      until FILTER_EN is written again from 0 to 1 after
                      SHADOW_LOST has been cleared, and the wake request and
-                     ``wake_drained`` stay low until ``wake_ack`` has been seen
-                     low.
+                     ``wake_drained`` stay low as given under `Wake
+                     handshake`_.
 ``hresetn``          Clears CTRL and ECC_INJ, so filtering turns off in clk_ic.
                      A transfer in progress is dropped. Counters are kept.
-``rst_aon_n``        Restarts the handshake with ``wake_req`` and
-                     ``wake_drained`` low, and sets SHADOW_LOST. The shadow
-                     is intact, so filtering that is on stays on.
+``rst_aon_n``        Restarts the handshake: ``wake_req`` and
+                     ``wake_drained`` fall at the first clk_aon edge after
+                     ``rst_aon_n`` asserts. Sets SHADOW_LOST. The shadow is
+                     intact, so filtering that is on stays on.
 ==================== ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset or
-initializing. The reset synchronizer of each domain releases its logic after
-the second edge of its own clock that follows the release of the reset input,
-so the logic acts from the third edge on. On AHB-Lite, a transfer whose
-address phase is sampled before the third hclk edge is answered OKAY with
-read data 0 and has no effect, and a transfer from that edge on is served. The clk_ic ports refuse
-transfers by credits and ``upd_ready`` until initialization ends. The response path does not wait for the store: after
-``rst_ic_n`` is released, flits on RSP in (sent on credits of the old session)
-are accepted and passed to RSP out as usual. Flits that arrive while
-``rst_ic_n`` is asserted are lost with the transactions that the reset ends.
+initializing. A reset input clears its reset synchronizers at once, and
+``rst_ic_n`` with them the gated valid, credit and ready outputs of clk_ic.
+The rest of the logic is reset on the edges of its own clock. Each clock must
+run for at least four of its edges while its reset is asserted, and keep
+running after the release. For clk_ic that means at least six clk_aon periods
+after the release of ``rst_ic_n``, so that its domain sees the loss input
+(`Clearing SHADOW_LOST`_) fall. The reset synchronizer of each domain
+releases its logic after the second edge of its own clock that follows the
+release of the reset input, so the logic acts from the third edge on. On
+AHB-Lite, a transfer whose address phase is sampled before the third hclk
+edge is answered OKAY with read data 0 and has no effect, and a transfer from
+that edge on is served. The clk_ic ports refuse transfers by credits and
+``upd_ready`` until initialization ends. The response path does not wait for
+the store: from the third clk_ic edge after the release of ``rst_ic_n``,
+flits on RSP in (sent on credits of the old session) are accepted and passed
+to RSP out as usual. Flits that arrive while ``rst_ic_n`` is asserted, or at
+the first two clk_ic edges after its release, are lost with the transactions
+that the reset ends.
 
-At power-on all three resets are asserted together and SHADOW_LOST is set,
-so boot software clears it once the cluster's L2 has been initialized.
+At power-on all three resets are asserted together, and the clock rule above
+holds for clk_ic and hclk as for clk_aon. SHADOW_LOST is set, so boot
+software clears it once the cluster's L2 has been initialized.
 The clk_ic synchronizers of ``cluster_live`` and ``wake_ack`` settle during
 the 256-cycle initialization, before any snoop is accepted. How the block
 recognizes power-on is given under `Power-on`_.

@@ -83,11 +83,13 @@ equals run r13's (release 2.0); 1.2's are r08's.
 | skew within clk_ic, SS | <= 80 ps | 63.0 ps | the same | 61.7 ps | met |
 | regional gate clock pins, SS | within 30 ps | 19.0 ps | the same | 17.3 ps | met |
 | six regions' mean arrivals, SS | within 10 ps | 1.5 ps (r11: 12.5, r12: 15.2, r13: 1.5) | the same | 24.4 ps | met at the third attempt |
+| clock gating | >= 92% of clk_ic flops behind a gate | 92.6% (own gating share) | the same | 92.7% (r09) | met |
 | latency | 7 cycles | 7 cycles | 7 cycles | 7 | met |
 | throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | met |
 | LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r16 views) | the same | equal (r09) | met |
 | clock slew at flop pins, TT | <= 60 ps (sign-off) | 37.1 ps | the same | 32.6 ps | met |
 | outline | fixed at RTL freeze | die 276.983 x 140.652 um | the same | the same | met |
+| routing layers | signals on M1 to M7, M8 and M9 for power | no signal or clock net above M7 (sign-off's routing check, top layer M7 in the locked limits, 5 of 5 items; the floorplan check holds the flow's routing layers to M7, in CI); supply on M8 straps and M9 pins (views check) | the same | the same checks passed (r09) | met |
 | size | about 50,000 placed instances | 60,020 cells and 8 macros, besides taps and fill | the same | 63,161 | over the estimate, see below |
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
