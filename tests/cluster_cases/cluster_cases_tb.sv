@@ -4,95 +4,22 @@ module cluster_cases_tb #(
   parameter int REPLAY_DEPTH = 16
 );
 
-  localparam logic [6:0]  CLUSTER_NID      = 7'h20;
-  localparam logic [6:0]  PROXY_NID        = 7'h21;
-  localparam logic [6:0]  OLD_SOURCE       = 7'h10;   // snoops sent before rst_ic_n
-  localparam logic [6:0]  NEW_SOURCE       = 7'h11;   // snoops sent after it
-  localparam logic [6:0]  PROBE_SOURCE     = 7'h12;
-  localparam logic [6:0]  STREAM_SOURCE    = 7'h13;
-  localparam logic [4:0]  SNP_SHARED       = 5'h01;
-  localparam logic [4:0]  SNP_MAKE_INVALID = 5'h0A;
-  localparam logic [4:0]  SNP_RESP         = 5'h01;
-  localparam logic [7:0]  CLUSTER_DBID     = 8'hC5;   // own responses carry DBID 0
-  localparam logic [1:0]  SHARED_CLEAN     = 2'd1;
-  localparam logic [1:0]  OP_FILL          = 2'd0;
-  localparam logic [1:0]  OP_EVICT         = 2'd3;
-  localparam logic [11:0] REG_CTRL         = 12'h000;
-  localparam logic [11:0] REG_STATUS       = 12'h004;
-  localparam int          INIT_CYCLES      = 256;
-  localparam int          CLUSTER_BUFFER   = 15;
-  localparam int          ANSWER_DELAY_MIN = 4;
-  localparam int          ANSWER_DELAY_MAX = 8;
-  localparam int          RESPONSE_CREDITS = 15;
-  localparam int          EVENT_LIMIT      = 20_000;  // clk_ic cycles for any awaited event
-  localparam real         AON_PERIOD_NS    = 52.083;
+  localparam real         DEFAULT_PERIOD_NS = 1.176;
+  localparam logic [6:0]  OLD_SOURCE        = 7'h10;   // snoops sent before rst_ic_n
+  localparam logic [6:0]  NEW_SOURCE        = 7'h11;   // snoops sent after it
+  localparam logic [6:0]  PROBE_SOURCE      = 7'h12;
+  localparam logic [6:0]  STREAM_SOURCE     = 7'h13;
+  localparam logic [7:0]  CLUSTER_DBID      = 8'hC5;   // own responses carry DBID 0
+  localparam int          INIT_CYCLES       = 256;
+  localparam int          CLUSTER_BUFFER    = 15;
+  localparam int          ANSWER_DELAY_MIN  = 4;
+  localparam int          ANSWER_DELAY_MAX  = 8;
+  localparam int          RESPONSE_CREDITS  = 15;
+  localparam int          EVENT_LIMIT       = 20_000;  // clk_ic cycles for any awaited event
+  localparam real         AON_PERIOD_NS     = 52.083;
 
-  // CLOCKS AND RESETS
-  logic clk_ic    = 1'b0;
-  logic hclk      = 1'b0;
-  logic clk_aon   = 1'b0;
-  logic rst_ic_n  = 1'b0;
-  logic hresetn   = 1'b0;
-  logic rst_aon_n = 1'b0;
-
-  real period_ns = 1.176;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    #0.25;
-    forever #(period_ns / 2.0) clk_ic = ~clk_ic;
-  end
-
-  initial begin
-    #1.1;
-    forever #2.5 hclk = ~hclk;
-  end
-
-  initial begin
-    #7.3;
-    forever #26.0415 clk_aon = ~clk_aon;
-  end
-
-  // PORTS
-  logic        snp_in_flitv  = 1'b0;
-  logic [95:0] snp_in_flit   = '0;
-  logic        snp_in_lcrdv;
-  logic        rsp_out_flitv;
-  logic [55:0] rsp_out_flit;
-  logic        rsp_out_lcrdv = 1'b0;
-  logic        upd_valid     = 1'b0;
-  logic        upd_ready;
-  logic [47:0] upd_data      = '0;
-  logic        snp_out_flitv;
-  logic [95:0] snp_out_flit;
-  logic        snp_out_lcrdv = 1'b0;
-  logic        rsp_in_flitv  = 1'b0;
-  logic [55:0] rsp_in_flit   = '0;
-  logic        rsp_in_lcrdv;
-  logic        hsel          = 1'b0;
-  logic [11:0] haddr         = '0;
-  logic [1:0]  htrans        = '0;
-  logic        hwrite        = 1'b0;
-  logic [2:0]  hsize         = '0;
-  logic [31:0] hwdata        = '0;
-  logic        hreadyout;
-  logic [31:0] hrdata;
-  logic        hresp;
-  logic        wake_req;
-  logic        wake_ack      = 1'b0;
-  logic        cluster_live  = 1'b0;
-  logic        wake_drained;
-  logic        scan_en       = 1'b0;
-  logic [9:0]  scan_in       = '0;
-  logic [9:0]  scan_out;
-
-  // The bus ready follows the block's own, since it is the only slave.
-  merano_snp #(
-    .REPLAY_DEPTH (REPLAY_DEPTH)
-  ) dut (
-    .hready (hreadyout),
-    .*
-  );
+  `include "harness.svh"
+  `include "ahb_master.svh"
 
   // VERDICT
   bit finished = 1'b0;
@@ -394,24 +321,6 @@ module cluster_cases_tb #(
     if (window_open) fail($sformatf("wake_drained rose before the logged invalidation was answered, %s", trial_label));
   end
 
-  // AHB-LITE MASTER
-  task automatic reg_access(input logic [11:0] address, input logic write, input logic [31:0] data,
-                            output logic [31:0] value);
-    @(posedge hclk);
-    hsel   <= 1'b1;
-    haddr  <= address;
-    htrans <= 2'b10;
-    hwrite <= write;
-    hsize  <= 3'b010;
-    do @(posedge hclk); while (!hreadyout);
-    hsel   <= 1'b0;
-    htrans <= 2'b00;
-    hwrite <= 1'b0;
-    hwdata <= data;
-    do @(posedge hclk); while (!hreadyout);
-    value = hrdata;
-  endtask
-
   // COMMON STEPS
   function automatic void forget(logic [7:0] txn);
     own_cycle.delete(key(PROBE_SOURCE, txn));
@@ -419,10 +328,6 @@ module cluster_cases_tb #(
     forward_cycle.delete(key(PROBE_SOURCE, txn));
     forward_session.delete(key(PROBE_SOURCE, txn));
   endfunction
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk_ic);
-  endtask
 
   // All three resets together for 400 ns, over seven clk_aon periods, so
   // that power-on is recognized.
@@ -446,22 +351,22 @@ module cluster_cases_tb #(
 
     attempts = 0;
     forever begin
-      do reg_access(REG_STATUS, 1'b0, '0, status); while (status[7]);
-      if (!status[1] || attempts == 8) break;
-      reg_access(REG_STATUS, 1'b1, {status[31:16], 16'h0002}, status);
+      do reg_read(REG_STATUS, status); while (status[STATUS_CLEAR_BUSY]);
+      if (!status[STATUS_SHADOW_LOST] || attempts == 8) break;
+      reg_write(REG_STATUS, {status[31:16], 16'h0002});
       attempts++;
     end
-    if (status[1]) fail("setup: SHADOW_LOST did not clear");
+    if (status[STATUS_SHADOW_LOST]) fail("setup: SHADOW_LOST did not clear");
 
     attempts = 0;
     do begin
-      reg_access(REG_CTRL, 1'b1, 32'h0, status);
-      reg_access(REG_CTRL, 1'b1, 32'h1, status);
-      repeat (40) @(posedge hclk);
-      reg_access(REG_STATUS, 1'b0, '0, status);
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_CTRL, 32'h1);
+      h_cycles(40);
+      reg_read(REG_STATUS, status);
       attempts++;
-    end while (!status[0] && attempts < 4);
-    if (!status[0]) fail("setup: FILTER_ON did not rise");
+    end while (!status[STATUS_FILTER_ON] && attempts < 4);
+    if (!status[STATUS_FILTER_ON]) fail("setup: FILTER_ON did not rise");
   endtask
 
   task automatic send_update(input logic [47:0] word);
@@ -486,7 +391,7 @@ module cluster_cases_tb #(
       if (waited > EVENT_LIMIT) fail("wake_drained stayed high with the cluster offline");
       @(posedge clk_ic);
     end
-    wait_cycles(100);
+    ic_cycles(100);
   endtask
 
   // RESET_SESSION
@@ -592,7 +497,7 @@ module cluster_cases_tb #(
     end
 
     // Every answer sent on a credit granted after the reset reaches RSP out
-    wait_cycles(200);
+    ic_cycles(200);
     if (old_passed - passed_before != answers_after)
       fail($sformatf("answers lost after rst_ic_n: %0d sent on credits granted after the reset, %0d on RSP out",
                      answers_after, old_passed - passed_before));
@@ -643,7 +548,7 @@ module cluster_cases_tb #(
     stream_snoops = snoops_sent;
 
     // SnpShared to the line, answered offline with a logged invalidation
-    wait_cycles(5 + below(30));
+    ic_cycles(5 + below(30));
     snoop_tx.push_back(snoop_flit(SNP_SHARED, PROBE_SOURCE, first_txn, line));
     for (int waited = 0; !own_cycle.exists(key(PROBE_SOURCE, first_txn)); waited++) begin
       if (waited > 100 || forward_cycle.exists(key(PROBE_SOURCE, first_txn)))
@@ -652,7 +557,7 @@ module cluster_cases_tb #(
     end
 
     // The cluster comes online, the invalidation is replayed and answered
-    wait_cycles(20 + below(80));
+    ic_cycles(20 + below(80));
     cluster_live = 1'b1;
     for (int waited = 0; !wake_drained; waited++) begin
       if (waited > EVENT_LIMIT) fail("wake_drained did not rise after the cluster came online");
@@ -661,10 +566,10 @@ module cluster_cases_tb #(
     if (!watch_inval_taken) fail("setup: wake_drained rose before the logged invalidation was replayed and answered");
 
     // Eviction and refill of the same line, then the stream stops
-    wait_cycles(below(30));
+    ic_cycles(below(30));
     if (evict) send_update(update_word(OP_EVICT, line, way));
     send_update(update_word(OP_FILL, line, way));
-    wait_cycles(3 + below(8));
+    ic_cycles(3 + below(8));
     stream_on     = 1'b0;
     stream_cycles = int'(cycle - stream_start);
     rate          = (snoops_sent - stream_snoops) * 1000 / stream_cycles;
@@ -672,7 +577,7 @@ module cluster_cases_tb #(
     if (rate < lowest_rate) lowest_rate = rate;
 
     // SnpShared to the line with the cluster online
-    wait_cycles(40 + below(40));
+    ic_cycles(40 + below(40));
     label = $sformatf("trial %0d, set %03h, way %0d, %0s, stream %0d cycles", trial, set, way, updates, stream_cycles);
     snoop_tx.push_back(snoop_flit(SNP_SHARED, PROBE_SOURCE, last_txn, line));
     for (int waited = 0; !forward_cycle.exists(key(PROBE_SOURCE, last_txn)); waited++) begin
@@ -725,7 +630,7 @@ module cluster_cases_tb #(
     line = {24'(random32()), set};
     forget(txn);
     send_update(update_word(OP_FILL, line, 3'(random32())));
-    wait_cycles(10);
+    ic_cycles(10);
 
     // The clk_ic edge that starts cycle 0, found from the last edge's time.
     // $realtime is copied before any arithmetic, because Verilator 5.046

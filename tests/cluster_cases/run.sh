@@ -2,10 +2,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-usage="usage: tests/cluster_cases/run.sh --case reset_session|clear_wait|drained_race [--patch FILE] [--work DIR] [--period-ns NS] [--depth N] [--seed N]"
-case_name=""
-patch_file=""
-work=""
+bench=cluster_cases
+options="--case --patch --work --period-ns --depth --seed"
+usage="usage: tests/$bench/run.sh --case reset_session|clear_wait|drained_race [--patch FILE] [--work DIR] [--period-ns NS] [--depth N] [--seed N]"
+source tests/common/run_case.sh
 period_ns=1.176
 depth=16
 seed=1
@@ -20,20 +20,7 @@ bad_argument() {
   exit 2
 }
 
-while [ $# -gt 0 ]; do
-  [ $# -ge 2 ] || bad_argument "$1 needs a value"
-  case "$1" in
-    --case)      case_name=$2 ;;
-    --patch)     patch_file=$2 ;;
-    --work)      work=$2 ;;
-    --period-ns) period_ns=$2 ;;
-    --depth)     depth=$2 ;;
-    --seed)      seed=$2 ;;
-    *)           bad_argument "$1" ;;
-  esac
-  shift 2
-done
-
+parse_options "$@"
 case "$case_name" in
   reset_session|clear_wait|drained_race) ;;
   "") bad_argument "no --case" ;;
@@ -49,11 +36,7 @@ fail() {
   exit 1
 }
 
-# RTL FILE LIST
-source scripts/rtl_sources.sh
-mkdir -p "$work"
-rm -rf "$work/obj" "$work/sim.log"
-rtl_sources design.json "$work" "$patch_file"
+prepare_sources "$design"
 
 # Files that the patch adds are compiled too
 if [ -n "$patch_file" ]; then
@@ -62,16 +45,11 @@ if [ -n "$patch_file" ]; then
   done < <(find "$work/src/rtl" -name '*.sv' | sort)
 fi
 
-# COMPILE
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --Mdir "$work/obj" \
-  --top-module cluster_cases_tb -GREPLAY_DEPTH="$depth" -o cluster_cases \
-  tests/cluster_cases/cluster_cases_tb.sv scripts/xcheck/fakeram_256x128.v scripts/xcheck/ICGx2_ASAP7_75t_R.v \
-  "${sources[@]}" > "$work/compile.log" 2>&1 \
-  || fail "verilator stopped with $(grep -c "%Error" "$work/compile.log") errors (see $work/compile.log)"
+compile_bench -GREPLAY_DEPTH="$depth"
 
 # SIMULATE
-timeout 90 "$work/obj/cluster_cases" "+case=$case_name" "+period_ns=$period_ns" "+seed=$seed" > "$work/sim.log" 2>&1
-status=$?
+# The verdict is the first one printed, since a failure stops the run.
+run_bench 90 "+case=$case_name" "+period_ns=$period_ns" "+seed=$seed"
 grep -E "^(SETUP|TRIAL)" "$work/sim.log" | head -20
 verdict=$(grep -E "^CLUSTER_CASES (PASS|FAIL)" "$work/sim.log" | head -1)
 [ $status -ne 124 ] || fail "the simulation timed out after 90 s (see $work/sim.log)"

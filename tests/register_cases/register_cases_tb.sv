@@ -2,105 +2,23 @@
 
 module register_cases_tb;
 
-  localparam logic [4:0]  SNP_SHARED     = 5'h01;
-  localparam logic [6:0]  HOME_NID       = 7'h05;
-  localparam logic [1:0]  OP_FILL        = 2'd0;
-  localparam logic [1:0]  OP_UPGRADE     = 2'd1;
-  localparam logic [1:0]  OP_DOWNGRADE   = 2'd2;
-  localparam logic [1:0]  OP_EVICT       = 2'd3;
-  localparam logic [1:0]  SHARED_CLEAN   = 2'd1;
-  localparam logic [1:0]  UNIQUE         = 2'd3;
-  localparam realtime     AON_PERIOD_NS  = 52.084;
+  localparam real     DEFAULT_PERIOD_NS = 1.0;
+  localparam int      REPLAY_DEPTH      = 16;
+  localparam realtime AON_PERIOD_NS     = 52.084;
+  localparam int      PENDING_LAG       = 8;     // hclk cycles allowed for STATUS.INJ_PENDING to follow a write
+  localparam int      SETTLE_HCLK       = 64;    // hclk cycles from an ECC_INJ write to the update that should see it
+  localparam int      SNAP_SWEEP        = 24;
+  localparam int      MASK_SWEEP        = 16;
+  localparam int      REQUEST_SWEEP     = 40;
 
-  localparam logic [11:0] REG_CTRL       = 12'h000;
-  localparam logic [11:0] REG_STATUS     = 12'h004;
-  localparam logic [11:0] REG_ECC_INJ    = 12'h008;
-  localparam logic [11:0] REG_ECC_LOG    = 12'h010;
-  localparam logic [11:0] REG_ECC_CE_CNT = 12'h014;
-  localparam logic [11:0] REG_ECC_UE_CNT = 12'h018;
-
-  localparam int STATUS_FILTER_ON   = 0;
-  localparam int STATUS_SHADOW_LOST = 1;
-  localparam int STATUS_INIT_DONE   = 2;
-  localparam int STATUS_INJ_PENDING = 6;
-  localparam int STATUS_CLEAR_BUSY  = 7;
-
-  localparam int PENDING_LAG   = 8;     // hclk cycles allowed for STATUS.INJ_PENDING to follow a write
-  localparam int SETTLE_HCLK   = 64;    // hclk cycles from an ECC_INJ write to the update that should see it
-  localparam int SNAP_SWEEP    = 24;
-  localparam int MASK_SWEEP    = 16;
-  localparam int REQUEST_SWEEP = 40;
-
-  // CLOCKS AND RESETS
-  logic clk_ic    = 1'b0;
-  logic hclk      = 1'b0;
-  logic clk_aon   = 1'b0;
-  logic rst_ic_n  = 1'b0;
-  logic hresetn   = 1'b0;
-  logic rst_aon_n = 1'b0;
-
-  real period_ns = 1.0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    #0.25;
-    forever #(period_ns / 2.0) clk_ic = ~clk_ic;
-  end
-
-  initial begin
-    #1.1;
-    forever #2.5 hclk = ~hclk;
-  end
-
-  initial begin
-    #7.3;
-    forever #26.0415 clk_aon = ~clk_aon;
-  end
-
-  // PORTS
-  logic        snp_in_flitv  = 1'b0;
-  logic [95:0] snp_in_flit   = '0;
-  logic        snp_in_lcrdv;
-  logic        rsp_out_flitv;
-  logic [55:0] rsp_out_flit;
-  logic        rsp_out_lcrdv = 1'b0;
-  logic        upd_valid     = 1'b0;
-  logic        upd_ready;
-  logic [47:0] upd_data      = '0;
-  logic        snp_out_flitv;
-  logic [95:0] snp_out_flit;
-  logic        snp_out_lcrdv = 1'b0;
-  logic        rsp_in_flitv  = 1'b0;
-  logic [55:0] rsp_in_flit   = '0;
-  logic        rsp_in_lcrdv;
-  logic        hsel          = 1'b0;
-  logic [11:0] haddr         = '0;
-  logic [1:0]  htrans        = '0;
-  logic        hwrite        = 1'b0;
-  logic [2:0]  hsize         = '0;
-  logic [31:0] hwdata        = '0;
-  logic        hreadyout;
-  logic [31:0] hrdata;
-  logic        hresp;
-  logic        wake_req;
-  logic        wake_ack      = 1'b0;
-  logic        cluster_live  = 1'b0;
-  logic        wake_drained;
-  logic        scan_en       = 1'b0;
-  logic [9:0]  scan_in       = '0;
-  logic [9:0]  scan_out;
-
-  // The block is the only slave on the bus, so hready follows its own.
-  merano_snp dut (
-    .hready (hreadyout),
-    .*
-  );
+  `include "harness.svh"
+  `include "bring_up.svh"
 
   // ERRORS
   int    errors = 0;
   string first_error = "";
 
-  function automatic void report_error(string text);
+  function automatic void fail(string text);
     if (errors == 0) first_error = text;
     errors++;
     if (errors <= 20) $display("ERROR %0t ps  %s", $time, text);
@@ -158,18 +76,6 @@ module register_cases_tb;
 
   always @(posedge hclk) h_edges++;
 
-  task automatic ic_cycles(int count);
-    repeat (count) @(posedge clk_ic);
-  endtask
-
-  task automatic h_cycles(int count);
-    repeat (count) @(posedge hclk);
-  endtask
-
-  function automatic logic [33:0] line_of(logic [9:0] set, logic [23:0] tag);
-    return {tag, set};
-  endfunction
-
   function automatic void post_snoop(logic [9:0] set, logic [23:0] tag, logic [7:0] txn);
     logic [95:0] flit;
     flit        = '0;
@@ -189,7 +95,7 @@ module register_cases_tb;
     while (updates_accepted < wanted) begin
       ic_cycles(1);
       if (ic_edges - start > 2000) begin
-        report_error($sformatf("%s not accepted within 2000 cycles", what));
+        fail($sformatf("%s not accepted within 2000 cycles", what));
         return;
       end
     end
@@ -206,14 +112,14 @@ module register_cases_tb;
       foreach (answered_txn[i]) begin
         if (answered_txn[i] == txn) begin
           answered_txn.delete(i);
-          if (!answered) report_error($sformatf("lookup of set %03h answered by the block, expected it queued", set));
+          if (!answered) fail($sformatf("lookup of set %03h answered by the block, expected it queued", set));
           ic_cycles(16);
           return;
         end
       end
       if (ic_edges - start > 200) break;
     end
-    if (answered) report_error($sformatf("no response to the lookup of set %03h within 200 cycles", set));
+    if (answered) fail($sformatf("no response to the lookup of set %03h within 200 cycles", set));
   endtask
 
   // AHB-LITE MASTER
@@ -253,7 +159,7 @@ module register_cases_tb;
       end
       if (hreadyout) break;
       if (++waits > 100) begin
-        report_error($sformatf("AHB address phase at %03h waits over 100 cycles", address));
+        fail($sformatf("AHB address phase at %03h waits over 100 cycles", address));
         ahb_idle();
         return;
       end
@@ -268,7 +174,7 @@ module register_cases_tb;
       if (!hresetn) return;
       if (hreadyout) break;
       if (++waits > 100) begin
-        report_error($sformatf("AHB data phase at %03h waits over 100 cycles", address));
+        fail($sformatf("AHB data phase at %03h waits over 100 cycles", address));
         return;
       end
     end
@@ -302,7 +208,7 @@ module register_cases_tb;
     int ticket;
     ticket = post_transfer(address, 1'b0, '0);
     wait_transfer(ticket);
-    if (!transfer_done[ticket]) report_error($sformatf("AHB read of %03h dropped", address));
+    if (!transfer_done[ticket]) fail($sformatf("AHB read of %03h dropped", address));
     value = transfer_data[ticket];
   endtask
 
@@ -310,13 +216,13 @@ module register_cases_tb;
     int ticket;
     ticket = post_transfer(address, 1'b1, value);
     wait_transfer(ticket);
-    if (!transfer_done[ticket]) report_error($sformatf("AHB write of %03h dropped", address));
+    if (!transfer_done[ticket]) fail($sformatf("AHB write of %03h dropped", address));
   endtask
 
   task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] value;
     reg_read(address, value);
-    if (value !== expected) report_error($sformatf("%s reads %08h, expected %08h", what, value, expected));
+    if (value !== expected) fail($sformatf("%s reads %08h, expected %08h", what, value, expected));
   endtask
 
   task automatic pending_expect(input logic expected, input string after, input int lag);
@@ -329,9 +235,9 @@ module register_cases_tb;
       if (h_edges - start >= lag) break;
     end
     if (lag == 0)
-      report_error($sformatf("STATUS.INJ_PENDING reads %0b after %s, expected %0b", value[STATUS_INJ_PENDING], after, expected));
+      fail($sformatf("STATUS.INJ_PENDING reads %0b after %s, expected %0b", value[STATUS_INJ_PENDING], after, expected));
     else
-      report_error($sformatf("STATUS.INJ_PENDING reads %0b %0d hclk cycles after %s, expected %0b",
+      fail($sformatf("STATUS.INJ_PENDING reads %0b %0d hclk cycles after %s, expected %0b",
                              value[STATUS_INJ_PENDING], lag, after, expected));
   endtask
 
@@ -444,7 +350,7 @@ module register_cases_tb;
     while (!dut.u_status.ready_q) begin
       ic_cycles(1);
       if (ic_edges - start > 2000) begin
-        report_error("clk_ic not initialized 2000 cycles after rst_ic_n");
+        fail("clk_ic not initialized 2000 cycles after rst_ic_n");
         return;
       end
     end
@@ -453,30 +359,13 @@ module register_cases_tb;
   // All three resets are asserted from time 0, which holds them together for
   // six clk_aon periods with clk_aon running.
   task automatic power_on();
-    logic [31:0] value;
-    #(6 * AON_PERIOD_NS + 20.0);
-    rst_aon_n = 1'b1;
-    #30;
-    hresetn = 1'b1;
-    ic_cycles(8);
+    release_aon_then_hclk(6 * AON_PERIOD_NS + 20.0);
     #(period_ns / 4.0);
     rst_ic_n = 1'b1;
 
     wait_ready();
     h_cycles(6);
-    for (int attempt = 0; attempt < 20; attempt++) begin
-      reg_read(REG_STATUS, value);
-      if (value[STATUS_INIT_DONE]) break;
-    end
-    if (!value[STATUS_INIT_DONE]) report_error("STATUS.INIT_DONE stays 0 after power-on");
-  endtask
-
-  task automatic wait_clear_idle(output logic [31:0] value);
-    for (int attempt = 0; attempt < 200; attempt++) begin
-      reg_read(REG_STATUS, value);
-      if (!value[STATUS_CLEAR_BUSY]) return;
-    end
-    report_error("STATUS.CLEAR_BUSY stays 1 for 200 reads");
+    wait_init_done("power-on");
   endtask
 
   // Boot clears SHADOW_LOST after the cold start and turns the filter on.
@@ -484,7 +373,7 @@ module register_cases_tb;
     logic [31:0] value;
     logic [15:0] kept;
     wait_clear_idle(value);
-    if (!value[STATUS_SHADOW_LOST]) report_error("STATUS.SHADOW_LOST reads 0 after power-on");
+    if (!value[STATUS_SHADOW_LOST]) fail("STATUS.SHADOW_LOST reads 0 after power-on");
     kept = value[31:16];
     for (int round = 0; round < 8; round++) begin
       reg_write(REG_STATUS, {kept, 14'd0, 1'b1, 1'b0});
@@ -492,7 +381,7 @@ module register_cases_tb;
       if (!value[STATUS_SHADOW_LOST] && value[31:16] == kept) break;
       kept = value[31:16];
     end
-    if (value[STATUS_SHADOW_LOST]) report_error("STATUS.SHADOW_LOST stays 1 after eight clears");
+    if (value[STATUS_SHADOW_LOST]) fail("STATUS.SHADOW_LOST stays 1 after eight clears");
 
     reg_write(REG_CTRL, 32'h0);
     reg_write(REG_CTRL, 32'h1);
@@ -500,7 +389,7 @@ module register_cases_tb;
       reg_read(REG_STATUS, value);
       if (value[STATUS_FILTER_ON]) break;
     end
-    if (!value[STATUS_FILTER_ON]) report_error("STATUS.FILTER_ON stays 0 after boot");
+    if (!value[STATUS_FILTER_ON]) fail("STATUS.FILTER_ON stays 0 after boot");
   endtask
 
   // CASE INJ_REWRITE
@@ -651,7 +540,7 @@ module register_cases_tb;
     for (int index = 0; index < SNAP_SWEEP; index++) begin
       ticket = post_transfer(REG_ECC_CE_CNT, 1'b0, '0);
       wait_snapshot_ack(seen);
-      if (!seen) report_error("no snapshot acknowledge within 200 cycles of an ECC_CE_CNT read");
+      if (!seen) fail("no snapshot acknowledge within 200 cycles of an ECC_CE_CNT read");
       #(0.15 + 0.75 * index);
       $display("SWEEP snapshot rst_ic_n %0d at %0t ps: window %0b", index, $time, snap_window);
       ic_reset_pulse();
@@ -663,7 +552,7 @@ module register_cases_tb;
     for (int index = 0; index < SNAP_SWEEP; index++) begin
       ticket = post_transfer(REG_ECC_CE_CNT, 1'b0, '0);
       wait_snapshot_ack(seen);
-      if (!seen) report_error("no snapshot acknowledge within 200 cycles of an ECC_CE_CNT read");
+      if (!seen) fail("no snapshot acknowledge within 200 cycles of an ECC_CE_CNT read");
       #(0.15 + 0.75 * index);
       $display("SWEEP snapshot hresetn %0d at %0t ps: window %0b", index, $time, snap_window);
       h_reset_pulse();

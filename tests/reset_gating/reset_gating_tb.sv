@@ -2,75 +2,12 @@
 
 module reset_gating_tb;
 
-  localparam logic [4:0] SNP_SHARED = 5'h01;
-  localparam logic [4:0] SNP_RESP   = 5'h01;
-  localparam int         CASES      = 12;
-  localparam int         WAIT_LIMIT = 20_000;    // clk_ic cycles for a gated output to rise
+  localparam real DEFAULT_PERIOD_NS = 1.0;
+  localparam int  REPLAY_DEPTH      = 16;
+  localparam int  CASES             = 12;
+  localparam int  WAIT_LIMIT        = 20_000;    // clk_ic cycles for a gated output to rise
 
-  // CLOCKS AND RESETS
-  logic clk_ic    = 1'b0;
-  logic hclk      = 1'b0;
-  logic clk_aon   = 1'b0;
-  logic rst_ic_n  = 1'b0;
-  logic hresetn   = 1'b0;
-  logic rst_aon_n = 1'b0;
-
-  real period_ns = 1.0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    #0.25;
-    forever #(period_ns / 2.0) clk_ic = ~clk_ic;
-  end
-
-  initial begin
-    #1.1;
-    forever #2.5 hclk = ~hclk;
-  end
-
-  initial begin
-    #7.3;
-    forever #26.0415 clk_aon = ~clk_aon;
-  end
-
-  // PORTS
-  logic        snp_in_flitv  = 1'b0;
-  logic [95:0] snp_in_flit   = '0;
-  logic        snp_in_lcrdv;
-  logic        rsp_out_flitv;
-  logic [55:0] rsp_out_flit;
-  logic        rsp_out_lcrdv = 1'b0;
-  logic        upd_valid     = 1'b0;
-  logic        upd_ready;
-  logic [47:0] upd_data      = '0;
-  logic        snp_out_flitv;
-  logic [95:0] snp_out_flit;
-  logic        snp_out_lcrdv = 1'b0;
-  logic        rsp_in_flitv  = 1'b0;
-  logic [55:0] rsp_in_flit   = '0;
-  logic        rsp_in_lcrdv;
-  logic        hsel          = 1'b0;
-  logic [11:0] haddr         = '0;
-  logic [1:0]  htrans        = '0;
-  logic        hwrite        = 1'b0;
-  logic [2:0]  hsize         = '0;
-  logic [31:0] hwdata        = '0;
-  logic        hreadyout;
-  logic [31:0] hrdata;
-  logic        hresp;
-  logic        wake_req;
-  logic        wake_ack      = 1'b0;
-  logic        cluster_live  = 1'b0;
-  logic        wake_drained;
-  logic        scan_en       = 1'b0;
-  logic [9:0]  scan_in       = '0;
-  logic [9:0]  scan_out;
-
-  // Every port connects by name, but the bus ready follows the block's own.
-  merano_snp dut (
-    .hready (hreadyout),
-    .*
-  );
+  `include "harness.svh"
 
   logic [4:0] gated;
 

@@ -2,96 +2,20 @@
 
 module rmw_order_tb;
 
-  localparam logic [6:0]  CLUSTER_NID    = 7'h20;
-  localparam logic [6:0]  PROXY_NID      = 7'h21;
-  localparam logic [6:0]  HOME_NID       = 7'h05;
-  localparam logic [4:0]  SNP_SHARED     = 5'h01;
-  localparam logic [4:0]  SNP_RESP       = 5'h01;
-  localparam logic [7:0]  CLUSTER_DBID   = 8'hc1;    // marks responses that the cluster model gave
-  localparam logic [1:0]  ST_SC          = 2'd1;
-  localparam logic [1:0]  ST_UQ          = 2'd3;
-  localparam logic [1:0]  OP_FILL        = 2'd0;
-  localparam logic [11:0] REG_CTRL       = 12'h000;
-  localparam logic [11:0] REG_STATUS     = 12'h004;
-  localparam logic [11:0] REG_ECC_INJ    = 12'h008;
-  localparam logic [11:0] REG_ECC_LOG    = 12'h010;
-  localparam logic [11:0] REG_ECC_CE_CNT = 12'h014;
-  localparam int          FILTER_ON      = 0;
-  localparam int          SHADOW_LOST    = 1;
-  localparam int          INIT_DONE      = 2;
-  localparam int          INJ_PENDING    = 6;
-  localparam int          CLEAR_BUSY     = 7;
-  localparam int          POOL_LINES     = 3072;     // SharedClean lines in banks 1 to 3
-  localparam int          WARM_CYCLES    = 2048;
-  localparam int          WINDOW         = 16384;
-  localparam int          MIN_CLEARS     = 200;      // logged invalidations the window must replay
-  localparam int          SPARSE_MIN_CLEARS = 120;    // the same with one hit in eight snoops
+  localparam real        DEFAULT_PERIOD_NS = 1.176;
+  localparam int         REPLAY_DEPTH      = 16;
+  localparam logic [7:0] CLUSTER_DBID      = 8'hc1;    // marks responses that the cluster model gave
+  localparam int         POOL_LINES        = 3072;     // SharedClean lines in banks 1 to 3
+  localparam int         WARM_CYCLES       = 2048;
+  localparam int         WINDOW            = 16384;
+  localparam int         MIN_CLEARS        = 200;      // logged invalidations the window must replay
+  localparam int         SPARSE_MIN_CLEARS = 120;      // the same with one hit in eight snoops
 
-  // CLOCKS AND RESETS
-  logic clk_ic    = 1'b0;
-  logic hclk      = 1'b0;
-  logic clk_aon   = 1'b0;
-  logic rst_ic_n  = 1'b0;
-  logic hresetn   = 1'b0;
-  logic rst_aon_n = 1'b0;
+  `include "harness.svh"
+  `include "ahb_master.svh"
+  `include "bring_up.svh"
 
-  real   period_ns = 1.176;
   string case_name = "";
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    #0.25;
-    forever #(period_ns / 2.0) clk_ic = ~clk_ic;
-  end
-
-  initial begin
-    #1.1;
-    forever #2.5 hclk = ~hclk;
-  end
-
-  initial begin
-    #7.3;
-    forever #26.0415 clk_aon = ~clk_aon;
-  end
-
-  // PORTS
-  logic        snp_in_flitv  = 1'b0;
-  logic [95:0] snp_in_flit   = '0;
-  logic        snp_in_lcrdv;
-  logic        rsp_out_flitv;
-  logic [55:0] rsp_out_flit;
-  logic        rsp_out_lcrdv = 1'b0;
-  logic        upd_valid     = 1'b0;
-  logic        upd_ready;
-  logic [47:0] upd_data      = '0;
-  logic        snp_out_flitv;
-  logic [95:0] snp_out_flit;
-  logic        snp_out_lcrdv = 1'b0;
-  logic        rsp_in_flitv  = 1'b0;
-  logic [55:0] rsp_in_flit   = '0;
-  logic        rsp_in_lcrdv;
-  logic        hsel          = 1'b0;
-  logic [11:0] haddr         = '0;
-  logic [1:0]  htrans        = '0;
-  logic        hwrite        = 1'b0;
-  logic [2:0]  hsize         = '0;
-  logic [31:0] hwdata        = '0;
-  logic        hreadyout;
-  logic [31:0] hrdata;
-  logic        hresp;
-  logic        wake_req;
-  logic        wake_ack      = 1'b0;
-  logic        cluster_live  = 1'b0;
-  logic        wake_drained;
-  logic        scan_en       = 1'b0;
-  logic [9:0]  scan_in       = '0;
-  logic [9:0]  scan_out;
-
-  // The block is the only slave, so the bus ready is its own.
-  merano_snp dut (
-    .hready (hreadyout),
-    .*
-  );
 
   // VERDICT
   string failure = "";
@@ -103,10 +27,6 @@ module rmw_order_tb;
   endfunction
 
   // LINES AND FLITS
-  function automatic logic [33:0] line_of(logic [9:0] set, logic [23:0] tag);
-    return {tag, set};
-  endfunction
-
   function automatic logic [47:0] fill_of(logic [33:0] line, int way, logic [1:0] state);
     return {7'd0, OP_FILL, state, 3'(way), line};
   endfunction
@@ -312,50 +232,11 @@ module rmw_order_tb;
       end else if (update_stream) begin
         upd_valid <= 1'b1;
         upd_data  <= fill_of(line_of({8'(stream_next % 256), 2'd0}, 24'ha00000 + 24'(stream_next)),
-                             (stream_next / 256) % 4, ST_UQ);
+                             (stream_next / 256) % 4, UNIQUE);
         stream_next++;
       end
     end
   end
-
-  // REGISTER ACCESS
-  task automatic ahb_transfer(input logic [11:0] address, input logic write, input logic [31:0] wdata,
-                              output logic [31:0] rdata);
-    @(posedge hclk);
-    hsel   <= 1'b1;
-    haddr  <= address;
-    htrans <= 2'b10;
-    hwrite <= write;
-    hsize  <= 3'd2;
-    do @(posedge hclk); while (hreadyout !== 1'b1);
-    hsel   <= 1'b0;
-    htrans <= 2'b00;
-    hwrite <= 1'b0;
-    hwdata <= wdata;
-    do @(posedge hclk); while (hreadyout !== 1'b1);
-    rdata = hrdata;
-  endtask
-
-  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
-    ahb_transfer(address, 1'b0, '0, value);
-  endtask
-
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
-    logic [31:0] unused;
-    ahb_transfer(address, 1'b1, value, unused);
-  endtask
-
-  task automatic cycles(int count);
-    repeat (count) @(posedge clk_ic);
-  endtask
-
-  task automatic wait_status_idle(output logic [31:0] status);
-    for (int attempt = 0; attempt < 200; attempt++) begin
-      reg_read(REG_STATUS, status);
-      if (!status[CLEAR_BUSY]) return;
-    end
-    fail("STATUS.CLEAR_BUSY stays 1");
-  endtask
 
   // BRING-UP
   // Power-on holds all three resets for six running clk_aon periods, one
@@ -365,32 +246,26 @@ module rmw_order_tb;
     logic [15:0] kept;
     logic        cleared;
 
-    #(7.3 + 6 * 52.084);
-    rst_aon_n = 1'b1;
-    #30;
-    hresetn = 1'b1;
-    cycles(8);
+    release_aon_then_hclk(7.3 + 6 * 52.084);
     #0.3;
     rst_ic_n = 1'b1;
 
     phase = "initialization";
     wait (ic_ready);
-    status = '0;
-    for (int attempt = 0; attempt < 20 && !status[INIT_DONE]; attempt++) reg_read(REG_STATUS, status);
-    if (!status[INIT_DONE]) fail("STATUS.INIT_DONE stays 0 after the first SNP-in credit");
+    wait_init_done("the first SNP-in credit");
 
     // SHADOW_LOST clear in four steps, the L2 being empty at a cold start
     phase = "SHADOW_LOST clear";
-    wait_status_idle(status);
+    wait_clear_idle(status);
     kept    = status[31:16];
-    cleared = !status[SHADOW_LOST];
+    cleared = !status[STATUS_SHADOW_LOST];
     for (int round = 0; round < 64 && !cleared; round++) begin
       reg_write(REG_STATUS, {kept, 14'd0, 1'b1, 1'b0});
-      wait_status_idle(status);
-      if (!status[SHADOW_LOST] && status[31:16] == kept) cleared = 1'b1;
+      wait_clear_idle(status);
+      if (!status[STATUS_SHADOW_LOST] && status[31:16] == kept) cleared = 1'b1;
       else if (status[31:16] != kept) begin
         kept    = status[31:16];
-        cleared = !status[SHADOW_LOST];
+        cleared = !status[STATUS_SHADOW_LOST];
       end
     end
     if (!cleared) fail("SHADOW_LOST stays set after 64 clears");
@@ -398,14 +273,14 @@ module rmw_order_tb;
     phase = "filter enable";
     reg_write(REG_CTRL, 32'd0);
     reg_write(REG_CTRL, 32'd1);
-    for (int attempt = 0; attempt < 50 && !status[FILTER_ON]; attempt++) reg_read(REG_STATUS, status);
-    if (!status[FILTER_ON]) fail("STATUS.FILTER_ON stays 0 after FILTER_EN 0 then 1");
+    for (int attempt = 0; attempt < 50 && !status[STATUS_FILTER_ON]; attempt++) reg_read(REG_STATUS, status);
+    if (!status[STATUS_FILTER_ON]) fail("STATUS.FILTER_ON stays 0 after FILTER_EN 0 then 1");
   endtask
 
   task automatic wait_updates_done(int limit);
     longint start;
     start = cycle;
-    while ((update_queue.size() > 0 || upd_valid) && cycle - start < limit) cycles(1);
+    while ((update_queue.size() > 0 || upd_valid) && cycle - start < limit) ic_cycles(1);
     if (update_queue.size() > 0 || upd_valid) fail($sformatf("%0d updates still waiting after %0d cycles", update_queue.size(), limit));
   endtask
 
@@ -418,9 +293,9 @@ module rmw_order_tb;
     int permille;
 
     phase = "pool fill";
-    for (int index = 0; index < POOL_LINES; index++) update_queue.push_back(fill_of(pool_line(index), pool_way(index), ST_SC));
+    for (int index = 0; index < POOL_LINES; index++) update_queue.push_back(fill_of(pool_line(index), pool_way(index), SHARED_CLEAN));
     wait_updates_done(4 * POOL_LINES);
-    cycles(64);
+    ic_cycles(64);
 
     phase = "warm-up";
     update_gap    = 2;
@@ -459,7 +334,7 @@ module rmw_order_tb;
   task automatic expect_own_answer(int earlier, string what);
     longint start;
     start = cycle;
-    while (own_answers == earlier && cycle - start < 100) cycles(1);
+    while (own_answers == earlier && cycle - start < 100) ic_cycles(1);
     if (own_answers == earlier) fail($sformatf("%s not answered by the block within 100 cycles", what));
   endtask
 
@@ -469,43 +344,43 @@ module rmw_order_tb;
     int          answers;
 
     phase = "SharedClean fill";
-    update_queue.push_back(fill_of(line_of(CLEAR_SET, 24'h3a0001), CLEAR_WAY, ST_SC));
+    update_queue.push_back(fill_of(line_of(CLEAR_SET, 24'h3a0001), CLEAR_WAY, SHARED_CLEAN));
     wait_updates_done(200);
-    cycles(40);
+    ic_cycles(40);
 
     phase = "arming";
     reg_write(REG_ECC_INJ, MASK);
     reg_read(REG_ECC_INJ, value);
     if (value != MASK) fail($sformatf("ECC_INJ reads %08h after arming, expected %08h", value, MASK));
     reg_read(REG_STATUS, value);
-    if (!value[INJ_PENDING]) fail("STATUS.INJ_PENDING is 0 after arming");
-    cycles(100);
+    if (!value[STATUS_INJ_PENDING]) fail("STATUS.INJ_PENDING is 0 after arming");
+    ic_cycles(100);
 
     phase = "offline clear";
     answers = own_answers;
     directed.push_back(snoop_flit(line_of(CLEAR_SET, 24'h3a0001), 8'h40));
     expect_own_answer(answers, "the SharedClean hit in bank 0");
-    cycles(200);
+    ic_cycles(200);
     if (forwarded != 0 || wake_req) fail("the SharedClean hit went to the cluster");
     reg_read(REG_ECC_INJ, value);
     if (value != MASK) fail($sformatf("a clear took the armed mask: ECC_INJ reads %08h after the clear, expected %08h", value, MASK));
     reg_read(REG_STATUS, value);
-    if (!value[INJ_PENDING]) fail("a clear took the armed mask: STATUS.INJ_PENDING is 0 after the clear");
+    if (!value[STATUS_INJ_PENDING]) fail("a clear took the armed mask: STATUS.INJ_PENDING is 0 after the clear");
 
     phase = "fill";
-    update_queue.push_back(fill_of(line_of(FILL_SET, 24'h3a0002), FILL_WAY, ST_SC));
+    update_queue.push_back(fill_of(line_of(FILL_SET, 24'h3a0002), FILL_WAY, SHARED_CLEAN));
     wait_updates_done(200);
-    cycles(200);
+    ic_cycles(200);
     reg_read(REG_ECC_INJ, value);
     if (value != 32'd0) fail($sformatf("the fill left the mask: ECC_INJ reads %08h", value));
     reg_read(REG_STATUS, value);
-    if (value[INJ_PENDING]) fail("the fill left the mask: STATUS.INJ_PENDING is 1");
+    if (value[STATUS_INJ_PENDING]) fail("the fill left the mask: STATUS.INJ_PENDING is 1");
 
     phase = "lookup";
     answers = own_answers;
     directed.push_back(snoop_flit(line_of(FILL_SET, 24'h3a00ff), 8'h41));
     expect_own_answer(answers, "the miss in the filled set");
-    cycles(40);
+    ic_cycles(40);
     expected = {10'd0, MASK_SYNDROME, FILL_SET, 3'(FILL_WAY), 3'b001};
     reg_read(REG_ECC_LOG, value);
     if (value != expected) fail($sformatf("ECC_LOG reads %08h after the lookup, expected %08h", value, expected));
