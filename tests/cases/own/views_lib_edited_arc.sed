@@ -1,3 +1,7 @@
 /^    pin("upd_valid") {$/,/^    }$/{
-  /timing_type : setup_rising;/,/values("/s/values("/values("1/
+  /timing_type : setup_rising;/,/^      }$/{
+    s/values("-/values("/
+    t
+    s/values("/values("1/
+  }
 }
