@@ -11,8 +11,7 @@ the rules below.
 
 Figures in these notes come from run r08, the first implementation of
 release 1.2, and each one names its source, except in the section Speed
-grades, which gives run r16's figures of release 2.1's database (equal to
-run r13's of release 2.0). Release 1.2 has the logic of
+grades, which gives run r17's figures of release 2.2's database. Release 1.2 has the logic of
 release 1.1, with the power-on change of the wake unit in the RTL, laid out
 again with far fewer hold buffers. Its pins, outline and ports are those of
 1.1. Release 1.1's figures are in its run records (runs r04 and r06).
@@ -159,22 +158,22 @@ scan, chains 0 to 7       a fifth      905.8 (235.2 out) 765 (200 out)
 ========================= ============ ================= ===============
 
 AHB, the scan chains of ``hclk`` and ``clk_aon`` and the ``shift`` mode are
-the same at both grades. The grade's figures, from run r16 (release 2.1,
-equal to r13's), are in this section. The rest of these notes gives release 1.2's unless it says
+the same at both grades. The grade's figures, from run r17 (release 2.2),
+are in this section. The rest of these notes gives release 1.2's unless it says
 otherwise.
 
 ================================= ============================ ============================
-figure, run r16                   850 MHz grade                1 GHz grade
+figure, run r17                   850 MHz grade                1 GHz grade
 ================================= ============================ ============================
-setup at SS, ``func``             +218.4 ps                    +42.4 ps
-setup at SS, ``shift``            +641.1 ps                    +465.1 ps
-hold at SS, TT, FF                +35.1, +19.7, +10.5 ps       the same
+setup at SS, ``func``             +208.0 ps                    +32.0 ps
+setup at SS, ``shift``            +581.5 ps                    +405.5 ps
+hold at SS, TT, FF                +9.7, +3.6, +2.5 ps          the same
 power, sign-off workload          52.55 mW                     56.33 mW
-power split (see below)           34.45, 4.59, 9.05, 4.47 mW   36.03, 5.18, 10.18, 4.93 mW
-static IR drop, worst rail        0.66% (4.6 mV)               0.74% (5.2 mV)
-clk_ic insertion, SS (own report) 280.8 ps                     the same
-skew, SS (own report)             63.0 ps                      the same
-regions' mean arrivals, SS        within 1.5 ps                the same
+power split (see below)           34.44, 4.61, 9.04, 4.46 mW   36.02, 5.21, 10.17, 4.93 mW
+static IR drop, worst rail        0.60% (4.2 mV)               0.69% (4.8 mV)
+clk_ic insertion, SS (own report) 306.9 ps                     the same
+skew, SS (own report)             62.6 ps                      the same
+regions' mean arrivals, SS        within 2.7 ps                the same
 ================================= ============================ ============================
 
 The power split gives the SRAMs, the clock tree, the other sequential
@@ -182,13 +181,12 @@ cells and the combinational cells, in that order. The workload is the same
 number of transfers at each grade, so the 1 GHz
 figure is the higher power of a shorter run. The IR figures assume each
 SRAM at 2.5 mW, as the specification's limits set, and the top's own drop
-to the M9 pins adds to them. Both grades are signed off in release 2.1
-(run r16, a fresh build of commit 33f086e, with ``--release`` in both
-configurations). Release 2.0's 1 GHz grade was open on one bound of the
+to the M9 pins adds to them. Both grades are signed off in release 2.2
+(run r17, a fresh build of commit f772210). Release 2.0's 1 GHz grade was open on one bound of the
 testbench, counted in clk_ic cycles across a wait fixed in clk_aon edges
 (below); from 2.1 the testbench counts that wait in each clock's edges,
 and the block's cycles did not change. The figures in the table are run
-r16's, and equal run r13's.
+r17's.
 
 - The wait from ``wake_ack`` to the first SNP-out flit of a session is fixed
   in edges of each clock (interface specification, section Wake handshake):
@@ -376,10 +374,10 @@ are those of the scan shift simulation of the r08 final netlist.
 ========= ========== ================ ============= =====================================
 chain     clock      region           flops         ports
 ========= ========== ================ ============= =====================================
-0 to 3    clk_ic     bank 0 to bank 3 1,416 each    ``scan_in[3:0]``, ``scan_out[3:0]``
-4, 5, 6   clk_ic     north            960, 961, 961 ``scan_in[6:4]``, ``scan_out[6:4]``
+0 to 3    clk_ic     bank 0 to bank 3 1,417 each    ``scan_in[3:0]``, ``scan_out[3:0]``
+4, 5, 6   clk_ic     north            962, 962, 963 ``scan_in[6:4]``, ``scan_out[6:4]``
 7         clk_ic     ungated branch   673           ``scan_in[7]``, ``scan_out[7]``
-8         hclk       registers        163           ``scan_in[8]``, ``scan_out[8]``
+8         hclk       registers        198           ``scan_in[8]``, ``scan_out[8]``
 9         clk_aon    wake             45 (1.0: 36)  ``scan_in[9]``, ``scan_out[9]``
 ========= ========== ================ ============= =====================================
 

@@ -32,6 +32,7 @@ r13 2026-12-23 d037a65  GDS, sign-off      +0.042 0.000 +0.011 0        0   272.
 r14 2026-12-23 fca640b  sign-off (r13 DB)  +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 r15 2026-12-23 7d7308f  sign-off (r13 DB)  +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
 r16 2026-12-23 33f086e  GDS, sign-off      +0.042 0.000 +0.011 0        0   272.6x136.1 60,020 cells
+r17 2026-12-24 f772210  GDS, sign-off      +0.032 0.000 +0.002 0        0   272.6x136.1 59,672 cells
 === ========== ======== ================== ====== ===== ====== ======== === =========== ========================
 
 Records, one per run that decided something, beside this table:
@@ -88,3 +89,8 @@ Records, one per run that decided something, beside this table:
   after the locked copy took the corrected ``request_pulse`` bound:
   SIGNOFF PASS in both configurations and with --release in both, every
   figure equal to r13's, and the views with their check.
+- r17: release 2.2, six RTL faults of 2.1 mended and laid out again from a
+  fresh clone with an empty build: every check passed in both
+  configurations but the record (1,324 excepted endpoints against 1,320),
+  then SIGNOFF PASS in both with --record; hold at FF fell to +2.5 ps and
+  setup at 1.000 ns to +32.0 ps.

@@ -9,29 +9,33 @@ cluster up. It runs in ASAP7 as one flat block in the interconnect's
 always-on domain, at 850 MHz and, from release 2.0, at 1 GHz from the same
 macro.
 
-![Routed design, release 2.1, run r16](doc/images/routed.png)
+![Routed design, release 2.2, run r17](doc/images/routed.png)
 
-The picture is the routed layout of run r16, final stage (four bank
+The picture is the routed layout of run r17, final stage (four bank
 tiles along the south edge, the west macro of each mirrored, the north band
 under the pins, M8 and M9 hidden). It is written by `make doc-image`: `make
 final-image` from the flow's final database, reduced to 800 pixels wide by
-ImageMagick. Its pixels equal those of run r13's picture.
+ImageMagick.
 
-**Status: release 2.1 is declared at commit 33f086e, with both speed
-grades signed off.** Run r16 built it from a fresh clone with an empty
-`build/` by `make signoff` (1 h 54 min on 8 threads): SIGNOFF PASS at
-850 MHz (clk_ic at 1.176 ns) and at 1 GHz (1.000 ns), 29 checks each, and
-`signoff run ... --release` SIGNOFF PASS in both configurations, 29
-checks each. `make views` passed its check in the same clone. Release 2.1
-is release 2.0's RTL, constraints and flow, with the locked testbench's
-wake grant bound counted in each clock's edges (design review, row W1),
-and every figure of r16 equals run r13's. It replaces 2.0, whose 1 GHz
-grade was open; release 1.2 is still the 850 MHz release that integration
-already holds. Open: every SRAM figure rests on the macro's typical-only
-view, sign-off's DRC ran on 84 of 420 windows and its equivalence leaves
-1,213 points to random cycles, and the ECO stage's rounds after a
-detailed route have not run (What is closed and what is open). The
-figures below are run r16's.
+**Status: release 2.2 is declared at commit 65c61c6, with both speed grades
+signed off.** It mends six faults of release 2.1's RTL (section Release
+2.2), each with a directed test in CI, and its documents close the open
+points of 2.1's interface specification and integration notes. Run r17
+built its RTL (commit f772210, whose RTL, constraints, flow and sign-off
+files 65c61c6 keeps) from a fresh clone with an empty `build/` by `make
+signoff`. Both configurations passed every check but the record, which had
+1,320 excepted endpoints where the database now has 1,324, so each was run
+again with `--record`: SIGNOFF PASS at 850 MHz (clk_ic at 1.176 ns) and at
+1 GHz (1.000 ns), and `signoff run ... --release` gave SIGNOFF PASS at 1
+GHz (29 checks) and at 850 MHz (29), the second run there after the first
+was killed for want of memory. `make views` passed its check (39 items, the
+abstract equal to 1.1's table) in the same clone. Every own check passed.
+Open: an update stream beside a clear on every snoop reaches 497 per mille
+against the specification's full rate (as in 2.1), one new mutant survives
+every test, every SRAM figure rests on the macro's typical-only view,
+sign-off's DRC ran on 84 of 420 windows and its equivalence leaves 1,206 points
+to random cycles, and the ECO stage's rounds after a detailed route have
+not run (What is closed and what is open). The figures below are run r17's.
 
 ## Releases
 
@@ -42,8 +46,9 @@ figures below are run r16's.
 | 1.2 | 3ab08ea | r09 from a fresh clone, first built in r08 | 1.1's logic implemented again, hold-buffer recovery; the 850 MHz release |
 | 2.0 | d037a65 (records f424ce5) | r13 from a fresh clone (r12 built the same database up to detailed route); SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz (pending list), which 2.1 closes | 1 GHz speed grade of the same function, ports and outline, signed off at 1.176 ns only |
 | 2.1 | 33f086e | r16 from a fresh clone; SIGNOFF PASS at 850 MHz and at 1 GHz, and with `--release` in both | 2.0's design and database with the testbench's wake grant bound corrected; both grades signed off |
+| 2.2 | 65c61c6 (RTL f772210) | r17 from a fresh clone; SIGNOFF PASS at 850 MHz and at 1 GHz, with `--release` at 1 GHz and at 850 MHz | six RTL faults of 2.1 mended in a new layout, with directed tests; the same ports, pin order, outline and abstract |
 
-Releases 1.2, 2.0 and 2.1 are built from a clone at their commit with an
+Releases 1.2 to 2.2 are built from a clone at their commit with an
 empty `build/`, by `make signoff` and then `make views`, with the
 specification's lock beside it, where `signoff lock` looks for it. An
 older release is built again the same way from its own commit, beside the
@@ -58,46 +63,92 @@ from 2.1 that of commit 5dcfdbc:
 - 1.2 and 2.0: the lock that held 1.1's bench, as in runs r09 and r13;
   beside the current lock `signoff lock` fails at 3ab08ea and at d037a65
   on `tb/snp_tb_tests.svh` (run record r16).
-- 2.1: the current lock.
+- 2.1: the lock of its time, without the wide-macro derivative's limits;
+  beside the current lock `signoff lock` fails at 33f086e on
+  `signoff/merano_snp_wide.limits.toml` alone (checked in a clone).
+- 2.2: the current lock, which adds the derivative's limits.
 
-## Targets of releases 2.0 and 2.1
+## Targets of releases 2.0 to 2.2
 
 Release 2.0 replaces 1.2's cell and power targets and keeps every other
-target of 1.2 (plan, section Release 2.0), and 2.1 keeps 2.0's. Figures
-are run r16's (commit 33f086e, from a fresh clone), sign-off's where the
-target is a sign-off figure and the own checks' otherwise, and each
-equals run r13's (release 2.0); 1.2's are r08's.
+target of 1.2 (plan, section Release 2.0), and 2.1 and 2.2 keep 2.0's.
+Figures are run r17's (release 2.2, commit f772210, from a fresh clone),
+sign-off's where the target is a sign-off figure and the own checks'
+otherwise; 2.1's are run r16's and 1.2's r08's.
 
-| target | limit | 850 MHz grade (r16) | 1 GHz grade (r16) | 1.2 (r08) | status |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 29 checks; `--release` PASS, 29 | SIGNOFF PASS, 29 checks; `--release` PASS, 29 (r13 and r15: OPEN on the old bench bound) | PASS at 850 MHz | met in 2.1 |
-| setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +218.4 ps func, +641.1 ps shift | +42.4 ps func, +465.1 ps shift | +4.6, +650.7 ps | met |
-| hold, SS, TT and FF | >= 0 in both modes | +35.1, +19.7, +10.5 ps | the same | +27.0, +14.9, +5.9 ps | met |
-| SRAM read into C1, SS | >= +40 ps at 1.000 ns | +245.8 ps | +69.8 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
-| cells | <= 70,000, every RTL change named | 60,020 | the same database | 63,161 | met |
-| hold buffers | <= 2,000 | 725 | the same | 668 | met |
-| SLVT share of cells | <= 35% | 5.1% (3,045) | the same | 8.5% | met |
-| power, workload | <= 55 mW at 850 MHz, <= 65 mW at 1 GHz | 52.55 mW (SRAMs 34.45, clock 4.59, sequential 9.05, combinational 4.47) | 56.33 mW (36.03, 5.18, 10.18, 4.93) | 53.53 mW | met |
-| static IR drop per rail | <= 3% at the 1 GHz power | 0.66% | 0.74% | 0.56% | met |
-| clk_ic insertion, SS | <= 350 ps | 280.8 ps | the same | 292.7 ps | met |
-| skew within clk_ic, SS | <= 80 ps | 63.0 ps | the same | 61.7 ps | met |
-| regional gate clock pins, SS | within 30 ps | 19.0 ps | the same | 17.3 ps | met |
-| six regions' mean arrivals, SS | within 10 ps | 1.5 ps (r11: 12.5, r12: 15.2, r13: 1.5) | the same | 24.4 ps | met at the third attempt |
-| clock gating | >= 92% of clk_ic flops behind a gate | 92.6% (own gating share) | the same | 92.7% (r09) | met |
-| latency | 7 cycles | 7 cycles | 7 cycles | 7 | met |
-| throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | met |
-| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r16 views) | the same | equal (r09) | met |
-| clock slew at flop pins, TT | <= 60 ps (sign-off) | 37.1 ps | the same | 32.6 ps | met |
-| outline | fixed at RTL freeze | die 276.983 x 140.652 um | the same | the same | met |
-| routing layers | signals on M1 to M7, M8 and M9 for power | no signal or clock net above M7 (sign-off's routing check, top layer M7 in the locked limits, 5 of 5 items; the floorplan check holds the flow's routing layers to M7, in CI); supply on M8 straps and M9 pins (views check) | the same | the same checks passed (r09) | met |
-| size | about 50,000 placed instances | 60,020 cells and 8 macros, besides taps and fill | the same | 63,161 | over the estimate, see below |
+| target | limit | 850 MHz grade (r17) | 1 GHz grade (r17) | 2.1 (r16) | 1.2 (r08) | status |
+|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks and the record; `--release` PASS, 29 (second run; the first was killed for want of memory) | SIGNOFF PASS, 28 checks and the record; `--release` PASS, 29 | PASS in both, 29 checks, and with `--release` | PASS at 850 MHz | met in 2.2 |
+| setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +208.0 ps func, +581.5 ps shift | +32.0 ps func, +405.5 ps shift | +218.4, +641.1; +42.4, +465.1 ps | +4.6, +650.7 ps | met |
+| hold, SS, TT and FF | >= 0 in both modes | +9.7, +3.6, +2.5 ps | the same | +35.1, +19.7, +10.5 ps | +27.0, +14.9, +5.9 ps | met |
+| SRAM read into C1, SS | >= +40 ps at 1.000 ns | +286.8 ps | +110.8 ps | +245.8, +69.8 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
+| cells | <= 70,000, every RTL change named | 59,672 | the same database | 60,020 | 63,161 | met |
+| hold buffers | <= 2,000 | 726 | the same | 725 | 668 | met |
+| SLVT share of cells | <= 35% | 6.6% (3,936) | the same | 5.1% | 8.5% | met |
+| power, workload | <= 55 mW at 850 MHz, <= 65 mW at 1 GHz | 52.55 mW (SRAMs 34.44, clock 4.61, sequential 9.04, combinational 4.46) | 56.33 mW (36.02, 5.21, 10.17, 4.93) | 52.55, 56.33 mW | 53.53 mW | met |
+| static IR drop per rail | <= 3% at the 1 GHz power | 0.60% | 0.69% | 0.66%, 0.74% | 0.56% | met |
+| clk_ic insertion, SS | <= 350 ps | 306.9 ps | the same | 280.8 ps | 292.7 ps | met |
+| skew within clk_ic, SS | <= 80 ps | 62.6 ps | the same | 63.0 ps | 61.7 ps | met |
+| regional gate clock pins, SS | within 30 ps | 9.6 ps | the same | 19.0 ps | 17.3 ps | met |
+| six regions' mean arrivals, SS | within 10 ps | 2.7 ps (16.6 before the balance) | the same | 1.5 ps | 24.4 ps | met |
+| clock gating | >= 92% of clk_ic flops behind a gate | 92.6% (8,555 of 9,240, own gating share) | the same | 92.6% | 92.7% (r09) | met |
+| latency | 7 cycles | 7 cycles | 7 cycles | 7 | 7 | met |
+| throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | the same | met (the bench's workload; see the open list for a stream beside a clear on every snoop) |
+| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r17 views) | the same | equal (r16 views) | equal (r09) | met |
+| clock slew at flop pins | <= 60 ps (sign-off) | 27.2 ps | the same | 37.1 ps | 32.6 ps | met |
+| outline | fixed at RTL freeze | die 276.983 x 140.652 um | the same | the same | the same | met |
+| routing layers | signals on M1 to M7, M8 and M9 for power | signal wire on M2 to M7 (M7 639 um of 396,500), none on M8 or M9 (sign-off's routing figures; its routing check passed 5 of 5 with top layer M7); supply on M8 straps and M9 pins (views check) | the same | the same checks passed | the same checks passed (r09) | met |
+| size | about 50,000 placed instances | 59,672 cells and 8 macros, besides taps and fill | the same | 60,020 | 63,161 | over the estimate, see below |
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design
 placed 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan
-chains were stitched. Runs r13 and r16 end with 60,020 cells. The banks, not the
+chains were stitched. Runs r13 and r16 end with 60,020 cells, and r17 with
+59,672. The banks, not the
 queue, hold most of the logic, and no logic was added or removed to move
 the count.
+
+## Release 2.2
+
+Release 2.2 mends six faults of release 2.1's RTL in one new layout run
+(r17), with no change of ports, pin order, outline, clocks, constraints or
+flow. Each fault has a directed test beside the locked testbench that
+fails on a copy without its mend (`tests/cases/own/unmended_*.patch`) and
+passes at both periods (`make directed`, in CI). The interface
+specification gives each rule as built.
+
+| fault in 2.1 | mend | test | specification |
+|---|---|---|---|
+| `rst_ic_n` while the cluster owes more answers than it holds RSP-in credits: the session never ends and every later snoop for the cluster waits | the RSP-in session flag resets set, so a session open across the reset gets credits (up to four outstanding from the reset) until it is seen to end; a flit that finds the four places taken is dropped | `reset_session` | Wake handshake |
+| a clear kept waiting by snoops to its bank runs after a refill of its line and removes it | a clear that has waited 16 cycles is due and takes its bank ahead of the snoop and of updates; the drained state waits until no clear waits | `clear_wait` | Ordering at shared resources, Throughput, Wake handshake |
+| `wake_drained` high for one clk_aon period while the snoop in Q logs an invalidation taken with the older online state | that snoop counts in the drained state | `drained_race` | Wake handshake |
+| ECC_INJ ignores a write of 0 and a second nonzero write | ECC_INJ reads back the last write and INJ_PENDING shows it nonzero; a rewrite drops and raises the request again once clk_ic has taken it | `inj_rewrite` | Registers |
+| an update that does not write its way takes the armed mask at S1 | each update issued while the mask is armed is a candidate, and the bank takes the mask at C2 only if the update writes its way | `inj_no_write` | Registers |
+| `rst_ic_n` clears the snapshot words, and `hresetn` the injection mask, while the other side can still load them | neither has a reset; the mask changes only when a request starts, after clk_ic's acknowledge of the last one has fallen | `crossing_hold`, with an assertion on each crossing | Registers, and the crossing reasons in `signoff/merano_snp_common.toml` |
+
+The drained state now also waits while a clear waits or a snoop in Q may
+log an invalidation, so after a SharedClean hit offline `wake_drained`
+can rise later than in 2.1, by the clears' wait (each at most 16 cycles
+at the head of the clear FIFO before it is due). ECC_INJ is taken at C2,
+two cycles after S1. Nothing else moved a register's cycle at the ports.
+The crossing reasons in `signoff/merano_snp_common.toml` and two SDC
+comments name the new injection acknowledge (clk_ic to hclk, through the
+existing two-flop synchronizer). The reference model takes an injected
+mask only with an update that writes its way (`make model`: both Murphi
+models and 32 tests pass). Synthesis gives 60,577 cells (60,983 in 2.1),
+and placement 59,672 (60,020).
+
+`make directed` runs each case at 1.000 and 1.176 ns on the RTL and on its
+unmended copy: 12 of 12 pass and 6 of 6 copies fail with the message that
+names the fault (run record r17). The tests model the crossbar, the
+cluster port, the power controller and the AHB-Lite master from the
+specification, in `tests/cluster_cases`, `tests/register_cases` and the
+shared `tests/common`.
+
+The lock beside the checkout now also holds the locked limits of the
+wide-macro derivative (plan, section After release 2.1), so their copy
+`signoff/merano_snp_wide.limits.toml` is in `signoff/`. No configuration
+includes it yet, and the derivative is not started.
 
 ## Release 2.0
 
@@ -308,6 +359,13 @@ four-state check pass at 1.176 ns, and at 1.000 ns every bench run but
 the credits run passed with release 2.0's locked bench. With the bench of
 release 2.1 all of them pass at both periods (runs r14 and r16).
 
+For release 2.2 the RTL is frozen at commit f772210, and run r17 starts
+from it. Its six mends are named in section Release 2.2 and in run record
+r17. The bank pipeline's registers keep their cycles, so the Murphi models
+did not change; the reference model follows the injection rule, and `make
+model` passes. The bench (12 runs at both periods), coverage (100% of
+lines and branches), the four-state check and sign-off's equivalence pass.
+
 The outline stays the one fixed at the first freeze, from the netlist of
 36d2687 at 52% starting utilization and a 2:1 rectangle with the long side
 north. The floorplan takes it as given (`DIE_AREA`, `CORE_AREA`), so no
@@ -335,6 +393,12 @@ period, the abstract's outline and 481 pins equal to 1.1's table, and the
 check's own test rejected its four bad copies (two pins swapped in the
 LEF, for the check and for the comparison with 1.1, an edited arc in the
 TT model, and the 1 GHz `func` SDC at the 850 MHz period).
+Release 2.2's views, built by `make views -j3` from r17's database in its
+fresh clone (20 minutes, beside both `--release` runs), passed the same
+check with 39 items and the abstract equal to 1.1's table. Its self-test
+first failed: the bad copy of the TT model no longer changed the larger of
+upd_valid's two setup values, which are negative in these views. With the
+edit of commit 65c61c6 it rejected all four bad copies.
 Each Liberty view and each SPEF is written in an openroad session of its
 own at its corner, and the models leave the clock pin undriven, so the
 fast view carries no slow delay and no driver's delay on the clock. It also checks that the abstract keeps the outline and pins of
@@ -358,6 +422,39 @@ reset, time and feed the block.
 | clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r13` |
 
 ## What is closed and what is open
+
+Closed in release 2.2 (run r17):
+
+- Six faults of 2.1's RTL, mended in one new layout run, each with a
+  directed test at both periods that fails on a copy without its mend
+  (`make directed`, in CI) and its rule in the interface specification:
+  the session open across `rst_ic_n`, a clear kept waiting by snoops to its
+  bank, the drained state's race with a logging snoop, ECC_INJ rewrites,
+  the injection taken by an update that does not write its way, and the
+  snapshot and mask crossings under a reset alone.
+- The documents' open points: the clock limit of the resets, the session's
+  end and the drained state's latency, the replay queue's full rule and
+  default depth, the register details, the cluster port's isolation and
+  the scan flops outside the chains, and the targets rows for clock gating
+  and routing layers.
+- Release 2.2 from a fresh clone with an empty `build/` (r17): `make
+  signoff` passed every check in both configurations but the record (one
+  endpoint count), and each configuration run again with `--record` gave
+  SIGNOFF PASS. Every own check, both grades' worst-path tables (SRAM read
+  +110.8 ps at 1.000 ns against +40), the chain check with its bad copies,
+  the port fan-out self-test and the hold-buffer count (726) passed.
+  `signoff run ... --release` gave SIGNOFF PASS at 1 GHz (29 checks)
+  and at 850 MHz (29 checks, in a second run after the first was killed
+  for want of memory). `make views -j3` passed its check (39 items, the
+  abstract equal to 1.1's table) and, with the self-test's edit of
+  65c61c6, its self-test.
+- CI from a fresh clone beside the locked copy, with an empty HOME: at
+  946d881 12 passed, 0 failed (41 minutes on 4 threads, beside the
+  detailed route), and at 1e717d7, whose code 65c61c6 keeps but for the
+  views self-test's edit, which CI does not run, 12 passed, 0 failed (56
+  minutes on 4 threads, beside two sign-offs). The directed
+  tests add about 10 minutes, so CI now takes about twice its 20-minute
+  aim on 4 threads.
 
 Closed in release 2.1 (runs r14 to r16):
 
@@ -504,7 +601,21 @@ Open:
   says, and its equivalence of the RTL and the final netlist rests on
   random cycles for about 1,200 of its compare points.
 - The ECO stage's rounds after a detailed route have not run: no run since
-  1.0 left a hold miss for it.
+  1.0 left a hold miss for it. The stage (`flow/eco.tcl`, `make eco`) is
+  the general one for last timing misses, and no script or patch in the
+  tree is tied to an earlier layout.
+- An update stream of one every two cycles to one macro, beside snoops
+  that hit SharedClean offline in every cycle (so a clear for each), gets
+  497 per mille (8,153 of 8,192 updates in 16,384 cycles), against the
+  full rate that the specification gives (section Ordering at shared
+  resources, bullet Clear and update). Release 2.1's RTL gives the same
+  figure. The alternation between updates and clears changes only in
+  cycles in which both are ready, so with four or more clears waiting an
+  update wins only half its ready cycles. Counting the alternation on
+  every issued read-modify-write passed that test and the locked bench's
+  twelve runs in a copy, but it is not in this release. `make
+  update-rate-full` runs the test and fails, outside CI. With one such hit
+  in eight snoops the rate is kept (`make rmw-order`).
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
@@ -537,8 +648,9 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   of the bench's own models, and left the filter windows, the
   `cluster_live` window, the injection waits and the poll counts to
   reading and estimate (run record r14).
-- The reset-gating bench declares the top's ports as the locked bench
-  does (the `duplicates` tool finds the shared lines).
+- The directed tests' shared harness (`tests/common/harness.svh`)
+  declares the top's ports as the locked bench does, since the locked
+  bench cannot include it (the `duplicates` tool finds the shared lines).
 - Release 1.1 and 1.2 leave open, by their specification, whether an
   overlap of the three resets between 153.7 ns and 5 clk_aon periods is
   power-on, so the system must not give one outside power-on. That band is
@@ -551,15 +663,31 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 - The message model abstracts the edge counts of the clear (the 64-edge
   wait, the four-edge acknowledge hold, the loss input's timing) into
   orderings; the testbench covers them at the specified clock rates.
-- The one surviving mutant holds the north clock gate open (the enable pin of
-  the north gate stuck at 1). The rule for that enable is in the plan,
+- Sign-off's mutant check catches 26 of 30 over all modules (bar 26) and
+  every control mutant. Its draw changed with release 2.2's RTL, and three
+  new mutants get past the locked testbench. Own directed tests catch two
+  of them (`make rmw-order`, in CI): clears always ahead of updates
+  (mutant 3) fails the update stream beside sparse clears, and bank 0's
+  injection flag stuck at 1 (mutant 17) lets a clear take an armed mask.
+  The third, the alternation flag inverted (mutant 25), keeps updates
+  first, which meets the full-rate rule better than the RTL does (above),
+  so no test of that rule tells it from the RTL.
+- The `reset_session` test starts from a cluster that holds no RSP-in
+  credit at `rst_ic_n`, so the dropping of a flit that finds the four
+  places taken is not exercised, and no test resets `rst_ic_n` while
+  `wake_req` is high and `wake_ack` still low.
+- A write to ECC_INJ takes effect in clk_ic a few cycles later, so an
+  update in between can still take the earlier mask, as the
+  specification says. No test places an update in that window.
+- The fourth surviving mutant holds the north clock gate open (the enable
+  pin of the north gate stuck at 1). The rule for that enable is in the plan,
   section Clock plan, and no rule of the interface specification depends on
   it. Its enable is an OR of registers (from 2.0 the north enable register
   and the three ingress capture-valid registers) and covers every valid
   ingress, queue and operation in flight, so on each edge that the gate skips the control
   registers behind it would reload their own value, and their data
   registers are loaded again before any valid uses them. The effect is clock
-  power only, so no port-level check sees it (29 of 30 caught, bar 26). With
+  power only, so no port-level check sees it. With
   every output compared against the unchanged RTL on every clock edge of
   the twelve bench runs, the mutant differed only in the flit data of RSP
   out and SNP out before the first flit after power-up, and only from
@@ -598,7 +726,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | the grades check, the reset-gating test, the wake grant bound's copies, every bench run at both periods in Verilator, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
+| `make ci` | the grades check, the reset-gating test, the directed tests of release 2.2's mends and of the read-modify-write order, the wake grant bound's copies, every bench run at both periods in Verilator, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
 | `make bench` | `signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
@@ -615,6 +743,9 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make grant-bound` | the bench's credits run in Verilator at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
 | `make bench-periods` | every run of the bench in Verilator at both periods on the RTL |
 | `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
+| `make directed` | the six directed tests of release 2.2's mends at both periods, and each on a copy without its mend, which must fail |
+| `make rmw-order` | the update stream beside sparse clears and the clear that must leave an armed mask, at both periods, and the two mutant copies that must fail |
+| `make update-rate-full` | the update stream beside a clear on every snoop, a listed miss (497 per mille), outside CI |
 | `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
 | `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
@@ -631,7 +762,10 @@ about 67 minutes (the final stage with the balance 4) and the sign-off of
 both grades with the own checks 30 more; `make views -j3` took 10 minutes
 beside the `--release` run. In r16, from a fresh clone, `make signoff`
 took 1 h 54 min with a peak of 24.2 GB: the stages 78 minutes (detailed
-route 40), and the sign-off of both grades with the own checks 36.
+route 40), and the sign-off of both grades with the own checks 36. In r17,
+with CI and the directed tests beside it, the second start of `make
+signoff` took 3 h 24 min (detailed route 69 minutes) with a peak of
+24.3 GB.
 
 ## Layout of the repository
 
@@ -648,4 +782,7 @@ route 40), and the sign-off of both grades with the own checks 36.
 | `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
 | `tests/reset_gating/` | the directed test of the gated port outputs after `rst_ic_n` asserts |
+| `tests/cluster_cases/`, `tests/register_cases/` | the directed tests of release 2.2's mends, with a cluster port, power controller, crossbar and AHB-Lite master written from the specification |
+| `tests/rmw_order/` | the directed tests of the read-modify-write order between updates and clears |
+| `tests/common/` | the directed tests' shared harness: clocks, ports and the block's instance, AHB-Lite master, bring-up steps, and the run scripts' common part |
 | `tests/bench_copy/` | the testbench in Verilator, on the RTL or on a patched copy of it |
