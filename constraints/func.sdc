@@ -120,7 +120,7 @@ set_output_delay {*}$clk_aon_outside -min 0 [get_ports {scan_out[9]}]
 
 # wake_ack and cluster_live
 set async_inputs [get_ports {wake_ack cluster_live}]
-set async_capture [get_cells {u_wake_aon.u_ack_sync.meta_q* u_wake_ic.u_live_sync.meta_q* u_regs.u_status_sync.meta_q*}]
+set async_capture [get_cells {u_wake_aon.u_ack_sync.meta_q* u_wake_ic.u_ack_sync.meta_q* u_wake_ic.u_live_sync.meta_q* u_regs.u_status_sync.meta_q*}]
 
 # These pins have no clock and are sampled only by synchronizer first stages.
 set_max_delay $clk_ic_period -ignore_clock_latency -from $async_inputs -to $async_capture

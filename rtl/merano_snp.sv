@@ -225,6 +225,7 @@ module merano_snp #(
   logic                 online;
   logic                 send_ok;
   logic                 session_end;
+  logic                 session_kept;
   logic                 wake_event;
   logic                 req_ic;
   logic                 drained_ic;
@@ -587,6 +588,7 @@ module merano_snp #(
     .init_done     (init_done),
     .send_ok       (send_ok),
     .session_end   (session_end),
+    .session_kept  (session_kept),
     .answer_slot   (answer_slot),
     .answer_valid  (answer_valid),
     .answer_fields (answer_fields),
@@ -612,6 +614,7 @@ module merano_snp #(
     .any_queued       (any_queued),
     .inval_idle       (inval_idle),
     .cluster_live     (cluster_live),
+    .wake_ack         (wake_ack),
     .granted_aon      (granted_aon),
     .session_idle_aon (session_idle_aon),
     .shadow_lost_aon  (shadow_lost_aon),
@@ -622,6 +625,7 @@ module merano_snp #(
     .online           (online),
     .send_ok          (send_ok),
     .session_end      (session_end),
+    .session_kept     (session_kept),
     .wake_event       (wake_event)
   );
 

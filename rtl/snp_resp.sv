@@ -11,6 +11,7 @@ module snp_resp #(
   input  logic        init_done,
   input  logic        send_ok,
   input  logic        session_end,
+  input  logic        session_kept,
 
   // OWN RESPONSES FROM Q
   input  logic        answer_slot,
@@ -68,12 +69,8 @@ module snp_resp #(
     capture_flit_q <= rsp_in_flit;
   end
 
-  // A flit that finds every place taken is dropped. Only credits that the
-  // cluster kept across rst_ic_n can bring one.
-  logic in_full;
-
   assign absorb     = capture_valid_q && (capture_flit_q[10:4] == PROXY_NID);
-  assign in_push    = capture_valid_q && !absorb && !in_full;
+  assign in_push    = capture_valid_q && !absorb;
   assign inval_done = absorb;
 
   // ARBITRATION
@@ -103,7 +100,6 @@ module snp_resp #(
 
   assign own_stored  = |own_valid_q;
   assign in_stored   = |in_valid_q;
-  assign in_full     = &in_valid_q;
   assign credit_ok   = credits_q != 4'd0;
   assign own_request = own_stored || answer_slot;
   assign grant_own   = credit_ok && own_request && (!in_stored || !prefer_in_q);
@@ -233,13 +229,20 @@ module snp_resp #(
   end
 
   // RSP-IN CREDITS
-  // Credits go out only while the block sees a session open, from the first
-  // send_ok until session_end, because credits sent before the cluster opens
-  // its session are lost. The session flag resets set, so that a session open
-  // across rst_ic_n gets credits for the answers it still owes and can end.
-  // SNP out waits until every free place has been offered once, so that the
-  // cluster holds credits for its answers before it takes a snoop.
+  // Credits go out only while the block sees a session open, because credits
+  // sent before the cluster opens its session are lost. A session opens at
+  // the first send_ok, or after rst_ic_n at the synchronized wake_ack of the
+  // session that the reset found open or pending, and ends at session_end.
+  // The count of credits that the cluster holds has no reset, and runs
+  // while rst_ic_n is asserted, so that after the reset the block grants
+  // only the places that the cluster does not hold. It counts each credit
+  // as rsp_in_lcrdv carried it at the edge, sampled like the cluster does,
+  // so a pulse that the reset cuts is not counted, and it counts off every
+  // flit on RSP in, the lost ones too. SNP out waits until every free place
+  // has been offered once, so that the cluster holds credits for its
+  // answers before it takes a snoop.
   logic [2:0] outstanding_q;
+  logic       credit_seen_q;
   logic       credit_q;
   logic       session_q;
   logic       primed_q;
@@ -249,7 +252,7 @@ module snp_resp #(
   logic [2:0] outstanding_used;
 
   always_comb begin
-    held = outstanding_q + 3'(capture_valid_q);
+    held = outstanding_q + 3'(credit_seen_q) + 3'(credit_q) + 3'(capture_valid_q);
     for (int slot = 0; slot < IN_DEPTH; slot++) begin
       held = held + 3'(in_valid_q[slot]);
     end
@@ -258,24 +261,27 @@ module snp_resp #(
   assign grant_credit = init_done && session_q && !session_end && (held < 3'd4);
 
   // Both counts are ready before rsp_in_flitv, which only picks one.
-  assign outstanding_kept = outstanding_q + 3'(grant_credit);
-  assign outstanding_used = outstanding_kept - 3'(outstanding_q != 3'd0);
+  assign outstanding_kept = outstanding_q + 3'(credit_seen_q);
+  assign outstanding_used = outstanding_kept - 3'(outstanding_kept != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding_q <= '0;
-      credit_q      <= 1'b0;
-      session_q     <= 1'b1;
-      primed_q      <= 1'b0;
+      credit_q  <= 1'b0;
+      session_q <= 1'b0;
+      primed_q  <= 1'b0;
     end else begin
       credit_q  <= grant_credit;
-      session_q <= (session_q || send_ok) && !session_end;
+      session_q <= (session_q || send_ok || session_kept) && !session_end;
       primed_q  <= (primed_q || (session_q && (held == 3'd4))) && !session_end;
-      if (session_end) begin
-        outstanding_q <= '0;
-      end else begin
-        outstanding_q <= rsp_in_flitv ? outstanding_used : outstanding_kept;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_seen_q <= rsp_in_lcrdv;
+    if (session_end) begin
+      outstanding_q <= '0;
+    end else begin
+      outstanding_q <= rsp_in_flitv ? outstanding_used : outstanding_kept;
     end
   end
 

@@ -197,13 +197,15 @@ module snp_sched (
   assign update_issue = rmw_issue && !pick_clear;
   assign clear_issue  = rmw_issue && pick_clear;
 
+  // The turn passes at every issued read-modify-write, so a clear that takes
+  // a cycle in which the update's macro is busy has used the clears' turn.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       update_waited_q <= 1'b0;
       prefer_clear_q  <= 1'b0;
     end else begin
       update_waited_q <= update_valid && !update_issue;
-      if (update_ready && clear_ready && rmw_issue) begin
+      if (rmw_issue) begin
         prefer_clear_q <= !pick_clear;
       end
     end

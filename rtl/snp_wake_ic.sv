@@ -9,6 +9,7 @@ module snp_wake_ic (
   input  logic inval_idle,         // no logged invalidation queued or outstanding
 
   input  logic cluster_live,       // port, asynchronous
+  input  logic wake_ack,           // port, asynchronous
   input  logic granted_aon,        // asynchronous
   input  logic session_idle_aon,   // asynchronous
   input  logic shadow_lost_aon,    // asynchronous
@@ -20,11 +21,13 @@ module snp_wake_ic (
   output logic online,
   output logic send_ok,            // granted and still requested: SNP out may send
   output logic session_end,        // session over: cluster-link credits are void
+  output logic session_kept,       // the wake_ack of a session the reset found or left pending
   output logic wake_event          // one cycle at each rise of req_ic
 );
 
   // SYNCHRONIZERS
   logic live;
+  logic ack;
   logic granted;
   logic session_idle;
   logic shadow_lost;
@@ -35,6 +38,13 @@ module snp_wake_ic (
     .rst_n (rst_n),
     .d     (cluster_live),
     .q     (live)
+  );
+
+  snp_sync u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (wake_ack),
+    .q     (ack)
   );
 
   snp_sync u_granted_sync (
@@ -67,8 +77,10 @@ module snp_wake_ic (
 
   // REQUEST
   // After reset the request and the drained state wait for an idle session.
-  // A session open across rst_ic_n has unknown credits, and an own
-  // invalidation sent before the reset may still sit in the cluster.
+  // A session open across rst_ic_n has lost its SNP-out credits, and an own
+  // invalidation sent before the reset may still sit in the cluster. Until
+  // then the synchronized wake_ack marks the session that the reset found
+  // open or pending, in which snp_resp grants RSP-in credits.
   logic allowed_q;
   logic req_q;
   logic req_next;
@@ -122,6 +134,7 @@ module snp_wake_ic (
   assign online       = live;
   assign send_ok      = send_ok_q;
   assign session_end  = session_idle;
+  assign session_kept = ack && !allowed_q;
   assign wake_event   = wake_event_q;
 
 endmodule

@@ -19,7 +19,7 @@ output_pct = [0, 20]
 [[crossing]]
 scheme = "synchroniser"
 from = ["wake_ack", "cluster_live"]
-to = ["u_wake_aon.u_ack_sync.meta_q", "u_wake_ic.u_live_sync.meta_q", "u_regs.u_status_sync.meta_q"]
+to = ["u_wake_aon.u_ack_sync.meta_q", "u_wake_ic.u_ack_sync.meta_q", "u_wake_ic.u_live_sync.meta_q", "u_regs.u_status_sync.meta_q"]
 reason = "power-controller inputs with no clock of ours, sampled by two-flop synchronizers in every domain that reads them"
 
 [[crossing]]
