@@ -228,7 +228,7 @@ bench-periods:
 # without its mend (tests/cases/own/unmended_CASE.patch), with the message
 # that names the fault. The cases run three at a time.
 DIRECTED_WORK  = build/own/directed
-DIRECTED_CASES = reset_session clear_wait drained_race inj_rewrite inj_no_write crossing_hold
+DIRECTED_CASES = reset_session clear_wait drained_race inj_rewrite inj_no_write crossing_hold reset_credits session_credits
 
 SUITE_reset_session = cluster_cases
 SUITE_clear_wait    = cluster_cases
@@ -236,6 +236,8 @@ SUITE_drained_race  = cluster_cases
 SUITE_inj_rewrite   = register_cases
 SUITE_inj_no_write  = register_cases
 SUITE_crossing_hold = register_cases
+SUITE_reset_credits   = cluster_cases
+SUITE_session_credits = cluster_cases
 
 UNMENDED_reset_session = session open across rst_ic_n never ended
 UNMENDED_clear_wait    = SnpShared to the refilled line was answered by the block with the cluster online
@@ -243,6 +245,8 @@ UNMENDED_drained_race  = wake_drained rose before the logged invalidation was an
 UNMENDED_inj_rewrite   = ECC_INJ after writes of 00000010 and 00000000 reads 00000010, expected 00000000
 UNMENDED_inj_no_write  = ECC_INJ after an upgrade of the way whose tag does not match reads 00000000, expected 00000008
 UNMENDED_crossing_hold = snapshot words changed before hclk took them (.*), and injection mask changed while clk_ic could load it
+UNMENDED_reset_credits   = the cluster held [5-8] RSP-in credits, more than the 4 places of RSP in
+UNMENDED_session_credits = RSP-in credit granted outside a session: rsp_in_lcrdv high
 
 .PHONY: directed $(DIRECTED_CASES:%=directed-%)
 
@@ -260,23 +264,34 @@ $(DIRECTED_CASES:%=directed-%): directed-%:
 	  test $$status -eq 1 && grep -q '^RESULT $* FAIL .*$(UNMENDED_$*)' $(DIRECTED_WORK)/$*_unmended.log
 
 # READ-MODIFY-WRITE ORDER
-# Directed tests for three mutants that the locked testbench lets through.
-# update_rate_sparse and clear_inject pass at both periods on the RTL, and
-# each fails on its mutant copy. update-rate-full runs the update stream
-# against a clear on every snoop, which the RTL misses (497 per mille), so
-# it stays out of CI.
+# Directed tests of the read-modify-write slot that the locked testbench
+# does not make. update_rate runs the update stream of one bank 0 macro
+# beside a clear on every offline snoop, update_rate_sparse the same with one
+# hit in eight snoops, and clear_inject a clear with an armed injection mask.
+# Each passes at both periods on the RTL and fails on its copies: update_rate
+# on the scheduler whose turn passes only when both are ready and on the
+# mutant with the turn inverted, the others on a mutant that the locked
+# testbench lets through.
 RMW_WORK = build/own/rmw_order
 
-.PHONY: rmw-order update-rate-full
+.PHONY: rmw-order
 
 rmw-order:
 	mkdir -p $(RMW_WORK)
-	for case in update_rate_sparse clear_inject; do \
+	for case in update_rate update_rate_sparse clear_inject; do \
 	  for period in 1.0 1.176; do \
 	    tests/rmw_order/run.sh --case $$case --period-ns $$period --work $(RMW_WORK)/$${case}_$$period || exit 1; \
 	  done; \
 	done
-	@echo "rmw-order: the mutant copies must fail"
+	@echo "rmw-order: the unmended and mutant copies must fail"
+	tests/rmw_order/run.sh --case update_rate --patch tests/cases/own/unmended_update_rate.patch \
+	  --work $(RMW_WORK)/unmended_update_rate > $(RMW_WORK)/unmended_update_rate.log 2>&1; status=$$?; \
+	  tail -n 1 $(RMW_WORK)/unmended_update_rate.log; \
+	  test $$status -eq 1 && grep -q '^RESULT update_rate FAIL .*update stream starved' $(RMW_WORK)/unmended_update_rate.log
+	tests/rmw_order/run.sh --case update_rate --patch tests/cases/own/mutant_prefer_inverted.patch \
+	  --work $(RMW_WORK)/mutant_prefer_inverted > $(RMW_WORK)/mutant_prefer_inverted.log 2>&1; status=$$?; \
+	  tail -n 1 $(RMW_WORK)/mutant_prefer_inverted.log; \
+	  test $$status -eq 1 && grep -q '^RESULT update_rate FAIL .*update stream starved' $(RMW_WORK)/mutant_prefer_inverted.log
 	tests/rmw_order/run.sh --case update_rate_sparse --patch tests/cases/own/mutant_clear_backlog.patch \
 	  --work $(RMW_WORK)/mutant_clear_backlog > $(RMW_WORK)/mutant_clear_backlog.log 2>&1; status=$$?; \
 	  tail -n 1 $(RMW_WORK)/mutant_clear_backlog.log; \
@@ -285,11 +300,6 @@ rmw-order:
 	  --work $(RMW_WORK)/mutant_inject_stuck > $(RMW_WORK)/mutant_inject_stuck.log 2>&1; status=$$?; \
 	  tail -n 1 $(RMW_WORK)/mutant_inject_stuck.log; \
 	  test $$status -eq 1 && grep -q '^RESULT clear_inject FAIL .*a clear took the armed mask' $(RMW_WORK)/mutant_inject_stuck.log
-
-update-rate-full:
-	mkdir -p $(RMW_WORK)
-	tests/rmw_order/run.sh --case update_rate --period-ns 1.176 --work $(RMW_WORK)/update_rate_1.176
-	tests/rmw_order/run.sh --case update_rate --period-ns 1.0 --work $(RMW_WORK)/update_rate_1.0
 
 # SPEED GRADES
 # The 1 GHz grade's design file and configuration must differ from the

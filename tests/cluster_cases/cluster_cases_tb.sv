@@ -15,6 +15,8 @@ module cluster_cases_tb #(
   localparam int          ANSWER_DELAY_MIN  = 4;
   localparam int          ANSWER_DELAY_MAX  = 8;
   localparam int          RESPONSE_CREDITS  = 15;
+  localparam int          RSP_IN_PLACES     = 4;
+  localparam longint      NEVER             = 64'h7fff_ffff_ffff_ffff;
   localparam int          EVENT_LIMIT       = 20_000;  // clk_ic cycles for any awaited event
   localparam real         AON_PERIOD_NS     = 52.083;
 
@@ -22,7 +24,8 @@ module cluster_cases_tb #(
   `include "ahb_master.svh"
 
   // VERDICT
-  bit finished = 1'b0;
+  bit    finished    = 1'b0;
+  string trial_label = "";
 
   function automatic void fail(string reason);
     if (!finished) $display("CLUSTER_CASES FAIL %s", reason);
@@ -114,6 +117,7 @@ module cluster_cases_tb #(
   logic [95:0] held_flit [$];
   longint      held_due  [$];
   int          answers_sent         = 0;
+  bit          answers_held         = 1'b0;  // answers wait until the sequence sets their due cycle
 
   always @(posedge clk_ic) begin
     logic [95:0] flit;
@@ -185,9 +189,13 @@ module cluster_cases_tb #(
       cluster_snoop_credits--;
       held_flit.push_back(snp_out_flit);
       held_due.push_back(cycle + ANSWER_DELAY_MIN + below(ANSWER_DELAY_MAX - ANSWER_DELAY_MIN + 1));
+      if (answers_held) held_due[held_due.size() - 1] = NEVER;
     end
     // Credits granted outside a session are dropped
     if (rsp_in_lcrdv && session_open) cluster_response_credits++;
+    if (cluster_response_credits > RSP_IN_PLACES)
+      fail($sformatf("the cluster held %0d RSP-in credits, more than the %0d places of RSP in, at clk_ic cycle %0d of session %0d%s",
+                     cluster_response_credits, RSP_IN_PLACES, cycle, session_index, trial_label == "" ? "" : {", ", trial_label}));
 
     rsp_in_flitv <= 1'b0;
     if (session_open && held_flit.size() > 0 && held_due[0] <= cycle && cluster_response_credits > 0) begin
@@ -217,8 +225,11 @@ module cluster_cases_tb #(
   int     pc_state       = PC_ASLEEP;
   int     pc_timer       = 0;
   real    ack_fell_at    = 0.0;
+  longint aon_edges      = 0;
+  longint pc_ack_edge    = 0;     // wake_ack rises no earlier than this clk_aon edge
 
   always @(posedge clk_aon) begin
+    aon_edges++;
     case (pc_state)
       PC_ASLEEP: begin
         if (wake_req) begin
@@ -230,7 +241,7 @@ module cluster_cases_tb #(
       PC_POWERING: begin
         if (pc_timer > 0) begin
           pc_timer--;
-        end else begin
+        end else if (aon_edges >= pc_ack_edge) begin
           session_open             = 1'b1;
           session_index++;
           cluster_snoop_credits    = 0;
@@ -278,7 +289,6 @@ module cluster_cases_tb #(
   bit          watch_inval_seen = 1'b0;
   logic [7:0]  watch_inval_txn  = '0;
   bit          watch_inval_taken = 1'b0;
-  string       trial_label      = "";
 
   always @(posedge clk_ic) begin
     logic [55:0] flit;
@@ -319,6 +329,82 @@ module cluster_cases_tb #(
 
   always @(posedge wake_drained) begin
     if (window_open) fail($sformatf("wake_drained rose before the logged invalidation was answered, %s", trial_label));
+  end
+
+  // ANSWERS ACROSS RST_IC_N
+  // A flit on RSP in that the block samples while rst_ic_n is asserted, or
+  // at the first two clk_ic edges after the release, is lost. Every later
+  // answer must reach RSP out unchanged and in the order sent. Answers that
+  // the block held when rst_ic_n asserted are lost with it.
+  bit          check_answers  = 1'b0;
+  int          release_edges  = 0;      // clk_ic edges since the release of rst_ic_n
+  logic [55:0] answer_due [$];
+  int          answers_lost   = 0;
+  int          answers_edge_3 = 0;      // accepted at the third edge after a release
+
+  always @(posedge clk_ic) begin
+    if (!rst_ic_n) begin
+      release_edges = 0;
+    end else if (release_edges < 1000) begin
+      release_edges++;
+    end
+
+    if (check_answers && rsp_in_flitv && rsp_in_flit[10:4] != PROXY_NID) begin
+      if (!rst_ic_n || release_edges <= 2) begin
+        answers_lost++;
+      end else begin
+        answer_due.push_back(rsp_in_flit);
+        if (release_edges == 3) answers_edge_3++;
+      end
+    end
+
+    if (check_answers && rsp_out_flitv && rsp_out_flit[46:39] != 8'h00) begin
+      if (answer_due.size() == 0)
+        fail($sformatf("answer %014h on RSP out that the cluster did not send after the reset, %s", rsp_out_flit, trial_label));
+      else if (rsp_out_flit != answer_due[0])
+        fail($sformatf("answer to TxnID %02h reached RSP out as %014h, expected %014h (TxnID %02h), %s",
+                       rsp_out_flit[25:18], rsp_out_flit, answer_due[0], answer_due[0][25:18], trial_label));
+      else
+        void'(answer_due.pop_front());
+    end
+  end
+
+  always @(negedge rst_ic_n) answer_due.delete();
+
+  // SESSION WINDOW
+  // RSP-in credits may go out while wake_ack is high, and after it falls
+  // until clk_ic has seen the session end. The block sees the fall at the
+  // third clk_aon edge after it, or the fourth where a synchronizer resolves
+  // late, and a credit granted on the second clk_ic edge after that is
+  // sampled on the third.
+  localparam int SEEN_AON_EDGES = 4;
+  localparam int LAST_IC_EDGE   = 3;
+
+  bit  check_window   = 1'b0;
+  int  aon_since_fall = SEEN_AON_EDGES;
+  int  ic_since_seen  = LAST_IC_EDGE + 1;
+  real fall_seen_at   = 0.0;
+
+  always @(negedge wake_ack) begin
+    aon_since_fall = 0;
+    ic_since_seen  = 0;
+  end
+
+  always @(posedge clk_aon) begin
+    if (aon_since_fall < SEEN_AON_EDGES) begin
+      aon_since_fall++;
+      if (aon_since_fall == SEEN_AON_EDGES) fall_seen_at = $realtime;
+    end
+  end
+
+  always @(posedge clk_ic) begin
+    real now;
+    now = $realtime;
+    if (aon_since_fall == SEEN_AON_EDGES && ic_since_seen <= LAST_IC_EDGE && now > fall_seen_at) ic_since_seen++;
+    if (check_window && rsp_in_lcrdv && !wake_ack && aon_since_fall == SEEN_AON_EDGES && ic_since_seen > LAST_IC_EDGE)
+      fail($sformatf("RSP-in credit granted outside a session: rsp_in_lcrdv high at clk_ic cycle %0d with wake_ack low%s, %s",
+                     cycle, session_index == 0 ? " and no session since power-on" : $sformatf(" after session %0d ended", session_index),
+                     trial_label));
   end
 
   // COMMON STEPS
@@ -696,6 +782,326 @@ module cluster_cases_tb #(
                    race_trials, DELAY_FIRST, DELAY_LAST, race_offline));
   endtask
 
+  // RST_IC_N AT A RANDOM POINT OF THE CYCLE
+  // The caller stands on a falling edge of clk_ic. Both ends of the pulse
+  // keep EDGE_MARGIN_NS from every rising edge, so that the bench and the
+  // block agree on the first edge that sees each. Edges are numbered from
+  // the last rising edge: first_edge is the first that samples rst_ic_n low
+  // and last_edge the last one before the release.
+  localparam real RESET_NS       = 50.0;
+  localparam real EDGE_MARGIN_NS = 0.02;
+
+  function automatic bit clear_of_edges(real from_edge);
+    real phase;
+    phase = from_edge - period_ns * $floor(from_edge / period_ns);
+    return phase >= EDGE_MARGIN_NS && phase <= period_ns - EDGE_MARGIN_NS;
+  endfunction
+
+  task automatic choose_reset_point(output real delay, output int first_edge, output int last_edge);
+    do delay = period_ns * below(1000) / 1000.0;
+    while (!clear_of_edges(period_ns / 2.0 + delay) || !clear_of_edges(period_ns / 2.0 + delay + RESET_NS));
+    first_edge = int'($floor((period_ns / 2.0 + delay) / period_ns)) + 1;
+    last_edge  = int'($floor((period_ns / 2.0 + delay + RESET_NS) / period_ns));
+  endtask
+
+  task automatic pulse_rst_ic(input real delay, output longint aon_at_assertion);
+    #(delay);
+    rst_ic_n         = 1'b0;
+    aon_at_assertion = aon_edges;
+    #(RESET_NS);
+    rst_ic_n = 1'b1;
+  endtask
+
+  task automatic wait_block_ready(input string after);
+    for (int waited = 0; !block_ready; waited++) begin
+      if (waited > INIT_CYCLES + 64) fail($sformatf("no SNP-in credit after %s, %s", after, trial_label));
+      @(posedge clk_ic);
+    end
+  endtask
+
+  // Snoops sent once the reset is over must be answered by the cluster in a
+  // session later than the one that the reset found.
+  task automatic serve_snoops(input logic [7:0] first_txn, input int count, input int after_session);
+    int answered;
+
+    for (int index = 0; index < count; index++) begin
+      snoop_tx.push_back(snoop_flit(SNP_SHARED, NEW_SOURCE, first_txn + 8'(index), {24'(random32()), 10'(random32())}));
+    end
+    for (int waited = 0; ; waited++) begin
+      answered = 0;
+      for (int index = 0; index < count; index++) begin
+        answered += passed_cycle.exists(key(NEW_SOURCE, first_txn + 8'(index)));
+      end
+      if (answered == count) break;
+      if (waited > EVENT_LIMIT)
+        fail($sformatf("snoops sent after rst_ic_n not answered: %0d of %0d on RSP out, %s", answered, count, trial_label));
+      @(posedge clk_ic);
+    end
+    for (int index = 0; index < count; index++) begin
+      if (forward_session[key(NEW_SOURCE, first_txn + 8'(index))] <= after_session)
+        fail($sformatf("a snoop sent after rst_ic_n was forwarded in session %0d, which was open or pending at the reset, %s",
+                       forward_session[key(NEW_SOURCE, first_txn + 8'(index))], trial_label));
+    end
+  endtask
+
+  // RESET_CREDITS
+  // The cluster holds all four RSP-in credits and owes ten answers when
+  // rst_ic_n asserts alone. The answers on those four credits are sent at
+  // planned points: IN_RESET while rst_ic_n is asserted, 1 to 4 at that
+  // edge after the release, LATE with the rest, ANSWER_WAIT cycles after the
+  // end of initialization. RSP out gets no credit for a while after the
+  // reset, so the answers fill the four places.
+  localparam int TRIAL_SNOOPS     = 10;
+  localparam int ANSWER_WAIT      = 20;
+  localparam int RSP_OUT_WAIT_MIN = 200;
+  localparam int RSP_OUT_WAIT_MAX = 400;
+  localparam int CREDIT_TRIALS    = 8;
+  localparam int LATER_SNOOPS     = 4;
+  localparam int IN_RESET         = 0;
+  localparam int LATE             = 5;
+  localparam int PLANNED_TRIALS   = 5;
+  localparam int PLANS [PLANNED_TRIALS][RSP_IN_PLACES] = '{
+    '{LATE, LATE, LATE, LATE},
+    '{LATE, LATE, LATE, LATE},
+    '{IN_RESET, IN_RESET, 1, 2},
+    '{IN_RESET, 2, 3, LATE},
+    '{1, 3, 4, LATE}
+  };
+
+  int answers_after_reset = 0;
+
+  // Later trials draw each point at random. The cluster answers in order,
+  // so the points are sorted.
+  task automatic plan_answers(input int trial, output int plan [$]);
+    plan = {};
+    for (int index = 0; index < RSP_IN_PLACES; index++) begin
+      plan.push_back(trial < PLANNED_TRIALS ? PLANS[trial][index] : below(LATE + 1));
+    end
+    plan.sort();
+  endtask
+
+  function automatic string plan_text(input int plan [$]);
+    plan_text = "";
+    for (int index = 0; index < plan.size(); index++) begin
+      plan_text = {plan_text, index == 0 ? "" : " ",
+                   plan[index] == IN_RESET ? "reset" : (plan[index] == LATE ? "late" : $sformatf("edge%0d", plan[index]))};
+    end
+  endfunction
+
+  task automatic reset_credits_trial(input int trial);
+    int     plan [$];
+    real    delay;
+    int     first_edge;
+    int     last_edge;
+    int     reset_edge;
+    longint base;
+    longint init_end;
+    longint aon_at_reset;
+    int     out_wait;
+    int     sent_before;
+    int     session_at_reset;
+
+    plan_answers(trial, plan);
+    trial_label = $sformatf("trial %0d, held credits answer %s", trial, plan_text(plan));
+
+    // Ten snoops forwarded, four credits held, no answer ready
+    answers_held    = 1'b1;
+    response_budget = -1;
+    for (int index = 0; index < TRIAL_SNOOPS; index++) begin
+      snoop_tx.push_back(snoop_flit(SNP_SHARED, OLD_SOURCE, 8'(16 * trial + index), {24'(random32()), 10'(random32())}));
+    end
+    for (int waited = 0; !(wake_ack && held_flit.size() == TRIAL_SNOOPS && cluster_response_credits == RSP_IN_PLACES); waited++) begin
+      if (waited > EVENT_LIMIT)
+        fail($sformatf("setup: the cluster holds %0d snoops and %0d RSP-in credits, expected %0d and %0d, %s",
+                       held_flit.size(), cluster_response_credits, TRIAL_SNOOPS, RSP_IN_PLACES, trial_label));
+      @(posedge clk_ic);
+    end
+    ic_cycles(below(30));
+
+    // rst_ic_n alone, with the planned answers placed around it
+    response_budget     = 0;
+    session_at_reset    = session_index;
+    reset_session_index = session_index;
+    reset_snoops        = 0;
+    watch_reset_session = 1'b1;
+    sent_before         = answers_sent;
+    @(negedge clk_ic);
+    choose_reset_point(delay, first_edge, last_edge);
+    base       = cycle;
+    reset_edge = (first_edge > 2 ? first_edge : 2) + below(8);
+    for (int index = 0; index < RSP_IN_PLACES; index++) begin
+      if (plan[index] == IN_RESET) held_due[index] = base + reset_edge - 1;
+      else if (plan[index] != LATE) held_due[index] = base + last_edge + plan[index] - 1;
+    end
+    pulse_rst_ic(delay, aon_at_reset);
+    answers_held = 1'b0;
+
+    // Answers ready after initialization, RSP out credits later still
+    wait_block_ready("rst_ic_n");
+    init_end = cycle;
+    for (int index = 0; index < held_due.size(); index++) begin
+      if (held_due[index] == NEVER) held_due[index] = init_end + ANSWER_WAIT;
+    end
+    out_wait = RSP_OUT_WAIT_MIN + below(RSP_OUT_WAIT_MAX - RSP_OUT_WAIT_MIN + 1);
+    trial_label = $sformatf("%s, RSP out credits %0d cycles after initialization", trial_label, out_wait);
+    ic_cycles(out_wait);
+    response_budget = -1;
+
+    // The session open at the reset ends, with no snoop sent in it
+    for (int waited = 0; wake_ack; waited++) begin
+      if (waited > EVENT_LIMIT)
+        fail($sformatf("session open across rst_ic_n never ended: wake_ack high %0d cycles after RSP out got credits, %0d answers unsent, %0d RSP-in credits held, %s",
+                       waited, held_flit.size(), cluster_response_credits, trial_label));
+      @(posedge clk_ic);
+    end
+    watch_reset_session = 1'b0;
+    if (reset_snoops != 0)
+      fail($sformatf("%0d snoops sent in the session open across rst_ic_n, %s", reset_snoops, trial_label));
+
+    // Every answer sent from the third edge after the release reaches RSP out
+    for (int waited = 0; answer_due.size() > 0; waited++) begin
+      if (waited > 200)
+        fail($sformatf("answer to TxnID %02h sent after the reset never reached RSP out (%0d missing), %s",
+                       answer_due[0][25:18], answer_due.size(), trial_label));
+      @(posedge clk_ic);
+    end
+    answers_after_reset += answers_sent - sent_before;
+
+    serve_snoops(8'(16 * trial), LATER_SNOOPS, session_at_reset);
+    $display("TRIAL %s: session %0d ended, later snoops served in session %0d",
+             trial_label, session_at_reset, session_index);
+    power_down();
+  endtask
+
+  task automatic run_reset_credits();
+    check_answers = 1'b1;
+    power_on();
+    for (int trial = 0; trial < CREDIT_TRIALS; trial++) begin
+      reset_credits_trial(trial);
+    end
+    pass($sformatf("%0d trials at random reset points, %0d answers sent across the resets, %0d lost at a reset, %0d taken at the third edge after the release, the rest on RSP out in order, every session open at a reset ended",
+                   CREDIT_TRIALS, answers_after_reset, answers_lost, answers_edge_3));
+  endtask
+
+  // SESSION_CREDITS
+  // Power-on with rst_aon_n released after rst_ic_n, then rst_ic_n alone
+  // while wake_req is high and wake_ack has not risen. The power controller
+  // raises wake_ack ACK_EDGES_MIN to ACK_EDGES_MAX clk_aon edges after the
+  // reset asserts, so initialization is over before it.
+  localparam int PENDING_TRIALS = 4;
+  localparam int PENDING_SNOOPS = 3;
+  localparam int ACK_EDGES_MIN  = 12;
+  localparam int ACK_EDGES_MAX  = 20;
+
+  int credits_taken  = 0;    // RSP-in credits that the cluster counted
+  int since_ack_rose = -1;   // clk_ic edges since wake_ack rose
+  int first_credit   = -1;   // the edge of those that first sampled rsp_in_lcrdv high
+
+  always @(posedge wake_ack) begin
+    since_ack_rose = 0;
+    first_credit   = -1;
+  end
+
+  always @(posedge clk_ic) begin
+    if (since_ack_rose >= 0 && since_ack_rose < 1000) since_ack_rose++;
+    if (rsp_in_lcrdv && first_credit < 0) first_credit = since_ack_rose;
+    if (rsp_in_lcrdv && session_open) credits_taken++;
+  end
+
+  task automatic power_on_late_aon(input real aon_delay);
+    #400;
+    hresetn  = 1'b1;
+    rst_ic_n = 1'b1;
+    #(aon_delay);
+    rst_aon_n = 1'b1;
+    wait_block_ready("power-on");
+  endtask
+
+  task automatic pending_session_trial(input int trial);
+    int     ack_edges;
+    int     pending_index;
+    int     taken_before;
+    real    delay;
+    int     first_edge;
+    int     last_edge;
+    longint aon_at_reset;
+
+    ack_edges   = ACK_EDGES_MIN + below(ACK_EDGES_MAX - ACK_EDGES_MIN + 1);
+    trial_label = $sformatf("pending trial %0d, wake_ack %0d clk_aon edges after rst_ic_n asserts", trial, ack_edges);
+
+    // Snoops raise wake_req, and the power controller holds wake_ack
+    pc_ack_edge = NEVER;
+    for (int index = 0; index < PENDING_SNOOPS; index++) begin
+      snoop_tx.push_back(snoop_flit(SNP_SHARED, OLD_SOURCE, 8'(16 * trial + index), {24'(random32()), 10'(random32())}));
+    end
+    for (int waited = 0; !(wake_req && pc_state == PC_POWERING); waited++) begin
+      if (waited > EVENT_LIMIT) fail($sformatf("setup: wake_req did not rise, %s", trial_label));
+      @(posedge clk_ic);
+    end
+    repeat (below(4)) @(posedge clk_aon);
+
+    // rst_ic_n alone, and wake_ack ack_edges clk_aon edges after it asserts
+    pending_index       = session_index + 1;
+    reset_session_index = pending_index;
+    reset_snoops        = 0;
+    watch_reset_session = 1'b1;
+    @(negedge clk_ic);
+    choose_reset_point(delay, first_edge, last_edge);
+    pulse_rst_ic(delay, aon_at_reset);
+    pc_ack_edge = aon_at_reset + ack_edges;
+
+    for (int waited = 0; !wake_ack; waited++) begin
+      if (waited > EVENT_LIMIT) fail($sformatf("setup: wake_ack did not rise, %s", trial_label));
+      @(posedge clk_ic);
+    end
+    taken_before = credits_taken;
+    pc_ack_edge  = 0;
+
+    // The first credit is driven from the fourth clk_ic edge after the rise,
+    // or the fifth where the synchronizer resolves late, so the cluster
+    // samples it at the fifth or sixth.
+    for (int waited = 0; first_credit < 0 && waited < 20; waited++) @(posedge clk_ic);
+    if (first_credit != 5 && first_credit != 6)
+      fail($sformatf("first RSP-in credit of the session pending across rst_ic_n sampled at clk_ic edge %0d after wake_ack rose, expected the fifth or sixth, %s",
+                     first_credit, trial_label));
+
+    // The pending session must end
+    for (int waited = 0; wake_ack; waited++) begin
+      if (waited > EVENT_LIMIT)
+        fail($sformatf("session pending across rst_ic_n never ended: wake_ack high %0d cycles, %0d RSP-in credits held, %s",
+                       waited, cluster_response_credits, trial_label));
+      @(posedge clk_ic);
+    end
+    watch_reset_session = 1'b0;
+    if (reset_snoops != 0)
+      fail($sformatf("%0d snoops sent in the session pending across rst_ic_n, %s", reset_snoops, trial_label));
+    $display("TRIAL %s: session %0d took %0d RSP-in credits, the first at clk_ic edge %0d after wake_ack rose, and ended",
+             trial_label, pending_index, credits_taken - taken_before, first_credit);
+    power_down();
+
+    serve_snoops(8'(16 * trial), LATER_SNOOPS, pending_index);
+    power_down();
+  endtask
+
+  task automatic run_session_credits();
+    real aon_delay;
+
+    check_window  = 1'b1;
+    check_answers = 1'b1;
+    aon_delay     = AON_PERIOD_NS * (2 + below(4)) + AON_PERIOD_NS * below(1000) / 1000.0;
+    trial_label   = $sformatf("power-on with rst_aon_n released %.1f ns after rst_ic_n", aon_delay);
+    power_on_late_aon(aon_delay);
+    serve_snoops(8'hf0, LATER_SNOOPS, 0);
+    $display("TRIAL %s: snoops served in session %0d", trial_label, session_index);
+    power_down();
+
+    for (int trial = 0; trial < PENDING_TRIALS; trial++) begin
+      pending_session_trial(trial);
+    end
+    pass($sformatf("power-on with rst_aon_n %.1f ns late and %0d resets with the wake pending, %0d sessions, no RSP-in credit outside a session",
+                   aon_delay, PENDING_TRIALS, session_index));
+  endtask
+
   // SEQUENCE
   initial begin
     string case_name;
@@ -708,10 +1114,12 @@ module cluster_cases_tb #(
     if (!$value$plusargs("case=%s", case_name)) fail("no +case given");
 
     case (case_name)
-      "reset_session": run_reset_session();
-      "clear_wait":    run_clear_wait();
-      "drained_race":  run_drained_race();
-      default:         fail($sformatf("unknown case %s", case_name));
+      "reset_session":   run_reset_session();
+      "clear_wait":      run_clear_wait();
+      "drained_race":    run_drained_race();
+      "reset_credits":   run_reset_credits();
+      "session_credits": run_session_credits();
+      default:           fail($sformatf("unknown case %s", case_name));
     endcase
   end
 

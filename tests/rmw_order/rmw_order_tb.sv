@@ -8,6 +8,9 @@ module rmw_order_tb;
   localparam int         POOL_LINES        = 3072;     // SharedClean lines in banks 1 to 3
   localparam int         WARM_CYCLES       = 2048;
   localparam int         WINDOW            = 16384;
+  localparam int         WAITING_WINDOW    = 8192;
+  localparam int         WAITING_ROW       = 37;       // row of the one bank 0 set that the waiting stream fills
+  localparam int         START_LOSS        = 4;        // updates the waiting stream may miss while its window opens
   localparam int         MIN_CLEARS        = 200;      // logged invalidations the window must replay
   localparam int         SPARSE_MIN_CLEARS = 120;      // the same with one hit in eight snoops
 
@@ -54,13 +57,14 @@ module rmw_order_tb;
   // CYCLE COUNT AND WINDOW
   // Every clk_ic process reads the count before the edge updates it, so
   // they all agree on which edges fall inside the window.
-  longint cycle       = 0;
-  longint window_from = -1;
+  longint cycle         = 0;
+  longint window_from   = -1;
+  int     window_length = WINDOW;
 
   always @(posedge clk_ic) cycle <= cycle + 1;
 
   function automatic bit in_window();
-    return window_from >= 0 && cycle >= window_from && cycle < window_from + WINDOW;
+    return window_from >= 0 && cycle >= window_from && cycle < window_from + window_length;
   endfunction
 
   // POWER CONTROLLER
@@ -208,10 +212,12 @@ module rmw_order_tb;
 
   // UPDATE SOURCE
   // The next update is offered update_gap cycles after the last acceptance,
-  // never sooner, so a refused cycle is not made up later.
+  // never sooner, so a refused cycle is not made up later. With a gap of 1
+  // an update always waits on the port.
   logic [47:0] update_queue [$];
   int          update_gap     = 1;
   logic        update_stream  = 1'b0;
+  int          stream_row     = -1;      // -1 walks the rows of bank 0
   int          stream_next    = 0;
   longint      last_accept    = -8;
   int          window_updates = 0;
@@ -229,10 +235,14 @@ module rmw_order_tb;
       if (update_queue.size() > 0) begin
         upd_valid <= 1'b1;
         upd_data  <= update_queue.pop_front();
-      end else if (update_stream) begin
+      end else if (update_stream && stream_row < 0) begin
         upd_valid <= 1'b1;
         upd_data  <= fill_of(line_of({8'(stream_next % 256), 2'd0}, 24'ha00000 + 24'(stream_next)),
                              (stream_next / 256) % 4, UNIQUE);
+        stream_next++;
+      end else if (update_stream) begin
+        upd_valid <= 1'b1;
+        upd_data  <= fill_of(line_of({8'(stream_row), 2'd0}, 24'ha00000 + 24'(stream_next)), stream_next % 4, UNIQUE);
         stream_next++;
       end
     end
@@ -288,21 +298,54 @@ module rmw_order_tb;
   // The clears of the offline SharedClean hits in banks 1 to 3 compete with
   // a fill stream of bank 0, macro 0 for the scheduler's read-modify-write
   // slot. One macro gives the stream no slack, so a slot it loses is never
-  // made up.
-  task automatic run_update_rate(int every, int min_clears);
-    int permille;
+  // made up. The full case first keeps a fill of one set always waiting on
+  // the port, from the end of the pool fill on, and then paces the fills
+  // over the rows of the macro.
+  task automatic open_window(longint from, int length);
+    window_updates = 0;
+    window_refused = 0;
+    replayed       = 0;
+    wakes          = 0;
+    window_length  = length;
+    window_from    = from;
+  endtask
+
+  task automatic run_update_rate(int every, int min_clears, bit waiting);
+    int    permille;
+    string waiting_figures;
 
     phase = "pool fill";
     for (int index = 0; index < POOL_LINES; index++) update_queue.push_back(fill_of(pool_line(index), pool_way(index), SHARED_CLEAN));
     wait_updates_done(4 * POOL_LINES);
     ic_cycles(64);
 
-    phase = "warm-up";
+    hit_every  = every;
+    snoop_mode = SNOOP_STREAM;
+
+    if (waiting) begin
+      phase         = "waiting stream";
+      update_gap    = 1;
+      stream_row    = WAITING_ROW;
+      update_stream = 1'b1;
+      open_window(cycle + 1, WAITING_WINDOW);
+      wait (cycle >= window_from + WAITING_WINDOW);
+      if (replayed < min_clears * WAITING_WINDOW / WINDOW)
+        fail($sformatf("only %0d logged invalidations replayed beside the waiting stream, at least %0d needed",
+                       replayed, min_clears * WAITING_WINDOW / WINDOW));
+      if (window_updates < WAITING_WINDOW / 2 - START_LOSS)
+        fail($sformatf("update stream starved: %0d updates accepted over %0d cycles with one always waiting, at least %0d expected (%0d clears)",
+                       window_updates, WAITING_WINDOW, WAITING_WINDOW / 2 - START_LOSS, replayed));
+      waiting_figures = $sformatf("; waiting stream %0d updates over %0d cycles (%0d clears, %0d wakes)",
+                                  window_updates, WAITING_WINDOW, replayed, wakes);
+      update_stream = 1'b0;
+      wait (!upd_valid);
+    end
+
+    phase         = "warm-up";
     update_gap    = 2;
-    hit_every     = every;
+    stream_row    = -1;
     update_stream = 1'b1;
-    snoop_mode    = SNOOP_STREAM;
-    window_from   = cycle + WARM_CYCLES;
+    open_window(cycle + WARM_CYCLES, WINDOW);
     wait (cycle >= window_from);
 
     phase = "measurement";
@@ -317,8 +360,8 @@ module rmw_order_tb;
     if (permille != 500)
       fail($sformatf("update stream starved: %0d per mille over %0d cycles (%0d of %0d accepted, %0d cycles refused, %0d clears)",
                      permille, WINDOW, window_updates, WINDOW / 2, window_refused, replayed));
-    figures = $sformatf("%0d per mille over %0d cycles (%0d of %0d accepted, %0d cycles refused, %0d clears, %0d wakes)",
-                      permille, WINDOW, window_updates, WINDOW / 2, window_refused, replayed, wakes);
+    figures = $sformatf("%0d per mille over %0d cycles (%0d of %0d accepted, %0d cycles refused, %0d clears, %0d wakes)%s",
+                      permille, WINDOW, window_updates, WINDOW / 2, window_refused, replayed, wakes, waiting_figures);
   endtask
 
   // CLEAR AND INJECTION
@@ -395,8 +438,8 @@ module rmw_order_tb;
     boot();
     if (failure == "") begin
       case (case_name)
-        "update_rate":        run_update_rate(1, MIN_CLEARS);
-        "update_rate_sparse": run_update_rate(8, SPARSE_MIN_CLEARS);
+        "update_rate":        run_update_rate(1, MIN_CLEARS, 1'b1);
+        "update_rate_sparse": run_update_rate(8, SPARSE_MIN_CLEARS, 1'b0);
         "clear_inject": run_clear_inject();
         default:        fail($sformatf("unknown case '%s'", case_name));
       endcase
