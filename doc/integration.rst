@@ -69,7 +69,11 @@ Cluster snoop port
 - The cluster links (SNP out and RSP in) live for one link session, which is
   one four-phase cycle of the wake handshake. Each session starts with zero
   credits on both links, and both ends drop every credit when it ends. The
-  cluster grants SNP-out credits only while ``wake_ack`` is high.
+  cluster grants SNP-out credits only while ``wake_ack`` is high, and the
+  block grants RSP-in credits only while it sees ``wake_ack`` high.
+- A session can outlast ``rst_ic_n``. The cluster keeps the RSP-in credits
+  that it holds, and the block grants it no more than its four places less
+  those.
 - The snoop port must answer every snoop it has accepted before the power
   controller lowers ``wake_ack``.
 - A SnpMakeInvalid with SrcID ``PROXY_NID`` is answered on RSP in with TgtID
@@ -273,10 +277,12 @@ reset alone   effect seen at the top
 ``rst_ic_n``  The shadow, queue, counters and log are lost. Credits and
               ``upd_ready`` return 256 cycles after the release.
               ``SHADOW_LOST`` is set and filtering stays off until software
-              recovers as above. A cluster session open at the reset gets
-              RSP-in credits again, so that the cluster can answer what it
-              owes and the power controller can end it, and later snoops
-              go out in a new session.
+              recovers as above. A cluster session open at the reset keeps
+              the RSP-in credits that the cluster holds, and from the end of
+              initialization the block grants the rest of its four places,
+              so that the cluster can answer what it owes and the power
+              controller can end the session. Later snoops go out in a new
+              session.
 ``hresetn``   The registers are cleared, so filtering turns off. An AHB
               transfer in progress is dropped. Counters are kept.
 ``rst_aon_n`` The handshake restarts with ``wake_req`` and ``wake_drained``

@@ -216,7 +216,8 @@ RSP in       4 flits in the block         up to 4 credits outstanding, per sessi
 The crossbar links (SNP in, RSP out) are reset with ``rst_ic_n``, on both
 sides. The cluster links (SNP out, RSP in) live for one link session, which is
 one four-phase cycle of the wake handshake (below). The cluster grants
-SNP-out credits only while ``wake_ack`` is high. At the end of a session both
+SNP-out credits only while ``wake_ack`` is high, and the block grants RSP-in
+credits only while it sees a session open. At the end of a session both
 ends drop every credit on both cluster links.
 
 The block grants no SNP-in credit and holds ``upd_ready`` low until the store
@@ -330,12 +331,24 @@ is queued. After ``rst_ic_n`` the request stays low until clk_ic, after the
 release, sees that ``wake_req`` and ``wake_ack`` were both low at the latest
 clk_aon edge. A session that was open at the reset, or requested before it
 and granted after it, therefore runs to its end first. In that session the
-block sends no snoop, and it grants RSP-in credits as in any session, from
-the end of initialization and up to four outstanding counted from the
-reset, so that the cluster can answer every snoop it accepted and the power
-controller can end the session. The cluster may still hold credits of
-before the reset, so a flit on RSP in that finds all four places taken is
-lost, like those at the reset.
+block sends no snoop. It grants RSP-in credits while it sees ``wake_ack``
+high, through a synchronizer of its own in clk_ic, from the end of
+initialization, so that the cluster can answer every snoop it accepted and
+the power controller can end the session. After a reset that finds
+``wake_req`` high and ``wake_ack`` still low, the first such credit is on
+``rsp_in_lcrdv`` at the fourth clk_ic edge after ``wake_ack`` rises (the
+fifth where the synchronizer resolves late), or at the end of
+initialization if that is later. No RSP-in credit is granted while no
+session is open, at power-on included.
+
+The block's count of the RSP-in credits that the cluster holds is kept
+across ``rst_ic_n``. It takes a credit at each clk_ic edge at which
+``rsp_in_lcrdv`` is high, so a credit pulse that the reset cuts is not
+counted, and gives one back for every flit on RSP in, including those lost
+while ``rst_ic_n`` is asserted and at the first two edges after the
+release. The block grants up to four outstanding by that count, so after
+the reset it grants only the places that the cluster does not hold, and
+no flit on RSP in finds all four places taken.
 
 The wake is granted while ``wake_req`` and the synchronized ``wake_ack`` are
 both high. The grant reaches clk_ic through a synchronizer and is also gated
@@ -578,7 +591,10 @@ the store: from the third clk_ic edge after the release of ``rst_ic_n``,
 flits on RSP in (sent on credits of the old session) are accepted and passed
 to RSP out as usual. Flits that arrive while ``rst_ic_n`` is asserted, or at
 the first two clk_ic edges after its release, are lost with the transactions
-that the reset ends.
+that the reset ends, and their credits count as returned. A session that the
+reset finds open keeps the RSP-in credits that the cluster holds. From the
+end of initialization the block grants the rest of its four places in that
+session, and no more (`Wake handshake`_).
 
 At power-on all three resets are asserted together, and the clock rule above
 holds for clk_ic and hclk as for clk_aon. SHADOW_LOST is set, so boot
@@ -747,8 +763,13 @@ After a power-on, LOSS_SEQ reaches Gray 0001 at the third clk_aon edge
 after the release of ``rst_aon_n``, or the fourth where a sampler resolves
 late. A STATUS read before hclk has seen that step may show any value, so
 step 1 of the procedure above waits for CLEAR_BUSY to read 0, which happens
-64 hclk edges after the release of ``hresetn``. Where ``rst_aon_n`` is released later than
-``hresetn``, the retry of step 4 catches a value read before the step.
+64 hclk edges after the release of ``hresetn``, or 64 hclk edges after hclk
+sees the acknowledge low if that is later. clk_aon lowers the acknowledge at
+the fifth clk_aon edge after the release of ``rst_aon_n``, and not before the
+third after hclk's first edge in ``hresetn`` (one later where a synchronizer
+resolves late). The acknowledge therefore falls after LOSS_SEQ has taken
+its step, also where ``rst_aon_n`` is released later than ``hresetn``, and
+the read that finds CLEAR_BUSY 0 shows Gray 0001.
 
 In four-state simulation the samplers, the filter and LOSS_SEQ start
 unknown. Under a power-on held from the first clk_aon edge, the samplers are
