@@ -11,7 +11,7 @@ the rules below.
 
 Figures in these notes come from run r08, the first implementation of
 release 1.2, and each one names its source, except in the section Speed
-grades, which gives run r17's figures of release 2.2's database. Release 1.2 has the logic of
+grades, which gives run r18's figures of release 2.3's database. Release 1.2 has the logic of
 release 1.1, with the power-on change of the wake unit in the RTL, laid out
 again with far fewer hold buffers. Its pins, outline and ports are those of
 1.1. Release 1.1's figures are in its run records (runs r04 and r06).
@@ -162,22 +162,22 @@ scan, chains 0 to 7       a fifth      905.8 (235.2 out) 765 (200 out)
 ========================= ============ ================= ===============
 
 AHB, the scan chains of ``hclk`` and ``clk_aon`` and the ``shift`` mode are
-the same at both grades. The grade's figures, from run r17 (release 2.2),
+the same at both grades. The grade's figures, from run r18 (release 2.3),
 are in this section. The rest of these notes gives release 1.2's unless it says
 otherwise.
 
 ================================= ============================ ============================
-figure, run r17                   850 MHz grade                1 GHz grade
+figure, run r18                   850 MHz grade                1 GHz grade
 ================================= ============================ ============================
-setup at SS, ``func``             +208.0 ps                    +32.0 ps
-setup at SS, ``shift``            +581.5 ps                    +405.5 ps
-hold at SS, TT, FF                +9.7, +3.6, +2.5 ps          the same
-power, sign-off workload          52.55 mW                     56.33 mW
-power split (see below)           34.44, 4.61, 9.04, 4.46 mW   36.02, 5.21, 10.17, 4.93 mW
-static IR drop, worst rail        0.60% (4.2 mV)               0.69% (4.8 mV)
-clk_ic insertion, SS (own report) 306.9 ps                     the same
-skew, SS (own report)             62.6 ps                      the same
-regions' mean arrivals, SS        within 2.7 ps                the same
+setup at SS, ``func``             +214.5 ps                    +38.5 ps
+setup at SS, ``shift``            +579.5 ps                    +403.5 ps
+hold at SS, TT, FF                +25.6, +14.4, +4.4 ps        the same
+power, sign-off workload          52.49 mW                     56.26 mW
+power split (see below)           34.44, 4.58, 9.03, 4.44 mW   36.02, 5.17, 10.16, 4.90 mW
+static IR drop, worst rail        0.59% (4.2 mV)               0.68% (4.8 mV)
+clk_ic insertion, SS (own report) 287.4 ps                     the same
+skew, SS (own report)             59.9 ps                      the same
+regions' mean arrivals, SS        within 1.1 ps                the same
 ================================= ============================ ============================
 
 The power split gives the SRAMs, the clock tree, the other sequential
@@ -185,12 +185,12 @@ cells and the combinational cells, in that order. The workload is the same
 number of transfers at each grade, so the 1 GHz
 figure is the higher power of a shorter run. The IR figures assume each
 SRAM at 2.5 mW, as the specification's limits set, and the top's own drop
-to the M9 pins adds to them. Both grades are signed off in release 2.2
-(run r17, a fresh build of commit f772210). Release 2.0's 1 GHz grade was open on one bound of the
+to the M9 pins adds to them. Both grades are signed off in release 2.3
+(run r18, a fresh build of commit 52c799e). Release 2.0's 1 GHz grade was open on one bound of the
 testbench, counted in clk_ic cycles across a wait fixed in clk_aon edges
 (below); from 2.1 the testbench counts that wait in each clock's edges,
 and the block's cycles did not change. The figures in the table are run
-r17's.
+r18's.
 
 - The wait from ``wake_ack`` to the first SNP-out flit of a session is fixed
   in edges of each clock (interface specification, section Wake handshake):
@@ -375,14 +375,14 @@ Scan
 In ``shift`` mode ``scan_en`` is high, every clock gate is forced open, and
 each clock shifts at 100 MHz on its own pin. The ten chains stay inside one
 clock and one clock region each, so no chain needs a lockup latch. Lengths
-are those of the scan shift simulation of the r08 final netlist.
+are those of the scan shift simulation of the r18 final netlist.
 
 ========= ========== ================ ============= =====================================
 chain     clock      region           flops         ports
 ========= ========== ================ ============= =====================================
 0 to 3    clk_ic     bank 0 to bank 3 1,417 each    ``scan_in[3:0]``, ``scan_out[3:0]``
 4, 5, 6   clk_ic     north            962, 962, 963 ``scan_in[6:4]``, ``scan_out[6:4]``
-7         clk_ic     ungated branch   673           ``scan_in[7]``, ``scan_out[7]``
+7         clk_ic     ungated branch   676           ``scan_in[7]``, ``scan_out[7]``
 8         hclk       registers        198           ``scan_in[8]``, ``scan_out[8]``
 9         clk_aon    wake             45 (1.0: 36)  ``scan_in[9]``, ``scan_out[9]``
 ========= ========== ================ ============= =====================================

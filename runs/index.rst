@@ -94,3 +94,8 @@ Records, one per run that decided something, beside this table:
   configurations but the record (1,324 excepted endpoints against 1,320),
   then SIGNOFF PASS in both with --record; hold at FF fell to +2.5 ps and
   setup at 1.000 ns to +32.0 ps.
+- r18: release 2.3, two RTL faults of 2.2 mended (RSP-in credits across
+  rst_ic_n and outside a session, the update rate beside clears) and laid
+  out again from a fresh clone with an empty build: SIGNOFF PASS in both
+  configurations with --record, and with --release; setup +214.5 and
+  +38.5 ps, hold +4.4 ps at FF.

@@ -9,33 +9,31 @@ cluster up. It runs in ASAP7 as one flat block in the interconnect's
 always-on domain, at 850 MHz and, from release 2.0, at 1 GHz from the same
 macro.
 
-![Routed design, release 2.2, run r17](doc/images/routed.png)
+![Routed design, release 2.3, run r18](doc/images/routed.png)
 
-The picture is the routed layout of run r17, final stage (four bank
+The picture is the routed layout of run r18, final stage (four bank
 tiles along the south edge, the west macro of each mirrored, the north band
 under the pins, M8 and M9 hidden). It is written by `make doc-image`: `make
 final-image` from the flow's final database, reduced to 800 pixels wide by
 ImageMagick.
 
-**Status: release 2.2 is declared at commit 65c61c6, with both speed grades
-signed off.** It mends six faults of release 2.1's RTL (section Release
-2.2), each with a directed test in CI, and its documents close the open
-points of 2.1's interface specification and integration notes. Run r17
-built its RTL (commit f772210, whose RTL, constraints, flow and sign-off
-files 65c61c6 keeps) from a fresh clone with an empty `build/` by `make
-signoff`. Both configurations passed every check but the record, which had
-1,320 excepted endpoints where the database now has 1,324, so each was run
-again with `--record`: SIGNOFF PASS at 850 MHz (clk_ic at 1.176 ns) and at
-1 GHz (1.000 ns), and `signoff run ... --release` gave SIGNOFF PASS at 1
-GHz (29 checks) and at 850 MHz (29), the second run there after the first
-was killed for want of memory. `make views` passed its check (39 items, the
-abstract equal to 1.1's table) in the same clone. Every own check passed.
-Open: an update stream beside a clear on every snoop reaches 497 per mille
-against the specification's full rate (as in 2.1), one new mutant survives
-every test, every SRAM figure rests on the macro's typical-only view,
-sign-off's DRC ran on 84 of 420 windows and its equivalence leaves 1,206 points
-to random cycles, and the ECO stage's rounds after a detailed route have
-not run (What is closed and what is open). The figures below are run r17's.
+**Status: release 2.3 is declared at commit e5d0db8, with both speed grades
+signed off.** It mends two faults of release 2.2's RTL (section Release
+2.3): the RSP-in credits of a session left open by `rst_ic_n`, and of no
+session at all, and the rate of an update stream beside clears. Each has a
+directed test in CI. Run r18 built its RTL (commit 52c799e, whose RTL,
+constraints, flow and sign-off files e5d0db8 keeps) from a fresh clone with
+an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS at
+850 MHz (clk_ic at 1.176 ns) and at 1 GHz (1.000 ns), 28 checks each with
+the record written, and `signoff run ... --release` gave SIGNOFF PASS at
+850 MHz (29 checks) and at 1 GHz (29 checks). `make views -j3` passed its
+check (39 items, the abstract equal to 1.1's table) and its self-test in
+the same clone. Every own check passed. Open: every SRAM figure rests on
+the macro's typical-only view, sign-off's DRC ran on 84 of 420 windows and
+its equivalence leaves 1,212 points to random cycles, the ECO stage's
+rounds after a detailed route have not run, and the north gate's mutant
+gets past every test (What is closed and what is open). The figures below
+are run r18's.
 
 ## Releases
 
@@ -47,8 +45,9 @@ not run (What is closed and what is open). The figures below are run r17's.
 | 2.0 | d037a65 (records f424ce5) | r13 from a fresh clone (r12 built the same database up to detailed route); SIGNOFF PASS at 850 MHz, SIGNOFF OPEN at 1 GHz (pending list), which 2.1 closes | 1 GHz speed grade of the same function, ports and outline, signed off at 1.176 ns only |
 | 2.1 | 33f086e | r16 from a fresh clone; SIGNOFF PASS at 850 MHz and at 1 GHz, and with `--release` in both | 2.0's design and database with the testbench's wake grant bound corrected; both grades signed off |
 | 2.2 | 65c61c6 (RTL f772210) | r17 from a fresh clone; SIGNOFF PASS at 850 MHz and at 1 GHz, with `--release` at 1 GHz and at 850 MHz | six RTL faults of 2.1 mended in a new layout, with directed tests; the same ports, pin order, outline and abstract |
+| 2.3 | e5d0db8 (RTL 52c799e) | r18 from a fresh clone; SIGNOFF PASS at 850 MHz and at 1 GHz with the record, with `--release` at 850 MHz and at 1 GHz | two RTL faults of 2.2 mended in a new layout, with directed tests; the same ports, pin order, outline and abstract |
 
-Releases 1.2 to 2.2 are built from a clone at their commit with an
+Releases 1.2 to 2.3 are built from a clone at their commit with an
 empty `build/`, by `make signoff` and then `make views`, with the
 specification's lock beside it, where `signoff lock` looks for it. An
 older release is built again the same way from its own commit, beside the
@@ -66,47 +65,70 @@ from 2.1 that of commit 5dcfdbc:
 - 2.1: the lock of its time, without the wide-macro derivative's limits;
   beside the current lock `signoff lock` fails at 33f086e on
   `signoff/merano_snp_wide.limits.toml` alone (checked in a clone).
-- 2.2: the current lock, which adds the derivative's limits.
+- 2.2 and 2.3: the current lock, which adds the derivative's limits.
 
-## Targets of releases 2.0 to 2.2
+## Targets of releases 2.0 to 2.3
 
 Release 2.0 replaces 1.2's cell and power targets and keeps every other
-target of 1.2 (plan, section Release 2.0), and 2.1 and 2.2 keep 2.0's.
-Figures are run r17's (release 2.2, commit f772210, from a fresh clone),
+target of 1.2 (plan, section Release 2.0), and 2.1 to 2.3 keep 2.0's.
+Figures are run r18's (release 2.3, commit 52c799e, from a fresh clone),
 sign-off's where the target is a sign-off figure and the own checks'
-otherwise; 2.1's are run r16's and 1.2's r08's.
+otherwise; 2.2's are run r17's and 1.2's r08's.
 
-| target | limit | 850 MHz grade (r17) | 1 GHz grade (r17) | 2.1 (r16) | 1.2 (r08) | status |
+| target | limit | 850 MHz grade (r18) | 1 GHz grade (r18) | 2.2 (r17) | 1.2 (r08) | status |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks and the record; `--release` PASS, 29 (second run; the first was killed for want of memory) | SIGNOFF PASS, 28 checks and the record; `--release` PASS, 29 | PASS in both, 29 checks, and with `--release` | PASS at 850 MHz | met in 2.2 |
-| setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +208.0 ps func, +581.5 ps shift | +32.0 ps func, +405.5 ps shift | +218.4, +641.1; +42.4, +465.1 ps | +4.6, +650.7 ps | met |
-| hold, SS, TT and FF | >= 0 in both modes | +9.7, +3.6, +2.5 ps | the same | +35.1, +19.7, +10.5 ps | +27.0, +14.9, +5.9 ps | met |
-| SRAM read into C1, SS | >= +40 ps at 1.000 ns | +286.8 ps | +110.8 ps | +245.8, +69.8 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
-| cells | <= 70,000, every RTL change named | 59,672 | the same database | 60,020 | 63,161 | met |
-| hold buffers | <= 2,000 | 726 | the same | 725 | 668 | met |
-| SLVT share of cells | <= 35% | 6.6% (3,936) | the same | 5.1% | 8.5% | met |
-| power, workload | <= 55 mW at 850 MHz, <= 65 mW at 1 GHz | 52.55 mW (SRAMs 34.44, clock 4.61, sequential 9.04, combinational 4.46) | 56.33 mW (36.02, 5.21, 10.17, 4.93) | 52.55, 56.33 mW | 53.53 mW | met |
-| static IR drop per rail | <= 3% at the 1 GHz power | 0.60% | 0.69% | 0.66%, 0.74% | 0.56% | met |
-| clk_ic insertion, SS | <= 350 ps | 306.9 ps | the same | 280.8 ps | 292.7 ps | met |
-| skew within clk_ic, SS | <= 80 ps | 62.6 ps | the same | 63.0 ps | 61.7 ps | met |
-| regional gate clock pins, SS | within 30 ps | 9.6 ps | the same | 19.0 ps | 17.3 ps | met |
-| six regions' mean arrivals, SS | within 10 ps | 2.7 ps (16.6 before the balance) | the same | 1.5 ps | 24.4 ps | met |
-| clock gating | >= 92% of clk_ic flops behind a gate | 92.6% (8,555 of 9,240, own gating share) | the same | 92.6% | 92.7% (r09) | met |
+| sign-off | SIGNOFF PASS in both configurations | SIGNOFF PASS, 28 checks and the record; `--release` PASS, 29 | SIGNOFF PASS, 28 checks and the record; `--release` PASS, 29 (second run; the first, started before 1 GHz's record was written, failed the record alone) | PASS in both with the record, and with `--release` | PASS at 850 MHz | met in 2.3 |
+| setup, SS 0.63 V 100 C, OCV | >= 0 in `func` and `shift` | +214.5 ps func, +579.5 ps shift | +38.5 ps func, +403.5 ps shift | +208.0, +581.5; +32.0, +405.5 ps | +4.6, +650.7 ps | met |
+| hold, SS, TT and FF | >= 0 in both modes | +25.6, +14.4, +4.4 ps | the same | +9.7, +3.6, +2.5 ps | +27.0, +14.9, +5.9 ps | met |
+| SRAM read into C1, SS | >= +40 ps at 1.000 ns | +260.4 ps | +84.4 ps | +286.8, +110.8 ps | +206.1 ps (+30.1 at 1.000 ns) | met |
+| cells | <= 70,000, every RTL change named | 59,886 | the same database | 59,672 | 63,161 | met |
+| hold buffers | <= 2,000 | 720 | the same | 726 | 668 | met |
+| SLVT share of cells | <= 35% | 4.6% (2,779) | the same | 6.6% | 8.5% | met |
+| power, workload | <= 55 mW at 850 MHz, <= 65 mW at 1 GHz | 52.49 mW (SRAMs 34.44, clock 4.58, sequential 9.03, combinational 4.44) | 56.26 mW (36.02, 5.17, 10.16, 4.90) | 52.55, 56.33 mW | 53.53 mW | met |
+| static IR drop per rail | <= 3% at the 1 GHz power | 0.59% | 0.68% | 0.60%, 0.69% | 0.56% | met |
+| clk_ic insertion, SS | <= 350 ps | 287.4 ps | the same | 306.9 ps | 292.7 ps | met |
+| skew within clk_ic, SS | <= 80 ps | 59.9 ps | the same | 62.6 ps | 61.7 ps | met |
+| regional gate clock pins, SS | within 30 ps | 28.8 ps | the same | 9.6 ps | 17.3 ps | met, 1.2 ps from the limit |
+| six regions' mean arrivals, SS | within 10 ps | 1.1 ps (16.5 before the balance) | the same | 2.7 ps | 24.4 ps | met |
+| clock gating | >= 92% of clk_ic flops behind a gate | 92.6% (8,555 of 9,243, own gating share) | the same | 92.6% | 92.7% (r09) | met |
 | latency | 7 cycles | 7 cycles | 7 cycles | 7 | 7 | met |
-| throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | the same | met (the bench's workload; see the open list for a stream beside a clear on every snoop) |
-| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r17 views) | the same | equal (r16 views) | equal (r09) | met |
-| clock slew at flop pins | <= 60 ps (sign-off) | 27.2 ps | the same | 37.1 ps | 32.6 ps | met |
+| throughput | 1000 and 500 per mille | 1000 and 500 | 1000 and 500 | the same | the same | met (the bench's workload, and from 2.3 a stream beside a clear on every snoop) |
+| LEF outline and pins | equal to 1.1's table | outline and 481 pins equal (r18 views) | the same | equal (r17 views) | equal (r09) | met |
+| clock slew at flop pins | <= 60 ps (sign-off) | 29.9 ps | the same | 27.2 ps | 32.6 ps | met |
 | outline | fixed at RTL freeze | die 276.983 x 140.652 um | the same | the same | the same | met |
-| routing layers | signals on M1 to M7, M8 and M9 for power | signal wire on M2 to M7 (M7 639 um of 396,500), none on M8 or M9 (sign-off's routing figures; its routing check passed 5 of 5 with top layer M7); supply on M8 straps and M9 pins (views check) | the same | the same checks passed | the same checks passed (r09) | met |
+| routing layers | signals on M1 to M7, M8 and M9 for power | signal wire on M2 to M7 (M7 401 um of 399,782), none on M8 or M9 (sign-off's routing figures; its routing check passed 5 of 5 with top layer M7); supply on M8 straps and M9 pins (views check) | the same | the same checks passed | the same checks passed (r09) | met |
 | size | about 50,000 placed instances | 59,672 cells and 8 macros, besides taps and fill | the same | 60,020 | 63,161 | over the estimate, see below |
 
 `REPLAY_DEPTH` is set to 16, the value in its allowed range (16 to 28) that
 comes nearest the estimate of 50,000 placed instances. At 24 the design
 placed 68,497 instances (p01), at 16 it placed 65,518 (p02) before the scan
-chains were stitched. Runs r13 and r16 end with 60,020 cells, and r17 with
-59,672. The banks, not the
+chains were stitched. Runs r13 and r16 end with 60,020 cells, r17 with
+59,672 and r18 with 59,886. The banks, not the
 queue, hold most of the logic, and no logic was added or removed to move
 the count.
+
+## Release 2.3
+
+Release 2.3 mends two faults of release 2.2's RTL in one new layout run
+(r18). Ports, pin order, outline, clocks and flow did not change. The
+constraints and the crossing list name one new synchronizer. Each fault
+has a directed test that fails on release 2.2's RTL and on a copy without
+its mend, and passes at both periods (`make directed` and `make
+rmw-order`, in CI).
+
+| fault in 2.2 | mend | test | specification |
+|---|---|---|---|
+| after `rst_ic_n` in an open session the block grants four RSP-in credits on top of those the cluster still holds, and drops the answers that overrun its four places; it also grants credits at the end of initialization with no session open | the count of credits that the cluster holds has no reset and counts every flit on RSP in, the lost ones too, so after the reset the block grants only the places the cluster does not hold; after `rst_ic_n` the session is taken from `wake_ack` through a new clk_ic synchronizer, so no credit goes out before `wake_ack` is high; no flit is dropped | `reset_credits`, `session_credits` | Link credits, Wake handshake, Resets |
+| an update stream of one every two cycles to one macro loses its full rate while four clears wait | the turn between updates and clears passes at every issued read-modify-write | `update_rate` | Ordering at shared resources |
+
+The count takes a credit as `rsp_in_lcrdv` carried it at the edge, sampled
+one edge later, so a pulse that the reset cuts is not counted. The cluster
+model of the directed tests now fails any case in which the cluster holds
+more than four RSP-in credits. `update_rate` also fails on sign-off's
+mutant 25, the turn inverted (`tests/cases/own/mutant_prefer_inverted.patch`).
+The interface specification's Power-on subsection gives CLEAR_BUSY's first
+0 after power-on as built: 64 hclk edges after the release of `hresetn`,
+or after hclk sees the clear acknowledge low if that is later.
 
 ## Release 2.2
 
@@ -119,7 +141,7 @@ specification gives each rule as built.
 
 | fault in 2.1 | mend | test | specification |
 |---|---|---|---|
-| `rst_ic_n` while the cluster owes more answers than it holds RSP-in credits: the session never ends and every later snoop for the cluster waits | the RSP-in session flag resets set, so a session open across the reset gets credits (up to four outstanding from the reset) until it is seen to end; a flit that finds the four places taken is dropped | `reset_session` | Wake handshake |
+| `rst_ic_n` while the cluster owes more answers than it holds RSP-in credits: the session never ends and every later snoop for the cluster waits | a session open across the reset gets RSP-in credits until it is seen to end (from 2.3 counted with those that the cluster kept) | `reset_session` | Wake handshake |
 | a clear kept waiting by snoops to its bank runs after a refill of its line and removes it | a clear that has waited 16 cycles is due and takes its bank ahead of the snoop and of updates; the drained state waits until no clear waits | `clear_wait` | Ordering at shared resources, Throughput, Wake handshake |
 | `wake_drained` high for one clk_aon period while the snoop in Q logs an invalidation taken with the older online state | that snoop counts in the drained state | `drained_race` | Wake handshake |
 | ECC_INJ ignores a write of 0 and a second nonzero write | ECC_INJ reads back the last write and INJ_PENDING shows it nonzero; a rewrite drops and raises the request again once clk_ic has taken it | `inj_rewrite` | Registers |
@@ -366,6 +388,13 @@ did not change; the reference model follows the injection rule, and `make
 model` passes. The bench (12 runs at both periods), coverage (100% of
 lines and branches), the four-state check and sign-off's equivalence pass.
 
+For release 2.3 the RTL is frozen at commit 52c799e, and run r18 starts
+from it. Its two mends are named in section Release 2.3 and in run record
+r18. No register of the bank pipeline moved and the models do not hold
+RSP-in credits, so the Murphi models and the reference model did not
+change and were not run again. The bench (12 runs at both periods),
+coverage, the four-state checks and sign-off's equivalence pass.
+
 The outline stays the one fixed at the first freeze, from the netlist of
 36d2687 at 52% starting utilization and a 2:1 rectangle with the long side
 north. The floorplan takes it as given (`DIE_AREA`, `CORE_AREA`), so no
@@ -399,6 +428,10 @@ check with 39 items and the abstract equal to 1.1's table. Its self-test
 first failed: the bad copy of the TT model no longer changed the larger of
 upd_valid's two setup values, which are negative in these views. With the
 edit of commit 65c61c6 it rejected all four bad copies.
+Release 2.3's views, built by `make views -j3` from r18's database in its
+fresh clone beside the 1 GHz `--release` run, passed the same check with
+39 items and the abstract equal to 1.1's table, and the self-test rejected
+all four bad copies.
 Each Liberty view and each SPEF is written in an openroad session of its
 own at its corner, and the models leave the clock pin undriven, so the
 fast view carries no slow delay and no driver's delay on the clock. It also checks that the abstract keeps the outline and pins of
@@ -422,6 +455,32 @@ reset, time and feed the block.
 | clock trunk report | `doc/trunk_report.rst` | `trunk-report TRUNK_RUN=r13` |
 
 ## What is closed and what is open
+
+Closed in release 2.3 (run r18):
+
+- Two faults of 2.2's RTL, mended in one new layout run, each with a
+  directed test at both periods that fails on 2.2's RTL and on a copy
+  without its mend (`make directed` and `make rmw-order`, in CI): the
+  RSP-in credits after `rst_ic_n` (the cluster never holds more than four,
+  no answer sent from the third edge after the release is lost, the old
+  session ends, and no credit goes out with no session open), and the
+  update stream of one every two cycles to one macro beside a clear on
+  every snoop (4,099 updates in the 8,192-cycle window, 8,192 of 8,192 in
+  the paced one). Sign-off's mutant 25 is now caught by that test.
+- The interface specification gives the session after `rst_ic_n` as built
+  (sections Link credits, Wake handshake and Resets), the integration
+  notes agree (Cluster snoop port, Resets), and the Power-on subsection
+  gives CLEAR_BUSY's first 0 after power-on as built.
+- Release 2.3 from a fresh clone with an empty `build/` (r18): `make
+  signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS in both
+  configurations with the record written, and every own check, both
+  grades' worst-path tables (SRAM read +84.4 ps at 1.000 ns against +40),
+  the chain check with its bad copies, the port fan-out self-test and the
+  hold-buffer count (720) passed. `signoff run ... --release` gave
+  SIGNOFF PASS at 850 MHz (29 checks) and at 1 GHz (29 checks). `make views -j3` passed its check (39 items, each arc within 2 ps of sign-off's port timing, the abstract's outline and 481 pins equal to 1.1's table), and its self-test rejected all four bad copies.
+- CI from a fresh clone of 985f9c3 beside the locked copy, with an empty
+  HOME: 12 passed, 0 failed (61 minutes on 4 threads, beside the detailed
+  route). Later commits change only documents and run records.
 
 Closed in release 2.2 (run r17):
 
@@ -599,23 +658,11 @@ Open:
   the same RC, because the kit has one set of extraction rules.
 - Sign-off's DRC ran its deck on 84 of the die's 420 windows, as its note
   says, and its equivalence of the RTL and the final netlist rests on
-  random cycles for about 1,200 of its compare points.
+  random cycles for 1,212 of its compare points (r18).
 - The ECO stage's rounds after a detailed route have not run: no run since
   1.0 left a hold miss for it. The stage (`flow/eco.tcl`, `make eco`) is
   the general one for last timing misses, and no script or patch in the
   tree is tied to an earlier layout.
-- An update stream of one every two cycles to one macro, beside snoops
-  that hit SharedClean offline in every cycle (so a clear for each), gets
-  497 per mille (8,153 of 8,192 updates in 16,384 cycles), against the
-  full rate that the specification gives (section Ordering at shared
-  resources, bullet Clear and update). Release 2.1's RTL gives the same
-  figure. The alternation between updates and clears changes only in
-  cycles in which both are ready, so with four or more clears waiting an
-  update wins only half its ready cycles. Counting the alternation on
-  every issued read-modify-write passed that test and the locked bench's
-  twelve runs in a copy, but it is not in this release. `make
-  update-rate-full` runs the test and fails, outside CI. With one such hit
-  in eight snoops the rate is kept (`make rmw-order`).
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
@@ -664,18 +711,35 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   wait, the four-edge acknowledge hold, the loss input's timing) into
   orderings; the testbench covers them at the specified clock rates.
 - Sign-off's mutant check catches 26 of 30 over all modules (bar 26) and
-  every control mutant. Its draw changed with release 2.2's RTL, and three
-  new mutants get past the locked testbench. Own directed tests catch two
+  every control mutant. Its draw changed with release 2.2's RTL and was
+  the same for 2.3's, and three of its mutants besides the north gate's
+  get past the locked testbench. Own directed tests catch two
   of them (`make rmw-order`, in CI): clears always ahead of updates
   (mutant 3) fails the update stream beside sparse clears, and bank 0's
   injection flag stuck at 1 (mutant 17) lets a clear take an armed mask.
-  The third, the alternation flag inverted (mutant 25), keeps updates
-  first, which meets the full-rate rule better than the RTL does (above),
-  so no test of that rule tells it from the RTL.
-- The `reset_session` test starts from a cluster that holds no RSP-in
-  credit at `rst_ic_n`, so the dropping of a flit that finds the four
-  places taken is not exercised, and no test resets `rst_ic_n` while
-  `wake_req` is high and `wake_ack` still low.
+  The third, the alternation flag inverted (mutant 25), is caught from
+  release 2.3 by the update stream beside a clear on every snoop (`make
+  rmw-order`).
+- The directed tests of RSP-in credits across `rst_ic_n` keep the reset's
+  edges 20 ps clear of clk_ic edges, so only the nominal release of the
+  reset synchronizer is simulated. The specification takes flits on RSP in
+  from the third clk_ic edge after the release, with no allowance for a
+  synchronizer that resolves late, and a release close to an edge could
+  lose a flit sampled at that edge. No trial asserts the reset while a
+  credit pulse is on `rsp_in_lcrdv`, so the rule that a cut pulse is not
+  counted is not simulated. The session-window assertion allows credits
+  until the late synchronizer's bound, so an end seen one clk_aon edge
+  late would pass it.
+- The count of RSP-in credits samples `rsp_in_lcrdv` after the reset's
+  gate, as the cluster does. A reset that asserts within a flop's aperture
+  of a clk_ic edge, while a credit pulse is out, can be taken one way by
+  the cluster and the other way by the block. Where the cluster takes the
+  credit and the block does not, the cluster holds one credit more than
+  the block counts until the session ends. The sampling flop has a cycle
+  to resolve before the count adds it.
+- The regional gate clock pins are 28.8 ps apart at SS in r18, 1.2 ps
+  inside their 30 ps limit: the balance evens the regions' mean flop
+  arrivals (1.1 ps) and leaves the gate pins where the trees put them.
 - A write to ECC_INJ takes effect in clk_ic a few cycles later, so an
   update in between can still take the earlier mask, as the
   specification says. No test places an update in that window.
@@ -726,7 +790,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | the grades check, the reset-gating test, the directed tests of release 2.2's mends and of the read-modify-write order, the wake grant bound's copies, every bench run at both periods in Verilator, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
+| `make ci` | the grades check, the reset-gating test, the directed tests of releases 2.2 and 2.3 and of the read-modify-write order, the wake grant bound's copies, every bench run at both periods in Verilator, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
 | `make bench` | `signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
@@ -743,9 +807,8 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make grant-bound` | the bench's credits run in Verilator at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
 | `make bench-periods` | every run of the bench in Verilator at both periods on the RTL |
 | `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
-| `make directed` | the six directed tests of release 2.2's mends at both periods, and each on a copy without its mend, which must fail |
-| `make rmw-order` | the update stream beside sparse clears and the clear that must leave an armed mask, at both periods, and the two mutant copies that must fail |
-| `make update-rate-full` | the update stream beside a clear on every snoop, a listed miss (497 per mille), outside CI |
+| `make directed` | the eight directed tests of releases 2.2 and 2.3 at both periods, and each on a copy without its mend, which must fail |
+| `make rmw-order` | the update stream beside a clear on every snoop and beside sparse clears, and the clear that must leave an armed mask, at both periods, and the unmended and mutant copies that must fail |
 | `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
 | `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
@@ -765,7 +828,10 @@ took 1 h 54 min with a peak of 24.2 GB: the stages 78 minutes (detailed
 route 40), and the sign-off of both grades with the own checks 36. In r17,
 with CI and the directed tests beside it, the second start of `make
 signoff` took 3 h 24 min (detailed route 69 minutes) with a peak of
-24.3 GB.
+24.3 GB. In r18, from a fresh clone with CI beside it for the first hour,
+`make signoff SIGNOFF_FLAGS=--record` took the stages 2 h 50 min
+(detailed route 89.5 minutes) and the record runs of both grades with the
+own checks 1 h 40 min (4 h 30 min in all, peak not recorded), with a `--release` run beside them.
 
 ## Layout of the repository
 
@@ -782,7 +848,7 @@ signoff` took 3 h 24 min (detailed route 69 minutes) with a peak of
 | `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
 | `tests/reset_gating/` | the directed test of the gated port outputs after `rst_ic_n` asserts |
-| `tests/cluster_cases/`, `tests/register_cases/` | the directed tests of release 2.2's mends, with a cluster port, power controller, crossbar and AHB-Lite master written from the specification |
+| `tests/cluster_cases/`, `tests/register_cases/` | the directed tests of releases 2.2 and 2.3, with a cluster port, power controller, crossbar and AHB-Lite master written from the specification |
 | `tests/rmw_order/` | the directed tests of the read-modify-write order between updates and clears |
 | `tests/common/` | the directed tests' shared harness: clocks, ports and the block's instance, AHB-Lite master, bring-up steps, and the run scripts' common part |
 | `tests/bench_copy/` | the testbench in Verilator, on the RTL or on a patched copy of it |
