@@ -73,7 +73,9 @@ Cluster snoop port
   block grants RSP-in credits only while it sees ``wake_ack`` high.
 - A session can outlast ``rst_ic_n``. The cluster keeps the RSP-in credits
   that it holds, and the block grants it no more than its four places less
-  those.
+  those. A session requested before the reset and granted after it carries
+  no snoop, and may get fewer RSP-in credits or none (interface
+  specification, section Wake handshake).
 - The snoop port must answer every snoop it has accepted before the power
   controller lowers ``wake_ack``.
 - A SnpMakeInvalid with SrcID ``PROXY_NID`` is answered on RSP in with TgtID
@@ -279,10 +281,10 @@ reset alone   effect seen at the top
               ``SHADOW_LOST`` is set and filtering stays off until software
               recovers as above. A cluster session open at the reset keeps
               the RSP-in credits that the cluster holds, and from the end of
-              initialization the block grants the rest of its four places,
-              so that the cluster can answer what it owes and the power
-              controller can end the session. Later snoops go out in a new
-              session.
+              initialization the block grants at most the rest of its four
+              places, so that the cluster can answer what it owes and the
+              power controller can end the session. Later snoops go out in
+              a new session.
 ``hresetn``   The registers are cleared, so filtering turns off. An AHB
               transfer in progress is dropped. Counters are kept.
 ``rst_aon_n`` The handshake restarts with ``wake_req`` and ``wake_drained``

@@ -331,11 +331,12 @@ is queued. After ``rst_ic_n`` the request stays low until clk_ic, after the
 release, sees that ``wake_req`` and ``wake_ack`` were both low at the latest
 clk_aon edge. A session that was open at the reset, or requested before it
 and granted after it, therefore runs to its end first. In that session the
-block sends no snoop. It grants RSP-in credits while it sees ``wake_ack``
-high, through a synchronizer of its own in clk_ic, from the end of
-initialization, so that the cluster can answer every snoop it accepted and
-the power controller can end the session. After a reset that finds
-``wake_req`` high and ``wake_ack`` still low, the first such credit is on
+block sends no snoop. It grants RSP-in credits, as far as its count of
+them allows (below), while it sees ``wake_ack`` high, through a synchronizer
+of its own in clk_ic, from the end of initialization, so that the cluster
+can answer every snoop it accepted and the power controller can end the
+session. After a reset that finds ``wake_req`` high and ``wake_ack`` still
+low, the first such credit, where the count allows one, is on
 ``rsp_in_lcrdv`` at the fourth clk_ic edge after ``wake_ack`` rises (the
 fifth where the synchronizer resolves late), or at the end of
 initialization if that is later. No RSP-in credit is granted while no
@@ -346,17 +347,21 @@ across ``rst_ic_n``. It takes a credit at each clk_ic edge at which
 ``rsp_in_lcrdv`` is high, so a credit pulse that the reset cuts is not
 counted, and gives one back for every flit on RSP in, including those lost
 while ``rst_ic_n`` is asserted and at the first two edges after the
-release. The block grants up to four outstanding by that count, so after
+release. It is cleared when clk_ic sees a session end (``wake_ack`` seen
+low, below). The block grants up to four outstanding by that count, so after
 the reset it grants only the places that the cluster does not hold, and
-no flit on RSP in finds all four places taken.
+no flit on RSP in finds all four places taken. Where ``rst_ic_n`` hides a
+session's end from clk_ic, that session's credits stay counted until clk_ic
+next sees the handshake idle. A session requested before the reset and
+granted after it, which carries no snoop, may then get fewer RSP-in credits
+or none.
 
 The wake is granted while ``wake_req`` and the synchronized ``wake_ack`` are
 both high. The grant reaches clk_ic through a synchronizer and is also gated
 by the block's own request there, so sending stops in the cycle in which the
 request falls. SNP-out credits are kept while the request is low, since the
 session may go on, and are dropped when the session ends (``wake_ack`` seen
-low). RSP-in credits are counted as returned at the same point, and flits on
-RSP in are accepted until then.
+low). Flits on RSP in are accepted until then.
 
 The grant rises at the third ``clk_aon`` edge after ``wake_ack`` rises (two
 synchronizer stages and the grant register). When ``wake_ack`` is driven from
@@ -593,8 +598,8 @@ to RSP out as usual. Flits that arrive while ``rst_ic_n`` is asserted, or at
 the first two clk_ic edges after its release, are lost with the transactions
 that the reset ends, and their credits count as returned. A session that the
 reset finds open keeps the RSP-in credits that the cluster holds. From the
-end of initialization the block grants the rest of its four places in that
-session, and no more (`Wake handshake`_).
+end of initialization the block grants at most the rest of its four places
+in that session (`Wake handshake`_).
 
 At power-on all three resets are asserted together, and the clock rule above
 holds for clk_ic and hclk as for clk_aon. SHADOW_LOST is set, so boot

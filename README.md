@@ -737,6 +737,13 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   credit and the block does not, the cluster holds one credit more than
   the block counts until the session ends. The sampling flop has a cycle
   to resolve before the count adds it.
+- The count of RSP-in credits is cleared when clk_ic sees a session end.
+  A `rst_ic_n` that covers the short idle between one session and the
+  next, requested before the reset, hides that end from clk_ic. The next
+  session then gets fewer RSP-in credits than its free places, or none,
+  and the count is right again from its end (interface specification,
+  section Wake handshake). That session carries no snoop, so no answer
+  waits on it.
 - The regional gate clock pins are 28.8 ps apart at SS in r18, 1.2 ps
   inside their 30 ps limit: the balance evens the regions' mean flop
   arrivals (1.1 ps) and leaves the gate pins where the trees put them.
