@@ -267,18 +267,19 @@ $(DIRECTED_CASES:%=directed-%): directed-%:
 # Directed tests of the read-modify-write slot that the locked testbench
 # does not make. update_rate runs the update stream of one bank 0 macro
 # beside a clear on every offline snoop, update_rate_sparse the same with one
-# hit in eight snoops, and clear_inject a clear with an armed injection mask.
-# Each passes at both periods on the RTL and fails on its copies: update_rate
-# on the scheduler whose turn passes only when both are ready and on the
-# mutant with the turn inverted, the others on a mutant that the locked
-# testbench lets through.
+# hit in eight snoops, clear_inject a clear with an armed injection mask, and
+# gate_idle counts the gated clocks' edges once the block is idle, after
+# traffic through every bank and a wake. Each passes at both periods on the
+# RTL and fails on its copies: update_rate on the scheduler whose turn passes
+# only when both are ready and on the mutant with the turn inverted, the
+# others on a mutant that the locked testbench lets through.
 RMW_WORK = build/own/rmw_order
 
 .PHONY: rmw-order
 
 rmw-order:
 	mkdir -p $(RMW_WORK)
-	for case in update_rate update_rate_sparse clear_inject; do \
+	for case in update_rate update_rate_sparse clear_inject gate_idle; do \
 	  for period in 1.0 1.176; do \
 	    tests/rmw_order/run.sh --case $$case --period-ns $$period --work $(RMW_WORK)/$${case}_$$period || exit 1; \
 	  done; \
@@ -300,6 +301,10 @@ rmw-order:
 	  --work $(RMW_WORK)/mutant_inject_stuck > $(RMW_WORK)/mutant_inject_stuck.log 2>&1; status=$$?; \
 	  tail -n 1 $(RMW_WORK)/mutant_inject_stuck.log; \
 	  test $$status -eq 1 && grep -q '^RESULT clear_inject FAIL .*a clear took the armed mask' $(RMW_WORK)/mutant_inject_stuck.log
+	tests/rmw_order/run.sh --case gate_idle --patch tests/cases/own/mutant_north_gate_open.patch \
+	  --work $(RMW_WORK)/mutant_north_gate_open > $(RMW_WORK)/mutant_north_gate_open.log 2>&1; status=$$?; \
+	  tail -n 1 $(RMW_WORK)/mutant_north_gate_open.log; \
+	  test $$status -eq 1 && grep -q '^RESULT gate_idle FAIL .*a gate open while the block is idle' $(RMW_WORK)/mutant_north_gate_open.log
 
 # SPEED GRADES
 # The 1 GHz grade's design file and configuration must differ from the

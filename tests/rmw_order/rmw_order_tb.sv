@@ -432,6 +432,77 @@ module rmw_order_tb;
     figures = $sformatf("mask %08h kept through the clear, taken by the fill, logged as %08h", MASK, expected);
   endtask
 
+  // CLOCK GATES
+  // A gate opens only for work: the north gate for a valid ingress, a
+  // non-empty queue or FIFO or an operation in flight, a bank's gate for
+  // an operation on that bank (plan, section Clock plan). The case runs
+  // hits, misses and fills through every bank and one wake of the cluster,
+  // waits until the session has ended and the block is idle, and then
+  // counts the edges of each gated clock over a window with no input.
+  localparam int GATE_LINES  = 12;        // pool lines filled and hit, four in each of banks 1 to 3
+  localparam int GATE_SETTLE = 64;
+  localparam int GATE_WINDOW = 1024;
+
+  int north_edges = 0;
+  int bank_edges [4];
+
+  always @(posedge dut.north_clk) north_edges++;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_edges
+    initial bank_edges[bank] = 0;
+    always @(posedge dut.bank_clk[bank]) bank_edges[bank]++;
+  end
+
+  task automatic run_gate_idle();
+    int     north_busy;
+    int     north_from;
+    int     bank_busy [4];
+    int     bank_from [4];
+    int     answers;
+    longint start;
+    string  idle;
+
+    phase      = "gate traffic";
+    open_window(cycle, 1 << 30);
+    north_busy = north_edges;
+    for (int bank = 0; bank < 4; bank++) bank_busy[bank] = bank_edges[bank];
+    for (int index = 0; index < GATE_LINES; index++) update_queue.push_back(fill_of(pool_line(index), pool_way(index), SHARED_CLEAN));
+    for (int index = 0; index < 4; index++)
+      update_queue.push_back(fill_of(line_of({8'(60 + index), 2'd0}, 24'h6a0000 + 24'(index)), index, UNIQUE));
+    wait_updates_done(400);
+    answers = own_answers;
+    for (int index = 0; index < GATE_LINES; index++) directed.push_back(snoop_flit(pool_line(index), 8'(8'h80 + index)));
+    for (int index = 0; index < 4; index++)
+      directed.push_back(snoop_flit(line_of({8'(60 + index), 2'd0}, 24'h6a0000 + 24'(index)), 8'(8'h90 + index)));
+    start = cycle;
+    while ((directed.size() > 0 || own_answers < answers + GATE_LINES) && cycle - start < 400) ic_cycles(1);
+    if (own_answers < answers + GATE_LINES)
+      fail($sformatf("%0d of %0d SharedClean hits answered by the block", own_answers - answers, GATE_LINES));
+
+    phase = "gate settle";
+    start = cycle;
+    wait (wakes > 0 || cycle - start >= 20000);
+    if (wakes == 0) fail("no wake of the cluster for the queued invalidations and the Unique lines");
+    while (!(pc_state == PC_ASLEEP && !wake_req && answer_txn.size() == 0) && cycle - start < 20000) ic_cycles(1);
+    if (pc_state != PC_ASLEEP || wake_req) fail("the cluster's session did not end within 20000 cycles");
+    if (north_edges == north_busy) fail("the north gate never opened for the traffic");
+    for (int bank = 0; bank < 4; bank++)
+      if (bank_edges[bank] == bank_busy[bank]) fail($sformatf("bank %0d's gate never opened for the traffic", bank));
+    ic_cycles(GATE_SETTLE);
+
+    phase      = "gate window";
+    north_from = north_edges;
+    for (int bank = 0; bank < 4; bank++) bank_from[bank] = bank_edges[bank];
+    ic_cycles(GATE_WINDOW);
+    idle = $sformatf("north %0d", north_edges - north_from);
+    for (int bank = 0; bank < 4; bank++) idle = {idle, $sformatf(", bank %0d %0d", bank, bank_edges[bank] - bank_from[bank])};
+    if (north_edges != north_from) fail($sformatf("a gate open while the block is idle: %s edges of %0d cycles", idle, GATE_WINDOW));
+    for (int bank = 0; bank < 4; bank++)
+      if (bank_edges[bank] != bank_from[bank]) fail($sformatf("a gate open while the block is idle: %s edges of %0d cycles", idle, GATE_WINDOW));
+    figures = $sformatf("gated clock edges over %0d idle cycles: %s (north %0d edges in the traffic, %0d wakes)",
+                        GATE_WINDOW, idle, north_from - north_busy, wakes);
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "";
@@ -441,6 +512,7 @@ module rmw_order_tb;
         "update_rate":        run_update_rate(1, MIN_CLEARS, 1'b1);
         "update_rate_sparse": run_update_rate(8, SPARSE_MIN_CLEARS, 1'b0);
         "clear_inject": run_clear_inject();
+        "gate_idle":    run_gate_idle();
         default:        fail($sformatf("unknown case '%s'", case_name));
       endcase
     end

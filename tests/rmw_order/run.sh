@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 bench=rmw_order
-cases="update_rate|update_rate_sparse|clear_inject"
+cases="update_rate|update_rate_sparse|clear_inject|gate_idle"
 options="--case --design --patch --work --period-ns"
 usage="usage: tests/$bench/run.sh --case $cases [--design FILE] [--patch FILE] [--work DIR] [--period-ns NS]"
 source tests/common/run_case.sh

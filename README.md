@@ -30,10 +30,9 @@ the record written, and `signoff run ... --release` gave SIGNOFF PASS at
 check (39 items, the abstract equal to 1.1's table) and its self-test in
 the same clone. Every own check passed. Open: every SRAM figure rests on
 the macro's typical-only view, sign-off's DRC ran on 84 of 420 windows and
-its equivalence leaves 1,212 points to random cycles, the ECO stage's
-rounds after a detailed route have not run, and the north gate's mutant
-gets past every test (What is closed and what is open). The figures below
-are run r18's.
+its equivalence leaves 1,212 points to random cycles, and the ECO stage's
+rounds after a detailed route have not run (What is
+closed and what is open). The figures below are run r18's.
 
 ## Releases
 
@@ -712,14 +711,15 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   orderings; the testbench covers them at the specified clock rates.
 - Sign-off's mutant check catches 26 of 30 over all modules (bar 26) and
   every control mutant. Its draw changed with release 2.2's RTL and was
-  the same for 2.3's, and three of its mutants besides the north gate's
-  get past the locked testbench. Own directed tests catch two
-  of them (`make rmw-order`, in CI): clears always ahead of updates
-  (mutant 3) fails the update stream beside sparse clears, and bank 0's
-  injection flag stuck at 1 (mutant 17) lets a clear take an armed mask.
-  The third, the alternation flag inverted (mutant 25), is caught from
-  release 2.3 by the update stream beside a clear on every snoop (`make
-  rmw-order`).
+  the same for 2.3's, and four of its mutants get past the locked
+  testbench. Own directed tests catch all four (`make rmw-order`, in CI),
+  each run on a copy of the RTL with the mutant: clears always ahead of
+  updates (mutant 3) fails the update stream beside sparse clears, bank
+  0's injection flag stuck at 1 (mutant 17) lets a clear take an armed
+  mask, the alternation flag inverted (mutant 25) starves the update
+  stream beside a clear on every snoop, and the north gate's enable stuck
+  at 1 (mutant 16) gives 1,024 north clock edges in 1,024 idle cycles,
+  where the RTL gives none.
 - The directed tests of RSP-in credits across `rst_ic_n` keep the reset's
   edges 20 ps clear of clk_ic edges, so only the nominal release of the
   reset synchronizer is simulated. The specification takes flits on RSP in
@@ -750,19 +750,12 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 - A write to ECC_INJ takes effect in clk_ic a few cycles later, so an
   update in between can still take the earlier mask, as the
   specification says. No test places an update in that window.
-- The fourth surviving mutant holds the north clock gate open (the enable
-  pin of the north gate stuck at 1). The rule for that enable is in the plan,
-  section Clock plan, and no rule of the interface specification depends on
-  it. Its enable is an OR of registers (from 2.0 the north enable register
-  and the three ingress capture-valid registers) and covers every valid
-  ingress, queue and operation in flight, so on each edge that the gate skips the control
-  registers behind it would reload their own value, and their data
-  registers are loaded again before any valid uses them. The effect is clock
-  power only, so no port-level check sees it. With
-  every output compared against the unchanged RTL on every clock edge of
-  the twelve bench runs, the mutant differed only in the flit data of RSP
-  out and SNP out before the first flit after power-up, and only from
-  random initial values, which the specification leaves undefined.
+- The mutant that holds the north clock gate open (its enable pin stuck
+  at 1) changes clock power only, so no port-level check sees it, and the
+  locked testbench lets it through. `gate_idle` (`make rmw-order`) catches
+  it by counting the gated clocks' edges inside the block, once the block
+  is idle after traffic and a wake. It does not check how soon a gate
+  closes between bursts.
 - The flit data registers of RSP out and SNP out are clocked behind the
   north gate, as the plan now says (sections Clock plan and Ports). They
   load only when a flit is sent, so function is the same, but their clock
@@ -815,7 +808,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make bench-periods` | every run of the bench in Verilator at both periods on the RTL |
 | `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
 | `make directed` | the eight directed tests of releases 2.2 and 2.3 at both periods, and each on a copy without its mend, which must fail |
-| `make rmw-order` | the update stream beside a clear on every snoop and beside sparse clears, and the clear that must leave an armed mask, at both periods, and the unmended and mutant copies that must fail |
+| `make rmw-order` | the update stream beside a clear on every snoop and beside sparse clears, the clear that must leave an armed mask, and the gated clocks of an idle block, at both periods, and the unmended and mutant copies that must fail |
 | `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
 | `make views-check-selftest` | the views check on a LEF with two pins swapped and a model with an edited arc, which must both fail |
@@ -856,6 +849,6 @@ own checks 1 h 40 min (4 h 30 min in all, peak not recorded), with a `--release`
 | `tests/cases/` | bad inputs that the own checks must reject |
 | `tests/reset_gating/` | the directed test of the gated port outputs after `rst_ic_n` asserts |
 | `tests/cluster_cases/`, `tests/register_cases/` | the directed tests of releases 2.2 and 2.3, with a cluster port, power controller, crossbar and AHB-Lite master written from the specification |
-| `tests/rmw_order/` | the directed tests of the read-modify-write order between updates and clears |
+| `tests/rmw_order/` | the directed tests of the read-modify-write order between updates and clears, and of the clock gates of an idle block |
 | `tests/common/` | the directed tests' shared harness: clocks, ports and the block's instance, AHB-Lite master, bring-up steps, and the run scripts' common part |
 | `tests/bench_copy/` | the testbench in Verilator, on the RTL or on a patched copy of it |
