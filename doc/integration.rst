@@ -204,10 +204,13 @@ r18's.
 - Every SRAM figure at either grade rests on the macro's typical-only
   Liberty view and is an estimate. The 1 GHz grade keeps its SRAM read
   paths at least 40 ps inside the cycle at SS for that reason.
-- Hold inside the block is at least +10.5 ps at FF at sign-off. Timed
+- Hold inside the block is at least +9.4 ps at FF at sign-off (run r18,
+  both grades), and from an input port at least +4.4 ps
+  (``snp_in_flit[34]``, with the port's minimum input delay of 0). Timed
   flat at a top, hold inside a block has read 4 to 6 ps worse than alone
   (the sign-off tool's closing notes, section asap7 at 20,000 cells and
-  more), which this margin covers.
+  more), which the inner margin covers. The port margin counts from the
+  mean clock arrival at the port registers (section Port timing).
 - A few clock cells at the top of each clk_ic region are LVT or RVT in
   place of SLVT, chosen on the routed database to balance the regions
   (trunk report, section Regions); the views carry the result.
