@@ -332,22 +332,38 @@ check-grades:
 	  test $$status -ne 0 && grep -q '^RESULT grades FAIL .*CLK_IC_PERIOD_PS must be 1000 in every mode (shift sets 1176)$$' $(GRADES_WORK)/shift_period.log
 
 # CI
-# Every step runs even after a failure, so that one run shows them all.
-CI_STEPS = check-grades reset-gating directed rmw-order grant-bound bench-periods bench global-place ci-checks early early-1g \
-  check-floorplan
+# Three lanes run side by side: the flow through global placement with the
+# checks that read its database, and the simulations split in two. Every
+# step runs even after a failure, so that one run shows them all.
+CI_LANES         = flow cases benches
+CI_STEPS_flow    = global-place ci-checks early early-1g check-floorplan
+CI_STEPS_cases   = directed grant-bound
+CI_STEPS_benches = check-grades reset-gating rmw-order bench-periods bench
+CI_WORK          = build/ci
+
+.PHONY: ci $(CI_LANES:%=ci-lane-%)
 
 ci:
-	@passed=0; failed=""; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step PLACED_DB=$(RESULTS)/3_3_place_gp.odb; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed="$$failed $$step"; \
-	  fi; \
+	@rm -rf $(CI_WORK); mkdir -p $(CI_WORK)
+	@for lane in $(CI_LANES); do \
+	  $(MAKE) --no-print-directory ci-lane-$$lane > $(CI_WORK)/$$lane.log 2>&1 & \
 	done; \
-	[ -z "$$failed" ] || echo "ci: failed steps:$$failed"; \
-	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
-	[ -z "$$failed" ]
+	wait
+	@for lane in $(CI_LANES); do cat $(CI_WORK)/$$lane.log; done
+	@passed=0; failed=""; \
+	  for step in $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane))); do \
+	    if grep -qx "ci: $$step passed in .*" $(CI_WORK)/*.log; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	  done; \
+	  [ -z "$$failed" ] || echo "ci: failed steps:$$failed"; \
+	  echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	  [ -z "$$failed" ]
+
+$(CI_LANES:%=ci-lane-%): ci-lane-%:
+	@for step in $(CI_STEPS_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step PLACED_DB=$(RESULTS)/3_3_place_gp.odb; then verdict=passed; else verdict=failed; fi; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done
 
 clean-flow:
 	rm -rf build/flow
