@@ -32,7 +32,9 @@ the same clone. Every own check passed. Open: every SRAM figure rests on
 the macro's typical-only view, sign-off's DRC ran on 84 of 420 windows and
 its equivalence leaves 1,212 points to random cycles, and the ECO stage's
 rounds after a detailed route have not run (What is
-closed and what is open). The figures below are run r18's.
+closed and what is open). The figures below are run r18's. The commits
+after ca791c6 change only documents, own tests and CI, so they leave the
+design and its figures as they are.
 
 ## Releases
 
@@ -455,6 +457,27 @@ reset, time and feed the block.
 
 ## What is closed and what is open
 
+Closed after release 2.3, with no change to the RTL, constraints or flow
+(commits 073d2bf to 3749474):
+
+- The interface specification (section Wake handshake) says when the
+  block's count of RSP-in credits is cleared, and that a session
+  requested before `rst_ic_n` and granted after it may get fewer RSP-in
+  credits or none. The integration notes agree (Cluster snoop port and
+  the `rst_ic_n` row of Resets).
+- `gate_idle` (`make rmw-order`, in CI) counts the gated clocks' edges
+  on an idle block: none on the north gate and the four bank gates at
+  both periods, and 1,024 in 1,024 cycles on the copy with the north
+  gate's enable stuck at 1.
+- The integration notes give r18's FF hold margins (+9.4 ps inside the
+  block, +4.4 ps from an input port) in place of release 2.1's.
+- CI runs three lanes side by side (the flow through global placement
+  with its checks, the directed cases, and the benches). From a fresh
+  clone of 3749474 beside the locked copy, with an empty HOME and 4
+  threads a lane, 12 passed, 0 failed in 1,250 s (20.8 minutes), with
+  global placement (1,004 s) on the longest lane. The same steps run one
+  after another took 46.5 minutes at baf92fa.
+
 Closed in release 2.3 (run r18):
 
 - Two faults of 2.2's RTL, mended in one new layout run, each with a
@@ -790,7 +813,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | the grades check, the reset-gating test, the directed tests of releases 2.2 and 2.3 and of the read-modify-write order, the wake grant bound's copies, every bench run at both periods in Verilator, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
+| `make ci` | in three lanes side by side, the grades check, the reset-gating test, the directed tests of releases 2.2 and 2.3 and of the read-modify-write order, the wake grant bound's copies, every bench run at both periods in Verilator, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint and supply checks, `signoff run --early` of both configurations, and the floorplan and chain check |
 | `make bench` | `signoff run signoff/merano_snp.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | both Murphi models and the reference model's self-test |
 | `make place` | synthesis, floorplan, scan flop swap, chain stitching and placement under `build/flow/` |
