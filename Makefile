@@ -225,10 +225,12 @@ bench-periods:
 
 # DIRECTED TESTS
 # Each case passes at both grades' periods on the RTL and fails on a copy
-# without its mend (tests/cases/own/unmended_CASE.patch), with the message
-# that names the fault. The cases run three at a time.
+# without its mend (tests/cases/own/unmended_CASE.patch), or on the bad copy
+# that PATCH_CASE names, with the message that names the fault. The cases
+# run three at a time.
 DIRECTED_WORK  = build/own/directed
-DIRECTED_CASES = reset_session clear_wait drained_race inj_rewrite inj_no_write crossing_hold reset_credits session_credits
+DIRECTED_CASES = reset_session clear_wait drained_race inj_rewrite inj_no_write crossing_hold reset_credits session_credits \
+  cut_credit
 
 SUITE_reset_session = cluster_cases
 SUITE_clear_wait    = cluster_cases
@@ -238,6 +240,7 @@ SUITE_inj_no_write  = register_cases
 SUITE_crossing_hold = register_cases
 SUITE_reset_credits   = cluster_cases
 SUITE_session_credits = cluster_cases
+SUITE_cut_credit      = cluster_cases
 
 UNMENDED_reset_session = session open across rst_ic_n never ended
 UNMENDED_clear_wait    = SnpShared to the refilled line was answered by the block with the cluster online
@@ -247,6 +250,9 @@ UNMENDED_inj_no_write  = ECC_INJ after an upgrade of the way whose tag does not 
 UNMENDED_crossing_hold = snapshot words changed before hclk took them (.*), and injection mask changed while clk_ic could load it
 UNMENDED_reset_credits   = the cluster held [5-8] RSP-in credits, more than the 4 places of RSP in
 UNMENDED_session_credits = RSP-in credit granted outside a session: rsp_in_lcrdv high
+UNMENDED_cut_credit      = the cluster holds 3 RSP-in credits .* expected 4, since a credit pulse that the reset cuts is not counted
+
+PATCH_cut_credit = counted_cut_credit.patch
 
 .PHONY: directed $(DIRECTED_CASES:%=directed-%)
 
@@ -259,7 +265,7 @@ $(DIRECTED_CASES:%=directed-%): directed-%:
 	  status=$$?; tail -n 1 $(DIRECTED_WORK)/$*_1.0.log; test $$status -eq 0
 	tests/$(SUITE_$*)/run.sh --case $* --period-ns 1.176 --work $(DIRECTED_WORK)/$*_1.176 > $(DIRECTED_WORK)/$*_1.176.log 2>&1; \
 	  status=$$?; tail -n 1 $(DIRECTED_WORK)/$*_1.176.log; test $$status -eq 0
-	tests/$(SUITE_$*)/run.sh --case $* --patch tests/cases/own/unmended_$*.patch --work $(DIRECTED_WORK)/$*_unmended \
+	tests/$(SUITE_$*)/run.sh --case $* --patch tests/cases/own/$(or $(PATCH_$*),unmended_$*.patch) --work $(DIRECTED_WORK)/$*_unmended \
 	  > $(DIRECTED_WORK)/$*_unmended.log 2>&1; status=$$?; tail -n 1 $(DIRECTED_WORK)/$*_unmended.log; \
 	  test $$status -eq 1 && grep -q '^RESULT $* FAIL .*$(UNMENDED_$*)' $(DIRECTED_WORK)/$*_unmended.log
 

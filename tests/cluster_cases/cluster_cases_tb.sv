@@ -797,8 +797,8 @@ module cluster_cases_tb #(
     return phase >= EDGE_MARGIN_NS && phase <= period_ns - EDGE_MARGIN_NS;
   endfunction
 
-  task automatic choose_reset_point(output real delay, output int first_edge, output int last_edge);
-    do delay = period_ns * below(1000) / 1000.0;
+  task automatic choose_reset_point(input real limit, output real delay, output int first_edge, output int last_edge);
+    do delay = limit * below(1000) / 1000.0;
     while (!clear_of_edges(period_ns / 2.0 + delay) || !clear_of_edges(period_ns / 2.0 + delay + RESET_NS));
     first_edge = int'($floor((period_ns / 2.0 + delay) / period_ns)) + 1;
     last_edge  = int'($floor((period_ns / 2.0 + delay + RESET_NS) / period_ns));
@@ -868,14 +868,19 @@ module cluster_cases_tb #(
     '{1, 3, 4, LATE}
   };
 
+  localparam int CUT_TRIALS       = 8;
+  localparam int CUT_CHECK_WAIT   = ANSWER_WAIT - 4;
+
   int answers_after_reset = 0;
+  int cuts_refilled       = 0;
 
   // Later trials draw each point at random. The cluster answers in order,
   // so the points are sorted.
-  task automatic plan_answers(input int trial, output int plan [$]);
+  task automatic plan_answers(input int trial, input bit cut_pulse, output int plan [$]);
     plan = {};
     for (int index = 0; index < RSP_IN_PLACES; index++) begin
-      plan.push_back(trial < PLANNED_TRIALS ? PLANS[trial][index] : below(LATE + 1));
+      if (cut_pulse) plan.push_back(LATE);
+      else plan.push_back(trial < PLANNED_TRIALS ? PLANS[trial][index] : below(LATE + 1));
     end
     plan.sort();
   endtask
@@ -888,7 +893,7 @@ module cluster_cases_tb #(
     end
   endfunction
 
-  task automatic reset_credits_trial(input int trial);
+  task automatic reset_credits_trial(input int trial, input bit cut_pulse);
     int     plan [$];
     real    delay;
     int     first_edge;
@@ -901,8 +906,9 @@ module cluster_cases_tb #(
     int     sent_before;
     int     session_at_reset;
 
-    plan_answers(trial, plan);
-    trial_label = $sformatf("trial %0d, held credits answer %s", trial, plan_text(plan));
+    plan_answers(trial, cut_pulse, plan);
+    trial_label = cut_pulse ? $sformatf("trial %0d, credit pulse cut", trial)
+                            : $sformatf("trial %0d, held credits answer %s", trial, plan_text(plan));
 
     // Ten snoops forwarded, four credits held, no answer ready
     answers_held    = 1'b1;
@@ -925,8 +931,16 @@ module cluster_cases_tb #(
     reset_snoops        = 0;
     watch_reset_session = 1'b1;
     sent_before         = answers_sent;
-    @(negedge clk_ic);
-    choose_reset_point(delay, first_edge, last_edge);
+    if (cut_pulse) begin
+      held_due[0] = cycle;
+      for (int waited = 0; !rsp_in_lcrdv; waited++) begin
+        if (waited > 200) fail($sformatf("setup: no RSP-in credit for the place of the answer sent, %s", trial_label));
+        @(negedge clk_ic);
+      end
+    end else begin
+      @(negedge clk_ic);
+    end
+    choose_reset_point(cut_pulse ? period_ns / 2.0 : period_ns, delay, first_edge, last_edge);
     base       = cycle;
     reset_edge = (first_edge > 2 ? first_edge : 2) + below(8);
     for (int index = 0; index < RSP_IN_PLACES; index++) begin
@@ -935,12 +949,22 @@ module cluster_cases_tb #(
     end
     pulse_rst_ic(delay, aon_at_reset);
     answers_held = 1'b0;
+    if (cut_pulse && cluster_response_credits != RSP_IN_PLACES - 1)
+      fail($sformatf("setup: the cluster holds %0d RSP-in credits after the reset that cut a credit pulse, expected %0d, %s",
+                     cluster_response_credits, RSP_IN_PLACES - 1, trial_label));
 
     // Answers ready after initialization, RSP out credits later still
     wait_block_ready("rst_ic_n");
     init_end = cycle;
     for (int index = 0; index < held_due.size(); index++) begin
       if (held_due[index] == NEVER) held_due[index] = init_end + ANSWER_WAIT;
+    end
+    if (cut_pulse) begin
+      ic_cycles(CUT_CHECK_WAIT);
+      if (cluster_response_credits != RSP_IN_PLACES)
+        fail($sformatf("the cluster holds %0d RSP-in credits %0d cycles after initialization, expected %0d, since a credit pulse that the reset cuts is not counted, %s",
+                       cluster_response_credits, CUT_CHECK_WAIT, RSP_IN_PLACES, trial_label));
+      cuts_refilled++;
     end
     out_wait = RSP_OUT_WAIT_MIN + below(RSP_OUT_WAIT_MAX - RSP_OUT_WAIT_MIN + 1);
     trial_label = $sformatf("%s, RSP out credits %0d cycles after initialization", trial_label, out_wait);
@@ -973,14 +997,23 @@ module cluster_cases_tb #(
     power_down();
   endtask
 
-  task automatic run_reset_credits();
+  // CUT_CREDIT trials hold four RSP-in credits, send one answer, and
+  // assert rst_ic_n within the cycle of the credit pulse that refills its
+  // place, before the cluster samples it. The block must not count that
+  // credit, so the session open at the reset gets it again after
+  // initialization, before any held answer is sent.
+  task automatic run_reset_credits(input bit cut_pulse);
     check_answers = 1'b1;
     power_on();
-    for (int trial = 0; trial < CREDIT_TRIALS; trial++) begin
-      reset_credits_trial(trial);
+    for (int trial = 0; trial < (cut_pulse ? CUT_TRIALS : CREDIT_TRIALS); trial++) begin
+      reset_credits_trial(trial, cut_pulse);
     end
-    pass($sformatf("%0d trials at random reset points, %0d answers sent across the resets, %0d lost at a reset, %0d taken at the third edge after the release, the rest on RSP out in order, every session open at a reset ended",
-                   CREDIT_TRIALS, answers_after_reset, answers_lost, answers_edge_3));
+    if (cut_pulse)
+      pass($sformatf("%0d trials with rst_ic_n asserted inside a credit pulse, the place given again after initialization in %0d, %0d answers sent across the resets, the rest on RSP out in order",
+                     CUT_TRIALS, cuts_refilled, answers_after_reset));
+    else
+      pass($sformatf("%0d trials at random reset points, %0d answers sent across the resets, %0d lost at a reset, %0d taken at the third edge after the release, the rest on RSP out in order, every session open at a reset ended",
+                     CREDIT_TRIALS, answers_after_reset, answers_lost, answers_edge_3));
   endtask
 
   // SESSION_CREDITS
@@ -1046,7 +1079,7 @@ module cluster_cases_tb #(
     reset_snoops        = 0;
     watch_reset_session = 1'b1;
     @(negedge clk_ic);
-    choose_reset_point(delay, first_edge, last_edge);
+    choose_reset_point(period_ns, delay, first_edge, last_edge);
     pulse_rst_ic(delay, aon_at_reset);
     pc_ack_edge = aon_at_reset + ack_edges;
 
@@ -1117,8 +1150,9 @@ module cluster_cases_tb #(
       "reset_session":   run_reset_session();
       "clear_wait":      run_clear_wait();
       "drained_race":    run_drained_race();
-      "reset_credits":   run_reset_credits();
+      "reset_credits":   run_reset_credits(1'b0);
       "session_credits": run_session_credits();
+      "cut_credit":      run_reset_credits(1'b1);
       default:           fail($sformatf("unknown case %s", case_name));
     endcase
   end

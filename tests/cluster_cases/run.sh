@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 
 bench=cluster_cases
 options="--case --patch --work --period-ns --depth --seed"
-usage="usage: tests/$bench/run.sh --case reset_session|clear_wait|drained_race|reset_credits|session_credits [--patch FILE] [--work DIR] [--period-ns NS] [--depth N] [--seed N]"
+usage="usage: tests/$bench/run.sh --case reset_session|clear_wait|drained_race|reset_credits|session_credits|cut_credit [--patch FILE] [--work DIR] [--period-ns NS] [--depth N] [--seed N]"
 source tests/common/run_case.sh
 period_ns=1.176
 depth=16
@@ -13,7 +13,7 @@ seed=1
 bad_argument() {
   local name=cluster_cases
   case "$case_name" in
-    reset_session|clear_wait|drained_race|reset_credits|session_credits) name=$case_name ;;
+    reset_session|clear_wait|drained_race|reset_credits|session_credits|cut_credit) name=$case_name ;;
   esac
   echo "$usage"
   echo "RESULT $name FAIL bad argument: $*"
@@ -22,7 +22,7 @@ bad_argument() {
 
 parse_options "$@"
 case "$case_name" in
-  reset_session|clear_wait|drained_race|reset_credits|session_credits) ;;
+  reset_session|clear_wait|drained_race|reset_credits|session_credits|cut_credit) ;;
   "") bad_argument "no --case" ;;
   *)  bad_argument "unknown case $case_name" ;;
 esac

@@ -469,6 +469,12 @@ Closed after release 2.3, with no change to the RTL, constraints or flow
   on an idle block: none on the north gate and the four bank gates at
   both periods, and 1,024 in 1,024 cycles on the copy with the north
   gate's enable stuck at 1.
+- `cut_credit` (`make directed`, in CI) asserts `rst_ic_n` inside an
+  RSP-in credit pulse, before the cluster samples it, in 8 trials. The
+  session open at the reset gets that place again after initialization
+  at both periods (and at `REPLAY_DEPTH` 28 in a separate run, not in the
+  Makefile), and a copy that counts the pulse before the reset's gate
+  leaves the cluster 3 credits and fails.
 - The integration notes give r18's FF hold margins (+9.4 ps inside the
   block, +4.4 ps from an input port) in place of release 2.1's.
 - CI runs three lanes side by side (the flow through global placement
@@ -748,9 +754,9 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   reset synchronizer is simulated. The specification takes flits on RSP in
   from the third clk_ic edge after the release, with no allowance for a
   synchronizer that resolves late, and a release close to an edge could
-  lose a flit sampled at that edge. No trial asserts the reset while a
-  credit pulse is on `rsp_in_lcrdv`, so the rule that a cut pulse is not
-  counted is not simulated. The session-window assertion allows credits
+  lose a flit sampled at that edge. `cut_credit` asserts the reset inside
+  a credit pulse, but 20 ps or more clear of the edges, so the aperture
+  case below is not simulated. The session-window assertion allows credits
   until the late synchronizer's bound, so an end seen one clk_aon edge
   late would pass it.
 - The count of RSP-in credits samples `rsp_in_lcrdv` after the reset's
@@ -830,7 +836,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make grant-bound` | the bench's credits run in Verilator at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
 | `make bench-periods` | every run of the bench in Verilator at both periods on the RTL |
 | `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
-| `make directed` | the eight directed tests of releases 2.2 and 2.3 at both periods, and each on a copy without its mend, which must fail |
+| `make directed` | the nine directed tests of releases 2.2 and 2.3 and after at both periods, and each on a copy without its mend or on its bad copy, which must fail |
 | `make rmw-order` | the update stream beside a clear on every snoop and beside sparse clears, the clear that must leave an armed mask, and the gated clocks of an idle block, at both periods, and the unmended and mutant copies that must fail |
 | `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
