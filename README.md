@@ -797,9 +797,9 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   with DRT-1231 without them.
 - The testbench drives AHB-Lite with nonblocking assignments at the clock
   edge. A bench that drives the bus after the edge would be sturdier.
-- Detailed routing takes about 35 minutes and 25 GB at 8 threads, so two
-  cannot run side by side on this 48 GB machine, nor one beside the ECO
-  stage's route.
+- Detailed routing took 91 minutes and 24.6 GB at its peak at 8 threads
+  in r18 (with CI beside it for part of that), so two cannot run side by
+  side on a 48 GB machine, nor one beside the ECO stage's route.
 
 ## Tools
 
