@@ -5,9 +5,10 @@ Two Murphi models check the snoop protocol of Merano-SNP before the RTL of
 the scheduler, the bank pipeline and the replay queue is written. The message
 model follows snoops, updates, link credits and the wake handshake between the
 crossbar, the block, the cluster and the power controller. The pipeline model
-follows one bank cycle by cycle. A Python reference model gives the
-transaction-level results that the testbench compares against. All three are
-written from the interface specification.
+follows one bank cycle by cycle, with the two macros of the mainline and
+again with the one macro of the wide derivative. A Python reference model
+gives the transaction-level results that the testbench compares against. All
+three are written from the interface specification.
 
 Both Murphi models are checked with rumur, compiled with ``cc -O2 -mcx16`` and
 run on two threads. ``model/run_models.sh`` (called by ``make model``) builds
@@ -15,17 +16,18 @@ and runs them and the reference model's self-test, and fails on an error, a
 time-out of five minutes per model or a missing tool. Scratch files and logs
 go to ``build/model/``.
 
-======================== ================== ============ ============== ========
-check                    size               states       run time       verdict
-======================== ================== ============ ============== ========
-message model            one line           4,351,575    77 s (88 s)    no error
-pipeline model           one bank, one row  1,146,274    42 s (53 s)    no error
-reference self-test      27 tests                        0.2 s          pass
-======================== ================== ============ ============== ========
+======================== =============================== ============ ============== ========
+check                    size                            states       run time       verdict
+======================== =============================== ============ ============== ========
+message model            one line                        4,351,575    70 s (80 s)    no error
+pipeline model           one bank of two macros, one row 1,146,274    42 s (53 s)    no error
+pipeline model, wide     one bank of one macro, one row  263,874      7 s (18 s)     no error
+reference self-test      32 tests                                     0.2 s          pass
+======================== =============================== ============ ============== ========
 
 The run times are the verifiers' own, with the wall time including the build
-in parentheses. They were taken on a shared machine with a load of about 13
-and vary with that load. Most of the message model's time goes to its
+in parentheses. They were taken on a shared machine with a load of about 1.5
+and vary with the load. Most of the message model's time goes to its
 liveness checks.
 
 Message model
@@ -219,19 +221,71 @@ The pipeline model leaves out the following.
 - More than one place in the update and snoop FIFOs. A place freed on an edge
   takes a new input on that edge, so updates can still arrive in every cycle.
 - Updates other than fills. Conditional writes come from clears.
-- Errors in macro 1, and uncorrectable errors.
+- Errors in way 1 (macro 1 in the mainline), and uncorrectable errors.
 - An update and a snoop in the same cycle, whose order the interface leaves
   free.
 - More than one logged line. The replay queue makes later snoops to a logged
   line wait, so one clear is pending at a time.
 - The S0 capture stage (equal on both paths), the replay queue and the
   own-response FIFO.
+- The clear scheduling that the interface specification now gives (section
+  Ordering at shared resources): eight clear-FIFO places, a clear that waits
+  for a cycle in which no snoop reads its bank and is due after 16 cycles,
+  and updates ahead of clears until four clears wait. S1 here keeps the
+  earlier rule of five places with clears ahead of snoops, so neither
+  variant's run checks the scheduler as built.
+- The RTL's registered count of three write places from issue until the
+  write lands. The model counts the write register and two buffer entries
+  at each edge, and the two counts have not been compared.
 
 When each rule listed under Findings is taken out again, the model gives the
 counterexample shown there. It also finds a stale read without the
 last-written-row source and an overflow without the write-place reservation.
 Without the hold of lookups on a full write buffer it finds no error, because
 that rule serves progress and the model checks safety only.
+
+One macro per bank
+~~~~~~~~~~~~~~~~~~
+
+The source takes the number of macros per bank from the constant ``MACROS``
+and spreads the two modelled ways over them, way ``w`` in lane ``w % LANES``
+of macro ``w / LANES``. The mainline is ``MACROS`` 2. For the wide derivative,
+``model/run_models.sh`` writes a copy with ``MACROS`` 1 to
+``build/model/snp_pipe_wide.m`` and runs it after the mainline. The run fails
+if the source has no ``MACROS: 2`` line to change.
+
+With one macro per bank the model differs from the mainline's as follows.
+
+- Both ways share one macro row. Every lookup and every read-modify-write
+  reads the one macro, so a write lands only on the edge after one on which
+  S1 issued nothing.
+- A read-modify-write of either way reads and writes the whole row, and
+  writes the other way back corrected. A fill of way 1 therefore removes the
+  error that a fill of way 0 injected, and no lookup sees it.
+- The write register, the two-entry write buffer, the write-place count, the
+  scrub rule and the three forwarding sources are kept per bank. A lookup
+  that finds errors asks for at most one scrub, which writes the whole row.
+
+The checks are the mainline's, with the reference copy kept per way. The
+derivative's run leaves out nothing beyond the mainline's cuts. As there,
+only way 0 takes injected errors. Like the mainline's run, it checks safety
+only, so the derivative's narrower full-rate rule and the rate of dropped
+scrubs are not checked here.
+
+Copies of the derivative with temporary assertions showed that its run
+reaches a taken and a dropped scrub, a full write buffer, a clear beside a
+valid way, a fill of way 1 that corrects way 0, and a lookup whose row comes
+from the last written row.
+
+With the rule of finding P2 taken out, the derivative fails with a write
+buffer overflow. In the shortest trace (11 edges, on one thread) a fill of
+way 0 carries an injected error, and a lookup of the set reaches C2 while the
+first of two more fills of way 0 is in flight. Its scrub takes the last place
+on the edge on which S1 issues the second fill. Snoops on the following edges
+keep the macro reading, so no write lands and the write register finds the
+buffer full. A copy whose forwarding skips the write buffer reads a stale row
+after seven edges. A lookup reads the macro before a fill's write lands, and
+the next lookup's read sends that write into the buffer.
 
 Reference model
 ---------------

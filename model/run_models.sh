@@ -22,9 +22,10 @@ failed=0
 # Each model gets two threads and five minutes. A time-out is a failure.
 check_model() {
   local name=$1
+  local source=${2:-model/$name.m}
   local start=$SECONDS
   rumur --quiet --threads 2 --deadlock-detection off --pack-state off --colour off \
-    --output "$out/$name.c" "model/$name.m" &&
+    --output "$out/$name.c" "$source" &&
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread &&
   timeout 300 "$out/$name" > "$out/$name.log" 2>&1
   local rc=$?
@@ -45,6 +46,15 @@ check_model() {
 
 check_model snp_msg
 check_model snp_pipe
+
+# Wide derivative, one macro per bank
+sed -e 's/^\(  MACROS: \)2;/\11;/' model/snp_pipe.m > "$out/snp_pipe_wide.m"
+if ! cmp -s model/snp_pipe.m "$out/snp_pipe_wide.m"; then
+  check_model snp_pipe_wide "$out/snp_pipe_wide.m"
+else
+  echo "snp_pipe_wide: FAIL, no MACROS: 2 line in model/snp_pipe.m"
+  failed=$((failed + 1))
+fi
 
 if PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/test_snp_ref.py; then
   passed=$((passed + 1))

@@ -1,19 +1,25 @@
 -- SIZES
 
 const
+  MACROS: 2;              -- macros per bank, 1 in the wide derivative
+  WAYS: 2;                -- two of the bank's eight
+  LANES: WAYS / MACROS;   -- ways per macro row
   ROWS: 1;
   WRITE_PLACES: 2;        -- write buffer entries per macro
   UPDATE_DEPTH: 1;
   SNOOP_DEPTH: 1;
   CLEAR_DEPTH: 5;         -- one place per snoop that can be in flight
-  UPDATE_INPUTS: 2 * 2 * ROWS;
+  UPDATE_INPUTS: 2 * WAYS * ROWS;
 
 type
-  Macro: 0..1;
+  -- Way w sits in lane w % LANES of macro w / LANES. With one macro both
+  -- ways share a row, so a read-modify-write of either rewrites the other.
+  Macro: 0..MACROS-1;
+  Way: 0..WAYS-1;
+  Lane: 0..LANES-1;
   Row: 0..ROWS-1;
   Tag: 0..1;
 
-  -- One way per macro row, so macro m holds way m of the set.
   WayValue: enum { WAY_INVALID, WAY_TAG0, WAY_TAG1 };
 
   Word: record
@@ -21,12 +27,14 @@ type
     flipped: boolean;     -- correctable error in the stored codeword
   end;
 
+  MacroRow: array[Lane] of Word;
+
   OpKind: enum { OP_LOOKUP, OP_FILL, OP_CLEAR };
 
   Op: record
     kind: OpKind;
     row: Row;
-    macro: Macro;         -- read-modify-writes only
+    way: Way;             -- read-modify-writes only
     tag: Tag;
     inject: boolean;      -- fills only
   end;
@@ -39,20 +47,20 @@ type
   ReadStage: record
     valid: boolean;
     op: Op;
-    data: array[Macro] of Word;
+    data: array[Macro] of MacroRow;
   end;
 
   Outcome: record
     valid: boolean;       -- a lookup is in R
     hit_clean: boolean;   -- SharedClean hit in exactly one way
     row: Row;
-    macro: Macro;
+    way: Way;
   end;
 
   WriteEntry: record
     valid: boolean;
     row: Row;
-    word: Word;
+    data: MacroRow;
   end;
 
   WriteBuffer: record
@@ -86,8 +94,8 @@ type
 -- STATE
 
 var
-  store: array[Macro] of array[Row] of Word;
-  golden: array[Macro] of array[Row] of WayValue;   -- every RMW applied in S1 order
+  store: array[Macro] of array[Row] of MacroRow;
+  golden: array[Way] of array[Row] of WayValue;   -- every RMW applied in S1 order
   snoops: SnoopQueue;
   updates: UpdateQueue;
   clears: ClearQueue;
@@ -107,17 +115,27 @@ begin
   if tag = 0 then return WAY_TAG0; else return WAY_TAG1; end;
 end;
 
+function macro_of(w: Way): Macro;
+begin
+  return w / LANES;
+end;
+
+function lane_of(w: Way): Lane;
+begin
+  return w % LANES;
+end;
+
 function reads(op: Op; m: Macro): boolean;
 begin
   if op.kind = OP_LOOKUP then return true; end;
-  return op.macro = m;
+  return macro_of(op.way) = m;
 end;
 
 function is_rmw_to(valid: boolean; op: Op; m: Macro): boolean;
 begin
   if !valid then return false; end;
   if op.kind = OP_LOOKUP then return false; end;
-  return op.macro = m;
+  return macro_of(op.way) = m;
 end;
 
 function places_left(m: Macro): 0..WRITE_PLACES;
@@ -170,18 +188,31 @@ end;
 
 -- Row as C2 sees it: the read data, then the last write, the buffer
 -- entries from oldest to newest, and the write register.
-function forwarded(m: Macro; row: Row; data: Word): Word;
-var w: Word;
+function forwarded(m: Macro; row: Row; data: MacroRow): MacroRow;
+var line: MacroRow;
 begin
-  w := data;
-  if last_write[m].valid & last_write[m].row = row then w := last_write[m].word; end;
+  line := data;
+  if last_write[m].valid & last_write[m].row = row then line := last_write[m].data; end;
   for i: 0..WRITE_PLACES-1 do
     if i < write_buffer[m].count then
-      if write_buffer[m].entry[i].row = row then w := write_buffer[m].entry[i].word; end;
+      if write_buffer[m].entry[i].row = row then line := write_buffer[m].entry[i].data; end;
     end;
   end;
-  if write_reg[m].valid & write_reg[m].row = row then w := write_reg[m].word; end;
-  return w;
+  if write_reg[m].valid & write_reg[m].row = row then line := write_reg[m].data; end;
+  return line;
+end;
+
+function has_error(line: MacroRow): boolean;
+begin
+  return exists lane: Lane do line[lane].flipped end;
+end;
+
+function corrected(line: MacroRow): MacroRow;
+var fixed: MacroRow;
+begin
+  fixed := line;
+  for lane: Lane do fixed[lane].flipped := false; end;
+  return fixed;
 end;
 
 function merged(op: Op; old: WayValue): WayValue;
@@ -192,24 +223,25 @@ begin
 end;
 
 -- Store with every pending write applied, oldest first.
-function settled(m: Macro; row: Row): WayValue;
-var w: Word;
+function settled(w: Way; row: Row): WayValue;
+var m: Macro; line: MacroRow;
 begin
-  w := store[m][row];
+  m := macro_of(w);
+  line := store[m][row];
   for i: 0..WRITE_PLACES-1 do
     if i < write_buffer[m].count then
-      if write_buffer[m].entry[i].row = row then w := write_buffer[m].entry[i].word; end;
+      if write_buffer[m].entry[i].row = row then line := write_buffer[m].entry[i].data; end;
     end;
   end;
-  if write_reg[m].valid & write_reg[m].row = row then w := write_reg[m].word; end;
-  return w.value;
+  if write_reg[m].valid & write_reg[m].row = row then line := write_reg[m].data; end;
+  return line[lane_of(w)].value;
 end;
 
 procedure clear_write(var e: WriteEntry);
 begin
   e.valid := false;
   undefine e.row;
-  undefine e.word;
+  undefine e.data;
 end;
 
 procedure push_write(m: Macro; e: WriteEntry);
@@ -230,17 +262,17 @@ begin
   clear_write(write_buffer[m].entry[write_buffer[m].count]);
 end;
 
--- Fills of tag 0 and tag 1 into either macro. A fill of tag 1 into macro 0
+-- Fills of tag 0 and tag 1 into either way. A fill of tag 1 into way 0
 -- carries an injected single-bit error, as ECC_INJ would give it.
 function update_op(n: 1..UPDATE_INPUTS): Op;
 var op: Op; k: 0..UPDATE_INPUTS-1;
 begin
   k := n - 1;
   op.kind := OP_FILL;
-  op.row := k / 4;
-  op.macro := (k / 2) % 2;
+  op.row := k / (2 * WAYS);
+  op.way := (k / 2) % WAYS;
   op.tag := k % 2;
-  op.inject := op.macro = 0 & op.tag = 1;
+  op.inject := op.way = 0 & op.tag = 1;
   return op;
 end;
 
@@ -250,14 +282,18 @@ startstate
 begin
   for m: Macro do
     for row: Row do
-      store[m][row].value := WAY_INVALID;
-      store[m][row].flipped := false;
-      golden[m][row] := WAY_INVALID;
+      for lane: Lane do
+        store[m][row][lane].value := WAY_INVALID;
+        store[m][row][lane].flipped := false;
+      end;
     end;
     clear_write(write_reg[m]);
     clear_write(last_write[m]);
     write_buffer[m].count := 0;
     for i: 0..WRITE_PLACES-1 do clear_write(write_buffer[m].entry[i]); end;
+  end;
+  for w: Way do
+    for row: Row do golden[w][row] := WAY_INVALID; end;
   end;
   undefine snoops;
   snoops.count := 0;
@@ -290,9 +326,13 @@ var
   next_write: array[Macro] of WriteEntry;
   next_r: Outcome;
   next_c1: ReadStage;
+  seen: array[Macro] of MacroRow;
+  line: MacroRow;
   word: Word;
-  hits: 0..2;
-  hit_macro: Macro;
+  hits: 0..WAYS;
+  hit_way: Way;
+  target: Macro;
+  lane: Lane;
   source: Source;
   issued: Op;
   written: boolean;
@@ -306,38 +346,50 @@ begin
   next_r.valid := false;
   if c1.valid then
     if c1.op.kind = OP_LOOKUP then
+      for m: Macro do seen[m] := forwarded(m, c1.op.row, c1.data[m]); end;
       hits := 0;
-      for m: Macro do
-        word := forwarded(m, c1.op.row, c1.data[m]);
-        assert word.value = golden[m][c1.op.row] "lookup reads a stale row";
+      for w: Way do
+        word := seen[macro_of(w)][lane_of(w)];
+        assert word.value = golden[w][c1.op.row] "lookup reads a stale row";
         if word.value = clean(c1.op.tag) then
           hits := hits + 1;
-          hit_macro := m;
+          hit_way := w;
         end;
+      end;
 
-        -- A scrub needs a place beyond the RMWs already issued and the one
-        -- that S1 may issue on this same edge.
-        if word.flipped & places[m] > 1 then
+      -- A scrub needs a place beyond the RMWs already issued and the one
+      -- that S1 may issue on this same edge.
+      for m: Macro do
+        if has_error(seen[m]) & places[m] > 1 then
           next_write[m].valid := true;
           next_write[m].row := c1.op.row;
-          next_write[m].word.value := word.value;
-          next_write[m].word.flipped := false;
+          next_write[m].data := corrected(seen[m]);
         end;
       end;
       next_r.valid := true;
       next_r.hit_clean := hits = 1;
       if hits = 1 then
         next_r.row := c1.op.row;
-        next_r.macro := hit_macro;
+        next_r.way := hit_way;
       end;
     else
-      word := forwarded(c1.op.macro, c1.op.row, c1.data[c1.op.macro]);
-      assert word.value = golden[c1.op.macro][c1.op.row] "RMW reads a stale row";
-      next_write[c1.op.macro].valid := true;
-      next_write[c1.op.macro].row := c1.op.row;
-      next_write[c1.op.macro].word.value := merged(c1.op, word.value);
-      next_write[c1.op.macro].word.flipped := c1.op.kind = OP_FILL & c1.op.inject;
-      golden[c1.op.macro][c1.op.row] := merged(c1.op, word.value);
+      target := macro_of(c1.op.way);
+      line := forwarded(target, c1.op.row, c1.data[target]);
+      for w: Way do
+        if macro_of(w) = target then
+          assert line[lane_of(w)].value = golden[w][c1.op.row] "RMW reads a stale row";
+        end;
+      end;
+
+      -- The other ways of the row are written back corrected.
+      line := corrected(line);
+      lane := lane_of(c1.op.way);
+      line[lane].value := merged(c1.op, line[lane].value);
+      line[lane].flipped := c1.op.kind = OP_FILL & c1.op.inject;
+      next_write[target].valid := true;
+      next_write[target].row := c1.op.row;
+      next_write[target].data := line;
+      golden[c1.op.way][c1.op.row] := line[lane].value;
       if c1.op.kind = OP_CLEAR then logged := false; end;
     end;
   end;
@@ -347,11 +399,11 @@ begin
   source := FROM_NONE;
   update_ready := updates.count > 0;
   if update_ready then
-    update_ready := places[updates.entry[0].macro] > 0 & !older_snoop_to(updates.entry[0].row);
+    update_ready := places[macro_of(updates.entry[0].way)] > 0 & !older_snoop_to(updates.entry[0].row);
   end;
   if update_ready & updates.waited then
     source := FROM_UPDATE;
-  elsif clears.count > 0 & places[clears.entry[0].macro] > 0 then
+  elsif clears.count > 0 & places[macro_of(clears.entry[0].way)] > 0 then
     source := FROM_CLEAR;
   elsif snoops.count > 0 & !any_buffer_full() & CLEAR_DEPTH - clears.count > snoops_in_flight()
         & !older_update_to(snoops.entry[0].row, snoops.entry[0].ahead) then
@@ -421,11 +473,11 @@ begin
     clear_write(last_write[m]);
     if !(c0.valid & reads(c0.op, m)) then
       if write_buffer[m].count > 0 then
-        store[m][write_buffer[m].entry[0].row] := write_buffer[m].entry[0].word;
+        store[m][write_buffer[m].entry[0].row] := write_buffer[m].entry[0].data;
         last_write[m] := write_buffer[m].entry[0];
         pop_write(m);
       elsif write_reg[m].valid then
-        store[m][write_reg[m].row] := write_reg[m].word;
+        store[m][write_reg[m].row] := write_reg[m].data;
         last_write[m] := write_reg[m];
         written := true;
       end;
@@ -449,7 +501,7 @@ begin
     assert clears.count < CLEAR_DEPTH "clear FIFO overflow";
     clears.entry[clears.count].kind := OP_CLEAR;
     clears.entry[clears.count].row := r.row;
-    clears.entry[clears.count].macro := r.macro;
+    clears.entry[clears.count].way := r.way;
     clears.entry[clears.count].tag := 0;
     clears.count := clears.count + 1;
   end;
@@ -474,4 +526,4 @@ end;
 -- PROPERTIES
 
 invariant "no write is lost"
-  forall m: Macro do forall row: Row do settled(m, row) = golden[m][row] end end;
+  forall w: Way do forall row: Row do settled(w, row) = golden[w][row] end end;
