@@ -171,7 +171,10 @@ shared `tests/common`.
 The lock beside the checkout now also holds the locked limits of the
 wide-macro derivative (plan, section After release 2.1), so their copy
 `signoff/merano_snp_wide.limits.toml` is in `signoff/`. No configuration
-includes it yet, and the derivative is not started.
+includes it yet. Of the derivative, only its first step is done: the bank
+pipeline model with one macro per bank (`make model`, protocol models
+notes, section One macro per bank). Its RTL, flow and sign-off are not
+started.
 
 ## Release 2.0
 
@@ -458,7 +461,7 @@ reset, time and feed the block.
 ## What is closed and what is open
 
 Closed after release 2.3, with no change to the RTL, constraints or flow
-(commits 073d2bf to 3749474):
+(commits 073d2bf to the head):
 
 - The interface specification (section Wake handshake) says when the
   block's count of RSP-in credits is cleared, and that a session
@@ -475,6 +478,11 @@ Closed after release 2.3, with no change to the RTL, constraints or flow
   at both periods (and at `REPLAY_DEPTH` 28 in a separate run, not in the
   Makefile), and a copy that counts the pulse before the reset's gate
   leaves the cluster 3 credits and fails.
+- The bank pipeline model takes its macro count from one constant, and
+  `make model` (outside CI) runs it with the mainline's two macros per
+  bank, unchanged at 1,146,274 states, and with the wide derivative's one,
+  with no error in 263,874 states. Copies with a scrub on the last write
+  place or with forwarding that skips the write buffer fail.
 - The integration notes give r18's FF hold margins (+9.4 ps inside the
   block, +4.4 ps from an input port) in place of release 2.1's.
 - CI runs three lanes side by side (the flow through global placement
@@ -694,6 +702,13 @@ Open:
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
+- The bank pipeline model's S1 keeps the earlier clear rule (five clear
+  places, clears ahead of snoops), not the scheduling that the interface
+  specification gives now (eight places, the 16-cycle due rule, updates
+  ahead until four clears wait), and its count of write places has not
+  been compared with the RTL's. Neither variant's run therefore checks the
+  scheduler as built, which only simulation exercises (the bench and
+  `make rmw-order`).
 - The regions' balance on the routed database times the flow's extraction,
   as the own clock report does, not sign-off's. Nothing in the flow
   compares the balanced database's wires with the routed one's: the first
