@@ -490,7 +490,9 @@ Closed after release 2.3, with no change to the RTL, constraints or flow
   clone of 3749474 beside the locked copy, with an empty HOME and 4
   threads a lane, 12 passed, 0 failed in 1,250 s (20.8 minutes), with
   global placement (1,004 s) on the longest lane. The same steps run one
-  after another took 46.5 minutes at baf92fa.
+  after another took 46.5 minutes at baf92fa. At da2741a, with
+  `cut_credit` added and a model run beside it, 12 passed, 0 failed in
+  1,351 s (22.5 minutes).
 
 Closed in release 2.3 (run r18):
 
