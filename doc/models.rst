@@ -19,16 +19,17 @@ go to ``build/model/``.
 ======================== =============================== ============ ============== ========
 check                    size                            states       run time       verdict
 ======================== =============================== ============ ============== ========
-message model            one line                        4,351,575    70 s (80 s)    no error
-pipeline model           one bank of two macros, one row 1,146,274    42 s (53 s)    no error
-pipeline model, wide     one bank of one macro, one row  263,874      7 s (18 s)     no error
+message model            one line                        4,351,575    73 s (82 s)    no error
+pipeline model           one bank of two macros, one row 4,588,114    195 s (207 s)  no error
+pipeline model, wide     one bank of one macro, one row  1,167,900    31 s (41 s)    no error
 reference self-test      32 tests                                     0.2 s          pass
 ======================== =============================== ============ ============== ========
 
 The run times are the verifiers' own, with the wall time including the build
-in parentheses. They were taken on a shared machine with a load of about 1.5
+in parentheses. They were taken on a shared machine with a load of 1 to 2
 and vary with the load. Most of the message model's time goes to its
-liveness checks.
+liveness checks. The mainline's pipeline run uses about two thirds of its
+five minutes, so a heavier load can make it time out.
 
 Message model
 -------------
@@ -190,19 +191,57 @@ macro, which holds Invalid or a SharedClean line with one of two tags. Each
 rule firing is one clock edge with the inputs of that cycle. The model
 contains the following.
 
-- S1 schedules updates, clears and snoops. It keeps the write-place
-  reservations per macro, holds lookups while a write buffer is full, reserves
-  clear-FIFO places for snoops in flight and keeps the order rules between
-  updates and snoops to one set.
+- S1 as the scheduler builds it. A snoop needs a write place in every macro
+  of its bank, a clear-FIFO place for every snoop in flight and no older
+  update to its set in the update FIFO. An update needs a write place in its
+  macro and no older snoop to its set. A clear needs a write place and, until
+  it is due, an edge on which no snoop is ready for its bank. Updates take
+  the read-modify-write slot ahead of clears unless the clear is due or four
+  clears wait and the clears have the turn. An update that has waited a
+  cycle, or a due clear, takes the bank ahead of the snoop.
+- The scheduler's count of write places, three per macro. A write is counted
+  from its issue until the edge after it lands, because the landing reaches
+  S1 through a register. A scrub is counted from the edge on which it enters
+  the write register.
 - C0, the macro read, C1 and C2 with the three forwarding sources (write
   register, write buffer, last written row).
 - The write register and a two-entry write buffer per macro. A macro read on
   an edge takes no write.
 - Scrubs of correctable errors, which take a write place only under the rule
   of finding P2.
-- R and the Q stage, which issues a clear for a SharedClean hit answered
-  offline, and a clear FIFO of five places.
+- The outcome register after C2 and the Q stage, which queues a clear for a
+  SharedClean hit answered offline in a clear FIFO of eight places.
 - Idle cycles.
+
+The model counts write places as ``snp_sched`` does. The RTL's registered
+count takes an issue on its own edge, but a scrub and a landed write only one
+edge later, and S1 reads it together with the scrub that entered the write
+register on the last edge. Worked through edge by edge, what S1 reads equals
+the writes issued or scrubbed and not yet landed, plus one for a write that
+landed on the last edge, which is the model's count. This follows from the
+RTL's update of the count read edge by edge, and no simulation compares the
+two.
+
+Three inputs of each edge stand for what one bank cannot see.
+
+- A held snoop. S1 may hold the bank's snoop on any edge, as another bank's
+  snoop ahead of it, places reserved by the other banks' snoops in flight or
+  a full replay queue would.
+- The clears' turn. The alternation flag and the number of waiting clears
+  depend on every bank's updates and clears, so a clear may go ahead of a
+  ready update on any edge.
+- A due clear. Instead of counting 16 cycles, which would multiply the
+  states, a clear that has been passed over once may be due on any later
+  edge, and need not stay due.
+
+Each of these inputs allows every value that the RTL can give on that edge.
+Apart from the cuts listed below, every run of the bank in the RTL is
+therefore also a run of the model, and the safety checks below cover it. The
+model also makes runs that the RTL cannot (a clear that is due on its second
+edge at S1), so a counterexample must be checked against the RTL's wait
+before it is taken as a fault. A due clear that goes ahead of a ready snoop
+leaves the same state as a held snoop, so the due rule adds no state to the
+run.
 
 A reference copy of the store, updated when each read-modify-write passes C2,
 gives the checks.
@@ -213,6 +252,22 @@ gives the checks.
   neither a write buffer nor the clear FIFO overflows.
 - A snoop never passes an update accepted before it, and an update never
   passes a snoop that arrived before it.
+
+The clear FIFO holds at most one clear of this bank, because the replay queue
+makes later snoops to the logged line wait. Its overflow check and its
+reservation therefore never act in this model, and they did not act with the
+earlier five places either. That eight places never overflow rests on the
+reservation of one place per snoop in flight across all banks, which no
+model checks.
+
+Copies of the model with temporary assertions showed that both variants reach
+a clear that goes ahead of a ready update, a due clear ahead of a ready snoop,
+a waiting clear passed over while a snoop issues, a lookup held at a full
+count, a count that is full only because of the write that landed on the last
+edge, a full write buffer, a taken and a dropped scrub, a clear beside a valid
+way and a lookup whose row comes from the last written row. Neither reaches a
+write in the write register while the buffer is full, so three writes never
+wait at one macro.
 
 The pipeline model leaves out the following.
 
@@ -228,21 +283,57 @@ The pipeline model leaves out the following.
   line wait, so one clear is pending at a time.
 - The S0 capture stage (equal on both paths), the replay queue and the
   own-response FIFO.
-- The clear scheduling that the interface specification now gives (section
-  Ordering at shared resources): eight clear-FIFO places, a clear that waits
-  for a cycle in which no snoop reads its bank and is due after 16 cycles,
-  and updates ahead of clears until four clears wait. S1 here keeps the
-  earlier rule of five places with clears ahead of snoops, so neither
-  variant's run checks the scheduler as built.
-- The RTL's registered count of three write places from issue until the
-  write lands. The model counts the write register and two buffer entries
-  at each edge, and the two counts have not been compared.
+- The north R stage. Q takes the outcome on the edge after C2, one edge
+  earlier than in the RTL, so at most four snoops are in flight and a clear
+  can issue one edge sooner after its lookup. A trial with the stage doubled
+  the state count.
+- The other banks' clears in the clear FIFO. They enter only through the
+  clears' turn and the held snoop. A trial that queued them in the FIFO had
+  explored 12 million states after nine minutes.
+- The other banks' updates and clears in the read-modify-write slot. This
+  bank's update or clear never waits for one of them. A trial that let
+  another bank's clear take the slot on any edge had about half as many
+  states again.
 
-When each rule listed under Findings is taken out again, the model gives the
-counterexample shown there. It also finds a stale read without the
-last-written-row source and an overflow without the write-place reservation.
-Without the hold of lookups on a full write buffer it finds no error, because
-that rule serves progress and the model checks safety only.
+We left out each of the last three to keep the mainline's run within five
+minutes.
+
+When the rule of finding P1 or P2 is taken out again, the model fails the
+same check. For P1 the trace is now three edges long, because a held snoop
+stands where the full write buffer stood. We also took out the rules in the
+table below, one at a time, in copies of both variants. Each failing copy gave
+its shortest trace on one thread, and the two variants fail alike.
+
+============================================= ======================================== ======
+rule taken out                                result in both variants                  edges
+============================================= ======================================== ======
+last-written-row forwarding source            lookup reads a stale row                 7
+write-place check of an update                write buffer overflow                    8
+three write places (four counted)             write buffer overflow                    8
+lookup hold while a macro has no place        write buffer overflow                    8
+scrub rule of finding P2                      write buffer overflow                    8
+snoop's wait for an older update to its set   no error
+clear-FIFO reservation for snoops in flight   no error
+clear's wait for an edge without a snoop      no error
+due clear ahead of the snoop                  no error
+write-place check of a clear, due or not      no error
+count up to the landing edge only             no error
+============================================= ======================================== ======
+
+The last six removals change nothing that the checks can see. The
+reservation never acts (above), and a held snoop gives every state that a due
+clear gives. A clear is the only extra write, and lookups are held at a full
+count, so one write beyond the three places still finds room. With one place
+in each FIFO, the snoop's wait for an older update is covered by the update's
+priority once it has waited and by the lookup hold, since an update that
+lacks a place also holds lookups to its bank. The clear's wait for an edge
+without a snoop serves the rate, which the model does not check.
+
+With three counted places the lookup hold is a safety rule. Without it, in
+eight edges, three fills of way 0 issue back to back and snoops follow. The
+snoops keep reading the macro, so none of the fills' writes lands, and the
+third finds the buffer full. With the earlier count of two places the buffer
+could not overflow, and the hold served progress only.
 
 One macro per bank
 ~~~~~~~~~~~~~~~~~~
@@ -272,20 +363,20 @@ only way 0 takes injected errors. Like the mainline's run, it checks safety
 only, so the derivative's narrower full-rate rule and the rate of dropped
 scrubs are not checked here.
 
-Copies of the derivative with temporary assertions showed that its run
-reaches a taken and a dropped scrub, a full write buffer, a clear beside a
-valid way, a fill of way 1 that corrects way 0, and a lookup whose row comes
-from the last written row.
+Besides the cases listed for the mainline, a copy of the derivative with a
+temporary assertion showed that its run reaches a fill of way 1 that corrects
+way 0.
 
 With the rule of finding P2 taken out, the derivative fails with a write
-buffer overflow. In the shortest trace (11 edges, on one thread) a fill of
-way 0 carries an injected error, and a lookup of the set reaches C2 while the
-first of two more fills of way 0 is in flight. Its scrub takes the last place
-on the edge on which S1 issues the second fill. Snoops on the following edges
-keep the macro reading, so no write lands and the write register finds the
-buffer full. A copy whose forwarding skips the write buffer reads a stale row
-after seven edges. A lookup reads the macro before a fill's write lands, and
-the next lookup's read sends that write into the buffer.
+buffer overflow. In the shortest trace (eight edges, on one thread) two fills
+of way 0, the second with an injected error, are followed by four snoops. The
+first lookup reaches C2 with one place left while the fills' writes wait, and
+its scrub takes that place. The lookups behind it keep the macro reading, so
+on the next edge the scrub in the write register finds the buffer full.
+
+A copy whose forwarding skips the write buffer reads a stale row after seven
+edges. A lookup reads the macro before a fill's write lands, and the next
+lookup's read sends that write into the buffer.
 
 Reference model
 ---------------
@@ -456,8 +547,10 @@ should be written into the interface specification or the plan.
 - After ``rst_aon_n`` the clk_aon copy of ``wake_ack`` restarts at 0, so
   ``wake_req`` may rise again inside a session. The model found no failure
   from this, and we added no hold.
-- Clears go ahead of snoops at S1 and behind updates that have waited, so the
-  clear FIFO stays short.
+- In the first version of the pipeline model, clears went ahead of snoops at
+  S1 and behind updates that had waited. The interface specification now
+  gives the clear's place (section Ordering at shared resources), and the
+  model follows it.
 - A scrub writes the corrected row that C2 used, whatever its source.
 - Errors found by an update's read-modify-write are corrected without being
   logged or counted. Only lookups log and count.

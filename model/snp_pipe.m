@@ -5,10 +5,12 @@ const
   WAYS: 2;                -- two of the bank's eight
   LANES: WAYS / MACROS;   -- ways per macro row
   ROWS: 1;
-  WRITE_PLACES: 2;        -- write buffer entries per macro
+  BUFFER_DEPTH: 2;        -- write buffer entries per macro
+  WRITE_PLACES: 3;        -- writes counted per macro (buffer and write register)
   UPDATE_DEPTH: 1;
   SNOOP_DEPTH: 1;
-  CLEAR_DEPTH: 5;         -- one place per snoop that can be in flight
+  CLEAR_DEPTH: 8;
+  IN_FLIGHT: 4;           -- snoops between S1 and Q
   UPDATE_INPUTS: 2 * WAYS * ROWS;
 
 type
@@ -50,6 +52,13 @@ type
     data: array[Macro] of MacroRow;
   end;
 
+  -- How the RMW slot is given beyond this bank's own state
+  Turn: enum {
+    TURN_UPDATE,          -- updates go ahead of clears
+    TURN_CLEAR,           -- four clears wait and the clears have the turn
+    TURN_DUE              -- the head clear is due
+  };
+
   Outcome: record
     valid: boolean;       -- a lookup is in R
     hit_clean: boolean;   -- SharedClean hit in exactly one way
@@ -64,8 +73,8 @@ type
   end;
 
   WriteBuffer: record
-    count: 0..WRITE_PLACES;
-    entry: array[0..WRITE_PLACES-1] of WriteEntry;
+    count: 0..BUFFER_DEPTH;
+    entry: array[0..BUFFER_DEPTH-1] of WriteEntry;
   end;
 
   SnoopEntry: record
@@ -86,10 +95,9 @@ type
 
   ClearQueue: record
     count: 0..CLEAR_DEPTH;
+    waited: boolean;          -- the head was passed over on an earlier edge
     entry: array[0..CLEAR_DEPTH-1] of Op;
   end;
-
-  Source: enum { FROM_NONE, FROM_UPDATE, FROM_SNOOP, FROM_CLEAR };
 
 -- STATE
 
@@ -107,6 +115,7 @@ var
   write_reg: array[Macro] of WriteEntry;
   write_buffer: array[Macro] of WriteBuffer;
   last_write: array[Macro] of WriteEntry;
+  free: array[Macro] of 0..WRITE_PLACES;   -- write places left, as S1 counts them
 
 -- HELPERS
 
@@ -138,11 +147,14 @@ begin
   return macro_of(op.way) = m;
 end;
 
+-- Writes are counted as S1 counts them, from issue until the edge after the
+-- write lands, because the landing reaches S1 through a register.
 function places_left(m: Macro): 0..WRITE_PLACES;
-var used: 0..WRITE_PLACES + 4;
+var used: 0..BUFFER_DEPTH + 5;
 begin
   used := write_buffer[m].count;
   if write_reg[m].valid then used := used + 1; end;
+  if last_write[m].valid then used := used + 1; end;
   if is_rmw_to(c0.valid, c0.op, m) then used := used + 1; end;
   if is_rmw_to(reading.valid, reading.op, m) then used := used + 1; end;
   if is_rmw_to(c1.valid, c1.op, m) then used := used + 1; end;
@@ -150,8 +162,13 @@ begin
   return WRITE_PLACES - used;
 end;
 
-function snoops_in_flight(): 0..4;
-var n: 0..4;
+function bank_readable(): boolean;
+begin
+  return forall m: Macro do free[m] > 0 end;
+end;
+
+function snoops_in_flight(): 0..IN_FLIGHT;
+var n: 0..IN_FLIGHT;
 begin
   n := 0;
   if c0.valid & c0.op.kind = OP_LOOKUP then n := n + 1; end;
@@ -181,9 +198,23 @@ begin
   return false;
 end;
 
-function any_buffer_full(): boolean;
+function snoop_ready(): boolean;
 begin
-  return exists m: Macro do write_buffer[m].count = WRITE_PLACES end;
+  if snoops.count = 0 then return false; end;
+  return bank_readable() & CLEAR_DEPTH - clears.count > snoops_in_flight()
+         & !older_update_to(snoops.entry[0].row, snoops.entry[0].ahead);
+end;
+
+function clear_writable(): boolean;
+begin
+  if clears.count = 0 then return false; end;
+  return free[macro_of(clears.entry[0].way)] > 0;
+end;
+
+function update_ready(): boolean;
+begin
+  if updates.count = 0 then return false; end;
+  return free[macro_of(updates.entry[0].way)] > 0 & !older_snoop_to(updates.entry[0].row);
 end;
 
 -- Row as C2 sees it: the read data, then the last write, the buffer
@@ -193,7 +224,7 @@ var line: MacroRow;
 begin
   line := data;
   if last_write[m].valid & last_write[m].row = row then line := last_write[m].data; end;
-  for i: 0..WRITE_PLACES-1 do
+  for i: 0..BUFFER_DEPTH-1 do
     if i < write_buffer[m].count then
       if write_buffer[m].entry[i].row = row then line := write_buffer[m].entry[i].data; end;
     end;
@@ -228,7 +259,7 @@ var m: Macro; line: MacroRow;
 begin
   m := macro_of(w);
   line := store[m][row];
-  for i: 0..WRITE_PLACES-1 do
+  for i: 0..BUFFER_DEPTH-1 do
     if i < write_buffer[m].count then
       if write_buffer[m].entry[i].row = row then line := write_buffer[m].entry[i].data; end;
     end;
@@ -246,14 +277,14 @@ end;
 
 procedure push_write(m: Macro; e: WriteEntry);
 begin
-  assert write_buffer[m].count < WRITE_PLACES "write buffer overflow";
+  assert write_buffer[m].count < BUFFER_DEPTH "write buffer overflow";
   write_buffer[m].entry[write_buffer[m].count] := e;
   write_buffer[m].count := write_buffer[m].count + 1;
 end;
 
 procedure pop_write(m: Macro);
 begin
-  for i: 1..WRITE_PLACES do
+  for i: 1..BUFFER_DEPTH do
     if i < write_buffer[m].count then
       write_buffer[m].entry[i-1] := write_buffer[m].entry[i];
     end;
@@ -289,8 +320,9 @@ begin
     end;
     clear_write(write_reg[m]);
     clear_write(last_write[m]);
+    free[m] := WRITE_PLACES;
     write_buffer[m].count := 0;
-    for i: 0..WRITE_PLACES-1 do clear_write(write_buffer[m].entry[i]); end;
+    for i: 0..BUFFER_DEPTH-1 do clear_write(write_buffer[m].entry[i]); end;
   end;
   for w: Way do
     for row: Row do golden[w][row] := WAY_INVALID; end;
@@ -302,6 +334,7 @@ begin
   updates.waited := false;
   undefine clears;
   clears.count := 0;
+  clears.waited := false;
   undefine c0;
   c0.valid := false;
   undefine reading;
@@ -316,13 +349,23 @@ end;
 -- CLOCK EDGE
 -- port_in is idle (0), a snoop to a row (1..ROWS) or an update. The two ports
 -- never transfer in the same cycle, whose order the interface leaves free.
+-- An input that meets a full FIFO whose head cannot leave would give the
+-- same state as idle, so it is not offered.
+-- turn and held stand for the other three banks and the clear's wait. A held
+-- snoop waits behind another bank's snoop or for places that their snoops
+-- have reserved. TURN_CLEAR and TURN_DUE are offered only where they change
+-- the edge's outcome.
 
-ruleset port_in: 0..ROWS + UPDATE_INPUTS; offline: boolean do
+ruleset port_in: 0..ROWS + UPDATE_INPUTS; offline: boolean; turn: Turn; held: boolean do
 rule "edge"
-  !offline | (r.valid & r.hit_clean & !logged)
+  (!offline | (r.valid & r.hit_clean & !logged)) &
+  (!held | snoop_ready()) &
+  (turn != TURN_CLEAR | (clear_writable() & update_ready() & (held | !snoop_ready()))) &
+  (turn != TURN_DUE | (clears.waited & clear_writable() & !held & snoop_ready())) &
+  (port_in = 0 | port_in > ROWS | snoops.count < SNOOP_DEPTH | snoop_ready()) &
+  (port_in <= ROWS | updates.count < UPDATE_DEPTH | update_ready())
 ==>
 var
-  places: array[Macro] of 0..WRITE_PLACES;
   next_write: array[Macro] of WriteEntry;
   next_r: Outcome;
   next_c1: ReadStage;
@@ -333,13 +376,17 @@ var
   hit_way: Way;
   target: Macro;
   lane: Lane;
-  source: Source;
   issued: Op;
   written: boolean;
-  update_ready: boolean;
+  snoop_now: boolean;
+  update_now: boolean;
+  clear_now: boolean;
+  pick_clear: boolean;
+  rmw_ready: boolean;
+  rmw_waited: boolean;
+  snoop_issue: boolean;
+  rmw_issue: boolean;
 begin
-  for m: Macro do places[m] := places_left(m); end;
-
   -- C2
   for m: Macro do clear_write(next_write[m]); end;
   undefine next_r;
@@ -360,7 +407,7 @@ begin
       -- A scrub needs a place beyond the RMWs already issued and the one
       -- that S1 may issue on this same edge.
       for m: Macro do
-        if has_error(seen[m]) & places[m] > 1 then
+        if has_error(seen[m]) & free[m] > 1 then
           next_write[m].valid := true;
           next_write[m].row := c1.op.row;
           next_write[m].data := corrected(seen[m]);
@@ -394,27 +441,50 @@ begin
     end;
   end;
 
-  -- S1
-  -- An update never passes an older snoop to its set, or the snoop would see it.
-  source := FROM_NONE;
-  update_ready := updates.count > 0;
-  if update_ready then
-    update_ready := places[macro_of(updates.entry[0].way)] > 0 & !older_snoop_to(updates.entry[0].row);
+  -- S1 CANDIDATES
+  -- Until it is due, a clear goes only where no snoop is ready for its bank.
+  snoop_now := snoop_ready() & !held;
+  update_now := update_ready();
+  clear_now := clear_writable() & (turn = TURN_DUE | !snoop_now);
+
+  -- S1 ARBITRATION
+  -- An update that has waited, or a due clear, takes the bank ahead of the
+  -- snoop. An update never passes an older snoop to its set.
+  pick_clear := clear_now & (!update_now | turn = TURN_DUE | turn = TURN_CLEAR);
+  rmw_ready := update_now | clear_now;
+  if pick_clear then
+    rmw_waited := turn = TURN_DUE;
+  else
+    rmw_waited := updates.waited;
   end;
-  if update_ready & updates.waited then
-    source := FROM_UPDATE;
-  elsif clears.count > 0 & places[macro_of(clears.entry[0].way)] > 0 then
-    source := FROM_CLEAR;
-  elsif snoops.count > 0 & !any_buffer_full() & CLEAR_DEPTH - clears.count > snoops_in_flight()
-        & !older_update_to(snoops.entry[0].row, snoops.entry[0].ahead) then
-    source := FROM_SNOOP;
-  elsif update_ready then
-    source := FROM_UPDATE;
+  snoop_issue := snoop_now & !(rmw_ready & rmw_waited);
+  rmw_issue := rmw_ready & !(snoop_now & !rmw_waited);
+
+  -- S1 ISSUE
+  undefine issued;
+  if snoop_issue then
+    assert !older_update_to(snoops.entry[0].row, snoops.entry[0].ahead)
+      "snoop passes an older update to its set";
+    issued.kind := OP_LOOKUP;
+    issued.row := snoops.entry[0].row;
+    issued.tag := 0;
+    for i: 1..SNOOP_DEPTH do
+      if i < snoops.count then snoops.entry[i-1] := snoops.entry[i]; end;
+    end;
+    snoops.count := snoops.count - 1;
+    undefine snoops.entry[snoops.count];
   end;
 
-  undefine issued;
-  switch source
-  case FROM_UPDATE:
+  if rmw_issue & pick_clear then
+    issued := clears.entry[0];
+    for i: 1..CLEAR_DEPTH do
+      if i < clears.count then clears.entry[i-1] := clears.entry[i]; end;
+    end;
+    clears.count := clears.count - 1;
+    undefine clears.entry[clears.count];
+  end;
+
+  if rmw_issue & !pick_clear then
     issued := updates.entry[0];
     for j: 0..SNOOP_DEPTH-1 do
       if j < snoops.count then
@@ -430,30 +500,10 @@ begin
     end;
     updates.count := updates.count - 1;
     undefine updates.entry[updates.count];
-    updates.waited := false;
-  case FROM_SNOOP:
-    assert !older_update_to(snoops.entry[0].row, snoops.entry[0].ahead)
-      "snoop passes an older update to its set";
-    issued.kind := OP_LOOKUP;
-    issued.row := snoops.entry[0].row;
-    issued.tag := 0;
-    for i: 1..SNOOP_DEPTH do
-      if i < snoops.count then snoops.entry[i-1] := snoops.entry[i]; end;
-    end;
-    snoops.count := snoops.count - 1;
-    undefine snoops.entry[snoops.count];
-    if updates.count > 0 then updates.waited := true; end;
-  case FROM_CLEAR:
-    issued := clears.entry[0];
-    for i: 1..CLEAR_DEPTH do
-      if i < clears.count then clears.entry[i-1] := clears.entry[i]; end;
-    end;
-    clears.count := clears.count - 1;
-    undefine clears.entry[clears.count];
-    if updates.count > 0 then updates.waited := true; end;
-  else
-    if updates.count > 0 then updates.waited := true; end;
   end;
+
+  updates.waited := updates.count > 0 & !(rmw_issue & !pick_clear);
+  clears.waited := clears.count > 0 & !(rmw_issue & pick_clear);
 
   -- MACRO READ
   -- Data read on this edge is captured in C1 on the next one.
@@ -486,13 +536,6 @@ begin
     write_reg[m] := next_write[m];
   end;
 
-  -- PIPELINE ADVANCE
-  c1 := next_c1;
-  reading := c0;
-  undefine c0;
-  c0.valid := source != FROM_NONE;
-  if source != FROM_NONE then c0.op := issued; end;
-
   -- Q
   -- A SharedClean hit answered offline logs the line and queues a clear.
   -- Later snoops to the line match the log entry and queue behind it.
@@ -505,7 +548,14 @@ begin
     clears.entry[clears.count].tag := 0;
     clears.count := clears.count + 1;
   end;
+
+  -- PIPELINE ADVANCE
   r := next_r;
+  c1 := next_c1;
+  reading := c0;
+  undefine c0;
+  c0.valid := snoop_issue | rmw_issue;
+  if c0.valid then c0.op := issued; end;
 
   -- PORT INPUTS
   -- A FIFO place freed on this edge takes a new input at once, as a deeper
@@ -520,6 +570,9 @@ begin
     updates.entry[updates.count] := update_op(port_in - ROWS);
     updates.count := updates.count + 1;
   end;
+
+  -- WRITE PLACES
+  for m: Macro do free[m] := places_left(m); end;
 end;
 end;
 

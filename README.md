@@ -480,9 +480,14 @@ Closed after release 2.3, with no change to the RTL, constraints or flow
   leaves the cluster 3 credits and fails.
 - The bank pipeline model takes its macro count from one constant, and
   `make model` (outside CI) runs it with the mainline's two macros per
-  bank, unchanged at 1,146,274 states, and with the wide derivative's one,
-  with no error in 263,874 states. Copies with a scrub on the last write
-  place or with forwarding that skips the write buffer fail.
+  bank and with the wide derivative's one. Its S1 now follows the
+  scheduler's clear rules (eight places, the due rule, the clears' turn)
+  and counts write places as the scheduler does, three per macro. Both
+  runs give no error (4,588,114 and 1,167,900 states). With three places
+  the hold of lookups on a full count is a safety rule: without it, and
+  without the scrub rule, the update's place check or the last-written-row
+  forwarding, the model fails (protocol models notes, section Pipeline
+  model).
 - The integration notes give r18's FF hold margins (+9.4 ps inside the
   block, +4.4 ps from an input port) in place of release 2.1's.
 - CI runs three lanes side by side (the flow through global placement
@@ -704,13 +709,15 @@ Open:
 
 Known weaknesses, found by reasoning, probes or runs and not yet fixed:
 
-- The bank pipeline model's S1 keeps the earlier clear rule (five clear
-  places, clears ahead of snoops), not the scheduling that the interface
-  specification gives now (eight places, the 16-cycle due rule, updates
-  ahead until four clears wait), and its count of write places has not
-  been compared with the RTL's. Neither variant's run therefore checks the
-  scheduler as built, which only simulation exercises (the bench and
-  `make rmw-order`).
+- The bank pipeline model checks safety only. Its S1 follows the
+  scheduler's clear rules and count of write places, but taking out any
+  one of the clear-scheduling rules fails no check, because those rules
+  serve the rate. It leaves out the north R stage and the other banks'
+  clears in the clear FIFO to stay within five minutes, so whether eight
+  clear places always suffice across the four banks is not checked. The
+  mainline's run takes about 195 s of its 300 s time-out. That its count
+  of write places equals the RTL's rests on reading the RTL edge by edge,
+  not on a simulation.
 - The regions' balance on the routed database times the flow's extraction,
   as the own clock report does, not sign-off's. Nothing in the flow
   compares the balanced database's wires with the routed one's: the first
