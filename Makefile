@@ -230,7 +230,7 @@ bench-periods:
 # run three at a time.
 DIRECTED_WORK  = build/own/directed
 DIRECTED_CASES = reset_session clear_wait drained_race inj_rewrite inj_no_write crossing_hold reset_credits session_credits \
-  cut_credit
+  cut_credit snapshot_wait
 
 SUITE_reset_session = cluster_cases
 SUITE_clear_wait    = cluster_cases
@@ -241,6 +241,7 @@ SUITE_crossing_hold = register_cases
 SUITE_reset_credits   = cluster_cases
 SUITE_session_credits = cluster_cases
 SUITE_cut_credit      = cluster_cases
+SUITE_snapshot_wait   = register_cases
 
 UNMENDED_reset_session = session open across rst_ic_n never ended
 UNMENDED_clear_wait    = SnpShared to the refilled line was answered by the block with the cluster online
@@ -251,8 +252,10 @@ UNMENDED_crossing_hold = snapshot words changed before hclk took them (.*), and 
 UNMENDED_reset_credits   = the cluster held [5-8] RSP-in credits, more than the 4 places of RSP in
 UNMENDED_session_credits = RSP-in credit granted outside a session: rsp_in_lcrdv high
 UNMENDED_cut_credit      = the cluster holds 3 RSP-in credits .* expected 4, since a credit pulse that the reset cuts is not counted
+UNMENDED_snapshot_wait   = a read of ECC_CE_CNT with clk_ic stopped took 14 wait states and returned 00000000, expected 13 and 00000000
 
-PATCH_cut_credit = counted_cut_credit.patch
+PATCH_cut_credit    = counted_cut_credit.patch
+PATCH_snapshot_wait = mutant_wait_count_start.patch
 
 .PHONY: directed $(DIRECTED_CASES:%=directed-%)
 

@@ -464,10 +464,13 @@ SHADOW_LOST (section Resets).
 The registers from 0x010 to 0x024 live in the clk_ic domain. A read of one of
 them holds ``hreadyout`` low while a request crosses to clk_ic, all of them are
 copied into a held snapshot, and the copy returns. A write to ECC_LOG clears it
-the same way. While clk_ic is in reset or initializing, or if the copy has not
-returned after 13 wait states, such a read returns 0 and such a write does
-nothing. The held snapshot has no reset, so a read whose copy returned just
-before ``rst_ic_n`` asserted returns that copy intact or 0.
+the same way. While clk_ic is in reset or initializing, such a read returns 0
+and such a write does nothing. Otherwise the access ends when the copy
+returns, or after 13 wait states if it has not returned by then, as with
+clk_ic stopped. Such a read then returns 0, and such a write leaves its
+request with clk_ic, which clears ECC_LOG when it next runs. The held snapshot
+has no reset, so a read whose copy returned just before ``rst_ic_n`` asserted
+returns that copy intact or 0.
 
 FILTER_EN. A write of 1 while SHADOW_LOST is set writes 0, also where
 FILTER_EN was 1, so filtering turns off. The clk_ic domain turns filtering on

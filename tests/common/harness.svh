@@ -36,10 +36,14 @@
 
   real period_ns = DEFAULT_PERIOD_NS;
 
+  // A bench that sets clk_ic_stopped stops clk_ic low from its next half
+  // period on, and clk_ic runs again when the bench clears it.
+  logic clk_ic_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     #0.25;
-    forever #(period_ns / 2.0) clk_ic = ~clk_ic;
+    forever #(period_ns / 2.0) clk_ic = clk_ic_stopped ? 1'b0 : ~clk_ic;
   end
 
   initial begin

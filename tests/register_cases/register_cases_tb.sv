@@ -128,6 +128,7 @@ module register_cases_tb;
   logic [44:0] transfer_request [$];   // {write, address, data}
   logic [31:0] transfer_data [$];
   logic        transfer_done [$];
+  int          transfer_waits [$];    // wait states of the data phase
   int          transfers_served = 0;
 
   task automatic ahb_idle();
@@ -137,10 +138,11 @@ module register_cases_tb;
   endtask
 
   task automatic ahb_access(input logic [11:0] address, input logic write, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic done);
+                            output logic [31:0] rdata, output logic done, output int data_waits);
     int waits;
-    done  = 1'b0;
-    rdata = '0;
+    done       = 1'b0;
+    rdata      = '0;
+    data_waits = 0;
     @(posedge hclk);
     if (!hresetn) return;
     hsel   <= 1'b1;
@@ -178,19 +180,22 @@ module register_cases_tb;
         return;
       end
     end
-    rdata = hrdata;
-    done  = 1'b1;
+    rdata      = hrdata;
+    done       = 1'b1;
+    data_waits = waits;
   endtask
 
   initial begin
     logic [31:0] rdata;
     logic        done;
+    int          waits;
     forever begin
       wait (transfer_request.size() > transfers_served);
       ahb_access(transfer_request[transfers_served][43:32], transfer_request[transfers_served][44],
-                 transfer_request[transfers_served][31:0], rdata, done);
+                 transfer_request[transfers_served][31:0], rdata, done, waits);
       transfer_data.push_back(rdata);
       transfer_done.push_back(done);
+      transfer_waits.push_back(waits);
       transfers_served++;
     end
   end
@@ -267,9 +272,10 @@ module register_cases_tb;
 
   // CROSSING ASSERTIONS
   // Snapshot words: from the acknowledge edge in clk_ic until hclk takes the
-  // words, aborts, or enters reset. An acknowledge while hclk is in reset
-  // opens no window, because hclk has no read waiting for it. Injection mask:
-  // at every hclk edge at which clk_ic sees the request and has not taken it.
+  // words, aborts, or enters reset. An acknowledge while hclk is in reset,
+  // or after hclk has given the access up, opens no window, because hclk has
+  // no access waiting for it. Injection mask: at every hclk edge at which
+  // clk_ic sees the request and has not taken it.
   logic         snap_window      = 1'b0;
   logic [191:0] snap_words;
   int           snap_windows     = 0;
@@ -304,7 +310,8 @@ module register_cases_tb;
     ack_before   = dut.u_status.snap_ack_q;
     #0.001;
     check_snapshot("clk_ic");
-    if (dut.u_status.snap_ack_q != ack_before && ready_before && dut.u_status.ready_q && dut.h_rst_n) begin
+    if (dut.u_status.snap_ack_q != ack_before && ready_before && dut.u_status.ready_q && dut.h_rst_n
+        && dut.u_regs.snap_wait_q) begin
       snap_window = 1'b1;
       snap_words  = dut.u_status.snap_data_q;
       snap_windows++;
@@ -593,6 +600,119 @@ module register_cases_tb;
                         snap_windows, snap_ic_resets, snap_h_resets, mask_ic_resets, mask_h_resets);
   endtask
 
+  // CASE SNAPSHOT_WAIT
+  // A read of a clk_ic register returns the copy if it comes back within 13
+  // wait states, and otherwise 0 after 13 (interface specification, section
+  // Registers). With clk_ic stopped low and hclk running the copy can't come
+  // back, so the read must end after exactly 13 wait states with 0. clk_ic
+  // then starts again at a swept delay after the read's first wait state, so
+  // that the copy comes back at each wait state up to the limit and later.
+  localparam int  SNAP_WAIT_STATES = 13;
+  localparam int  RESTART_SWEEP    = 64;
+  localparam real RESTART_STEP_NS  = 1.25;
+
+  // restart_ns below 0 keeps clk_ic stopped until the read has ended.
+  task automatic stopped_read(input logic [11:0] address, input real restart_ns,
+                              output int waits, output logic [31:0] value);
+    int ticket;
+    @(negedge clk_ic);
+    clk_ic_stopped = 1'b1;
+    #(period_ns);
+    ticket = post_transfer(address, 1'b0, '0);
+    @(negedge hreadyout);
+    if (restart_ns >= 0.0) begin
+      #(restart_ns);
+      clk_ic_stopped = 1'b0;
+    end
+    wait_transfer(ticket);
+    clk_ic_stopped = 1'b0;
+    if (!transfer_done[ticket]) fail($sformatf("AHB read of %03h dropped", address));
+    waits = transfer_waits[ticket];
+    value = transfer_data[ticket];
+    // The acknowledge of a read that gave up reaches hclk before the next read.
+    ic_cycles(8);
+    h_cycles(4);
+  endtask
+
+  task automatic case_snapshot_wait(output string figures);
+    logic [31:0] expected;
+    logic [31:0] value;
+    int          waits;
+    int          running_waits;
+    int          returned     = 0;
+    int          gave_up      = 0;
+    int          latest_return = 0;
+    int          write_waits;
+    int          ticket;
+    logic [31:0] log_before;
+
+    power_on();
+    words_up();
+    ic_cycles(20);
+
+    // Reference read with clk_ic running
+    ticket_read(REG_ECC_CE_CNT, running_waits, expected);
+    if (expected == '0) fail("ECC_CE_CNT reads 0 after an injected correctable error");
+
+    // clk_ic stopped through the whole read
+    stopped_read(REG_ECC_CE_CNT, -1.0, waits, value);
+    if (waits != SNAP_WAIT_STATES || value != '0)
+      fail($sformatf("a read of ECC_CE_CNT with clk_ic stopped took %0d wait states and returned %08h, expected %0d and 00000000",
+                     waits, value, SNAP_WAIT_STATES));
+
+    // clk_ic restarted during the read
+    for (int index = 0; index < RESTART_SWEEP; index++) begin
+      stopped_read(REG_ECC_CE_CNT, RESTART_STEP_NS * index, waits, value);
+      $display("SWEEP restart %0.2f ns: %0d wait states, %08h", RESTART_STEP_NS * index, waits, value);
+      if (waits > SNAP_WAIT_STATES)
+        fail($sformatf("a read of ECC_CE_CNT with clk_ic restarted %0.2f ns into it took %0d wait states, more than %0d",
+                       RESTART_STEP_NS * index, waits, SNAP_WAIT_STATES));
+      else if (value == expected) begin
+        returned++;
+        if (waits > latest_return) latest_return = waits;
+      end else if (value == '0 && waits == SNAP_WAIT_STATES)
+        gave_up++;
+      else
+        fail($sformatf("a read of ECC_CE_CNT with clk_ic restarted %0.2f ns into it returned %08h after %0d wait states, expected %08h, or 00000000 after %0d",
+                       RESTART_STEP_NS * index, value, waits, expected, SNAP_WAIT_STATES));
+    end
+    if (errors == 0 && latest_return != SNAP_WAIT_STATES)
+      fail($sformatf("no read in the sweep returned its copy in wait state %0d (latest %0d)", SNAP_WAIT_STATES, latest_return));
+    if (errors == 0 && gave_up == 0) fail("every read in the sweep returned its copy, none gave up");
+
+    // A write of ECC_LOG with clk_ic stopped gives up the same way, and its
+    // request stays with clk_ic, which clears the log when it runs again.
+    ticket_read(REG_ECC_LOG, waits, log_before);
+    if (!log_before[0]) fail($sformatf("ECC_LOG reads %08h after an injected correctable error, valid bit clear", log_before));
+    @(negedge clk_ic);
+    clk_ic_stopped = 1'b1;
+    #(period_ns);
+    ticket = post_transfer(REG_ECC_LOG, 1'b1, '0);
+    wait_transfer(ticket);
+    clk_ic_stopped = 1'b0;
+    if (!transfer_done[ticket]) fail("AHB write of ECC_LOG dropped");
+    write_waits = transfer_waits[ticket];
+    if (write_waits != SNAP_WAIT_STATES)
+      fail($sformatf("a write of ECC_LOG with clk_ic stopped took %0d wait states, expected %0d", write_waits, SNAP_WAIT_STATES));
+    ic_cycles(8);
+    h_cycles(4);
+    ticket_read(REG_ECC_LOG, waits, value);
+    if (value != '0)
+      fail($sformatf("ECC_LOG reads %08h once clk_ic runs after a write that gave up, expected 00000000", value));
+
+    figures = $sformatf("%0d wait states with clk_ic stopped, %0d with it running; of %0d restarts, %0d returned the copy (latest in wait state %0d) and %0d gave up after %0d; a write of ECC_LOG with clk_ic stopped took %0d and cleared the log once clk_ic ran",
+                        SNAP_WAIT_STATES, running_waits, RESTART_SWEEP, returned, latest_return, gave_up, SNAP_WAIT_STATES, write_waits);
+  endtask
+
+  task automatic ticket_read(input logic [11:0] address, output int waits, output logic [31:0] value);
+    int ticket;
+    ticket = post_transfer(address, 1'b0, '0);
+    wait_transfer(ticket);
+    if (!transfer_done[ticket]) fail($sformatf("AHB read of %03h dropped", address));
+    waits = transfer_waits[ticket];
+    value = transfer_data[ticket];
+  endtask
+
   // SEQUENCE
   initial begin
     string case_name;
@@ -604,6 +724,7 @@ module register_cases_tb;
       "inj_rewrite":   case_inj_rewrite(figures);
       "inj_no_write":  case_inj_no_write(figures);
       "crossing_hold": case_crossing_hold(figures);
+      "snapshot_wait": case_snapshot_wait(figures);
       default: begin
         $display("REGISTER_CASES FAIL unknown case '%s'", case_name);
         $finish;

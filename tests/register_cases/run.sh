@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 bench=register_cases
-cases="inj_rewrite|inj_no_write|crossing_hold"
+cases="inj_rewrite|inj_no_write|crossing_hold|snapshot_wait"
 options="--case --design --patch --work --period-ns"
 usage="usage: tests/$bench/run.sh --case $cases [--design FILE] [--patch FILE] [--work DIR] [--period-ns NS]"
 source tests/common/run_case.sh

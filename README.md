@@ -478,6 +478,20 @@ Closed after release 2.3, with no change to the RTL, constraints or flow
   at both periods (and at `REPLAY_DEPTH` 28 in a separate run, not in the
   Makefile), and a copy that counts the pulse before the reset's gate
   leaves the cluster 3 credits and fails.
+- `snapshot_wait` (`make directed`, in CI) stops clk_ic low during reads
+  of ECC_CE_CNT while hclk runs. With clk_ic stopped through the read, the
+  read ends after 13 wait states and returns 0. With clk_ic started again
+  at 64 points from 0 to 78.75 ns into the read, each read returns its copy
+  (the latest in wait state 13) or 0 after 13 wait states, at both periods.
+  A write of ECC_LOG with clk_ic stopped also ends after 13 wait states, and
+  ECC_LOG reads 0 once clk_ic runs. A copy whose wait count starts a
+  snapshot access at 15 in place of 0 takes 14 wait states and fails. A
+  copy that drops the log clear fails the write's check (one run, not in
+  the Makefile).
+- The interface specification (section Registers) says that a write of
+  ECC_LOG that ends after 13 wait states leaves its request with clk_ic,
+  which clears the log when it next runs. It said before that such a write
+  does nothing, which `snapshot_wait` showed false.
 - The bank pipeline model takes its macro count from one constant, and
   `make model` (outside CI) runs it with the mainline's two macros per
   bank and with the wide derivative's one. Its S1 now follows the
@@ -797,6 +811,12 @@ Known weaknesses, found by reasoning, probes or runs and not yet fixed:
   and the count is right again from its end (interface specification,
   section Wake handshake). That session carries no snoop, so no answer
   waits on it.
+- The comment on the snapshot wait limit in `snp_regs` says that accesses
+  give up after that many wait states, 12. They give up after 13, as the
+  interface specification states and `snapshot_wait` checks. The comment
+  stays as it is, since a change to `rtl/` needs a new sign-off.
+- `snapshot_wait` stops clk_ic only while clk_ic is out of reset and
+  initialized. A stop during its reset or initialization is not simulated.
 - The regional gate clock pins are 28.8 ps apart at SS in r18, 1.2 ps
   inside their 30 ps limit: the balance evens the regions' mean flop
   arrivals (1.1 ps) and leaves the gate pins where the trees put them.
@@ -860,7 +880,7 @@ missing. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make grant-bound` | the bench's credits run in Verilator at both periods on the RTL and on two bad copies, which must fail `request_pulse` |
 | `make bench-periods` | every run of the bench in Verilator at both periods on the RTL |
 | `make reset-gating` | the gated port outputs after `rst_ic_n` asserts, at both periods, and a copy without the gating |
-| `make directed` | the nine directed tests of releases 2.2 and 2.3 and after at both periods, and each on a copy without its mend or on its bad copy, which must fail |
+| `make directed` | the ten directed tests of releases 2.2 and 2.3 and after at both periods, and each on a copy without its mend or on its bad copy, which must fail |
 | `make rmw-order` | the update stream beside a clear on every snoop and beside sparse clears, the clear that must leave an armed mask, and the gated clocks of an idle block, at both periods, and the unmended and mutant copies that must fail |
 | `make port-fanout` | the fan-out trees of the port valids and credits on `CHAINS_DB`; `port-fanout-selftest` must fail |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty for SS, TT and FF, SDC for each mode and grade, under `build/views/`, then their check against each other, against sign-off's port timing in `build/signoff` and against release 1.1's abstract, and the check's own test on two bad inputs |
@@ -901,7 +921,7 @@ own checks 1 h 40 min (4 h 30 min in all, peak not recorded), with a `--release`
 | `runs/` | run table, run records and the figures that sign-off compares (`signoff.csv`) |
 | `tests/cases/` | bad inputs that the own checks must reject |
 | `tests/reset_gating/` | the directed test of the gated port outputs after `rst_ic_n` asserts |
-| `tests/cluster_cases/`, `tests/register_cases/` | the directed tests of releases 2.2 and 2.3, with a cluster port, power controller, crossbar and AHB-Lite master written from the specification |
+| `tests/cluster_cases/`, `tests/register_cases/` | the directed tests of releases 2.2 and 2.3 and after, with a cluster port, power controller, crossbar and AHB-Lite master written from the specification |
 | `tests/rmw_order/` | the directed tests of the read-modify-write order between updates and clears, and of the clock gates of an idle block |
 | `tests/common/` | the directed tests' shared harness: clocks, ports and the block's instance, AHB-Lite master, bring-up steps, and the run scripts' common part |
 | `tests/bench_copy/` | the testbench in Verilator, on the RTL or on a patched copy of it |
