@@ -511,7 +511,9 @@ Closed after release 2.3, with no change to the RTL, constraints or flow
   global placement (1,004 s) on the longest lane. The same steps run one
   after another took 46.5 minutes at baf92fa. At da2741a, with
   `cut_credit` added and a model run beside it, 12 passed, 0 failed in
-  1,351 s (22.5 minutes).
+  1,351 s (22.5 minutes). At cf871a3, with `snapshot_wait` added and
+  nothing else running, 12 passed, 0 failed in 644 s (10.7 minutes;
+  global placement 491 s, the directed cases 377 s).
 
 Closed in release 2.3 (run r18):
 
