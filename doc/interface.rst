@@ -467,10 +467,11 @@ copied into a held snapshot, and the copy returns. A write to ECC_LOG clears it
 the same way. While clk_ic is in reset or initializing, such a read returns 0
 and such a write does nothing. Otherwise the access ends when the copy
 returns, or after 13 wait states if it has not returned by then, as with
-clk_ic stopped. Such a read then returns 0, and such a write leaves its
-request with clk_ic, which clears ECC_LOG when it next runs. The held snapshot
-has no reset, so a read whose copy returned just before ``rst_ic_n`` asserted
-returns that copy intact or 0.
+clk_ic stopped. Such a read then returns 0. Such a write clears ECC_LOG when
+clk_ic next runs, unless the request of an earlier access that gave up stayed
+unanswered through all the write's wait states; then the write does nothing.
+The held snapshot has no reset, so a read whose copy returned just before
+``rst_ic_n`` asserted returns that copy intact or 0.
 
 FILTER_EN. A write of 1 while SHADOW_LOST is set writes 0, also where
 FILTER_EN was 1, so filtering turns off. The clk_ic domain turns filtering on

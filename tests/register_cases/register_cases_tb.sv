@@ -680,8 +680,9 @@ module register_cases_tb;
       fail($sformatf("no read in the sweep returned its copy in wait state %0d (latest %0d)", SNAP_WAIT_STATES, latest_return));
     if (errors == 0 && gave_up == 0) fail("every read in the sweep returned its copy, none gave up");
 
-    // A write of ECC_LOG with clk_ic stopped gives up the same way, and its
-    // request stays with clk_ic, which clears the log when it runs again.
+    // After a read that got its copy, a write of ECC_LOG with clk_ic stopped
+    // gives up the same way, and its request stays with clk_ic, which clears
+    // the log when it runs again.
     ticket_read(REG_ECC_LOG, waits, log_before);
     if (!log_before[0]) fail($sformatf("ECC_LOG reads %08h after an injected correctable error, valid bit clear", log_before));
     @(negedge clk_ic);

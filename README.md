@@ -489,9 +489,10 @@ Closed after release 2.3, with no change to the RTL, constraints or flow
   copy that drops the log clear fails the write's check (one run, not in
   the Makefile).
 - The interface specification (section Registers) says that a write of
-  ECC_LOG that ends after 13 wait states leaves its request with clk_ic,
-  which clears the log when it next runs. It said before that such a write
-  does nothing, which `snapshot_wait` showed false.
+  ECC_LOG that ends after 13 wait states clears the log when clk_ic next
+  runs, unless the request of an earlier access that gave up stayed
+  unanswered through all the write's wait states; then the write does
+  nothing.
 - The bank pipeline model takes its macro count from one constant, and
   `make model` (outside CI) runs it with the mainline's two macros per
   bank and with the wide derivative's one. Its S1 now follows the
