@@ -514,7 +514,9 @@ Closed after release 2.3, with no change to the RTL, constraints or flow
   `cut_credit` added and a model run beside it, 12 passed, 0 failed in
   1,351 s (22.5 minutes). At cf871a3, with `snapshot_wait` added and
   nothing else running, 12 passed, 0 failed in 644 s (10.7 minutes;
-  global placement 491 s, the directed cases 377 s).
+  global placement 491 s, the directed cases 377 s). At a42e3af, the
+  same way, 12 passed, 0 failed in 694 s (global placement 539 s, the
+  directed cases 435 s).
 
 Closed in release 2.3 (run r18):
 
